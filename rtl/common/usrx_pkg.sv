@@ -48,6 +48,7 @@ package usrx_pkg;
   localparam int EV_FIFO_OVERFLOW = 21;
   localparam int EV_IDLE_XGEM = 22;
   localparam int EV_ONU_MISMATCH = 23;
-  localparam int EV_COUNT = 24;
+  localparam int EV_MSG_OVERFLOW = 24;
+  localparam int EV_COUNT = 25;
 
 endpackage
