@@ -1,0 +1,175 @@
+// Receive FIFO from rx_clk to pclk, 8 words of {first, last, data}.
+// Gray pointers cross through two-flop synchronizers plus one more register, so that the peer-down clear,
+// which crosses in two flops, always arrives no later than a pointer jump caused by the peer's reset.
+// Each side clears its pointer to zero while the peer is down and, when its own reset ends, adopts the
+// peer's pointer, so the two agree even if one clock was stopped through the other side's reset.
+module usrx_rx_fifo (
+  input  logic wr_clk,
+  input  logic wr_rst_n,
+  input  logic wr_clear,
+  input  logic wr_valid,
+  input  logic [65:0] wr_data,
+
+  input  logic rd_clk,
+  input  logic rd_rst_n,
+  input  logic rd_clear,
+  output logic rd_valid,
+  output logic [65:0] rd_data,
+  input  logic rd_pop,
+  output logic rd_overflow
+);
+
+  logic [65:0] storage [8];
+  logic [3:0] wr_ptr;
+  logic [3:0] wr_gray;
+  logic [3:0] rd_ptr;
+  logic [3:0] rd_gray;
+
+  function automatic logic [3:0] to_gray(input logic [3:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [3:0] from_gray(input logic [3:0] value);
+    logic [3:0] result;
+    result[3] = value[3];
+    for (int i = 2; i >= 0; i--) begin
+      result[i] = result[i+1] ^ value[i];
+    end
+    return result;
+  endfunction
+
+  // write side: read pointer view
+  logic [3:0] rd_gray_sync;
+  logic [3:0] rd_gray_seen;
+
+  usrx_sync2 #(.WIDTH(4)) u_sync_rd_gray (
+    .clk(wr_clk),
+    .rst_n(wr_rst_n),
+    .d(rd_gray),
+    .q(rd_gray_sync)
+  );
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      rd_gray_seen <= '0;
+    end else begin
+      rd_gray_seen <= rd_gray_sync;
+    end
+  end
+
+  // write side: start-up, full, drop
+  logic [1:0] wr_start;
+  logic wr_ready;
+  logic full;
+  logic dropping;
+  logic overflow_toggle;
+  logic wr_accept;
+
+  assign wr_ready = (wr_start == 2'd3);
+  assign full = (wr_gray == {~rd_gray_seen[3:2], rd_gray_seen[1:0]});
+  assign wr_accept = wr_valid && wr_ready && !wr_clear && !full && !(dropping && !wr_data[65]);
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      wr_start <= '0;
+      wr_ptr <= '0;
+      wr_gray <= '0;
+      dropping <= 1'b1;
+      overflow_toggle <= 1'b0;
+    end else if (!wr_ready) begin
+      wr_start <= wr_start + 2'd1;
+      if (wr_start == 2'd2) begin
+        wr_ptr <= from_gray(rd_gray_sync);
+        wr_gray <= rd_gray_sync;
+      end
+    end else if (wr_clear) begin
+      wr_ptr <= '0;
+      wr_gray <= '0;
+      dropping <= 1'b1;
+    end else if (wr_valid) begin
+      if (wr_accept) begin
+        wr_ptr <= wr_ptr + 4'd1;
+        wr_gray <= to_gray(wr_ptr + 4'd1);
+        dropping <= 1'b0;
+      end else if (full && !dropping) begin
+        dropping <= 1'b1;
+        overflow_toggle <= !overflow_toggle;
+      end
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_accept) begin
+      storage[wr_ptr[2:0]] <= wr_data;
+    end
+  end
+
+  // read side: write pointer view
+  logic [3:0] wr_gray_sync;
+  logic [3:0] wr_gray_seen;
+
+  usrx_sync2 #(.WIDTH(4)) u_sync_wr_gray (
+    .clk(rd_clk),
+    .rst_n(rd_rst_n),
+    .d(wr_gray),
+    .q(wr_gray_sync)
+  );
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      wr_gray_seen <= '0;
+    end else begin
+      wr_gray_seen <= wr_gray_sync;
+    end
+  end
+
+  // read side: start-up, pop
+  logic [1:0] rd_start;
+  logic rd_ready;
+
+  assign rd_ready = (rd_start == 2'd3);
+  assign rd_valid = rd_ready && !rd_clear && (rd_gray != wr_gray_seen);
+  assign rd_data = storage[rd_ptr[2:0]];
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_start <= '0;
+      rd_ptr <= '0;
+      rd_gray <= '0;
+    end else if (!rd_ready) begin
+      rd_start <= rd_start + 2'd1;
+      if (rd_start == 2'd2) begin
+        rd_ptr <= from_gray(wr_gray_sync);
+        rd_gray <= wr_gray_sync;
+      end
+    end else if (rd_clear) begin
+      rd_ptr <= '0;
+      rd_gray <= '0;
+    end else if (rd_pop && rd_valid) begin
+      rd_ptr <= rd_ptr + 4'd1;
+      rd_gray <= to_gray(rd_ptr + 4'd1);
+    end
+  end
+
+  // overflow event
+  logic overflow_sync;
+  logic overflow_seen;
+
+  usrx_sync2 u_sync_overflow (
+    .clk(rd_clk),
+    .rst_n(rd_rst_n),
+    .d(overflow_toggle),
+    .q(overflow_sync)
+  );
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      overflow_seen <= 1'b0;
+      rd_overflow <= 1'b0;
+    end else begin
+      overflow_seen <= overflow_sync;
+      rd_overflow <= rd_ready && (overflow_sync != overflow_seen);
+    end
+  end
+
+endmodule

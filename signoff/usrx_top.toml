@@ -1,0 +1,31 @@
+# Top usrx_top: the implementation's part of the sign-off configuration
+include = "signoff/usrx_top.limits.toml"
+design = "designs/usrx_top.json"
+patience = 4
+
+[files]
+synth = "build/usrx_top/synth.v"
+odb = "build/usrx_top/final.odb"
+gds = "build/usrx_top/final.gds"
+
+[[macro]]
+name = "usrx_part"
+lef = "build/usrx_part/views/usrx_part.lef"
+gds = "build/usrx_part/final.gds"
+lib = { slow = "build/usrx_part/views/usrx_part_slow.lib", typical = "build/usrx_part/views/usrx_part_typ.lib", fast = "build/usrx_part/views/usrx_part_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/usrx_top.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/usrx_top.sdc"]
+vars = { MODE = "shift" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched by the flow after synthesis"
