@@ -8,7 +8,7 @@ module usrx_chien_forney
   import usrx_gf_pkg::*;
   import usrx_pkg::*;
 #(
-  parameter int CHIEN_WIDTH = 8
+  parameter int CHIEN_WIDTH = 6
 ) (
   input  logic clk,
   input  logic rst_n,

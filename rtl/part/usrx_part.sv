@@ -1,6 +1,6 @@
 // Two-port partition: front ends, RS decoder, XGTC parser, interface
 module usrx_part #(
-  parameter int CHIEN_WIDTH = 8
+  parameter int CHIEN_WIDTH = 6
 ) (
   // clocks, resets, test
   input  logic pclk,

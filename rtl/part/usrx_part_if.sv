@@ -5,7 +5,7 @@
 module usrx_part_if
   import usrx_pkg::*;
 #(
-  parameter int CHIEN_WIDTH = 8
+  parameter int CHIEN_WIDTH = 6
 ) (
   input  logic clk,
   input  logic rst_n,

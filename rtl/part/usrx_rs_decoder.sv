@@ -4,7 +4,7 @@
 // Chien/Forney unit share the context memory, where each slot keeps its syndromes, locator, evaluator
 // and tags. A slot is freed when its status goes out.
 module usrx_rs_decoder #(
-  parameter int CHIEN_WIDTH = 8
+  parameter int CHIEN_WIDTH = 6
 ) (
   input  logic clk,
   input  logic rst_n,
