@@ -1,0 +1,848 @@
+============================
+Vignemale-USRX specification
+============================
+
+Vignemale-USRX is the upstream receiver of our XG-PON1 OLT line card. It
+takes eight burst-mode SerDes lanes at 2.48832 Gb/s, finds each ONU burst,
+descrambles it, corrects it with the RS(248,232) code, parses the XGTC burst
+and its XGEM frames, and hands whole frames to the packet processor over one
+256-bit stream. DBRu reports leave on a stream of their own. The block is
+built in IHP SG13G2 and runs at 115 MHz (8.695 ns) at the slow corner
+(1.08 V, 125 C).
+
+What the block shows at its ports and registers is specified in the
+interface specification, and what chip integration must supply is in the
+integration notes.
+
+
+Levels and units
+================
+
+The receiver has two levels. A partition serves one pair of ports and is
+hardened once and placed four times. The top holds the shared burst buffer
+and everything that the four partitions have in common.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 14 18 14 14 29
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (plan)
+     - Cells (first synthesis)
+     - Macros
+   * - partition
+     - ``usrx_part``
+     - ``u_part0`` to ``u_part3``
+     - 17,000 each
+     - 62,272 each
+     - 3 x ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+   * - top
+     - ``usrx_top``
+     -
+     - 10,000 of its own
+     - about 51,800 of its own
+     - 8 x ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+
+Partition i serves global ports 2i and 2i+1, which it calls local ports 0
+and 1, and SerDes pair i, whose clock is ``rx_clk<i>``. The cell counts are
+the plan's estimates, and the locked ceilings are twice each (34,000 for a
+partition, 20,000 for the top's own logic).
+
+The first synthesis ran on an RTL snapshot at ``CHIEN_WIDTH`` 8 with scan
+flip-flops in. The partition has 1.363 mm2 of cells, 3.7 times the plan and
+above the locked ceiling. The decoder alone has 14,542 to 16,902 cells at
+widths 6 to 10, and the parser about 21,400, of which its message queue,
+since cut from 32 to 16 entries, holds about 2,800 flip-flops. The top's own logic, synthesized with
+the partitions as black boxes, has 9,800 flip-flops and 0.89 mm2 of cells.
+The floorplan below shows both the plan's estimate and what the first
+synthesis implies.
+
+The data flow through a partition is shown below, with local ports 0 and 1.
+
+::
+
+      rx_clk           |  pclk
+                       |
+   serdes_word_0 --> front end --> FIFO --+
+                       |                  +--> scheduler --> syndrome unit
+   serdes_word_1 --> front end --> FIFO --+    (pairing,          |
+                       |                        descrambler)      v
+                       |                          ^          key-equation solver
+                       |                          |               |
+                       |                          |               v
+                       |                          |          Chien/Forney unit
+                       |                          |               |
+                       |                          |               v
+                       |                          |          XGTC parser
+                       |                          |               |
+                       |        grants, up_time,  |               |  buffer messages,
+                       |        pages, registers, |               |  page requests,
+                       |        stop              |               v  DBRu reports
+                       |                      interface (u_if) <--> top
+
+The top, all on core_clk but for the register port, is shown next.
+
+::
+
+   grant_* --> grant distribution --> partitions 0 to 3
+               (upstream time)
+
+   partitions --> message queues --> bank ports --> banks 0 to 7
+                  (one per partition)                       |
+                                                            v
+   frame_* <-- streamer <-- output queues, read capture <---+
+
+   dbru_*  <-- DBRu merge <-- partitions
+
+   cpu_* <--> register port (reg_clk) <--> top registers, partition register slaves
+
+   core_clk --> clock and reset control --> stop gates (pclk0 to pclk3), soft resets
+
+
+Data rates and cycle budget
+===========================
+
+An RS(248,232) codeword is 248 bytes, which is 31 words of 64 bits. Words 0
+to 28 carry the 232 data bytes and words 29 and 30 the parity. One port at
+2.48832 Gb/s brings 1,984 bits every 797.3 ns, so a pair brings a codeword
+every 398.7 ns, or every 45.8 cycles of ``pclk``. A 32-bit SerDes word
+arrives on every ``rx_clk`` edge (77.76 MHz), so each port fills a 64-bit
+word every 25.7 ns (2.96 cycles) and the pair one every 1.48 cycles.
+
+Each stage of the decoder must therefore finish a codeword in fewer than
+45.8 cycles. The syndrome unit takes one word per cycle and needs 31 cycles.
+The key-equation solver runs one Berlekamp-Massey iteration per cycle, 16
+for a codeword plus its load and store, which fits inside the 31. The
+Chien/Forney unit checks ``CHIEN_WIDTH`` positions per cycle, so it needs
+max(31, ceil(248 / CHIEN_WIDTH)) cycles. The 31-cycle floor comes from the
+codeword buffer, whose 64-bit read port delivers one word per cycle.
+
+==============  ===================  =============================
+CHIEN_WIDTH     cycles per codeword  spare cycles of 45.8
+==============  ===================  =============================
+6 (default)     42                   3.8
+7               36                   9.8
+8               31                   14.8
+9               31                   14.8
+10              31                   14.8
+==============  ===================  =============================
+
+Widths 9 and 10 cost area and buy no throughput, because of the read port.
+The plan took 8, and the width was chosen once after the first synthesis,
+within 6 to 10, as the value whose partition cell count comes nearest
+17,000. Every width gives a partition far above that, so the smallest
+width, 6, was chosen, and a codeword takes 42 cycles. The width is a
+parameter of ``usrx_part`` with its default in the partition's RTL, and
+the top does not override it. The saturation run reports the measured
+figure as ``FIGURE codeword_cycles``, and the specification's limit is 42.
+
+At width 6 only 3.8 of the 45.8 cycles are spare (14.8 at width 8 or
+more), and the stalls are fixed by the design. The syndrome stage interleaves the two ports word
+by word and does not stall for a swap. The parser's port swap takes one
+cycle and falls in the two parity-word cycles, in which the parser has no
+data to handle.
+
+After correction, eight ports bring 8 x 2.48832 x 232 / 248 = 18.6 Gb/s of
+payload, which is 162 bits per core cycle. A partition delivers 0.63 words
+of 64 bits per cycle on average and one word per cycle at its peak. The
+streamer can send one 256-bit line per cycle (29.4 Gb/s).
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Memory
+     - Organisation
+     - Use
+   * - codeword buffer
+     - two 2P 256x32 side by side as 256 x 64 (``u_cwbuf_hi`` holds
+       bits 63:32), 8 slots of 32 words
+     - written by the syndrome unit on port A, read by the Chien/Forney
+       unit on port B
+   * - context memory
+     - one 2P 256x32 (``u_ctxmem``), 8 slots of 32 words
+     - syndromes, locator and evaluator of each slot, with its port,
+       length and burst position
+   * - burst buffer
+     - eight 1P 512x64 (``u_bank0`` to ``u_bank7``) in two groups of four,
+       bank = 4 x group + lane, 512 lines of 256 bits per group
+     - frames and held fragments in pages of 256 bytes
+
+SRAM reads are slow at the slow corner. Clock to output is 5.3 to 5.6 ns
+for the 2P 256x32 and 6.4 to 6.7 ns for the 1P 512x64, against an 8.695 ns
+period. Each SRAM output is therefore captured in a flip-flop placed at the
+macro's pins with no logic in between, and each SRAM input is driven
+straight from a flip-flop. Data appears at the output one clock after the
+read edge.
+
+The eight slots of the codeword buffer decouple the syndrome stage from the
+Chien/Forney stage, so a codeword can wait for the solver while the next
+ones are written.
+
+
+Partition pipeline
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Unit
+     - Clock
+     - Job
+   * - ``usrx_frontend`` (``u_fe0``, ``u_fe1``)
+     - rx_clk
+     - registers the SerDes word and strobe, finds the delimiter at any
+       bit offset, aligns, packs 64-bit words with first and last tags
+   * - ``usrx_rx_fifo`` (``u_fifo0``, ``u_fifo1``)
+     - both
+     - asynchronous FIFO of 8 words of 66 bits, Gray pointers
+   * - ``usrx_scheduler`` (``u_sched``)
+     - pclk
+     - grant queues, time pairing, descrambling from the grant's preset,
+       port choice for each word, codeword framing
+   * - ``usrx_syndrome``
+     - pclk
+     - 16 syndromes, one accumulator set and one result holding register
+       per port, writes the codeword buffer
+   * - ``usrx_kes``
+     - pclk
+     - inversionless Berlekamp-Massey, one iteration per cycle
+   * - ``usrx_chien_forney``
+     - pclk
+     - ``CHIEN_WIDTH`` positions per cycle, coefficients double-buffered,
+       emits corrected data words and then the codeword status
+   * - ``usrx_parser`` (``u_parser``)
+     - pclk
+     - burst header, DBRu, XGEM headers, fragments, trailer BIP, buffer
+       messages
+   * - ``usrx_part_if`` (``u_if``)
+     - pclk
+     - input and output registers of the interface, spare page pools,
+       register slave, stop handshake, microsecond tick
+
+The front end works on the raw line bits. It looks for the delimiter in a
+64-bit window at all 32 offsets, then packs the bits that follow into 64-bit
+words and tags the first and last word of the burst. Descrambling cannot
+happen here, because the scrambler preset comes with the grant, which only
+the pclk side sees. The scheduler stamps each burst with upstream time as
+its first word leaves the FIFO, pairs it with a grant, presets the
+descrambler from that grant and keeps exactly as many words as the grant's
+codeword count asks for.
+
+No backpressure reaches the receive FIFOs, because a PON upstream cannot be
+paused. The decoder and parser keep up with the input by design, and the top
+accepts a partition's buffer messages at one per cycle. A burst that cannot
+be handled is dropped and counted, never stalled.
+
+The syndrome unit keeps one accumulator set per port and a holding register
+for each port's result, because the four 32-bit writes of a result into the
+context memory would not finish before the same port's next word. From the
+solver on, the units work on whole codewords of one port. The Chien/Forney
+unit holds two coefficient sets, so the next codeword's locator and
+evaluator load while the current search runs. At width 6 this keeps the
+stage at 42 cycles instead of about 47.
+
+The parser keeps an active context and a saved one for the other port,
+and swaps them at codeword boundaries. The decoder announces the next
+codeword's port at least four cycles before its first word (``nx_valid``,
+``nx_port``). In the first idle cycle after a codeword's last data word the
+parser exchanges the two contexts if the next port differs, so a swap costs
+one of the two idle cycles. When the next codeword belongs to the same port,
+it keeps the active context. The context-swap model showed why. The plan
+fetched the next port's saved context ahead of time, and when that port was
+still the active one, the copy went stale before it was used.
+
+The status of a codeword follows its 29th data word. A frame is closed only
+after the status of the codeword that holds its last byte, so a frame
+touching an uncorrectable codeword is aborted, not streamed. A DBRu report
+is likewise sent only once its codeword is known to be correctable.
+
+
+Grants and time pairing
+=======================
+
+Grants are paired with bursts by time, never by count. Pairing by count
+would not recover from a stopped clock, a one-sided reset or a spurious
+strobe, after which all later bursts would be parsed with older grants.
+
+The DBA sends a frame mark at the start of each 125 us upstream frame and a
+grant for each allocation, on the same stream. The top keeps upstream time,
+a count of core_clk cycles from the last mark (0 to 14374, since a frame is
+14,375 cycles), and sends it to the partitions as ``up_time`` together with
+a frame bit. The frame bit alternates from one frame to the next and is
+carried by marks and grants alike. A grant's start time T counts from the
+mark of the frame named by its frame bit.
+
+The frame bit is there because grants run 1 to 4 us ahead of their bursts.
+A grant for a burst early in frame n+1 can therefore arrive before frame
+n+1's mark. With the bit, the grant says which frame it belongs to, and the
+scheduler compares times modulo two frames (28,750 cycles). For example, a
+grant with bit 1 and T = 100 that arrives at upstream time {0, 14300} is 175
+cycles ahead of its burst. If the burst is stamped at {1, 112}, its distance
+from the grant is 12 cycles and the pair is made.
+
+Each port has a short grant queue in the scheduler. When a burst starts,
+the scheduler compares its stamp with the grant at the head of the queue. A
+stamp inside the grant's window pairs them. A grant whose window has passed
+is stale and is dropped, and a burst that comes before the head grant's
+window has no grant and is dropped. Both are counted. The exact window and
+encodings are in the interface specification (Grants and frame marks).
+
+Grants for a pair whose ``rx_rst_n`` is low, or whose partition is in reset,
+are dropped at the top and counted per pair.
+
+
+Reassembly and the burst buffer
+===============================
+
+Pages
+-----
+
+The burst buffer is 32 KB in two groups of four banks. Each bank is one
+64-bit lane of a 256-bit line. Group 0 holds the pages of partitions 0 and 1
+and group 1 those of partitions 2 and 3. A group has 512 lines, which make
+64 pages of 8 lines (256 bytes). Each group has its own free list, link
+table, page owner table (the global port of each page) and a quota of pages
+per port (``PAGE_QUOTA``, 24 by default), all in flip-flops.
+
+A frame always starts at byte 0 of a fresh page, and its byte k lies in page
+k / 256 of its chain, line (k mod 256) / 32, lane (k mod 32) / 8. The
+partition writes each 64-bit word straight into its lane's bank with a byte
+mask, so the next fragment of a held frame can merge into its last line in
+place. It links pages as a frame grows, and at the end it sends either a
+close, which puts the frame's descriptor into its group's output queue, or
+an abort, which returns the chain to the free list. These messages and the
+page allocation form the reassembly protocol, which is model-checked (see
+the verification plan).
+
+The top acts on a close only after all earlier writes and links of the
+same partition have reached the banks. The streamer takes frames from the
+two groups' output queues in turn and cuts them into lines, which enter a
+ring of six lines. Each bank reads its lane of its own group's lines in
+order, into a capture register at the macro, and a line leaves on
+``frame_data`` when all four lanes are in, at up to one line per cycle.
+The streamer returns each page to the free list after the page's last line
+has left the ring.
+
+Each bank has its own port, which never holds a write back for a read. It
+takes up to two writes in a cycle, one into the macro's input register and
+one into a side register that goes to the macro in the next cycle, with
+the preference alternating between the group's two partitions. A read goes
+to the macro only when the side register is empty and at most one new
+write arrives. Strict write priority with lanes read in order let the
+stream reach only 0.62 lines per cycle with 70 to 110-byte frames, so
+the side register is needed to keep up. With small frames at line rate
+(70 bytes, three lines each) the banks see about 5.3 of their 8 accesses
+per cycle.
+
+Spare pages
+-----------
+
+A port takes a page from its spare pool at the start of each frame and at
+every 256th byte of a frame. The replacement arrives about six cycles after
+the take: partition output register, top input register, free list, top
+output register, partition input register. A group grants one page per
+cycle and takes its four ports in turn, so the round trip can grow by up to
+three cycles when the other ports ask at the same time. The parser receives
+at most one word (8 bytes) per cycle, so two takes that are 72 bytes or
+more apart are also nine cycles apart, and one spare would cover them.
+
+The closest takes come when a frame ends just past a page boundary. A
+257-byte frame takes its second page for its last byte, and the next frame
+takes its first page 12 bytes later (3 bytes of padding and the 8-byte XGEM
+header), one or two cycles after. One spare page per port loses that second
+frame, so each port keeps ``SPARE_PAGES`` = 2 pages, counting requests in
+flight. A third take inside the round trip would need the frame after the
+short page to be shorter than about 56 bytes. Frames of 64 bytes or more,
+which includes any Ethernet frame, therefore always find a page at line
+rate. Runs of shorter frames can empty the pool, and a frame that finds no
+page is aborted and counted. The fragments run checks the boundary case
+with frames of 257, 264, 513 and 520 bytes back to back.
+
+Held fragments
+--------------
+
+Each port has one context for the frame in progress and four entries for
+held fragments, all in its partition's parser. A held fragment is keyed by
+its XGEM Port-ID. It is aborted when no continuation has come for
+``REASM_TIMEOUT`` (250 us by default) since its last fragment. Complete
+frames always find the in-progress context, and only a fifth concurrent
+fragment on one port is dropped. The largest frame is 2,000 bytes, and a
+longer one is aborted.
+
+We size the held-fragment load that the 32 KB buffer carries with no loss
+from one group, with all four of its ports at line rate and ``frame_ready``
+held high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Pages of one group
+     - Pages
+     - Basis
+   * - spare pages
+     - 8
+     - two per port
+   * - frames in progress
+     - 32
+     - a 2,000-byte frame spans 8 pages, one such frame per port
+   * - closed frames waiting for the streamer
+     - 4
+     - about one partly filled page per port, see below
+   * - held fragments
+     - 20
+     - the rest, 5 pages per port
+
+A closed frame leaves the in-progress count and enters the output queue, so
+the two rows share pages. While a port's closed frame waits, its next frame
+starts filling new pages. The streamer alternates between the groups, so a
+group with frames waiting gets at least one line every two cycles while the
+other group's frames are no longer than its own. Four ports bring at most
+0.32 lines per cycle, so the waiting frames drain faster than the new ones
+grow. We allow one extra page per port for this overlap.
+
+Each port can therefore hold four fragments alongside 2,000-byte frames as
+long as the held parts take at most five pages together. A held part of b
+bytes takes ceil(b / 256) pages. Four held parts of up to 256 bytes each
+fit, and so does one part of up to 1,280 bytes. One port can hold more when
+the others are lightly loaded, up to its quota of 24 pages, which leaves
+14 pages for held parts beyond its spares and its frame in progress. The
+quota in turn leaves 40 pages to the other three ports, which is enough for
+their spares and frames in progress. For comparison, four held 1,518-byte
+fragments on each of eight ports would need 192 of the 128 pages.
+
+The workload run holds up to two fragments per port with held parts of up
+to 768 bytes (six pages per port), with frames of mixed lengths in
+progress, and the fragments run holds five ONUs' fragments on one port.
+Both check that no frame is lost for lack of a page.
+
+Protocol rules
+--------------
+
+The reassembly model settled the following rules, which both sides follow.
+
+- A message names only pages that its port owns. A continuation fragment
+  writes only into the last page of its own held chain.
+- An abort returns its whole chain, first to last page, and each page is
+  returned once. Returning a free page is an error, which the RTL asserts.
+- The top grants no page to a partition that is held in reset.
+
+The top finds the chain of a close or an abort in one cycle, through a
+table that gives each page the first page of its chain, rather than walking
+the links one page per cycle. An rx reset can make a partition send ten
+aborts back to back (two frames in progress and eight held fragments), and
+a walk would overflow the top's message queue, which is never allowed to
+push back. Returned pages are then freed one per cycle.
+
+The reassembly model gave each group's output queue one entry per page
+(64), so that a close never finds it full. The top holds 8 frames per
+group instead, to save about 4,500 flip-flops, and drops a close that finds
+the queue full, returning its pages and counting it in ``FRAMES_DROPPED``.
+With ``frame_ready`` held high the queue does not fill at line rate, so
+only a long stall of the packet processor drops frames this way.
+
+Resets and pages
+----------------
+
+When partition i is reset, by ``rst_n`` or by its soft reset, the top stops
+taking messages from it and drops its queued messages, its pending page
+requests and the page grants in flight to it. It then returns all pages
+that partition i owns, except pages in an output queue and pages of the
+frame being streamed. Pages in flight already belong to the port, so this
+return covers them. The streamer returns the streamed frame's pages itself
+after their last read, so each page is returned once. With the exclusion
+removed, the reassembly model finds the streamer reading a page that is
+already free. An ``rx_rst_n`` of pair i makes the parser
+abort both ports' frames and held fragments and return their pages with
+ordinary abort messages. The order of these events is given in the
+interface specification (Resets).
+
+
+Top
+===
+
+The top contains:
+
+- the burst buffer (``u_bbuf``) with a message queue per partition, a port
+  per bank, and per group a page manager with its free set, link, chain and
+  owner tables and output queue,
+- the streamer (``u_stream``),
+- the grant distribution (``u_grant``), which keeps upstream time, forwards
+  each grant to the partition of its port and drops grants for a pair that
+  is down or in reset,
+- the DBRu merge (``u_dbru``), which queues the partitions' reports and
+  sends them in arrival order,
+- the register port (``u_regs``) on reg_clk and its crossing into core_clk,
+- clock and reset control (``u_clkrst``) with the four pclk stop gates
+  (``u_gate0`` to ``u_gate3``) and the soft resets.
+
+The top's own logic is storage-heavy, so its area is estimated from its
+flip-flops, at about 35 um2 per cell on average, rather than from its cell
+count. The plan counted about 5,000 flip-flops. The first synthesis has
+9,800, mostly in the stream ring, the banks' input, side and capture
+registers, the page tables and the queues.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 30 34
+
+   * - Clock
+     - Period
+     - Source
+     - Sinks
+   * - ``core_clk``
+     - 8.695 ns
+     - west pin
+     - top logic, banks, the four stop gates
+   * - ``pclk0`` to ``pclk3``
+     - 8.695 ns
+     - generated at each stop gate's output
+     - partition ``pclk`` pin
+   * - ``rx_clk0`` to ``rx_clk3``
+     - 12.86 ns
+     - west pins, asynchronous
+     - partition ``rx_clk`` pin
+   * - ``reg_clk``
+     - 20 ns
+     - west pin, asynchronous
+     - register port at the top
+
+Each pclk is core_clk through a latch-based clock gate (``usrx_clkgate``,
+with a test enable) and stays synchronous to it. The top stops a pclk only
+through the stop handshake, in which the partition acknowledges when it is
+idle. Each ``rx_clk`` can stop at any phase when its pair powers down.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Reset
+     - Domain
+     - Synchronizer
+   * - ``rst_n``
+     - core_clk and all pclk domains
+     - at the top for core_clk, in each partition for pclk
+   * - soft reset i (``SOFT_RESET`` bit i)
+     - partition i's pclk domain
+     - in the partition, combined as ``rst_n & ~soft_rst``
+   * - ``rx_rst_n[i]``
+     - rx_clk domain of pair i
+     - in partition i
+   * - ``reg_rst_n``
+     - reg_clk
+     - at the top
+
+Each reset asserts asynchronously for its whole domain and is released
+synchronously by ``usrx_rst_sync``, which has two synchronizer flip-flops
+and one registered distribution stage. The buffer tree after the
+distribution stage is built so that the release reaches thousands of
+flip-flops within one cycle at the slow corner and still meets removal at
+the fast corner.
+
+A reset of another domain never clears part of a running domain
+asynchronously. Clearing the FIFO's read side while the scheduler pops it
+would give a mixed word that could fake a burst start. Instead each side
+takes the other side's raw reset input through a two-flop synchronizer
+(``usrx_sync2``) and applies it as a synchronous clear with an abort. The
+inputs are raw, never the other side's combined reset, because two sides
+that each waited for the other would not leave reset.
+
+==========================  =====================================  ==========================
+Taken by                    Raw input                              Use
+==========================  =====================================  ==========================
+rx_clk side of partition i  ``rst_n & ~soft_rst``                  ``core_down``
+pclk side of partition i    ``rx_rst_n``                           ``rx_down``
+top, core_clk               ``rx_rst_n[3:0]``                      grant filter
+==========================  =====================================  ==========================
+
+The chip asserts ``rx_rst_n[i]`` while pair i is powered down. The scheduler
+also closes an open burst when no word has arrived for
+``BURST_IDLE_TIMEOUT`` cycles, so a clock that stops before its reset
+leaves nothing open. What each reset clears, its minimum length and the
+order of overlapping resets are in the interface specification (Resets).
+
+The modes are ``func`` and ``shift``. In ``shift`` all clocks run at
+25 MHz (40 ns), ``scan_en`` and ``test_mode`` are 1, the clock gates are
+enabled through their test pins (``test_mode`` for the stop gates,
+``scan_en`` for the gates that synthesis infers for registers sharing an
+enable), the reset synchronizers are bypassed after their last stage, and
+the soft and cross-domain resets are held off. A scan
+chain stays within one asynchronous domain, crosses between core_clk and a
+pclk only through a lockup latch, and does not end on the first stage of a
+synchronizer.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The block is a strip of 5:1 with its long edges north and south. Its height
+is set by the neighbours on both long edges and does not change after RTL
+freeze. From west to east the strip holds ``u_part0``, ``u_part1``, the top
+region, ``u_part2`` and ``u_part3``. The two east partitions are mirrored
+(MY), so every partition's interface edge faces the top region at the same
+height in both orientations.
+
+The outer partitions reach the top through their inner neighbours. Each
+partition carries a feedthrough of its whole interface (buffers only) from
+its outer edge to its inner edge, and in ``u_part0`` and ``u_part3`` the
+outer side is tied off at the top. This keeps the channels narrow and the
+longest write path to about a partition's width plus the top region's
+(2.7 mm in the plan's estimate, 3.6 mm after the first synthesis).
+
+Partition core
+--------------
+
+Starting utilization is the standard-cell area of the netlist entering
+floorplanning (scan flip-flops in, before buffering) over the core area less
+the macro footprints. The partitions start at 52%, so a partition's core
+area is ::
+
+    A_core = A_cells / 0.52 + 3 x 702.83 um x 136.97 um
+           = A_cells / 0.52 + 0.289 mm2
+
+The plan's first estimate took 17,000 cells at about 21 um2 each, assuming
+a fifth of them scan flip-flops of about 64 um2 (``sg13g2_sdfrbpq_1`` is
+16.8 um x 3.78 um) and the rest 10 um2 on average. That gave A_cells =
+0.357 mm2 and A_core = 0.98 mm2.
+
+The first synthesis replaces it. An RTL snapshot at ``CHIEN_WIDTH`` 8 gave
+62,272 cells with 1.363 mm2 of cell area (buffers removed, scan flip-flops
+in), so A_core = 1.363 / 0.52 + 0.289 = 2.91 mm2, three times the estimate.
+The figures below follow this synthesis. They are derived again from the
+synthesis at RTL freeze, when the outline enters the limits as a die area
+goal.
+
+Inside a partition, drawn with its outer edge west, the three SRAMs sit
+flush with the outer core edge. The context memory is at the north edge
+with its pins down, over the solver band, and the two codeword buffer
+halves face each other around the codeword band (``u_cwbuf_hi`` R0 with its
+pins down, ``u_cwbuf_lo`` MX with its pins up). Each SRAM has a 5 um
+keep-out. The front ends sit along the south edge with the SerDes pins
+under the SRAM column, and the parser and interface along the inner edge.
+
+The interface pins on the inner edge form two clusters at the heights of
+the top region's two logic bands. The lower cluster takes the outputs and
+control (``buf_*``, ``page_*``, ``dbru_*``, ``stop_*``, ``soft_rst``, 136
+bits), the upper one ``grant_*``, ``up_time`` and ``reg_*`` (155 bits).
+Each bit X takes two 0.42 um slots, X on Metal3 and ``fti_X`` on Metal5
+above it, and ``fto_X`` sits on the outer edge at the same height on
+Metal3. A partition's X therefore meets its neighbour's ``fto_X`` straight
+across the channel, and mirroring keeps every height.
+
+Top region and spine
+--------------------
+
+The top region holds the eight banks (784.48 um x 191.34 um each) in two
+columns of four rows, each row facing a logic band. From south to north
+there is a row at the south edge with pins up, band A, two rows back to
+back, band B, and a row at the north edge with pins down. Each group's four
+banks face one band. A logic spine between the two columns joins the bands
+and leads to the north-edge ports. The bands and the spine are the top's
+placement region, not channels.
+
+The banks block Metal1 to Metal4, so all vertical routes through the region
+run in the spine, on Metal2 and Metal4 at a 0.42 um pitch. We size the
+spine from its crossings, not from its cells. The worst cut is through the
+middle rows, which carries
+
+- one group's 256 read bits on their way to the streamer,
+- the buffer messages and page supply of the two partitions whose group
+  faces the other band (2 x 97 signals),
+- the north-edge ports (394 pins).
+
+These 844 signals need 844 x 0.42 um / (2 layers x 0.7) = 253 um, using 70%
+of the tracks, so the spine must be at least about 250 um wide. Horizontal
+routes may cross the banks on Metal5 between the grid straps.
+
+Strip
+-----
+
+Channels are the gaps between two hard blocks of the row and between a
+block and the die edge. Six of them cross the row (one at each end and four
+between the blocks) and one runs along each long edge. With channel width
+c, top region width w_t and partition width w, the row height h is shared
+by the partitions and the top region ::
+
+    W = 4 w + w_t + 6 c,  H = h + 2 c,  W = 5 H,  w h = A_core
+
+The widths are also rounded so that a partition plus a channel, and the top
+region plus a channel, are whole numbers of TopMetal1 strap pitches
+(75.6 um). The top's straps then land on every partition's straps. The
+plan's estimate used c = 40 um, a 1.84 mm top region and no rounding. For
+the first synthesis we take c = 30.24 um, the top region as 25 pitches less
+a channel (1,859.76 um, which widens the spine to 290.8 um) and the
+partition as 23 pitches less a channel (1,708.56 um). The results are
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Item
+     - Plan estimate
+     - First synthesis
+   * - partition core area
+     - 0.98 mm2
+     - 2.91 mm2
+   * - partition (w x h)
+     - about 0.91 x 1.07 mm
+     - 1,708.56 x 1,714.62 um
+   * - top region (w x h)
+     - about 1.84 x 1.07 mm
+     - 1,859.76 x 1,714.62 um
+   * - logic bands A and B
+     - about 130 um each
+     - 500.2 um each
+   * - top placement region
+     - about 0.68 mm2
+     - 2.07 mm2
+   * - top's own cell area
+     - 0.35 mm2
+     - 0.89 mm2
+   * - strip (W x H)
+     - about 5.73 x 1.15 mm
+     - 8,875.44 x 1,775.1 um
+   * - partition start utilization
+     - 52%
+     - 52.3%
+
+Channels
+--------
+
+The channels carry the west-edge clocks, resets and register port to the
+centre, ``rx_clk`` and scan to each partition, and the SerDes input buffers.
+The widest load is the 119 signals that run from the west pins past
+``u_part0`` and ``u_part1`` to the top region: the register port (83), the
+clocks and resets of the top and of the east pairs (12), and the scan ports
+of the top and of ``u_part2`` and ``u_part3`` (24). On Metal3 and Metal5 at
+0.48 um with 70% of the tracks used they would need 41 um in one channel, so
+the register port runs in the north channel and the clocks, resets and scan
+in the south channel, about 29 um and 12 um. The south channel also holds the
+SerDes input buffers, a few rows of 3.78 um. Channels of 30.24 um carry both
+and stay within the 40 um limit.
+
+Power grid
+----------
+
+Signals use Metal1 to Metal5 at both levels. The grid is Metal5
+(horizontal) and TopMetal1 (vertical), and TopMetal2 belongs to the chip.
+Each partition's TopMetal1 straps are its supply pins, 2.2 um wide at a
+75.6 um pitch, with VDD on the partition's vertical centre line and VSS
+half a pitch away. Being symmetric about the centre line and on the top's
+pitch, they meet the top's straps in both orientations. Every SRAM gets
+Metal5 straps, 2 um wide at a 20 um pitch, across its Metal4 supply pins
+(``VDD!``, ``VDDARRAY!`` and ``VSS!``), joined to TopMetal1.
+
+The requirements allow a static drop of 3% per rail. The drops of the two
+levels add, because a partition's cells see the top's drop at its straps
+plus their own. The specification splits the limit evenly, 1.5% to the top
+(from the chip's TopMetal2 to a partition's straps) and 1.5% to the
+partition (from its straps to its cells), about 18 mV each at the nominal
+1.2 V.
+
+
+Clock trees
+===========
+
+The core_clk tree is built by our own clock script. Its trunk runs from the
+west pin to the centre of the strip, and balanced branches reach the bank
+array and the four stop gates. Each gate is placed at its partition's
+``pclk`` pin. The top's tree is balanced against each partition's own
+insertion delay, which is read from the partition's run.
+
+================  ==========  =====================================
+Clock             Insertion   Skew
+================  ==========  =====================================
+core_clk, pclk    5.1 ns      0.8 ns across the hierarchy
+rx_clk            4.6 ns      0.6 ns
+================  ==========  =====================================
+
+Each ``rx_clk<i>`` is routed from its west pin through the channels to
+partition i, where the partition's own tree takes over. The skew targets
+cover both levels together, so our scripts measure insertion and skew on
+the flat design. reg_clk reaches only the register port and has no target
+of its own beyond timing closure.
+
+
+Timing budgets
+==============
+
+Setup is checked at the slow corner with 5% OCV and a clock uncertainty of
+3% of each period, with scan flip-flops and clock gates in. Hold has 50 ps
+of uncertainty at the slow and fast corners.
+
+The SRAM paths are the tightest. The bank's 6.7 ns clock to output leaves
+8.695 - 0.261 - 6.7 = 1.73 ns for the wire to the capture flip-flop and its
+setup, which is why that flip-flop sits at the pins. The 2P macros leave
+about 2.8 ns.
+
+Top ports
+---------
+
+Budgets count from the mean clock arrival at the registers, with an
+``sg13g2_buf_4`` driver and a 10 fF load.
+
+=====  ==========================================  ===========  ===========================
+Edge   Ports                                       Clock        Budget
+=====  ==========================================  ===========  ===========================
+south  ``serdes_word_N``, ``serdes_strobe_N``      rx_clk(N/2)  input 5.1 ns max, 0.4 ns min
+north  ``grant_*``, ``dbru_*``, ``frame_*``        core_clk     3.9 ns in and out
+west   ``cpu_*``                                   reg_clk      11 ns in and out
+=====  ==========================================  ===========  ===========================
+
+Partition ports
+---------------
+
+The partition's interface ports are registered on both sides, so each path
+between the levels runs from a flip-flop to a flip-flop within one pclk
+cycle. Both positions of the hardened block share one set of constraints,
+so the budgets are set for the outer position. There, a signal between
+``u_part0`` and the top also crosses two channels and the feedthrough of
+``u_part1``.
+
+We give the partition's side of the path the same 3.9 ns that the top gives
+the chip at its north edge, and share it between the outer partition's own
+logic, the two channels and the inner partition's feedthrough. The top
+region keeps the rest of the cycle less a reserve for skew between the two
+levels' clock trees.
+
+=====================================================  ===========
+Segment of the cycle (8.695 ns less 3%, 8.434 ns)      Budget (ns)
+=====================================================  ===========
+partition, register to inner-edge pin or back          2.3
+channel between the two partitions                     0.1
+feedthrough of the inner partition, pin to pin         1.4
+channel into the top region                            0.1
+reserve for skew between the levels' trees             0.4
+top region, pin to register or back                    4.134
+=====================================================  ===========
+
+The partition's constraints follow from the table, all against the mean
+pclk arrival and with 0 ns as the minimum.
+
+- Own interface inputs and outputs: 8.434 - 2.3 = 6.134 ns.
+- Feedthrough towards the outer partition: ``fti_`` inputs 4.134 + 0.4 +
+  0.1 = 4.634 ns and ``fto_`` outputs 0.1 + 2.3 = 2.4 ns, which leaves
+  1.4 ns from pin to pin. The direction from the outer partition is the
+  mirror image.
+- SerDes inputs: 5.5 ns maximum (the top's 5.1 ns plus 0.4 ns for its input
+  buffer and the south channel) and 0.4 ns minimum, against rx_clk.
+
+The top's 4.134 ns is a budget for its implementation. The top's own timing
+uses the partition's Liberty view instead, and flat timing across both
+levels is checked by our own script.

@@ -1,0 +1,278 @@
+================================
+Vignemale-USRX verification plan
+================================
+
+We verify the receiver against the interface specification with a
+self-checking top-level testbench driven by cases from a Python reference
+model. Unit benches, two Murphi models and our own scripts cover what the
+top-level runs reach poorly. The installed ``signoff`` command judges the
+result, and this plan lists only what we supply to it. It claims no test
+result, and an item that is not written yet is marked as planned.
+
+
+Reference model and cases
+=========================
+
+The reference model (``model/``, Python) is written from the interface
+specification, before and apart from the RTL. It builds each burst bit by
+bit (XGTC framing, HEC, CRC-8, BIP, RS encoding, scrambling, delimiter at a
+chosen offset) and predicts the frames, DBRu reports and counters that the
+block must produce. ``python3 model/gen_cases.py`` writes each case into
+``tests/cases/<case>/`` as plain hex files that the bench reads with
+``$readmemh``.
+
+Times in a case are core_clk cycles from case cycle 0, after the initial
+reset and setup writes. Each file begins with a comment line and a header
+record holding its count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - File
+     - Content
+   * - ``case.hex``
+     - fixed fields: stimulus end, drain limit, clock periods, flags,
+       expected totals
+   * - ``grants.hex``
+     - grants and frame marks, each with the cycle to present it
+   * - ``line0.hex`` to ``line7.hex``
+     - bursts of global port N: start cycle, word count, kind, and the words
+       to drive with the strobe high
+   * - ``frames0.hex`` to ``frames7.hex``
+     - expected frames of port N, a header line and the data lines each,
+       with a may-lose flag
+   * - ``dbru.hex``
+     - expected DBRu reports, with a may-lose flag
+   * - ``regs.hex``
+     - register writes and read checks, with the cycle to issue them
+   * - ``events.hex``
+     - resets and clock stops, each with its window
+
+The bench compares each port's frames in order. A may-lose frame that
+differs from the frame that came out is skipped, a must-arrive frame that
+differs fails the run, and each frame that comes out must match one
+record. At the end all expected frames left over must be may-lose. DBRu
+reports are matched the same way per port. The model flags a port's frames
+and reports as may-lose when any of their bytes or their grant falls into an
+event's window widened by its margins (460 cycles before it and 2 us after
+a restart). All later frames must arrive.
+
+The generator places each delimiter 0 to 3 cycles after mark + T and none
+within 64 cycles before a mark. It does not compare the data of
+uncorrectable codewords and flags the later frames of their bursts as
+may-lose. It sends a mark after each ``rst_n`` before any grant, and lets
+no SDU of a disturbed port span an event's window. Marks may come after
+fewer than 14,375 cycles, so that a run covers several frames.
+
+
+Top-level testbench
+===================
+
+The testbench (``tb/usrx_tb.sv``) is written from the specification by
+someone other than the RTL's author. It drives the SerDes lanes on their own
+rx_clk, presents grants and marks, runs the register port's handshake on
+reg_clk, and applies the resets and clock stops of ``events.hex`` inside
+their windows. It checks the frame and DBRu streams, reads back the
+counters and registers that the case lists, and asserts the rules of the
+interface specification that can be seen at the ports in each cycle, such
+as that no port takes a transfer while the logic behind it is in reset and
+that ``cpu_ack`` and ``grant_ready`` meet their bounds. The bench does not
+reach inside the design. The reassembly protocol and the top's write
+queues are checked through their effects (exact frames, FREE_PAGES back to
+56 in each group, counters), and directly by assertions in the RTL and by
+the unit benches.
+
+Each run is selected by a plusarg and prints its verdict. The saturation run
+also prints ``FIGURE codeword_cycles``, the mean pclk cycles per decoded
+codeword with the input saturated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 58 14
+
+   * - Run
+     - Case
+     - What it covers
+     - Status
+   * - workload
+     - workload
+     - all eight ports at line rate with 70, 100, 1,518 and 2,000-byte
+       frames, up to two held fragments per port (held parts of up to 768
+       bytes), idle XGEM frames,
+       DBRu, PLOAMu, 1 to 8 errors per codeword, and one early mark with
+       grants before it. No frame may be lost. Gives the activity for power
+     - planned
+   * - saturation
+     - saturate
+     - every rx_clk at 8.6 ns and back-to-back bursts on all ports with
+       all partitions in phase, so that a pair brings a codeword about
+       every 31.6 cycles, faster than the decoder. Prints the codeword
+       figure, whose limit is 42
+     - planned
+   * - reset_core
+     - resets
+     - ``rst_n`` alone in mid-traffic, and a grant and a register access in
+       the first cycle after it
+     - planned
+   * - reset_soft
+     - resets
+     - a soft reset with fragments held, a close queued and a frame of the
+       partition being streamed, then FREE_PAGES and later frames, and an
+       access in the first cycle after
+     - planned
+   * - reset_rx
+     - resets
+     - ``rx_rst_n`` alone in mid-burst with fragments held, then the pair's
+       later bursts
+     - planned
+   * - reset_reg
+     - resets
+     - ``reg_rst_n`` in each cycle of a register access, and an access in
+       the first cycle after
+     - planned
+   * - reset_all
+     - resets_all
+     - all resets together and each alone at its minimum length, from a
+       random state and in each cycle of a transfer between clocks
+     - planned
+   * - stop_restart
+     - stop_restart
+     - each rx_clk and each pclk stopped and restarted once at random
+       during the workload. The other ports must match bit for bit and the
+       restarted pair must serve every grant from 2 us after its restart
+       request
+     - planned
+   * - stop_race
+     - fragments
+     - grants made in the bench (with no burst, so they go stale) at -4 to
+       +15 cycles from the STOP_ENABLE write, and partition register reads
+       0 to 11 reg_clk cycles after it, then the fragments case with
+       STOP_ENABLE set for all partitions, so stops are requested while
+       fragments are held
+     - planned
+   * - errors
+     - errors
+     - uncorrectable codewords (one holding a frame end), burst and XGEM HEC
+       errors, a wrong seed, missing and stale grants, a spurious strobe, a
+       truncated burst, a DBRu CRC error and an ONU-ID mismatch, with their
+       counters
+     - planned
+   * - fragments
+     - fragments
+     - five ONUs fragmenting on one port, time-out, oversize, and frames of
+       257, 264, 513 and 520 bytes back to back
+     - planned
+   * - frame_marks
+     - frame_mark
+     - grants for bursts early in a frame presented before the frame's
+       mark, on all ports
+     - planned
+
+The same runs are simulated on the synthesized and the final netlists of
+both levels by the sign-off command. A run that cannot start fails.
+
+
+Unit benches
+============
+
+Each unit's author keeps a small self-checking bench beside it, for the
+cases that are hard to reach from the top.
+
+==========================  ====================================================
+Bench                       Focus
+==========================  ====================================================
+``tests/unit/frontend/``    delimiter at all 32 offsets, FIFO crossing at random
+                            clock ratios, time pairing and the scheduler's
+                            truncation rules, register slave, stop handshake
+``tests/unit/decoder/``     RS decoding with 0 to 8 errors and with 9 or
+                            more, both ports interleaved, widths 6 to 10
+``tests/unit/parser/``      headers, HEC, CRC-8, BIP, fragments, time-out,
+                            context swap, message queue overflow
+``tests/unit/top/``         bank arbitration, free lists and quotas, the soft
+                            reset sequence, streamer, DBRu merge, register port
+==========================  ====================================================
+
+The four unit benches are written, and each records its own results.
+Assertions in the RTL, such as the overflow check of the top's message
+queues and the check that no page is returned twice, run in every
+simulation of the RTL.
+
+
+Protocol models
+===============
+
+Two small Murphi models check the protocols before their RTL is written,
+at the smallest size at which requests collide. ``make model`` builds them
+with rumur and runs each one outside CI, together with a variant that has
+its fix removed and must fail. A model that runs past five minutes is cut
+down.
+
+The reassembly model (``murphi/reassembly.m``) has two ports, one in each
+partition of a group, four pages, frames of up to two pages, message queues
+of two at the top, two spare pages and a quota of three pages per port. The
+ports request pages, start, extend, hold, continue, close and abort frames,
+the top takes their messages and grants pages, the streamer reads closed
+frames and returns their pages, and a partition reset can strike at any
+point. A message that the top does not expect is an error, as is a page
+returned twice or read while free. Its invariants say that no page leaks
+and that no port exceeds its quota. The variant without the exclusion of
+the streamed frame's pages from the reset return must fail, since the
+streamer then reads a free page (review row 22).
+
+The context-swap model (``murphi/context_swap.m``) follows the parser's swap
+cycle by cycle. The decoder delivers codewords of either port with a hint
+of the next port, and the parser prefetches the hinted port's saved
+context, writes the active one back in the first idle cycle and swaps in
+the second. Each data word must see its port's latest context. The
+variant without the same-port bypass must fail, since a word is then
+parsed with a stale context when two codewords in a row belong to one
+port. The parser's RTL swaps by a plain exchange of its two context
+registers, which keeps no fetched copy that could go stale.
+
+The rules these models settled are written into the specification. Each
+counterexample becomes a case for the bench, a reset during a streamed
+frame for reset_soft and two codewords of one port in a row for the
+saturation run. What each model leaves out of the design is listed here
+once the models are final.
+
+
+Mutants and coverage
+====================
+
+The sign-off command inserts mutants into the RTL and runs the bench
+against them. Mutants run from the first landing whose bench passes, and a
+surviving mutant gets a better test. Code coverage of the bench runs is
+collected from RTL freeze on.
+
+
+Own scripts
+===========
+
+These scripts cover what the sign-off command does not measure. They are
+all planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Script
+     - Check
+   * - scan shift simulation
+     - shifts a pattern through each of the 20 chains of the final netlist
+       in mode ``shift`` and checks its length and content
+   * - four-state reset simulation
+     - a short Icarus simulation of the netlist in which no control output
+       (valid, ready, acknowledge, stop) is unknown after the resets
+   * - flat timing
+     - reads each level's final netlist and parasitics at each corner and
+       mode, times the whole strip, and measures insertion and skew of
+       core_clk, pclk and rx_clk across the hierarchy
+   * - floorplan check
+     - holds the placed design to the floorplan targets: utilization,
+       outline 5:1, channels of at most 40 um, keep-outs, pin sides, macro
+       orientation, scan chains and routing layers
+
+The floorplan check runs in CI with the flow through global placement. A
+target that a script cannot measure counts as failed, and each miss stands
+in ``signoff/pending`` with its figure until it is met.

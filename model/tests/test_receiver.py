@@ -1,0 +1,53 @@
+import random
+import unittest
+
+from model import line, scrambler, xgtc
+from model.receiver import EVENT_INDEX, Burst, Grant, PortModel, UpstreamTime
+
+
+def send(frames, codewords=2, seed=0x123, grant_seed=None, errors=(), dbru=0xABCDEF):
+    body = xgtc.build_burst(codewords, 5, 0, None, dbru, frames)
+    state = scrambler.preset(5, 0x401, 600, seed)
+    coded = bytearray(scrambler.scramble(xgtc.fec_encode(body), state))
+    for position in errors:
+        coded[position] ^= 0x3C
+    words = line.encode(bytes(coded), 7)
+    burst = Burst(0, 0, 600, words)
+    grant = Grant(300, 0, 0, 600, 0x401, codewords, True, 5, seed if grant_seed is None else grant_seed)
+    model = PortModel(0, 12860)
+    model.run([burst], [grant], UpstreamTime([(0, 0)]), 3000)
+    return model
+
+
+class ReceiverTest(unittest.TestCase):
+    def setUp(self):
+        self.random = random.Random(11)
+
+    def payload(self, length):
+        return bytes(self.random.randrange(256) for _ in range(length))
+
+    def test_clean_burst(self):
+        first, second = self.payload(100), self.payload(257)
+        model = send([xgtc.XgemFrame(0x101, first), xgtc.XgemFrame(0x102, second)])
+        self.assertEqual([(frame.port_id, frame.data) for frame in model.frames],
+                         [(0x101, first), (0x102, second)])
+        self.assertEqual([report.report for report in model.reports], [0xABCDEF])
+        self.assertEqual(model.counters[EVENT_INDEX["BURST_PAIRED"]], 1)
+        self.assertEqual(model.counters[EVENT_INDEX["BIP_ERR"]], 0)
+
+    def test_corrected_errors(self):
+        data = self.payload(300)
+        model = send([xgtc.XgemFrame(0x101, data)], errors=range(10, 18))
+        self.assertEqual(model.frames[0].data, data)
+        self.assertEqual(model.counters[EVENT_INDEX["SYMBOLS_CORRECTED"]], 8)
+
+    def test_uncorrectable_frame_is_aborted(self):
+        model = send([xgtc.XgemFrame(0x101, self.payload(100))], errors=range(20, 29))
+        self.assertEqual(model.frames, [])
+        self.assertEqual(model.counters[EVENT_INDEX["CW_UNCORRECTABLE"]], 1)
+        self.assertEqual(model.counters[EVENT_INDEX["FRAMES_ABORTED"]], 1)
+
+    def test_wrong_seed_loses_the_frames(self):
+        model = send([xgtc.XgemFrame(0x101, self.payload(300))], grant_seed=0x124)
+        self.assertEqual(model.frames, [])
+        self.assertEqual(model.counters[EVENT_INDEX["CW_UNCORRECTABLE"]], 2)
