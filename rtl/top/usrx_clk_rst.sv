@@ -30,6 +30,7 @@ module usrx_clk_rst (
   output logic [3:0] stop_req,
   output logic [3:0] soft_rst,
   output logic [3:0] part_mask,
+  output logic [3:0] part_hold,
   output logic [3:0] part_ready,
   output logic [3:0] scan_req,
   output logic [3:0] clock_on
@@ -123,6 +124,7 @@ module usrx_clk_rst (
     for (int i = 0; i < 4; i++) begin
       seq_normal[i] = (seq_state[i] == SEQ_NORMAL);
       part_mask[i] = !seq_normal[i];
+      part_hold[i] = (seq_state[i] == SEQ_MASK) || (seq_state[i] == SEQ_SCAN) || (seq_state[i] == SEQ_HOLD);
       scan_req[i] = (seq_state[i] == SEQ_SCAN);
     end
   end

@@ -576,6 +576,7 @@ module usrx_top (
   logic [3:0] scan_req;
   logic [3:0] scan_done;
   logic [3:0] part_mask;
+  logic [3:0] part_hold;
   logic [3:0] part_ready;
   logic [3:0] clock_on;
 
@@ -604,18 +605,21 @@ module usrx_top (
     .stop_req(to_stop_req),
     .soft_rst(to_soft_rst),
     .part_mask(part_mask),
+    .part_hold(part_hold),
     .part_ready(part_ready),
     .scan_req(scan_req),
     .clock_on(clock_on)
   );
 
-  // Every partition output is registered here first. While a partition is masked for its reset,
-  // these registers take zeros, so that nothing half-cleared by the reset reaches the buffer. A pulse
+  // Every partition output is registered here first. From the mask before a soft reset until the
+  // reset is released, these registers take zeros, so that nothing half-cleared by the reset reaches
+  // the buffer. The partition's own reset holds its outputs at zero while it comes out of reset, so
+  // page requests are taken again from the release on and wait until the partition is ready. A pulse
   // counts only if pclk had an edge to launch it, because a stopped partition holds its outputs.
   logic [3:0] clock_ran;
   logic [3:0] take;
 
-  assign take = ~part_mask & clock_ran;
+  assign take = ~part_hold & clock_ran;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -684,7 +688,7 @@ module usrx_top (
     .page_valid(to_page_valid),
     .page_port(to_page_port),
     .page_num(to_page_num),
-    .part_flush(part_mask),
+    .part_flush(part_hold),
     .part_quiet(part_quiet),
     .scan_req(scan_req),
     .scan_done(scan_done),
