@@ -179,12 +179,11 @@ module usrx_syndrome
 
   assign busy = in_valid || (|port_open) || (|hold_valid) || done_valid;
 
-`ifndef SYNTHESIS
   // A port's result must be drained before its next codeword ends.
-  always @(posedge clk) begin
-    if (in_valid && in_last)
+  always_ff @(posedge clk) begin
+    if (rst_n && in_valid && in_last) begin
       assert (!hold_valid[in_port]);
+    end
   end
-`endif
 
 endmodule

@@ -99,7 +99,7 @@ module usrx_msg_queue
 
   // The partition is never back-pressured, so a push into a full queue loses a message.
   always_ff @(posedge clk) begin
-    if (in_valid && !pop && !flush) begin
+    if (rst_n && in_valid && !pop && !flush) begin
       assert (count != DEPTH[PTR_BITS:0])
         else $error("usrx_msg_queue: message queue overflow, buffer message lost");
     end

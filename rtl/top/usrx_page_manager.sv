@@ -4,10 +4,13 @@
 // whole chain in one cycle. A CLOSE marks the chain closed and queues the frame; an ABORT, a CLOSE
 // that finds the output queue full, and a partition reset mark pages for return, and a drain frees
 // them one a cycle. The streamer returns the pages of closed frames itself.
+// The output queue has one entry per page, and every queued frame holds at least one page, so a CLOSE
+// never finds it full. The stream falls behind the input while a long frame is read from a group whose
+// banks also take writes, and at line rate up to 42 frames wait in one group.
 module usrx_page_manager
   import usrx_pkg::*;
 #(
-  parameter int OQ_DEPTH = 8
+  parameter int OQ_DEPTH = 64
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -270,7 +273,7 @@ module usrx_page_manager
 
   // every page returns exactly once
   always_ff @(posedge clk) begin
-    if (ret_valid) begin
+    if (rst_n && ret_valid) begin
       assert (!free_set[ret_page] && closed[ret_page] && !returning[ret_page])
         else $error("usrx_page_manager: streamer returned a page that is free, open or being returned");
     end

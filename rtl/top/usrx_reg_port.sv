@@ -221,7 +221,6 @@ module usrx_reg_port (
       core_state <= CORE_IDLE;
       core_ack <= 1'b0;
       core_busy <= 1'b0;
-      core_rdata <= '0;
       target <= '0;
       soft_reset <= '0;
       stop_enable <= '0;
@@ -237,7 +236,6 @@ module usrx_reg_port (
           if (req_seen) begin
             core_busy <= 1'b1;
             target <= 2'(held_space[1:0] - 2'd1);
-            core_rdata <= '0;
             if (top_access) begin
               core_state <= CORE_ACK;
               core_ack <= 1'b1;
@@ -251,8 +249,6 @@ module usrx_reg_port (
                 if (index == 8'h04) begin
                   page_quota <= held_wdata[5:0];
                 end
-              end else begin
-                core_rdata <= top_rdata;
               end
             end else if (part_access) begin
               core_state <= CORE_WAKE;
@@ -278,7 +274,6 @@ module usrx_reg_port (
           if (reg_ack[target]) begin
             core_state <= CORE_ACK;
             core_ack <= 1'b1;
-            core_rdata <= held_wr ? 32'd0 : reg_rdata[target];
           end else if (part_mask[target]) begin
             core_state <= CORE_ACK;
             core_ack <= 1'b1;
@@ -295,6 +290,16 @@ module usrx_reg_port (
           core_state <= CORE_IDLE;
         end
       endcase
+    end
+  end
+
+  // An acknowledge can already be on its way to reg_clk when rst_n asserts, and the reg_clk side then
+  // takes the read data during the reset. So the read data has no reset and holds its value.
+  always_ff @(posedge core_clk) begin
+    if (core_state == CORE_IDLE && req_seen) begin
+      core_rdata <= (top_access && !held_wr) ? top_rdata : 32'd0;
+    end else if (core_state == CORE_WAIT && reg_ack[target]) begin
+      core_rdata <= held_wr ? 32'd0 : reg_rdata[target];
     end
   end
 

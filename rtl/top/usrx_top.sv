@@ -672,6 +672,13 @@ module usrx_top (
   logic [1:0][1:0] frame_dropped;
   logic frame_done;
 
+  // Pages are granted whenever pclk runs, also while a stop is requested, because the partition may
+  // still be parsing and asks for pages before it can acknowledge. It acknowledges only with its pools
+  // full and no request open, so no grant is in flight once stop_ack is seen and the gate closes.
+  logic [3:0] page_open;
+
+  assign page_open = ~part_mask & clock_on & ~in_stop_ack;
+
   usrx_burst_buffer u_bbuf (
     .clk(core_clk),
     .rst_n(core_rst_n),
@@ -684,7 +691,7 @@ module usrx_top (
     .buf_mask(in_buf_mask),
     .buf_data(in_buf_data),
     .page_req(in_page_req),
-    .part_open(part_ready),
+    .part_open(page_open),
     .page_valid(to_page_valid),
     .page_port(to_page_port),
     .page_num(to_page_num),
