@@ -215,7 +215,8 @@ module usrx_parser
   );
 
   // frame stage
-  logic [5:0] message_count;
+  logic [4:0] message_count;
+  logic message_room;
   logic close_valid;
   logic close_port;
   logic [1:0] close_op;
@@ -274,7 +275,7 @@ module usrx_parser
     .pg_num0(pg_num0),
     .pg_num1(pg_num1),
     .pg_take(pg_take),
-    .message_count(message_count),
+    .message_room(message_room),
     .close_valid(close_valid),
     .close_port(close_port),
     .close_op(close_op),
@@ -333,11 +334,18 @@ module usrx_parser
 
   // message queue, ended frames go after the aligner's messages of the same cycle
   logic [2:0] aligner_count;
+  logic [4:0] message_load;
   logic [3:0] push_valid;
   logic [3:0][85:0] push_message;
 
+  // The load counts the queue, the aligner's output and, at one message per flag, the word in the aligner.
+  // A word adds at most three to it and a close one, and above a load of 6 the queue pops every cycle, so
+  // writing up to a load of 14 and closing up to 10 never needs more than 16 entries. Closes give way to
+  // writes, because a write that finds no room aborts its frame, while a close only waits.
   assign aligner_count = 3'(m_valid[0]) + 3'(m_valid[1]) + 3'(m_valid[2]);
-  assign close_pop = close_valid && ({1'b0, message_count} + 7'(aligner_count) + 7'd1 <= 7'd32);
+  assign message_load = message_count + 5'(aligner_count) + 5'(a_valid) + 5'(a_link) + 5'(a_flush);
+  assign message_room = (message_load <= 5'd14);
+  assign close_pop = close_valid && (message_load <= 5'd10);
   assign push_valid = {close_pop, m_valid};
   assign push_message = {{close_op, close_port, close_page, 5'd0, 8'd0, close_data}, m_message};
 
@@ -364,7 +372,7 @@ module usrx_parser
       ev_port1 <= '0;
     end else begin
       parser_idle <= !in_valid && !in_cs_valid && !in_bi_valid && !f_valid && !f_cs_valid && !field_busy
-                  && !frame_busy && !aligner_pending && (message_count == 6'd0) && !pm_valid
+                  && !frame_busy && !aligner_pending && (message_count == 5'd0) && !pm_valid
                   && (held_any == 2'b00) && !(down && !purged);
       ev_port0 <= frame_events0 | (f_port ? 32'd0 : f_events);
       ev_port1 <= frame_events1 | (f_port ? f_events : 32'd0);

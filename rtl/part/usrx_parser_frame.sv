@@ -47,8 +47,8 @@ module usrx_parser_frame
   input  logic [5:0] pg_num1,
   output logic [1:0] pg_take,
 
-  // message queue fill, and the ended-frame queue head
-  input  logic [5:0] message_count,
+  // message queue room, and the ended-frame queue head
+  input  logic message_room,
   output logic close_valid,
   output logic close_port,
   output logic [1:0] close_op,
@@ -83,9 +83,6 @@ module usrx_parser_frame
   output logic busy
 );
 
-  // Stop writing a frame when the message queue holds more than this, so that the three messages a word
-  // can make, two words in flight and a close per cycle always fit in its 32 entries.
-  localparam logic [5:0] MESSAGE_LIMIT = 6'd20;
   localparam logic [11:0] MAX_LENGTH = 12'(MAX_SDU_BYTES);
 
   typedef struct packed {
@@ -346,7 +343,7 @@ module usrx_parser_frame
         if (new_length > MAX_LENGTH) begin
           kill = 1'b1;
           events[EV_FRAMES_OVERSIZE] = 1'b1;
-        end else if (message_count > MESSAGE_LIMIT) begin
+        end else if (!message_room) begin
           kill = 1'b1;
           events[EV_MSG_OVERFLOW] = 1'b1;
         end else if (page_change && (!pg_avail[f_port] || pg_take[f_port])) begin

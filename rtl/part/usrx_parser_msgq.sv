@@ -1,12 +1,14 @@
-// Buffer message queue, 32 entries in four banks so that four messages can enter in one cycle.
-// The head leaves every cycle, since the top never holds the partition's messages back.
+// Buffer message queue of 16 entries in four banks of four, so that up to four messages enter in one cycle.
+// The k-th valid message of a cycle goes to bank (write pointer + k) mod 4, so every bank takes at most one
+// message a cycle and every entry is loaded from its bank alone. The head leaves every cycle, since the top
+// never holds the partition's messages back.
 module usrx_parser_msgq (
   input  logic clk,
   input  logic rst_n,
 
   input  logic [3:0] push_valid,
   input  logic [3:0][85:0] push_message,
-  output logic [5:0] count,
+  output logic [4:0] count,
 
   output logic pm_valid,
   output logic [1:0] pm_op,
@@ -17,23 +19,64 @@ module usrx_parser_msgq (
   output logic [63:0] pm_data
 );
 
-  logic [85:0] bank [4][8];
-  logic [4:0] write_pointer;
-  logic [4:0] read_pointer;
-  logic [3:0][4:0] slot_pointer;
+  localparam int BANKS = 4;
+  localparam int ROWS = 4;
+
+  // entry {row, bank} holds slot {row, bank}
+  logic [BANKS*ROWS-1:0][85:0] storage;
+  logic [3:0] write_pointer;
+  logic [3:0] read_pointer;
+  logic [3:0][1:0] rank;
   logic [2:0] push_count;
 
-  // place of each pushed message, counted over the valid ones before it
+  // rank of each message among the valid ones
   always_comb begin
     push_count = '0;
     for (int k = 0; k < 4; k++) begin
-      slot_pointer[k] = write_pointer + 5'(push_count);
+      rank[k] = push_count[1:0];
       push_count = push_count + 3'(push_valid[k]);
     end
   end
 
+  // input crossbar
+  logic [BANKS-1:0] bank_write;
+  logic [BANKS-1:0][85:0] bank_message;
+  logic [BANKS-1:0][1:0] bank_row;
+  logic [BANKS-1:0][1:0] bank_rank;
+  logic [BANKS-1:0][3:0] bank_slot;
+  logic [BANKS-1:0][1:0] bank_source;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_rank[b] = 2'(b) - write_pointer[1:0];
+      bank_slot[b] = write_pointer + 4'(bank_rank[b]);
+      bank_row[b] = bank_slot[b][3:2];
+      bank_write[b] = 1'b0;
+      bank_source[b] = '0;
+      for (int k = 0; k < 4; k++) begin
+        if (push_valid[k] && rank[k] == bank_rank[b]) begin
+          bank_write[b] = 1'b1;
+          bank_source[b] = 2'(k);
+        end
+      end
+      bank_message[b] = push_message[bank_source[b]];
+    end
+  end
+
+  // storage, one load enable per entry
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < ROWS; r++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (bank_write[b] && bank_row[b] == 2'(r)) begin
+          storage[BANKS * r + b] <= bank_message[b];
+        end
+      end
+    end
+  end
+
+  // pointers
   logic pop;
-  assign pop = (count != 6'd0);
+  assign pop = (count != 5'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -42,22 +85,16 @@ module usrx_parser_msgq (
       count <= '0;
       pm_valid <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + 5'(push_count);
-      read_pointer <= read_pointer + 5'(pop);
-      count <= count + 6'(push_count) - 6'(pop);
+      write_pointer <= write_pointer + 4'(push_count);
+      read_pointer <= read_pointer + 4'(pop);
+      count <= count + 5'(push_count) - 5'(pop);
       pm_valid <= pop;
     end
   end
 
+  // head
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      for (int k = 0; k < 4; k++) begin
-        if (push_valid[k] && slot_pointer[k][1:0] == 2'(b)) begin
-          bank[b][slot_pointer[k][4:2]] <= push_message[k];
-        end
-      end
-    end
-    {pm_op, pm_port, pm_page, pm_addr, pm_mask, pm_data} <= bank[read_pointer[1:0]][read_pointer[4:2]];
+    {pm_op, pm_port, pm_page, pm_addr, pm_mask, pm_data} <= storage[read_pointer];
   end
 
 endmodule

@@ -10,8 +10,9 @@ files_tb_frontend="$rtl/part/usrx_frontend.sv"
 files_tb_fifo="$rtl/common/usrx_rst_sync.sv $rtl/part/usrx_rx_fifo.sv"
 files_tb_descrambler="$rtl/part/usrx_descrambler.sv"
 files_tb_scheduler="$rtl/part/usrx_descrambler.sv $rtl/part/usrx_scheduler.sv"
+files_tb_regs="$rtl/part/usrx_part_regs.sv"
 
-benches=${*:-"tb_frontend tb_fifo tb_descrambler tb_scheduler"}
+benches=${*:-"tb_frontend tb_fifo tb_descrambler tb_scheduler tb_regs"}
 status=0
 for bench in $benches; do
   eval files=\$files_$bench

@@ -5,7 +5,7 @@ RTL := $(ROOT)/rtl/common/usrx_pkg.sv \
        $(addprefix $(ROOT)/rtl/part/usrx_parser_,hec.sv crc8.sv field.sv table.sv closeq.sv frame.sv aligner.sv msgq.sv) \
        $(ROOT)/rtl/part/usrx_parser.sv
 BENCH := $(ROOT)/tests/unit/parser/usrx_parser_tb.sv
-TESTS := small tiny large pages fragments timeout errors alternate rx_down
+TESTS := small tiny flood fill room rate mixed large pages fragments timeout errors alternate rx_down
 
 run: $(BUILD)/obj/sim
 	@fail=0; for t in $(TESTS); do for gap in "" "+gap"; do \

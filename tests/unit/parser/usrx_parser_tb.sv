@@ -314,6 +314,7 @@ module usrx_parser_tb;
   byte unsigned memory[PAGES][256];
   bit written[PAGES][256];
   int now = 0;
+  int refill_delay = 6;
 
   assign pg_avail = {spares[1].size() > 0, spares[0].size() > 0};
   assign pg_num0 = (spares[0].size() > 0) ? 6'(spares[0][0]) : 6'd0;
@@ -364,6 +365,12 @@ module usrx_parser_tb;
     end
   endtask
 
+  localparam int QUEUE_DEPTH = 16;
+  int queue_fill;
+  int queue_peak = 0;
+  int no_room_cycles = 0;
+  int close_wait_cycles = 0;
+
   always @(posedge clk) begin
     int page;
     int following;
@@ -376,7 +383,7 @@ module usrx_parser_tb;
         if (pg_take[p]) begin
           if (spares[p].size() == 0) fail("page taken from an empty pool");
           else void'(spares[p].pop_front());
-          refill_due[p].push_back(now + 6);
+          refill_due[p].push_back(now + refill_delay);
         end
         while (refill_due[p].size() > 0 && refill_due[p][0] <= now && free_list.size() > 0) begin
           page = free_list.pop_front();
@@ -436,6 +443,13 @@ module usrx_parser_tb;
         event_count[0][e] += ev_port0[e];
         event_count[1][e] += ev_port1[e];
       end
+
+      // message queue fill, looked up inside the parser
+      queue_fill = int'(dut.u_msgq.count) + $countones(dut.u_msgq.push_valid);
+      if (queue_fill > QUEUE_DEPTH) fail($sformatf("%0d messages for a queue of %0d", queue_fill, QUEUE_DEPTH));
+      if (queue_fill > queue_peak) queue_peak = queue_fill;
+      if (!dut.message_room) no_room_cycles++;
+      if (dut.close_valid && !dut.close_pop) close_wait_cycles++;
     end
   end
 
@@ -476,7 +490,8 @@ module usrx_parser_tb;
       end
     end
     if (free_list.size() + pool != PAGES) fail($sformatf("%0d pages lost", PAGES - free_list.size() - pool));
-    $display("frames closed %0d", closed_count);
+    $display("frames closed %0d, message queue peak %0d, no room for writes %0d cycles, closes held %0d cycles",
+             closed_count, queue_peak, no_room_cycles, close_wait_cycles);
     for (int p = 0; p < 2; p++) begin
       for (int e = 0; e < 32; e++) begin
         if (event_count[p][e] != 0) $display("port %0d event %0d: %0d", p, e, event_count[p][e]);
@@ -543,6 +558,177 @@ module usrx_parser_tb;
       expected[p] = {};
     end
     if (closed_count + lost != total) fail("tiny frames unaccounted");
+  endtask
+
+  // Frames of 1 to 8 bytes with a page supply faster than the top's, so that the ended-frame queue fills,
+  // closes pile up in the message queue and MSG_OVERFLOW fires. Every frame that closes must be exact, every
+  // page must come back, and every lost frame must be counted.
+  task automatic test_flood();
+    int total = 0;
+    refill_delay = 1;
+    for (int p = 0; p < 2; p++) begin
+      refill_due[p].push_back(0);
+      refill_due[p].push_back(0);
+    end
+    for (int b = 0; b < 2; b++) begin
+      for (int p = 0; p < 2; p++) begin
+        burst_begin(p);
+        for (int i = 0; i < 80; i++) begin
+          int port_id = 16'hB00 + 256 * p + 128 * b + i;
+          bytes_t d = payload(300 + i, 1 + (i * 3) % 8);
+          xgem(port_id, d);
+          expect_frame(p, port_id, d);
+          total++;
+        end
+        burst_end();
+      end
+    end
+    allow_loss = 1;
+    check_event[EV_FRAMES_CLOSED] = 0;
+    check_event[EV_FRAMES_NO_PAGE] = 0;
+    check_event[EV_MSG_OVERFLOW] = 0;
+    interleave();
+    run_codewords();
+    wait_idle();
+    for (int p = 0; p < 2; p++) begin
+      int counted = event_count[p][EV_FRAMES_CLOSED] + event_count[p][EV_FRAMES_NO_PAGE]
+                  + event_count[p][EV_MSG_OVERFLOW];
+      if (counted != 160) fail($sformatf("port %0d: %0d frames closed or counted lost, expected 160", p, counted));
+      if (event_count[p][EV_MSG_OVERFLOW] == 0) fail($sformatf("port %0d: the message queue never filled", p));
+      lost += expected[p].size();
+      expected[p] = {};
+    end
+    if (closed_count + lost != total) fail("flooding frames unaccounted");
+  endtask
+
+  // Frames of 16 bytes back to back keep up with the line, so none is lost even with codewords two cycles apart.
+  task automatic test_rate();
+    refill_delay = 1;
+    for (int p = 0; p < 2; p++) begin
+      refill_due[p].push_back(0);
+      refill_due[p].push_back(0);
+    end
+    for (int b = 0; b < 2; b++) begin
+      for (int p = 0; p < 2; p++) begin
+        burst_begin(p);
+        for (int i = 0; i < 48; i++) begin
+          int port_id = 16'hC00 + 256 * p + 64 * b + i;
+          bytes_t d = payload(400 + i, 16);
+          xgem(port_id, d);
+          expect_frame(p, port_id, d);
+        end
+        burst_end();
+        expect_event(p, EV_FRAMES_CLOSED, 48);
+      end
+    end
+    interleave();
+    run_codewords();
+  endtask
+
+  // A codeword of 16-byte frames whose closes meet the writes of a long frame in the next codeword.
+  task automatic test_mixed();
+    refill_delay = 1;
+    for (int p = 0; p < 2; p++) begin
+      refill_due[p].push_back(0);
+      refill_due[p].push_back(0);
+    end
+    for (int b = 0; b < 3; b++) begin
+      for (int p = 0; p < 2; p++) begin
+        burst_begin(p);
+        for (int i = 0; i < 9; i++) begin
+          int port_id = 16'hD00 + 256 * p + 64 * b + i;
+          bytes_t d = payload(500 + i, 16 + 4 * (i % 2));
+          xgem(port_id, d);
+          expect_frame(p, port_id, d);
+        end
+        begin
+          int port_id = 16'hD3F + 256 * p + 64 * b;
+          bytes_t d = payload(600 + b, 1200 + 4 * b + p);
+          xgem(port_id, d);
+          expect_frame(p, port_id, d);
+        end
+        burst_end();
+        expect_event(p, EV_FRAMES_CLOSED, 10);
+      end
+    end
+    run_codewords();
+  endtask
+
+  // Held SDUs that all cross a page boundary (a link and two writes per 12-byte fragment) right when the
+  // closes of a codeword of tiny frames are due, so that the closes have to wait for room.
+  task automatic test_fill();
+    bytes_t sdu[2][4];
+    int total = 0;
+    refill_delay = 1;
+    for (int p = 0; p < 2; p++) begin
+      refill_due[p].push_back(0);
+      refill_due[p].push_back(0);
+      for (int i = 0; i < 4; i++) sdu[p][i] = payload(700 + 4 * p + i, 254 + 4 + 20);
+    end
+    for (int p = 0; p < 2; p++) begin
+      burst_begin(p);
+      for (int i = 0; i < 4; i++) xgem(16'hE00 + 256 * p + i, sdu[p][i][0:253], .lf(0));
+      burst_end();
+    end
+    for (int p = 0; p < 2; p++) begin
+      burst_begin(p);
+      for (int i = 0; i < 19; i++) begin
+        int port_id = 16'hE10 + 256 * p + i;
+        bytes_t d = payload(800 + i, 1 + i % 4);
+        xgem(port_id, d);
+        expect_frame(p, port_id, d);
+        total++;
+      end
+      for (int i = 0; i < 4; i++) xgem(16'hE00 + 256 * p + i, sdu[p][i][254:257], .lf(0));
+      burst_end();
+    end
+    for (int p = 0; p < 2; p++) begin
+      burst_begin(p);
+      for (int i = 0; i < 4; i++) begin
+        xgem(16'hE00 + 256 * p + i, sdu[p][i][258:$]);
+        expect_frame(p, 16'hE00 + 256 * p + i, sdu[p][i]);
+        total++;
+      end
+      burst_end();
+    end
+    allow_loss = 1;
+    check_event[EV_FRAMES_CLOSED] = 0;
+    check_event[EV_FRAMES_NO_PAGE] = 0;
+    check_event[EV_MSG_OVERFLOW] = 0;
+    run_codewords();
+    wait_idle();
+    for (int p = 0; p < 2; p++) begin
+      int counted = event_count[p][EV_FRAMES_CLOSED] + event_count[p][EV_FRAMES_NO_PAGE]
+                  + event_count[p][EV_MSG_OVERFLOW];
+      if (counted != 23) fail($sformatf("port %0d: %0d frames closed or counted lost, expected 23", p, counted));
+      lost += expected[p].size();
+      expected[p] = {};
+    end
+    if (gap_cycles == 0 && close_wait_cycles == 0) fail("closes never waited for the message queue");
+    if (closed_count + lost != total) fail("frames unaccounted");
+  endtask
+
+  // No stream of real frames fills the queue up to the write limit, so the limit is forced for a few cycles
+  // in the middle of a long frame. That frame must be aborted and counted, and the frames around it close.
+  task automatic test_room();
+    bytes_t d[3];
+    for (int i = 0; i < 3; i++) d[i] = payload(900 + i, (i == 1) ? 700 : 60);
+    burst_begin(0);
+    for (int i = 0; i < 3; i++) xgem(16'hF00 + i, d[i]);
+    burst_end();
+    expect_frame(0, 16'hF00, d[0]);
+    expect_frame(0, 16'hF02, d[2]);
+    expect_event(0, EV_FRAMES_CLOSED, 2);
+    expect_event(0, EV_MSG_OVERFLOW);
+    fork
+      run_codewords();
+      begin
+        repeat (60) @(posedge clk);
+        force dut.message_room = 1'b0;
+        repeat (3) @(posedge clk);
+        release dut.message_room;
+      end
+    join
   endtask
 
   task automatic test_large();
@@ -761,6 +947,11 @@ module usrx_parser_tb;
     case (name)
       "small": test_small();
       "tiny": test_tiny();
+      "flood": test_flood();
+      "rate": test_rate();
+      "mixed": test_mixed();
+      "fill": test_fill();
+      "room": test_room();
       "large": test_large();
       "pages": test_pages();
       "fragments": test_fragments();
