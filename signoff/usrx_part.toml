@@ -10,15 +10,48 @@ gds = "build/usrx_part/final.gds"
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/usrx_part.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["flow/sdc/usrx_part.sdc"]
-vars = { MODE = "shift" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by the flow after synthesis"
+
+# port budgets of the partition, derived from the top's 3.9 ns and the feedthrough
+[[timing.port]]
+name = "serdes_*"
+input_ns = [0.4, 5.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "fti_*"
+input_ns = [0.0, 4.634]
+output_ns = [0.0, 4.634]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "fto_*"
+input_ns = [0.0, 2.4]
+output_ns = [0.0, 2.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 6.134]
+output_ns = [0.0, 6.134]
+driver = "sg13g2_buf_4"
+load_ff = 10

@@ -17,15 +17,28 @@ lib = { slow = "build/usrx_part/views/usrx_part_slow.lib", typical = "build/usrx
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/usrx_top.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["flow/sdc/usrx_top.sdc"]
-vars = { MODE = "shift" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by the flow after synthesis"
+
+# scan ports, and every other port in the shift mode
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_ns = [0.4, 3.9]
+output_ns = [0.0, 3.9]
+driver = "sg13g2_buf_4"
+load_ff = 10

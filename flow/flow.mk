@@ -1,0 +1,96 @@
+# Synthesis, floorplan, grid and placement of both levels
+
+BUILD ?= build
+THREADS ?= 4
+# CHIEN_WIDTH takes the RTL's default unless a variant names it here
+CHIEN_WIDTH ?=
+FLOW_DIR := flow
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+LIB_SLOW := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+DIGEST := $(FLOW_DIR)/lib/digest.sh
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+PART_RTL := $(call design_files,designs/usrx_part.json)
+TOP_RTL := $(call design_files,designs/usrx_top.json)
+
+PART_DIR := $(BUILD)/usrx_part
+TOP_DIR := $(BUILD)/usrx_top
+PART_VIEWS := $(PART_DIR)/views
+PART_SRAM_LIB := $(SRAM_KIT)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+TOP_SRAM_LIB := $(SRAM_KIT)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+
+export FLOW_HOME PDK_ROOT FLOW_DIR THREADS PART_VIEWS
+
+.PHONY: FORCE part-synth part-floorplan part-pdn part-place part-views \
+  top-synth top-floorplan top-pdn top-place ci-place check-floorplan
+FORCE:
+
+# synthesis; a stage reruns when the digest of its inputs changes
+$(PART_DIR)/synth.digest: FORCE
+	@STAGE_SETTINGS="CHIEN_WIDTH=$(CHIEN_WIDTH)" $(DIGEST) $@ $(PART_RTL) $(FLOW_DIR)/lib/synth.tcl
+
+$(PART_DIR)/synth.v: $(PART_DIR)/synth.digest
+	BLOCK=usrx_part BLOCK_DIR=$(PART_DIR) RTL="$(PART_RTL)" BLACKBOX="" PARAMS="$(if $(CHIEN_WIDTH),CHIEN_WIDTH $(CHIEN_WIDTH))" \
+	  LIB_SLOW=$(LIB_SLOW) MACRO_LIBS_SLOW="$(PART_SRAM_LIB)" \
+	  yosys -q -l $(PART_DIR)/synth.log -c $(FLOW_DIR)/lib/synth.tcl
+
+$(TOP_DIR)/synth.digest: FORCE
+	@STAGE_SETTINGS="" $(DIGEST) $@ $(TOP_RTL) $(FLOW_DIR)/lib/synth.tcl
+
+$(TOP_DIR)/synth.v: $(TOP_DIR)/synth.digest
+	BLOCK=usrx_top BLOCK_DIR=$(TOP_DIR) RTL="$(TOP_RTL)" BLACKBOX="usrx_part" PARAMS="" \
+	  LIB_SLOW=$(LIB_SLOW) MACRO_LIBS_SLOW="$(TOP_SRAM_LIB) $(PART_SRAM_LIB)" \
+	  yosys -q -l $(TOP_DIR)/synth.log -c $(FLOW_DIR)/lib/synth.tcl
+
+# OpenROAD stages: block, stage, inputs, shared scripts that the stage sources
+define openroad_stage
+$(BUILD)/$(1)/$(2).digest: $(3) FORCE
+	@STAGE_SETTINGS="THREADS=$$(THREADS)" $$(DIGEST) $$@ $(3) $$(FLOW_DIR)/lib/$(2).tcl \
+	  $$(addprefix $$(FLOW_DIR)/lib/,$(4)) $$(wildcard $$(FLOW_DIR)/$(1)/setup.tcl $$(FLOW_DIR)/$(1)/$(2).tcl) \
+	  $$(FLOW_DIR)/sdc/$(1).sdc
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).digest
+	BLOCK=$(1) BLOCK_DIR=$(BUILD)/$(1) CORNERS=slow \
+	  openroad -no_init -exit -log $(BUILD)/$(1)/$(2).log $$(FLOW_DIR)/lib/$(2).tcl
+endef
+FLOORPLAN_LIB := strip.tcl tech.tcl pins.tcl scan.tcl timing.tcl
+PDN_LIB := strip.tcl tech.tcl
+PLACE_LIB := strip.tcl tech.tcl scan.tcl timing.tcl checks.tcl
+PART_VIEW_FILES := $(PART_VIEWS)/usrx_part.lef $(foreach corner,slow typ fast,$(PART_VIEWS)/usrx_part_$(corner).lib)
+$(eval $(call openroad_stage,usrx_part,floorplan,$(PART_DIR)/synth.v,$(FLOORPLAN_LIB)))
+$(eval $(call openroad_stage,usrx_part,pdn,$(PART_DIR)/floorplan.odb,$(PDN_LIB)))
+$(eval $(call openroad_stage,usrx_part,place,$(PART_DIR)/pdn.odb,$(PLACE_LIB)))
+$(eval $(call openroad_stage,usrx_top,floorplan,$(TOP_DIR)/synth.v $(PART_VIEW_FILES),$(FLOORPLAN_LIB)))
+$(eval $(call openroad_stage,usrx_top,pdn,$(TOP_DIR)/floorplan.odb,$(PDN_LIB)))
+$(eval $(call openroad_stage,usrx_top,place,$(TOP_DIR)/pdn.odb,$(PLACE_LIB)))
+
+# partition views for the top, one session per corner
+$(PART_VIEWS)/views.digest: $(PART_DIR)/place.odb FORCE
+	@STAGE_SETTINGS="" $(DIGEST) $@ $(PART_DIR)/place.odb $(addprefix $(FLOW_DIR)/lib/,abstract.tcl strip.tcl tech.tcl timing.tcl) \
+	  $(FLOW_DIR)/usrx_part/setup.tcl $(FLOW_DIR)/sdc/usrx_part.sdc
+
+$(PART_VIEWS)/usrx_part.lef: $(PART_VIEWS)/views.digest
+	for corner in slow typ fast; do \
+	  BLOCK=usrx_part BLOCK_DIR=$(PART_DIR) CORNERS=$$corner \
+	    openroad -no_init -exit -log $(PART_VIEWS)/$$corner.log $(FLOW_DIR)/lib/abstract.tcl || exit 1; \
+	done
+
+$(PART_VIEWS)/usrx_part_%.lib: $(PART_VIEWS)/usrx_part.lef ;
+
+part-synth: $(PART_DIR)/synth.v
+part-floorplan: $(PART_DIR)/floorplan.odb
+part-pdn: $(PART_DIR)/pdn.odb
+part-place: $(PART_DIR)/place.odb
+part-views: $(PART_VIEWS)/usrx_part.lef
+top-synth: $(TOP_DIR)/synth.v
+top-floorplan: $(TOP_DIR)/floorplan.odb
+top-pdn: $(TOP_DIR)/pdn.odb
+top-place: $(TOP_DIR)/place.odb
+
+# CI: the partition through global placement, then its floorplan and scan targets
+ci-place: part-place check-floorplan
+
+check-floorplan: $(PART_DIR)/place.odb
+	BLOCK=usrx_part BLOCK_DIR=$(PART_DIR) CORNERS=slow \
+	  openroad -no_init -exit -log $(PART_DIR)/check_floorplan.log $(FLOW_DIR)/check_floorplan.tcl

@@ -1,0 +1,41 @@
+# Partition usrx_part settings
+
+set block usrx_part
+set kit_macros {RM_IHPSG13_2P_256x32_c2_bm_bist}
+set block_macros {}
+source $::env(FLOW_DIR)/lib/strip.tcl
+
+# floorplan
+set target_utilization 0.52
+set core_margin_x 4.8
+set core_margin_y 3.78
+set macro_halo 5.0
+set sram_width 702.83
+set sram_height 136.97
+
+# Interface pins sit on the inner edge and their feedthrough twins on the
+# outer edge at the same heights. The top's bands set the heights: buffer
+# writes and page supply enter band A, everything else band B.
+set band_a_signals {buf_valid buf_op buf_port buf_page buf_addr buf_mask buf_data
+  page_req page_valid page_port page_num dbru_valid dbru_port dbru_alloc_id dbru_report
+  stop_req stop_ack soft_rst}
+set band_b_signals {grant_valid grant_data up_time reg_req reg_wr reg_addr reg_wdata
+  reg_ack reg_rdata}
+set pin_pitch 0.42
+set pin_layers {Metal3 Metal5}
+
+# scan: three chains on pclk, one on rx_clk
+set scan_chains {
+  0 pclk
+  1 pclk
+  2 pclk
+  3 rx_clk
+}
+set scan_stripe_height 40.0
+
+# placement
+set placement_density 0.65
+
+# routing
+set min_routing_layer Metal2
+set max_routing_layer Metal5

@@ -1,0 +1,119 @@
+# Top floorplan: the strip, its hard blocks, ports and stop gates
+
+# outline
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $strip_width $strip_height] \
+  -core_area [list $top_core_margin_x $top_core_margin_y \
+    [expr {$strip_width - $top_core_margin_x}] [expr {$strip_height - $top_core_margin_y}]]
+make_block_tracks
+set core [[ord::get_db_block] getCoreArea]
+set core_y0 [ord::dbu_to_microns [$core yMin]]
+set core_y1 [ord::dbu_to_microns [$core yMax]]
+
+proc instance_named {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one instance matching $pattern, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+# Partitions in a row, interface edges facing the top region. The east pair
+# is mirrored about the y axis, which keeps every pin at its height.
+foreach index {0 1 2 3} {
+  place_macro -macro_name u_part$index -location [list [partition_x $index] $edge_gap] \
+    -orientation [expr {$index < 2 ? "R0" : "MY"}]
+}
+
+# Banks in two columns of four rows around bands A and B. Group 0 (banks 0
+# to 3) faces band A and group 1 faces band B, lanes 0 and 2 in the west
+# column. The outer rows sit at the core's edges, the middle rows back to
+# back, so every bank's pins face its band.
+set west_column $top_region_x
+set east_column [expr {$top_region_x + $top_region_width - $bank_width}]
+set rows [list \
+  $core_y0 MX \
+  [expr {$band_a_bottom + $band_height}] R0 \
+  [expr {$band_a_bottom + $band_height + $bank_height}] MX \
+  [expr {$core_y1 - $bank_height}] R0]
+foreach {bank row column} {0 0 west 1 0 east 2 1 west 3 1 east 4 2 west 5 2 east 6 3 west 7 3 east} {
+  lassign [lrange $rows [expr {2 * $row}] [expr {2 * $row + 1}]] y orient
+  set x [expr {$column eq "west" ? $west_column : $east_column}]
+  place_macro -macro_name [[instance_named *u_bank$bank.u_sram] getName] -location [list $x $y] \
+    -orientation $orient
+}
+
+# SerDes ports straight below the partitions' own pins
+foreach index {0 1 2 3} {
+  set part [instance_named u_part$index]
+  foreach iterm [$part getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![regexp {^serdes_(word|strobe)_([01])(.*)$} $pin -> kind port bit]} continue
+    set box [$iterm getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    place_edge_pin serdes_${kind}_[expr {2 * $index + $port}]$bit south Metal2 $x
+  }
+}
+
+# north-edge streams above the spine
+set spine_x0 [expr {$west_column + $bank_width}]
+set north_bits {}
+foreach signal {grant_valid grant_data grant_ready dbru_valid dbru_port dbru_alloc_id dbru_report
+    dbru_ready frame_valid frame_data frame_xgem_id frame_port frame_sof frame_eof frame_bytes
+    frame_ready} {
+  lappend north_bits {*}[port_bits $signal]
+}
+set x [expr {$spine_x0 + ($east_column - $spine_x0 - [llength $north_bits] * $pin_pitch) / 2}]
+set slot 0
+foreach bit $north_bits {
+  place_edge_pin $bit north [expr {$slot % 2 ? "Metal4" : "Metal2"}] $x
+  set x [expr {$x + $pin_pitch}]
+  incr slot
+}
+
+# clocks, resets, test and the register port on the west edge
+set west_bits {}
+foreach signal {core_clk reg_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 rst_n reg_rst_n rx_rst_n
+    scan_en test_mode scan_in scan_out cpu_req cpu_wr cpu_addr cpu_wdata cpu_ack cpu_rdata} {
+  lappend west_bits {*}[port_bits $signal]
+}
+set y [expr {($strip_height - 2 * [llength $west_bits] * 0.42) / 2}]
+foreach bit $west_bits {
+  place_edge_pin $bit west Metal3 $y
+  set y [expr {$y + 0.84}]
+}
+
+# keep-outs: no rows under a hard block or its halo
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Each stop gate sits in the channel beside its partition's pclk pin, so
+# the partition's tree starts at its own edge.
+foreach index {0 1 2 3} {
+  set gate [instance_named u_clkrst.u_gate$index.u_cell]
+  set box [[[instance_named u_part$index] findITerm pclk] getBBox]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set site [ord::microns_to_dbu 0.48]
+  set halo [ord::microns_to_dbu $macro_halo]
+  set row_height [ord::microns_to_dbu 3.78]
+  set width [[$gate getMaster] getWidth]
+  if {$index < 2} {
+    set x [expr {[$box xMax] + $halo + $site}]
+  } else {
+    set x [expr {[$box xMin] - $halo - $site - $width}]
+  }
+  set x [expr {[$core xMin] + (($x - [$core xMin]) / $site) * $site}]
+  set y [expr {[$core yMin] + (($pin_y - [$core yMin]) / $row_height) * $row_height}]
+  foreach row [[ord::get_db_block] getRows] {
+    lassign [$row getOrigin] row_x row_y
+    if {$row_y == $y && $row_x <= $x && $x + $width <= [[$row getBBox] xMax]} {
+      $gate setOrient [$row getOrient]
+    }
+  }
+  $gate setLocation $x $y
+  $gate setPlacementStatus FIRM
+}

@@ -1,0 +1,28 @@
+# Top usrx_top settings
+
+set block usrx_top
+set kit_macros {RM_IHPSG13_1P_512x64_c2_bm_bist}
+set part_views $::env(PART_VIEWS)
+set block_macros [list usrx_part [dict create lef $part_views/usrx_part.lef \
+  slow $part_views/usrx_part_slow.lib typ $part_views/usrx_part_typ.lib fast $part_views/usrx_part_fast.lib]]
+source $::env(FLOW_DIR)/lib/strip.tcl
+
+# floorplan
+set macro_halo 5.0
+set pin_pitch 0.48
+
+# scan: three chains on core_clk and one on reg_clk for the top's own registers
+set scan_chains {
+  16 core_clk
+  17 core_clk
+  18 core_clk
+  19 reg_clk
+}
+set scan_stripe_height 40.0
+
+# placement
+set placement_density 0.6
+
+# routing
+set min_routing_layer Metal2
+set max_routing_layer Metal5
