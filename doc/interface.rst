@@ -451,7 +451,7 @@ exactly one of the ways below.
    * - the frame needs a page and the port has no spare
      - aborted
      - ``FRAMES_NO_PAGE``
-   * - the parser's message queue is full
+   * - the parser's message queue has no room for the frame's next word
      - aborted
      - ``MSG_OVERFLOW``
 
@@ -495,10 +495,11 @@ takes 1 to 63 lines.
 The frames of one port leave in the order in which they were closed, which
 is the order of their last bytes on the line. The order between ports is
 free. The streamer takes whole frames from the two groups' output queues in
-turn and sends up to one line per cycle. Each group's output queue holds 8
-frames. A frame closed while its group's queue is full is dropped and
-counted (``FRAMES_DROPPED``), which does not happen at line rate while
-``frame_ready`` is held high.
+turn and sends up to one line per cycle. Each group's output queue holds 64
+frames, one per page, so a closed frame always finds room and no frame is
+dropped at the output, however long ``frame_ready`` stays low. The
+partitions then run out of pages and count their losses as
+``FRAMES_NO_PAGE``.
 
 
 DBRu stream
@@ -600,7 +601,8 @@ Top registers
      - FRAMES_DROPPED
      - counter
      - 0
-     - closed frames dropped at a full output queue
+     - closed frames dropped at a full output queue. The queue has an
+       entry per page, so this stays 0 in normal operation
    * - 0x08 to 0x0B
      - GRANT_DROPPED_PAIR0 to 3
      - counter
@@ -814,18 +816,21 @@ reset rises (two synchronizer stages and the distribution stage).
 A soft reset is run by the top as a sequence, and partition i counts as in
 reset (CLOCK_STATUS bit 8+i) from its first step to its last.
 
-1. Setting SOFT_RESET bit i masks partition i's outputs at the top and
-   discards the partition's messages queued at the top (a queued close
-   included), its unanswered page requests and the page grants in flight to
-   it. The top opens pclk i if it was stopped and withdraws any stop
-   request. No page is granted to the partition until the last step.
+1. Setting SOFT_RESET bit i masks partition i at the top. The top takes
+   the partition's outputs as zeros and discards its messages queued at the
+   top (a queued close included), its unanswered page requests and the page
+   grants in flight to it. It opens pclk i if it was stopped and withdraws
+   any stop request.
 2. The top returns all pages owned by partition i, pages in flight
    included, except those in an output queue and those of the frame being
    streamed.
 3. The top asserts ``soft_rst`` and holds it for at least 8 cycles and
    until the bit is cleared.
-4. After the release the top keeps the mask for another 16 cycles, until
-   the partition is well out of reset, and then takes its outputs again.
+4. From the release of ``soft_rst`` the top takes the partition's outputs
+   again. It keeps the mask for another 16 cycles, until the partition is
+   well out of reset, and sends it no grant, register access or page in
+   that time. Page requests that the partition makes as it leaves reset are
+   taken and wait until the mask ends.
 
 The top runs the same last step for every partition after ``rst_n``.
 
@@ -897,10 +902,13 @@ normally.
   cut by ``rst_n`` is not completed.
 - After ``reg_rst_n`` the reg_clk side takes no request until it has seen
   the core side's acknowledge and busy flag low.
-- An access in flight when ``rst_n`` asserts is served again after the
-  core side leaves reset, because ``cpu_req`` is still high. A write can
-  therefore land before and after the reset, and a read returns the value
-  after it.
+- An access that the core side has not answered when ``rst_n`` asserts is
+  served again after the core side leaves reset, because ``cpu_req`` is
+  still high. A write can therefore land before and after the reset, and a
+  read returns the value after it.
+- An access whose acknowledge is already crossing to reg_clk when ``rst_n``
+  asserts completes with the data read before the reset. The read data
+  register has no reset, so the data stays valid through ``rst_n``.
 - Bursts on a pair whose rx_clk side is in reset are lost. This covers
   delimiters that reach the pins up to three rx_clk cycles after the reset
   rises.
@@ -929,7 +937,9 @@ The top stops pclk i only through a handshake on ``stop_req`` and
 
 A port with a held fragment is not idle, so the partition stops only after
 every fragment has been completed, timed out or aborted. Held fragments
-therefore keep their time-out.
+therefore keep their time-out. Page requests are answered while
+``stop_req`` is high (see Page supply), and the partition may go on parsing
+until it is idle.
 
 The restart causes are a grant for pair i, a register access to partition i,
 setting SOFT_RESET bit i and clearing STOP_ENABLE bit i. On a cause the top
@@ -990,6 +1000,9 @@ Where requests meet
        quota
    * - a page returned and a page granted in one cycle
      - the returned page can be granted from the next cycle
+   * - a page request while ``stop_req`` is high
+     - answered as usual. The partition acknowledges the stop only once
+       its pools are full
    * - DBRu reports of several partitions in one cycle
      - all are queued, lower partition first, while there is room
    * - frames of the two groups ready in one cycle
@@ -1221,8 +1234,9 @@ none occurs.
 A frame whose payload is at least 16 bytes needs at most one message per
 data word on average, so the partition keeps up at line rate. The parser
 queues up to 16 messages. Long runs of shorter frames can fill the queue,
-and then the frame that cannot queue its message is aborted
-(``MSG_OVERFLOW``) and its pages returned by an ABORT once there is room.
+and then a frame whose next word finds no room is aborted
+(``MSG_OVERFLOW``) and its pages are returned by an ABORT once there is
+room. The room rule is given in the specification (Message queue).
 
 Page supply
 -----------
@@ -1232,15 +1246,34 @@ port p. It keeps two pages per port, counting those it has asked for and not
 yet received. The top answers each pulse with one ``page_valid`` cycle
 carrying the port and page, when the group has a free page and the port owns
 fewer pages than PAGE_QUOTA. Unanswered requests wait at the top. The round
-trip from the pulse to the page in the partition's pool is about six cycles.
+trip from the pulse to the page in the partition's pool is about six cycles,
+and at most nine when the other ports of the group ask at the same time.
+
+The top answers page requests whenever the partition's pclk runs and the
+partition is not masked for a reset, also while ``stop_req`` is high. The
+partition acknowledges a stop only with full pools and no request open, so
+no page is granted into a stopped partition.
+
+A frame takes a page at its header and at every 256th byte. A take is sure
+to find a page when the take two before it on the same port lies at least
+80 bytes earlier in the port's XGTC data (72 bytes for the nine-cycle round
+trip at 8 bytes per cycle, and one word more because a frame takes its
+first page at its header word). Frames of 64 bytes or more always meet
+this. Runs of frames much shorter than about 56 bytes can empty the pool,
+and a frame whose take finds it empty is aborted and counted as
+``FRAMES_NO_PAGE``. For example, frames of 1, 2 and 3 bytes back to back
+start three frames within four cycles, and the third can find no page.
 
 Register slave
 --------------
 
 The top forwards a register access as a one-cycle ``reg_req`` with
-``reg_wr``, ``reg_addr`` and ``reg_wdata``, and sends the next only after
-``reg_ack``. The partition answers with a one-cycle ``reg_ack`` at most 4
-pclk cycles after ``reg_req``, with ``reg_rdata`` valid in the same cycle.
+``reg_wr``, ``reg_addr`` and ``reg_wdata``. The partition answers with a
+one-cycle ``reg_ack`` at most 4 pclk cycles after ``reg_req`` (3 in the
+present design), with ``reg_rdata`` valid in the same cycle. The top must
+not pulse ``reg_req`` again before the ``reg_ack`` of the previous access,
+so there is at most one access in three pclk cycles. The partition's
+counters rely on this (see the specification, Counters).
 
 DBRu reports and grants
 -----------------------

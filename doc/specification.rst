@@ -30,34 +30,40 @@ and everything that the four partitions have in common.
      - Module
      - Instances
      - Cells (plan)
-     - Cells (first synthesis)
+     - Cells (first placement)
      - Macros
    * - partition
      - ``usrx_part``
      - ``u_part0`` to ``u_part3``
      - 17,000 each
-     - 62,272 each
+     - 51,719 each
      - 3 x ``RM_IHPSG13_2P_256x32_c2_bm_bist``
    * - top
      - ``usrx_top``
      -
      - 10,000 of its own
-     - about 51,800 of its own
+     - 48,739 of its own
      - 8 x ``RM_IHPSG13_1P_512x64_c2_bm_bist``
 
 Partition i serves global ports 2i and 2i+1, which it calls local ports 0
-and 1, and SerDes pair i, whose clock is ``rx_clk<i>``. The cell counts are
-the plan's estimates, and the locked ceilings are twice each (34,000 for a
-partition, 20,000 for the top's own logic).
+and 1, and SerDes pair i, whose clock is ``rx_clk<i>``. The cell counts in
+the plan column are the plan's estimates, and the locked ceilings are twice
+each (34,000 for a partition, 20,000 for the top's own logic).
 
-The first synthesis ran on an RTL snapshot at ``CHIEN_WIDTH`` 8 with scan
-flip-flops in. The partition has 1.363 mm2 of cells, 3.7 times the plan and
-above the locked ceiling. The decoder alone has 14,542 to 16,902 cells at
-widths 6 to 10, and the parser about 21,400, of which its message queue,
-since cut from 32 to 16 entries, holds about 2,800 flip-flops. The top's own logic, synthesized with
-the partitions as black boxes, has 9,800 flip-flops and 0.89 mm2 of cells.
-The floorplan below shows both the plan's estimate and what the first
-synthesis implies.
+The first synthesis, on an RTL snapshot at ``CHIEN_WIDTH`` 8 with scan
+flip-flops in, gave a partition of 62,272 cells, 3.7 times the plan and
+above the locked ceiling. Two changes followed. The width was set to 6
+(see Data rates and cycle budget), and the parser's message queue was cut
+from 32 to 16 entries and most per-port counters narrowed to 16 bits. The
+first placement, recorded in *First placement of both levels*
+(``runs/first_place.rst``, run E), is at width 6 but predates the queue and
+counter changes. Its partition has 51,719 cells and 1.146 mm2 of cells,
+and its top 48,739 cells, 9,803 flip-flops and 0.970 mm2. The queue and
+counter changes then removed about 21,800 cells from the partition (61,463
+to 39,610 in a plain synthesis that counts cells differently from the
+flow), and the 64-entry output queues add about 3,900 flip-flops to the
+top. The floorplan below still follows the first placement and is being
+derived again from the smaller netlist.
 
 The data flow through a partition is shown below, with local ports 0 and 1.
 
@@ -132,17 +138,19 @@ CHIEN_WIDTH     cycles per codeword  spare cycles of 45.8
 Widths 9 and 10 cost area and buy no throughput, because of the read port.
 The plan took 8, and the width was chosen once after the first synthesis,
 within 6 to 10, as the value whose partition cell count comes nearest
-17,000. Every width gives a partition far above that, so the smallest
-width, 6, was chosen, and a codeword takes 42 cycles. The width is a
+17,000. Every width gives a partition far above that, and the decoder
+alone comes close to it (about 14,500 cells at width 6, 15,300 at 8 and
+16,900 at 10). The smallest width, 6, was therefore chosen, and a codeword
+takes 42 cycles. The width is a
 parameter of ``usrx_part`` with its default in the partition's RTL, and
 the top does not override it. The saturation run reports the measured
 figure as ``FIGURE codeword_cycles``, and the specification's limit is 42.
 
-At width 6 only 3.8 of the 45.8 cycles are spare (14.8 at width 8 or
-more), and the stalls are fixed by the design. The syndrome stage interleaves the two ports word
-by word and does not stall for a swap. The parser's port swap takes one
-cycle and falls in the two parity-word cycles, in which the parser has no
-data to handle.
+At width 6 only 3.8 of the 45.8 cycles are spare (14.8 at width 8 or more),
+and the stalls are fixed by the design. The syndrome stage interleaves the
+two ports word by word and does not stall for a swap. The parser's port
+swap takes one cycle and falls in the two parity-word cycles, in which the
+parser has no data to handle.
 
 After correction, eight ports bring 8 x 2.48832 x 232 / 248 = 18.6 Gb/s of
 payload, which is 162 bits per core cycle. A partition delivers 0.63 words
@@ -264,6 +272,51 @@ after the status of the codeword that holds its last byte, so a frame
 touching an uncorrectable codeword is aborted, not streamed. A DBRu report
 is likewise sent only once its codeword is known to be correctable.
 
+Message queue
+-------------
+
+The parser's buffer messages wait in a queue of 16 entries in front of
+``buf_*``, and one leaves in every cycle in which the queue holds one. Up
+to four can enter in a cycle (a full word, a link, a flushed partial word
+and a close or abort). The queue is built as four banks of four entries,
+and the k-th message of a cycle goes to the k-th bank after the write
+pointer, so each bank takes at most one message per cycle.
+
+Room is judged on the load, which is the queue's count plus the messages
+that the words now in the aligner can still make. A payload word is
+written only while the load is at most 14. Otherwise its frame is aborted
+and counted as ``MSG_OVERFLOW``, and its pages are returned by an abort once
+there is room. A close or an abort leaves the parser's queue of ended
+frames only while the load is at most 10, so ended frames wait and never
+take room from writes.
+
+These limits keep the queue within its 16 entries. A cycle adds at most
+four to the load, and at a load of 7 or more the queue holds at least one
+message, which leaves. From a load of 10 or less the queue reaches at most
+10 + 4 - 1 = 13, and from 11 to 14, where no close can enter, at most
+14 + 3 - 1 = 16. Above 14 only a lone flush can enter, so the load does not
+grow. A frame whose payload is at least 16 bytes makes at most one message
+per data word on average, so line-rate traffic stays well below the limits.
+The densest stream of the parser's unit bench reached a load of 12.
+
+Counters
+--------
+
+Each port has 25 event counters. The five that count at a high rate
+(``BURST_PAIRED``, ``CW_DECODED``, ``SYMBOLS_CORRECTED``, ``DBRU_OK`` and
+``FRAMES_CLOSED``) are 32 bits wide and the others 16 bits. Every counter
+keeps its six low bits and a carry flag of its own, and the upper bits are
+updated through one incrementer per port. A pointer visits the port's
+counters one per cycle and adds the carry of the one it visits to its upper
+bits in two stages. A register access takes the pointer's place for that
+cycle and uses the same two stages.
+
+This works only if the pointer visits every counter before its low bits can
+wrap again. The top therefore sends a partition the next register access
+only after the ``reg_ack`` of the previous one, which allows at most one
+access in three pclk cycles. The pointer then reaches every counter within
+38 cycles, against the 64 events that wrap the low bits.
+
 
 Grants and time pairing
 =======================
@@ -362,9 +415,17 @@ frame, so each port keeps ``SPARE_PAGES`` = 2 pages, counting requests in
 flight. A third take inside the round trip would need the frame after the
 short page to be shorter than about 56 bytes. Frames of 64 bytes or more,
 which includes any Ethernet frame, therefore always find a page at line
-rate. Runs of shorter frames can empty the pool, and a frame that finds no
-page is aborted and counted. The fragments run checks the boundary case
-with frames of 257, 264, 513 and 520 bytes back to back.
+rate. Runs of frames much shorter than that can empty the pool, and a frame
+that finds no page is aborted and counted (the exact rule is in the
+interface specification, Page supply). The fragments run checks the
+boundary case with frames of 257, 264, 513 and 520 bytes back to back.
+
+The top grants pages to a partition whenever its pclk runs and it is not
+masked for a reset, also while a stop is requested. With ``STOP_ENABLE``
+set, the top requests a stop as soon as no grant waits, and the partition
+may still be parsing with ``stop_req`` high, so its page requests must be
+answered. The partition acknowledges a stop only with full pools and no
+request open, so no page grant is in flight when the gate closes.
 
 Held fragments
 --------------
@@ -432,7 +493,9 @@ The reassembly model settled the following rules, which both sides follow.
 - A message names only pages that its port owns. A continuation fragment
   writes only into the last page of its own held chain.
 - An abort returns its whole chain, first to last page, and each page is
-  returned once. Returning a free page is an error, which the RTL asserts.
+  returned once. Aborts and the reset return mark only pages that the
+  partition owns and that are neither free, closed nor already returning,
+  and the RTL asserts that the streamer returns only closed pages.
 - The top grants no page to a partition that is held in reset.
 
 The top finds the chain of a close or an abort in one cycle, through a
@@ -442,12 +505,15 @@ aborts back to back (two frames in progress and eight held fragments), and
 a walk would overflow the top's message queue, which is never allowed to
 push back. Returned pages are then freed one per cycle.
 
-The reassembly model gave each group's output queue one entry per page
-(64), so that a close never finds it full. The top holds 8 frames per
-group instead, to save about 4,500 flip-flops, and drops a close that finds
-the queue full, returning its pages and counting it in ``FRAMES_DROPPED``.
-With ``frame_ready`` held high the queue does not fill at line rate, so
-only a long stall of the packet processor drops frames this way.
+Each group's output queue holds 64 frames, one per page. Every queued frame
+holds at least one page, so a close always finds room and no frame is
+dropped while pages exist. ``FRAMES_DROPPED`` (top register 0x06) remains
+but cannot count in normal operation. A smaller queue does not do. While a
+long frame is streamed from one group, that group's banks also take about a
+third of a write per cycle each, and the stream reaches only about 0.7 lines
+per cycle, no more than the workload brings on average. Closed frames pile
+up behind the long one, and in the workload run a queue reached 42 frames.
+A queue of 8 frames per group dropped 36 closed frames in the same run.
 
 Resets and pages
 ----------------
@@ -464,6 +530,15 @@ already free. An ``rx_rst_n`` of pair i makes the parser
 abort both ports' frames and held fragments and return their pages with
 ordinary abort messages. The order of these events is given in the
 interface specification (Resets).
+
+During a soft reset the top's input registers for partition i take zeros
+from the mask to the release of ``soft_rst``, because the clear spreads
+over the partition's reset tree while core_clk samples its outputs. From
+the release on they are taken again. The partition leaves reset about four
+cycles after the release and asks for its spare pages at once. Those
+requests are counted at the top and wait until the partition is ready, 16
+cycles after the release. A hold that lasted as long as the mask would lose
+them, and the partition would never get a page.
 
 
 Top
@@ -486,9 +561,10 @@ The top contains:
 
 The top's own logic is storage-heavy, so its area is estimated from its
 flip-flops, at about 35 um2 per cell on average, rather than from its cell
-count. The plan counted about 5,000 flip-flops. The first synthesis has
-9,800, mostly in the stream ring, the banks' input, side and capture
-registers, the page tables and the queues.
+count. The plan counted about 5,000 flip-flops. The first placement has
+9,803, mostly in the stream ring, the banks' input, side and capture
+registers, the page tables and the queues, and the 64-entry output queues
+have since added about 3,900 (2 groups x 56 entries x 35 bits).
 
 
 Clocks, resets and modes
@@ -602,7 +678,7 @@ partition carries a feedthrough of its whole interface (buffers only) from
 its outer edge to its inner edge, and in ``u_part0`` and ``u_part3`` the
 outer side is tied off at the top. This keeps the channels narrow and the
 longest write path to about a partition's width plus the top region's
-(2.7 mm in the plan's estimate, 3.6 mm after the first synthesis).
+(2.7 mm in the plan's estimate, 3.4 mm at the first placement).
 
 Partition core
 --------------
@@ -620,12 +696,14 @@ a fifth of them scan flip-flops of about 64 um2 (``sg13g2_sdfrbpq_1`` is
 16.8 um x 3.78 um) and the rest 10 um2 on average. That gave A_cells =
 0.357 mm2 and A_core = 0.98 mm2.
 
-The first synthesis replaces it. An RTL snapshot at ``CHIEN_WIDTH`` 8 gave
-62,272 cells with 1.363 mm2 of cell area (buffers removed, scan flip-flops
-in), so A_core = 1.363 / 0.52 + 0.289 = 2.91 mm2, three times the estimate.
-The figures below follow this synthesis. They are derived again from the
-synthesis at RTL freeze, when the outline enters the limits as a die area
-goal.
+The first placement replaces it. Its netlist, at ``CHIEN_WIDTH`` 6 and
+before the message queue and counter changes, has 51,719 cells with
+1.146 mm2 of cell area (buffers removed, scan flip-flops in), so
+A_core = 1.146 / 0.52 + 0.289 = 2.49 mm2, about 2.5 times the estimate.
+The figures below follow this netlist. They are being derived again from
+the smaller netlist that the queue and counter changes give, and once more
+from the synthesis at RTL freeze, when the outline enters the limits as a
+die area goal.
 
 Inside a partition, drawn with its outer edge west, the three SRAMs sit
 flush with the outer core edge. The context memory is at the north edge
@@ -682,12 +760,13 @@ by the partitions and the top region ::
 
 The widths are also rounded so that a partition plus a channel, and the top
 region plus a channel, are whole numbers of TopMetal1 strap pitches
-(75.6 um). The top's straps then land on every partition's straps. The
-plan's estimate used c = 40 um, a 1.84 mm top region and no rounding. For
-the first synthesis we take c = 30.24 um, the top region as 25 pitches less
-a channel (1,859.76 um, which widens the spine to 290.8 um) and the
-partition as 23 pitches less a channel (1,708.56 um). The results are
-below.
+(P = 76.2 um). The top's straps then land on every partition's straps.
+The plan's estimate used c = 40 um, a 1.84 mm top region and no rounding.
+For the first placement we take c = 30.24 um, the partition as 21 pitches
+less a channel (1,569.96 um) and the top region as 25 pitches less a
+channel (1,874.76 um, which widens the spine to 305.8 um). Then
+W = 4 x 1,569.96 + 1,874.76 + 6 x 30.24 = 8,336.04 um, H = W / 5 =
+1,667.21 um and h = H - 2c = 1,606.73 um. The results are below.
 
 .. list-table::
    :header-rows: 1
@@ -695,31 +774,28 @@ below.
 
    * - Item
      - Plan estimate
-     - First synthesis
+     - First placement
    * - partition core area
      - 0.98 mm2
-     - 2.91 mm2
+     - 2.49 mm2
    * - partition (w x h)
      - about 0.91 x 1.07 mm
-     - 1,708.56 x 1,714.62 um
+     - 1,569.96 x 1,606.73 um
    * - top region (w x h)
      - about 1.84 x 1.07 mm
-     - 1,859.76 x 1,714.62 um
+     - 1,874.76 x 1,606.73 um
    * - logic bands A and B
      - about 130 um each
-     - 500.2 um each
-   * - top placement region
-     - about 0.68 mm2
-     - 2.07 mm2
+     - 447.1 um each
    * - top's own cell area
      - 0.35 mm2
-     - 0.89 mm2
+     - 0.970 mm2, 38% of the core that the partitions and banks leave
    * - strip (W x H)
      - about 5.73 x 1.15 mm
-     - 8,875.44 x 1,775.1 um
+     - 8,336.04 x 1,667.21 um
    * - partition start utilization
      - 52%
-     - 52.3%
+     - 52.0%
 
 Channels
 --------
@@ -742,7 +818,7 @@ Power grid
 Signals use Metal1 to Metal5 at both levels. The grid is Metal5
 (horizontal) and TopMetal1 (vertical), and TopMetal2 belongs to the chip.
 Each partition's TopMetal1 straps are its supply pins, 2.2 um wide at a
-75.6 um pitch, with VDD on the partition's vertical centre line and VSS
+76.2 um pitch, with VDD on the partition's vertical centre line and VSS
 half a pitch away. Being symmetric about the centre line and on the top's
 pitch, they meet the top's straps in both orientations. Every SRAM gets
 Metal5 straps, 2 um wide at a 20 um pitch, across its Metal4 supply pins

@@ -6,8 +6,8 @@ We verify the receiver against the interface specification with a
 self-checking top-level testbench driven by cases from a Python reference
 model. Unit benches, two Murphi models and our own scripts cover what the
 top-level runs reach poorly. The installed ``signoff`` command judges the
-result, and this plan lists only what we supply to it. It claims no test
-result, and an item that is not written yet is marked as planned.
+result, and this plan lists only what we supply to it. An item that is not
+written yet is marked as planned.
 
 
 Reference model and cases
@@ -61,8 +61,12 @@ a restart). All later frames must arrive.
 The generator places each delimiter 0 to 3 cycles after mark + T and none
 within 64 cycles before a mark. It does not compare the data of
 uncorrectable codewords and flags the later frames of their bursts as
-may-lose. It sends a mark after each ``rst_n`` before any grant, and lets
-no SDU of a disturbed port span an event's window. Marks may come after
+may-lose. It flags a frame as may-lose when one of its page takes comes
+less than 80 bytes after the take two before it on its port (interface
+specification, Page supply), and then accepts a range for that port's
+``FRAMES_NO_PAGE`` and ``FRAMES_CLOSED``. It sends a mark after each
+``rst_n`` before any grant, and lets no SDU of a disturbed port span an
+event's window. Marks may come after
 fewer than 14,375 cycles, so that a run covers several frames.
 
 
@@ -78,9 +82,11 @@ counters and registers that the case lists, and asserts the rules of the
 interface specification that can be seen at the ports in each cycle, such
 as that no port takes a transfer while the logic behind it is in reset and
 that ``cpu_ack`` and ``grant_ready`` meet their bounds. The bench does not
-reach inside the design. The reassembly protocol and the top's write
-queues are checked through their effects (exact frames, FREE_PAGES back to
-56 in each group, counters), and directly by assertions in the RTL and by
+reach inside the design, so it checks buffer messages and lost writes only
+through their effects (exact frames, FREE_PAGES back to 56 in each group,
+counters). The direct checks are RTL assertions, which fire in every
+simulation (overflow of the top's message queues in ``usrx_msg_queue``,
+and the return of each page exactly once in ``usrx_page_manager``), and
 the unit benches.
 
 Each run is selected by a plusarg and prints its verdict. The saturation run
@@ -89,60 +95,51 @@ codeword with the input saturated.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 58 14
+   :widths: 16 16 68
 
    * - Run
      - Case
      - What it covers
-     - Status
    * - workload
      - workload
      - all eight ports at line rate with 70, 100, 1,518 and 2,000-byte
        frames, up to two held fragments per port (held parts of up to 768
-       bytes), idle XGEM frames,
-       DBRu, PLOAMu, 1 to 8 errors per codeword, and one early mark with
-       grants before it. No frame may be lost. Gives the activity for power
-     - planned
+       bytes), idle XGEM frames, DBRu, PLOAMu, 1 to 8 errors per
+       codeword, and one early mark with grants before it. No frame may be
+       lost. Gives the activity for power
    * - saturation
      - saturate
-     - every rx_clk at 8.6 ns and back-to-back bursts on all ports with
-       all partitions in phase, so that a pair brings a codeword about
-       every 31.6 cycles, faster than the decoder. Prints the codeword
-       figure, whose limit is 42
-     - planned
+     - rx_clk faster than nominal and long back-to-back bursts on all
+       ports with all partitions in phase, so that each pair brings
+       codewords faster than its decoder takes them, which the run checks.
+       Prints the codeword figure, whose limit is 42
    * - reset_core
      - resets
      - ``rst_n`` alone in mid-traffic, and a grant and a register access in
        the first cycle after it
-     - planned
    * - reset_soft
      - resets
      - a soft reset with fragments held, a close queued and a frame of the
        partition being streamed, then FREE_PAGES and later frames, and an
        access in the first cycle after
-     - planned
    * - reset_rx
      - resets
      - ``rx_rst_n`` alone in mid-burst with fragments held, then the pair's
        later bursts
-     - planned
    * - reset_reg
      - resets
      - ``reg_rst_n`` in each cycle of a register access, and an access in
        the first cycle after
-     - planned
    * - reset_all
      - resets_all
      - all resets together and each alone at its minimum length, from a
        random state and in each cycle of a transfer between clocks
-     - planned
    * - stop_restart
      - stop_restart
      - each rx_clk and each pclk stopped and restarted once at random
        during the workload. The other ports must match bit for bit and the
        restarted pair must serve every grant from 2 us after its restart
        request
-     - planned
    * - stop_race
      - fragments
      - grants made in the bench (with no burst, so they go stale) at -4 to
@@ -150,24 +147,24 @@ codeword with the input saturated.
        0 to 11 reg_clk cycles after it, then the fragments case with
        STOP_ENABLE set for all partitions, so stops are requested while
        fragments are held
-     - planned
    * - errors
      - errors
      - uncorrectable codewords (one holding a frame end), burst and XGEM HEC
        errors, a wrong seed, missing and stale grants, a spurious strobe, a
        truncated burst, a DBRu CRC error and an ONU-ID mismatch, with their
        counters
-     - planned
    * - fragments
      - fragments
      - five ONUs fragmenting on one port, time-out, oversize, and frames of
        257, 264, 513 and 520 bytes back to back
-     - planned
    * - frame_marks
      - frame_mark
      - grants for bursts early in a frame presented before the frame's
        mark, on all ports
-     - planned
+
+All twelve runs are written. The saturation run fails at present,
+because its case does not yet bring codewords faster than every
+partition's decoder takes them.
 
 The same runs are simulated on the synthesized and the final netlists of
 both levels by the sign-off command. A run that cannot start fails.
@@ -184,29 +181,44 @@ Bench                       Focus
 ==========================  ====================================================
 ``tests/unit/frontend/``    delimiter at all 32 offsets, FIFO crossing at random
                             clock ratios, time pairing and the scheduler's
-                            truncation rules, register slave, stop handshake
+                            truncation rules, register slave with an access
+                            every 3 cycles and events in every cycle, stop
+                            handshake
 ``tests/unit/decoder/``     RS decoding with 0 to 8 errors and with 9 or
                             more, both ports interleaved, widths 6 to 10
 ``tests/unit/parser/``      headers, HEC, CRC-8, BIP, fragments, time-out,
-                            context swap, message queue overflow
+                            context swap (alternate, rx_down), message queue
+                            room and overflow, with count plus entries
+                            pushed checked against 16 in every cycle
 ``tests/unit/top/``         bank arbitration, free lists and quotas, the soft
                             reset sequence, streamer, DBRu merge, register port
 ==========================  ====================================================
 
 The four unit benches are written, and each records its own results.
-Assertions in the RTL, such as the overflow check of the top's message
-queues and the check that no page is returned twice, run in every
-simulation of the RTL.
 
 
 Protocol models
 ===============
 
-Two small Murphi models check the protocols before their RTL is written,
-at the smallest size at which requests collide. ``make model`` builds them
-with rumur and runs each one outside CI, together with a variant that has
-its fix removed and must fail. A model that runs past five minutes is cut
-down.
+Two small Murphi models check the protocols at the smallest size at which
+requests collide. ``make model`` (``murphi/run.sh``) builds them with rumur
+and runs each one outside CI on four threads, together with a variant that
+has its fix removed and must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Model
+     - Result
+   * - reassembly
+     - passes, about 1.56 million states in about 20 s
+   * - reassembly without the streaming exclusion
+     - fails, "streamer reads a free page"
+   * - context swap
+     - passes
+   * - context swap without the same-port bypass
+     - fails, "word parsed with a stale context"
 
 The reassembly model (``murphi/reassembly.m``) has two ports, one in each
 partition of a group, four pages, frames of up to two pages, message queues
@@ -216,25 +228,34 @@ the top takes their messages and grants pages, the streamer reads closed
 frames and returns their pages, and a partition reset can strike at any
 point. A message that the top does not expect is an error, as is a page
 returned twice or read while free. Its invariants say that no page leaks
-and that no port exceeds its quota. The variant without the exclusion of
-the streamed frame's pages from the reset return must fail, since the
-streamer then reads a free page (review row 22).
+and that no port exceeds its quota. Without the exclusion of the streamed
+frame's pages from the reset return, the streamer reads a page that the
+reset has already freed (review row 22).
 
-The context-swap model (``murphi/context_swap.m``) follows the parser's swap
+The context-swap model (``murphi/context_swap.m``) follows the plan's swap
 cycle by cycle. The decoder delivers codewords of either port with a hint
 of the next port, and the parser prefetches the hinted port's saved
 context, writes the active one back in the first idle cycle and swaps in
-the second. Each data word must see its port's latest context. The
-variant without the same-port bypass must fail, since a word is then
-parsed with a stale context when two codewords in a row belong to one
-port. The parser's RTL swaps by a plain exchange of its two context
-registers, which keeps no fetched copy that could go stale.
+the second. Each data word must see its port's latest context. Without the
+same-port bypass, a word is parsed with a stale context when two codewords
+in a row belong to one port.
 
-The rules these models settled are written into the specification. Each
-counterexample becomes a case for the bench, a reset during a streamed
-frame for reset_soft and two codewords of one port in a row for the
-saturation run. What each model leaves out of the design is listed here
-once the models are final.
+The models leave out the following.
+
+- Sizes. The reassembly model has 2 ports, 4 pages, frames of up to 2
+  pages and message queues of depth 2.
+- The top's chain-head lookup, which finds a chain in one cycle. The model
+  walks the links.
+- The 64-entry output queue. The model's queue has one entry per page of
+  its own four.
+- The parser as built. It exchanges its two context registers instead of
+  prefetching, so it keeps no copy that could go stale, and the swap model
+  does not cover that design.
+
+Each counterexample maps to a bench case. A reset during a streamed frame
+is played by reset_soft. Two codewords of one port in a row, and the
+alternation of ports, are played by the alternate and rx_down tests of the
+parser's unit bench and by every top-level run.
 
 
 Mutants and coverage
@@ -249,8 +270,8 @@ collected from RTL freeze on.
 Own scripts
 ===========
 
-These scripts cover what the sign-off command does not measure. They are
-all planned.
+These scripts cover what the sign-off command does not measure. Only the
+floorplan check is written, and the others are planned.
 
 .. list-table::
    :header-rows: 1
@@ -269,10 +290,12 @@ all planned.
        mode, times the whole strip, and measures insertion and skew of
        core_clk, pclk and rx_clk across the hierarchy
    * - floorplan check
-     - holds the placed design to the floorplan targets: utilization,
-       outline 5:1, channels of at most 40 um, keep-outs, pin sides, macro
-       orientation, scan chains and routing layers
+     - holds the placed partition to the floorplan targets: starting
+       utilization, outline, SRAM orientation and order, keep-outs, pin
+       sides and heights, signal and supply layers, strap symmetry and
+       pitch, and scan chains
 
-The floorplan check runs in CI with the flow through global placement. A
-target that a script cannot measure counts as failed, and each miss stands
-in ``signoff/pending`` with its figure until it is met.
+The floorplan check (``flow/check_floorplan.tcl``) runs in CI with the flow
+through placement. A target that a script cannot measure counts as
+failed, and each miss stands in ``signoff/pending`` with its figure until
+it is met.
