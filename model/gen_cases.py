@@ -32,6 +32,13 @@ FLUSH_BAND = 2200
 
 LONG_AND_SMALL = [(1518, 3), (2000, 1), (70, 3), (100, 3)]
 
+# With 16-codeword bursts at this rx period a pair brings a codeword every 41.8
+# cycles, just faster than the decoder's 42. The backlog then grows by two or
+# three codewords over the case and stays clear of the decoder's eight slots, so
+# the decoder is busy throughout and no input is lost.
+SATURATE_RX_PS = 11550
+SATURATE_CYCLES = 20000
+
 
 class Onu:
     def __init__(self, onu_id, alloc_id, port_ids, seed):
@@ -63,6 +70,8 @@ class Case:
         self.next_burst = 0
         self.mix = LONG_AND_SMALL
         self.error_rate = 0.0
+        self.idle_rate = 0.05
+        self.idle_max = 40
         self.max_held = 2
         self.max_first = 768
 
@@ -126,8 +135,9 @@ class Case:
 
         held = sum(1 for other in self.onus[port] if other.partial is not None)
         while space >= 8 + 72:
-            if self.random.random() < 0.05:
-                self.place(frames, xgtc.IDLE_PORT_ID, bytes(self.random.randrange(0, 40)), 1)
+            if self.random.random() < self.idle_rate:
+                idle = min(self.random.randrange(0, self.idle_max), space - 8)
+                self.place(frames, xgtc.IDLE_PORT_ID, bytes(idle), 1)
                 space -= frames[-1].size()
                 continue
             data = self.sdu()
@@ -368,8 +378,9 @@ class Case:
             lines = []
             for sequence, frame in enumerate(models[port].frames):
                 cause = max([self.lossy(by_id[item], port) for item in frame.bursts] + [0])
+                may_lose = cause > 0 or frame.page_risk
                 header = (FRAME_MARKER << 224) | (frame.last_start << 96) | (sequence << 64) \
-                    | (cause << 48) | (int(cause > 0) << 40) | (port << 32) | (frame.port_id << 16) \
+                    | (cause << 48) | (int(may_lose) << 40) | (port << 32) | (frame.port_id << 16) \
                     | len(frame.data)
                 lines.append(header)
                 padded = frame.data + bytes((-len(frame.data)) % 32)
@@ -409,13 +420,21 @@ class Case:
                     if name == "FRAG_DROPPED" and value:
                         checks.append((ALL_CYCLES, 3, base + index, 0xFFFFFFFF, 0))
                     continue
+                if name in model.ranges:
+                    low, high = model.ranges[name]
+                    checks.append((ALL_CYCLES, 4, base + index, low, high))
+                    continue
                 checks.append((ALL_CYCLES, 2, base + index, 0xFFFFFFFF, value))
         clean = not any(kind not in (PCLK_STOP, REG_RST) for _, _, kind, _, _ in self.events)
         if clean:
             forwarded = sum(1 for _, _, grant in self.grants if grant is not None)
             streamed = sum(len(model.frames) for model in models)
+            at_risk = sum(model.page_risks for model in models)
             checks.append((ALL_CYCLES, 2, 0x000E, 0xFFFFFFFF, forwarded))
-            checks.append((ALL_CYCLES, 2, 0x000D, 0xFFFFFFFF, streamed))
+            if at_risk:
+                checks.append((ALL_CYCLES, 4, 0x000D, max(streamed - at_risk, 0), streamed))
+            else:
+                checks.append((ALL_CYCLES, 2, 0x000D, 0xFFFFFFFF, streamed))
             for pair in range(4):
                 checks.append((ALL_CYCLES, 2, 0x0008 + pair, 0xFFFFFFFF, 0))
         checks.append((ALL_CYCLES, 2, 0x000C, 0xFFFFFFFF, 0))
@@ -482,15 +501,17 @@ class Case:
         for port in range(PORTS):
             self.port_time[port] = first + LEAD_MAX + 40 + self.random.randrange(200)
 
-    def end_traffic(self, until):
+    def end_traffic(self, until, lead=0):
         for port in range(PORTS):
-            self.flush[port].append((until, until))
+            self.flush[port].append((until - lead, until))
 
 
 def report(case, models):
     frames = sum(len(model.frames) for model in models)
     bursts = sum(len(case.bursts[port]) for port in range(PORTS))
-    print("%-13s %4d bursts %5d frames, stimulus end %d" % (case.name, bursts, frames, case.stimulus_end()))
+    risks = sum(model.page_risks for model in models)
+    print("%-13s %4d bursts %5d frames, stimulus end %d, %d frames may find no page"
+          % (case.name, bursts, frames, case.stimulus_end(), risks))
 
 
 def workload():
@@ -510,15 +531,23 @@ def workload():
 
 
 def saturate():
-    case = Case("saturate", 1002, rx_ps=8600, flags=1)
-    case.error_rate = 0.1
-    case.mark(20, 0)
+    case = Case("saturate", 1002, rx_ps=SATURATE_RX_PS, flags=1)
+    case.error_rate = 1.0
+    case.idle_rate = 0.3
+    case.idle_max = 1200
+    for frame in range(2):
+        case.mark(20 + frame * receiver.FRAME_CYCLES, frame % 2)
     for port in range(PORTS):
         case.setup_onus(port, 3)
-    case.start_traffic(20)
-    case.end_traffic(2900)
+
+    # every pair starts together, its second port half a codeword behind the first
+    first = 20 + LEAD_MAX + 40
     for port in range(PORTS):
-        case.traffic(port, 2900, codewords=(4, 4))
+        case.port_time[port] = first + (case.rx_cycles(port, 31) if port % 2 else 0)
+    until = first + SATURATE_CYCLES
+    case.end_traffic(until, 3000)
+    for port in range(PORTS):
+        case.traffic(port, until, codewords=(16, 16))
     models = case.write()
     case.check_intended(models)
     return case, models
@@ -650,7 +679,7 @@ def fragments():
 
     # lengths around page and line boundaries on port 5
     a, b, c = case.onus[5]
-    case.explicit(5, a, 7, [(a.port_ids[0], sdu(length), 1) for length in (257, 264, 513, 520)])
+    boundary = case.explicit(5, a, 7, [(a.port_ids[0], sdu(length), 1) for length in (257, 264, 513, 520)])
     case.explicit(5, b, 6, [(b.port_ids[0], sdu(length), 1) for length in (256, 512, 255, 1, 2, 3, 31, 32, 33)])
     data = sdu(520)
     case.explicit(5, c, 2, [(c.port_ids[1], sdu(257), 1), (c.port_ids[0], data[:3], 0)])
@@ -664,6 +693,11 @@ def fragments():
         case.max_held = 4 if port in (6, 7) else (0 if port == 3 else 2)
         case.traffic(port, until)
     models = case.write()
+
+    # the page-boundary frames must never depend on luck with the spare pool
+    for frame in models[5].frames:
+        if boundary.burst_id in frame.bursts:
+            assert not frame.page_risk, "frame of %d bytes after a short page may find no page" % len(frame.data)
     return case, models
 
 

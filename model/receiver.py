@@ -9,6 +9,13 @@ PAIR_WINDOW = 256
 HELD_ENTRIES = 4
 MAX_FRAME = 2000
 CYCLES_PER_US = 115
+PAGE_BYTES = 256
+
+# A page taken from the spare pool is replaced within nine cycles, and the parser
+# gets at most 8 bytes a cycle, so a take finds a page whenever the take two
+# before it lies at least 72 bytes earlier in the port's data. One word is added
+# because a frame may take its first page at its header word.
+SPARE_GAP = 80
 
 # The stamp is taken when the first word leaves the receive FIFO. The model places it this many
 # cycles after the delimiter. Cases keep every decision far from this estimate.
@@ -80,12 +87,13 @@ def distance(now, grant_linear):
 
 
 class Frame:
-    def __init__(self, port, port_id, data, bursts, last_start):
+    def __init__(self, port, port_id, data, bursts, last_start, page_risk=False):
         self.port = port
         self.port_id = port_id
         self.data = bytes(data)
         self.bursts = set(bursts)
         self.last_start = last_start
+        self.page_risk = page_risk
 
 
 class Report:
@@ -97,10 +105,11 @@ class Report:
 
 
 class Held:
-    def __init__(self, data, bursts, cycle):
+    def __init__(self, data, bursts, cycle, page_risk=False):
         self.data = bytes(data)
         self.bursts = set(bursts)
         self.cycle = cycle
+        self.page_risk = page_risk
 
 
 class PortModel:
@@ -110,6 +119,10 @@ class PortModel:
         self.timeout_cycles = reasm_timeout_us * CYCLES_PER_US
         self.counters = [0] * len(EVENTS)
         self.uncertain = set()
+        self.ranges = {}
+        self.stream = 0
+        self.takes = []
+        self.page_risks = 0
         self.held = {}
         self.dropped = set()
         self.frames = []
@@ -169,6 +182,10 @@ class PortModel:
         self.expire(end_cycle)
         if self.held:
             self.uncertain.add("FRAG_TIMEOUT")
+        if self.page_risks:
+            closed = self.counters[EVENT_INDEX["FRAMES_CLOSED"]]
+            self.ranges["FRAMES_NO_PAGE"] = (0, self.page_risks)
+            self.ranges["FRAMES_CLOSED"] = (max(closed - self.page_risks, 0), closed)
 
     # decoding
     def receive(self, burst, position, grant, end_cycle):
@@ -203,6 +220,7 @@ class PortModel:
         bad += [True] * (codewords - started)
         data += bytes((codewords - started) * rs.K)
         self.parse(burst, bytes(data), bad, grant, started, end_cycle)
+        self.stream += started * rs.K
 
     # XGTC parsing
     def parse(self, burst, data, bad, grant, started, end_cycle):
@@ -260,7 +278,7 @@ class PortModel:
             else:
                 frame_bad = touches_bad(offset, max(payload_end, offset + 8))
                 self.reassemble(fields["port_id"], data[offset + 8:payload_end], fields["last"], frame_bad,
-                                burst, end_cycle)
+                                burst, end_cycle, self.stream + offset + 8)
             offset = next_offset
 
         if not complete or any(bad):
@@ -270,8 +288,27 @@ class PortModel:
         if xgtc.checks.bip32(data[:end]) != trailer:
             self.count("BIP_ERR")
 
+    # spare pages
+    def take_pages(self, first, length, position):
+        """Pages taken for SDU bytes first .. first+length-1, whose first byte lies at position.
+        True when a take may find the pool empty."""
+        risk = False
+        start = -(-first // PAGE_BYTES) * PAGE_BYTES
+        for byte in range(start, first + max(length, 1), PAGE_BYTES):
+            take = position + byte - first
+            if len(self.takes) >= 2 and take - self.takes[-2] < SPARE_GAP:
+                risk = True
+            self.takes.append(take)
+        return risk
+
     # reassembly
-    def reassemble(self, port_id, payload, last, frame_bad, burst, end_cycle):
+    def reassemble(self, port_id, payload, last, frame_bad, burst, end_cycle, position):
+        known = self.held.get(port_id)
+        risk = self.take_pages(len(known.data) if known else 0, len(payload), position)
+        if risk:
+            self.page_risks += 1
+            if not last or known is not None:
+                self.uncertain.update(["FRAG_DROPPED", "FRAG_TIMEOUT", "FRAMES_ABORTED"])
         if port_id in self.dropped:
             self.count("FRAG_DROPPED")
             self.uncertain.add("FRAG_DROPPED")
@@ -283,6 +320,7 @@ class PortModel:
             data, bursts = bytes(payload), {burst.burst_id}
         else:
             data, bursts = entry.data + payload, entry.bursts | {burst.burst_id}
+            risk = risk or entry.page_risk
 
         if frame_bad:
             self.count("FRAMES_ABORTED")
@@ -296,10 +334,10 @@ class PortModel:
             return
         if last:
             self.count("FRAMES_CLOSED")
-            self.frames.append(Frame(self.port, port_id, data, bursts, burst.start_cycle))
+            self.frames.append(Frame(self.port, port_id, data, bursts, burst.start_cycle, risk))
             return
         if entry is None and len(self.held) >= HELD_ENTRIES:
             self.count("FRAG_DROPPED")
             self.dropped.add(port_id)
             return
-        self.held[port_id] = Held(data, bursts, end_cycle)
+        self.held[port_id] = Held(data, bursts, end_cycle, risk)

@@ -91,6 +91,20 @@ module usrx_tb;
   logic reg_rst_n = 1'b0;
   logic [3:0] rx_rst_n = 4'b0;
 
+  // A reset can fall on a clock edge, and the asynchronous clear it starts may
+  // then land after a check in the same time step. Outputs are therefore judged
+  // under a reset only from the first edge after the one it fell on.
+  realtime rst_fall_time = 0.0;
+  realtime reg_rst_fall_time = 0.0;
+
+  function automatic bit core_reset_settled();
+    return !rst_n && $realtime > rst_fall_time;
+  endfunction
+
+  function automatic bit reg_reset_settled();
+    return !reg_rst_n && $realtime > reg_rst_fall_time;
+  endfunction
+
   logic [31:0] serdes_word [8] = '{default: 32'h0};
   logic [7:0] serdes_strobe = 8'b0;
 
@@ -278,6 +292,19 @@ module usrx_tb;
       case_cycle <= case_cycle + 1;
   end
 
+  // core_clk edges to a fraction of a cycle, the same whichever side of an edge it is read from
+  int core_rises = 0;
+  realtime core_rise_time = 0.0;
+
+  always @(posedge core_clk) begin
+    core_rises++;
+    core_rise_time = $realtime;
+  end
+
+  function automatic real core_position();
+    return real'(core_rises) + ($realtime - core_rise_time) / core_period;
+  endfunction
+
   // events applied in this run
   function automatic bit event_applied(int index);
     logic [95:0] record;
@@ -297,7 +324,6 @@ module usrx_tb;
   endfunction
 
   // expected frames and reports
-  bit all_may_lose = 1'b0;
   int frame_queue [8][$];
   int report_queue [8][$];
 
@@ -359,7 +385,7 @@ module usrx_tb;
     if (grant_taken)
       grant_valid <= 1'b0;
     grant_taken = 1'b0;
-    if (judging && !rst_n && grant_ready)
+    if (judging && core_reset_settled() && grant_ready)
       fail("grant_ready while rst_n is asserted");
     if (grant_withdraw) begin
       presenting = 1'b0;
@@ -416,6 +442,24 @@ module usrx_tb;
   int bursts_driven = 0;
   int bursts_cut = 0;
 
+  // codewords whose last word is on the line
+  // The delimiter ends by word 6 of a burst (at most four preamble words, then 32
+  // bits at any offset), so codeword k is counted once word 6 + 62 (k + 1) is
+  // driven, or at the last word of the burst.
+  localparam int DELIMITER_END = 6;
+  int lane_first [8];
+  int lane_codewords [8] = '{default: 0};
+  int lane_arrived [8] = '{default: 0};
+  int codewords_driven [8] = '{default: 0};
+
+  function automatic void count_arrival(int port);
+    while (lane_arrived[port] < lane_codewords[port] &&
+           (lane_remain[port] == 0 || lane_word[port] - lane_first[port] >= DELIMITER_END + 62 * (lane_arrived[port] + 1))) begin
+      lane_arrived[port]++;
+      codewords_driven[port]++;
+    end
+  endfunction
+
   for (genvar port = 0; port < 8; port++) begin : g_lane
     always @(negedge rx_clk[port / 2]) begin
       if (lane_remain[port] > 0 && $realtime - lane_edge[port] > 1.5 * rx_period[port / 2]) begin
@@ -428,6 +472,7 @@ module usrx_tb;
         serdes_strobe[port] <= 1'b1;
         lane_word[port]++;
         lane_remain[port]--;
+        count_arrival(port);
       end else begin
         serdes_word[port] <= 32'h0;
         serdes_strobe[port] <= 1'b0;
@@ -442,6 +487,9 @@ module usrx_tb;
             lane_now[port] = 1'b0;
             if (!rx_stopped_window(port / 2, start)) begin
               lane_word[port] = lane_next[port] + 3;
+              lane_first[port] = lane_word[port];
+              lane_codewords[port] = int'(line_mem[lane_next[port] + 2][23:16]);
+              lane_arrived[port] = 0;
               lane_remain[port] = words;
               serdes_word[port] <= line_mem[lane_word[port]];
               serdes_strobe[port] <= 1'b1;
@@ -528,7 +576,7 @@ module usrx_tb;
         frames_matched++;
         return;
       end
-      if (!header[40] && !all_may_lose) begin
+      if (!header[40]) begin
         frame_mismatch(port, address);
         return;
       end
@@ -539,7 +587,7 @@ module usrx_tb;
   endfunction
 
   always @(negedge core_clk) begin
-    if (judging && !rst_n && (frame_valid || dbru_valid))
+    if (judging && core_reset_settled() && (frame_valid || dbru_valid))
       fail("frame_valid or dbru_valid while rst_n is asserted");
     frame_ready <= !frame_hold && ($urandom_range(99) < frame_ready_percent);
     dbru_ready <= $urandom_range(99) < dbru_ready_percent;
@@ -592,7 +640,7 @@ module usrx_tb;
         reports_matched++;
         return;
       end
-      if (!record[60] && !all_may_lose) begin
+      if (!record[60]) begin
         fail($sformatf("port %0d report Alloc-ID %h BufOcc %h, expected %h %h (burst %0d)", port,
                        alloc_id, report, record[53:40], record[23:0], record[39:24]));
         return;
@@ -615,6 +663,7 @@ module usrx_tb;
   bit access_cut = 1'b0;
   logic [3:0] stop_enable = 4'h0;
   logic [3:0] soft_reset = 4'h0;
+  real request_cycle = 0.0;
 
   // The two control registers are written from their shadows when the request
   // rises, so that concurrent events never write back a stale bit.
@@ -637,6 +686,7 @@ module usrx_tb;
     cpu_addr <= address;
     cpu_wdata <= data;
     cpu_req <= 1'b1;
+    request_cycle = core_position();
     count = 0;
     limit = ACK_LIMIT;
     do begin
@@ -723,6 +773,13 @@ module usrx_tb;
         if ((data & record[63:32]) == 0)
           fail($sformatf("register %h reads %h, expected nonzero under mask %h", record[79:64], data, record[63:32]));
       end
+      4: begin
+        logic [31:0] data;
+        reg_read(record[79:64], data);
+        register_checks++;
+        if (data < record[63:32] || data > record[31:0])
+          fail($sformatf("register %h reads %0d, expected %0d to %0d", record[79:64], data, record[63:32], record[31:0]));
+      end
       default: fail($sformatf("regs.hex record %0d: op %0d", index, record[95:88]));
     endcase
   endtask
@@ -757,6 +814,7 @@ module usrx_tb;
   endtask
 
   task automatic pulse_rst_core(int hold_until = 0);
+    rst_fall_time = $realtime;
     rst_n = 1'b0;
     drop_open_frames();
     #(RST_CORE_NS);
@@ -772,6 +830,7 @@ module usrx_tb;
   endtask
 
   task automatic pulse_rst_reg();
+    reg_rst_fall_time = $realtime;
     reg_rst_n = 1'b0;
     #(RST_REG_NS);
     reg_rst_n = 1'b1;
@@ -790,15 +849,23 @@ module usrx_tb;
 
   // register port under reg_rst_n
   always @(negedge reg_clk)
-    if (judging && !reg_rst_n && cpu_ack)
+    if (judging && reg_reset_settled() && cpu_ack)
       fail("cpu_ack while reg_rst_n is asserted");
 
   // start-up
+  // Every reset falls once before the clocks start, so that the asynchronous
+  // clears act on the random start state of a gate simulation ahead of the
+  // first edge. A reset that is low from time 0 has no edge and clears nothing.
   task automatic power_up();
     logic [31:0] data;
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    rx_rst_n = 4'hF;
+    #1.0;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     rx_rst_n = 4'b0;
+    #1.0;
     clocks_on = 1'b1;
     #(RST_REG_NS + 20.0);
     rx_rst_n = 4'hF;
@@ -829,8 +896,6 @@ module usrx_tb;
   endtask
 
   function automatic bit expectations_met();
-    if (all_may_lose)
-      return 1'b1;
     for (int port = 0; port < 8; port++) begin
       foreach (frame_queue[port][index])
         if (!frame_mem[frame_queue[port][index]][40])
@@ -846,16 +911,18 @@ module usrx_tb;
     int last;
     last = stimulus_end < cut_cycle ? stimulus_end : cut_cycle;
     wait (case_cycle >= last);
-    if (all_may_lose)
-      wait_case(last + drain_limit / 2);
     while ((!expectations_met() || stream_port >= 0) && case_cycle < last + drain_limit)
       wait_core(64);
     wait_core(200);
+
+    // A may-lose frame can still be on its way out, so the stream is let finish it.
+    while (stream_port >= 0 && case_cycle < last + drain_limit)
+      wait_core(16);
     for (int port = 0; port < 8; port++) begin
       foreach (frame_queue[port][index]) begin
         logic [255:0] header;
         header = frame_mem[frame_queue[port][index]];
-        if (header[40] || all_may_lose)
+        if (header[40])
           frames_skipped++;
         else
           fail($sformatf("port %0d frame %0d (Port-ID %h, length %0d, burst at case cycle %0d) never came",
@@ -864,7 +931,7 @@ module usrx_tb;
       foreach (report_queue[port][index]) begin
         logic [63:0] record;
         record = report_mem[report_queue[port][index]];
-        if (record[60] || all_may_lose)
+        if (record[60])
           reports_skipped++;
         else
           fail($sformatf("port %0d report Alloc-ID %h (burst %0d) never came", port, record[53:40], record[39:24]));
@@ -1237,42 +1304,137 @@ module usrx_tb;
   endtask
 
   // decode throughput with the input saturated
-  // The figure is the mean over the four partitions, which are alike, because one
-  // partition alone decodes too few codewords in the window for a whole-cycle result.
+  localparam int SAMPLE_MAX = 1024;
+  real sample_cycle [8][SAMPLE_MAX];
+  int sample_value [8][SAMPLE_MAX];
+  int sample_total [8] = '{default: 0};
+
+  // Window in which every pair's input runs, from its first burst to its last codeword
+  task automatic saturation_window(output int first, output int last);
+    first = 32'h7FFF_FFFF;
+    last = 32'h7FFF_FFFF;
+    for (int port = 0; port < 8; port++) begin
+      int address;
+      int bursts;
+      int end_cycle;
+      address = port * LINE_MAX + 1;
+      bursts = int'(line_mem[port * LINE_MAX]);
+      end_cycle = 0;
+      for (int burst = 0; burst < bursts; burst++) begin
+        int start;
+        int words;
+        start = int'(line_mem[address]);
+        words = int'(line_mem[address + 1]);
+        if (burst == 0 && start < first)
+          first = start;
+        end_cycle = start + int'(real'(words) * rx_period[port / 2] / core_period);
+        address += words + 3;
+      end
+      if (end_cycle < last)
+        last = end_cycle;
+    end
+  endtask
+
+  // Bounds on the period of one port's CW_DECODED increments over the window.
+  // A read sees the counter a fixed delay after its request, give or take the
+  // one core cycle of the crossing, so every two reads bound the period. With
+  // about a hundred reads the bounds close to a few hundredths of a cycle. They
+  // cross when the period was not constant, for example when the decoder waited
+  // for input.
+  task automatic port_period(int port, output real low, output real high);
+    low = 0.0;
+    high = 1.0e9;
+    for (int first = 0; first < sample_total[port]; first++)
+      for (int second = first + 1; second < sample_total[port]; second++) begin
+        real span;
+        int count;
+        span = sample_cycle[port][second] - sample_cycle[port][first];
+        count = sample_value[port][second] - sample_value[port][first];
+        if (count >= 2 && (span + 1.0) / real'(count - 1) < high)
+          high = (span + 1.0) / real'(count - 1);
+        if ((span - 1.0) / real'(count + 1) > low)
+          low = (span - 1.0) / real'(count + 1);
+      end
+  endtask
+
+  // The counters of all eight ports are read in turn through the window. The
+  // decoder is saturated when its codewords come out at a constant period that
+  // is longer than the input's, and the case ends before the decoder's slots
+  // fill, so nothing is lost. Both ports of a partition together give its rate,
+  // and the figure is the mean over the four partitions.
   task automatic measure_codeword_cycles();
-    logic [31:0] first_count [8];
-    logic [31:0] last_count [8];
-    int first_cycle [8];
-    int last_cycle [8];
-    int total_codewords;
-    real total_cycles;
-    total_codewords = 0;
-    total_cycles = 0.0;
-    wait_case(stimulus_end * 3 / 10);
-    for (int port = 0; port < 8; port++) begin
-      reg_read(counter_address(port, EV_CW_DECODED), first_count[port]);
-      first_cycle[port] = cycle;
+    int first;
+    int last;
+    int driven [4][2];
+    real driven_cycle [4][2];
+    real figure;
+    saturation_window(first, last);
+    first += 600;
+    last -= 100;
+    wait_case(first);
+    while (case_cycle < last) begin
+      for (int part = 0; part < 4; part++) begin
+        logic [31:0] decoded [2];
+        driven[part][1] = codewords_driven[2 * part] + codewords_driven[2 * part + 1];
+        driven_cycle[part][1] = core_position();
+        if (sample_total[2 * part] == 0) begin
+          driven[part][0] = driven[part][1];
+          driven_cycle[part][0] = driven_cycle[part][1];
+        end
+        for (int side = 0; side < 2; side++) begin
+          int port;
+          port = 2 * part + side;
+          reg_read(counter_address(port, EV_CW_DECODED), decoded[side]);
+          if (sample_total[port] < SAMPLE_MAX) begin
+            sample_cycle[port][sample_total[port]] = request_cycle;
+            sample_value[port][sample_total[port]] = int'(decoded[side]);
+            sample_total[port]++;
+          end
+        end
+      end
     end
-    wait_case(stimulus_end * 19 / 20);
-    for (int port = 0; port < 8; port++) begin
-      reg_read(counter_address(port, EV_CW_DECODED), last_count[port]);
-      last_cycle[port] = cycle;
-    end
+
+    figure = 0.0;
     for (int part = 0; part < 4; part++) begin
-      int codewords;
-      real cycles;
-      codewords = int'(last_count[2 * part] - first_count[2 * part]) + int'(last_count[2 * part + 1] - first_count[2 * part + 1]);
-      cycles = real'(last_cycle[2 * part] - first_cycle[2 * part] + last_cycle[2 * part + 1] - first_cycle[2 * part + 1]) / 2.0;
-      if (codewords == 0)
-        fail($sformatf("partition %0d decoded no codeword in the window", part));
-      else
-        $display("bench: partition %0d decoded %0d codewords in %0.0f cycles, %0.2f cycles a codeword",
-                 part, codewords, cycles, cycles / real'(codewords));
-      total_codewords += codewords;
-      total_cycles += cycles;
+      real low [2];
+      real high [2];
+      real rate;
+      real rate_low;
+      real rate_high;
+      real input_cycles;
+      rate = 0.0;
+      rate_low = 0.0;
+      rate_high = 0.0;
+      for (int side = 0; side < 2; side++) begin
+        int port;
+        port = 2 * part + side;
+        port_period(port, low[side], high[side]);
+        if (sample_total[port] < 2 || sample_value[port][sample_total[port] - 1] == sample_value[port][0]) begin
+          fail($sformatf("port %0d decoded no codeword in the window", port));
+          low[side] = 1.0;
+          high[side] = 1.0;
+        end else if (low[side] > high[side]) begin
+          fail($sformatf("port %0d decodes at no constant period (bounds %0.3f and %0.3f cycles), so the decoder waited or stalled",
+                         port, low[side], high[side]));
+          low[side] = (sample_cycle[port][sample_total[port] - 1] - sample_cycle[port][0]) /
+                      real'(sample_value[port][sample_total[port] - 1] - sample_value[port][0]);
+          high[side] = low[side];
+        end
+        rate += 2.0 / (low[side] + high[side]);
+        rate_low += 1.0 / high[side];
+        rate_high += 1.0 / low[side];
+      end
+      input_cycles = 1.0e9;
+      if (driven[part][1] - driven[part][0] >= 2)
+        input_cycles = (driven_cycle[part][1] - driven_cycle[part][0]) / real'(driven[part][1] - driven[part][0] - 1);
+      $display("bench: partition %0d decodes a codeword every %0.3f cycles (%0.3f to %0.3f) from %0d reads a port, input one every %0.3f",
+               part, 1.0 / rate, 1.0 / rate_high, 1.0 / rate_low, sample_total[2 * part], input_cycles);
+      if (input_cycles >= 1.0 / rate)
+        fail($sformatf("partition %0d input is no faster than its decoder, so the decoder is not saturated", part));
+      figure += 0.25 / rate;
     end
-    if (case_info[8][0] && total_codewords > 0)
-      $display("FIGURE codeword_cycles %0d", int'(total_cycles / real'(total_codewords)));
+    if (case_info[8][0])
+      $display("FIGURE codeword_cycles %0.2f", figure);
   endtask
 
   // cut points around the events of a run
@@ -1356,16 +1518,13 @@ module usrx_tb;
         run_case("workload", 8'hFE, 32'h7FFF_FFFF);
         finish_case();
       end
-      // The input may exceed the decoder here (CHIEN_WIDTH 6 takes 42 cycles against
-      // about 32 for the input), so frames may be lost, but every one that comes out
-      // must be exact. The counters then differ from the model's and are not read.
       "saturation": begin
         prepare("saturate");
-        all_may_lose = 1'b1;
         fork
           run_case("saturate", 8'hFE, 32'h7FFF_FFFF);
           measure_codeword_cycles();
         join
+        finish_case();
       end
       "reset_core": begin
         prepare("resets");

@@ -51,3 +51,17 @@ class ReceiverTest(unittest.TestCase):
         model = send([xgtc.XgemFrame(0x101, self.payload(300))], grant_seed=0x124)
         self.assertEqual(model.frames, [])
         self.assertEqual(model.counters[EVENT_INDEX["CW_UNCORRECTABLE"]], 2)
+
+    def test_short_frames_after_a_short_page_may_find_no_page(self):
+        lengths = [256, 1, 2, 3, 31, 32, 33]
+        model = send([xgtc.XgemFrame(0x101 + index, self.payload(length)) for index, length in enumerate(lengths)])
+        self.assertEqual([frame.page_risk for frame in model.frames],
+                         [False, False, False, True, True, True, False])
+        self.assertEqual(model.ranges["FRAMES_NO_PAGE"], (0, 3))
+
+    def test_frames_past_a_page_boundary_find_pages(self):
+        lengths = [257, 264, 70, 64, 513]
+        model = send([xgtc.XgemFrame(0x101 + index, self.payload(length)) for index, length in enumerate(lengths)],
+                     codewords=6)
+        self.assertFalse(any(frame.page_risk for frame in model.frames))
+        self.assertNotIn("FRAMES_NO_PAGE", model.ranges)
