@@ -109,10 +109,11 @@ codeword with the input saturated.
        lost. Gives the activity for power
    * - saturation
      - saturate
-     - rx_clk faster than nominal and long back-to-back bursts on all
-       ports with all partitions in phase, so that each pair brings
-       codewords faster than its decoder takes them, which the run checks.
-       Prints the codeword figure, whose limit is 42
+     - rx_clk at 11.55 ns and 16-codeword bursts on all ports, so that
+       each pair brings a codeword every 41.8 cycles, just faster than its
+       decoder takes them, with no input loss. The run bounds each
+       partition's period from timed reads of the CW_DECODED counters and
+       prints the mean to two decimals (limit 42)
    * - reset_core
      - resets
      - ``rst_n`` alone in mid-traffic, and a grant and a register access in
@@ -162,9 +163,10 @@ codeword with the input saturated.
      - grants for bursts early in a frame presented before the frame's
        mark, on all ports
 
-All twelve runs are written. The saturation run fails at present,
-because its case does not yet bring codewords faster than every
-partition's decoder takes them.
+All twelve runs are written. In the fragments run the 3, 31 and 32-byte
+frames that follow 256, 512, 255, 1 and 2-byte frames on port 5 are
+may-lose under the spare-page rule, and the counters that follow from them
+are checked as ranges.
 
 The same runs are simulated on the synthesized and the final netlists of
 both levels by the sign-off command. A run that cannot start fails.
