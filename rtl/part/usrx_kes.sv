@@ -96,9 +96,17 @@ module usrx_kes
     end
   end
 
+  // Each word goes to a fixed slice. A variable-base part-select here is elaborated into a shift with a
+  // negative offset, which Verilator gets wrong when it simulates the Yosys-written netlist.
   always_ff @(posedge clk) begin
-    if (rd_valid)
-      syndrome[15 - 4 * return_count[1:0] -: 4] <= rd_data;
+    if (rd_valid) begin
+      case (return_count[1:0])
+        2'd0: syndrome[15:12] <= rd_data;
+        2'd1: syndrome[11:8] <= rd_data;
+        2'd2: syndrome[7:4] <= rd_data;
+        default: syndrome[3:0] <= rd_data;
+      endcase
+    end
   end
 
   // The locator may be cleared only once the store has written it out.
