@@ -55,3 +55,7 @@ input_ns = [0.0, 6.134]
 output_ns = [0.0, 6.134]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# the bench of the partition is the top's bench, which needs the banks' model
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
