@@ -70,8 +70,10 @@ module usrx_bank_port (
     end
   end
 
-  assign wr_grant[0] = first_to_macro || first_to_side;
-  assign wr_grant[1] = second_to_macro || second_to_side;
+  // Written out from the cases above: a write waits only for the other one of a
+  // pair while the side register drains, so the grant does not depend on the read.
+  assign wr_grant[0] = wr_valid[0] && !(side_valid && wr_valid[1] && prefer_second);
+  assign wr_grant[1] = wr_valid[1] && !(side_valid && wr_valid[0] && !prefer_second);
   assign rd_grant = read_to_macro;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -45,8 +45,7 @@ module usrx_burst_buffer (
 );
 
   // message queues, one per partition
-  logic [3:0] wr_valid;
-  logic [3:0][1:0] wr_lane;
+  logic [3:0][3:0] wr_valid;
   logic [3:0][8:0] wr_addr;
   logic [3:0][7:0] wr_mask;
   logic [3:0][63:0] wr_data;
@@ -62,7 +61,7 @@ module usrx_burst_buffer (
     .clk(clk), .rst_n(rst_n), .flush(part_flush[0]),
     .in_valid(buf_valid[0]), .in_op(buf_op[0]), .in_port(buf_port[0]), .in_page(buf_page[0]),
     .in_addr(buf_addr[0]), .in_mask(buf_mask[0]), .in_data(buf_data[0]),
-    .wr_valid(wr_valid[0]), .wr_lane(wr_lane[0]), .wr_addr(wr_addr[0]), .wr_mask(wr_mask[0]),
+    .wr_valid(wr_valid[0]), .wr_addr(wr_addr[0]), .wr_mask(wr_mask[0]),
     .wr_data(wr_data[0]), .wr_grant(wr_grant[0]),
     .ctl_valid(ctl_valid[0]), .ctl_op(ctl_op[0]), .ctl_port(ctl_port[0]), .ctl_page(ctl_page[0]),
     .ctl_data(ctl_data[0]), .empty(queue_empty[0])
@@ -72,7 +71,7 @@ module usrx_burst_buffer (
     .clk(clk), .rst_n(rst_n), .flush(part_flush[1]),
     .in_valid(buf_valid[1]), .in_op(buf_op[1]), .in_port(buf_port[1]), .in_page(buf_page[1]),
     .in_addr(buf_addr[1]), .in_mask(buf_mask[1]), .in_data(buf_data[1]),
-    .wr_valid(wr_valid[1]), .wr_lane(wr_lane[1]), .wr_addr(wr_addr[1]), .wr_mask(wr_mask[1]),
+    .wr_valid(wr_valid[1]), .wr_addr(wr_addr[1]), .wr_mask(wr_mask[1]),
     .wr_data(wr_data[1]), .wr_grant(wr_grant[1]),
     .ctl_valid(ctl_valid[1]), .ctl_op(ctl_op[1]), .ctl_port(ctl_port[1]), .ctl_page(ctl_page[1]),
     .ctl_data(ctl_data[1]), .empty(queue_empty[1])
@@ -82,7 +81,7 @@ module usrx_burst_buffer (
     .clk(clk), .rst_n(rst_n), .flush(part_flush[2]),
     .in_valid(buf_valid[2]), .in_op(buf_op[2]), .in_port(buf_port[2]), .in_page(buf_page[2]),
     .in_addr(buf_addr[2]), .in_mask(buf_mask[2]), .in_data(buf_data[2]),
-    .wr_valid(wr_valid[2]), .wr_lane(wr_lane[2]), .wr_addr(wr_addr[2]), .wr_mask(wr_mask[2]),
+    .wr_valid(wr_valid[2]), .wr_addr(wr_addr[2]), .wr_mask(wr_mask[2]),
     .wr_data(wr_data[2]), .wr_grant(wr_grant[2]),
     .ctl_valid(ctl_valid[2]), .ctl_op(ctl_op[2]), .ctl_port(ctl_port[2]), .ctl_page(ctl_page[2]),
     .ctl_data(ctl_data[2]), .empty(queue_empty[2])
@@ -92,7 +91,7 @@ module usrx_burst_buffer (
     .clk(clk), .rst_n(rst_n), .flush(part_flush[3]),
     .in_valid(buf_valid[3]), .in_op(buf_op[3]), .in_port(buf_port[3]), .in_page(buf_page[3]),
     .in_addr(buf_addr[3]), .in_mask(buf_mask[3]), .in_data(buf_data[3]),
-    .wr_valid(wr_valid[3]), .wr_lane(wr_lane[3]), .wr_addr(wr_addr[3]), .wr_mask(wr_mask[3]),
+    .wr_valid(wr_valid[3]), .wr_addr(wr_addr[3]), .wr_mask(wr_mask[3]),
     .wr_data(wr_data[3]), .wr_grant(wr_grant[3]),
     .ctl_valid(ctl_valid[3]), .ctl_op(ctl_op[3]), .ctl_port(ctl_port[3]), .ctl_page(ctl_page[3]),
     .ctl_data(ctl_data[3]), .empty(queue_empty[3])
@@ -148,7 +147,7 @@ module usrx_burst_buffer (
     wr_grant = '0;
     for (int b = 0; b < 8; b++) begin
       for (int s = 0; s < 2; s++) begin
-        bank_wr_valid[b][s] = wr_valid[2 * (b / 4) + s] && (wr_lane[2 * (b / 4) + s] == 2'(b % 4));
+        bank_wr_valid[b][s] = wr_valid[2 * (b / 4) + s][b % 4];
         if (bank_wr_grant[b][s]) begin
           wr_grant[2 * (b / 4) + s] = 1'b1;
         end

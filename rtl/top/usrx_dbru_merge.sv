@@ -23,7 +23,8 @@ module usrx_dbru_merge #(
 
   logic [40:0] queue [DEPTH];
   logic [PTR_BITS-1:0] wr_ptr;
-  logic [PTR_BITS-1:0] rd_ptr;
+  logic [DEPTH-1:0] rd_slot;
+  logic [40:0] head;
   logic [PTR_BITS:0] count;
   logic [PTR_BITS:0] space;
   logic [3:0][2:0] rank;
@@ -61,18 +62,29 @@ module usrx_dbru_merge #(
     end
   end
 
+  // The head is read through an AND-OR mux on a one-hot read slot, because a
+  // binary pointer's select tree over the queue took most of the cycle.
+  always_comb begin
+    head = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (rd_slot[e]) begin
+        head = head | queue[e];
+      end
+    end
+  end
+
   assign pop = (count != '0) && (!dbru_valid || dbru_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_ptr <= '0;
-      rd_ptr <= '0;
+      rd_slot <= DEPTH'(1);
       count <= '0;
       dropped <= '0;
     end else begin
       wr_ptr <= wr_ptr + PTR_BITS'(accepted);
       if (pop) begin
-        rd_ptr <= rd_ptr + 1'b1;
+        rd_slot <= {rd_slot[DEPTH-2:0], rd_slot[DEPTH-1]};
       end
       count <= count + (PTR_BITS + 1)'(accepted) - (PTR_BITS + 1)'(pop);
       dropped <= arrived - accepted;
@@ -88,7 +100,7 @@ module usrx_dbru_merge #(
       dbru_report <= '0;
     end else if (pop) begin
       dbru_valid <= 1'b1;
-      {dbru_port, dbru_alloc_id, dbru_report} <= queue[rd_ptr];
+      {dbru_port, dbru_alloc_id, dbru_report} <= head;
     end else if (dbru_ready) begin
       dbru_valid <= 1'b0;
     end

@@ -1,9 +1,7 @@
-// In-order queue of one partition's buffer messages
+// In-order queue of one partition's buffer messages, two entries
 module usrx_msg_queue
   import usrx_pkg::*;
-#(
-  parameter int DEPTH = 2
-) (
+(
   input  logic clk,
   input  logic rst_n,
   input  logic flush,
@@ -16,8 +14,7 @@ module usrx_msg_queue
   input  logic [7:0] in_mask,
   input  logic [63:0] in_data,
 
-  output logic wr_valid,
-  output logic [1:0] wr_lane,
+  output logic [3:0] wr_valid,
   output logic [8:0] wr_addr,
   output logic [7:0] wr_mask,
   output logic [63:0] wr_data,
@@ -32,76 +29,102 @@ module usrx_msg_queue
   output logic empty
 );
 
-  localparam int PTR_BITS = $clog2(DEPTH);
-
-  logic [1:0] op_mem [DEPTH];
-  logic port_mem [DEPTH];
-  logic [5:0] page_mem [DEPTH];
-  logic [4:0] addr_mem [DEPTH];
-  logic [7:0] mask_mem [DEPTH];
-  logic [63:0] data_mem [DEPTH];
-  logic [PTR_BITS-1:0] wr_ptr;
-  logic [PTR_BITS-1:0] rd_ptr;
-  logic [PTR_BITS:0] count;
+  // The head entry sits in fixed registers, with its write lane decoded, so
+  // that the bank ports and the page manager's chain match start at a flop.
+  logic head_valid;
   logic head_write;
+  logic [3:0] head_lanes;
+  logic [1:0] head_op;
+  logic head_port;
+  logic [5:0] head_page;
+  logic [2:0] head_line;
+  logic [7:0] head_mask;
+  logic [63:0] head_data;
+
+  logic tail_valid;
+  logic [1:0] tail_op;
+  logic tail_port;
+  logic [5:0] tail_page;
+  logic [4:0] tail_addr;
+  logic [7:0] tail_mask;
+  logic [63:0] tail_data;
+
   logic pop;
+  logic head_free;
+  logic head_from_tail;
+  logic head_from_input;
+  logic tail_from_input;
 
-  // head decode
-  assign empty = (count == '0);
-  assign head_write = (op_mem[rd_ptr] == BUF_OP_WRITE);
+  // head outputs
+  assign empty = !head_valid;
 
-  assign wr_valid = !empty && head_write;
-  assign wr_lane = addr_mem[rd_ptr][1:0];
-  assign wr_addr = {page_mem[rd_ptr], addr_mem[rd_ptr][4:2]};
-  assign wr_mask = mask_mem[rd_ptr];
-  assign wr_data = data_mem[rd_ptr];
+  assign wr_valid = head_valid ? head_lanes : 4'b0000;
+  assign wr_addr = {head_page, head_line};
+  assign wr_mask = head_mask;
+  assign wr_data = head_data;
 
-  assign ctl_valid = !empty && !head_write;
-  assign ctl_op = op_mem[rd_ptr];
-  assign ctl_port = port_mem[rd_ptr];
-  assign ctl_page = page_mem[rd_ptr];
-  assign ctl_data = data_mem[rd_ptr][26:0];
+  assign ctl_valid = head_valid && !head_write;
+  assign ctl_op = head_op;
+  assign ctl_port = head_port;
+  assign ctl_page = head_page;
+  assign ctl_data = head_data[26:0];
 
-  assign pop = (wr_valid && wr_grant) || ctl_valid;
+  // moves
+  assign pop = (head_valid && head_write && wr_grant) || ctl_valid;
+  assign head_free = !head_valid || pop;
+  assign head_from_tail = head_free && tail_valid;
+  assign head_from_input = head_free && !tail_valid && in_valid;
+  assign tail_from_input = in_valid && !head_from_input;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      tail_valid <= 1'b0;
+    end else if (flush) begin
+      head_valid <= 1'b0;
+      tail_valid <= 1'b0;
+    end else begin
+      // The partition is never back-pressured, so a push into a full queue loses a message.
+      assert (!(in_valid && head_valid && tail_valid && !pop))
+        else $error("usrx_msg_queue: message queue overflow, buffer message lost");
+      if (head_free) begin
+        head_valid <= tail_valid || in_valid;
+      end
+      tail_valid <= tail_from_input || (tail_valid && !head_from_tail);
+    end
+  end
 
   // storage
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      op_mem[wr_ptr] <= in_op;
-      port_mem[wr_ptr] <= in_port;
-      page_mem[wr_ptr] <= in_page;
-      addr_mem[wr_ptr] <= in_addr;
-      mask_mem[wr_ptr] <= in_mask;
-      data_mem[wr_ptr] <= in_data;
+    if (head_from_tail) begin
+      head_write <= (tail_op == BUF_OP_WRITE);
+      head_lanes <= (tail_op == BUF_OP_WRITE) ? 4'b0001 << tail_addr[1:0] : 4'b0000;
+      head_op <= tail_op;
+      head_port <= tail_port;
+      head_page <= tail_page;
+      head_line <= tail_addr[4:2];
+      head_mask <= tail_mask;
+      head_data <= tail_data;
+    end else if (head_from_input) begin
+      head_write <= (in_op == BUF_OP_WRITE);
+      head_lanes <= (in_op == BUF_OP_WRITE) ? 4'b0001 << in_addr[1:0] : 4'b0000;
+      head_op <= in_op;
+      head_port <= in_port;
+      head_page <= in_page;
+      head_line <= in_addr[4:2];
+      head_mask <= in_mask;
+      head_data <= in_data;
     end
   end
 
-  // pointers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      wr_ptr <= '0;
-      rd_ptr <= '0;
-      count <= '0;
-    end else if (flush) begin
-      wr_ptr <= '0;
-      rd_ptr <= '0;
-      count <= '0;
-    end else begin
-      if (in_valid) begin
-        wr_ptr <= wr_ptr + 1'b1;
-      end
-      if (pop) begin
-        rd_ptr <= rd_ptr + 1'b1;
-      end
-      count <= count + {{PTR_BITS{1'b0}}, in_valid} - {{PTR_BITS{1'b0}}, pop};
-    end
-  end
-
-  // The partition is never back-pressured, so a push into a full queue loses a message.
   always_ff @(posedge clk) begin
-    if (rst_n && in_valid && !pop && !flush) begin
-      assert (count != DEPTH[PTR_BITS:0])
-        else $error("usrx_msg_queue: message queue overflow, buffer message lost");
+    if (tail_from_input) begin
+      tail_op <= in_op;
+      tail_port <= in_port;
+      tail_page <= in_page;
+      tail_addr <= in_addr;
+      tail_mask <= in_mask;
+      tail_data <= in_data;
     end
   end
 

@@ -4,6 +4,7 @@
 // whole chain in one cycle. A CLOSE marks the chain closed and queues the frame; an ABORT, a CLOSE
 // that finds the output queue full, and a partition reset mark pages for return, and a drain frees
 // them one a cycle. The streamer returns the pages of closed frames itself.
+// The next page to grant and the next page to drain are searched one cycle ahead and held in registers.
 // The output queue has one entry per page, and every queued frame holds at least one page, so a CLOSE
 // never finds it full. The stream falls behind the input while a long frame is read from a group whose
 // banks also take writes, and at line rate up to 42 frames wait in one group.
@@ -68,31 +69,43 @@ module usrx_page_manager
   // output queue
   logic [34:0] oq_mem [OQ_DEPTH];
   logic [OQ_BITS-1:0] oq_wr_ptr;
-  logic [OQ_BITS-1:0] oq_rd_ptr;
+  logic [OQ_DEPTH-1:0] oq_rd_slot;
   logic [OQ_BITS:0] oq_count;
+  logic oq_room_one;
+  logic oq_room_two;
+  logic [OQ_BITS-1:0] oq_wr_after;
 
   assign next_rd_data = next_page[next_rd_page];
+
+  // lowest set bit of 64, as a tree of 8-bit groups
+  function automatic logic [2:0] lowest_of_eight(input logic [7:0] bits);
+    lowest_of_eight[2] = ~|bits[3:0];
+    lowest_of_eight[1] = lowest_of_eight[2] ? ~|bits[5:4] : ~|bits[1:0];
+    lowest_of_eight[0] = ~bits[2 * lowest_of_eight[2:1]];
+  endfunction
+
+  function automatic logic [5:0] lowest_page(input logic [63:0] pages);
+    logic [7:0] group_any;
+    logic [7:0][2:0] group_low;
+    logic [2:0] group;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |pages[8 * g +: 8];
+      group_low[g] = lowest_of_eight(pages[8 * g +: 8]);
+    end
+    group = lowest_of_eight(group_any);
+    lowest_page = {group, group_low[group]};
+  endfunction
 
   // page grant choice
   logic [3:0] eligible;
   logic grant_any;
   logic [1:0] grant_port;
-  logic [5:0] free_first;
-  logic free_any;
+  logic [5:0] grant_page;
+  logic grant_page_valid;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       eligible[p] = (pending[p] != 2'd0) && (owned[p] < {1'b0, quota}) && part_open[p / 2];
-    end
-  end
-
-  always_comb begin
-    free_any = |free_set;
-    free_first = '0;
-    for (int k = 63; k >= 0; k--) begin
-      if (free_set[k]) begin
-        free_first = k[5:0];
-      end
     end
   end
 
@@ -103,9 +116,40 @@ module usrx_page_manager
     for (int step = 3; step >= 0; step--) begin
       candidate = grant_rr + step[1:0];
       if (eligible[candidate]) begin
-        grant_any = free_any;
+        grant_any = grant_page_valid;
         grant_port = candidate;
       end
+    end
+  end
+
+  // Both searches take the page they hand out this cycle off their input, so
+  // the registered result is still free (or still returning) when it is used.
+  // A page freed in this cycle is seen one cycle later.
+  logic [63:0] grant_onehot;
+  logic [63:0] free_rest;
+  logic [5:0] grant_page_next;
+  logic drain_valid;
+  logic [5:0] drain_page;
+  logic [63:0] returning_rest;
+
+  always_comb begin
+    grant_onehot = 64'd1 << grant_page;
+    free_rest = free_set & ~grant_onehot;
+    grant_page_next = grant_any ? lowest_page(free_rest) : lowest_page(free_set);
+    returning_rest = returning & ~(drain_valid ? 64'd1 << drain_page : 64'd0);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grant_page <= '0;
+      grant_page_valid <= 1'b0;
+      drain_page <= '0;
+      drain_valid <= 1'b0;
+    end else begin
+      grant_page <= grant_page_next;
+      grant_page_valid <= grant_any ? |free_rest : |free_set;
+      drain_page <= lowest_page(returning_rest);
+      drain_valid <= |returning_rest;
     end
   end
 
@@ -113,6 +157,7 @@ module usrx_page_manager
   logic [1:0] close_op;
   logic [1:0] abort_op;
   logic [1:0] push;
+  logic [1:0] dropped;
   logic [1:0][63:0] chain;
   logic [63:0] to_close;
   logic [63:0] to_return;
@@ -126,16 +171,16 @@ module usrx_page_manager
                       && !returning[k];
       end
     end
-    push[0] = close_op[0] && (oq_count < OQ_DEPTH[OQ_BITS:0]);
-    push[1] = close_op[1] && (oq_count + (OQ_BITS + 1)'(push[0]) < OQ_DEPTH[OQ_BITS:0]);
-    frame_dropped = close_op & ~push;
+    push[0] = close_op[0] && oq_room_one;
+    push[1] = close_op[1] && (push[0] ? oq_room_two : oq_room_one);
+    dropped = close_op & ~push;
     to_close = '0;
     to_return = '0;
     for (int w = 0; w < 2; w++) begin
       if (push[w]) begin
         to_close = to_close | chain[w];
       end
-      if (abort_op[w] || frame_dropped[w]) begin
+      if (abort_op[w] || dropped[w]) begin
         to_return = to_return | chain[w];
       end
       if (scan_req[w]) begin
@@ -148,25 +193,13 @@ module usrx_page_manager
     end
   end
 
-  // the drain frees one marked page a cycle
-  logic drain_any;
-  logic [5:0] drain_page;
-
-  always_comb begin
-    drain_any = |returning;
-    drain_page = '0;
-    for (int k = 63; k >= 0; k--) begin
-      if (returning[k]) begin
-        drain_page = k[5:0];
-      end
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_done <= '0;
+      frame_dropped <= '0;
     end else begin
       scan_done <= scan_req;
+      frame_dropped <= dropped;
     end
   end
 
@@ -178,8 +211,11 @@ module usrx_page_manager
       returning <= '0;
     end else begin
       logic [63:0] returning_next;
+      // every page returns exactly once
+      assert (!ret_valid || (!free_set[ret_page] && closed[ret_page] && !returning[ret_page]))
+        else $error("usrx_page_manager: streamer returned a page that is free, open or being returned");
       returning_next = returning | to_return;
-      if (drain_any) begin
+      if (drain_valid) begin
         free_set[drain_page] <= 1'b1;
         returning_next[drain_page] = 1'b0;
       end
@@ -189,15 +225,15 @@ module usrx_page_manager
       closed <= (closed | to_close) & ~(ret_valid ? 64'd1 << ret_page : 64'd0);
       returning <= returning_next;
       if (grant_any) begin
-        free_set[free_first] <= 1'b0;
+        free_set[grant_page] <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (grant_any) begin
-      owner[free_first] <= grant_port;
-      chain_head[free_first] <= free_first;
+      owner[grant_page] <= grant_port;
+      chain_head[grant_page] <= grant_page;
     end
     for (int w = 0; w < 2; w++) begin
       if (ctl_valid[w] && ctl_op[w] == BUF_OP_LINK) begin
@@ -230,52 +266,79 @@ module usrx_page_manager
         end else if (!page_req[p] && granted) begin
           pending[p] <= pending[p] - 2'd1;
         end
-        owned[p] <= owned[p] + 7'(granted) - 7'(drain_any && owner[drain_page] == p[1:0])
+        owned[p] <= owned[p] + 7'(granted) - 7'(drain_valid && owner[drain_page] == p[1:0])
                     - 7'(ret_valid && owner[ret_page] == p[1:0]);
       end
-      free_count <= free_count - 7'(grant_any) + 7'(drain_any) + 7'(ret_valid);
+      free_count <= free_count - 7'(grant_any) + 7'(drain_valid) + 7'(ret_valid);
       page_valid <= '0;
       if (grant_any) begin
         grant_rr <= grant_port + 2'd1;
         page_valid[grant_port[1]] <= 1'b1;
         page_port <= grant_port[0];
-        page_num <= free_first;
+        page_num <= grant_page;
       end
     end
   end
 
   // output queue
-  assign oq_valid = (oq_count != '0);
-  assign oq_desc = oq_mem[oq_rd_ptr];
+  // The head descriptor waits in oq_desc, one entry beyond OQ_DEPTH, so that the
+  // streamer takes it from a flop. It is read through an AND-OR mux on a one-hot
+  // read slot, since a 64-way select spread over the queue does not fit a cycle.
+  // Room and the second write slot are kept in flops to keep the count's adders
+  // out of the CLOSE path.
+  logic oq_load;
+  logic [34:0] oq_head;
+  logic [OQ_BITS-1:0] oq_wr_next;
+  logic [OQ_BITS:0] oq_count_next;
+
+  assign oq_load = (oq_count != '0) && (!oq_valid || oq_pop);
+  assign oq_wr_next = oq_wr_ptr + OQ_BITS'(push[0]) + OQ_BITS'(push[1]);
+  assign oq_count_next = oq_count + (OQ_BITS + 1)'(push[0]) + (OQ_BITS + 1)'(push[1]) - (OQ_BITS + 1)'(oq_load);
+
+  always_comb begin
+    oq_head = '0;
+    for (int e = 0; e < OQ_DEPTH; e++) begin
+      if (oq_rd_slot[e]) begin
+        oq_head = oq_head | oq_mem[e];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (push[0]) begin
       oq_mem[oq_wr_ptr] <= {1'b0, ctl_port[0], ctl_page[0], ctl_data[0]};
     end
     if (push[1]) begin
-      oq_mem[oq_wr_ptr + OQ_BITS'(push[0])] <= {1'b1, ctl_port[1], ctl_page[1], ctl_data[1]};
+      oq_mem[push[0] ? oq_wr_after : oq_wr_ptr] <= {1'b1, ctl_port[1], ctl_page[1], ctl_data[1]};
+    end
+    if (oq_load) begin
+      oq_desc <= oq_head;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       oq_wr_ptr <= '0;
-      oq_rd_ptr <= '0;
+      oq_wr_after <= OQ_BITS'(1);
+      oq_rd_slot <= OQ_DEPTH'(1);
       oq_count <= '0;
+      oq_room_one <= 1'b1;
+      oq_room_two <= 1'b1;
+      oq_valid <= 1'b0;
     end else begin
-      oq_wr_ptr <= oq_wr_ptr + OQ_BITS'(push[0]) + OQ_BITS'(push[1]);
-      if (oq_pop) begin
-        oq_rd_ptr <= oq_rd_ptr + 1'b1;
+      oq_wr_ptr <= oq_wr_next;
+      oq_wr_after <= oq_wr_next + 1'b1;
+      oq_room_one <= (oq_count_next < OQ_DEPTH[OQ_BITS:0]);
+      oq_room_two <= (oq_count_next < OQ_DEPTH[OQ_BITS:0] - 1'b1);
+      if (oq_load) begin
+        oq_rd_slot <= {oq_rd_slot[OQ_DEPTH-2:0], oq_rd_slot[OQ_DEPTH-1]};
       end
-      oq_count <= oq_count + (OQ_BITS + 1)'(push[0]) + (OQ_BITS + 1)'(push[1]) - (OQ_BITS + 1)'(oq_pop);
-    end
-  end
-
-  // every page returns exactly once
-  always_ff @(posedge clk) begin
-    if (rst_n && ret_valid) begin
-      assert (!free_set[ret_page] && closed[ret_page] && !returning[ret_page])
-        else $error("usrx_page_manager: streamer returned a page that is free, open or being returned");
+      oq_count <= oq_count_next;
+      if (oq_load) begin
+        oq_valid <= 1'b1;
+      end else if (oq_pop) begin
+        oq_valid <= 1'b0;
+      end
     end
   end
 

@@ -150,14 +150,39 @@ module usrx_reg_port (
   assign index = held_index;
 
   // counters
+  // A write clears its counter one cycle after the access is taken, from a
+  // registered strobe, to keep the address decode out of the counters' carry.
   logic [31:0] grant_dropped_count [4];
   logic [31:0] dbru_dropped_count;
   logic [31:0] frames_streamed_count;
   logic [31:0] grants_forwarded_count;
   logic [31:0] frames_dropped_count;
   logic top_write;
+  logic [3:0] clear_grant_dropped;
+  logic clear_dbru_dropped;
+  logic clear_frames_streamed;
+  logic clear_grants_forwarded;
+  logic clear_frames_dropped;
 
   assign top_write = (core_state == CORE_IDLE) && req_seen && top_access && held_wr;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      clear_grant_dropped <= '0;
+      clear_dbru_dropped <= 1'b0;
+      clear_frames_streamed <= 1'b0;
+      clear_grants_forwarded <= 1'b0;
+      clear_frames_dropped <= 1'b0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        clear_grant_dropped[p] <= top_write && (index == 8'h08 + 8'(p));
+      end
+      clear_dbru_dropped <= top_write && (index == 8'h0C);
+      clear_frames_streamed <= top_write && (index == 8'h0D);
+      clear_grants_forwarded <= top_write && (index == 8'h0E);
+      clear_frames_dropped <= top_write && (index == 8'h06);
+    end
+  end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -171,22 +196,24 @@ module usrx_reg_port (
     end else begin
       // a write clears the counter, and an event of the same cycle still counts
       for (int p = 0; p < 4; p++) begin
-        grant_dropped_count[p] <= ((top_write && index == 8'h08 + 8'(p)) ? 32'd0 : grant_dropped_count[p])
-                                  + 32'(grant_dropped[p]);
+        grant_dropped_count[p] <= (clear_grant_dropped[p] ? 32'd0 : grant_dropped_count[p]) + 32'(grant_dropped[p]);
       end
-      dbru_dropped_count <= ((top_write && index == 8'h0C) ? 32'd0 : dbru_dropped_count) + 32'(dbru_dropped);
-      frames_streamed_count <= ((top_write && index == 8'h0D) ? 32'd0 : frames_streamed_count)
-                               + 32'(frame_streamed);
-      grants_forwarded_count <= ((top_write && index == 8'h0E) ? 32'd0 : grants_forwarded_count)
-                                + 32'(grant_forwarded);
-      frames_dropped_count <= ((top_write && index == 8'h06) ? 32'd0 : frames_dropped_count)
+      dbru_dropped_count <= (clear_dbru_dropped ? 32'd0 : dbru_dropped_count) + 32'(dbru_dropped);
+      frames_streamed_count <= (clear_frames_streamed ? 32'd0 : frames_streamed_count) + 32'(frame_streamed);
+      grants_forwarded_count <= (clear_grants_forwarded ? 32'd0 : grants_forwarded_count) + 32'(grant_forwarded);
+      frames_dropped_count <= (clear_frames_dropped ? 32'd0 : frames_dropped_count)
                               + 32'(frame_dropped[0]) + 32'(frame_dropped[1]) + 32'(frame_dropped[2])
                               + 32'(frame_dropped[3]);
     end
   end
 
-  // top register read
+  // register reads
+  // The top registers are read through a register loaded every cycle, and a
+  // partition's read data is taken with its acknowledge alone, so that neither
+  // the index decode nor the target select reaches the read data flops.
   logic [31:0] top_rdata;
+  logic [31:0] top_rdata_q;
+  logic [31:0] part_rdata;
 
   always_comb begin
     case (index)
@@ -206,6 +233,19 @@ module usrx_reg_port (
       8'h0E: top_rdata = grants_forwarded_count;
       default: top_rdata = '0;
     endcase
+  end
+
+  always_ff @(posedge core_clk) begin
+    top_rdata_q <= top_rdata;
+  end
+
+  always_comb begin
+    part_rdata = '0;
+    for (int p = 0; p < 4; p++) begin
+      if (reg_ack[p]) begin
+        part_rdata = part_rdata | reg_rdata[p];
+      end
+    end
   end
 
   // access sequence
@@ -297,9 +337,9 @@ module usrx_reg_port (
   // takes the read data during the reset. So the read data has no reset and holds its value.
   always_ff @(posedge core_clk) begin
     if (core_state == CORE_IDLE && req_seen) begin
-      core_rdata <= (top_access && !held_wr) ? top_rdata : 32'd0;
+      core_rdata <= (top_access && !held_wr) ? top_rdata_q : 32'd0;
     end else if (core_state == CORE_WAIT && reg_ack[target]) begin
-      core_rdata <= held_wr ? 32'd0 : reg_rdata[target];
+      core_rdata <= held_wr ? 32'd0 : part_rdata;
     end
   end
 

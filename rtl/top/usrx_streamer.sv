@@ -1,10 +1,11 @@
 // Frame streamer of the burst buffer.
 // Frames are taken from the two groups' output queues in turn and cut into lines, which enter a ring.
 // Every bank reads its lane of the ring's lines of its own group in order, independently of the other
-// banks, because writes take some bank cycles. A line leaves on frame_* once all four lanes are in,
-// and a page goes back to its group after its last line has left the ring.
+// banks, because writes take some bank cycles. A line moves from the ring into one of two output
+// registers once all four lanes are in, and a page goes back to its group after its last line has left
+// the ring.
 module usrx_streamer #(
-  parameter int RING = 6
+  parameter int RING = 5
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -75,7 +76,7 @@ module usrx_streamer #(
   logic [63:0] ring_data [RING][4];
   logic [3:0] ring_have [RING];
   logic [RING_BITS-1:0] ring_wr;
-  logic [RING_BITS-1:0] ring_rd;
+  logic [RING-1:0] ring_head;
   logic [RING_BITS-1:0] ring_count;
   logic [RING_BITS-1:0] group_slot [2][RING];
   logic [RING_BITS-1:0] group_wr [2];
@@ -83,17 +84,84 @@ module usrx_streamer #(
   logic [RING_BITS-1:0] issue_left [8];
   logic [RING_BITS-1:0] return_ptr [8];
 
-  logic head_ready;
-  logic out_load;
+  logic transfer;
   logic cut_emit;
   logic cut_last;
   logic take_frame;
   logic take_group;
   line_t cut_entry;
 
-  // line leaves the ring
-  assign head_ready = (ring_count != '0) && (&ring_have[ring_rd]);
-  assign out_load = head_ready && (!frame_valid || frame_ready);
+  // ring head, selected by a one-hot read slot
+  line_t head_line;
+  logic [3:0][63:0] head_data;
+  logic head_ready;
+
+  always_comb begin
+    head_line = '0;
+    head_data = '0;
+    head_ready = 1'b0;
+    for (int e = 0; e < RING; e++) begin
+      if (ring_head[e]) begin
+        head_line = head_line | ring_line[e];
+        head_ready = head_ready | (&ring_have[e]);
+        for (int j = 0; j < 4; j++) begin
+          head_data[j] = head_data[j] | ring_data[e][j];
+        end
+      end
+    end
+  end
+
+  // output pair
+  // Lines leave the ring into two output registers used in turn, and frame_*
+  // select the older one. frame_ready then reaches only the pair's valid
+  // flags and read select, never the load enables of the line registers.
+  line_t out_line [2];
+  logic [255:0] out_data [2];
+  logic [1:0] out_valid;
+  logic out_wr;
+  logic out_rd;
+  logic out_load;
+
+  assign out_load = head_ready && !out_valid[out_wr];
+  assign frame_valid = out_valid[out_rd];
+  assign transfer = frame_valid && frame_ready;
+
+  always_comb begin
+    frame_data = out_data[out_rd];
+    frame_xgem_id = out_line[out_rd].xgem;
+    frame_port = {out_line[out_rd].group, out_line[out_rd].port};
+    frame_sof = out_line[out_rd].sof;
+    frame_eof = out_line[out_rd].eof;
+    frame_bytes = out_line[out_rd].bytes;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= '0;
+      out_wr <= 1'b0;
+      out_rd <= 1'b0;
+      out_line[0] <= '0;
+      out_line[1] <= '0;
+    end else begin
+      if (out_load) begin
+        out_valid[out_wr] <= 1'b1;
+        out_wr <= !out_wr;
+        out_line[out_wr] <= head_line;
+      end
+      if (transfer) begin
+        out_valid[out_rd] <= 1'b0;
+        out_rd <= !out_rd;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      for (int j = 0; j < 4; j++) begin
+        out_data[out_wr][255 - 64 * j -: 64] <= head_data[j];
+      end
+    end
+  end
 
   // next line of the current frame
   assign cut_last = (cut_left <= 11'd32);
@@ -159,14 +227,14 @@ module usrx_streamer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_wr <= '0;
-      ring_rd <= '0;
+      ring_head <= RING'(1);
       ring_count <= '0;
     end else begin
       if (cut_emit) begin
         ring_wr <= ring_next(ring_wr);
       end
       if (out_load) begin
-        ring_rd <= ring_next(ring_rd);
+        ring_head <= {ring_head[RING-2:0], ring_head[RING-1]};
       end
       ring_count <= ring_count + RING_BITS'(cut_emit) - RING_BITS'(out_load);
     end
@@ -223,8 +291,10 @@ module usrx_streamer #(
           ring_have[return_slot[b]][b % 4] <= 1'b1;
         end
       end
-      if (out_load) begin
-        ring_have[ring_rd] <= '0;
+      for (int e = 0; e < RING; e++) begin
+        if (out_load && ring_head[e]) begin
+          ring_have[e] <= '0;
+        end
       end
     end
   end
@@ -237,42 +307,17 @@ module usrx_streamer #(
     end
   end
 
-  // output line and page return
+  // page return
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_valid <= 1'b0;
-      frame_xgem_id <= '0;
-      frame_port <= '0;
-      frame_sof <= 1'b0;
-      frame_eof <= 1'b0;
-      frame_bytes <= '0;
       ret_valid <= '0;
       ret_page <= '0;
       frame_done <= 1'b0;
     end else begin
       ret_valid <= '0;
-      frame_done <= 1'b0;
-      if (out_load) begin
-        frame_valid <= 1'b1;
-        frame_xgem_id <= ring_line[ring_rd].xgem;
-        frame_port <= {ring_line[ring_rd].group, ring_line[ring_rd].port};
-        frame_sof <= ring_line[ring_rd].sof;
-        frame_eof <= ring_line[ring_rd].eof;
-        frame_bytes <= ring_line[ring_rd].bytes;
-        ret_valid[ring_line[ring_rd].group] <= ring_line[ring_rd].page_end;
-        ret_page <= ring_line[ring_rd].page;
-        frame_done <= ring_line[ring_rd].eof;
-      end else if (frame_ready) begin
-        frame_valid <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      for (int j = 0; j < 4; j++) begin
-        frame_data[255 - 64 * j -: 64] <= ring_data[ring_rd][j];
-      end
+      ret_valid[head_line.group] <= out_load && head_line.page_end;
+      ret_page <= head_line.page;
+      frame_done <= out_load && head_line.eof;
     end
   end
 
