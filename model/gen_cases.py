@@ -64,6 +64,7 @@ class Case:
         self.port_time = [0] * PORTS
         self.last_grant = [0] * PORTS
         self.quiet = {port: [] for port in range(PORTS)}
+        self.starved = {port: set() for port in range(PORTS)}
         self.flush = {port: [] for port in range(PORTS)}
         self.onus = {}
         self.intended = {port: [] for port in range(PORTS)}
@@ -83,12 +84,15 @@ class Case:
         self.marks.append((cycle, frame_bit))
         self.grants.append((cycle, mark_word(frame_bit), None))
 
+    # Without a new mark, upstream time wraps at the end of the frame and its bit toggles.
     def frame_of(self, cycle):
         current = None
         for mark_cycle, bit in sorted(self.marks):
             if mark_cycle <= cycle:
                 current = (mark_cycle, bit)
-        return current
+        mark_cycle, bit = current
+        frames = (cycle - mark_cycle) // receiver.FRAME_CYCLES
+        return mark_cycle + frames * receiver.FRAME_CYCLES, bit ^ (frames & 1)
 
     def setup_onus(self, port, count, holds=2):
         self.onus[port] = []
@@ -168,13 +172,14 @@ class Case:
     # one burst
     def burst(self, port, onu, codewords, start=None, frames=None, dbru=None, ploam=None, errors=None,
               seed=None, truncate_words=None, grant=True, corrupt_header=False, corrupt_dbru=False,
-              corrupt_bip=False, onu_id=None, kind=NORMAL, fragments=True):
+              corrupt_bip=False, onu_id=None, kind=NORMAL, fragments=True, offset=None, after_delimiter=None):
         if start is None:
             start = self.port_time[port]
         start = max(start, self.port_time[port])
         rx_ps = self.rx_ps[port // 2]
         preamble = self.random.randrange(2, 5)
-        offset = self.random.randrange(32)
+        if offset is None:
+            offset = self.random.randrange(32)
 
         # keep delimiters out of the guard band before a mark
         while True:
@@ -211,6 +216,8 @@ class Case:
                 coded[index * rs.N + position] ^= self.random.randrange(1, 256)
 
         words = line.encode(bytes(coded), offset, preamble)
+        if after_delimiter is not None:
+            truncate_words = preamble + (2 if offset else 1) + after_delimiter
         if truncate_words is not None:
             words = words[:truncate_words]
         assert line.find_delimiter(words) == 32 * preamble + offset
@@ -300,6 +307,7 @@ class Case:
         for port in range(PORTS):
             grants = [grant for _, _, grant in self.grants if grant is not None and grant.port == port]
             model = PortModel(port, self.rx_ps[port // 2], self.timeouts[port // 2])
+            model.starved = self.starved[port]
             model.run(self.bursts[port], grants, time, end_cycle)
             models.append(model)
         return models
@@ -322,6 +330,7 @@ class Case:
             grants = [grant for _, _, grant in self.grants
                       if grant is not None and grant.port == port and grant.cycle > since]
             model = PortModel(port, self.rx_ps[port // 2], self.timeouts[port // 2])
+            model.starved = self.starved[port]
             model.run(bursts, grants, time, end_cycle)
             result.append(model)
         return result
@@ -497,6 +506,29 @@ class Case:
         self.grants.append((grant.cycle, grant.word(), grant))
         self.port_time[port] = max(self.port_time[port], delimiter + 600)
 
+    def ungranted(self, port, onu, after_delimiter=4):
+        return self.burst(port, onu, 1, frames=[], dbru=False, ploam=False, grant=False, kind=NO_GRANT,
+                          after_delimiter=after_delimiter)
+
+    # PAGE_QUOTA is set to 0 for a burst of short frames on each port, so the ports live on their two
+    # spare pages. The write goes out once every port is quiet and its pool is full again.
+    def page_drought(self, ports, frames=70):
+        start = max(self.port_time[port] for port in ports) + 300
+        self.regs.append((start, 1, 0x0004, 0xFFFFFFFF, 0))
+        for port in ports:
+            onu = self.onus[port][0]
+            items = [(xgtc.IDLE_PORT_ID, bytes(96), 1)]
+            items += [(onu.port_ids[index % 2], self.sdu(self.random.randrange(1, 9)), 1) for index in range(frames)]
+            size = sum(8 + xgtc.padded(len(data)) for _, data, _ in items)
+            codewords = -(-(size + 16) // rs.K)
+            self.port_time[port] = start + 300
+            burst = self.explicit(port, onu, codewords, items)
+            self.starved[port].add(burst.burst_id)
+        restore = max(self.port_time[port] for port in ports) + 300
+        self.regs.append((restore, 1, 0x0004, 0xFFFFFFFF, 24))
+        for port in ports:
+            self.port_time[port] = restore + 300
+
     def start_traffic(self, first):
         for port in range(PORTS):
             self.port_time[port] = first + LEAD_MAX + 40 + self.random.randrange(200)
@@ -626,6 +658,81 @@ def errors():
     case.explicit(7, b, 2, [(b.port_ids[0], sdu(100), 1)], corrupt_bip=True, kind=OTHER_ERROR)
     case.explicit(7, a, 3, [(a.port_ids[1], sdu(500), 1)], errors={0: 8, 1: 8, 2: 8})
     normal(7)
+
+    # Every port then takes the losses of held fragments and cut bursts. The reassembly time-out is
+    # 4 us, and the idle time-out is long enough that a burst is only ever ended by its last word.
+    for part in range(4):
+        case.timeouts[part] = 4
+        case.regs.append((0, 1, ((part + 1) << 12) | 0x01, 0xFFFFFFFF, 4))
+        case.regs.append((0, 1, ((part + 1) << 12) | 0x02, 0xFFFFFFFF, 0xFFFF))
+    waiting = {}
+    for port in range(PORTS):
+        a, b = case.onus[port]
+
+        # A held fragment that runs into an uncorrectable codeword loses its tail as well. The fragments
+        # held before it put it in held entry 0, 1, 2 and 3 in turn.
+        held = [0x100 * (port + 1) + 0x40 + index for index in range(4)]
+        for index in range(4):
+            heads = [sdu(40) for _ in range(index)]
+            room = xgtc.payload_capacity(3, False, True) - 48 * index - 8
+            data = sdu(room + 40)
+            heads = [(held[k], heads[k], 0) for k in range(index)]
+            case.explicit(port, a, 3, heads + [(held[index], data[:room], 0)], errors={2: list(range(100, 116))},
+                          kind=OTHER_ERROR)
+            case.explicit(port, a, 1, [(held[k], sdu(16), 1) for k in range(index)]
+                          + [(held[index], data[room:], 1), (b.port_ids[0], sdu(24), 1)])
+
+        # Pairs of short frames take both spare pages a few cycles apart, so that the second take can
+        # meet the page that answers the first. The gaps move the pairs against the decoder's output.
+        items = []
+        for gap in (96, 100, 104, 108):
+            for length in range(12, 36, 4):
+                items += [(a.port_ids[0], sdu(length), 1), (a.port_ids[1], sdu(4), 1),
+                          (xgtc.IDLE_PORT_ID, bytes(gap), 1)]
+        size = sum(8 + xgtc.padded(len(data)) for _, data, _ in items)
+        case.explicit(port, b, -(-(size + 16) // rs.K), items)
+
+        # cut inside a codeword, and cut in the parity of the first codeword
+        case.explicit(port, b, 4, [(b.port_ids[0], sdu(150), 1), (b.port_ids[1], sdu(500), 1)],
+                      truncate_words=5 + 62 + 31, kind=TRUNCATED)
+        case.explicit(port, b, 3, [(b.port_ids[0], sdu(300), 1)], dbru=False, offset=0, after_delimiter=60,
+                      kind=TRUNCATED)
+
+        # a frame and then a fragment ending with the first codeword, before a second one cut in its parity
+        case.explicit(port, b, 3, [(b.port_ids[0], sdu(216), 1), (b.port_ids[1], sdu(100), 1)], offset=0,
+                      after_delimiter=62 + 60, kind=TRUNCATED)
+        data = sdu(300)
+        case.explicit(port, b, 3, [(b.port_ids[1], data[:216], 0), (b.port_ids[0], sdu(100), 1)], offset=0,
+                      after_delimiter=62 + 60, kind=TRUNCATED)
+        case.explicit(port, b, 2, [(b.port_ids[1], data[216:], 1)])
+        normal(port)
+
+        # four fragments left to time out, whose tails come after the bursts below as new frames
+        whole = (b.port_ids[0], sdu(100), 1)
+        heads = [(port_id, sdu(40), 0) for port_id in held]
+        burst = case.explicit(port, b, 2, [whole] + heads)
+        waiting[port] = (burst.end + 1300, [(port_id, sdu(60), 1) for port_id in held])
+
+    # 66 bursts with a wrong ONU-ID and 66 with no grant, to carry both counters past their low bits
+    for port in (0, 1):
+        a, b = case.onus[port]
+        for _ in range(66):
+            case.explicit(port, a, 1, [], onu_id=a.onu_id ^ 0x3, kind=OTHER_ERROR)
+            case.ungranted(port, b)
+    for port in range(PORTS):
+        due, tails = waiting[port]
+        case.port_time[port] = max(case.port_time[port], due)
+        case.explicit(port, case.onus[port][1], 2, tails)
+        normal(port)
+
+    # short frames with no page to be had, on every port
+    case.page_drought(range(PORTS))
+
+    # the last burst of each port ends exactly after its second codeword
+    for port in range(PORTS):
+        a, b = case.onus[port]
+        case.explicit(port, a, 3, [(a.port_ids[0], sdu(100), 1), (a.port_ids[1], sdu(400), 1)], offset=0,
+                      after_delimiter=2 * 62, kind=TRUNCATED)
 
     models = case.write()
     return case, models

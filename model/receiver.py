@@ -16,6 +16,7 @@ PAGE_BYTES = 256
 # before it lies at least 72 bytes earlier in the port's data. One word is added
 # because a frame may take its first page at its header word.
 SPARE_GAP = 80
+SPARE_PAGES = 2
 
 # The stamp is taken when the first word leaves the receive FIFO. The model places it this many
 # cycles after the delimiter. Cases keep every decision far from this estimate.
@@ -123,6 +124,9 @@ class PortModel:
         self.stream = 0
         self.takes = []
         self.page_risks = 0
+        self.starved = set()
+        self.spares = 0
+        self.no_page = 0
         self.held = {}
         self.dropped = set()
         self.frames = []
@@ -184,7 +188,7 @@ class PortModel:
             self.uncertain.add("FRAG_TIMEOUT")
         if self.page_risks:
             closed = self.counters[EVENT_INDEX["FRAMES_CLOSED"]]
-            self.ranges["FRAMES_NO_PAGE"] = (0, self.page_risks)
+            self.ranges["FRAMES_NO_PAGE"] = (self.no_page, self.no_page + self.page_risks)
             self.ranges["FRAMES_CLOSED"] = (max(closed - self.page_risks, 0), closed)
 
     # decoding
@@ -202,6 +206,8 @@ class PortModel:
         else:
             started = codewords
             received = received[:needed]
+        if burst.burst_id in self.starved:
+            self.spares = SPARE_PAGES
         preset = scrambler.preset(grant.onu_id, grant.alloc_id, grant.start_time, grant.seed)
         plain = scrambler.scramble(received, preset)
 
@@ -219,15 +225,20 @@ class PortModel:
             bad.append(result.uncorrectable or (truncated and index == started - 1))
         bad += [True] * (codewords - started)
         data += bytes((codewords - started) * rs.K)
-        self.parse(burst, bytes(data), bad, grant, started, end_cycle)
+        parsed = started - 1 if truncated else started
+        self.parse(burst, bytes(data), bad, grant, parsed, end_cycle)
         self.stream += started * rs.K
 
     # XGTC parsing
-    def parse(self, burst, data, bad, grant, started, end_cycle):
+    # Parsing stops at the first word of a truncated codeword, so only the codewords before it are read.
+    def parse(self, burst, data, bad, grant, parsed, end_cycle):
         def touches_bad(first, last):
             return any(bad[index] for index in range(first // rs.K, (last - 1) // rs.K + 1))
 
-        valid_end = started * rs.K
+        valid_end = parsed * rs.K
+        if valid_end == 0:
+            self.uncertain.add("BIP_ERR")
+            return
         header = int.from_bytes(data[0:4], "big")
         if touches_bad(0, 4):
             self.uncertain.update(["BURST_HEC_ERR", "ONU_MISMATCH"])
@@ -304,13 +315,23 @@ class PortModel:
     # reassembly
     def reassemble(self, port_id, payload, last, frame_bad, burst, end_cycle, position):
         known = self.held.get(port_id)
+
+        # A burst sent while PAGE_QUOTA is 0 has only the port's spare pages. It must carry whole
+        # frames of one page each, so every frame takes exactly one page at its header.
+        if burst.burst_id in self.starved:
+            assert known is None and last and len(payload) <= PAGE_BYTES and port_id not in self.dropped
+            if self.spares == 0:
+                self.no_page += 1
+                self.count("FRAMES_NO_PAGE")
+                return
+            self.spares -= 1
         risk = self.take_pages(len(known.data) if known else 0, len(payload), position)
         if risk:
             self.page_risks += 1
             if not last or known is not None:
                 self.uncertain.update(["FRAG_DROPPED", "FRAG_TIMEOUT", "FRAMES_ABORTED"])
+        # the tail of a lost SDU is dropped without a count
         if port_id in self.dropped:
-            self.count("FRAG_DROPPED")
             self.uncertain.add("FRAG_DROPPED")
             if last:
                 self.dropped.discard(port_id)

@@ -15,8 +15,11 @@ module usrx_tb;
   localparam logic [31:0] FREE_PAGES_IDLE = 32'h0038_0038;
   localparam logic [7:0] PART_ID = 8'h00;
   localparam logic [7:0] PART_REASM_TIMEOUT = 8'h01;
+  localparam logic [7:0] PART_BURST_IDLE_TIMEOUT = 8'h02;
   localparam logic [7:0] PART_STATUS = 8'h03;
+  localparam int EV_BURST_PAIRED = 0;
   localparam int EV_GRANT_STALE = 2;
+  localparam int EV_BURST_TRUNCATED = 4;
   localparam int EV_CW_DECODED = 5;
 
   // minimum reset lengths
@@ -1220,7 +1223,15 @@ module usrx_tb;
   int race_mark_cycle;
   int race_grants [8] = '{default: 0};
 
-  function automatic logic [63:0] race_grant(int port);
+  // a frame mark from the bench, with the cycle in which it was taken
+  task automatic send_mark();
+    direct_taken_cycle = -1;
+    direct_queue.push_back(64'h0);
+    wait (direct_taken_cycle >= 0);
+    race_mark_cycle = direct_taken_cycle;
+  endtask
+
+  function automatic logic [63:0] race_grant(int port, int codewords = 1);
     int elapsed;
     int start;
     bit frame_bit;
@@ -1231,7 +1242,7 @@ module usrx_tb;
       start -= 14375;
       frame_bit = ~frame_bit;
     end
-    return {1'b1, frame_bit, 3'(port), 14'(start), 14'h0100 + 14'(port), 8'd1, 1'b0, 10'(port + 1), 12'h5A5};
+    return {1'b1, frame_bit, 3'(port), 14'(start), 14'h0100 + 14'(port), 8'(codewords), 1'b0, 10'(port + 1), 12'h5A5};
   endfunction
 
   task automatic wait_clocks(logic [3:0] running);
@@ -1248,9 +1259,7 @@ module usrx_tb;
 
   task automatic stop_race_run();
     logic [31:0] forwarded;
-    direct_queue.push_back(64'h0);
-    wait (direct_queue.size() == 0 && !grant_valid);
-    race_mark_cycle = direct_taken_cycle;
+    send_mark();
     reg_read(REG_GRANTS_FORWARDED, forwarded);
 
     // grant sweep: partition p takes offset base + p from the request
@@ -1301,6 +1310,82 @@ module usrx_tb;
     end
     reg_expect(REG_GRANTS_FORWARDED, 32'hFFFF_FFFF, forwarded + 32'd20);
     reg_write(REG_GRANTS_FORWARDED, 32'h0);
+  endtask
+
+  // rx_clk 0 stopped after each word around the end of a burst's first codeword
+  localparam logic [31:0] DELIMITER = 32'hB2C5_0FA1;
+  localparam int BOUNDARY_STEPS = 12;
+
+  function automatic int delimiter_word(int address);
+    for (int word = 0; word < 8; word++)
+      for (int offset = 0; offset < 32; offset++) begin
+        logic [63:0] window;
+        window = {line_mem[address + 3 + word], line_mem[address + 4 + word]};
+        if (window[63 - offset -: 32] == DELIMITER)
+          return word;
+      end
+    return 0;
+  endfunction
+
+  // Both ports of pair 0 carry the same burst under grants of three codewords. Whichever word the
+  // clock stops after, the idle time-out must close each burst as truncated exactly once, also when
+  // the last word through the FIFO ends a codeword. The grants do not match the burst's scrambler,
+  // so the parser drops what it decodes and no frame or report comes out.
+  task automatic boundary_stop_sweep();
+    int address;
+    int first;
+    logic [31:0] paired [2];
+    logic [31:0] truncated [2];
+
+    address = 1;
+    for (int burst = 0; burst < int'(line_mem[0]); burst++) begin
+      if (int'(line_mem[address + 1]) > 2 * 62 + 8)
+        break;
+      address += int'(line_mem[address + 1]) + 3;
+    end
+    first = delimiter_word(address);
+    event_mask = 0;
+    reg_write(part_address(0, PART_BURST_IDLE_TIMEOUT), 32'd16);
+    for (int port = 0; port < 2; port++) begin
+      reg_read(counter_address(port, EV_BURST_PAIRED), paired[port]);
+      reg_read(counter_address(port, EV_BURST_TRUNCATED), truncated[port]);
+    end
+    send_mark();
+
+    for (int step = 0; step < BOUNDARY_STEPS; step++) begin
+      int due;
+      due = cycle + 150;
+      direct_queue.push_back(race_grant(0, 3));
+      direct_queue.push_back(race_grant(1, 3));
+      while (cycle < due + 4)
+        @(negedge core_clk);
+      for (int port = 0; port < 2; port++) begin
+        lane_remain[port] = 0;
+        lane_next[port] = address;
+        lane_left[port] = 1;
+        lane_now[port] = 1'b1;
+      end
+      wait (lane_remain[0] > 0);
+      repeat (first + 62 + step)
+        @(negedge rx_clk[0]);
+      rx_running[0] = 1'b0;
+
+      // restart once the bursts have timed out, and grant again 2 us later
+      wait_core(60);
+      rx_rst_n[0] = 1'b0;
+      wait_core(20);
+      rx_running[0] = 1'b1;
+      wait_core(40);
+      @(negedge rx_clk[0]);
+      rx_rst_n[0] = 1'b1;
+      wait_core(240);
+    end
+
+    for (int port = 0; port < 2; port++) begin
+      reg_expect(counter_address(port, EV_BURST_PAIRED), 32'hFFFF_FFFF, paired[port] + BOUNDARY_STEPS);
+      reg_expect(counter_address(port, EV_BURST_TRUNCATED), 32'hFFFF_FFFF, truncated[port] + BOUNDARY_STEPS);
+    end
+    reg_write(part_address(0, PART_BURST_IDLE_TIMEOUT), 32'd64);
   endtask
 
   // decode throughput with the input saturated
@@ -1568,6 +1653,7 @@ module usrx_tb;
         dbru_ready_percent = 80;
         run_case("stop_restart", (1 << RX_STOP) | (1 << PCLK_STOP), 32'h7FFF_FFFF);
         finish_case();
+        boundary_stop_sweep();
       end
       "stop_race": begin
         prepare("fragments");

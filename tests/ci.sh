@@ -5,7 +5,7 @@
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-threads=${CI_THREADS:-8}
+threads=${CI_THREADS:-14}
 passed=0
 failed=0
 failures=""
@@ -15,7 +15,11 @@ step() {
   shift
   echo "=== $name: $*"
   start=$(date +%s)
-  if "$@" > build/ci/$name.log 2>&1; then
+  log=build/ci/$name.log
+  if [ "$1" = wait ]; then
+    log=build/ci/$name.step.log
+  fi
+  if "$@" > $log 2>&1; then
     passed=$((passed + 1))
     echo "--- $name passed in $(( $(date +%s) - start )) s"
   else
@@ -29,15 +33,23 @@ step() {
 # reference model
 step model python3 -m unittest discover -s model/tests -t .
 
-# sources, bench and mutants of both levels
-step signoff_part signoff run signoff/usrx_part.toml -j $threads --only lock,design,bench,mutants --out build/ci/signoff_part
-step signoff_top signoff run signoff/usrx_top.toml -j $threads --only lock,design,bench,mutants --out build/ci/signoff_top
+# sources, bench and mutants of both levels, side by side
+half=$(( (threads + 1) / 2 ))
+signoff run signoff/usrx_part.toml -j $half --only lock,design,bench,mutants --out build/ci/signoff_part \
+  > build/ci/signoff_part.log 2>&1 &
+part_job=$!
+signoff run signoff/usrx_top.toml -j $half --only lock,design,bench,mutants --out build/ci/signoff_top \
+  > build/ci/signoff_top.log 2>&1 &
+top_job=$!
+step signoff_part wait $part_job
+step signoff_top wait $top_job
 
 # the partition through global placement, and its floorplan and scan targets
 step place_part make ci-place THREADS=$threads
 
 # constraints of both levels on the placed partition and the synthesized top
 step early_part signoff run signoff/usrx_part.toml -j $threads --early build/usrx_part/place.odb --out build/ci/early_part
+step synth_top make top-synth THREADS=$threads
 step early_top signoff run signoff/usrx_top.toml -j $threads --early build/usrx_top/synth.v --out build/ci/early_top
 
 echo "failed:$failures"

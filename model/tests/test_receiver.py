@@ -5,16 +5,21 @@ from model import line, scrambler, xgtc
 from model.receiver import EVENT_INDEX, Burst, Grant, PortModel, UpstreamTime
 
 
-def send(frames, codewords=2, seed=0x123, grant_seed=None, errors=(), dbru=0xABCDEF):
+def send(frames, codewords=2, seed=0x123, grant_seed=None, errors=(), dbru=0xABCDEF, keep=None, starved=False):
     body = xgtc.build_burst(codewords, 5, 0, None, dbru, frames)
     state = scrambler.preset(5, 0x401, 600, seed)
     coded = bytearray(scrambler.scramble(xgtc.fec_encode(body), state))
     for position in errors:
         coded[position] ^= 0x3C
-    words = line.encode(bytes(coded), 7)
+    if keep is None:
+        words = line.encode(bytes(coded), 7)
+    else:
+        words = line.encode(bytes(coded[:keep]), 0, guard_words=0)
     burst = Burst(0, 0, 600, words)
     grant = Grant(300, 0, 0, 600, 0x401, codewords, True, 5, seed if grant_seed is None else grant_seed)
     model = PortModel(0, 12860)
+    if starved:
+        model.starved = {0}
     model.run([burst], [grant], UpstreamTime([(0, 0)]), 3000)
     return model
 
@@ -64,4 +69,24 @@ class ReceiverTest(unittest.TestCase):
         model = send([xgtc.XgemFrame(0x101 + index, self.payload(length)) for index, length in enumerate(lengths)],
                      codewords=6)
         self.assertFalse(any(frame.page_risk for frame in model.frames))
+        self.assertNotIn("FRAMES_NO_PAGE", model.ranges)
+
+    def test_parsing_stops_at_a_truncated_codeword(self):
+        first, second = self.payload(216), self.payload(100)
+        model = send([xgtc.XgemFrame(0x101, first), xgtc.XgemFrame(0x102, second)], codewords=3, keep=2 * 248)
+        self.assertEqual([frame.data for frame in model.frames], [first])
+        self.assertEqual(model.counters[EVENT_INDEX["BURST_TRUNCATED"]], 1)
+        self.assertEqual(model.counters[EVENT_INDEX["FRAMES_ABORTED"]], 0)
+
+    def test_a_truncated_first_codeword_counts_no_report(self):
+        model = send([xgtc.XgemFrame(0x101, self.payload(100))], codewords=2, keep=240)
+        self.assertEqual(model.frames, [])
+        for name in ("DBRU_OK", "DBRU_CRC_ERR", "DBRU_DROPPED", "BURST_HEC_ERR"):
+            self.assertEqual(model.counters[EVENT_INDEX[name]], 0)
+
+    def test_a_starved_port_keeps_two_frames(self):
+        frames = [xgtc.XgemFrame(0xFFFF, bytes(96))] + [xgtc.XgemFrame(0x101, self.payload(4)) for _ in range(20)]
+        model = send(frames, starved=True)
+        self.assertEqual(len(model.frames), 2)
+        self.assertEqual(model.counters[EVENT_INDEX["FRAMES_NO_PAGE"]], 18)
         self.assertNotIn("FRAMES_NO_PAGE", model.ranges)
