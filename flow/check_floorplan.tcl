@@ -2,6 +2,7 @@
 source $::env(FLOW_DIR)/$::env(BLOCK)/setup.tcl
 source $::env(FLOW_DIR)/lib/pins.tcl
 source $::env(FLOW_DIR)/lib/scan.tcl
+source $::env(PART_DIR)/outline.tcl
 set out $::env(BLOCK_DIR)
 set placed [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$out/place.odb"}]
 
@@ -30,24 +31,23 @@ proc pin_box {name} {
     [microns [$box yMax]] [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]]
 }
 
-# starting utilization, from the floorplan stage's database
+# starting utilization over the rows, from the floorplan stage's database
 set start [odb::dbDatabase_create]
 odb::read_db $start $out/floorplan.odb
 set start_block [[$start getChip] getBlock]
 set cell_area 0.0
-set macro_area 0.0
 foreach inst [$start_block getInsts] {
   set master [$inst getMaster]
-  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
 }
-set core [$start_block getCoreArea]
-set free [expr {[microns [$core dx]] * [microns [$core dy]] - $macro_area}]
-set utilization [expr {$cell_area / $free}]
+set row_area 0.0
+foreach row [$start_block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
+}
+set utilization [expr {$cell_area / $row_area}]
 puts [format "utilization %.3f (target %.2f)" $utilization $target_utilization]
 if {abs($utilization - $target_utilization) > 0.01} {
   miss [format "starting utilization %.3f is not %.2f" $utilization $target_utilization]
@@ -60,6 +60,20 @@ set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
 if {abs($die_width - $partition_width) > 0.01 || abs($die_height - $partition_height) > 0.01} {
   miss "outline $die_width x $die_height is not $partition_width x $partition_height"
+}
+foreach {name width} [list partition $die_width "top region" $top_region_width] {
+  set pitches [expr {($width + $channel) / $strap_pitch}]
+  if {abs($pitches - round($pitches)) > 1e-4} {
+    miss [format "%s plus a channel is %.4f strap pitches" $name $pitches]
+  }
+}
+set strip_width [expr {4 * $die_width + $top_region_width + 6 * $channel}]
+set strip_height [expr {$die_height + 2 * $edge_gap}]
+if {abs($strip_width / $strip_height - 5.0) > 0.01} {
+  miss [format "strip %.2f x %.2f um is not 5:1" $strip_width $strip_height]
+}
+if {$channel > 40.0 || $edge_gap > 40.0} {
+  miss "channels are wider than 40 um"
 }
 
 # SRAM column: outer edge, context memory north with pins down, codeword

@@ -9,6 +9,8 @@ PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 LIB_SLOW := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 DIGEST := $(FLOW_DIR)/lib/digest.sh
+# Python with the klayout module, for the layout pictures
+PYTHON_EXE ?= python3
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 PART_RTL := $(call design_files,designs/usrx_part.json)
@@ -20,10 +22,10 @@ PART_VIEWS := $(PART_DIR)/views
 PART_SRAM_LIB := $(SRAM_KIT)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 TOP_SRAM_LIB := $(SRAM_KIT)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 
-export FLOW_HOME PDK_ROOT FLOW_DIR THREADS PART_VIEWS
+export FLOW_HOME PDK_ROOT FLOW_DIR THREADS PART_DIR PART_VIEWS
 
-.PHONY: FORCE part-synth part-floorplan part-pdn part-place part-views \
-  top-synth top-floorplan top-pdn top-place ci-place check-floorplan
+.PHONY: FORCE part-synth part-floorplan part-pdn part-place part-views part-congestion \
+  part-picture top-synth top-floorplan top-pdn top-place top-congestion top-picture ci-place check-floorplan
 FORCE:
 
 # synthesis; a stage reruns when the digest of its inputs changes
@@ -57,11 +59,15 @@ endef
 FLOORPLAN_LIB := strip.tcl tech.tcl pins.tcl scan.tcl timing.tcl
 PDN_LIB := strip.tcl tech.tcl
 PLACE_LIB := strip.tcl tech.tcl scan.tcl timing.tcl checks.tcl
+# the partition's floorplan derives the strip's outline from its netlist
+PART_OUTLINE := $(PART_DIR)/outline.tcl
+$(PART_OUTLINE): $(PART_DIR)/floorplan.odb ;
+
 PART_VIEW_FILES := $(PART_VIEWS)/usrx_part.lef $(foreach corner,slow typ fast,$(PART_VIEWS)/usrx_part_$(corner).lib)
 $(eval $(call openroad_stage,usrx_part,floorplan,$(PART_DIR)/synth.v,$(FLOORPLAN_LIB)))
 $(eval $(call openroad_stage,usrx_part,pdn,$(PART_DIR)/floorplan.odb,$(PDN_LIB)))
 $(eval $(call openroad_stage,usrx_part,place,$(PART_DIR)/pdn.odb,$(PLACE_LIB)))
-$(eval $(call openroad_stage,usrx_top,floorplan,$(TOP_DIR)/synth.v $(PART_VIEW_FILES),$(FLOORPLAN_LIB)))
+$(eval $(call openroad_stage,usrx_top,floorplan,$(TOP_DIR)/synth.v $(PART_VIEW_FILES) $(PART_OUTLINE),$(FLOORPLAN_LIB)))
 $(eval $(call openroad_stage,usrx_top,pdn,$(TOP_DIR)/floorplan.odb,$(PDN_LIB)))
 $(eval $(call openroad_stage,usrx_top,place,$(TOP_DIR)/pdn.odb,$(PLACE_LIB)))
 
@@ -78,6 +84,19 @@ $(PART_VIEWS)/usrx_part.lef: $(PART_VIEWS)/views.digest
 
 $(PART_VIEWS)/usrx_part_%.lib: $(PART_VIEWS)/usrx_part.lef ;
 
+# global-route congestion of a placed level, without detailed routing
+$(BUILD)/%/congestion.rpt: $(BUILD)/%/place.odb $(FLOW_DIR)/lib/congestion.tcl
+	BLOCK=$* BLOCK_DIR=$(BUILD)/$* CORNERS=slow \
+	  openroad -no_init -exit -log $(BUILD)/$*/congestion.log $(FLOW_DIR)/lib/congestion.tcl
+	sed -n '/Final congestion report/,/Total wirelength/p' $(BUILD)/$*/congestion.log > $@
+
+# layout picture of a placed level, drawn at twice the width and averaged
+$(BUILD)/%/place.png: $(BUILD)/%/place.odb $(FLOW_DIR)/lib/picture.tcl $(FLOW_DIR)/lib/picture.py
+	BLOCK=$* BLOCK_DIR=$(BUILD)/$* CORNERS=slow PICTURE_WIDTH=$(if $(filter usrx_top,$*),2400,1400) \
+	  QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD))/xdg \
+	  openroad -no_init -exit -log $(BUILD)/$*/picture.log $(FLOW_DIR)/lib/picture.tcl
+	$(PYTHON_EXE) $(FLOW_DIR)/lib/picture.py $(BUILD)/$*/place_full.png $@ 2
+
 part-synth: $(PART_DIR)/synth.v
 part-floorplan: $(PART_DIR)/floorplan.odb
 part-pdn: $(PART_DIR)/pdn.odb
@@ -87,6 +106,10 @@ top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-pdn: $(TOP_DIR)/pdn.odb
 top-place: $(TOP_DIR)/place.odb
+part-congestion: $(PART_DIR)/congestion.rpt
+top-congestion: $(TOP_DIR)/congestion.rpt
+part-picture: $(PART_DIR)/place.png
+top-picture: $(TOP_DIR)/place.png
 
 # CI: the partition through global placement, then its floorplan and scan targets
 ci-place: part-place check-floorplan

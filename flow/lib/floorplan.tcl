@@ -11,16 +11,20 @@ link_design $block
 source $platform/setRC.tcl
 read_constraints
 
-# ABC's buffers
+# ABC's buffers out, scan flip-flops in
+# scan_replace stops once the grid is built, so it runs ahead of the outline.
 remove_buffers
-
-source $::env(FLOW_DIR)/$block/floorplan.tcl
-
-# scan_replace stops once the grid is built, so it runs here
 scan_replace
 connect_gate_test_enables
 
-# starting utilization: standard cells over the core less the macros
+# one tie cell for each tied pin
+# Every flip-flop without a reset has RESET_B tied high, thousands of them on
+# a single tie net, which repair_design never buffers.
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_tie_fanout sg13g2_tielo/L_LO
+
+# cell and macro area entering the floorplan
+set cell_count 0
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -30,19 +34,27 @@ foreach inst [[ord::get_db_block] getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
+    incr cell_count
   }
+}
+
+source $::env(FLOW_DIR)/$block/floorplan.tcl
+
+# starting utilization over the rows, which leave out macros and keep-outs
+set row_area 0.0
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
 }
 set core [[ord::get_db_block] getCoreArea]
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 set report [open $out/floorplan.txt w]
-puts $report [format "cells %d" [llength [[ord::get_db_block] getInsts]]]
+puts $report [format "cells %d" $cell_count]
 puts $report [format "cell_area_um2 %.1f" $cell_area]
 puts $report [format "macro_area_um2 %.1f" $macro_area]
 puts $report [format "core_area_um2 %.1f" $core_area]
-puts $report [format "utilization %.4f" [expr {$cell_area / ($core_area - $macro_area)}]]
-if {[info exists target_utilization]} {
-  puts $report [format "core_for_target_um2 %.1f" [expr {$cell_area / $target_utilization + $macro_area}]]
-}
+puts $report [format "row_area_um2 %.1f" $row_area]
+puts $report [format "utilization %.4f" [expr {$cell_area / $row_area}]]
 close $report
 
 write_db $out/floorplan.odb

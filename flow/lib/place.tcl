@@ -1,5 +1,4 @@
-# Placement stage: global placement, scan chains, electrical repair and
-# placed timing
+# Placement stage: global placement, scan chains, repair and placed timing
 source $::env(FLOW_DIR)/$::env(BLOCK)/setup.tcl
 source $::env(FLOW_DIR)/lib/tech.tcl
 source $::env(FLOW_DIR)/lib/scan.tcl
@@ -13,6 +12,11 @@ read_constraints_strictly
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# Case analysis makes scan_en a constant, which buffer_ports and
+# repair_design leave alone. It is lifted until repair_design has run, so
+# that its ten thousand loads get a buffer tree like any other net.
+unset_case_analysis [get_ports scan_en]
+
 # port buffers, then global placement
 buffer_ports
 global_placement -timing_driven -density $placement_density -pad_left 1 -pad_right 1
@@ -20,9 +24,27 @@ global_placement -timing_driven -density $placement_density -pad_left 1 -pad_rig
 # chains follow the placement
 stitch_chains $scan_chains $scan_stripe_height
 
-# slew, capacitance and fanout, then legal rows
+# slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+report_clock_slack $out/place_slack_unrepaired.txt
+
+# setup repair
+# On this kit setup reads about 0.6 ns worse at global route than at
+# placement, so repair aims that far past zero.
+repair_timing -setup -setup_margin $setup_margin
+
+# Long series of rebuffer cells on a side path cost more than they gain.
+# They are taken out and the path is sized instead.
+set chained [rebuffer_chains $max_rebuffer_depth]
+puts "repair: [llength $chained] rebuffer cells in chains of more than $max_rebuffer_depth"
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+  repair_timing -setup -setup_margin $setup_margin -skip_buffering
+}
+
+# legal rows
 detailed_placement
 check_placement -verbose
 global_connect

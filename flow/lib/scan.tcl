@@ -155,15 +155,19 @@ proc stitch_chain {index flops scan_en} {
     set previous [[$inst findITerm Q] getNet]
   }
 
-  # The RTL ties scan_out low. The tie cell goes once nothing else uses it.
-  set scan_out [$block findBTerm scan_out\[$index\]]
+  connect_scan_out $index $previous
+  puts "scan: chain $index has [llength $flops] flip-flops"
+}
+
+# The RTL ties scan_out low. The tie cell goes once nothing else uses it.
+proc connect_scan_out {index net} {
+  set scan_out [[ord::get_db_block] findBTerm scan_out\[$index\]]
   set old [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $previous
+  $scan_out connect $net
   if {$old ne "NULL" && [llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]} {
     set tie [[lindex [$old getITerms] 0] getInst]
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $old
   }
-  puts "scan: chain $index has [llength $flops] flip-flops"
 }

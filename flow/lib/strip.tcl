@@ -1,16 +1,63 @@
 # Strip geometry shared by the partition and the top, in um
 
-# TopMetal1 grid of the whole strip; every partition's straps lie on it
-set strap_pitch 76.2
-
-# outline and row of hard blocks
-set strip_height 1667.21
+# fixed sizes
 set channel 30.24
 set edge_gap 30.24
-set partition_width 1569.96
-set partition_height [expr {$strip_height - 2 * $edge_gap}]
-set top_region_width 1874.76
-set strip_width [expr {4 * $partition_width + $top_region_width + 6 * $channel}]
+set site_width 0.48
+set row_height 3.78
+set top_core_margin_x 4.8
+set top_core_margin_y 3.78
+set bank_width 784.48
+set bank_height 191.34
+set spine_width_min 250.0
+set nominal_strap_pitch 76.2
+
+# Sizes of the strip for one TopMetal1 pitch. A partition plus a channel
+# takes a whole number of pitches, and so does the top region plus a
+# channel, so every partition's centre line lies on the top's strap grid.
+# The strip is 5:1 with its height rounded to whole rows.
+proc strip_outline {strap_pitch partition_pitches top_pitches} {
+  global channel edge_gap row_height top_core_margin_y bank_height
+  set partition_width [expr {$partition_pitches * $strap_pitch - $channel}]
+  set top_region_width [expr {$top_pitches * $strap_pitch - $channel}]
+  set strip_width [expr {4 * $partition_width + $top_region_width + 6 * $channel}]
+  set strip_height [expr {$row_height * round($strip_width / 5.0 / $row_height)}]
+  set partition_height [expr {$strip_height - 2 * $edge_gap}]
+  set band_height [expr {($strip_height - 2 * $top_core_margin_y - 4 * $bank_height) / 2}]
+  set band_a_bottom [expr {$top_core_margin_y + $bank_height}]
+  set band_b_bottom [expr {$band_a_bottom + $band_height + 2 * $bank_height}]
+  set top_region_x [expr {3 * $channel + 2 * $partition_width}]
+  set sizes [dict create partition_pitches $partition_pitches top_pitches $top_pitches]
+  foreach name {strap_pitch partition_width partition_height top_region_width top_region_x
+      strip_width strip_height band_height band_a_bottom band_b_bottom} {
+    dict set sizes $name [expr {double(round(1000 * [set $name])) / 1000}]
+  }
+  return $sizes
+}
+
+# The partition core must hold core_area. For each count of pitches a
+# partition may take, the pitch grows in whole sites until it does, and the
+# top region takes as few pitches as hold two bank columns and the spine.
+# The count whose pitch comes nearest the nominal pitch is kept.
+proc fit_strip {core_area core_margin_x core_margin_y} {
+  global channel site_width bank_width spine_width_min nominal_strap_pitch
+  set best {}
+  for {set partition_pitches 10} {$partition_pitches <= 40} {incr partition_pitches} {
+    for {set sites 84} {$sites <= 400} {incr sites} {
+      set pitch [expr {$sites * $site_width}]
+      set top_pitches [expr {int(ceil((2 * $bank_width + $spine_width_min + $channel) / $pitch))}]
+      set sizes [strip_outline $pitch $partition_pitches $top_pitches]
+      set core [expr {([dict get $sizes partition_width] - 2 * $core_margin_x) *
+        ([dict get $sizes partition_height] - 2 * $core_margin_y)}]
+      if {$core >= $core_area} break
+    }
+    set distance [expr {abs([dict get $sizes strap_pitch] - $nominal_strap_pitch)}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance $sizes]
+    }
+  }
+  return [lindex $best 1]
+}
 
 # partition origins from west to east; the east pair is mirrored
 proc partition_x {index} {
@@ -20,13 +67,3 @@ proc partition_x {index} {
   }
   return $x
 }
-set top_region_x [expr {[partition_x 2] - $channel - $top_region_width}]
-
-# bank rows and logic bands of the top region, from south to north
-set top_core_margin_x 4.8
-set top_core_margin_y 3.78
-set bank_width 784.48
-set bank_height 191.34
-set band_height [expr {($strip_height - 2 * $top_core_margin_y - 4 * $bank_height) / 2}]
-set band_a_bottom [expr {$top_core_margin_y + $bank_height}]
-set band_b_bottom [expr {$band_a_bottom + $band_height + 2 * $bank_height}]

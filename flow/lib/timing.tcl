@@ -7,10 +7,11 @@ proc read_constraints {} {
   read_sdc $::env(FLOW_DIR)/sdc/$::block.sdc
 }
 
-# WNS and TNS of each clock's setup paths, and the worst paths as text.
+# WNS, TNS and failing endpoints of each clock's setup paths, and its
+# worst hold slack
 proc report_clock_slack {file} {
   set table [open $file w]
-  puts $table [format "%-10s %10s %10s %8s" clock wns_ns tns_ns failing]
+  puts $table [format "%-10s %10s %10s %8s %10s" clock wns_ns tns_ns failing hold_ns]
   foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     set worst ""
     set total 0.0
@@ -26,14 +27,47 @@ proc report_clock_slack {file} {
         incr failing
       }
     }
+    set hold_path [lindex [find_timing_paths -path_group $clock -path_delay min -group_path_count 1] 0]
+    set hold -
+    if {$hold_path ne ""} {
+      set hold [format %.3f [sta::time_sta_ui [$hold_path slack]]]
+    }
     if {$worst eq ""} {
-      puts $table [format "%-10s %10s %10s %8s" $clock - - -]
+      puts $table [format "%-10s %10s %10s %8s %10s" $clock - - - $hold]
       continue
     }
-    puts $table [format "%-10s %10.3f %10.3f %8d" $clock [sta::time_sta_ui $worst] \
-      [sta::time_sta_ui $total] $failing]
+    puts $table [format "%-10s %10.3f %10.3f %8d %10s" $clock [sta::time_sta_ui $worst] \
+      [sta::time_sta_ui $total] $failing $hold]
   }
   close $table
+}
+
+# Rebuffer cells that repair_timing strung in series deeper than depth,
+# each chain taken whole.
+proc rebuffer_chains {depth} {
+  set upstream {}
+  set rebuffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} continue
+    lappend rebuffers [$inst getName]
+    set driver [driver_iterm [$input getNet]]
+    if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
+      dict set upstream [$inst getName] [[$driver getInst] getName]
+    }
+  }
+  set chained {}
+  foreach name $rebuffers {
+    set chain [list $name]
+    while {[dict exists $upstream [lindex $chain end]]} {
+      lappend chain [dict get $upstream [lindex $chain end]]
+    }
+    if {[llength $chain] > $depth} {
+      lappend chained {*}$chain
+    }
+  }
+  return [lsort -unique $chained]
 }
 
 proc report_worst_paths {file} {

@@ -75,7 +75,7 @@ set_input_delay {*}$rx_outside -min 0.4 $serdes
 # each), the inner neighbour's feedthrough (1.4 ns), the top region and a
 # reserve of 0.4 ns for skew between the levels' trees.
 set inside 2.3
-set channel 0.1
+set channel_delay 0.1
 set outside [expr {$pclk_period - $pclk_margin - $inside}]
 set interface_in [get_ports {grant_valid grant_data* up_time* page_valid page_port page_num* stop_req reg_req reg_wr reg_addr* reg_wdata*}]
 set interface_out [get_ports {buf_* page_req* dbru_* stop_ack reg_ack reg_rdata*}]
@@ -88,7 +88,7 @@ set_output_delay {*}$pclk_outside -min 0.0 $interface_out
 # Towards the outer partition the top's launch and one channel come before
 # the feedthrough, and one channel and the outer partition's own input path
 # after it. The other direction is the mirror image.
-set near_side [expr {$channel + $inside}]
+set near_side [expr {$channel_delay + $inside}]
 set far_side [expr {$pclk_period - $pclk_margin - 1.4 - $near_side}]
 set towards_outer_in [get_ports -filter "direction == input" fti_*]
 set towards_outer_out [get_ports -filter "direction == output" fto_*]

@@ -2,6 +2,48 @@
 # Drawn with the outer edge west and the inner edge east, as u_part0 and
 # u_part1 are placed. u_part2 and u_part3 are mirrored about the y axis.
 
+proc sram_instance {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one SRAM matching $pattern, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+set context_memory [sram_instance *u_ctxmem.u_sram]
+set sram_width [ord::dbu_to_microns [[$context_memory getMaster] getWidth]]
+set sram_height [ord::dbu_to_microns [[$context_memory getMaster] getHeight]]
+
+# core area from the netlist
+# The SRAMs sit flush with the outer core edge and the context memory also
+# with the north edge, so a keep-out covers the SRAM's free sides, rounded
+# out to whole sites and rows as cut_rows takes them.
+set keepout_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  set width [ord::dbu_to_microns [$master getWidth]]
+  set height [ord::dbu_to_microns [$master getHeight]]
+  set free_ends [expr {$inst eq $context_memory ? 1 : 2}]
+  set kept_width [expr {$site_width * ceil(($width + $macro_halo) / $site_width - 1e-6)}]
+  set kept_height [expr {$row_height * ceil(($height + $free_ends * $macro_halo) / $row_height - 1e-6)}]
+  set keepout_area [expr {$keepout_area + $kept_width * $kept_height - $width * $height}]
+}
+set core_need [expr {$cell_area / $target_utilization + $macro_area + $keepout_area}]
+
+# strip from the partition core
+set outline [fit_strip $core_need $core_margin_x $core_margin_y]
+set file [open $out/outline.tcl w]
+dict for {name value} $outline {
+  set $name $value
+  puts $file "set $name $value"
+}
+close $file
+
 # outline
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $partition_width $partition_height] \
@@ -10,7 +52,9 @@ initialize_floorplan -site CoreSite \
 make_block_tracks
 set core [[ord::get_db_block] getCoreArea]
 set core_x0 [ord::dbu_to_microns [$core xMin]]
+set core_y0 [ord::dbu_to_microns [$core yMin]]
 set core_y1 [ord::dbu_to_microns [$core yMax]]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 
 # interface clusters, in partition coordinates
 proc interface_bits {signals} {
@@ -70,28 +114,54 @@ foreach pin {rx_clk rx_rst_n scan_in[3] scan_out[3]} {
 # SRAM column along the outer edge
 # The context memory sits at the north edge with its pins down, over the
 # solver band. The codeword pair faces the codeword band, the low half
-# mirrored so its pins point up. Both stay clear of the pin clusters.
-proc sram_instance {pattern} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
-      lappend found [$inst getName]
-    }
-  }
-  if {[llength $found] != 1} {
-    error "expected one SRAM matching $pattern, found [llength $found]"
-  }
-  return [lindex $found 0]
-}
+# mirrored so its pins point up. Both stay clear of the pin clusters, and
+# each keep-out starts on a row boundary so that it cuts as few rows as the
+# core area allowed for.
 set context_y [expr {$core_y1 - $sram_height}]
 set high_y [expr {$cluster_b_bottom - $macro_halo - 2.0 - $sram_height}]
+set high_y [expr {$core_y0 + $macro_halo + $row_height * floor(($high_y - $macro_halo - $core_y0) / $row_height)}]
 set low_y [expr {$cluster_a_top + $macro_halo + 2.0}]
-place_macro -macro_name [sram_instance *u_ctxmem.u_sram] -location [list $core_x0 $context_y] \
+set low_y [expr {$core_y0 + $macro_halo + $row_height * ceil(($low_y - $macro_halo - $core_y0) / $row_height)}]
+if {$context_y - $macro_halo < $cluster_b_top || $high_y - $low_y < $sram_height + 2 * $macro_halo} {
+  error "SRAM column does not fit between the pin clusters of a $partition_height um partition"
+}
+place_macro -macro_name [$context_memory getName] -location [list $core_x0 $context_y] \
   -orientation R0
-place_macro -macro_name [sram_instance *u_cwbuf_hi.u_sram] -location [list $core_x0 $high_y] \
+place_macro -macro_name [[sram_instance *u_cwbuf_hi.u_sram] getName] -location [list $core_x0 $high_y] \
   -orientation R0
-place_macro -macro_name [sram_instance *u_cwbuf_lo.u_sram] -location [list $core_x0 $low_y] \
+place_macro -macro_name [[sram_instance *u_cwbuf_lo.u_sram] getName] -location [list $core_x0 $low_y] \
   -orientation MX
 
 # keep-outs: no rows under an SRAM or its halo
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# derivation of the outline
+set row_area 0.0
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
+}
+set report [open $out/outline.rpt w]
+puts $report "Partition outline derived from synth.v\n"
+puts $report [format "A_cells   %12.1f um2  standard cells, %d of them (scan flip-flops in, buffers out)" \
+  $cell_area $cell_count]
+puts $report [format "A_macros  %12.1f um2  SRAM footprints" $macro_area]
+puts $report [format "A_keepout %12.1f um2  SRAM keep-outs in whole rows and sites" $keepout_area]
+puts $report [format "A_core    %12.1f um2  = A_cells / %.2f + A_macros + A_keepout\n" $core_need \
+  $target_utilization]
+puts $report [format "P    %8.2f um  TopMetal1 pitch in whole sites, nearest to %.1f um" $strap_pitch \
+  $nominal_strap_pitch]
+puts $report [format "w    %8.2f um  partition width = %d P - c (c = %.2f um)" $partition_width \
+  $partition_pitches $channel]
+puts $report [format "w_t  %8.2f um  top region width = %d P - c, spine %.2f um (at least %.1f um)" \
+  $top_region_width $top_pitches [expr {$top_region_width - 2 * $bank_width}] $spine_width_min]
+puts $report [format "W    %8.2f um  strip width = 4 w + w_t + 6 c" $strip_width]
+puts $report [format "H    %8.2f um  strip height = W / 5 in whole rows (%.4f:1)" $strip_height \
+  [expr {$strip_width / $strip_height}]]
+puts $report [format "h    %8.2f um  partition height = H - 2 c" $partition_height]
+puts $report [format "b    %8.2f um  logic bands A and B of the top region\n" $band_height]
+puts $report [format "core %.2f x %.2f um, %.1f um2, of which rows %.1f um2" \
+  [ord::dbu_to_microns [$core dx]] [ord::dbu_to_microns [$core dy]] $core_area $row_area]
+puts $report [format "starting utilization %.2f%% over the rows (%.2f%% over the core less the SRAMs)" \
+  [expr {100 * $cell_area / $row_area}] [expr {100 * $cell_area / ($core_area - $macro_area)}]]
+close $report

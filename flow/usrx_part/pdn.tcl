@@ -1,6 +1,8 @@
 # Partition power grid: Metal1 rails, TopMetal1 straps as the supply pins,
 # Metal5 straps over the SRAMs
 
+source $::env(PART_DIR)/outline.tcl
+
 # supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VDD -pin_pattern {^VDD!$}

@@ -10,8 +10,6 @@ set target_utilization 0.52
 set core_margin_x 4.8
 set core_margin_y 3.78
 set macro_halo 5.0
-set sram_width 702.83
-set sram_height 136.97
 
 # Interface pins sit on the inner edge and their feedthrough twins on the
 # outer edge at the same heights. The top's bands set the heights: buffer
@@ -33,7 +31,9 @@ set scan_chains {
 }
 set scan_stripe_height 40.0
 
-# placement
+# placement and repair
+set setup_margin 0.6
+set max_rebuffer_depth 4
 set placement_density 0.65
 
 # routing

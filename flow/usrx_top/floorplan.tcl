@@ -1,5 +1,7 @@
 # Top floorplan: the strip, its hard blocks, ports and stop gates
 
+source $::env(PART_DIR)/outline.tcl
+
 # outline
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $strip_width $strip_height] \
@@ -116,4 +118,19 @@ foreach index {0 1 2 3} {
   }
   $gate setLocation $x $y
   $gate setPlacementStatus FIRM
+}
+
+# partition chains out to the top's scan ports
+# The RTL leaves each partition's scan_out open and ties the top's ports low.
+foreach index {0 1 2 3} {
+  set part [instance_named u_part$index]
+  for {set chain 0} {$chain < 4} {incr chain} {
+    set pin [$part findITerm scan_out\[$chain\]]
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create [ord::get_db_block] u_part${index}_scan_out_$chain]
+      $pin connect $net
+    }
+    connect_scan_out [expr {4 * $index + $chain}] $net
+  }
 }

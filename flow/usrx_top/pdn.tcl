@@ -1,6 +1,8 @@
 # Top power grid: Metal1 rails in the top region and channels, TopMetal1
 # straps over the whole strip, Metal5 straps over the banks
 
+source $::env(PART_DIR)/outline.tcl
+
 # supply nets, partitions and banks included
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VDD -pin_pattern {^VDD!$}

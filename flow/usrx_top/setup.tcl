@@ -20,8 +20,10 @@ set scan_chains {
 }
 set scan_stripe_height 40.0
 
-# placement
-set placement_density 0.6
+# placement and repair
+set setup_margin 0.6
+set max_rebuffer_depth 4
+set placement_density 0.75
 
 # routing
 set min_routing_layer Metal2
