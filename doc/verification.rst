@@ -140,7 +140,9 @@ codeword with the input saturated.
      - each rx_clk and each pclk stopped and restarted once at random
        during the workload. The other ports must match bit for bit and the
        restarted pair must serve every grant from 2 us after its restart
-       request
+       request. The run ends with rx_clk0 stopped after each of twelve
+       words around the end of a codeword, and BURST_PAIRED and
+       BURST_TRUNCATED of both ports must each grow by exactly twelve
    * - stop_race
      - fragments
      - grants made in the bench (with no burst, so they go stale) at -4 to
@@ -153,7 +155,14 @@ codeword with the input saturated.
      - uncorrectable codewords (one holding a frame end), burst and XGEM HEC
        errors, a wrong seed, missing and stale grants, a spurious strobe, a
        truncated burst, a DBRu CRC error and an ONU-ID mismatch, with their
-       counters
+       counters. Then, on every port, a held fragment running into an
+       uncorrectable codeword in each held entry in turn, short frames taking
+       both spare pages a few cycles apart, bursts cut inside a codeword and
+       at its end, fragments that time out (REASM_TIMEOUT 4 us), and 70 short
+       frames under a PAGE_QUOTA of 0, so that FRAMES_NO_PAGE counts past 64
+       (a port with no quota keeps exactly its two spare pages). Ports 0 and
+       1 also get 66 bursts with a wrong ONU-ID and 66 with no grant, and
+       upstream time wraps by itself with no mark
    * - fragments
      - fragments
      - five ONUs fragmenting on one port, time-out, oversize, and frames of
