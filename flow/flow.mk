@@ -48,7 +48,7 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.digest
 # OpenROAD stages: block, stage, inputs, shared scripts that the stage sources
 define openroad_stage
 $(BUILD)/$(1)/$(2).digest: $(3) FORCE
-	@STAGE_SETTINGS="THREADS=$$(THREADS)" $$(DIGEST) $$@ $(3) $$(FLOW_DIR)/lib/$(2).tcl \
+	@STAGE_SETTINGS="" $$(DIGEST) $$@ $(3) $$(FLOW_DIR)/lib/$(2).tcl \
 	  $$(addprefix $$(FLOW_DIR)/lib/,$(4)) $$(wildcard $$(FLOW_DIR)/$(1)/setup.tcl $$(FLOW_DIR)/$(1)/$(2).tcl) \
 	  $$(FLOW_DIR)/sdc/$(1).sdc
 

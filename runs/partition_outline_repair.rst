@@ -44,9 +44,9 @@ Repair
 Global placement stays timing-driven. After scan stitching the place stage
 runs ``repair_design`` and then ``repair_timing -setup`` with a 0.6 ns
 margin, because setup on this kit reads about that much worse once globally
-routed. Rebuffer chains deeper than four cells would be removed and their
-paths sized instead. None were found in any run so far (the deepest had three
-cells). Slack is reported per clock before and after repair.
+routed. Rebuffer chains deeper than four cells are removed and their paths
+sized instead. The partition never had one (the deepest had three cells).
+Slack is reported per clock before and after repair.
 
 In run G the repair closed every pclk endpoint. The margin could not be
 reached on a few paths into output ports, which now set the worst slack::

@@ -10,27 +10,28 @@ flip-flops in, ABC's buffers out). Overflow is the global-route overflow
 estimate taken at placement, and no run has reached detailed routing, so
 there is no DRC count yet. A dash means that the figure was not measured.
 
-====  ==========  ==================  =========  =========  ==========  =========  ========  ===  ==========
-Run   Date        Commit              Stage      WNS (ns)   TNS (ns)    Hold (ns)  Overflow  DRC  Area (mm2)
-====  ==========  ==================  =========  =========  ==========  =========  ========  ===  ==========
-A     2026-12-24  working tree        place      -2.770     -852.2      \-         \-        \-   1.363
-B     2026-12-24  working tree        place      -1.833     -654.3      \-         \-        \-   \-
-C     2026-12-24  working tree        place      -1.490     -466.9      \-         \-        \-   \-
-D     2026-12-24  working tree        place      -1.791     -1133.0     \-         \-        \-   \-
-E     2026-12-24  fe47258 + edits     place      -1.527     -269.3      \-         \-        \-   1.146
-F     2026-12-24  fe47258 + edits     place      -1.634     -576.2      \-         \-        \-   1.146
-F     2026-12-24  fe47258 + edits     top place  -5.158     -4467       \-         \-        \-   0.970
-G     2026-12-24  f0e84a4             place      +0.315     0           -0.617     \-        \-   1.060
-H     2026-12-24  f0e84a4 + top edits top place  -1.852     -34.0       -0.710     \-        \-   1.373
-I     2026-12-24  3d5d3a2             place      +0.370     0           -0.602     \-        \-   1.060
-J     2026-12-24  3d5d3a2             place      +0.162     0           -0.614     \-        \-   1.119
-K     2026-12-24  16c345c             top place  -5.056     -884.4      -0.692     TBD       \-   1.476
-====  ==========  ==================  =========  =========  ==========  =========  ========  ===  ==========
+===  ==========  ===================  =========  ========  ========  =========  ========  ===  ==========
+Run  Date        Commit               Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (mm2)
+===  ==========  ===================  =========  ========  ========  =========  ========  ===  ==========
+A    2026-12-24  working tree         place      -2.770    -852.2    \-         \-        \-   1.363
+B    2026-12-24  working tree         place      -1.833    -654.3    \-         \-        \-   \-
+C    2026-12-24  working tree         place      -1.490    -466.9    \-         \-        \-   \-
+D    2026-12-24  working tree         place      -1.791    -1133.0   \-         \-        \-   \-
+E    2026-12-24  fe47258 + edits      place      -1.527    -269.3    \-         \-        \-   1.146
+F    2026-12-24  fe47258 + edits      place      -1.634    -576.2    \-         \-        \-   1.146
+F    2026-12-24  fe47258 + edits      top place  -5.158    -4467     \-         \-        \-   0.970
+G    2026-12-24  f0e84a4              place      +0.315    0         -0.617     \-        \-   1.060
+H    2026-12-24  f0e84a4 + top edits  top place  -1.852    -34.0     -0.710     \-        \-   1.373
+I    2026-12-24  3d5d3a2              place      +0.370    0         -0.602     \-        \-   1.060
+J    2026-12-24  3d5d3a2              place      +0.162    0         -0.614     \-        \-   1.119
+K    2026-12-24  16c345c              top place  -5.056    -884.4    -0.692     653,393   \-   1.476
+===  ==========  ===================  =========  ========  ========  =========  ========  ===  ==========
 
 Runs A to F repaired no timing. From run G on, the place stage runs
 ``repair_timing`` after ``repair_design``, and the partition's outline is
-derived from its netlist. Runs H and K placed the top with the abstract and
-timing views of the partition run before them (F, G and J).
+derived from its netlist. The top rows used the abstract and timing views of
+partition runs F, G and J, in that order. The top's area is its own logic,
+without the partitions and banks.
 
 Records
 -------

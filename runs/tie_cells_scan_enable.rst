@@ -52,9 +52,10 @@ hold registers through 17 gates::
          7    0.168    1.060    1.034    1.034 ^ u_dec.u_syn.in_tags[3]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
                                          0.162   slack (MET)
 
-Run J gave the same placed database at four and at eight threads.
-``make ci-place`` takes about seven and a half minutes from a clean build
-folder at four threads, with other jobs on the machine.
+Run J gave the same placed database at one, four and eight threads, so the
+thread count is no longer part of a stage's digest and a new count reruns
+nothing. ``make ci-place`` takes four and a half minutes from a clean build
+folder at eight threads and gives the same slack.
 
 Not checked: the drive of ``scan_en`` in the shift mode, which only the
 clock-tree stage and sign-off will time.

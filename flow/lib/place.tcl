@@ -35,8 +35,8 @@ report_clock_slack $out/place_slack_unrepaired.txt
 # placement, so repair aims that far past zero.
 repair_timing -setup -setup_margin $setup_margin
 
-# Long series of rebuffer cells on a side path cost more than they gain.
-# They are taken out and the path is sized instead.
+# repair_timing can string long series of rebuffer cells along a side path
+# and then fail on it. Such chains are taken out and their paths sized.
 set chained [rebuffer_chains $max_rebuffer_depth]
 puts "repair: [llength $chained] rebuffer cells in chains of more than $max_rebuffer_depth"
 if {[llength $chained]} {
