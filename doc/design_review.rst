@@ -104,8 +104,11 @@ fails at present is marked "covered, failing", and a cover marked
      - serious
      - Per-bank writes remove the line crossing, and the spine is sized
        from its crossings to about 250 um.
-     - congestion of the top's placement (planned). The first placement
-       stopped before global routing
+     - global-route congestion of the top at placement, run K
+       (``runs/top_place.rst``): covered, failing. The overflow of 653,393
+       is spread over the bands, the spine and the bank rows alike, because
+       the top region is too full (79% of bands and spine), so the spine
+       width is not yet the binding figure
    * - 10
      - The top's storage came to about 3,900 flip-flops, 1.65 times its
        area estimate, and the bank's 6.4 to 6.7 ns clock to output leaves
@@ -114,8 +117,10 @@ fails at present is marked "covered, failing", and a cover marked
      - Per-word writes and parser-side contexts cut the top's storage. The
        top is estimated from its flip-flops, each SRAM output is
        registered at the macro and each input comes from a flip-flop. The
-       outline comes from the first placement and is being derived again
-       from the smaller netlist.
+       partition outline is derived by the flow from its netlist, and the
+       strip from it at 5:1. The top's own storage came out at about 14,000
+       flip-flops, far above this estimate, and its region is too small
+       for it (run K).
      - area of both levels in the first synthesis and the first placement
        (``runs/first_place.rst``), placed timing of the SRAM paths
        (planned)
