@@ -28,6 +28,7 @@ figure is at placement, after timing repair, with ideal clocks.
 | Partition setup, pclk (8.695 ns) | slack at least 0 | +0.162 ns at placement | run J |
 | Partition setup, rx_clk (12.86 ns) | slack at least 0 | +6.29 ns at placement | run J |
 | Top setup, core_clk (8.695 ns) | slack at least 0 | -5.056 ns at placement (missed) | run K |
+| Top global-route overflow | none | 653,393 at placement (missed) | run K |
 | Top setup, pclk0-3, rx_clk0-3, reg_clk | slack at least 0 | all met, +1.5 ns or more | run K |
 | Partition starting utilization | 52% | 51.81% over the rows | run J |
 | Strip outline | 5:1 | 8,296.80 x 1,659.42 um (4.9998:1) | run J outline |
@@ -43,9 +44,11 @@ constraints by mode, and the flow through global placement at both levels on flo
 Open, each listed in `signoff/pending`:
 - Both levels are far above their planned cell counts (partition about 3.2 times, top about 6.8 times the plan), so
   the `size` check fails at both levels and the strip is 8.3 x 1.66 mm instead of the plan's 5.7 x 1.14 mm.
-- The top misses core_clk by 5.056 ns at placement. Its RTL paths have over 1.5 ns of slack on the netlist; the miss
-  comes from placement (cells spread into the channels, capture flip-flops far from their banks, a top region that
-  is about 87% full).
+- The top misses core_clk by 5.056 ns at placement and its global route overflows by 653,393 (run K,
+  `runs/top_place.rst`). Its RTL paths have over 1.5 ns of slack on the netlist; the miss comes from a top region
+  sized by the plan that its own logic fills to 79% (cells legalized up to 714 um away, capture flip-flops far from
+  their banks). The next step is a top region sized from its netlist, which moves the strip's height, and a cut of
+  the top's storage.
 - No clock tree, routing, GDS, or whole sign-off run exists yet, nor the scan shift simulation, the four-state reset
   simulation or flat timing. The RTL is not frozen.
 
