@@ -277,6 +277,44 @@ against them. Mutants run from the first landing whose bench passes, and a
 surviving mutant gets a better test. Code coverage of the bench runs is
 collected from RTL freeze on.
 
+On the first draw, the partition's bench caught 26 of 30 mutants over all
+modules but only 12 of 20 in control logic, against bars of 26 and 14. The
+errors and stop_restart runs then gained the scenarios described above, and
+the same draw gave 28 of 30 and 18 of 20 for the partition and 27 of 30 and
+18 of 20 for the top. These survivors remain, with what we know of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Survivor
+     - Why no run catches it
+   * - partition 2 (``f_trunc``)
+     - a truncated codeword already stops parsing at its first word, and no
+       truncated case tried left anything waiting on that codeword's status
+   * - partition 18 (``kes_wr_req``)
+     - the extra context-memory writes land on a word nothing reads or just
+       before its real write; we believe it changes no output (not proved)
+   * - partition 92 (``read_wide``)
+     - needs a 32-bit counter past 65,535, about 344,000 cycles of traffic
+   * - partition 105 (``u_fifo1`` read pointer)
+     - differs only for a burst whose first word is written in the cycle a
+       pclk-side reset ends, which the specification leaves open
+   * - top 6 (``between``)
+     - not analysed yet
+   * - top 21
+     - FIFO_OVERFLOW on port 7 past 64 counts needs about 10,000 cycles of
+       stop and restart
+   * - top 23 (``prefer_second``)
+     - changes only which of two colliding bank writes waits, an order the
+       specification leaves free
+   * - top 102
+     - extra aborts after an rx reset with no frame in flight; a boundary
+       sweep on all four pairs checking FRAMES_ABORTED would catch it
+   * - top 109 (``syndrome_ready``)
+     - the solver's reads have priority, so its syndromes always arrive in
+       time (from reading the RTL, not proved)
+
 
 Own scripts
 ===========
