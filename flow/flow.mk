@@ -22,7 +22,7 @@ PART_VIEWS := $(PART_DIR)/views
 PART_SRAM_LIB := $(SRAM_KIT)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 TOP_SRAM_LIB := $(SRAM_KIT)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 
-export FLOW_HOME PDK_ROOT FLOW_DIR THREADS PART_DIR PART_VIEWS
+export FLOW_HOME PDK_ROOT FLOW_DIR THREADS PART_DIR PART_VIEWS TOP_DIR
 
 .PHONY: FORCE part-synth part-floorplan part-pdn part-place part-views part-congestion \
   part-picture top-synth top-floorplan top-pdn top-place top-congestion top-picture ci-place check-floorplan
@@ -56,15 +56,22 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).digest
 	BLOCK=$(1) BLOCK_DIR=$(BUILD)/$(1) CORNERS=slow \
 	  openroad -no_init -exit -log $(BUILD)/$(1)/$(2).log $$(FLOW_DIR)/lib/$(2).tcl
 endef
-FLOORPLAN_LIB := strip.tcl tech.tcl pins.tcl scan.tcl timing.tcl
+FLOORPLAN_LIB := strip.tcl tech.tcl pins.tcl scan.tcl timing.tcl netlist.tcl
 PDN_LIB := strip.tcl tech.tcl
 PLACE_LIB := strip.tcl tech.tcl scan.tcl timing.tcl checks.tcl
-# the partition's floorplan derives the strip's outline from its netlist
+# The top's cell area is measured without the partition views, because the
+# partition's floorplan derives the strip's outline from both netlists.
+TOP_CELLS := $(TOP_DIR)/cell_area.txt
+$(TOP_CELLS): $(TOP_DIR)/synth.v $(addprefix $(FLOW_DIR)/lib/,cell_area.tcl netlist.tcl tech.tcl scan.tcl) \
+  $(FLOW_DIR)/usrx_top/setup.tcl
+	BLOCK=usrx_top BLOCK_DIR=$(TOP_DIR) CORNERS=slow \
+	  openroad -no_init -exit -log $(TOP_DIR)/cell_area.log $(FLOW_DIR)/lib/cell_area.tcl
+
 PART_OUTLINE := $(PART_DIR)/outline.tcl
 $(PART_OUTLINE): $(PART_DIR)/floorplan.odb ;
 
 PART_VIEW_FILES := $(PART_VIEWS)/usrx_part.lef $(foreach corner,slow typ fast,$(PART_VIEWS)/usrx_part_$(corner).lib)
-$(eval $(call openroad_stage,usrx_part,floorplan,$(PART_DIR)/synth.v,$(FLOORPLAN_LIB)))
+$(eval $(call openroad_stage,usrx_part,floorplan,$(PART_DIR)/synth.v $(TOP_CELLS),$(FLOORPLAN_LIB)))
 $(eval $(call openroad_stage,usrx_part,pdn,$(PART_DIR)/floorplan.odb,$(PDN_LIB)))
 $(eval $(call openroad_stage,usrx_part,place,$(PART_DIR)/pdn.odb,$(PLACE_LIB)))
 $(eval $(call openroad_stage,usrx_top,floorplan,$(TOP_DIR)/synth.v $(PART_VIEW_FILES) $(PART_OUTLINE),$(FLOORPLAN_LIB)))

@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/lib/tech.tcl
 source $::env(FLOW_DIR)/lib/pins.tcl
 source $::env(FLOW_DIR)/lib/scan.tcl
 source $::env(FLOW_DIR)/lib/timing.tcl
+source $::env(FLOW_DIR)/lib/netlist.tcl
 set out $::env(BLOCK_DIR)
 
 read_verilog $out/synth.v
@@ -11,32 +12,8 @@ link_design $block
 source $platform/setRC.tcl
 read_constraints
 
-# ABC's buffers out, scan flip-flops in
-# scan_replace stops once the grid is built, so it runs ahead of the outline.
-remove_buffers
-scan_replace
-connect_gate_test_enables
-
-# one tie cell for each tied pin
-# Every flip-flop without a reset has RESET_B tied high, thousands of them on
-# a single tie net, which repair_design never buffers.
-repair_tie_fanout sg13g2_tiehi/L_HI
-repair_tie_fanout sg13g2_tielo/L_LO
-
-# cell and macro area entering the floorplan
-set cell_count 0
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-    incr cell_count
-  }
-}
+prepare_netlist
+lassign [netlist_area] cell_count cell_area macro_area
 
 source $::env(FLOW_DIR)/$block/floorplan.tcl
 

@@ -45,7 +45,7 @@ if {[llength $chained]} {
 }
 
 # legal rows
-detailed_placement
+detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 global_connect
 

@@ -11,6 +11,7 @@ set bank_width 784.48
 set bank_height 191.34
 set spine_width_min 250.0
 set nominal_strap_pitch 76.2
+set top_target_utilization 0.55
 
 # Sizes of the strip for one TopMetal1 pitch. A partition plus a channel
 # takes a whole number of pitches, and so does the top region plus a
@@ -35,18 +36,35 @@ proc strip_outline {strap_pitch partition_pitches top_pitches} {
   return $sizes
 }
 
-# The partition core must hold core_area. For each count of pitches a
-# partition may take, the pitch grows in whole sites until it does, and the
-# top region takes as few pitches as hold two bank columns and the spine.
-# The count whose pitch comes nearest the nominal pitch is kept.
-proc fit_strip {core_area core_margin_x core_margin_y} {
-  global channel site_width bank_width spine_width_min nominal_strap_pitch
+# Area the top region must hold: the top's cells at its target density,
+# the eight banks and their keep-outs in whole sites and rows.
+proc top_region_need {cell_area macro_halo} {
+  global top_target_utilization bank_width bank_height site_width row_height
+  set kept_width [expr {$site_width * ceil(($bank_width + $macro_halo) / $site_width - 1e-6)}]
+  set kept_height [expr {$row_height * ceil(($bank_height + $macro_halo) / $row_height - 1e-6)}]
+  return [expr {$cell_area / $top_target_utilization + 8 * $kept_width * $kept_height}]
+}
+
+# The partition core must hold core_area and the top region region_area.
+# For each count of pitches a partition may take, the pitch grows in whole
+# sites until both fit. At each pitch the top region takes as few pitches
+# as hold two bank columns and the spine and, over the strip's height,
+# region_area. The count whose pitch comes nearest the nominal pitch is
+# kept.
+proc fit_strip {core_area core_margin_x core_margin_y region_area} {
+  global channel site_width bank_width spine_width_min nominal_strap_pitch top_core_margin_y
   set best {}
   for {set partition_pitches 10} {$partition_pitches <= 40} {incr partition_pitches} {
     for {set sites 84} {$sites <= 400} {incr sites} {
       set pitch [expr {$sites * $site_width}]
       set top_pitches [expr {int(ceil((2 * $bank_width + $spine_width_min + $channel) / $pitch))}]
-      set sizes [strip_outline $pitch $partition_pitches $top_pitches]
+      while {1} {
+        set sizes [strip_outline $pitch $partition_pitches $top_pitches]
+        set region [expr {[dict get $sizes top_region_width] *
+          ([dict get $sizes strip_height] - 2 * $top_core_margin_y)}]
+        if {$region >= $region_area} break
+        incr top_pitches
+      }
       set core [expr {([dict get $sizes partition_width] - 2 * $core_margin_x) *
         ([dict get $sizes partition_height] - 2 * $core_margin_y)}]
       if {$core >= $core_area} break

@@ -35,8 +35,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set core_need [expr {$cell_area / $target_utilization + $macro_area + $keepout_area}]
 
-# strip from the partition core
-set outline [fit_strip $core_need $core_margin_x $core_margin_y]
+# top region from the top's netlist
+set file [open $::env(TOP_DIR)/cell_area.txt]
+set top_cell_area [lindex [regexp -inline -line {^cell_area_um2 (\S+)} [read $file]] 1]
+close $file
+set region_need [top_region_need $top_cell_area $macro_halo]
+
+# strip from the partition core and the top region
+set outline [fit_strip $core_need $core_margin_x $core_margin_y $region_need]
 set file [open $out/outline.tcl w]
 dict for {name value} $outline {
   set $name $value
@@ -149,12 +155,17 @@ puts $report [format "A_macros  %12.1f um2  SRAM footprints" $macro_area]
 puts $report [format "A_keepout %12.1f um2  SRAM keep-outs in whole rows and sites" $keepout_area]
 puts $report [format "A_core    %12.1f um2  = A_cells / %.2f + A_macros + A_keepout\n" $core_need \
   $target_utilization]
+puts $report [format "A_top     %12.1f um2  top standard cells, from the top's synth.v" $top_cell_area]
+puts $report [format "A_region  %12.1f um2  = A_top / %.2f + 8 banks with keep-outs\n" $region_need \
+  $top_target_utilization]
 puts $report [format "P    %8.2f um  TopMetal1 pitch in whole sites, nearest to %.1f um" $strap_pitch \
   $nominal_strap_pitch]
 puts $report [format "w    %8.2f um  partition width = %d P - c (c = %.2f um)" $partition_width \
   $partition_pitches $channel]
 puts $report [format "w_t  %8.2f um  top region width = %d P - c, spine %.2f um (at least %.1f um)" \
   $top_region_width $top_pitches [expr {$top_region_width - 2 * $bank_width}] $spine_width_min]
+puts $report [format "     %8.1f um2 top region core, w_t (H - 2 x %.2f um), for A_region" \
+  [expr {$top_region_width * ($strip_height - 2 * $top_core_margin_y)}] $top_core_margin_y]
 puts $report [format "W    %8.2f um  strip width = 4 w + w_t + 6 c" $strip_width]
 puts $report [format "H    %8.2f um  strip height = W / 5 in whole rows (%.4f:1)" $strip_height \
   [expr {$strip_width / $strip_height}]]

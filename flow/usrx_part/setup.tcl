@@ -35,6 +35,7 @@ set scan_stripe_height 40.0
 set setup_margin 0.6
 set max_rebuffer_depth 4
 set placement_density 0.65
+set max_displacement {240 378}
 
 # routing
 set min_routing_layer Metal2

@@ -93,6 +93,22 @@ foreach bit $west_bits {
 # keep-outs: no rows under a hard block or its halo
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# starting utilization of the top region's own rows
+set region_x0 [ord::microns_to_dbu $top_region_x]
+set region_x1 [ord::microns_to_dbu [expr {$top_region_x + $top_region_width}]]
+set region_rows 0.0
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  set width [expr {min([$box xMax], $region_x1) - max([$box xMin], $region_x0)}]
+  if {$width > 0} {
+    set region_rows [expr {$region_rows + [ord::dbu_to_microns $width] * [ord::dbu_to_microns [$box dy]]}]
+  }
+}
+set report [open $out/top_region.txt w]
+puts $report [format "region_row_area_um2 %.1f" $region_rows]
+puts $report [format "region_utilization %.4f" [expr {$cell_area / $region_rows}]]
+close $report
+
 # Each stop gate sits in the channel beside its partition's pclk pin, so
 # the partition's tree starts at its own edge.
 foreach index {0 1 2 3} {
@@ -118,6 +134,21 @@ foreach index {0 1 2 3} {
   }
   $gate setLocation $x $y
   $gate setPlacementStatus FIRM
+}
+
+# Channels between hard blocks take no cells except in the stop gates' rows.
+# The legalizer would otherwise spill the top's logic into them, hundreds of
+# microns from its drivers.
+set block [ord::get_db_block]
+set channel_bottom [ord::microns_to_dbu $edge_gap]
+set channel_top [ord::microns_to_dbu [expr {$strip_height - $edge_gap}]]
+foreach {x index} [list [expr {$channel + $partition_width}] 0 [expr {$top_region_x - $channel}] 1 \
+    [expr {$top_region_x + $top_region_width}] 2 [expr {[partition_x 3] - $channel}] 3] {
+  set x0 [ord::microns_to_dbu $x]
+  set x1 [ord::microns_to_dbu [expr {$x + $channel}]]
+  set gate [[instance_named u_clkrst.u_gate$index.u_cell] getBBox]
+  odb::dbBlockage_create $block $x0 $channel_bottom $x1 [$gate yMin]
+  odb::dbBlockage_create $block $x0 [$gate yMax] $x1 $channel_top
 }
 
 # partition chains out to the top's scan ports

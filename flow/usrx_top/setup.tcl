@@ -24,6 +24,10 @@ set scan_stripe_height 40.0
 set setup_margin 0.6
 set max_rebuffer_depth 4
 set placement_density 0.75
+# Timing-driven placement leaves some of its buffers over a partition, up to
+# 830 um from the nearest row now that the channels are blocked, so the top
+# legalizes further than the default.
+set max_displacement {1000 1000}
 
 # routing
 set min_routing_layer Metal2
