@@ -9,7 +9,7 @@ streamer, grant distribution, the register port and clock and reset control.
 
 ![The strip after placement: four partitions with their SRAMs on the outer edges, the top region with eight banks around the spine](runs/usrx_top_place.png)
 
-The picture is the top after placement (run K), drawn by `make top-picture` (flow/lib/picture.tcl).
+The picture is the top after placement in run K, before the top region was sized from its netlist, drawn by `make top-picture` (flow/lib/picture.tcl).
 
 The design is **not signed off**. See "Status" below and `signoff/pending`.
 
@@ -25,14 +25,15 @@ figure is at placement, after timing repair, with ideal clocks.
 | Mutants caught (all / control) | 26 of 30, 14 of 20 | partition 28/30, 18/20; top 27/30, 18/20 | same runs |
 | Partition cells | 34,000 planned x 1.5 | about 55,200 (missed) | run J |
 | Top cells | 20,000 planned x 1.5 | about 68,000 (missed) | run K |
-| Partition setup, pclk (8.695 ns) | slack at least 0 | +0.162 ns at placement | run J |
-| Partition setup, rx_clk (12.86 ns) | slack at least 0 | +6.29 ns at placement | run J |
-| Top setup, core_clk (8.695 ns) | slack at least 0 | -5.056 ns at placement (missed) | run K |
-| Top global-route overflow | none | 653,393 at placement (missed) | run K |
-| Top setup, pclk0-3, rx_clk0-3, reg_clk | slack at least 0 | all met, +1.5 ns or more | run K |
-| Partition starting utilization | 52% | 51.81% over the rows | run J |
-| Strip outline | 5:1 | 8,296.80 x 1,659.42 um (4.9998:1) | run J outline |
-| Channels | at most 40 um | 30.24 um | run J outline |
+| Partition setup, pclk (8.695 ns) | slack at least 0 | +0.438 ns at placement | run L |
+| Partition setup, rx_clk (12.86 ns) | slack at least 0 | +6.29 ns at placement | run L |
+| Top setup, core_clk (8.695 ns) | slack at least 0 | +0.605 ns at placement | run L |
+| Top setup, pclk3 | slack at least 0 | -0.327 ns at placement, one endpoint (open) | run L |
+| Top global-route overflow | none | 653,393 in run K; not measured after run L's resizing | runs K, L |
+| Top setup, pclk0-2, rx_clk0-3, reg_clk | slack at least 0 | all met, +2.0 ns or more | run L |
+| Partition starting utilization | 52% | 51.43% over the rows | run L |
+| Strip outline | 5:1 | 8,608.32 x 1,719.90 um (5.0051:1) | run L outline |
+| Channels | at most 40 um | 30.24 um | run L outline |
 | Hold, insertion, skew, IR drop, DRC, LVS | specification's limits | not measured yet (no clock tree or routing) | |
 
 ## Status
@@ -43,12 +44,10 @@ constraints by mode, and the flow through global placement at both levels on flo
 
 Open, each listed in `signoff/pending`:
 - Both levels are far above their planned cell counts (partition about 3.2 times, top about 6.8 times the plan), so
-  the `size` check fails at both levels and the strip is 8.3 x 1.66 mm instead of the plan's 5.7 x 1.14 mm.
-- The top misses core_clk by 5.056 ns at placement and its global route overflows by 653,393 (run K,
-  `runs/top_place.rst`). Its RTL paths have over 1.5 ns of slack on the netlist; the miss comes from a top region
-  sized by the plan that its own logic fills to 79% (cells legalized up to 714 um away, capture flip-flops far from
-  their banks). The next step is a top region sized from its netlist, which moves the strip's height, and a cut of
-  the top's storage.
+  the `size` check fails at both levels and the strip is 8.6 x 1.72 mm instead of the plan's 5.7 x 1.14 mm.
+- The top region sized by the plan was 79% full of the top's own logic, which cost 5.056 ns on core_clk and an
+  overflow of 653,393 (run K). Sized from its netlist at 55% (run L), core_clk meets at placement (+0.605 ns); one
+  pclk3 endpoint misses by 0.327 ns and the congestion has not been measured again.
 - No clock tree, routing, GDS, or whole sign-off run exists yet, nor the scan shift simulation, the four-state reset
   simulation or flat timing. The RTL is not frozen.
 
