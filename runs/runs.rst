@@ -46,3 +46,14 @@ Records
 - ``top_place.rst``: runs H and K, the top with repair, its density and its
   congestion.
 - ``top_region_sizing.rst``: run L, the top region sized from its netlist.
+
+Own checks seen to fail
+-----------------------
+
+- ``flow/check_floorplan.tcl`` passed on the placed partition of run F and,
+  on a copy of that database with ``u_cwbuf_lo`` turned to R0 and one
+  feedthrough pin moved, exited 1 with 40 misses.
+- The place stage's own checks stopped run A on 13,237 unconstrained
+  endpoints (``first_place.rst``).
+- ``make model`` expects the two Murphi variants without their fixes to fail,
+  and stops if either passes.
