@@ -759,43 +759,58 @@ by the partitions and the top region ::
     W = 4 w + w_t + 6 c,  H = h + 2 c,  W = 5 H,  w h = A_core
 
 The widths are also rounded so that a partition plus a channel, and the top
-region plus a channel, are whole numbers of TopMetal1 strap pitches
-(P = 76.2 um). The top's straps then land on every partition's straps.
-The plan's estimate used c = 40 um, a 1.84 mm top region and no rounding.
-For the first placement we take c = 30.24 um, the partition as 21 pitches
-less a channel (1,569.96 um) and the top region as 25 pitches less a
-channel (1,874.76 um, which widens the spine to 305.8 um). Then
-W = 4 x 1,569.96 + 1,874.76 + 6 x 30.24 = 8,336.04 um, H = W / 5 =
-1,667.21 um and h = H - 2c = 1,606.73 um. The results are below.
+region plus a channel, are whole numbers of TopMetal1 strap pitches P, with P
+a whole number of 0.48 um sites nearest 76.2 um. The top's straps then land
+on every partition's straps. The plan's estimate used c = 40 um, a 1.84 mm
+top region and no rounding.
+
+The first placement (run K) sized the top region only by its bank columns
+and spine, and the top's own logic then filled the bands and spine to 79%,
+which cost 5 ns on core_clk. The flow now also gives the top region its own
+cell area at 55%, so A_t = A_top / 0.55 + the banks with their keep-outs, and
+w_t h >= A_t joins the equations above. The floorplan stage writes the
+derivation to ``build/usrx_part/outline.rpt``. For run L, with c = 30.24 um,
+P = 77.28 um, the partition as 20 pitches less a channel (1,515.36 um) and
+the top region as 31 pitches less a channel (2,365.44 um, a 796.48 um
+spine), W = 4 x 1,515.36 + 2,365.44 + 6 x 30.24 = 8,608.32 um,
+H = W / 5 = 1,719.90 um in whole rows and h = H - 2c = 1,659.42 um.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 32 32
+   :widths: 28 24 24 24
 
    * - Item
      - Plan estimate
-     - First placement
+     - Run K
+     - Run L
    * - partition core area
      - 0.98 mm2
+     - 2.46 mm2
      - 2.49 mm2
    * - partition (w x h)
      - about 0.91 x 1.07 mm
-     - 1,569.96 x 1,606.73 um
-   * - top region (w x h)
-     - about 1.84 x 1.07 mm
-     - 1,874.76 x 1,606.73 um
+     - 1,562.40 x 1,598.94 um
+     - 1,515.36 x 1,659.42 um
+   * - top region width (spine)
+     - about 1.84 mm
+     - 1,865.76 um (296.80 um)
+     - 2,365.44 um (796.48 um)
    * - logic bands A and B
      - about 130 um each
-     - 447.1 um each
+     - 443.25 um each
+     - 473.49 um each
    * - top's own cell area
      - 0.35 mm2
-     - 0.970 mm2, 38% of the core that the partitions and banks leave
+     - 1.476 mm2, 79% of bands and spine
+     - 1.472 mm2, 52.7% of the top region's rows
    * - strip (W x H)
      - about 5.73 x 1.15 mm
-     - 8,336.04 x 1,667.21 um
+     - 8,296.80 x 1,659.42 um
+     - 8,608.32 x 1,719.90 um
    * - partition start utilization
      - 52%
-     - 52.0%
+     - 51.81%
+     - 51.43%
 
 Channels
 --------
