@@ -25,8 +25,8 @@ H    2026-12-24  f0e84a4 + top edits  top place  -1.852    -34.0     -0.710     
 I    2026-12-24  3d5d3a2              place      +0.370    0         -0.602     \-        \-   1.060
 J    2026-12-24  3d5d3a2              place      +0.162    0         -0.614     \-        \-   1.119
 K    2026-12-24  16c345c              top place  -5.056    -884.4    -0.692     653,393   \-   1.476
-L    2026-12-24  top region sizing    place      +0.438    0         -0.583     \-        \-   1.119
-L    2026-12-24  top region sizing    top place  +0.605    0         -0.696     \-        \-   1.472
+L    2026-12-24  d4bd1fc              place      +0.438    0         -0.583     \-        \-   1.119
+L    2026-12-24  d4bd1fc              top place  +0.605    0         -0.696     \-        \-   1.472
 ===  ==========  ===================  =========  ========  ========  =========  ========  ===  ==========
 
 Runs A to F repaired no timing. From run G on, the place stage runs

@@ -25,9 +25,9 @@ figure is at placement, after timing repair, with ideal clocks.
 | Mutants caught (all / control) | 26 of 30, 14 of 20 | partition 28/30, 18/20; top 27/30, 18/20 | same runs |
 | Partition cells | 34,000 planned x 1.5 | about 55,200 (missed) | run J |
 | Top cells | 20,000 planned x 1.5 | about 68,000 (missed) | run K |
-| Partition setup, pclk (8.695 ns) | slack at least 0 | +0.438 ns at placement | run L |
+| Partition setup, pclk (8.695 ns) | slack at least 0 | +0.438 ns at placement | run L, commit d4bd1fc |
 | Partition setup, rx_clk (12.86 ns) | slack at least 0 | +6.29 ns at placement | run L |
-| Top setup, core_clk (8.695 ns) | slack at least 0 | +0.605 ns at placement | run L |
+| Top setup, core_clk (8.695 ns) | slack at least 0 | +0.605 ns at placement | run L, commit d4bd1fc |
 | Top setup, pclk3 | slack at least 0 | -0.327 ns at placement, one endpoint (open) | run L |
 | Top global-route overflow | none | 653,393 in run K; not measured after run L's resizing | runs K, L |
 | Top setup, pclk0-2, rx_clk0-3, reg_clk | slack at least 0 | all met, +2.0 ns or more | run L |
