@@ -5,8 +5,8 @@ Vignemale-USRX design review
 Before design work began, the plan was reviewed against the requirements by
 reviewers who had no part in it. They worked concrete cases through the
 plan and reported the faults they could show. Rows 1 to 18 come from that
-review. Rows 19 to 23 come from the same kind of review of the changes that
-followed it. No requirement was eased.
+review. Rows 19 to 23 come from a second reading of the plan and the
+requirements, in which nothing was run. No requirement was eased.
 
 The Cover column names the bench runs, models and flow runs that exercise
 each case. Bench runs are named as in the verification plan. A run that
@@ -31,7 +31,7 @@ fails at present is marked "covered, failing", and a cover marked
      - No line registers. Each word is written straight into its lane's
        bank with a byte mask, from a short queue per partition, through a
        per-bank port that never holds a write back for a read.
-     - saturation (covered, failing) and workload, and the overflow
+     - saturation and workload (both passing at commit f1df752), and the overflow
        assertion of the top's message queues (``usrx_msg_queue``)
    * - 2
      - With whole-line reads and writes first, the streamer gets about 0.62
@@ -131,7 +131,7 @@ fails at present is marked "covered, failing", and a cover marked
      - The decoder announces the next codeword's port, and the parser
        exchanges its contexts in the first idle cycle after a codeword, so
        a swap takes one of the two idle cycles.
-     - saturation (covered, failing), the Murphi context-swap model
+     - saturation (passing at commit f1df752, 42.00 cycles a codeword), the Murphi context-swap model
    * - 12
      - Widths 9 and 10 buy no throughput, because the codeword buffer's read
        port limits the stage to 31 cycles.
@@ -144,7 +144,8 @@ fails at present is marked "covered, failing", and a cover marked
        gives about 47 cycles, more than the 45.8 available.
      - minor
      - The Chien/Forney coefficients are double-buffered.
-     - saturation at the default width 6, at most 42 (covered, failing)
+     - saturation at the default width 6, at most 42 (passing at commit
+       f1df752, 42.00)
    * - 14
      - Four 32-bit writes of a syndrome result cannot finish before the same
        port's next word, so results are overwritten.
