@@ -76,10 +76,11 @@ if {$channel > 40.0 || $edge_gap > 40.0} {
   miss "channels are wider than 40 um"
 }
 
-# SRAM column: outer edge, context memory north with pins down, codeword
-# pair face to face below it
+# SRAMs: the codeword pair side by side along the north edge with its pins
+# down, low half on the outer side, and the context memory at the outer
+# south corner with its pins up
 set core [$block getCoreArea]
-set expected {u_ctxmem R0 u_cwbuf_hi R0 u_cwbuf_lo MX}
+set expected {u_cwbuf_lo R0 u_cwbuf_hi R0 u_ctxmem MX}
 set sram_boxes {}
 foreach {name orient} $expected {
   set found {}
@@ -98,18 +99,22 @@ foreach {name orient} $expected {
   if {[$inst getOrient] ne $orient} {
     miss "$name is [$inst getOrient], not $orient"
   }
-  if {[microns [expr {[$box xMin] - [$core xMin]}]] > 1.0} {
-    miss "$name is not on the outer edge"
-  }
 }
 if {[dict size $sram_boxes] == 3} {
-  lassign [dict get $sram_boxes u_ctxmem] x0 y0 x1 y1
-  if {[microns [expr {[$core yMax] - $y1}]] > 1.0} {
-    miss "u_ctxmem is not at the north edge"
+  lassign [dict get $sram_boxes u_cwbuf_lo] lo_x0 lo_y0 lo_x1 lo_y1
+  lassign [dict get $sram_boxes u_cwbuf_hi] hi_x0 hi_y0 hi_x1 hi_y1
+  lassign [dict get $sram_boxes u_ctxmem] ctx_x0 ctx_y0 ctx_x1 ctx_y1
+  if {[microns [expr {$lo_x0 - [$core xMin]}]] > 1.0 || [microns [expr {$ctx_x0 - [$core xMin]}]] > 1.0} {
+    miss "u_cwbuf_lo or u_ctxmem is not on the outer edge"
   }
-  if {!([lindex [dict get $sram_boxes u_cwbuf_lo] 3] < [lindex [dict get $sram_boxes u_cwbuf_hi] 1] &&
-        [lindex [dict get $sram_boxes u_cwbuf_hi] 3] < $y0)} {
-    miss "SRAMs are not stacked context, high, low from north to south"
+  if {[microns [expr {[$core yMax] - $lo_y1}]] > 1.0 || [microns [expr {[$core yMax] - $hi_y1}]] > 1.0} {
+    miss "the codeword pair is not at the north edge"
+  }
+  if {$hi_x0 < $lo_x1} {
+    miss "u_cwbuf_hi is not east of u_cwbuf_lo"
+  }
+  if {[microns [expr {$ctx_y0 - [$core yMin]}]] > 1.0} {
+    miss "u_ctxmem is not at the south edge"
   }
 }
 

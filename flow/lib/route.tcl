@@ -19,8 +19,13 @@ if {[file exists $::env(FLOW_DIR)/$block/route.tcl]} {
 }
 
 # Detailed routing stops after a set number of rounds, and whatever it could
-# not clear stands in the report.
-set droute_iterations 24
+# not clear stands in the report. A level's hook may set fewer rounds, fewer
+# antenna rounds, or no repair on the global routes.
+foreach {name value} {droute_iterations 24 antenna_rounds 2 repair_global_routes 1} {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
 
 # global route
 # Crowding Metal2 slows detailed routing most, so Metal2 and Metal3 give
@@ -29,22 +34,22 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
-# The partition's SRAM column bars Metal1 to Metal3 over nearly half of its
-# width, and global routing did not clear the vertical overflow beside it in
-# ninety rip-up rounds. It stops after ten with the overflow left to the
-# detailed router, which reports what it cannot clear.
+# Global routing stops after ten rip-up rounds and leaves any overflow to
+# the detailed router, which reports what it cannot clear.
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $out/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_clock_slack $out/grt_slack_unrepaired.txt
 
 # repair on global routes
-repair_design
-repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-global_route -start_incremental
-detailed_placement -max_displacement $max_displacement
-global_route -end_incremental -congestion_report_file $out/route_congestion_repair.rpt
-check_placement -verbose
+if {$repair_global_routes} {
+  repair_design
+  repair_timing -setup -setup_margin $route_setup_margin
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+  global_route -start_incremental
+  detailed_placement -max_displacement $max_displacement
+  global_route -end_incremental -congestion_report_file $out/route_congestion_repair.rpt
+  check_placement -verbose
+}
 
 # antennas, then fill cells ahead of detailed routing
 repair_antennas -iterations 5 -ratio_margin 20
@@ -64,7 +69,7 @@ detailed_route -output_drc $out/route_drc.rpt -output_maze $out/route_maze.log \
 
 # Each antenna repair costs another detailed route, so it is repeated only
 # while violations remain.
-for {set round 0} {$round < 2} {incr round} {
+for {set round 0} {$round < $antenna_rounds} {incr round} {
   set violations [check_antennas -report_file $out/route_antenna.rpt]
   if {!$violations} break
   remove_fillers

@@ -11,7 +11,7 @@ set bank_width 784.48
 set bank_height 191.34
 set spine_width_min 250.0
 set nominal_strap_pitch 76.2
-set top_target_utilization 0.55
+set top_target_utilization 0.40
 
 # Sizes of the strip for one TopMetal1 pitch. A partition plus a channel
 # takes a whole number of pitches, and so does the top region plus a

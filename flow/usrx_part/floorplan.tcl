@@ -19,18 +19,18 @@ set sram_width [ord::dbu_to_microns [[$context_memory getMaster] getWidth]]
 set sram_height [ord::dbu_to_microns [[$context_memory getMaster] getHeight]]
 
 # core area from the netlist
-# The SRAMs sit flush with the outer core edge and the context memory also
-# with the north edge, so a keep-out covers the SRAM's free sides, rounded
-# out to whole sites and rows as cut_rows takes them.
+# Each SRAM sits flush with the north or the south core edge, so a keep-out
+# covers one free end in y and, counting the gap inside the codeword pair,
+# about one free side in x, rounded out to whole sites and rows as cut_rows
+# takes them.
 set keepout_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} continue
   set width [ord::dbu_to_microns [$master getWidth]]
   set height [ord::dbu_to_microns [$master getHeight]]
-  set free_ends [expr {$inst eq $context_memory ? 1 : 2}]
   set kept_width [expr {$site_width * ceil(($width + $macro_halo) / $site_width - 1e-6)}]
-  set kept_height [expr {$row_height * ceil(($height + $free_ends * $macro_halo) / $row_height - 1e-6)}]
+  set kept_height [expr {$row_height * ceil(($height + $macro_halo) / $row_height - 1e-6)}]
   set keepout_area [expr {$keepout_area + $kept_width * $kept_height - $width * $height}]
 }
 set core_need [expr {$cell_area / $target_utilization + $macro_area + $keepout_area}]
@@ -102,8 +102,34 @@ foreach pin $control_pins {
   set control_y [expr {$control_y + 2.1}]
 }
 
-# SerDes pair on the south edge under the SRAM column, rx_clk between
-foreach {port centre} [list 0 [expr {$core_x0 + 0.25 * $sram_width}] 1 [expr {$core_x0 + 0.75 * $sram_width}]] {
+# SRAMs along the north and south edges
+# The codeword pair lies side by side along the north edge with its pins
+# down, over the codeword band, and the context memory at the south-west
+# corner with its pins up. A column of SRAMs across the outer half left the
+# vertical layers overflowing at its east end, so no SRAM stands between
+# the logic and the north or south edge anywhere but over its own width.
+set south_y $core_y0
+set north_y [expr {$core_y1 - $sram_height}]
+set pair_gap [expr {$site_width * ceil(2 * $macro_halo / $site_width)}]
+set context_top [expr {$south_y + $sram_height + $macro_halo}]
+if {$north_y - $macro_halo < $cluster_b_top || $context_top > $cluster_a_bottom} {
+  error "SRAMs along the edges overlap the pin clusters of a $partition_height um partition"
+}
+if {$core_x0 + 2 * $sram_width + $pair_gap + $macro_halo > $core_x0 + [ord::dbu_to_microns [$core dx]]} {
+  error "codeword pair does not fit across a $partition_width um partition"
+}
+place_macro -macro_name [[sram_instance *u_cwbuf_lo.u_sram] getName] -location [list $core_x0 $north_y] \
+  -orientation R0
+place_macro -macro_name [[sram_instance *u_cwbuf_hi.u_sram] getName] \
+  -location [list [expr {$core_x0 + $sram_width + $pair_gap}] $north_y] -orientation R0
+place_macro -macro_name [$context_memory getName] -location [list $core_x0 $south_y] \
+  -orientation MX
+
+# SerDes pair on the south edge east of the context memory, rx_clk between
+set serdes_x0 [expr {$core_x0 + $sram_width + $macro_halo}]
+set serdes_span [expr {[ord::dbu_to_microns [$core xMax]] - $serdes_x0}]
+foreach {port centre} [list 0 [expr {$serdes_x0 + 0.25 * $serdes_span}] \
+    1 [expr {$serdes_x0 + 0.75 * $serdes_span}]] {
   set bits [concat [port_bits serdes_word_$port] [list serdes_strobe_$port]]
   set x [expr {$centre - 0.96 * [llength $bits]}]
   foreach bit $bits {
@@ -111,32 +137,11 @@ foreach {port centre} [list 0 [expr {$core_x0 + 0.25 * $sram_width}] 1 [expr {$c
     set x [expr {$x + 1.92}]
   }
 }
-set x [expr {$core_x0 + 0.5 * $sram_width - 4.0}]
+set x [expr {$serdes_x0 + 0.5 * $serdes_span - 4.0}]
 foreach pin {rx_clk rx_rst_n scan_in[3] scan_out[3]} {
   place_edge_pin $pin south Metal2 $x
   set x [expr {$x + 1.92}]
 }
-
-# SRAM column along the outer edge
-# The context memory sits at the north edge with its pins down, over the
-# solver band. The codeword pair faces the codeword band, the low half
-# mirrored so its pins point up. Both stay clear of the pin clusters, and
-# each keep-out starts on a row boundary so that it cuts as few rows as the
-# core area allowed for.
-set context_y [expr {$core_y1 - $sram_height}]
-set high_y [expr {$cluster_b_bottom - $macro_halo - 2.0 - $sram_height}]
-set high_y [expr {$core_y0 + $macro_halo + $row_height * floor(($high_y - $macro_halo - $core_y0) / $row_height)}]
-set low_y [expr {$cluster_a_top + $macro_halo + 2.0}]
-set low_y [expr {$core_y0 + $macro_halo + $row_height * ceil(($low_y - $macro_halo - $core_y0) / $row_height)}]
-if {$context_y - $macro_halo < $cluster_b_top || $high_y - $low_y < $sram_height + 2 * $macro_halo} {
-  error "SRAM column does not fit between the pin clusters of a $partition_height um partition"
-}
-place_macro -macro_name [$context_memory getName] -location [list $core_x0 $context_y] \
-  -orientation R0
-place_macro -macro_name [[sram_instance *u_cwbuf_hi.u_sram] getName] -location [list $core_x0 $high_y] \
-  -orientation R0
-place_macro -macro_name [[sram_instance *u_cwbuf_lo.u_sram] getName] -location [list $core_x0 $low_y] \
-  -orientation MX
 
 # keep-outs: no rows under an SRAM or its halo
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

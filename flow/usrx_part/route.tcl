@@ -1,7 +1,13 @@
 # Partition routing settings
-# With the shared adjustments global routing still overflowed after sixty
-# rip-up rounds, so the partition keeps more of each layer's tracks.
-set layer_adjustments {Metal2 0.2 Metal3 0.15 Metal4 0.05 Metal5 0.05}
+# The partition's vertical layers carry about 80% of their tracks' demand
+# across its middle, from the SRAMs at the north and south edges. Metal4
+# carries no cell pins, so its tracks go to the layer's own 0.42 um pitch,
+# and every layer keeps more of its tracks than the shared adjustments allow.
+# Global routing then overflowed by 4,590 in place of 41,554.
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+odb::dbTrackGrid_destroy [[ord::get_db_block] findTrackGrid $metal4]
+make_tracks Metal4 -x_offset 0.21 -x_pitch 0.42 -y_offset 0.21 -y_pitch 0.42
+set layer_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.0 Metal5 0.05}
 
 # Global routing gives up the clock nets' double spacing one net per round
 # while overflow remains, which took five rounds of ten and more. The rules

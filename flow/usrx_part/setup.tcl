@@ -34,7 +34,7 @@ set scan_stripe_height 40.0
 # placement and repair
 set setup_margin 0.6
 set max_rebuffer_depth 4
-set placement_density 0.65
+set placement_density 0.60
 set max_displacement {240 378}
 
 # clock trees and hold

@@ -296,4 +296,13 @@ proc balance_trees {} {
       $inst setPlacementStatus FIRM
     }
   }
+
+}
+
+# Setup repair cloned two clock gates and left the clones' registers
+# unclocked (199 unconstrained endpoints), and it clones a gate that is
+# marked dont_touch all the same. Repair at this level clones no gates.
+rename ::repair_timing ::repair_timing_with_cloning
+proc ::repair_timing {args} {
+  ::repair_timing_with_cloning -skip_gate_cloning {*}$args
 }

@@ -65,3 +65,20 @@ rename ::repair_timing ::repair_timing_both_ways
 proc ::repair_timing {args} {
   ::repair_timing_both_ways {*}[lsearch -all -inline -not -exact $args -allow_setup_violations]
 }
+
+# routing capacity
+# Global routing of the top region asked for 1.6 times the vertical tracks
+# that cross its middle bank rows, where only the spine is free. Metal4
+# carries no cell pins, so its tracks go to the layer's own 0.42 um pitch,
+# and every layer keeps more of its tracks than the shared adjustments allow.
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+odb::dbTrackGrid_destroy [$block findTrackGrid $metal4]
+make_tracks Metal4 -x_offset 0.21 -x_pitch 0.42 -y_offset 0.21 -y_pitch 0.42
+set layer_adjustments {Metal2 0.2 Metal3 0.15 Metal4 0.0 Metal5 0.05}
+
+# With that overflow, an incremental global route after repair and each
+# further detailed route would not end in a working day. The top routes
+# once, on the tree stage's repairs, and what remains stands in the reports.
+set repair_global_routes 0
+set droute_iterations 1
+set antenna_rounds 0

@@ -23,7 +23,7 @@ set scan_stripe_height 40.0
 # placement and repair
 set setup_margin 0.6
 set max_rebuffer_depth 4
-set placement_density 0.75
+set placement_density 0.50
 # Timing-driven placement leaves some of its buffers over a partition, up to
 # 830 um from the nearest row now that the channels are blocked, so the top
 # legalizes further than the default.
