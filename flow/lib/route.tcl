@@ -21,7 +21,8 @@ if {[file exists $::env(FLOW_DIR)/$block/route.tcl]} {
 # Detailed routing stops after a set number of rounds, and whatever it could
 # not clear stands in the report. A level's hook may set fewer rounds, fewer
 # antenna rounds, or no repair on the global routes.
-foreach {name value} {droute_iterations 24 antenna_rounds 2 repair_global_routes 1} {
+foreach {name value} {droute_iterations 24 antenna_rounds 2 repair_global_routes 1
+    repair_hold_on_global_routes 1 repair_antennas_first 1} {
   if {![info exists $name]} {
     set $name $value
   }
@@ -44,15 +45,23 @@ report_clock_slack $out/grt_slack_unrepaired.txt
 if {$repair_global_routes} {
   repair_design
   repair_timing -setup -setup_margin $route_setup_margin
-  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-  global_route -start_incremental
+  if {$repair_hold_on_global_routes} {
+    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+  }
   detailed_placement -max_displacement $max_displacement
-  global_route -end_incremental -congestion_report_file $out/route_congestion_repair.rpt
   check_placement -verbose
+
+  # An incremental global route after these repairs spent over 40 minutes
+  # in its maze router among the congested nets, twice, without ending. The
+  # nets are routed again from the start instead, with the same limit.
+  global_route -congestion_iterations 10 -allow_congestion \
+    -congestion_report_file $out/route_congestion_repair.rpt
 }
 
 # antennas, then fill cells ahead of detailed routing
-repair_antennas -iterations 5 -ratio_margin 20
+if {$repair_antennas_first} {
+  repair_antennas -iterations 5 -ratio_margin 20
+}
 filler_placement $fill_cells
 check_placement -verbose
 global_connect

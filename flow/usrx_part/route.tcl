@@ -17,3 +17,11 @@ foreach net [[ord::get_db_block] getNets] {
     $net setNonDefaultRule NULL
   }
 }
+
+# Hold repair on the global routes reroutes each net it changes
+# incrementally, and in one run had placed 16 buffers in half an hour;
+# antenna repair, likewise, had not ended after 30 minutes. Hold stands as
+# the tree stage repaired it, and the antennas as the router leaves them.
+set repair_hold_on_global_routes 0
+set repair_antennas_first 0
+set antenna_rounds 0

@@ -226,6 +226,18 @@ proc arrival {pin} {
 # means agree.
 proc balance_trees {} {
   set block [ord::get_db_block]
+
+  # The tree builder splits a clock gate whose registers lie far apart into
+  # the gate and a clone, and leaves the clone's clock pin open. It joins
+  # the original's clock net here.
+  foreach inst [$block getInsts] {
+    if {![regexp {^clone_\d+_(.+)$} [$inst getName] -> original]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] ne "NULL"} continue
+    set source [[$block findInst $original] findITerm CLK]
+    $clock_pin connect [$source getNet]
+    puts "clock: [$inst getName] clocked from [[$source getNet] getName]"
+  }
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 
@@ -296,13 +308,4 @@ proc balance_trees {} {
       $inst setPlacementStatus FIRM
     }
   }
-
-}
-
-# Setup repair cloned two clock gates and left the clones' registers
-# unclocked (199 unconstrained endpoints), and it clones a gate that is
-# marked dont_touch all the same. Repair at this level clones no gates.
-rename ::repair_timing ::repair_timing_with_cloning
-proc ::repair_timing {args} {
-  ::repair_timing_with_cloning -skip_gate_cloning {*}$args
 }

@@ -82,3 +82,8 @@ set layer_adjustments {Metal2 0.2 Metal3 0.15 Metal4 0.0 Metal5 0.05}
 set repair_global_routes 0
 set droute_iterations 1
 set antenna_rounds 0
+
+# Antenna repair reroutes each net it changes incrementally, and among these
+# congested nets that had not ended after 25 minutes. The top relies on the
+# diodes above at the partitions' edges.
+set repair_antennas_first 0
