@@ -106,9 +106,11 @@ fails at present is marked "covered, failing", and a cover marked
        from its crossings to about 250 um.
      - global-route congestion of the top at placement, run K
        (``runs/top_place.rst``), and at global routing after the tree, run
-       N (``runs/top_clock_route.rst``): covered, failing. With the region
-       sized from its netlist the overflow is 693,158, most of it in the
-       spine, because the region holds 82,000 cells at 53% of its rows
+       N (``runs/top_clock_route.rst``) and run P
+       (``runs/floorplan_for_routing.rst``): covered, failing. With the
+       region at 40% of its own cell area and a 1,302 um spine, global
+       routing still overflowed by 251,330, in a band across the two middle
+       bank rows, where the spine would need to be about 1.6 times as wide
    * - 10
      - The top's storage came to about 3,900 flip-flops, 1.65 times its
        area estimate, and the bank's 6.4 to 6.7 ns clock to output leaves

@@ -705,13 +705,26 @@ the smaller netlist that the queue and counter changes give, and once more
 from the synthesis at RTL freeze, when the outline enters the limits as a
 die area goal.
 
-Inside a partition, drawn with its outer edge west, the three SRAMs sit
-flush with the outer core edge. The context memory is at the north edge
-with its pins down, over the solver band, and the two codeword buffer
-halves face each other around the codeword band (``u_cwbuf_hi`` R0 with its
-pins down, ``u_cwbuf_lo`` MX with its pins up). Each SRAM has a 5 um
-keep-out. The front ends sit along the south edge with the SerDes pins
-under the SRAM column, and the parser and interface along the inner edge.
+Inside a partition, drawn with its outer edge west, the two codeword buffer
+halves lie side by side along the north edge with their pins down, over the
+codeword band (``u_cwbuf_lo`` at the outer corner and ``u_cwbuf_hi`` 10.08 um
+east of it, both R0). The context memory lies at the outer south corner with
+its pins up (MX). Each SRAM has a 5 um keep-out. The front ends sit along
+the south edge east of the context memory, under the SerDes pins, and the
+parser and interface along the inner edge.
+
+The plan stacks the three SRAMs in a column along the outer edge instead.
+That column barred Metal1 to Metal4 over 46% of the partition's width at
+three heights, so most vertical routes of the outer half had to pass its
+east end, and global routing still overflowed there by 46,722 after ten
+rounds (run M). Along the north and south edges no SRAM stands between two
+logic areas. Even so, the vertical layers carry most of the routing demand
+across the partition's middle, and ten rounds left 41,554 of overflow in a
+band from y = 450 to 1,050 um across the whole width (run O's placement,
+adjustments of 0.2, 0.15, 0.05 and 0.05 on Metal2 to Metal5). Metal4 carries
+no cell pins, so the route stage puts its tracks at the layer's own 0.42 um
+pitch rather than the 0.48 um site grid, and keeps 0.15, 0.15, 0 and 0.05,
+which left 4,590.
 
 The interface pins on the inner edge form two clusters at the heights of
 the top region's two logic bands. The lower cluster takes the outputs and
@@ -766,51 +779,61 @@ top region and no rounding.
 
 The first placement (run K) sized the top region only by its bank columns
 and spine, and the top's own logic then filled the bands and spine to 79%,
-which cost 5 ns on core_clk. The flow now also gives the top region its own
-cell area at 55%, so A_t = A_top / 0.55 + the banks with their keep-outs, and
-w_t h >= A_t joins the equations above. The floorplan stage writes the
-derivation to ``build/usrx_part/outline.rpt``. For run L, with c = 30.24 um,
-P = 77.28 um, the partition as 20 pitches less a channel (1,515.36 um) and
-the top region as 31 pitches less a channel (2,365.44 um, a 796.48 um
-spine), W = 4 x 1,515.36 + 2,365.44 + 6 x 30.24 = 8,608.32 um,
-H = W / 5 = 1,719.90 um in whole rows and h = H - 2c = 1,659.42 um.
+which cost 5 ns on core_clk. Run L gave the top region its own cell area at
+55%, and global routing of run N then asked for 104% of the derated tracks
+over the region. The flow now sizes the region at 40%, so
+A_t = A_top / 0.40 + the banks with their keep-outs, and w_t h >= A_t joins
+the equations above. The floorplan stage writes the derivation to
+``build/usrx_part/outline.rpt``. For run O, with c = 30.24 um, P = 74.40 um,
+the partition as 20 pitches less a channel (1,457.76 um) and the top region
+as 39 pitches less a channel (2,871.36 um, a 1,302.40 um spine),
+W = 4 x 1,457.76 + 2,871.36 + 6 x 30.24 = 8,883.84 um, H = W / 5 =
+1,776.60 um in whole rows and h = H - 2c = 1,716.12 um.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 28 18 18 18 18
 
    * - Item
      - Plan estimate
      - Run K
      - Run L
+     - Run O
    * - partition core area
      - 0.98 mm2
      - 2.46 mm2
      - 2.49 mm2
+     - 2.47 mm2
    * - partition (w x h)
      - about 0.91 x 1.07 mm
      - 1,562.40 x 1,598.94 um
      - 1,515.36 x 1,659.42 um
+     - 1,457.76 x 1,716.12 um
    * - top region width (spine)
      - about 1.84 mm
      - 1,865.76 um (296.80 um)
      - 2,365.44 um (796.48 um)
+     - 2,871.36 um (1,302.40 um)
    * - logic bands A and B
      - about 130 um each
      - 443.25 um each
      - 473.49 um each
+     - 501.84 um each
    * - top's own cell area
      - 0.35 mm2
      - 1.476 mm2, 79% of bands and spine
      - 1.472 mm2, 52.7% of the top region's rows
+     - 1.472 mm2, sized at 40% of the region
    * - strip (W x H)
      - about 5.73 x 1.15 mm
      - 8,296.80 x 1,659.42 um
      - 8,608.32 x 1,719.90 um
+     - 8,883.84 x 1,776.60 um
    * - partition start utilization
      - 52%
      - 51.81%
      - 51.43%
+     - 51.62%
 
 Channels
 --------
@@ -832,12 +855,20 @@ Power grid
 
 Signals use Metal1 to Metal5 at both levels. The grid is Metal5
 (horizontal) and TopMetal1 (vertical), and TopMetal2 belongs to the chip.
-Each partition's TopMetal1 straps are its supply pins, 2.2 um wide at a
-76.2 um pitch, with VDD on the partition's vertical centre line and VSS
-half a pitch away. Being symmetric about the centre line and on the top's
-pitch, they meet the top's straps in both orientations. Every SRAM gets
-Metal5 straps, 2 um wide at a 20 um pitch, across its Metal4 supply pins
-(``VDD!``, ``VDDARRAY!`` and ``VSS!``), joined to TopMetal1.
+Each partition's TopMetal1 straps are its supply pins, 2.2 um wide at the
+strap pitch P (74.40 um from run O), with VDD on the partition's vertical
+centre line and VSS half a pitch away. Being symmetric about the centre
+line and on the top's pitch, they meet the top's straps in both
+orientations. Every SRAM gets Metal5 straps, 2 um wide at a 20 um pitch,
+across its Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``), joined
+to TopMetal1. East of ``u_cwbuf_hi`` a strip of short rows, 27 um wide,
+reaches no VDD strap on the pitch, and the grid generator feeds it with a
+148 um VDD piece of TopMetal1 at x = 1,428.74 um, off the pitch and without
+a twin. It is part of the VDD pin in the abstract and lies 4.74 um from the
+nearest top strap in both orientations. ``flow/check_floorplan.tcl`` lists
+it as a miss (run O). Removed after the grid was built, it left those rows
+without VDD (PSM-0069 in a trial), so the next floorplan must leave the
+strip without rows or put a strap on the pitch over it.
 
 The requirements allow a static drop of 3% per rail. The drops of the two
 levels add, because a partition's cells see the top's drop at its straps
@@ -871,7 +902,10 @@ reg_clk trunks and the outputs of the inferred clock gates. Given every
 clock net, it balanced the stop gates against the registers and put about a
 thousand delay buffers ahead of the trunks, for an insertion near 10 ns.
 Each inferred clock gate is first moved to the centre of the registers that
-it clocks, since the placer leaves it near its enable logic.
+it clocks, since the placer leaves it near its enable logic. Where a gate's
+registers lie far apart, the tree builder splits it into the gate and a
+clone and leaves the clone's clock pin open, so the script then joins each
+clone to its original's clock net (two gates in run P).
 
 After the trees, the gates are brought level with the latest by delay
 buffers at the foot of each branch. The partition's registers lie the

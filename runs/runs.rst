@@ -33,6 +33,12 @@ M    2026-12-24  1179ff8 + edits      grt        -3.101    -2503.1   -1.023     
 N    2026-12-24  1179ff8              top place  +0.553    0         -0.687     \-        \-   1.476
 N    2026-12-24  1179ff8 + edits      top cts    +0.608    0         +0.050     \-        \-   \-
 N    2026-12-24  1179ff8 + edits      top grt    \-        \-        \-         693,158   \-   \-
+O    2026-12-24  4b24059              place      +0.324    0         -0.580     4,590     \-   1.119
+O    2026-12-24  4b24059              cts        +0.463    0         +0.050     \-        \-   \-
+O    2026-12-24  526f56c              grt        -0.945    -257.8    -0.275     11,334    \-   \-
+P    2026-12-24  4b24059              top place  +0.002    0         -0.647     260,380   \-   1.472
+P    2026-12-24  526f56c              top cts    +0.283    0         +0.025     \-        \-   \-
+P    2026-12-24  526f56c              top grt    -1.745    -433.7    -0.453     251,330   \-   \-
 ===  ==========  ===================  =========  ========  ========  =========  ========  ===  ==========
 
 From run M on, the cts rows have propagated clocks with the slow and fast
@@ -61,6 +67,9 @@ Records
   global-route overflow beside the SRAM column.
 - ``top_clock_route.rst``: run N, the top's own clock trunks, their balance
   against the partition, and the top's global-route overflow.
+- ``floorplan_for_routing.rst``: runs O and P, the partition's SRAMs along
+  its north and south edges, Metal4 on its own pitch, the wider top region,
+  the route stage's stalls, and the detailed routes.
 
 Own checks seen to fail
 -----------------------

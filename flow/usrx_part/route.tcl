@@ -25,3 +25,8 @@ foreach net [[ord::get_db_block] getNets] {
 set repair_hold_on_global_routes 0
 set repair_antennas_first 0
 set antenna_rounds 0
+
+# The detailed router's first pass takes about 85 minutes at six threads
+# and left some 90,000 violations halfway. This pass routes once, and the
+# router's repair rounds are left for the next.
+set droute_iterations 1

@@ -9,7 +9,7 @@ streamer, grant distribution, the register port and clock and reset control.
 
 ![The strip after placement: four partitions on the row, the top region between them with its eight banks around the spine](runs/usrx_top_place.png)
 
-The picture is the top after placement in run N, its own cells fenced into the top region, drawn by
+The picture is the top after placement in run P, its own cells fenced into the top region, drawn by
 `make top-picture` (flow/lib/picture.tcl).
 
 The design is **not signed off**. Neither level is routed yet, so no whole sign-off run exists. See "Status" below
