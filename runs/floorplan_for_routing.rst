@@ -121,7 +121,19 @@ as the tree stage repaired it, and antenna violations as the detailed
 router leaves them, for sign-off to count.
 
 The top's route stage stalled in antenna repair in the same way after 25
-minutes. The top now routes once with the tree stage's repairs, no antenna
-repair but the diodes at the partitions' pins, and a single pass of the
-detailed router. On the global routes, unrepaired, core_clk was at
+minutes. The top now routes with the tree stage's repairs, no antenna repair but
+the diodes at the partitions' pins, and the detailed router's first pass
+and one repair round. On the global routes, unrepaired, core_clk was at
 -1.745 ns, pclk0 to pclk3 at -1.805 to -3.179 ns, and the overflow 251,330.
+
+The top's first detailed-route pass took 2 h 36 min at eight threads and
+ended with 1,611,915 violations, almost all shorts and spacing on Metal2
+to Metal5, as the overflow foretold:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1611915.
+   Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+   Cut Spacing          0     12      0    773      0   7621      0  15625      0
+   Metal Spacing      202      0 317859      0  22493      0  58209      0  19345
+   Short                0     25 349185  15823 230535   8379 303670  12001 142563

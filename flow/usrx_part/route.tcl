@@ -27,6 +27,7 @@ set repair_antennas_first 0
 set antenna_rounds 0
 
 # The detailed router's first pass takes about 85 minutes at six threads
-# and left some 90,000 violations halfway. This pass routes once, and the
-# router's repair rounds are left for the next.
+# and left some 90,000 violations halfway. The router stops after its first
+# pass and one repair round (iterations 0 and 1), and the later rounds are
+# left for the next pass.
 set droute_iterations 1

@@ -77,8 +77,10 @@ make_tracks Metal4 -x_offset 0.21 -x_pitch 0.42 -y_offset 0.21 -y_pitch 0.42
 set layer_adjustments {Metal2 0.2 Metal3 0.15 Metal4 0.0 Metal5 0.05}
 
 # With that overflow, an incremental global route after repair and each
-# further detailed route would not end in a working day. The top routes
-# once, on the tree stage's repairs, and what remains stands in the reports.
+# further detailed route would not end in a working day. The top is routed
+# on the tree stage's repairs, the detailed router stops after its first
+# pass and one repair round (iterations 0 and 1), and what remains stands
+# in the reports.
 set repair_global_routes 0
 set droute_iterations 1
 set antenna_rounds 0

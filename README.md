@@ -12,13 +12,14 @@ streamer, grant distribution, the register port and clock and reset control.
 The picture is the top after placement in run P, its own cells fenced into the top region, drawn by
 `make top-picture` (flow/lib/picture.tcl).
 
-The design is **not signed off**. Neither level is routed yet, so no whole sign-off run exists. See "Status" below
-and `signoff/pending`.
+The design is **not signed off**. Neither level has a whole sign-off run, and neither routes clean. See "Status"
+below and `signoff/pending`.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (runs/runs.rst). Placement figures have ideal clocks; tree-stage
-figures have propagated clocks and placement parasitics, after setup and hold repair.
+figures have propagated clocks and placement parasitics, after setup and hold repair; global-route figures have
+global-route parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -28,40 +29,45 @@ figures have propagated clocks and placement parasitics, after setup and hold re
 | Coverage, lines / branches | 90% / 90% | partition 98.2% / 97.1%; top 98.3% / 96.9% | `signoff run --only coverage`, commit 50c1537 |
 | Partition cells | 34,000 planned x 1.5 | about 55,200 (missed) | run J |
 | Top cells | 20,000 planned x 1.5 | about 68,000 (missed) | run K |
-| Partition setup, pclk (8.695 ns) | slack at least 0 | +0.470 ns after the tree; -3.101 ns on the global routes, -1.393 ns after their repair (open) | run M |
-| Partition hold, fast corner alone | slack at least 0 | +0.032 ns after the tree | run M |
-| Top setup, core_clk (8.695 ns) | slack at least 0 | +0.608 ns after the tree | run N |
-| Top setup, pclk0-3 | slack at least 0 | -0.34 to -3.34 ns at the slow corner alone, after the tree's hold repair (open) | run N |
-| Top hold, fast corner alone | slack at least 0 | core_clk -0.18 ns, rx_clk2 -0.76 ns, rx_clk3 -0.88 ns (open) | run N |
-| Partition global-route overflow | none | 46,722 after ten rounds, beside the SRAM column (open) | run M |
-| Top global-route overflow | none | 693,158, demand 104% of the tracks (open) | run N |
-| core_clk and pclk insertion / skew | 5.1 ns / 0.8 ns across the hierarchy | about 5.8 ns; the top's own clock pins span 1.84 ns (open, tree stage, not flat) | run N |
-| Partition pclk / rx_clk trees | within the skew targets | registers at 1.85 to 2.26 ns and 1.11 to 1.42 ns (slow) | run M |
-| Strip outline | 5:1 | 8,608.32 x 1,719.90 um (5.0051:1), measured on the layout | run N, `tests/flat/layout.sh` |
-| Channels | 30.24 to 40 um | 30.24 um, and 31.38 and 30.86 um beside the top region | run N, `tests/flat/layout.sh` |
-| Partition utilization | 52% at the floorplan | 51.43% at the floorplan; 59.79% after the tree | runs L, M |
-| Scan shift, every chain | passes | both levels pass on the tree-stage databases | runs M, N, `tests/scan/run.sh` |
-| No unknown control output after reset | passes | both levels pass on the tree-stage databases | runs M, N, `tests/xprop/run.sh` |
-| Flat timing, IR drop, DRC, LVS | specification's limits | not measured: no routed layout | |
+| Partition setup, pclk (8.695 ns) | slack at least 0 | +0.463 ns after the tree; -0.945 ns on the global routes after their repair (open) | run O |
+| Partition hold | slack at least 0 | +0.050 ns after the tree (both corners loaded) | run O |
+| Top setup, core_clk (8.695 ns) | slack at least 0 | +0.283 ns after the tree; -1.745 ns on the global routes, unrepaired (open) | run P |
+| Top setup, pclk0-3 | slack at least 0 | -2.57 to -4.11 ns after the tree's hold repair (open) | run P |
+| Partition global-route overflow | none | 11,334 after ten rounds (open) | run O |
+| Partition detailed route | no violation | 391,865 after the first pass; second pass not finished (open) | run O |
+| Top global-route overflow | none | 251,330, in a band across the middle bank rows (open) | run P |
+| Top detailed route | no violation | 1,611,915 after the first pass; stopped in the second (open) | run P |
+| core_clk and pclk insertion / skew | 5.1 ns / 0.8 ns across the hierarchy | top mean 6.18 ns against a partition mean of 6.27 ns at the tree stage (open, not flat) | run P |
+| Strip outline | 5:1 | 8,883.84 x 1,776.60 um (5.0005:1) from the floorplan stage | run O, `build/usrx_part/outline.rpt` |
+| Channels | 30.24 to 40 um | 30.24 um by construction; not yet measured on this layout | run O |
+| Partition utilization | 52% at the floorplan | 51.62% at the floorplan; 65% after the tree | run O |
+| Scan shift, every chain | passes | both levels pass on the tree-stage databases (partition 183 s, top 370 s) | runs O and P, `tests/scan/run.sh` |
+| No unknown control output after reset | passes | both levels pass on the tree-stage databases | runs O and P, `tests/xprop/run.sh` |
+| Flat timing, IR drop, DRC, LVS | specification's limits | not measured: no whole sign-off run | |
 
 ## Status
 
 Done: the specification and interface (`doc/`), the Murphi models, the reference model and its cases, the full RTL
 of both levels at CHIEN_WIDTH 6, the testbench with twelve runs (all passing, mutant and coverage bars met at both
-levels), the constraints by mode, the flow through clock trees at both levels with our own clock trunks at the top,
-the scripts of the route, final and GDS stages (the last two not run yet, since neither level routes), and the project's own checks (scan shift simulation, four-state reset simulation,
-flat timing, layout measurement), each seen to fail on a bad input. The RTL is frozen (see below).
+levels), the constraints by mode, the flow from synthesis through detailed routing at both levels with our own clock
+trunks at the top, the final and GDS stage scripts, and the project's own checks (scan shift simulation, four-state
+reset simulation, flat timing, layout measurement), each seen to fail on a bad input. The RTL is frozen (see below).
 
 Open, each listed in `signoff/pending`:
 - Both levels are far above their planned cell counts, so the `size` check fails at both levels and the strip is
-  8.6 x 1.72 mm instead of the plan's 5.7 x 1.14 mm.
-- Neither level routes. The partition's SRAM column bars Metal1 to Metal3 over 46% of its width and leaves the
-  vertical layers 80% used beside it (runs/partition_clock_route.rst). The top region holds 82,000 cells at 53% of its
-  rows between eight banks, and global routing asks for 104% of its tracks (runs/top_clock_route.rst). Both need a
-  change to the plan's floorplan, which needs its review. There is therefore no GDS and no whole sign-off run.
-- At the tree stage, insertion of core_clk and pclk is about 5.8 ns against 5.1. The top's hold repair with two
-  corners loaded cost pclk0 to pclk3 their setup and missed hold on core_clk and two rx clocks, as timing one corner
-  at a time shows (runs/top_clock_route.rst).
+  8.9 x 1.78 mm instead of the plan's 5.7 x 1.14 mm.
+- Neither level routes clean. The partition's SRAMs now lie along its north and south edges, and Metal4 runs on its
+  own 0.42 um pitch, which took global routing from 41,554 of overflow to 4,590 at placement; the vertical layers
+  still carry about 80% of their tracks across the middle, and the detailed router's first pass left 391,865
+  violations, most on Metal2. The top region, now sized at 40% of its own cell area, still overflows by 251,330 in a
+  band across its two middle bank rows, which only the spine crosses; the top's first detailed-route pass left
+  1,611,915 violations. Both need less logic or a different arrangement than the plan's (runs/floorplan_for_routing.rst).
+- The incremental global route of the router stalls among congested nets, so the route stage skips hold and antenna
+  repair on the global routes of the partition and every repair at the top.
+- At the tree stage, insertion of core_clk and pclk is about 6.2 ns against 5.1. The top's hold repair with two
+  corners loaded costs pclk0 to pclk3 their setup (runs/top_clock_route.rst).
+- `flow/check_floorplan.tcl` (and with it CI's placement step) fails on one miss: a short VDD piece of TopMetal1 off
+  the strap pitch, which feeds the rows east of the codeword pair (doc/specification.rst, Power grid).
 
 ## RTL freeze
 
