@@ -137,3 +137,26 @@ to Metal5, as the overflow foretold:
    Cut Spacing          0     12      0    773      0   7621      0  15625      0
    Metal Spacing      202      0 317859      0  22493      0  58209      0  19345
    Short                0     25 349185  15823 230535   8379 303670  12001 142563
+
+The partition's route stage was stopped halfway through its first pass
+(24 rounds set) for time, and its detailed route was run again from the
+stage's saved global-route database with one repair round, the setting
+the partition's route hook now holds. The first pass took 68 minutes at
+eight threads and the repair round 77 minutes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 391865.
+   Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+   Metal Spacing       60      0 165502      0   5564      0   3446      0    295
+   Short                0     12 116488     70  42432     13  30080     13  13944
+   [INFO DRT-0199]   Number of violations = 357773.
+
+The final stage then extracted the routed partition (slow corner) and
+streamed its GDS. With these parasitics, and the shorts that they hide,
+pclk setup is -1.612 ns (1,894 failing endpoints) and hold at the slow
+corner -0.079 ns; check_antennas counts 2,161 pin violations, since
+antenna repair was left out. The pclk registers lie at 1.94 to 2.90 ns
+and the rx_clk registers at 1.18 to 2.10 ns (``final_tree.txt``), 0.96
+and 0.92 ns of skew, wider than after the tree. No sign-off run has been
+made on this database.

@@ -7,8 +7,8 @@ partition's pclk and the top's core_clk, the clocks that fail or come
 closest. Hold is the worst hold slack of the same clock, also with ideal
 clocks. Area is the standard-cell area entering the floorplan (scan
 flip-flops in, ABC's buffers out). Overflow is the global-route overflow
-estimate taken at placement, and no run has reached detailed routing, so
-there is no DRC count yet. A dash means that the figure was not measured.
+estimate taken at placement. DRC is the detailed router's own count of
+violations. A dash means that the figure was not measured.
 
 ===  ==========  ===================  =========  ========  ========  =========  ========  ===  ==========
 Run  Date        Commit               Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (mm2)
@@ -36,6 +36,7 @@ N    2026-12-24  1179ff8 + edits      top grt    \-        \-        \-         
 O    2026-12-24  4b24059              place      +0.324    0         -0.580     4,590     \-   1.119
 O    2026-12-24  4b24059              cts        +0.463    0         +0.050     \-        \-   \-
 O    2026-12-24  526f56c              grt        -0.945    -257.8    -0.275     11,334    \-   \-
+O    2026-12-24  5273256              final      -1.612    -1018.2   -0.079     \-        357,773  \-
 P    2026-12-24  4b24059              top place  +0.002    0         -0.647     260,380   \-   1.472
 P    2026-12-24  526f56c              top cts    +0.283    0         +0.025     \-        \-   \-
 P    2026-12-24  526f56c              top grt    -1.745    -433.7    -0.453     251,330   \-   \-

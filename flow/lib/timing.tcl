@@ -82,7 +82,11 @@ proc report_tree_figures {file} {
   sta::redirect_file_begin $file
   foreach corner $::corners {
     puts "Corner $corner"
-    report_clock_latency -scenes $corner -digits 3
+    if {[llength $::corners] > 1} {
+      report_clock_latency -scenes $corner -digits 3
+    } else {
+      report_clock_latency -digits 3
+    }
   }
   sta::redirect_file_end
 }

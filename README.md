@@ -34,15 +34,17 @@ global-route parasitics.
 | Top setup, core_clk (8.695 ns) | slack at least 0 | +0.283 ns after the tree; -1.745 ns on the global routes, unrepaired (open) | run P |
 | Top setup, pclk0-3 | slack at least 0 | -2.57 to -4.11 ns after the tree's hold repair (open) | run P |
 | Partition global-route overflow | none | 11,334 after ten rounds (open) | run O |
-| Partition detailed route | no violation | 391,865 after the first pass; second pass not finished (open) | run O |
+| Partition detailed route | no violation | 357,773 after the first pass and one repair round; GDS streamed (open) | run O |
+| Partition setup / hold, extracted, slow corner | slack at least 0 | -1.612 ns (1,894 endpoints) / -0.079 ns (open) | run O, final stage |
+| Partition antennas | none | 2,161 pin violations from check_antennas (open) | run O, final stage |
 | Top global-route overflow | none | 251,330, in a band across the middle bank rows (open) | run P |
 | Top detailed route | no violation | 1,611,915 after the first pass; stopped in the second (open) | run P |
 | core_clk and pclk insertion / skew | 5.1 ns / 0.8 ns across the hierarchy | top mean 6.18 ns against a partition mean of 6.27 ns at the tree stage (open, not flat) | run P |
 | Strip outline | 5:1 | 8,883.84 x 1,776.60 um (5.0005:1) from the floorplan stage | run O, `build/usrx_part/outline.rpt` |
 | Channels | 30.24 to 40 um | 30.24 um by construction; not yet measured on this layout | run O |
 | Partition utilization | 52% at the floorplan | 51.62% at the floorplan; 65% after the tree | run O |
-| Scan shift, every chain | passes | both levels pass on the tree-stage databases (partition 183 s, top 370 s) | runs O and P, `tests/scan/run.sh` |
-| No unknown control output after reset | passes | both levels pass on the tree-stage databases | runs O and P, `tests/xprop/run.sh` |
+| Scan shift, every chain | passes | partition passes on its final database (252 s), top on its tree-stage database (370 s) | runs O and P, `tests/scan/run.sh` |
+| No unknown control output after reset | passes | partition passes on its final database, top on its tree-stage database | runs O and P, `tests/xprop/run.sh` |
 | Flat timing, IR drop, DRC, LVS | specification's limits | not measured: no whole sign-off run | |
 
 ## Status
