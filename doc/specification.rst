@@ -861,14 +861,14 @@ centre line and VSS half a pitch away. Being symmetric about the centre
 line and on the top's pitch, they meet the top's straps in both
 orientations. Every SRAM gets Metal5 straps, 2 um wide at a 20 um pitch,
 across its Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``), joined
-to TopMetal1. East of ``u_cwbuf_hi`` a strip of short rows, 27 um wide,
-reaches no VDD strap on the pitch, and the grid generator feeds it with a
-148 um VDD piece of TopMetal1 at x = 1,428.74 um, off the pitch and without
-a twin. It is part of the VDD pin in the abstract and lies 4.74 um from the
-nearest top strap in both orientations. ``flow/check_floorplan.tcl`` lists
-it as a miss (run O). Removed after the grid was built, it left those rows
-without VDD (PSM-0069 in a trial), so the next floorplan must leave the
-strip without rows or put a strap on the pitch over it.
+to TopMetal1. The floorplan removes every row piece shorter than one strap
+pitch plus one strap width (76.6 um), since such a piece can lie between two
+straps of one net. The only such pieces are the 38 rows of the 26.9 um strip
+east of ``u_cwbuf_hi``. In run O, before that rule, the grid generator fed
+that strip with a 148 um VDD piece of TopMetal1 at x = 1,428.74 um, off the
+pitch and without a twin, which ``flow/check_floorplan.tcl`` listed as a
+miss; removed after the grid was built, it had left those rows without VDD
+(PSM-0069 in a trial). With the rule the check passes (run Q, placement).
 
 The requirements allow a static drop of 3% per rail. The drops of the two
 levels add, because a partition's cells see the top's drop at its straps

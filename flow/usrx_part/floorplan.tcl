@@ -146,6 +146,20 @@ foreach pin {rx_clk rx_rst_n scan_in[3] scan_out[3]} {
 # keep-outs: no rows under an SRAM or its halo
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# short row pieces
+# A row piece shorter than one strap pitch plus one strap width (2.2 um in
+# the power grid) can lie between two straps of the same net, and the grid
+# generator then draws an extra TopMetal1 piece off the pitch to feed it.
+# The strip east of the codeword pair is such a piece, so it gets no rows.
+set short_rows 0
+foreach row [[ord::get_db_block] getRows] {
+  if {[ord::dbu_to_microns [[$row getBBox] dx]] < $strap_pitch + 2.2} {
+    odb::dbRow_destroy $row
+    incr short_rows
+  }
+}
+puts "floorplan: $short_rows row pieces shorter than [expr {$strap_pitch + 2.2}] um removed"
+
 # derivation of the outline
 set row_area 0.0
 foreach row [[ord::get_db_block] getRows] {

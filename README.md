@@ -68,8 +68,8 @@ Open, each listed in `signoff/pending`:
   repair on the global routes of the partition and every repair at the top.
 - At the tree stage, insertion of core_clk and pclk is about 6.2 ns against 5.1. The top's hold repair with two
   corners loaded costs pclk0 to pclk3 their setup (runs/top_clock_route.rst).
-- `flow/check_floorplan.tcl` (and with it CI's placement step) fails on one miss: a short VDD piece of TopMetal1 off
-  the strap pitch, which feeds the rows east of the codeword pair (doc/specification.rst, Power grid).
+- The partition's routed database (run O) predates the floorplan rule that leaves the 26.9 um strip east of the
+  codeword pair without rows; with the rule, `flow/check_floorplan.tcl` passes (run Q, placement).
 
 ## RTL freeze
 
