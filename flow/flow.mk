@@ -25,7 +25,7 @@ TOP_SRAM_LIB := $(SRAM_KIT)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.
 export FLOW_HOME PDK_ROOT FLOW_DIR THREADS PART_DIR PART_VIEWS TOP_DIR
 
 .PHONY: FORCE part-synth part-floorplan part-pdn part-place part-views part-congestion \
-  part-picture part-cts part-route part-final top-cts top-route top-final top-synth signoff handoff top-floorplan top-pdn top-place top-congestion top-picture ci-place check-floorplan
+  part-picture part-cts part-route part-final top-cts top-route top-final top-synth signoff handoff part-final-views top-floorplan top-pdn top-place top-congestion top-picture ci-place check-floorplan
 FORCE:
 
 # synthesis; a stage reruns when the digest of its inputs changes
@@ -113,6 +113,20 @@ $(PART_VIEWS)/usrx_part.lef: $(PART_VIEWS)/views.digest
 
 $(PART_VIEWS)/usrx_part_%.lib: $(PART_VIEWS)/usrx_part.lef ;
 
+# views of the routed partition on its extracted parasitics, for sign-off
+# of the top and for the hand-off
+PART_FINAL_VIEWS := $(PART_DIR)/final_views
+PART_FINAL_VIEW_FILES := $(PART_FINAL_VIEWS)/usrx_part.lef \
+  $(foreach corner,slow typ fast,$(PART_FINAL_VIEWS)/usrx_part_$(corner).lib)
+$(PART_FINAL_VIEWS)/usrx_part.lef: $(PART_DIR)/final.odb $(addprefix $(FLOW_DIR)/lib/,abstract.tcl strip.tcl tech.tcl timing.tcl)
+	mkdir -p $(PART_FINAL_VIEWS)
+	for corner in slow typ fast; do \
+	  BLOCK=usrx_part BLOCK_DIR=$(PART_DIR) CORNERS=$$corner VIEW_SOURCE=final \
+	    openroad -no_init -exit -log $(PART_FINAL_VIEWS)/$$corner.log $(FLOW_DIR)/lib/abstract.tcl || exit 1; \
+	done
+
+$(PART_FINAL_VIEWS)/usrx_part_%.lib: $(PART_FINAL_VIEWS)/usrx_part.lef ;
+
 # global-route congestion of a placed level, without detailed routing
 $(BUILD)/%/congestion.rpt: $(BUILD)/%/place.odb $(FLOW_DIR)/lib/congestion.tcl
 	BLOCK=$* BLOCK_DIR=$(BUILD)/$* CORNERS=slow \
@@ -131,6 +145,7 @@ part-floorplan: $(PART_DIR)/floorplan.odb
 part-pdn: $(PART_DIR)/pdn.odb
 part-place: $(PART_DIR)/place.odb
 part-views: $(PART_VIEWS)/usrx_part.lef
+part-final-views: $(PART_FINAL_VIEWS)/usrx_part.lef
 part-cts: $(PART_DIR)/cts.odb
 part-route: $(PART_DIR)/route.odb
 part-final: $(PART_DIR)/final.gds
@@ -155,11 +170,12 @@ check-floorplan: $(PART_DIR)/place.odb
 
 # views of the top for chip integration: GDS, abstract, timing models per
 # corner, netlist, parasitics and constraints
-TOP_VIEWS := $(TOP_DIR)/views
+TOP_VIEWS := $(TOP_DIR)/final_views
 HANDOFF := $(BUILD)/handoff
-$(TOP_VIEWS)/usrx_top.lef: $(TOP_DIR)/final.odb $(PART_VIEW_FILES) $(FLOW_DIR)/lib/abstract.tcl
+$(TOP_VIEWS)/usrx_top.lef: $(TOP_DIR)/final.odb $(PART_FINAL_VIEW_FILES) $(FLOW_DIR)/lib/abstract.tcl
+	mkdir -p $(TOP_VIEWS)
 	for corner in slow typ fast; do \
-	  BLOCK=usrx_top BLOCK_DIR=$(TOP_DIR) CORNERS=$$corner \
+	  BLOCK=usrx_top BLOCK_DIR=$(TOP_DIR) CORNERS=$$corner VIEW_SOURCE=final \
 	    openroad -no_init -exit -log $(TOP_VIEWS)/$$corner.log $(FLOW_DIR)/lib/abstract.tcl || exit 1; \
 	done
 
@@ -173,12 +189,12 @@ handoff: $(TOP_DIR)/final.gds $(TOP_VIEWS)/usrx_top.lef
 	cp $(PART_DIR)/final.gds $(HANDOFF)/usrx_part.gds
 	cp $(PART_DIR)/final.v $(HANDOFF)/usrx_part.v
 	cp $(PART_DIR)/final.spef $(HANDOFF)/usrx_part_slow.spef
-	cp $(PART_VIEW_FILES) $(HANDOFF)/
+	cp $(PART_FINAL_VIEW_FILES) $(HANDOFF)/
 
 # Sign-off of both levels, recorded, then the project's own checks on the
 # final layouts. Every step runs, and the target fails if any failed.
 SIGNOFF_OUT := $(BUILD)/signoff
-signoff: part-final part-views top-final handoff
+signoff: part-final part-final-views top-final handoff
 	status=0; \
 	signoff run signoff/usrx_part.toml -j $(THREADS) --record || status=1; \
 	signoff run signoff/usrx_top.toml -j $(THREADS) --record || status=1; \

@@ -40,6 +40,7 @@ O    2026-12-24  5273256              final      -1.612    -1018.2   -0.079     
 P    2026-12-24  4b24059              top place  +0.002    0         -0.647     260,380   \-   1.472
 P    2026-12-24  526f56c              top cts    +0.283    0         +0.025     \-        \-   \-
 P    2026-12-24  526f56c              top grt    -1.745    -433.7    -0.453     251,330   \-   \-
+Q    2026-12-24  1755ad5              place      +0.429    0         -0.596     \-        \-   1.119
 ===  ==========  ===================  =========  ========  ========  =========  ========  ===  ==========
 
 From run M on, the cts rows have propagated clocks with the slow and fast

@@ -21,6 +21,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by the flow after synthesis"
 
+# inputs that the partition does not read by design
+[[allow]]
+what = "unread_input"
+names = ["grant_data[60]", "grant_data[61]"]
+reason = "the top sends each partition only its own pair's grants, so of the global port field (bits 61:59) the partition reads bit 59, its local port (Interface, Partition interface)"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the partition's writable registers are at most 16 bits wide, and a register write takes reg_wdata[15:0] (Interface, Partition registers and Register slave)"
+
 # port budgets of the partition, derived from the top's 3.9 ns and the feedthrough
 [[timing.port]]
 name = "serdes_*"

@@ -8,11 +8,12 @@ synth = "build/usrx_top/synth.v"
 odb = "build/usrx_top/final.odb"
 gds = "build/usrx_top/final.gds"
 
+# the routed partition's views, on its extracted parasitics
 [[macro]]
 name = "usrx_part"
-lef = "build/usrx_part/views/usrx_part.lef"
+lef = "build/usrx_part/final_views/usrx_part.lef"
 gds = "build/usrx_part/final.gds"
-lib = { slow = "build/usrx_part/views/usrx_part_slow.lib", typical = "build/usrx_part/views/usrx_part_typ.lib", fast = "build/usrx_part/views/usrx_part_fast.lib" }
+lib = { slow = "build/usrx_part/final_views/usrx_part_slow.lib", typical = "build/usrx_part/final_views/usrx_part_typ.lib", fast = "build/usrx_part/final_views/usrx_part_fast.lib" }
 
 [[mode]]
 name = "func"

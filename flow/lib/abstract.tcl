@@ -5,12 +5,20 @@ source $::env(FLOW_DIR)/lib/tech.tcl
 source $::env(FLOW_DIR)/lib/timing.tcl
 set out $::env(BLOCK_DIR)
 set corner $::env(CORNERS)
-file mkdir $out/views
 
-# The views come from the clock tree stage, so that the top can be laid out
-# while the partition is routed. Pins and obstructions are the same after
-# routing, and the Liberty model carries the trees' latency.
-read_db $out/cts.odb
+# The top is laid out from the clock tree stage's views, so that it can be
+# placed while the partition is routed: pins and obstructions are the same
+# after routing, and the Liberty model carries the trees' latency. Sign-off
+# reads the views of the routed partition on its extracted parasitics
+# (VIEW_SOURCE=final, into final_views). The kit has one extraction rule
+# set, so the one extraction serves every corner.
+set source cts
+if {[info exists ::env(VIEW_SOURCE)] && $::env(VIEW_SOURCE) ne ""} {
+  set source $::env(VIEW_SOURCE)
+}
+set views [expr {$source eq "final" ? "$out/final_views" : "$out/views"}]
+file mkdir $views
+read_db $out/$source.odb
 source $platform/setRC.tcl
 
 # The model would count the clock port's driver into every arc, so the
@@ -18,8 +26,12 @@ source $platform/setRC.tcl
 set ::timing_model_view 1
 set ::clock_tree_built 1
 read_constraints
-estimate_parasitics -placement
-write_timing_model -library_name ${block}_$corner -cell_name $block $out/views/${block}_$corner.lib
+if {$source eq "final"} {
+  read_spef $out/final.spef
+} else {
+  estimate_parasitics -placement
+}
+write_timing_model -library_name ${block}_$corner -cell_name $block $views/${block}_$corner.lib
 
 # The partition keeps Metal1 to Metal5 to itself, so the abstract blocks
 # each of them over the whole outline, whatever the stage has drawn so far.
@@ -27,7 +39,7 @@ write_timing_model -library_name ${block}_$corner -cell_name $block $out/views/$
 # lists as a pin, so TopMetal1 gets no obstruction and the top's straps can
 # land on those pins.
 if {$corner eq "slow"} {
-  write_abstract_lef $out/views/$block.lef
+  write_abstract_lef $views/$block.lef
   set die [[ord::get_db_block] getDieArea]
   set outline [format "%.3f %.3f %.3f %.3f" 0.0 0.0 [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
   set obstruction [list "  OBS"]
@@ -35,7 +47,7 @@ if {$corner eq "slow"} {
     lappend obstruction "    LAYER $layer ;" "      RECT $outline ;"
   }
   lappend obstruction "  END"
-  set file [open $out/views/$block.lef]
+  set file [open $views/$block.lef]
   set lines [split [read $file] \n]
   close $file
   set kept {}
@@ -54,7 +66,7 @@ if {$corner eq "slow"} {
     }
     lappend kept $line
   }
-  set file [open $out/views/$block.lef w]
+  set file [open $views/$block.lef w]
   puts -nonewline $file [join $kept \n]
   close $file
 }
