@@ -1,0 +1,15 @@
+name,figure,value
+usrx_part,bench_codeword_cycles,42
+usrx_part,cell_area_um2,1.33016e+06
+usrx_part,core_area_um2,2.47427e+06
+usrx_part,die_area_um2,2.50169e+06
+usrx_part,excepted_endpoints,668
+usrx_part,exceptions,13
+usrx_part,hold_slack_ns,-0.271888
+usrx_part,max_delays_ns,8.695
+usrx_part,period_ns,8.695
+usrx_part,power_mw,48.6352
+usrx_part,setup_slack_ns,-2.2553
+usrx_part,synth_cells,98008
+usrx_part,timed_endpoints,49329
+usrx_part,wire_length_um,1.04155e+07
