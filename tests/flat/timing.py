@@ -29,7 +29,7 @@ RX_SKEW = 0.6
 UNANNOTATED_LIMIT = 10
 
 
-def netlist_and_spefs(folder, corners, use_spef, problems):
+def netlist_and_spefs(folder, corners, use_spef, problems, scratch):
     netlist = folder / "layout" / "final.v"
     if not netlist.is_file():
         problems.append(f"missing {netlist}")
@@ -42,9 +42,36 @@ def netlist_and_spefs(folder, corners, use_spef, problems):
                                        folder / "parasitics" / f"{short}.spef") if path.is_file()]
             if found:
                 spefs[short] = found[0]
+            elif short == "typ":
+                spefs[short] = nominal_spef(folder, problems, scratch)
             else:
                 problems.append(f"missing {folder / 'parasitics' / (long + '.spef')}")
     return netlist, spefs
+
+
+def nominal_spef(folder, problems, scratch):
+    """Sign-off writes no typical SPEF. Its slow and fast ones are one nominal
+    extraction with the capacitance unit scaled to 1.12 and 0.88 pF, so the
+    typical corner takes the slow one with the unit set back to 1 pF."""
+    slow = folder / "parasitics" / f"{CORNERS['slow']}.spef"
+    nominal = scratch / "typ_nominal.spef"
+    if not slow.is_file():
+        problems.append(f"missing {slow}, from which the typical corner's SPEF is made")
+        return None
+    scratch.mkdir(parents=True, exist_ok=True)
+    units = 0
+    with open(slow) as source, open(nominal, "w") as target:
+        for number, line in enumerate(source):
+            if number < 40 and line.startswith("*C_UNIT "):
+                if line.split()[1:] != ["1.12", "PF"]:
+                    problems.append(f"{slow}: unexpected capacitance unit {line.strip()!r}")
+                line = "*C_UNIT 1 PF\n"
+                units += 1
+            target.write(line)
+    if units != 1:
+        problems.append(f"{slow}: {units} *C_UNIT lines in its header, not one")
+        return None
+    return nominal
 
 
 def run_session(mode, corner, top, part, ideal, out):
@@ -142,8 +169,8 @@ def main():
     problems = []
     if not set(modes) <= set(MODES) or not set(corners) <= set(CORNERS):
         parser.error(f"modes are {MODES} and corners {list(CORNERS)}")
-    top = netlist_and_spefs(args.top, corners, not args.no_spef, problems)
-    part = netlist_and_spefs(args.part, corners, not args.no_spef, problems)
+    top = netlist_and_spefs(args.top, corners, not args.no_spef, problems, args.out / "spef" / "top")
+    part = netlist_and_spefs(args.part, corners, not args.no_spef, problems, args.out / "spef" / "part")
     lines = []
     if args.no_spef:
         lines.append("DEVELOPMENT RUN: no SPEF (zero wire load) and ideal clocks; these are not sign-off figures")
