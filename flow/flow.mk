@@ -25,7 +25,7 @@ TOP_SRAM_LIB := $(SRAM_KIT)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.
 export FLOW_HOME PDK_ROOT FLOW_DIR THREADS PART_DIR PART_VIEWS TOP_DIR
 
 .PHONY: FORCE part-synth part-floorplan part-pdn part-place part-views part-congestion \
-  part-picture part-cts part-route part-final top-cts top-route top-final top-synth signoff handoff part-final-views top-floorplan top-pdn top-place top-congestion top-picture ci-place check-floorplan
+  part-picture part-final-picture top-final-picture part-cts part-route part-final top-cts top-route top-final top-synth signoff handoff part-final-views top-floorplan top-pdn top-place top-congestion top-picture ci-place check-floorplan
 FORCE:
 
 # synthesis; a stage reruns when the digest of its inputs changes
@@ -140,6 +140,13 @@ $(BUILD)/%/place.png: $(BUILD)/%/place.odb $(FLOW_DIR)/lib/picture.tcl $(FLOW_DI
 	  openroad -no_init -exit -log $(BUILD)/$*/picture.log $(FLOW_DIR)/lib/picture.tcl
 	$(PYTHON_EXE) $(FLOW_DIR)/lib/picture.py $(BUILD)/$*/place_full.png $@ 2
 
+# layout picture of a routed level, with its wires
+$(BUILD)/%/final.png: $(BUILD)/%/final.odb $(FLOW_DIR)/lib/picture.tcl $(FLOW_DIR)/lib/picture.py
+	BLOCK=$* BLOCK_DIR=$(BUILD)/$* CORNERS=slow PICTURE_STAGE=final PICTURE_WIDTH=$(if $(filter usrx_top,$*),2400,1400) \
+	  QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD))/xdg \
+	  openroad -no_init -exit -log $(BUILD)/$*/picture_final.log $(FLOW_DIR)/lib/picture.tcl
+	$(PYTHON_EXE) $(FLOW_DIR)/lib/picture.py $(BUILD)/$*/final_full.png $@ 2
+
 part-synth: $(PART_DIR)/synth.v
 part-floorplan: $(PART_DIR)/floorplan.odb
 part-pdn: $(PART_DIR)/pdn.odb
@@ -159,6 +166,8 @@ top-place: $(TOP_DIR)/place.odb
 part-congestion: $(PART_DIR)/congestion.rpt
 top-congestion: $(TOP_DIR)/congestion.rpt
 part-picture: $(PART_DIR)/place.png
+part-final-picture: $(PART_DIR)/final.png
+top-final-picture: $(TOP_DIR)/final.png
 top-picture: $(TOP_DIR)/place.png
 
 # CI: the partition through global placement, then its floorplan and scan targets

@@ -10,38 +10,46 @@ flip-flops in, ABC's buffers out). Overflow is the global-route overflow
 estimate taken at placement. DRC is the detailed router's own count of
 violations. A dash means that the figure was not measured.
 
-===  ==========  ===================  =========  ========  ========  =========  ========  ===  ==========
-Run  Date        Commit               Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (mm2)
-===  ==========  ===================  =========  ========  ========  =========  ========  ===  ==========
-A    2026-12-24  working tree         place      -2.770    -852.2    \-         \-        \-   1.363
-B    2026-12-24  working tree         place      -1.833    -654.3    \-         \-        \-   \-
-C    2026-12-24  working tree         place      -1.490    -466.9    \-         \-        \-   \-
-D    2026-12-24  working tree         place      -1.791    -1133.0   \-         \-        \-   \-
-E    2026-12-24  fe47258 + edits      place      -1.527    -269.3    \-         \-        \-   1.146
-F    2026-12-24  fe47258 + edits      place      -1.634    -576.2    \-         \-        \-   1.146
-F    2026-12-24  fe47258 + edits      top place  -5.158    -4467     \-         \-        \-   0.970
-G    2026-12-24  f0e84a4              place      +0.315    0         -0.617     \-        \-   1.060
-H    2026-12-24  f0e84a4 + top edits  top place  -1.852    -34.0     -0.710     \-        \-   1.373
-I    2026-12-24  3d5d3a2              place      +0.370    0         -0.602     \-        \-   1.060
-J    2026-12-24  3d5d3a2              place      +0.162    0         -0.614     \-        \-   1.119
-K    2026-12-24  16c345c              top place  -5.056    -884.4    -0.692     653,393   \-   1.476
-L    2026-12-24  d4bd1fc              place      +0.438    0         -0.583     \-        \-   1.119
-L    2026-12-24  d4bd1fc              top place  +0.605    0         -0.696     \-        \-   1.472
-M    2026-12-24  1179ff8              place      +0.438    0         -0.583     \-        \-   1.119
-M    2026-12-24  1179ff8              cts        +0.470    0         +0.049     \-        \-   \-
-M    2026-12-24  1179ff8 + edits      grt        -3.101    -2503.1   -1.023     46,722    \-   \-
-N    2026-12-24  1179ff8              top place  +0.553    0         -0.687     \-        \-   1.476
-N    2026-12-24  1179ff8 + edits      top cts    +0.608    0         +0.050     \-        \-   \-
-N    2026-12-24  1179ff8 + edits      top grt    \-        \-        \-         693,158   \-   \-
-O    2026-12-24  4b24059              place      +0.324    0         -0.580     4,590     \-   1.119
-O    2026-12-24  4b24059              cts        +0.463    0         +0.050     \-        \-   \-
-O    2026-12-24  526f56c              grt        -0.945    -257.8    -0.275     11,334    \-   \-
-O    2026-12-24  5273256              final      -1.612    -1018.2   -0.079     \-        357,773  \-
-P    2026-12-24  4b24059              top place  +0.002    0         -0.647     260,380   \-   1.472
-P    2026-12-24  526f56c              top cts    +0.283    0         +0.025     \-        \-   \-
-P    2026-12-24  526f56c              top grt    -1.745    -433.7    -0.453     251,330   \-   \-
-Q    2026-12-24  1755ad5              place      +0.429    0         -0.596     \-        \-   1.119
-===  ==========  ===================  =========  ========  ========  =========  ========  ===  ==========
+===  ==========  ===================  =========  ========  ========  =========  ========  =========  ==========
+Run  Date        Commit               Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC        Area (mm2)
+===  ==========  ===================  =========  ========  ========  =========  ========  =========  ==========
+A    2026-12-24  working tree         place      -2.770    -852.2    \-         \-        \-         1.363
+B    2026-12-24  working tree         place      -1.833    -654.3    \-         \-        \-         \-
+C    2026-12-24  working tree         place      -1.490    -466.9    \-         \-        \-         \-
+D    2026-12-24  working tree         place      -1.791    -1133.0   \-         \-        \-         \-
+E    2026-12-24  fe47258 + edits      place      -1.527    -269.3    \-         \-        \-         1.146
+F    2026-12-24  fe47258 + edits      place      -1.634    -576.2    \-         \-        \-         1.146
+F    2026-12-24  fe47258 + edits      top place  -5.158    -4467     \-         \-        \-         0.970
+G    2026-12-24  f0e84a4              place      +0.315    0         -0.617     \-        \-         1.060
+H    2026-12-24  f0e84a4 + top edits  top place  -1.852    -34.0     -0.710     \-        \-         1.373
+I    2026-12-24  3d5d3a2              place      +0.370    0         -0.602     \-        \-         1.060
+J    2026-12-24  3d5d3a2              place      +0.162    0         -0.614     \-        \-         1.119
+K    2026-12-24  16c345c              top place  -5.056    -884.4    -0.692     653,393   \-         1.476
+L    2026-12-24  d4bd1fc              place      +0.438    0         -0.583     \-        \-         1.119
+L    2026-12-24  d4bd1fc              top place  +0.605    0         -0.696     \-        \-         1.472
+M    2026-12-24  1179ff8              place      +0.438    0         -0.583     \-        \-         1.119
+M    2026-12-24  1179ff8              cts        +0.470    0         +0.049     \-        \-         \-
+M    2026-12-24  1179ff8 + edits      grt        -3.101    -2503.1   -1.023     46,722    \-         \-
+N    2026-12-24  1179ff8              top place  +0.553    0         -0.687     \-        \-         1.476
+N    2026-12-24  1179ff8 + edits      top cts    +0.608    0         +0.050     \-        \-         \-
+N    2026-12-24  1179ff8 + edits      top grt    \-        \-        \-         693,158   \-         \-
+O    2026-12-24  4b24059              place      +0.324    0         -0.580     4,590     \-         1.119
+O    2026-12-24  4b24059              cts        +0.463    0         +0.050     \-        \-         \-
+O    2026-12-24  526f56c              grt        -0.945    -257.8    -0.275     11,334    \-         \-
+O    2026-12-24  5273256              final      -1.612    -1018.2   -0.079     \-        357,773    \-
+P    2026-12-24  4b24059              top place  +0.002    0         -0.647     260,380   \-         1.472
+P    2026-12-24  526f56c              top cts    +0.283    0         +0.025     \-        \-         \-
+P    2026-12-24  526f56c              top grt    -1.745    -433.7    -0.453     251,330   \-         \-
+Q    2026-12-24  1755ad5              place      +0.429    0         -0.596     \-        \-         1.119
+R    2026-12-24  f75bc7e              sign-off   -2.255    -2558     -0.272     \-        109,944    \-
+S    2026-12-24  f75bc7e              top final  -3.623    -3282.7   -0.690     \-        1,619,408  \-
+===  ==========  ===================  =========  ========  ========  =========  ========  =========  ==========
+
+Run R is sign-off's own judgement of run O's layout: setup and TNS at the
+slow corner, hold the worst over all corners, and DRC the rule deck's count
+rather than the router's. Run S is the top's final stage on run P's
+database after one detailed-route pass, with extracted parasitics at the
+slow corner (runs/first_signoff.rst).
 
 From run M on, the cts rows have propagated clocks with the slow and fast
 corners loaded, after setup and hold repair, and the grt rows are global
@@ -72,6 +80,8 @@ Records
 - ``floorplan_for_routing.rst``: runs O and P, the partition's SRAMs along
   its north and south edges, Metal4 on its own pitch, the wider top region,
   the route stage's stalls, and the detailed routes.
+- ``first_signoff.rst``: runs Q, R and S, the short row pieces, and the
+  first whole sign-off run of each level.
 
 Own checks seen to fail
 -----------------------

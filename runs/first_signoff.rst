@@ -1,0 +1,144 @@
+First sign-off runs (runs Q, R and S)
+=====================================
+
+This record holds the first whole ``signoff run`` of each level, on the
+routed layouts of runs O and P, and the floorplan rule of run Q. Both
+layouts are unfinished: neither level routes clean (runs/floorplan_for_routing.rst),
+so these runs measure how far each level is from sign-off. Every miss
+stands in ``signoff/pending`` with its figure.
+
+Short row pieces (run Q)
+------------------------
+
+In run O the grid generator fed the 26.9 um strip of rows east of
+``u_cwbuf_hi`` with a 148 um VDD piece of TopMetal1 off the strap pitch,
+and ``flow/check_floorplan.tcl`` failed on it. The floorplan now removes
+every row piece shorter than one strap pitch plus one strap width
+(76.6 um); the 38 rows of that strip are the only ones. Placement of that
+floorplan in a build folder of its own, at 2 threads (the CI target
+``ci-place``), gave pclk +0.429 ns with ideal clocks, and the check passed
+(utilization 0.517 against 0.52). The routed partition of runs R and S is
+run O's, from before the rule.
+
+Partition (run R)
+-----------------
+
+``signoff run signoff/usrx_part.toml -j 4 --record`` on run O's final
+database and GDS (commit f75bc7e's configuration, 4,203 s). The verdict
+line:
+
+.. code-block:: text
+
+   SIGNOFF FAIL usrx_part (not signed off): 18 passed; failed: size, rtl,
+   structure, crossings, antenna, drc, lvs, clocks, electrical; open:
+   routing, slack
+
+Of the failures, three were the configuration's, mended after the run and
+judged again with ``--only`` in folders of their own:
+
+- size failed only because its pending row no longer failed: the
+  synthesized netlist has 47,048 logic cells (buffers and ties aside)
+  against the 51,000 allowed. The row is gone.
+- structure listed 18 unread inputs: ``grant_data[61:60]`` (the partition
+  reads bit 59 of the port field, its local port) and ``reg_wdata[31:16]``
+  (its writable registers are 16 bits wide). Listed under ``[[allow]]``
+  with those reasons, structure passes (7 of 7).
+- crossings found 1,182 crossings with no entry. The configuration now
+  names the receive FIFOs' Gray pointers and overflow toggles
+  (synchroniser), their words (qualified), and the four reset paths
+  (reset, in ``func``); crossings passes (8 of 8).
+
+The rest are misses of the layout or the netlist:
+
+.. code-block:: text
+
+   FAIL  rtl          604 of 11286 registers' next states differ from the RTL
+   FAIL  antenna      2144 nets break an antenna rule (worst ratio 458.14 on Metal3)
+   FAIL  drc          3 of 20 items passed; M2.b 97167, M3.b 5849, M4.b 5500, M2.a 888
+   FAIL  lvs          9 of 10 items passed; 1341 shorts
+   FAIL  clocks       rx_clk port skew 0.50438 ns (at most 0.5); clock slew 244.55 ps
+                      at 3 of 11009 pins, typical corner
+   FAIL  electrical   2 of 19 items passed; slow corner: 2045 pins over slew
+                      (worst 5.313 ns), 1814 over capacitance (worst 792 fF),
+                      13 clock buffers at fanout 32 (at most 8)
+   OPEN  routing      4 of 24 items passed; 33,805 router violations
+   OPEN  slack        setup -2.2553 ns (3441 of 22391 endpoints), output setup
+                      -0.82842 ns, hold -0.27189 ns at the fast corner (142 endpoints)
+
+Passed: lock, design, bench (16 runs, through the top's bench), coverage
+(lines 98.2%, branches 97.1%), mutants (93.3% of all, 90% of control),
+gatesim, equiv, macros, grid, placement, power (48.6 mW), ir (0.088% static
+drop over ideal supplies at the TopMetal1 pins), parasitics, corners, sdc,
+constrained, exceptions, goals.
+
+Sign-off's setup slack at the slow corner, -2.255 ns, is 0.64 ns worse than
+the flow's own final stage read on the same extraction (-1.612 ns). The
+electrical misses come from routes that the detailed router left unfinished
+and from the route stage, which runs no repair after its second global
+route. The 13 clock buffers at fanout 32 are roots of gated subtrees.
+
+The rtl check pairs the final netlist's registers with the RTL's. The
+netlist holds two flip-flops for each bit of ``u_dec.ctx_wdata`` and none
+for bits 132 to 159 of either port's ``u_dec.u_syn.hold``, which the RTL
+has; equiv (final against synthesized netlist) and gatesim (every bench run
+on both netlists) pass. The register optimizations of synthesis
+(``opt -full``) are a suspected cause; this is not yet analysed.
+
+.. image:: usrx_part_final.png
+
+The partition's final layout of run O with its wires (``make
+part-final-picture``): the feedthrough bands of Metal5 across the north and
+south interface clusters, and the wires crowding the middle, where the
+unfinished routes lie.
+
+Top (run S)
+-----------
+
+The top's route stage had stopped in run P during the detailed router's
+second pass. Run S takes the route stage's saved global-route database of
+run P and runs the stage's tail: one detailed-route pass (iteration 0
+only) at 10 threads, 2 h 0 min, 1,619,408 violations, then the final
+stage and the GDS (``make top-final`` with the route database kept). The
+final stage on extracted parasitics at the slow corner:
+
+.. code-block:: text
+
+   clock          wns_ns     tns_ns  failing    hold_ns
+   core_clk       -3.623  -3282.703     5326     -0.690
+   pclk0          -3.347   -108.710       97     -0.383
+   pclk1          -1.605    -25.206       51      0.106
+   pclk2          -1.178    -26.847       60      0.897
+   pclk3          -1.603    -55.013       83      1.849
+   rx_clk1         5.977      0.000        0     -0.780
+
+core_clk reaches its registers between 5.49 and 8.48 ns at the slow corner
+(2.99 ns of skew), against 6.18 ns mean at the tree stage; the unfinished
+routes of the top region lengthen the tree's wires.
+
+``signoff run signoff/usrx_top.toml -j 14 --record`` on that layout, with
+the partition's views of run O's routed database (``final_views``, one
+session a corner), ran until its rule-deck step. There the machine ran out
+of memory (47 GB): the kernel stopped the sign-off process and one of the
+rule-deck sessions, so the run has no verdict and wrote no record. The
+checks it had finished by then:
+
+.. code-block:: text
+
+   PASS  design, placement, structure, bench (20 runs), grid, crossings,
+         equiv, coverage, gatesim, parasitics, corners, macros, exceptions,
+         constrained, mutants, sdc, power, rtl
+   OPEN  size         67997 cells (at most 30000), buffers and ties aside
+   FAIL  antenna      3612 nets break an antenna rule (most just over 200)
+   FAIL  electrical   1 of 19 items passed; slow corner: 7407 pins over slew
+                      (worst 9.395 ns, test_mode at u_clkrst.u_gate3), 4149 over
+                      capacitance (worst 828 fF), 4 clock drivers over fanout 8
+   OPEN  slack        setup -4.7827 ns (7967 of 30244 endpoints), output setup
+                      -2.0235 ns (scan_out[13]), hold -0.83864 ns (slow, 320
+                      endpoints) and -0.66055 ns (fast, 1016), recovery -1.5084 ns
+                      from rst_n to u_clkrst.u_rst_core.dist_stage
+   FAIL  clocks       core_clk port skew 0.87339 ns (at most 0.5); clock slew
+                      1065.7 ps at 200 of 14069 pins, typical corner
+
+The checks left, drc, lvs, routing, ir, levels and goals, ran again in a
+run of their own at ``-j 2`` (``--only``, its own folder), so that at most
+two heavy sessions share the memory.

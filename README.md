@@ -12,8 +12,9 @@ streamer, grant distribution, the register port and clock and reset control.
 The picture is the top after placement in run P, its own cells fenced into the top region, drawn by
 `make top-picture` (flow/lib/picture.tcl).
 
-The design is **not signed off**. Neither level has a whole sign-off run, and neither routes clean. See "Status"
-below and `signoff/pending`.
+The design is **not signed off**. The partition's whole sign-off run ends SIGNOFF FAIL (run R), and the top's
+whole run was stopped by the machine running out of memory in its rule-deck step (run S); neither level routes
+clean. See "Status" below and `signoff/pending`.
 
 ## Targets and results
 
@@ -27,8 +28,8 @@ global-route parasitics.
 | Bench | every run passes | 12 of 12 at both levels | `signoff run --only bench,mutants`, commit f1df752 |
 | Mutants caught (all / control) | 26 of 30, 14 of 20 | partition 28/30, 18/20; top 27/30, 18/20 | same runs |
 | Coverage, lines / branches | 90% / 90% | partition 98.2% / 97.1%; top 98.3% / 96.9% | `signoff run --only coverage`, commit 50c1537 |
-| Partition cells | 34,000 planned x 1.5 | about 55,200 (missed) | run J |
-| Top cells | 20,000 planned x 1.5 | about 68,000 (missed) | run K |
+| Partition cells | 34,000 planned x 1.5 | 47,048 logic cells, buffers and ties aside (met) | sign-off, run R |
+| Top cells | 20,000 planned x 1.5 | 67,997, buffers and ties aside (missed) | sign-off, run S |
 | Partition setup, pclk (8.695 ns) | slack at least 0 | +0.463 ns after the tree; -0.945 ns on the global routes after their repair (open) | run O |
 | Partition hold | slack at least 0 | +0.050 ns after the tree (both corners loaded) | run O |
 | Top setup, core_clk (8.695 ns) | slack at least 0 | +0.283 ns after the tree; -1.745 ns on the global routes, unrepaired (open) | run P |
@@ -36,15 +37,19 @@ global-route parasitics.
 | Partition global-route overflow | none | 11,334 after ten rounds (open) | run O |
 | Partition detailed route | no violation | 357,773 after the first pass and one repair round; GDS streamed (open) | run O |
 | Partition setup / hold, extracted, slow corner | slack at least 0 | -1.612 ns (1,894 endpoints) / -0.079 ns (open) | run O, final stage |
+| Partition setup / hold, sign-off, all corners | slack at least 0 | setup -2.255 ns (3,441 endpoints, slow); hold -0.272 ns (142 endpoints, fast) (open) | sign-off, run R |
+| Partition DRC / LVS | clean | 109,944 rule-deck violations; 1,341 shorts (open) | sign-off, run R |
+| Partition power / static drop | | 48.6 mW; 0.088% over ideal supplies at its TopMetal1 pins | sign-off, run R |
 | Partition antennas | none | 2,161 pin violations from check_antennas (open) | run O, final stage |
 | Top global-route overflow | none | 251,330, in a band across the middle bank rows (open) | run P |
-| Top detailed route | no violation | 1,611,915 after the first pass; stopped in the second (open) | run P |
+| Top detailed route | no violation | 1,619,408 after the first pass, the only one (open) | run S |
+| Top setup / hold, sign-off, all corners | slack at least 0 | setup -4.783 ns (7,967 endpoints, slow); hold -0.839 ns (320 endpoints, slow) (open) | sign-off, run S |
 | core_clk and pclk insertion / skew | 5.1 ns / 0.8 ns across the hierarchy | top mean 6.18 ns against a partition mean of 6.27 ns at the tree stage (open, not flat) | run P |
 | Strip outline | 5:1 | 8,883.84 x 1,776.60 um (5.0005:1) from the floorplan stage | run O, `build/usrx_part/outline.rpt` |
-| Channels | 30.24 to 40 um | 30.24 um by construction; not yet measured on this layout | run O |
-| Partition utilization | 52% at the floorplan | 51.62% at the floorplan; 65% after the tree | run O |
-| Scan shift, every chain | passes | partition passes on its final database (252 s), top on its tree-stage database (370 s) | runs O and P, `tests/scan/run.sh` |
-| No unknown control output after reset | passes | partition passes on its final database, top on its tree-stage database | runs O and P, `tests/xprop/run.sh` |
+| Channels | 30.24 to 40 um | 30.24 to 30.86 um, measured on the final layouts | runs O and S, `tests/flat/layout.sh` |
+| Partition utilization | 52% at the floorplan | 51.62% at the floorplan; 60.86% on the final layout (cells over core less SRAMs, fillers out) | run O, `tests/flat/layout.sh` |
+| Scan shift, every chain | passes | partition passes on its final database (252 s, run O), top on its final database (427 s, run S) | `tests/scan/run.sh` |
+| No unknown control output after reset | passes | passes on both levels' final databases | runs O and S, `tests/xprop/run.sh` |
 | Flat timing, IR drop, DRC, LVS | specification's limits | not measured: no whole sign-off run | |
 
 ## Status
@@ -56,18 +61,23 @@ trunks at the top, the final and GDS stage scripts, and the project's own checks
 reset simulation, flat timing, layout measurement), each seen to fail on a bad input. The RTL is frozen (see below).
 
 Open, each listed in `signoff/pending`:
-- Both levels are far above their planned cell counts, so the `size` check fails at both levels and the strip is
-  8.9 x 1.78 mm instead of the plan's 5.7 x 1.14 mm.
-- Neither level routes clean. The partition's SRAMs now lie along its north and south edges, and Metal4 runs on its
-  own 0.42 um pitch, which took global routing from 41,554 of overflow to 4,590 at placement; the vertical layers
-  still carry about 80% of their tracks across the middle, and the detailed router's first pass left 391,865
-  violations, most on Metal2. The top region, now sized at 40% of its own cell area, still overflows by 251,330 in a
-  band across its two middle bank rows, which only the spine crosses; the top's first detailed-route pass left
-  1,611,915 violations. Both need less logic or a different arrangement than the plan's (runs/floorplan_for_routing.rst).
+- The top is far above its planned cell count (67,997 against 30,000 allowed), so the strip is 8.9 x 1.78 mm
+  instead of the plan's 5.7 x 1.14 mm. The partition is within its count (47,048 against 51,000).
+- Neither level routes clean. The partition's detailed route stopped after its first pass and one repair round
+  (357,773 router violations, run O); sign-off reads 109,944 rule-deck violations and 1,341 shorts on it (run R).
+  The top stopped after its first pass with 1,619,408 (run S); its region overflows in a band across its two middle
+  bank rows, which only the spine crosses. Both need less logic or a different arrangement than the plan's
+  (runs/floorplan_for_routing.rst, runs/first_signoff.rst).
 - The incremental global route of the router stalls among congested nets, so the route stage skips hold and antenna
-  repair on the global routes of the partition and every repair at the top.
-- At the tree stage, insertion of core_clk and pclk is about 6.2 ns against 5.1. The top's hold repair with two
-  corners loaded costs pclk0 to pclk3 their setup (runs/top_clock_route.rst).
+  repair on the global routes of the partition and every repair at the top: antenna, slew and capacitance misses at
+  both levels follow (runs R and S).
+- Timing: partition setup -2.255 ns and hold -0.272 ns at sign-off (run R); top setup -4.783 ns, hold -0.839 ns and
+  a recovery miss of -1.508 ns on the core reset's distribution stage (run S). Clock skew at the top's ports is
+  0.873 ns against 0.5.
+- The rtl check fails at the partition: 604 registers differ from the RTL or have no partner, while equiv and
+  gate-level simulation pass; not yet analysed (runs/first_signoff.rst).
+- The top's whole sign-off run ran out of the machine's memory in its rule-deck step and has no verdict or record;
+  its last checks ran in a run of their own (run S).
 - The partition's routed database (run O) predates the floorplan rule that leaves the 26.9 um strip east of the
   codeword pair without rows; with the rule, `flow/check_floorplan.tcl` passes (run Q, placement).
 
