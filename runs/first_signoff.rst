@@ -77,12 +77,18 @@ electrical misses come from routes that the detailed router left unfinished
 and from the route stage, which runs no repair after its second global
 route. The 13 clock buffers at fanout 32 are roots of gated subtrees.
 
-The rtl check pairs the final netlist's registers with the RTL's. The
-netlist holds two flip-flops for each bit of ``u_dec.ctx_wdata`` and none
-for bits 132 to 159 of either port's ``u_dec.u_syn.hold``, which the RTL
-has; equiv (final against synthesized netlist) and gatesim (every bench run
-on both netlists) pass. The register optimizations of synthesis
-(``opt -full``) are a suspected cause; this is not yet analysed.
+The rtl check pairs the final netlist's registers with the RTL's. 604 of
+11,286 differ or have no partner, most in ``u_dec.u_syn.hold``,
+``u_parser.u_field.info_queue``, ``u_dec.u_kes.omega``,
+``u_dec.u_syn.accumulator`` and ``u_dec.ctx_wdata``; equiv (final against
+synthesized netlist) and gatesim (every bench run on both netlists) pass.
+The synthesis log shows the cause for the first two: Yosys infers these
+arrays as memories and removes their constant-zero bit lanes (28 of
+``hold``'s 160 bits a word, one of ``info_queue``'s), and the memory's
+flip-flops then take the remaining bits' new numbers, so the netlist's
+``hold[0][131]`` holds the RTL's ``hold[0][159]``. The memory passes also
+merge some read registers into the memories. The next synthesis keeps
+these arrays out of memory inference; until then the rtl check fails.
 
 .. image:: usrx_part_final.png
 

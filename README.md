@@ -44,7 +44,7 @@ global-route parasitics.
 | Top global-route overflow | none | 251,330, in a band across the middle bank rows (open) | run P |
 | Top detailed route | no violation | 1,619,408 after the first pass, the only one (open) | run S |
 | Top setup / hold, sign-off, all corners | slack at least 0 | setup -4.783 ns (7,967 endpoints, slow); hold -0.839 ns (320 endpoints, slow) (open) | sign-off, run S |
-| core_clk and pclk insertion / skew | 5.1 ns / 0.8 ns across the hierarchy | top mean 6.18 ns against a partition mean of 6.27 ns at the tree stage (open, not flat) | run P |
+| core_clk and pclk insertion / skew | 5.1 ns / 0.8 ns across the hierarchy | 6.12 to 8.48 ns / 2.36 ns flat, slow corner (open); rx_clk 1.76 to 4.89 ns / 0.825 ns against 4.6 / 0.6 (open) | runs R and S, `tests/flat/timing.py` |
 | Strip outline | 5:1 | 8,883.84 x 1,776.60 um (5.0005:1) from the floorplan stage | run O, `build/usrx_part/outline.rpt` |
 | Channels | 30.24 to 40 um | 30.24 to 30.86 um, measured on the final layouts | runs O and S, `tests/flat/layout.sh` |
 | Partition utilization | 52% at the floorplan | 51.62% at the floorplan; 60.86% on the final layout (cells over core less SRAMs, fillers out) | run O, `tests/flat/layout.sh` |
@@ -75,7 +75,9 @@ Open, each listed in `signoff/pending`:
   a recovery miss of -1.508 ns on the core reset's distribution stage (run S). Clock skew at the top's ports is
   0.873 ns against 0.5.
 - The rtl check fails at the partition: 604 registers differ from the RTL or have no partner, while equiv and
-  gate-level simulation pass; not yet analysed (runs/first_signoff.rst).
+  gate-level simulation pass. Synthesis infers some arrays as memories and renumbers their bits after dropping
+  constant lanes, so the check pairs the wrong bits; the next synthesis keeps them out of memory inference
+  (runs/first_signoff.rst).
 - The top's whole sign-off run ran out of the machine's memory in its rule-deck step and has no verdict or record;
   its last checks ran in a run of their own (run S).
 - The partition's routed database (run O) predates the floorplan rule that leaves the 26.9 um strip east of the
