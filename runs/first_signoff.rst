@@ -148,3 +148,61 @@ checks it had finished by then:
 The checks left, drc, lvs, routing, ir, levels and goals, ran again in a
 run of their own at ``-j 2`` (``--only``, its own folder), so that at most
 two heavy sessions share the memory.
+
+The run of drc, lvs, routing, ir, levels and goals had, at the time of
+this record, reported lvs and was still in its rule decks:
+
+.. code-block:: text
+
+   FAIL  lvs          8 of 12 items passed, 2008 s
+         fail macro/RM_IHPSG13_1P_512x64_c2_bm_bist: 1485 faults at the macro's edge
+         fail macro/usrx_part: 54255 faults at the macro's edge (a wire touches its inner Metal2)
+         fail shorts: 1438 shorts
+         error inside/usrx_part: nothing shows that this macro is clean
+
+The partition inside the top counts as clean only once the partition is
+signed off, so that item stays open until run R's misses are mended. The
+faults at the macros' edges are top wires on Metal2 that the unfinished
+detailed route left against the banks and the partitions.
+
+.. image:: usrx_top_final.png
+
+The top's final layout of run S with its wires (``make
+top-final-picture``); each partition is drawn as its abstract, which blocks
+Metal1 to Metal5 over its whole outline.
+
+Flat timing (runs R and S)
+--------------------------
+
+``tests/flat/timing.py build/signoff/usrx_top build/signoff/usrx_part``
+read both levels' final netlists and sign-off's parasitics, the four
+partition copies under the top, in both modes at the three corners (six
+sessions, 364 to 430 s each). Sign-off writes no typical SPEF, so the
+script made it from the slow one at the nominal capacitance unit. In every
+session 1,154 drivers with loads had no parasitics: nets that the top's
+detailed route left open. Worst slack, func mode:
+
+.. code-block:: text
+
+   corner  check  core_clk  pclk0   pclk1-3  rx_clk0-3  reg_clk  asynchronous  path delay
+   slow    setup  -4.783    -3.157  -2.259   +0.147     +2.170   -0.406        -3.406
+   slow    hold   -0.839    -0.157  -0.157   +0.255     +0.402   +1.640
+   typ     setup  +0.809    +1.312                      +4.693   +3.112        +0.787
+   typ     hold   -0.761    -0.244  -0.244   +0.122     +0.198   +0.770
+   fast    setup  +2.235    +3.773                      +6.027   +5.126        +3.194
+   fast    hold   -0.661    -0.272  -0.272   +0.017     +0.090   +0.318
+
+Clock insertion at the registers and skew across the hierarchy, func:
+
+.. code-block:: text
+
+   corner  core_clk+pclk (51,396)        rx_clk0-3 (1,655 each)
+   slow    6.122 to 8.481, skew 2.359    1.762 to 4.886, skew 0.825
+   typ     3.842 to 5.620, skew 1.778    1.099 to 3.398, skew 0.669
+   fast    2.558 to 3.969, skew 1.411    0.732 to 2.482, skew 0.540
+   limit   5.1, skew 0.8                 4.6, skew 0.6
+
+The pclk trees of the four copies start 0.57 to 0.71 ns apart at the slow
+corner (mean 6.440 ns in u_part0 against 7.013 to 7.151 in the others),
+and the top's own registers spread over 2.02 ns. The shift mode's hold
+figures equal func's.

@@ -50,7 +50,8 @@ global-route parasitics.
 | Partition utilization | 52% at the floorplan | 51.62% at the floorplan; 60.86% on the final layout (cells over core less SRAMs, fillers out) | run O, `tests/flat/layout.sh` |
 | Scan shift, every chain | passes | partition passes on its final database (252 s, run O), top on its final database (427 s, run S) | `tests/scan/run.sh` |
 | No unknown control output after reset | passes | passes on both levels' final databases | runs O and S, `tests/xprop/run.sh` |
-| Flat timing, IR drop, DRC, LVS | specification's limits | not measured: no whole sign-off run | |
+| Flat timing, both modes, three corners | slack at least 0 | setup -4.783 ns (core_clk, slow), hold -0.839 ns (core_clk, slow) (open) | runs R and S, `tests/flat/timing.py` |
+| IR drop, DRC, LVS | specification's limits | partition: 0.088% static drop over ideal supplies, 109,944 rule-deck violations, 1,341 shorts; top: 1,438 shorts and 55,740 wire faults at the macros' edges, rule decks not yet finished (open) | runs R and S |
 
 ## Status
 
