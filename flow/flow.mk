@@ -203,10 +203,13 @@ handoff: $(TOP_DIR)/final.gds $(TOP_VIEWS)/usrx_top.lef
 # Sign-off of both levels, recorded, then the project's own checks on the
 # final layouts. Every step runs, and the target fails if any failed.
 SIGNOFF_OUT := $(BUILD)/signoff
+# At -j 14 the top's rule decks and router check ran a 47 GB machine out of
+# memory (run S); with two at a time they peaked near 38 GB.
+TOP_SIGNOFF_JOBS ?= 2
 signoff: part-final part-final-views top-final handoff
 	status=0; \
 	signoff run signoff/usrx_part.toml -j $(THREADS) --record || status=1; \
-	signoff run signoff/usrx_top.toml -j $(THREADS) --record || status=1; \
+	signoff run signoff/usrx_top.toml -j $(TOP_SIGNOFF_JOBS) --record || status=1; \
 	tests/flat/timing.py $(SIGNOFF_OUT)/usrx_top $(SIGNOFF_OUT)/usrx_part || status=1; \
 	tests/flat/layout.sh $(TOP_DIR)/final.odb $(PART_DIR)/final.odb || status=1; \
 	tests/scan/run.sh usrx_part $(PART_DIR)/final.odb || status=1; \

@@ -119,6 +119,8 @@ Verilog, KLayout, Rumur (`make model` only), Python 3, the IHP SG13G2 kit in `$P
 | `make signoff` | both levels from synthesis to GDS, `signoff run --record` on each, then flat timing, the layout measurement, the scan shift and the four-state reset simulations on the final layouts |
 | `make handoff` | gathers GDS, LEF, Liberty per corner, netlist, parasitics and constraints of both levels in `build/handoff/` |
 | `make part-cts`, `part-route`, `part-final`, `top-cts`, `top-route`, `top-final` | each level through the clock tree, routing, or to its database and GDS |
+| `make part-final-views` | the routed partition's abstract and Liberty views, one session a corner, for the top's sign-off and the hand-off |
+| `make part-picture`, `top-picture`, `part-final-picture`, `top-final-picture` | layout pictures of each level, placed or routed |
 | `tests/scan/run.sh LEVEL ODB`, `tests/xprop/run.sh LEVEL ODB` | scan shift and four-state reset simulations of a level's database |
 | `tests/flat/timing.py TOP PART`, `tests/flat/layout.sh TOP_ODB PART_ODB` | flat timing from sign-off's outputs of both levels, and the layout measurement |
 | `make ci-place` | the partition through global placement, and the floorplan check |
