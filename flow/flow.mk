@@ -204,7 +204,8 @@ handoff: $(TOP_DIR)/final.gds $(TOP_VIEWS)/usrx_top.lef
 # final layouts. Every step runs, and the target fails if any failed.
 SIGNOFF_OUT := $(BUILD)/signoff
 # At -j 14 the top's rule decks and router check ran a 47 GB machine out of
-# memory (run S); with two at a time they peaked near 38 GB.
+# memory (run S); with two at a time the machine's used memory still
+# reached 46 GB, but nothing was stopped.
 TOP_SIGNOFF_JOBS ?= 2
 signoff: part-final part-final-views top-final handoff
 	status=0; \
