@@ -2,11 +2,10 @@
 Vignemale-USRX design review
 =============================
 
-Before design work began, the plan was reviewed against the requirements by
-reviewers who had no part in it. They worked concrete cases through the
-plan and reported the faults they could show. Rows 1 to 18 come from that
-review. Rows 19 to 23 come from a second reading of the plan and the
-requirements, in which nothing was run. No requirement was eased.
+Rows 1 to 18 are the findings of the design review of the plan, which
+worked concrete cases through the plan against the requirements before
+design work began. Rows 19 to 23 come from a second reading of the plan and
+the requirements, in which nothing was run. No requirement was eased.
 
 The Cover column names the bench runs, models and flow runs that exercise
 each case. Bench runs are named as in the verification plan. A run that
