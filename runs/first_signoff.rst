@@ -87,8 +87,9 @@ arrays as memories and removes their constant-zero bit lanes (28 of
 ``hold``'s 160 bits a word, one of ``info_queue``'s), and the memory's
 flip-flops then take the remaining bits' new numbers, so the netlist's
 ``hold[0][131]`` holds the RTL's ``hold[0][159]``. The memory passes also
-merge some read registers into the memories. The next synthesis keeps
-these arrays out of memory inference; until then the rtl check fails.
+merge some read registers into the memories. Run T
+(``register_names.rst``) keeps these arrays out of memory inference; on
+run O's layout the rtl check still fails.
 
 .. image:: usrx_part_final.png
 

@@ -43,6 +43,8 @@ P    2026-12-24  526f56c              top grt    -1.745    -433.7    -0.453     
 Q    2026-12-24  1755ad5              place      +0.429    0         -0.596     \-        \-         1.119
 R    2026-12-24  f75bc7e              sign-off   -2.255    -2558     -0.272     \-        109,944    \-
 S    2026-12-24  f75bc7e              top final  -3.623    -3282.7   -0.690     \-        1,619,408  \-
+T    2026-12-25  cb5f82c + edits      place      +0.490    0         -0.596     \-        \-         1.119
+T    2026-12-25  cb5f82c + edits      top place  +0.193    0         -0.690     \-        \-         1.467
 ===  ==========  ===================  =========  ========  ========  =========  ========  =========  ==========
 
 Run R is sign-off's own judgement of run O's layout: setup and TNS at the
@@ -82,6 +84,8 @@ Records
   the route stage's stalls, and the detailed routes.
 - ``first_signoff.rst``: runs Q, R and S, the short row pieces, and the
   first whole sign-off run of each level.
+- ``register_names.rst``: run T, arrays mapped to registers ahead of
+  memory inference, so that the netlist keeps the RTL's register names.
 
 Own checks seen to fail
 -----------------------

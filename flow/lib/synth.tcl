@@ -24,6 +24,13 @@ foreach {name value} $::env(PARAMS) {
 read_slang {*}$slang_args {*}$::env(RTL)
 hierarchy -check -top $top
 
+# Arrays become registers here, ahead of memory inference: the memory passes
+# drop constant bit lanes and renumber the remaining bits, and merge read
+# registers into the memory, so the netlist's register names would no longer
+# be the RTL's.
+yosys proc
+memory_map
+
 # coarse and fine generic synthesis
 # Carry chains are mapped as Kogge-Stone prefix trees, since the default
 # ripple chain of a 32-bit counter alone takes more than a cycle here.

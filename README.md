@@ -75,10 +75,11 @@ Open, each listed in `signoff/pending`:
 - Timing: partition setup -2.255 ns and hold -0.272 ns at sign-off (run R); top setup -4.783 ns, hold -0.839 ns and
   a recovery miss of -1.508 ns on the core reset's distribution stage (run S). Clock skew at the top's ports is
   0.873 ns against 0.5.
-- The rtl check fails at the partition: 604 registers differ from the RTL or have no partner, while equiv and
-  gate-level simulation pass. Synthesis infers some arrays as memories and renumbers their bits after dropping
-  constant lanes, so the check pairs the wrong bits; the next synthesis keeps them out of memory inference
-  (runs/first_signoff.rst).
+- The rtl check fails on the partition's routed layout of run O: 604 registers differ from the RTL or have no
+  partner, while equiv and gate-level simulation pass. That synthesis inferred some arrays as memories and
+  renumbered their bits after dropping constant lanes. Synthesis now maps arrays to registers first; on the placed
+  partition and top of run T the rtl check finds nothing failing, and the routed layouts are not yet rebuilt from
+  those netlists (runs/register_names.rst).
 - The top's whole sign-off run ran out of the machine's memory in its rule-deck step and has no verdict or record;
   its last checks ran in a run of their own (run S).
 - The partition's routed database (run O) predates the floorplan rule that leaves the 26.9 um strip east of the
