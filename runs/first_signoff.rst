@@ -122,49 +122,57 @@ core_clk reaches its registers between 5.49 and 8.48 ns at the slow corner
 (2.99 ns of skew), against 6.18 ns mean at the tree stage; the unfinished
 routes of the top region lengthen the tree's wires.
 
-``signoff run signoff/usrx_top.toml -j 14 --record`` on that layout, with
-the partition's views of run O's routed database (``final_views``, one
-session a corner), ran until its rule-deck step. There the machine ran out
-of memory (47 GB): the kernel stopped the sign-off process and one of the
-rule-deck sessions, so the run has no verdict and wrote no record. The
-checks it had finished by then:
+The first ``signoff run signoff/usrx_top.toml -j 14 --record`` on that
+layout ran until its rule-deck step, where the machine ran out of memory
+(47 GB): the kernel stopped the sign-off process and one of the rule-deck
+sessions, and the run wrote no record. A run of the remaining checks at
+``-j 2`` (``--only``, its own folder) lost its maximal rule deck the same
+way, at 34 GB.
+
+The whole run was then repeated at ``-j 2`` on the same layout and
+configuration (started at commit 5a11297, 4 h 28 min; the commits made while it ran change only synthesis and documents) and recorded in
+``runs/signoff.csv``:
 
 .. code-block:: text
 
-   PASS  design, placement, structure, bench (20 runs), grid, crossings,
-         equiv, coverage, gatesim, parasitics, corners, macros, exceptions,
-         constrained, mutants, sdc, power, rtl
+   PASS  lock, design, structure, equiv, crossings, placement, bench (20 runs),
+         rtl, grid, power, coverage, parasitics, corners, macros, ir,
+         exceptions, constrained, sdc, gatesim, mutants, goals
    OPEN  size         67997 cells (at most 30000), buffers and ties aside
-   FAIL  antenna      3612 nets break an antenna rule (most just over 200)
-   FAIL  electrical   1 of 19 items passed; slow corner: 7407 pins over slew
-                      (worst 9.395 ns, test_mode at u_clkrst.u_gate3), 4149 over
-                      capacitance (worst 828 fF), 4 clock drivers over fanout 8
-   OPEN  slack        setup -4.7827 ns (7967 of 30244 endpoints), output setup
-                      -2.0235 ns (scan_out[13]), hold -0.83864 ns (slow, 320
-                      endpoints) and -0.66055 ns (fast, 1016), recovery -1.5084 ns
-                      from rst_n to u_clkrst.u_rst_core.dist_stage
-   FAIL  clocks       core_clk port skew 0.87339 ns (at most 0.5); clock slew
-                      1065.7 ps at 200 of 14069 pins, typical corner
+   OPEN  antenna      3612 nets break an antenna rule (ratio 206.37 on Metal3, at most 200)
+   OPEN  lvs          1485 faults at the banks' edges, 54255 at the partitions',
+                      1438 shorts; inside/usrx_part: nothing shows that this macro is clean
+   OPEN  drc          2 of 3 items passed
+         error run: klayout exited with -9: no output (the maximal deck)
+   OPEN  electrical   slow corner: 7407 pins over slew (worst 9.395 ns), 4149 over
+                      capacitance (worst 828 fF), 4 over fanout (clone_1__265093_/GCLK 34)
+   OPEN  slack        setup -4.7827 ns (7967 of 30244 endpoints, u_stream to
+                      u_bbuf.g_bank[0].u_port.sram_addr), output setup -2.0235 ns
+                      (scan_out[13]), hold -0.83864 / -0.7607 / -0.66055 ns (slow /
+                      typical / fast), recovery -1.5084 ns (rst_n to
+                      u_clkrst.u_rst_core.dist_stage)
+   OPEN  clocks       core_clk port skew 0.87339 ns (at most 0.5) slow, 0.60461 ns
+                      typical; clock slew 1065.7 ps at 200 of 14069 pins, typical
+   OPEN  routing      4 of 27 items passed (Metal2 spacing 25091, Via2 cut shorts 8802, ...)
+   FAIL  levels       usrx_part: build/signoff/usrx_part/report.json says FAIL
+   SIGNOFF FAIL usrx_top (not signed off): 21 passed; failed: levels; open: size,
+         routing, antenna, drc, lvs, slack, clocks, electrical
 
-The checks left, drc, lvs, routing, ir, levels and goals, ran again in a
-run of their own at ``-j 2`` (``--only``, its own folder), so that at most
-two heavy sessions share the memory.
-
-The run of drc, lvs, routing, ir, levels and goals had, at the time of
-this record, reported lvs and was still in its rule decks:
-
-.. code-block:: text
-
-   FAIL  lvs          8 of 12 items passed, 2008 s
-         fail macro/RM_IHPSG13_1P_512x64_c2_bm_bist: 1485 faults at the macro's edge
-         fail macro/usrx_part: 54255 faults at the macro's edge (a wire touches its inner Metal2)
-         fail shorts: 1438 shorts
-         error inside/usrx_part: nothing shows that this macro is clean
+"2 of 3 items passed" in drc counts the deck runs that ended, not their
+findings. The reports that they wrote hold 797,629 violations from the
+main deck (Metal2 spacing 684,662, Metal4 spacing 45,294, Metal3 spacing
+42,288, Metal5 spacing 9,180, Metal2 width 4,728) and 516 from the well
+deck (NW.b1); the front-end deck found none. The maximal deck, run flat,
+grew past 30 GB beside sign-off's own process (15 GB) and a partition
+routing session (5 GB) of run T, and was stopped by the kernel, so density
+and that deck's rules were not checked. The mutants check passed with five
+survivors, the same as on the earlier draw (``doc/verification.rst``).
 
 The partition inside the top counts as clean only once the partition is
-signed off, so that item stays open until run R's misses are mended. The
-faults at the macros' edges are top wires on Metal2 that the unfinished
-detailed route left against the banks and the partitions.
+signed off, so the lvs item and the levels check stay open until the
+partition's misses are mended. The faults at the macros' edges are top
+wires on Metal2 that the unfinished detailed route left against the banks
+and the partitions.
 
 .. image:: usrx_top_final.png
 

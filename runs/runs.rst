@@ -43,6 +43,7 @@ P    2026-12-24  526f56c              top grt    -1.745    -433.7    -0.453     
 Q    2026-12-24  1755ad5              place      +0.429    0         -0.596     \-        \-         1.119
 R    2026-12-24  f75bc7e              sign-off   -2.255    -2558     -0.272     \-        109,944    \-
 S    2026-12-24  f75bc7e              top final  -3.623    -3282.7   -0.690     \-        1,619,408  \-
+S    2026-12-25  5a11297              sign-off   -4.783    -7897     -0.839     \-        798,145    \-
 T    2026-12-25  cb5f82c + edits      place      +0.490    0         -0.596     \-        \-         1.119
 T    2026-12-25  cb5f82c + edits      top place  +0.193    0         -0.690     \-        \-         1.467
 ===  ==========  ===================  =========  ========  ========  =========  ========  =========  ==========
@@ -51,7 +52,9 @@ Run R is sign-off's own judgement of run O's layout: setup and TNS at the
 slow corner, hold the worst over all corners, and DRC the rule deck's count
 rather than the router's. Run S is the top's final stage on run P's
 database after one detailed-route pass, with extracted parasitics at the
-slow corner (runs/first_signoff.rst).
+slow corner (runs/first_signoff.rst). The second run S row is sign-off's whole run of
+the top on that layout at ``-j 2``, with its rule deck counts (the maximal
+deck did not end).
 
 From run M on, the cts rows have propagated clocks with the slow and fast
 corners loaded, after setup and hold repair, and the grt rows are global

@@ -13,3 +13,17 @@ usrx_part,setup_slack_ns,-2.2553
 usrx_part,synth_cells,98008
 usrx_part,timed_endpoints,49329
 usrx_part,wire_length_um,1.04155e+07
+usrx_top,bench_codeword_cycles,42
+usrx_top,cell_area_um2,1.87692e+06
+usrx_top,core_area_um2,1.56989e+07
+usrx_top,die_area_um2,1.5783e+07
+usrx_top,excepted_endpoints,732
+usrx_top,exceptions,15
+usrx_top,hold_slack_ns,-0.838639
+usrx_top,max_delays_ns,8.695
+usrx_top,period_ns,8.695
+usrx_top,power_mw,262.073
+usrx_top,setup_slack_ns,-4.78274
+usrx_top,synth_cells,147326
+usrx_top,timed_endpoints,62830
+usrx_top,wire_length_um,2.12542e+07

@@ -12,9 +12,8 @@ streamer, grant distribution, the register port and clock and reset control.
 The picture is the top after placement in run P, its own cells fenced into the top region, drawn by
 `make top-picture` (flow/lib/picture.tcl).
 
-The design is **not signed off**. The partition's whole sign-off run ends SIGNOFF FAIL (run R), and the top's
-whole run was stopped by the machine running out of memory in its rule-deck step (run S); neither level routes
-clean. See "Status" below and `signoff/pending`.
+The design is **not signed off**. The whole sign-off runs of both levels end SIGNOFF FAIL (the partition's in run R,
+the top's in run S), and neither level routes clean. See "Status" below and `signoff/pending`.
 
 ## Targets and results
 
@@ -43,7 +42,7 @@ global-route parasitics.
 | Partition antennas | none | 2,161 pin violations from check_antennas (open) | run O, final stage |
 | Top global-route overflow | none | 251,330, in a band across the middle bank rows (open) | run P |
 | Top detailed route | no violation | 1,619,408 after the first pass, the only one (open) | run S |
-| Top setup / hold, sign-off, all corners | slack at least 0 | setup -4.783 ns (7,967 endpoints, slow); hold -0.839 ns (320 endpoints, slow) (open) | sign-off, run S |
+| Top setup / hold, sign-off, all corners | slack at least 0 | setup -4.783 ns (7,967 endpoints, slow); hold -0.839 ns (320 endpoints, slow), -0.661 ns (1,016, fast); recovery -1.508 ns (open) | sign-off, run S (whole run, `-j 2`) |
 | core_clk and pclk insertion / skew | 5.1 ns / 0.8 ns across the hierarchy | 6.12 to 8.48 ns / 2.36 ns flat, slow corner (open); rx_clk 1.76 to 4.89 ns / 0.825 ns against 4.6 / 0.6 (open) | runs R and S, `tests/flat/timing.py` |
 | Strip outline | 5:1 | 8,883.84 x 1,776.60 um (5.0005:1) from the floorplan stage | run O, `build/usrx_part/outline.rpt` |
 | Channels | 30.24 to 40 um | 30.24 to 30.86 um, measured on the final layouts | runs O and S, `tests/flat/layout.sh` |
@@ -51,7 +50,7 @@ global-route parasitics.
 | Scan shift, every chain | passes | partition passes on its final database (252 s, run O), top on its final database (427 s, run S) | `tests/scan/run.sh` |
 | No unknown control output after reset | passes | passes on both levels' final databases | runs O and S, `tests/xprop/run.sh` |
 | Flat timing, both modes, three corners | slack at least 0 | setup -4.783 ns (core_clk, slow), hold -0.839 ns (core_clk, slow) (open) | runs R and S, `tests/flat/timing.py` |
-| IR drop, DRC, LVS | specification's limits | partition: 0.088% static drop over ideal supplies, 109,944 rule-deck violations, 1,341 shorts; top: 1,438 shorts and 55,740 wire faults at the macros' edges, rule decks not yet finished (open) | runs R and S |
+| IR drop, DRC, LVS | specification's limits | partition: 0.088% static drop over ideal supplies, 109,944 rule-deck violations, 1,341 shorts; top: 1,438 shorts and 55,740 wire faults at the macros' edges, 798,145 rule-deck violations with the maximal deck not ended for want of memory (open) | runs R and S |
 
 ## Status
 
@@ -80,8 +79,11 @@ Open, each listed in `signoff/pending`:
   renumbered their bits after dropping constant lanes. Synthesis now maps arrays to registers first; on the placed
   partition and top of run T the rtl check finds nothing failing, and the routed layouts are not yet rebuilt from
   those netlists (runs/register_names.rst).
-- The top's whole sign-off run ran out of the machine's memory in its rule-deck step and has no verdict or record;
-  its last checks ran in a run of their own (run S).
+- The top's whole sign-off run (run S, at `-j 2`, recorded) passes 21 checks and ends SIGNOFF FAIL on levels, since
+  the partition has no passing run, with size, routing, antenna, drc, lvs, slack, clocks and electrical open. Its
+  main rule deck finds 797,629 violations from the unfinished route; the kit's maximal deck, which sign-off runs
+  flat, outgrew the machine's memory (47 GB) in both attempts, so density and that deck's rules were not checked
+  (runs/first_signoff.rst).
 - The partition's routed database (run O) predates the floorplan rule that leaves the 26.9 um strip east of the
   codeword pair without rows; with the rule, `flow/check_floorplan.tcl` passes (run Q, placement).
 
