@@ -289,7 +289,7 @@ On the first draw, the partition's bench caught 26 of 30 mutants over all
 modules but only 12 of 20 in control logic, against bars of 26 and 14. The
 errors and stop_restart runs then gained the scenarios described above, and
 the same draw gave 28 of 30 and 18 of 20 for the partition and 27 of 30 and
-18 of 20 for the top. These survivors remain, with what we know of them:
+18 of 20 for the top. These survivors remain, with what is known of them:
 
 .. list-table::
    :header-rows: 1
@@ -302,7 +302,7 @@ the same draw gave 28 of 30 and 18 of 20 for the partition and 27 of 30 and
        truncated case tried left anything waiting on that codeword's status
    * - partition 18 (``kes_wr_req``)
      - the extra context-memory writes land on a word nothing reads or just
-       before its real write; we believe it changes no output (not proved)
+       before its real write; reading the RTL suggests that it changes no output (not proved)
    * - partition 92 (``read_wide``)
      - needs a 32-bit counter past 65,535, about 344,000 cycles of traffic
    * - partition 105 (``u_fifo1`` read pointer)

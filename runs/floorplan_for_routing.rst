@@ -104,7 +104,7 @@ Route stage
 
 The partition's route stage stalled twice in the global router's
 incremental mode, which reroutes the nets that a repair has changed and,
-among congested nets, has no round limit that we could find:
+among congested nets, took no round limit from the options that the stage gives it:
 
 - after setup and hold repair on the global routes (run M, and again in
   run O), more than 40 minutes in the maze router;

@@ -61,7 +61,7 @@ Routability-driven placement does not relieve it. Placed again with
 ``-routability_driven`` on a scratch copy, the placer's estimate of the top
 2% of congestion stayed at 1.10 over four rounds of inflation, with no cell
 area inflated, and the same two rounds of global routing gave 88,576 in
-place of 91,610. We take the demand to come from the floorplan rather
+place of 91,610. The demand therefore comes from the floorplan rather
 than from where the cells sit.
 
 In the route stage (run M), with the clock nets' spacing rules taken off
