@@ -93,8 +93,8 @@ run O's layout the rtl check still fails.
 
 .. image:: usrx_part_final.png
 
-The partition's final layout of run O with its wires (``make
-part-final-picture``): the feedthrough bands of Metal5 across the north and
+The partition's final layout of run T with its wires (``make
+part-final-picture``; ``register_names.rst``): the feedthrough bands of Metal5 across the north and
 south interface clusters, and the wires crowding the middle, where the
 unfinished routes lie.
 

@@ -72,3 +72,56 @@ its pending row stays, since the layout that the whole run reads is still
 run O's. The same check on a floorplan database, before the scan chains are
 stitched, fails equiv on 11,007 registers whose SCE pins are still
 undriven, so the check needs the placed database.
+
+Routed partition and its whole run
+----------------------------------
+
+The committed flow then took run T's partition on from its tree stage
+(pclk at the registers 2.06 to 2.86 ns, rx_clk 1.51 to 2.17 ns, slow
+corner) through routing, the final stage and the GDS. Its first global
+route overflowed by 5,961 after ten rounds, against 11,334 in run O; run T
+differs from run O in the short-row rule of the floorplan and in this
+synthesis change, and which of the two lowered the overflow was not
+measured. The route stage was stopped by the kernel once, when a
+rule-deck session of the top's sign-off run took the machine's memory; the
+detailed route was then run from the stage's saved global-route database
+with the stage's own settings (first pass and one repair round, 6 threads,
+2 h 28 min): 358,378 violations after the first pass, 314,825 after the
+repair round (run O: 357,773). The final stage on extracted parasitics at
+the slow corner:
+
+::
+
+    clock          wns_ns     tns_ns  failing    hold_ns
+    pclk           -2.761  -2539.641     3118     -0.020
+    rx_clk          4.920      0.000        0      0.265
+
+The worst paths run through long wires that no repair has seen since the
+second global route, such as a nand2_1 driving 0.247 pF with a 2.30 ns
+slew.
+
+``signoff run signoff/usrx_part.toml -j 6 --record`` on that layout
+(35 min), recorded in ``runs/signoff.csv``:
+
+::
+
+    PASS  lock, design, size, structure, placement, grid, equiv, macros,
+          parasitics, corners, crossings, coverage, bench (16 runs),
+          constrained, exceptions, sdc, power (49.2 mW), ir (0.098%),
+          gatesim, mutants, rtl, goals
+    OPEN  antenna      2184 nets break an antenna rule
+    OPEN  electrical   slow corner: 2098 pins over slew (worst 4.478 ns), 1942 over
+                       capacitance (worst 661.8 fF), 13 clock buffers over fanout 8
+    OPEN  slack        setup -3.6409 ns (3787 of 22389 endpoints), output setup
+                       -0.46631 ns (reg_rdata[11]), hold -0.17939 ns (fast, 264 endpoints)
+    OPEN  lvs          1313 shorts
+    OPEN  clocks       clock slew 185.4 ps (at most 150) at 4 of 11009 pins, typical
+    OPEN  routing      4 of 22 items passed: 34,449 router violations
+    OPEN  drc          3 of 19 items passed: 101,563 rule-deck violations
+    SIGNOFF OPEN usrx_part (not signed off): 22 passed; open: routing, antenna,
+          drc, lvs, slack, clocks, electrical
+
+Against run R (run O's layout), rtl, crossings and structure now pass, and
+rx_clk's port skew is within its limit; setup is 1.39 ns worse and hold
+0.09 ns better. Every open check has its row in ``signoff/pending``. The
+top's layout (run S) still holds run O's partition and was not rebuilt.

@@ -46,6 +46,9 @@ S    2026-12-24  f75bc7e              top final  -3.623    -3282.7   -0.690     
 S    2026-12-25  5a11297              sign-off   -4.783    -7897     -0.839     \-        798,145    \-
 T    2026-12-25  cb5f82c + edits      place      +0.490    0         -0.596     \-        \-         1.119
 T    2026-12-25  cb5f82c + edits      top place  +0.193    0         -0.690     \-        \-         1.467
+T    2026-12-25  62ffbe8              grt        -1.645    -309.7    \-         5,961     \-         \-
+T    2026-12-25  62ffbe8              final      -2.761    -2539.6   -0.020     \-        314,825    \-
+T    2026-12-25  01066d4              sign-off   -3.641    -4599     -0.179     \-        101,563    \-
 ===  ==========  ===================  =========  ========  ========  =========  ========  =========  ==========
 
 Run R is sign-off's own judgement of run O's layout: setup and TNS at the
@@ -54,7 +57,8 @@ rather than the router's. Run S is the top's final stage on run P's
 database after one detailed-route pass, with extracted parasitics at the
 slow corner (runs/first_signoff.rst). The second run S row is sign-off's whole run of
 the top on that layout at ``-j 2``, with its rule deck counts (the maximal
-deck did not end).
+deck did not end). The last run T row is sign-off's whole run of
+the partition on run T's layout, with its rule deck count.
 
 From run M on, the cts rows have propagated clocks with the slow and fast
 corners loaded, after setup and hold repair, and the grt rows are global

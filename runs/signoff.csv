@@ -1,18 +1,18 @@
 name,figure,value
 usrx_part,bench_codeword_cycles,42
-usrx_part,cell_area_um2,1.33016e+06
-usrx_part,core_area_um2,2.47427e+06
-usrx_part,die_area_um2,2.50169e+06
+usrx_part,cell_area_um2,1.31761e+06
+usrx_part,core_area_um2,2.48516e+06
+usrx_part,die_area_um2,2.51262e+06
 usrx_part,excepted_endpoints,668
 usrx_part,exceptions,13
-usrx_part,hold_slack_ns,-0.271888
+usrx_part,hold_slack_ns,-0.17942
 usrx_part,max_delays_ns,8.695
 usrx_part,period_ns,8.695
-usrx_part,power_mw,48.6352
-usrx_part,setup_slack_ns,-2.2553
-usrx_part,synth_cells,98008
-usrx_part,timed_endpoints,49329
-usrx_part,wire_length_um,1.04155e+07
+usrx_part,power_mw,49.2481
+usrx_part,setup_slack_ns,-3.6409
+usrx_part,synth_cells,98321
+usrx_part,timed_endpoints,49325
+usrx_part,wire_length_um,1.03085e+07
 usrx_top,bench_codeword_cycles,42
 usrx_top,cell_area_um2,1.87692e+06
 usrx_top,core_area_um2,1.56989e+07

@@ -12,8 +12,8 @@ streamer, grant distribution, the register port and clock and reset control.
 The picture is the top after placement in run P, its own cells fenced into the top region, drawn by
 `make top-picture` (flow/lib/picture.tcl).
 
-The design is **not signed off**. The whole sign-off runs of both levels end SIGNOFF FAIL (the partition's in run R,
-the top's in run S), and neither level routes clean. See "Status" below and `signoff/pending`.
+The design is **not signed off**. The partition's whole sign-off run ends SIGNOFF OPEN (run T: 22 checks pass, seven
+open) and the top's SIGNOFF FAIL (run S), and neither level routes clean. See "Status" below and `signoff/pending`.
 
 ## Targets and results
 
@@ -27,19 +27,19 @@ global-route parasitics.
 | Bench | every run passes | 12 of 12 at both levels | `signoff run --only bench,mutants`, commit f1df752 |
 | Mutants caught (all / control) | 26 of 30, 14 of 20 | partition 28/30, 18/20; top 27/30, 18/20 | same runs |
 | Coverage, lines / branches | 90% / 90% | partition 98.2% / 97.1%; top 98.3% / 96.9% | `signoff run --only coverage`, commit 50c1537 |
-| Partition cells | 34,000 planned x 1.5 | 47,048 logic cells, buffers and ties aside (met) | sign-off, run R |
+| Partition cells | 34,000 planned x 1.5 | 47,216 logic cells, buffers and ties aside (met) | sign-off, run T |
 | Top cells | 20,000 planned x 1.5 | 67,997, buffers and ties aside (missed) | sign-off, run S |
 | Partition setup, pclk (8.695 ns) | slack at least 0 | +0.463 ns after the tree; -0.945 ns on the global routes after their repair (open) | run O |
 | Partition hold | slack at least 0 | +0.050 ns after the tree (both corners loaded) | run O |
 | Top setup, core_clk (8.695 ns) | slack at least 0 | +0.283 ns after the tree; -1.745 ns on the global routes, unrepaired (open) | run P |
 | Top setup, pclk0-3 | slack at least 0 | -2.57 to -4.11 ns after the tree's hold repair (open) | run P |
-| Partition global-route overflow | none | 11,334 after ten rounds (open) | run O |
-| Partition detailed route | no violation | 357,773 after the first pass and one repair round; GDS streamed (open) | run O |
-| Partition setup / hold, extracted, slow corner | slack at least 0 | -1.612 ns (1,894 endpoints) / -0.079 ns (open) | run O, final stage |
-| Partition setup / hold, sign-off, all corners | slack at least 0 | setup -2.255 ns (3,441 endpoints, slow); hold -0.272 ns (142 endpoints, fast) (open) | sign-off, run R |
-| Partition DRC / LVS | clean | 109,944 rule-deck violations; 1,341 shorts (open) | sign-off, run R |
-| Partition power / static drop | | 48.6 mW; 0.088% over ideal supplies at its TopMetal1 pins | sign-off, run R |
-| Partition antennas | none | 2,161 pin violations from check_antennas (open) | run O, final stage |
+| Partition global-route overflow | none | 5,961 after ten rounds (open) | run T |
+| Partition detailed route | no violation | 314,825 after the first pass and one repair round; GDS streamed (open) | run T |
+| Partition setup / hold, extracted, slow corner | slack at least 0 | -2.761 ns (3,118 endpoints) / -0.020 ns (open) | run T, final stage |
+| Partition setup / hold, sign-off, all corners | slack at least 0 | setup -3.641 ns (3,787 endpoints, slow); hold -0.179 ns (264 endpoints, fast) (open) | sign-off, run T |
+| Partition DRC / LVS | clean | 101,563 rule-deck violations; 1,313 shorts (open) | sign-off, run T |
+| Partition power / static drop | | 49.2 mW; 0.098% over ideal supplies at its TopMetal1 pins | sign-off, run T |
+| Partition antennas | none | 2,184 nets over the ratio (open) | sign-off, run T |
 | Top global-route overflow | none | 251,330, in a band across the middle bank rows (open) | run P |
 | Top detailed route | no violation | 1,619,408 after the first pass, the only one (open) | run S |
 | Top setup / hold, sign-off, all corners | slack at least 0 | setup -4.783 ns (7,967 endpoints, slow); hold -0.839 ns (320 endpoints, slow), -0.661 ns (1,016, fast); recovery -1.508 ns (open) | sign-off, run S (whole run, `-j 2`) |
@@ -50,7 +50,7 @@ global-route parasitics.
 | Scan shift, every chain | passes | partition passes on its final database (252 s, run O), top on its final database (427 s, run S) | `tests/scan/run.sh` |
 | No unknown control output after reset | passes | passes on both levels' final databases | runs O and S, `tests/xprop/run.sh` |
 | Flat timing, both modes, three corners | slack at least 0 | setup -4.783 ns (core_clk, slow), hold -0.839 ns (core_clk, slow) (open) | runs R and S, `tests/flat/timing.py` |
-| IR drop, DRC, LVS | specification's limits | partition: 0.088% static drop over ideal supplies, 109,944 rule-deck violations, 1,341 shorts; top: 1,438 shorts and 55,740 wire faults at the macros' edges, 798,145 rule-deck violations with the maximal deck not ended for want of memory (open) | runs R and S |
+| IR drop, DRC, LVS | specification's limits | partition: 0.098% static drop over ideal supplies, 101,563 rule-deck violations, 1,313 shorts (run T); top: 1,438 shorts and 55,740 wire faults at the macros' edges, 798,145 rule-deck violations with the maximal deck not ended for want of memory (open) | runs R and S |
 
 ## Status
 
@@ -62,30 +62,29 @@ reset simulation, flat timing, layout measurement), each seen to fail on a bad i
 
 Open, each listed in `signoff/pending`:
 - The top is far above its planned cell count (67,997 against 30,000 allowed), so the strip is 8.9 x 1.78 mm
-  instead of the plan's 5.7 x 1.14 mm. The partition is within its count (47,048 against 51,000).
+  instead of the plan's 5.7 x 1.14 mm. The partition is within its count (47,216 against 51,000, run T).
 - Neither level routes clean. The partition's detailed route stopped after its first pass and one repair round
-  (357,773 router violations, run O); sign-off reads 109,944 rule-deck violations and 1,341 shorts on it (run R).
+  (314,825 router violations, run T); sign-off reads 101,563 rule-deck violations and 1,313 shorts on it.
   The top stopped after its first pass with 1,619,408 (run S); its region overflows in a band across its two middle
   bank rows, which only the spine crosses. Both need less logic or a different arrangement than the plan's
   (runs/floorplan_for_routing.rst, runs/first_signoff.rst).
 - The incremental global route of the router stalls among congested nets, so the route stage skips hold and antenna
   repair on the global routes of the partition and every repair at the top: antenna, slew and capacitance misses at
   both levels follow (runs R and S).
-- Timing: partition setup -2.255 ns and hold -0.272 ns at sign-off (run R); top setup -4.783 ns, hold -0.839 ns and
+- Timing: partition setup -3.641 ns and hold -0.179 ns at sign-off (run T); top setup -4.783 ns, hold -0.839 ns and
   a recovery miss of -1.508 ns on the core reset's distribution stage (run S). Clock skew at the top's ports is
   0.873 ns against 0.5.
-- The rtl check fails on the partition's routed layout of run O: 604 registers differ from the RTL or have no
-  partner, while equiv and gate-level simulation pass. That synthesis inferred some arrays as memories and
-  renumbered their bits after dropping constant lanes. Synthesis now maps arrays to registers first; on the placed
-  partition and top of run T the rtl check finds nothing failing, and the routed layouts are not yet rebuilt from
-  those netlists (runs/register_names.rst).
+- The rtl check failed on the partition's routed layout of run O (604 registers), whose synthesis had inferred
+  arrays as memories and renumbered their bits. Synthesis now maps arrays to registers first, and the rtl check
+  passes on the partition routed from that netlist (run T) and on the top placed from it; the top's routed layout
+  (run S) is not yet rebuilt (runs/register_names.rst).
 - The top's whole sign-off run (run S, at `-j 2`, recorded) passes 21 checks and ends SIGNOFF FAIL on levels, since
   the partition has no passing run, with size, routing, antenna, drc, lvs, slack, clocks and electrical open. Its
   main rule deck finds 797,629 violations from the unfinished route; the kit's maximal deck, which sign-off runs
   flat, outgrew the machine's memory (47 GB) in both attempts, so density and that deck's rules were not checked
   (runs/first_signoff.rst).
-- The partition's routed database (run O) predates the floorplan rule that leaves the 26.9 um strip east of the
-  codeword pair without rows; with the rule, `flow/check_floorplan.tcl` passes (run Q, placement).
+- The top's routed layout (run S) holds run O's partition, synthesized and placed before the changes of run T; the
+  partition's own layout of record is run T's, from the committed flow.
 
 ## RTL freeze
 
