@@ -204,8 +204,9 @@ handoff: $(TOP_DIR)/final.gds $(TOP_VIEWS)/usrx_top.lef
 # final layouts. Every step runs, and the target fails if any failed.
 SIGNOFF_OUT := $(BUILD)/signoff
 # At -j 14 the top's rule decks and router check ran a 47 GB machine out of
-# memory (run S); with two at a time the machine's used memory still
-# reached 46 GB, but nothing was stopped.
+# memory (run S). At -j 2 the whole run ended, but the kit's maximal deck,
+# run flat, was stopped by the kernel at 30 GB beside sign-off's own 15 GB
+# and another 5 GB session (run S): give the top's run the machine alone.
 TOP_SIGNOFF_JOBS ?= 2
 signoff: part-final part-final-views top-final handoff
 	status=0; \

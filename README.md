@@ -47,8 +47,8 @@ global-route parasitics.
 | Strip outline | 5:1 | 8,883.84 x 1,776.60 um (5.0005:1) from the floorplan stage | run O, `build/usrx_part/outline.rpt` |
 | Channels | 30.24 to 40 um | 30.24 to 30.86 um, measured on the final layouts | runs O and S, `tests/flat/layout.sh` |
 | Partition utilization | 52% at the floorplan | 51.62% at the floorplan; 60.86% on the final layout (cells over core less SRAMs, fillers out) | run O, `tests/flat/layout.sh` |
-| Scan shift, every chain | passes | partition passes on its final database (252 s, run O), top on its final database (427 s, run S) | `tests/scan/run.sh` |
-| No unknown control output after reset | passes | passes on both levels' final databases | runs O and S, `tests/xprop/run.sh` |
+| Scan shift, every chain | passes | partition passes on its final database (252 s, run O; 163 s, run T), top on its final database (427 s, run S) | `tests/scan/run.sh` |
+| No unknown control output after reset | passes | passes on both levels' final databases (partition: runs O and T) | runs O, S and T, `tests/xprop/run.sh` |
 | Flat timing, both modes, three corners | slack at least 0 | setup -4.783 ns (core_clk, slow), hold -0.839 ns (core_clk, slow) (open) | runs R and S, `tests/flat/timing.py` |
 | IR drop, DRC, LVS | specification's limits | partition: 0.098% static drop over ideal supplies, 101,563 rule-deck violations, 1,313 shorts (run T); top: 1,438 shorts and 55,740 wire faults at the macros' edges, 798,145 rule-deck violations with the maximal deck not ended for want of memory (open) | runs R and S |
 
