@@ -46,7 +46,7 @@ global-route parasitics.
 | core_clk and pclk insertion / skew | 5.1 ns / 0.8 ns across the hierarchy | 6.12 to 8.48 ns / 2.36 ns flat, slow corner (open); rx_clk 1.76 to 4.89 ns / 0.825 ns against 4.6 / 0.6 (open) | runs R and S, `tests/flat/timing.py` |
 | Strip outline | 5:1 | 8,883.84 x 1,776.60 um (5.0005:1) from the floorplan stage | run O, `build/usrx_part/outline.rpt` |
 | Channels | 30.24 to 40 um | 30.24 to 30.86 um, measured on the final layouts | runs O and S, `tests/flat/layout.sh` |
-| Partition utilization | 52% at the floorplan | 51.62% at the floorplan; 60.86% on the final layout (cells over core less SRAMs, fillers out) | run O, `tests/flat/layout.sh` |
+| Partition utilization | 52% at the floorplan | 51.62% at the floorplan; 60.86% on the final layout of run O and 59.99% on run T's (cells over core less SRAMs, fillers out) | runs O and T, `tests/flat/layout.sh` |
 | Scan shift, every chain | passes | partition passes on its final database (252 s, run O; 163 s, run T), top on its final database (427 s, run S) | `tests/scan/run.sh` |
 | No unknown control output after reset | passes | passes on both levels' final databases (partition: runs O and T) | runs O, S and T, `tests/xprop/run.sh` |
 | Flat timing, both modes, three corners | slack at least 0 | setup -4.783 ns (core_clk, slow), hold -0.839 ns (core_clk, slow) (open) | runs R and S, `tests/flat/timing.py` |
