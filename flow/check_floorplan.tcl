@@ -291,6 +291,8 @@ foreach {index clock} $scan_chains {
   set net [port_net scan_in\[$index\]]
   set length 0
   set previous ""
+  set hops 0.0
+  set last_location {}
   while {1} {
     lassign [chain_loads $net] pins outputs
     if {[llength $pins] > 1} {
@@ -314,8 +316,25 @@ foreach {index clock} $scan_chains {
       miss "chain $index leaves first stage $previous for [$next getName]"
     }
     set previous [$next getName]
+    set location [$next getLocation]
+    if {[llength $last_location]} {
+      set hops [expr {$hops + [microns [expr {abs([lindex $location 0] - [lindex $last_location 0])
+        + abs([lindex $location 1] - [lindex $last_location 1])}]]}]
+    }
+    set last_location $location
     set net [[$next findITerm Q] getNet]
     incr length
+  }
+
+  # Placement order keeps each hop inside one stripe, so the mean hop stays
+  # under the stripe height. A chain ordered across stripes runs the height
+  # of the block at every hop.
+  if {$length > 1} {
+    set mean_hop [expr {$hops / ($length - 1)}]
+    puts [format "chain %d: mean hop %.1f um" $index $mean_hop]
+    if {$mean_hop > $scan_stripe_height} {
+      miss [format "chain %d hops %.1f um on average, more than the %.1f um stripe" $index $mean_hop $scan_stripe_height]
+    }
   }
   if {"scan_out\[$index\]" ni $outputs} {
     miss "chain $index does not reach scan_out\[$index\]"

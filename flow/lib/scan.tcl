@@ -114,8 +114,10 @@ proc stitch_chains {chains stripe_height} {
       set along [expr {$stripe % 2 ? -$x : $x}]
       lappend keyed [list $stripe $along $inst $name]
     }
+    # Tcl's lsort is stable, so the stripe is sorted last to make it the
+    # primary key.
     set order {}
-    foreach entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
       lassign $entry stripe along inst name
       if {[dict exists $first_stages $name]} {
         lappend order [dict get $first_stages $name]
