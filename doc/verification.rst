@@ -113,7 +113,10 @@ codeword with the input saturated.
        each pair brings a codeword every 41.8 cycles, just faster than its
        decoder takes them, with no input loss. The run bounds each
        partition's period from timed reads of the CW_DECODED counters and
-       prints the mean to two decimals (limit 42)
+       prints the mean to two decimals (limit 42). Then, with the other
+       pairs powered down, port 0 alone at rx_clk 6.3 ns brings 65 bursts
+       of 128 codewords with eight byte errors each, and its
+       SYMBOLS_CORRECTED must read 66,560, past 16 bits
    * - reset_core
      - resets
      - ``rst_n`` alone in mid-traffic, and a grant and a register access in
@@ -126,7 +129,8 @@ codeword with the input saturated.
    * - reset_rx
      - resets
      - ``rx_rst_n`` alone in mid-burst with fragments held, then the pair's
-       later bursts
+       later bursts. At the end each pair, idle, gets an ``rx_rst_n``
+       pulse, which must leave FRAMES_ABORTED of both ports unchanged
    * - reset_reg
      - resets
      - ``reg_rst_n`` in each cycle of a register access, and an access in
@@ -142,14 +146,22 @@ codeword with the input saturated.
        restarted pair must serve every grant from 2 us after its restart
        request. The run ends with rx_clk0 stopped after each of twelve
        words around the end of a codeword, and BURST_PAIRED and
-       BURST_TRUNCATED of both ports must each grow by exactly twelve
+       BURST_TRUNCATED of both ports must each grow by exactly twelve.
+       Last, twice, a short ungranted burst on both ports of pair 0, then
+       rx_clk0 stopped, partition 0 soft reset, pclk0 stopped, and only
+       then ``rx_rst_n[0]`` pulsed and rx_clk0 restarted. The granted burst
+       2 us later must count one BURST_PAIRED and no BURST_NO_GRANT or
+       BURST_TRUNCATED
    * - stop_race
      - fragments
      - grants made in the bench (with no burst, so they go stale) at -4 to
        +15 cycles from the STOP_ENABLE write, and partition register reads
        0 to 11 reg_clk cycles after it, then the fragments case with
        STOP_ENABLE set for all partitions, so stops are requested while
-       fragments are held
+       fragments are held. Then 66 rounds in which every pclk is stopped
+       and every port gets an ungranted burst longer than its receive
+       FIFO, so FIFO_OVERFLOW and BURST_NO_GRANT of each port must grow by
+       66, past the six low bits
    * - errors
      - errors
      - uncorrectable codewords (one holding a frame end), burst and XGEM HEC
@@ -279,49 +291,90 @@ code coverage over all twelve runs together, with a bar of 90% of the RTL's
 lines and of its branches, and CI runs it at both levels. The first
 measurement passed at both levels with no exclusion (``signoff run --only
 coverage``): the partition's RTL reached 98.2% of its lines and 97.1% of its
-branches, and the top as a whole 98.3% and 96.9%. The arms that no run
-reaches are listed in the check's report.
-Among them are the test-mode reset bypass, the full receive FIFO, a missing
-close or message slot in the parser, the purge of a held fragment, and the
+branches, and the top as a whole 98.3% and 96.9%. With the scenarios added
+for the mutant survivors (below), the same check gives 98.4% and 97.3% for
+the partition and 98.4% and 97.0% for the top, the full receive FIFO now
+among the arms reached. The arms that no run reaches are listed in the
+check's report. Among them are the test-mode reset bypass, a missing close
+or message slot in the parser, the purge of a held fragment, and the
 default arm of a full case.
 
 On the first draw, the partition's bench caught 26 of 30 mutants over all
 modules but only 12 of 20 in control logic, against bars of 26 and 14. The
 errors and stop_restart runs then gained the scenarios described above, and
 the same draw gave 28 of 30 and 18 of 20 for the partition and 27 of 30 and
-18 of 20 for the top. These survivors remain, with what is known of them:
+18 of 20 for the top. The nine survivors of that draw were then worked
+through one by one, and the saturation, reset_rx, stop_restart and
+stop_race runs gained the scenarios for four of them. On the same draw,
+``signoff run signoff/usrx_part.toml --only bench,mutants`` then caught 28
+of 30 and 20 of 20 for the partition, and the same command on
+``signoff/usrx_top.toml`` caught 28 of 30 (one set aside by the command)
+and 19 of 20 for the top. All twelve runs still pass at both levels. The
+added scenarios raise the bench's simulation time from 8.4 s to 20.2 s at
+the partition level and from 13.0 s to 24.2 s at the top, of which the
+symbol count in the saturation run takes about 9 s. The partition's
+gate-level check (``--only gatesim``) passes with them, its saturation runs
+now taking 57 to 71 s each on the netlists instead of about 6 s. The top's
+gate-level check was not run again.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - Survivor
-     - Why no run catches it
+     - Outcome
    * - partition 2 (``f_trunc``)
-     - a truncated codeword already stops parsing at its first word, and no
-       truncated case tried left anything waiting on that codeword's status
+     - Stays. The parser drops a truncated codeword from its first word,
+       and the status of the codeword before it, which comes ahead of that
+       word, has already resolved every frame, held fragment and DBRu of the
+       port. Nothing waits on the status of a truncated codeword, so the
+       flag changes no output or counter. A temporary monitor on all twelve
+       runs saw 59 statuses of truncated codewords with nothing waiting on
+       any of them. From reading the RTL, not proved
    * - partition 18 (``kes_wr_req``)
-     - the extra context-memory writes land on a word nothing reads or just
-       before its real write; reading the RTL suggests that it changes no output (not proved)
+     - Stays. With the request stuck, the context memory is written in every
+       idle cycle at the solver's store address. Between stores that is
+       word 13 of the slot stored last, which nothing reads. Before the
+       first store after a reset it is word 8 of slot 0, which that slot's
+       own store overwrites before the Chien/Forney unit loads it, and
+       during a store it is the word being stored, ahead of its real write.
+       No output changes. From reading the RTL, not proved
    * - partition 92 (``read_wide``)
-     - needs a 32-bit counter past 65,535, about 344,000 cycles of traffic
+     - Caught by saturation (SYMBOLS_CORRECTED of port 0 reads 0x400
+       instead of 0x10400)
    * - partition 105 (``u_fifo1`` read pointer)
-     - differs only for a burst whose first word is written in the cycle a
-       pclk-side reset ends, which the specification leaves open
+     - Caught by stop_restart. After the soft reset with rx_clk0 stopped,
+       the read side keeps pointer 0 instead of the one it adopts, reads the
+       short burst's old words once the granted burst arrives, and port 1
+       counts a BURST_NO_GRANT and a BURST_TRUNCATED
    * - top 6 (``between``)
-     - not analysed yet
+     - Stays. The decoder raises its next-codeword hint when the Chien
+       search of the next codeword starts, one cycle before the last data
+       word of the codeword in progress leaves it, so no hint is pending in
+       a gap inside a codeword. The inverted flag then only moves the context
+       exchange from the first to the second of the idle cycles between
+       codewords, and the two parity words always leave at least two. A
+       temporary monitor on all twelve runs saw no cycle with a hint
+       pending inside a codeword. From reading the RTL, not proved
    * - top 21
-     - FIFO_OVERFLOW on port 7 past 64 counts needs about 10,000 cycles of
-       stop and restart
+     - Caught by stop_race (FIFO_OVERFLOW of port 7 reads 2 instead of
+       66)
    * - top 23 (``prefer_second``)
-     - changes only which of two colliding bank writes waits, an order the
-       specification leaves free
+     - Stays. With the preference stuck, the same partition of group 1 wins
+       every collision on bank 4, and the other one's write goes to the
+       side register or waits in its message queue. Only the order and
+       timing of bank writes and stream reads change, and the interface
+       specification declares the order of two writes to one bank free
+       (Where requests meet), since they address different pages
    * - top 102
-     - extra aborts after an rx reset with no frame in flight; a boundary
-       sweep on all four pairs checking FRAMES_ABORTED would catch it
+     - Caught by reset_rx (FRAMES_ABORTED of port 6 reads 1 after the
+       idle ``rx_rst_n`` pulse of pair 3)
    * - top 109 (``syndrome_ready``)
-     - the solver's reads have priority, so its syndromes always arrive in
-       time (from reading the RTL, not proved)
+     - Stays. The solver has priority on the context memory's read port,
+       so the four syndrome words of a codeword return on consecutive
+       cycles, each ahead of the iteration that first needs it, and the
+       wait never happens. A temporary monitor on all twelve runs saw
+       231,520 iterations and no wait. From reading the RTL, not proved
 
 
 Own scripts

@@ -18,9 +18,13 @@ module usrx_tb;
   localparam logic [7:0] PART_BURST_IDLE_TIMEOUT = 8'h02;
   localparam logic [7:0] PART_STATUS = 8'h03;
   localparam int EV_BURST_PAIRED = 0;
+  localparam int EV_BURST_NO_GRANT = 1;
   localparam int EV_GRANT_STALE = 2;
   localparam int EV_BURST_TRUNCATED = 4;
   localparam int EV_CW_DECODED = 5;
+  localparam int EV_SYMBOLS_CORRECTED = 8;
+  localparam int EV_FRAMES_ABORTED = 16;
+  localparam int EV_FIFO_OVERFLOW = 21;
 
   // minimum reset lengths
   localparam real RST_CORE_NS = 38.6;
@@ -202,6 +206,7 @@ module usrx_tb;
   int reports_skipped = 0;
   int register_checks = 0;
   bit judging = 1'b0;
+  real watchdog_ns = 400000.0;
 
   function automatic void fail(string what);
     errors++;
@@ -1327,6 +1332,46 @@ module usrx_tb;
     return 0;
   endfunction
 
+  // A short burst of the bench's own, with no grant, written behind the case's bursts of the port
+  localparam int OWN_BURST = LINE_MAX - 64;
+
+  task automatic own_burst(int port, int data_words);
+    int address;
+    address = port * LINE_MAX + OWN_BURST;
+    line_mem[address] = 32'd0;
+    line_mem[address + 1] = 32'(data_words + 5);
+    line_mem[address + 2] = 32'd0;
+    line_mem[address + 3] = 32'hAAAA_AAAA;
+    line_mem[address + 4] = 32'hAAAA_AAAA;
+    line_mem[address + 5] = DELIMITER;
+    for (int word = 0; word < data_words; word++)
+      line_mem[address + 6 + word] = $urandom();
+    line_mem[address + 6 + data_words] = 32'h0;
+    line_mem[address + 7 + data_words] = 32'h0;
+    lane_remain[port] = 0;
+    lane_next[port] = address;
+    lane_left[port] = 1;
+    lane_now[port] = 1'b1;
+  endtask
+
+  task automatic wait_lanes(logic [7:0] ports);
+    for (int port = 0; port < 8; port++)
+      if (ports[port])
+        wait (lane_left[port] == 0 && lane_remain[port] == 0);
+  endtask
+
+  // a case burst of port 0 short enough for a sweep
+  function automatic int short_burst();
+    int address;
+    address = 1;
+    for (int burst = 0; burst < int'(line_mem[0]); burst++) begin
+      if (int'(line_mem[address + 1]) > 2 * 62 + 8)
+        break;
+      address += int'(line_mem[address + 1]) + 3;
+    end
+    return address;
+  endfunction
+
   // Both ports of pair 0 carry the same burst under grants of three codewords. Whichever word the
   // clock stops after, the idle time-out must close each burst as truncated exactly once, also when
   // the last word through the FIFO ends a codeword. The grants do not match the burst's scrambler,
@@ -1337,12 +1382,7 @@ module usrx_tb;
     logic [31:0] paired [2];
     logic [31:0] truncated [2];
 
-    address = 1;
-    for (int burst = 0; burst < int'(line_mem[0]); burst++) begin
-      if (int'(line_mem[address + 1]) > 2 * 62 + 8)
-        break;
-      address += int'(line_mem[address + 1]) + 3;
-    end
+    address = short_burst();
     first = delimiter_word(address);
     event_mask = 0;
     reg_write(part_address(0, PART_BURST_IDLE_TIMEOUT), 32'd16);
@@ -1386,6 +1426,206 @@ module usrx_tb;
       reg_expect(counter_address(port, EV_BURST_TRUNCATED), 32'hFFFF_FFFF, truncated[port] + BOUNDARY_STEPS);
     end
     reg_write(part_address(0, PART_BURST_IDLE_TIMEOUT), 32'd64);
+  endtask
+
+  // Every burst that comes while its pclk is stopped fills the receive FIFO and counts one
+  // FIFO_OVERFLOW, and one BURST_NO_GRANT after the restart. Enough rounds carry the 16-bit counters
+  // past their six low bits.
+  localparam int OVERFLOW_ROUNDS = 66;
+
+  task automatic overflow_sweep();
+    logic [31:0] overflow [8];
+    logic [31:0] ungranted [8];
+    event_mask = 0;
+    for (int port = 0; port < 8; port++) begin
+      reg_read(counter_address(port, EV_FIFO_OVERFLOW), overflow[port]);
+      reg_read(counter_address(port, EV_BURST_NO_GRANT), ungranted[port]);
+    end
+
+    for (int round = 0; round < OVERFLOW_ROUNDS; round++) begin
+      stop_enable = 4'hF;
+      reg_write(REG_STOP_ENABLE, 32'h0);
+      wait_clocks(4'h0);
+      for (int port = 0; port < 8; port++)
+        own_burst(port, 24);
+      wait_lanes(8'hFF);
+      stop_enable = 4'h0;
+      reg_write(REG_STOP_ENABLE, 32'h0);
+    end
+    wait_clocks(4'hF);
+    wait_core(200);
+
+    for (int port = 0; port < 8; port++) begin
+      reg_expect(counter_address(port, EV_FIFO_OVERFLOW), 32'hFFFF_FFFF, (overflow[port] + OVERFLOW_ROUNDS) & 32'hFFFF);
+      reg_expect(counter_address(port, EV_BURST_NO_GRANT), 32'hFFFF_FFFF, (ungranted[port] + OVERFLOW_ROUNDS) & 32'hFFFF);
+    end
+  endtask
+
+  // Partition 0 is soft reset while rx_clk 0 is stopped, and its pclk is stopped before rx_rst_n 0
+  // falls, so that each side of the receive FIFOs sees the other's reset only through the pointer it
+  // adopts. A short ungranted burst beforehand leaves stale words in the FIFOs. The granted burst after
+  // the restart must pair, once, with nothing else counted.
+  task automatic stopped_reset_sweep();
+    int address;
+    int codewords;
+    address = short_burst();
+    codewords = int'(line_mem[address + 2][23:16]);
+    event_mask = 0;
+    send_mark();
+
+    for (int round = 0; round < 2; round++) begin
+      logic [31:0] data;
+      int count;
+      int due;
+      own_burst(0, 3 + round);
+      own_burst(1, 3 + round);
+      wait_lanes(8'h03);
+      wait_core(100);
+      @(negedge rx_clk[0]);
+      rx_running[0] = 1'b0;
+
+      soft_reset[0] = 1'b1;
+      reg_write(REG_SOFT_RESET, 32'h0);
+      wait_core(16);
+      soft_reset[0] = 1'b0;
+      reg_write(REG_SOFT_RESET, 32'h0);
+      count = 0;
+      do begin
+        reg_read(REG_CLOCK_STATUS, data);
+        count++;
+      end while (data[8] && count < 20);
+
+      stop_enable[0] = 1'b1;
+      reg_write(REG_STOP_ENABLE, 32'h0);
+      wait_clocks(4'b1110);
+      rx_rst_n[0] = 1'b0;
+      wait_core(20);
+      rx_running[0] = 1'b1;
+      wait_core(40);
+      @(negedge rx_clk[0]);
+      rx_rst_n[0] = 1'b1;
+
+      // grant 2 us after the restart request
+      wait_core(240);
+      due = cycle + 150;
+      direct_queue.push_back(race_grant(0, codewords));
+      direct_queue.push_back(race_grant(1, codewords));
+      while (cycle < due + 4)
+        @(negedge core_clk);
+      for (int port = 0; port < 2; port++) begin
+        lane_remain[port] = 0;
+        lane_next[port] = address;
+        lane_left[port] = 1;
+        lane_now[port] = 1'b1;
+      end
+      wait_lanes(8'h03);
+      wait_core(300);
+      stop_enable[0] = 1'b0;
+      reg_write(REG_STOP_ENABLE, 32'h0);
+
+      for (int port = 0; port < 2; port++) begin
+        reg_expect(counter_address(port, EV_BURST_PAIRED), 32'hFFFF_FFFF, 32'd1);
+        reg_expect(counter_address(port, EV_BURST_NO_GRANT), 32'hFFFF_FFFF, 32'd0);
+        reg_expect(counter_address(port, EV_BURST_TRUNCATED), 32'hFFFF_FFFF, 32'd0);
+      end
+    end
+  endtask
+
+  // An rx reset of an idle pair has no frame to abort.
+  task automatic idle_rx_reset_sweep();
+    for (int pair = 0; pair < 4; pair++) begin
+      logic [31:0] aborted [2];
+      for (int side = 0; side < 2; side++)
+        reg_read(counter_address(2 * pair + side, EV_FRAMES_ABORTED), aborted[side]);
+      pulse_rst_rx(pair);
+      wait_core(40);
+      for (int side = 0; side < 2; side++)
+        reg_expect(counter_address(2 * pair + side, EV_FRAMES_ABORTED), 32'hFFFF_FFFF, aborted[side]);
+    end
+    reg_expect(REG_FREE_PAGES, 32'h007F_007F, FREE_PAGES_IDLE);
+  endtask
+
+  // Upstream scrambler, x^58 + x^39 + 1, for the bench's own bursts
+  task automatic scramble(inout logic [57:0] state, output logic [31:0] key);
+    for (int bit_index = 31; bit_index >= 0; bit_index--) begin
+      key[bit_index] = state[57];
+      state = {state[56:0], state[57] ^ state[38]};
+    end
+  endtask
+
+  // One port's SYMBOLS_CORRECTED is carried past 16 bits by bursts of all-zero codewords with eight
+  // byte errors each. The grants name another ONU, so the parser drops the bursts after decoding.
+  // The lane runs at twice the line rate with its neighbour idle, which the decoder still keeps up with.
+  localparam int SYMBOL_BURSTS = 65;
+  localparam int SYMBOL_CODEWORDS = 128;
+  localparam int SYMBOL_BUFFER = LINE_MAX + 16384;
+  localparam real SYMBOL_RX_PERIOD = 6.3;
+
+  task automatic symbol_count_run();
+    real saved_period;
+    event_mask = 0;
+    watchdog_ns += 4.0e6;
+    saved_period = rx_period[0];
+    rx_period[0] = SYMBOL_RX_PERIOD;
+    reg_write(counter_address(0, EV_SYMBOLS_CORRECTED), 32'h0);
+
+    // the other pairs powered down and their partitions stopped, to keep the run short
+    for (int pair = 1; pair < 4; pair++) begin
+      rx_rst_n[pair] = 1'b0;
+      rx_running[pair] = 1'b0;
+    end
+    stop_enable = 4'b1110;
+    reg_write(REG_STOP_ENABLE, 32'h0);
+    wait_clocks(4'b0001);
+    send_mark();
+
+    for (int burst = 0; burst < SYMBOL_BURSTS; burst++) begin
+      logic [63:0] grant;
+      logic [57:0] state;
+      int address;
+      int due;
+      due = cycle + 150;
+      grant = race_grant(0, SYMBOL_CODEWORDS);
+      state = {grant[21:12], grant[44:31], grant[58:45], 8'h5A, grant[11:0]};
+      address = SYMBOL_BUFFER;
+      line_mem[address] = 32'd0;
+      line_mem[address + 1] = 32'(SYMBOL_CODEWORDS * 62 + 5);
+      line_mem[address + 2] = 32'(SYMBOL_CODEWORDS) << 16;
+      line_mem[address + 3] = 32'hAAAA_AAAA;
+      line_mem[address + 4] = 32'hAAAA_AAAA;
+      line_mem[address + 5] = DELIMITER;
+      address += 6;
+      for (int codeword = 0; codeword < SYMBOL_CODEWORDS; codeword++)
+        for (int word = 0; word < 62; word++) begin
+          logic [31:0] key;
+          logic [31:0] error;
+          scramble(state, key);
+          error = (word % 8 == 3) ? 32'h0000_5A00 : 32'h0;
+          line_mem[address] = key ^ error;
+          address++;
+        end
+      line_mem[address] = 32'h0;
+      line_mem[address + 1] = 32'h0;
+
+      direct_queue.push_back(grant);
+      while (cycle < due + 4)
+        @(negedge core_clk);
+      lane_remain[0] = 0;
+      lane_next[0] = SYMBOL_BUFFER;
+      lane_left[0] = 1;
+      lane_now[0] = 1'b1;
+      wait_lanes(8'h01);
+    end
+    wait_core(400);
+    rx_period[0] = saved_period;
+    reg_expect(counter_address(0, EV_SYMBOLS_CORRECTED), 32'hFFFF_FFFF, 32'(8 * SYMBOL_BURSTS * SYMBOL_CODEWORDS));
+
+    for (int pair = 1; pair < 4; pair++)
+      rx_running[pair] = 1'b1;
+    wait_core(20);
+    rx_rst_n[3:1] = 3'b111;
+    stop_enable = 4'h0;
+    reg_write(REG_STOP_ENABLE, 32'h0);
   endtask
 
   // decode throughput with the input saturated
@@ -1562,11 +1802,10 @@ module usrx_tb;
   endtask
 
   // watchdog
-  real watchdog_ns = 400000.0;
-
   initial begin
     wait (clocks_on);
-    #(watchdog_ns);
+    while ($realtime < watchdog_ns)
+      #(watchdog_ns - $realtime);
     fail("watchdog expired");
     finish_run();
   end
@@ -1610,6 +1849,7 @@ module usrx_tb;
           measure_codeword_cycles();
         join
         finish_case();
+        symbol_count_run();
       end
       "reset_core": begin
         prepare("resets");
@@ -1628,6 +1868,7 @@ module usrx_tb;
         frame_ready_percent = 90;
         run_case("resets", 1 << RX_RST, cut_after(1 << RX_RST, 1500));
         check_free_pages();
+        idle_rx_reset_sweep();
       end
       "reset_reg": begin
         prepare("resets");
@@ -1654,6 +1895,7 @@ module usrx_tb;
         run_case("stop_restart", (1 << RX_STOP) | (1 << PCLK_STOP), 32'h7FFF_FFFF);
         finish_case();
         boundary_stop_sweep();
+        stopped_reset_sweep();
       end
       "stop_race": begin
         prepare("fragments");
@@ -1662,6 +1904,7 @@ module usrx_tb;
         reg_write(REG_STOP_ENABLE, 32'h0);
         run_case("fragments", 8'hFE, 32'h7FFF_FFFF);
         finish_case();
+        overflow_sweep();
       end
       "errors": begin
         prepare("errors");
