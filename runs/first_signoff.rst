@@ -215,3 +215,38 @@ The pclk trees of the four copies start 0.57 to 0.71 ns apart at the slow
 corner (mean 6.440 ns in u_part0 against 7.013 to 7.151 in the others),
 and the top's own registers spread over 2.02 ns. The shift mode's hold
 figures equal func's.
+
+Partition on run U's layout
+---------------------------
+
+``signoff run signoff/usrx_part.toml -j 4 --record`` on run U's final
+database and GDS (runs/scan_order.rst), configuration of commit 1e8d2af,
+4,291 s:
+
+.. code-block:: text
+
+   SIGNOFF FAIL usrx_part (not signed off): 22 passed; failed: routing,
+   antenna, drc, lvs, clocks; open: slack, electrical; not applicable:
+   frozen, rebuilt, levels, faults, record
+
+The five failures are each of the form "nothing fails under the pending
+row usrx_part:CHECK: remove the row": routing, antennas, the rule decks,
+LVS and the clock checks all pass on this layout, and their rows are gone
+from ``signoff/pending``. The drc check notes that density was not checked.
+What stays open:
+
+.. code-block:: text
+
+   output_setup/func/slow_1p08V_125C: -0.72235 ns, fti_reg_wdata[26] to
+     fto_reg_wdata[26]; 266 of 462 endpoints miss
+   hold/func/fast_1p32V_m40C: -0.022118 ns, reg_wdata[2] to
+     u_if.reg_wdata_reg[2]; 56 of 22366 endpoints miss
+   capacitance/func/slow_1p08V_125C: 10 pins over; worst
+     u_dec.u_cwbuf_lo.u_sram/B_DOUT[4] 79.43 fF (at most 64)
+   fanout/func/slow_1p08V_125C: 13 pins over; worst clkbuf_0__085347_/X 32
+   port_buffers: 63 ports meet logic with no buffer or pad between
+
+Register-to-register setup and hold pass at every corner in both modes.
+Power is 43.5 mW (49.2 mW on run T's layout) and the wirelength that
+sign-off reads 4.01 m. The scan shift simulation (219 s) and the
+four-state reset simulation (18 s) pass on this database.

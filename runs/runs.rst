@@ -49,6 +49,13 @@ T    2026-12-25  cb5f82c + edits      top place  +0.193    0         -0.690     
 T    2026-12-25  62ffbe8              grt        -1.645    -309.7    \-         5,961     \-         \-
 T    2026-12-25  62ffbe8              final      -2.761    -2539.6   -0.020     \-        314,825    \-
 T    2026-12-25  01066d4              sign-off   -3.641    -4599     -0.179     \-        101,563    \-
+U    2026-12-25  17d4273              place      +0.502    0         -0.653     0         \-         1.119
+U    2026-12-25  17d4273              cts        +0.261    0         +0.050     \-        \-         \-
+U    2026-12-25  17d4273              grt        -0.327    -33.6     -0.017     0         \-         \-
+U    2026-12-25  17d4273              final      -0.572    -84.7     +0.100     \-        0          \-
+U    2026-12-25  1e8d2af              sign-off   -0.722    -116.9    -0.022     \-        0          \-
+V    2026-12-25  17d4273 + edits      top place  -7.722    -919.2    -0.680     \-        \-         1.467
+V    2026-12-25  17d4273 + edits      top place  -2.016    -45.1     -0.684     195,766   \-         1.467
 ===  ==========  ===================  =========  ========  ========  =========  ========  =========  ==========
 
 Run R is sign-off's own judgement of run O's layout: setup and TNS at the
@@ -58,7 +65,10 @@ database after one detailed-route pass, with extracted parasitics at the
 slow corner (runs/first_signoff.rst). The second run S row is sign-off's whole run of
 the top on that layout at ``-j 2``, with its rule deck counts (the maximal
 deck did not end). The last run T row is sign-off's whole run of
-the partition on run T's layout, with its rule deck count.
+the partition on run T's layout, with its rule deck count. The run U sign-off row is the
+same for run U's layout, where the worst setup is an output (register-to-register
+setup passes) and the rule decks find nothing. The V rows are the top placed on
+run U's partition views with two fixes for its fenced cells, neither kept.
 
 From run M on, the cts rows have propagated clocks with the slow and fast
 corners loaded, after setup and hold repair, and the grt rows are global
@@ -93,6 +103,9 @@ Records
   first whole sign-off run of each level.
 - ``register_names.rst``: run T, arrays mapped to registers ahead of
   memory inference, so that the netlist keeps the RTL's register names.
+- ``scan_order.rst``: runs U and V, scan chains stitched stripe by stripe,
+  the partition routed clean with the route stage's shared settings, and
+  two attempts to keep the top's fenced cells in their region.
 
 Own checks seen to fail
 -----------------------

@@ -1,0 +1,133 @@
+Scan order and a partition that routes (runs U and V)
+======================================================
+
+Every run up to T left the partition with a global-route overflow in a band
+across its middle and a detailed route that never came near convergence,
+with the vertical layers carrying about 1.8 times the horizontal ones. Run
+U finds the cause in the scan chains and routes the partition clean.
+
+Cause
+-----
+
+The half-perimeter wirelength of run T's placed partition, split by net,
+showed 6.05 m in y against 1.67 m in x. Flip-flop outputs alone held 4.84 m
+in y and 0.31 m in x, and the longest of them were three-pin nets such as
+``u_parser.u_msgq.storage[1346]`` at 19 um wide and 1,532 um tall: the
+flip-flop's own load and the next flip-flop of its scan chain at the other
+end of the partition.
+
+``stitch_chains`` orders flip-flops by stripe and then by their position
+along it, with two nested ``lsort`` calls. Tcl's ``lsort`` is stable, so
+the outer call sets the primary key, and the code sorted by stripe inside
+and by position outside. The chains ran in x order across every stripe,
+and each hop crossed the partition's height. The stripe is now sorted last.
+``flow/check_floorplan.tcl`` measures the mean hop of every chain and fails
+one above the stripe height (40 um). On run T's placement it fails all four
+chains:
+
+.. code-block:: text
+
+   chain 0: mean hop 488.6 um
+   MISS chain 0 hops 488.6 um on average, more than the 40.0 um stripe
+   chain 3: mean hop 271.2 um
+   check_floorplan: 4 misses
+
+and on run U's placement it passes with 17.5 to 20.3 um.
+
+Partition (run U)
+-----------------
+
+Run U is the committed flow at the scan fix, on run T's netlist. With the
+congestion gone, the partition's route hook, which had lowered the layer
+adjustments, put Metal4 on its own pitch, left out hold and antenna repair
+on the global routes and stopped the router after one repair round, was
+removed, so the partition routes with the route stage's shared settings
+(adjustments 0.65, 0.5, 0.15 and 0.15, repair on the global routes, antenna
+repair, up to 24 router iterations). Eight threads.
+
+============================================  =================  =================
+Partition                                     run T              run U
+============================================  =================  =================
+Mean scan hop (um)                            271 to 497         17.5 to 20.3
+Legalized HPWL (m)                            7.72               3.18
+Placement, pclk setup (ns)                    +0.490             +0.502
+Global route of placement at 0.65/0.5/0.15    242,437 (run O)    0, in 17 s
+Tree stage, pclk setup / hold (ns)            -0.188 / +0.050    +0.261 / +0.050
+Route stage global route overflow             5,961              0
+Detailed router violations                    314,825            0
+Routed wirelength (m) / vias                  10.31 / 730,901    4.01 / 489,654
+Detailed route time                           2 h 28 min         45 min
+Final stage, pclk setup / hold, slow (ns)     -2.761 / -0.020    -0.572 / +0.100
+Nets over the antenna ratio (final stage)     2,184              0
+============================================  =================  =================
+
+The router's counts, from ``build/usrx_part/route.log``:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 55454.
+   [INFO DRT-0199]   Number of violations = 18981.
+   [INFO DRT-0199]   Number of violations = 18214.
+   [INFO DRT-0199]   Number of violations = 896.
+   [INFO DRT-0199]   Number of violations = 19.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The first route took 40 minutes. ``check_antennas`` then found 20 nets, and
+one antenna round (repair and a new detailed route, 4 min 42 s) left none.
+On the global routes, antenna repair took the count from 348 to 0, and hold
+repair inserted 304 buffers. Neither stalled, as they had among congested
+nets.
+
+The worst paths of the final stage are the feedthroughs. A feedthrough's
+budget is 8.695 ns less 4.634 ns at ``fti_*``, 2.4 ns at ``fto_*`` and the
+uncertainty, about 1.4 ns for 1.4 mm of wire, and the hold repair of the
+tree and route stages put a ``sg13g2_dlygate4sd3_1`` on some of them, which
+takes 1.6 ns driving that wire:
+
+.. code-block:: text
+
+     4.634    6.708 ^ input external delay
+     0.259    6.967 ^ fti_reg_wdata[26] (in)
+     1.619    8.586 ^ hold26802/X (sg13g2_dlygate4sd3_1)
+     0.094    8.681 ^ fto_reg_wdata[26] (out)
+    -0.572   slack (VIOLATED)
+
+Removing ``-allow_setup_violations`` from the route stage's hold repair
+changed nothing (run W, stopped after its global route: the same 304 hold
+buffers and the same slack), since on the global routes those paths still
+met setup. The delay cells on the feedthroughs are left for a scripted ECO
+on the routed database.
+
+Sign-off of run U's layout is recorded in ``runs/first_signoff.rst``.
+
+Top (runs U and V)
+------------------
+
+The top uses the same stitching. Placed on run U's partition views, its
+legalized HPWL fell from 16.8 m (run T) to about 10 m, and global routing
+at 0.65, 0.5 and 0.15 from 495,396 overflow (run P) to 75,810. That overflow
+no longer lies in the top region's middle but over the partitions, on
+gcells of no capacity: about a thousand of the top's fenced cells (input
+registers such as ``in_buf_data[13]``, bank port and stream registers) were
+placed over the partitions and legalized into the north and south edge
+gaps, up to 1.7 mm from their logic, since the global placer does not read
+a region that only lists instances.
+
+Two fixes were tried at placement, and neither is kept:
+
+- A group on the region, which the global placer does follow. The
+  legalizer then spent over 30 minutes in its group search at the top's
+  1 mm displacement limit, and stopped at once (DPL-0017) at 240 um. With
+  the group removed after global placement, legalization was quick, but
+  the placement met core_clk by -7.722 ns, with 2,206 failing endpoints on
+  paths of twenty cells spread across the region (run V).
+- Moving every fenced cell that global placement left outside the region
+  to the region's nearest edge, before repair. Legalization then moved
+  them far enough to lose 1.9 ns (core_clk -2.016 ns), and global routing
+  overflowed by 195,766, now mostly horizontal at the region's edges, where
+  the partitions' interface pins enter (run V).
+
+The committed top flow is therefore run U's. Its route stage still carries
+the settings that answered run P's congestion.
