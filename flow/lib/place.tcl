@@ -19,6 +19,36 @@ unset_case_analysis [get_ports scan_en]
 
 # port buffers, then global placement
 buffer_ports
+
+# Synthesis removes the feedthroughs' buffers, which leaves each a bare net
+# from port to port that buffer_ports does not touch. Each gets a buffer
+# again, so that no port meets another without one.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set feedthroughs 0
+foreach net [[ord::get_db_block] getNets] {
+  set bterms [$net getBTerms]
+  if {[llength [$net getITerms]] || [llength $bterms] < 2} continue
+  set inputs {}
+  foreach bterm $bterms {
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend inputs $bterm
+    }
+  }
+  if {[llength $inputs] != 1} continue
+  set buffer [odb::dbInst_create [ord::get_db_block] $buffer_master feedthrough_buffer_$feedthroughs]
+  set output_net [odb::dbNet_create [ord::get_db_block] feedthrough_net_$feedthroughs]
+  foreach bterm $bterms {
+    if {$bterm ne [lindex $inputs 0]} {
+      $bterm disconnect
+      $bterm connect $output_net
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output_net
+  incr feedthroughs
+}
+puts "place: $feedthroughs feedthrough buffers"
+
 global_placement -timing_driven -density $placement_density -pad_left 1 -pad_right 1
 
 # chains follow the placement

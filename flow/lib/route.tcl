@@ -43,7 +43,9 @@ report_clock_slack $out/grt_slack_unrepaired.txt
 
 # repair on global routes
 if {$repair_global_routes} {
-  repair_design
+  # Extraction read up to 24% more load on SRAM outputs than the global
+  # routes had shown (run U).
+  repair_design -cap_margin 30
   repair_timing -setup -setup_margin $route_setup_margin
   if {$repair_hold_on_global_routes} {
     repair_timing -hold -hold_margin $hold_margin -allow_setup_violations

@@ -45,9 +45,13 @@ foreach corner $corners {
   }
 }
 
-# cells that repair never adds: clock gates, the bus holder and the
-# platform's barred flip-flop
-set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+# cells that repair never adds: clock gates, the bus holder, the
+# platform's barred flip-flop and the two slower delay cells
+# Hold repair takes the slowest delay cell it may. Its 1.6 ns on a
+# partition's feedthrough wire broke that path's setup budget (run U), and
+# the hold misses here are a few tenths at most.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+  sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 proc make_block_tracks {} {
   # The platform's tracks miss the cells' grid, so every routing layer gets

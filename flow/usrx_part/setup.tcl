@@ -43,7 +43,8 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 200
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_16
-set hold_margin 0.05
+# 0.05 ns left 56 inputs 22 ps short of hold at sign-off's fast corner
+set hold_margin 0.1
 
 # routing
 set min_routing_layer Metal2
