@@ -250,3 +250,35 @@ Register-to-register setup and hold pass at every corner in both modes.
 Power is 43.5 mW (49.2 mW on run T's layout) and the wirelength that
 sign-off reads 4.01 m. The scan shift simulation (219 s) and the
 four-state reset simulation (18 s) pass on this database.
+
+Partition on run X's layout
+---------------------------
+
+``signoff run signoff/usrx_part.toml -j 8 --record`` on run X's final
+database and GDS (runs/scan_order.rst), configuration of commit dfc0b2a,
+2,369 s:
+
+.. code-block:: text
+
+   SIGNOFF OPEN usrx_part (not signed off): 27 passed; open: slack,
+   electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup passes at every corner in both modes (worst +0.272 ns at the slow
+corner, to a clock gate; outputs +0.334 ns), and so do recovery and
+removal. What stays open:
+
+.. code-block:: text
+
+   hold/func/fast_1p32V_m40C: -0.006815 ns, u_dec.u_syn.in_data[37] to
+     u_dec.u_cwbuf_hi.u_sram/A_DIN[5]; 1 of 22366 endpoints miss
+   capacitance/func/slow_1p08V_125C: 6 pins over; worst
+     u_dec.u_cwbuf_hi.u_sram/B_DOUT[11] 91.79 fF (at most 64)
+   fanout/func/slow_1p08V_125C: 13 pins over; worst clkbuf_0__085347_/X 32
+   port_buffers: 4 ports meet logic with no buffer or pad between:
+     scan_in[3], scan_out[0], scan_out[1], scan_out[2]
+
+Power is 43.4 mW, static drop 0.080% (0.96 mV), clock skew as sign-off
+reads it 0.532 ns and port skew 0.216 ns. Routing, antennas, both rule
+decks (density not checked), LVS, clocks, crossings, equivalence, rtl,
+gatesim and mutants pass. The scan shift simulation (185 s) and the
+four-state reset simulation (16 s) pass on this database.

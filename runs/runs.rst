@@ -56,6 +56,11 @@ U    2026-12-25  17d4273              final      -0.572    -84.7     +0.100     
 U    2026-12-25  1e8d2af              sign-off   -0.722    -116.9    -0.022     \-        0          \-
 V    2026-12-25  17d4273 + edits      top place  -7.722    -919.2    -0.680     \-        \-         1.467
 V    2026-12-25  17d4273 + edits      top place  -2.016    -45.1     -0.684     195,766   \-         1.467
+X    2026-12-25  dfc0b2a              place      +0.476    0         -0.655     \-        \-         1.119
+X    2026-12-25  dfc0b2a              cts        +0.031    0         +0.098     \-        \-         \-
+X    2026-12-25  dfc0b2a              grt        -0.616    -197.0    -0.022     0         \-         \-
+X    2026-12-25  dfc0b2a              final      +0.407    0         +0.134     \-        0          \-
+X    2026-12-25  dfc0b2a              sign-off   +0.272    0         -0.007     \-        0          \-
 ===  ==========  ===================  =========  ========  ========  =========  ========  =========  ==========
 
 Run R is sign-off's own judgement of run O's layout: setup and TNS at the
@@ -69,6 +74,8 @@ the partition on run T's layout, with its rule deck count. The run U sign-off ro
 same for run U's layout, where the worst setup is an output (register-to-register
 setup passes) and the rule decks find nothing. The V rows are the top placed on
 run U's partition views with two fixes for its fenced cells, neither kept.
+Run X is the partition with buffered feedthroughs and the faster hold cell,
+from its floorplan; its sign-off row is the first with every setup check met.
 
 From run M on, the cts rows have propagated clocks with the slow and fast
 corners loaded, after setup and hold repair, and the grt rows are global

@@ -1,5 +1,5 @@
-Scan order and a partition that routes (runs U and V)
-======================================================
+Scan order and a partition that routes (runs U to X)
+=====================================================
 
 Every run up to T left the partition with a global-route overflow in a band
 across its middle and a detailed route that never came near convergence,
@@ -97,8 +97,43 @@ takes 1.6 ns driving that wire:
 Removing ``-allow_setup_violations`` from the route stage's hold repair
 changed nothing (run W, stopped after its global route: the same 304 hold
 buffers and the same slack), since on the global routes those paths still
-met setup. The delay cells on the feedthroughs are left for a scripted ECO
-on the routed database.
+met setup. The delay cells on the feedthroughs are taken out in run X.
+
+Feedthroughs and hold cells (run X)
+-----------------------------------
+
+Run U's sign-off (``runs/first_signoff.rst``) confirmed the feedthroughs as
+the only setup misses, 266 of 462 outputs, and found three more kinds of
+miss: 56 register-port inputs 22 ps short of hold at the fast corner, ten
+SRAM outputs over their 64 fF limit (79.4 fF, which the global routes had
+read below it), and 63 feedthrough ports with no buffer. Every
+feedthrough of the partition was a bare net from port to port at
+placement, since synthesis removes the RTL's buffers, and the hold repair
+of the tree and route stages took ``sg13g2_dlygate4sd3_1`` for every one of
+its 925 cells. Run X changes four things and runs the partition again
+from its floorplan, at eight threads:
+
+- the place stage puts a ``sg13g2_buf_4`` on each port-to-port net (295);
+- the two slower delay cells are barred from repair, so hold repair takes
+  ``sg13g2_dlygate4sd1_1`` (1,967 of them, 1,585 from the tree stage);
+- the partition's hold margin goes from 0.05 to 0.1 ns;
+- repair on the global routes keeps a capacitance margin of 30%.
+
+=============================================  =================  =================
+Partition                                      run U              run X
+=============================================  =================  =================
+Tree stage, pclk setup / hold (ns)             +0.261 / +0.050    +0.031 / +0.098
+Global routes after repair, setup / hold (ns)  -0.175 / +0.025    -0.338 / +0.048
+Detailed router violations, final              0                  0
+Route stage time                               53 min             52 min
+Final stage, pclk setup / hold, slow (ns)      -0.572 / +0.100    +0.407 / +0.134
+Worst path at the final stage                  fti to fto         fto to fti
+Nets over the antenna ratio                    0                  0
+=============================================  =================  =================
+
+The worst path of run X's final stage is a feedthrough at +0.407 ns, with
+its buffer in place of the delay cell. Run X's sign-off is recorded in
+``runs/first_signoff.rst``.
 
 Sign-off of run U's layout is recorded in ``runs/first_signoff.rst``.
 
@@ -130,4 +165,19 @@ Two fixes were tried at placement, and neither is kept:
   the partitions' interface pins enter (run V).
 
 The committed top flow is therefore run U's. Its route stage still carries
-the settings that answered run P's congestion.
+the settings that answered run P's congestion. Built through the tree on
+run U's placement, the top met core_clk by -0.478 ns and pclk0 to pclk3 by
+-2.6 to -4.1 ns (about 115 endpoints each, as in run P), and its route
+stage's global route, at that stage's adjustments of 0.2, 0.15, 0 and 0.05,
+overflowed by 127,125 against 251,330 in run P:
+
+.. code-block:: text
+
+   Metal2         1059635        536780           50.66%             1 /  9 / 46002
+   Metal3         1319531        821704           62.27%             9 /  2 / 64596
+   Metal4         1567232        180007           11.49%             1 / 12 / 8564
+   Metal5         1520409        369148           24.28%             7 /  1 / 7963
+
+The detailed route was not started on it. The top needs its fenced cells
+kept in the region without losing placement quality, and room at the
+region's edges for the partitions' interface pins, before it is routed.

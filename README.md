@@ -12,8 +12,10 @@ streamer, grant distribution, the register port and clock and reset control.
 The picture is the top after placement in run P, its own cells fenced into the top region, drawn by
 `make top-picture` (flow/lib/picture.tcl).
 
-The design is **not signed off**. The partition's whole sign-off run ends SIGNOFF OPEN (run T: 22 checks pass, seven
-open) and the top's SIGNOFF FAIL (run S), and neither level routes clean. See "Status" below and `signoff/pending`.
+The design is **not signed off**. The partition routes clean and its whole sign-off run ends SIGNOFF OPEN (run X: 27
+checks pass; one hold endpoint 7 ps short, SRAM output load, 13 over-full clock buffers and four unbuffered scan
+ports open). The top's last whole run ends SIGNOFF FAIL (run S), and the top is not yet routed on the new partition.
+See "Status" below and `signoff/pending`.
 
 ## Targets and results
 
@@ -24,22 +26,23 @@ global-route parasitics.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Decode throughput, input saturated | at most 42 cycles a codeword | 42.00 (CHIEN_WIDTH 6) | bench `saturation`, commit f1df752 |
-| Bench | every run passes | 12 of 12 at both levels | `signoff run --only bench,mutants`, commit f1df752 |
-| Mutants caught (all / control) | 26 of 30, 14 of 20 | partition 28/30, 18/20; top 27/30, 18/20 | same runs |
-| Coverage, lines / branches | 90% / 90% | partition 98.2% / 97.1%; top 98.3% / 96.9% | `signoff run --only coverage`, commit 50c1537 |
-| Partition cells | 34,000 planned x 1.5 | 47,216 logic cells, buffers and ties aside (met) | sign-off, run T |
+| Bench | every run passes | 12 of 12 at both levels | `signoff run --only bench,mutants`, commit 1e8d2af; sign-off, run X |
+| Mutants caught (all / control) | 26 of 30, 14 of 20 | partition 28/30, 20/20; top 28/30, 19/20 | same runs |
+| Coverage, lines / branches | 90% / 90% | partition 98.4% / 97.3%; top 98.4% / 97.0% | `signoff run --only coverage`, commit 1e8d2af |
+| Partition cells | 34,000 planned x 1.5 | 47,216 logic cells, buffers and ties aside (met) | sign-off, run X |
 | Top cells | 20,000 planned x 1.5 | 67,997, buffers and ties aside (missed) | sign-off, run S |
-| Partition setup, pclk (8.695 ns) | slack at least 0 | +0.463 ns after the tree; -0.945 ns on the global routes after their repair (open) | run O |
-| Partition hold | slack at least 0 | +0.050 ns after the tree (both corners loaded) | run O |
+| Partition setup, pclk (8.695 ns) | slack at least 0 | +0.031 ns after the tree; -0.338 ns on the global routes after their repair | run X |
+| Partition hold | slack at least 0 | +0.098 ns after the tree (both corners loaded) | run X |
 | Top setup, core_clk (8.695 ns) | slack at least 0 | +0.283 ns after the tree; -1.745 ns on the global routes, unrepaired (open) | run P |
 | Top setup, pclk0-3 | slack at least 0 | -2.57 to -4.11 ns after the tree's hold repair (open) | run P |
-| Partition global-route overflow | none | 5,961 after ten rounds (open) | run T |
-| Partition detailed route | no violation | 314,825 after the first pass and one repair round; GDS streamed (open) | run T |
-| Partition setup / hold, extracted, slow corner | slack at least 0 | -2.761 ns (3,118 endpoints) / -0.020 ns (open) | run T, final stage |
-| Partition setup / hold, sign-off, all corners | slack at least 0 | setup -3.641 ns (3,787 endpoints, slow); hold -0.179 ns (264 endpoints, fast) (open) | sign-off, run T |
-| Partition DRC / LVS | clean | 101,563 rule-deck violations; 1,313 shorts (open) | sign-off, run T |
-| Partition power / static drop | | 49.2 mW; 0.098% over ideal supplies at its TopMetal1 pins | sign-off, run T |
-| Partition antennas | none | 2,184 nets over the ratio (open) | sign-off, run T |
+| Partition global-route overflow | none | 0 (met) | runs U and X |
+| Partition detailed route | no violation | 0 after eight iterations, route stage 52 min at 8 threads (met) | run X |
+| Partition setup / hold, extracted, slow corner | slack at least 0 | +0.407 ns / +0.134 ns (met) | run X, final stage |
+| Partition setup / hold, sign-off, all corners | slack at least 0 | setup +0.272 ns (slow, met); hold -0.007 ns at one endpoint, an SRAM input at the fast corner (open) | sign-off, run X |
+| Partition slew / capacitance / fanout | Liberty limits | slew met; 6 SRAM outputs up to 91.8 fF against 64; 13 clock buffers at a fanout of 32 against 8 (open) | sign-off, run X |
+| Partition DRC / LVS | clean | clean, both rule decks (density not checked) and LVS (met) | sign-off, run X |
+| Partition power / static drop | | 43.4 mW; 0.080% over ideal supplies at its TopMetal1 pins | sign-off, run X |
+| Partition antennas | none | none (met) | sign-off, run X |
 | Top global-route overflow | none | 251,330, in a band across the middle bank rows (open) | run P |
 | Top detailed route | no violation | 1,619,408 after the first pass, the only one (open) | run S |
 | Top setup / hold, sign-off, all corners | slack at least 0 | setup -4.783 ns (7,967 endpoints, slow); hold -0.839 ns (320 endpoints, slow), -0.661 ns (1,016, fast); recovery -1.508 ns (open) | sign-off, run S (whole run, `-j 2`) |
@@ -47,10 +50,10 @@ global-route parasitics.
 | Strip outline | 5:1 | 8,883.84 x 1,776.60 um (5.0005:1) from the floorplan stage | run O, `build/usrx_part/outline.rpt` |
 | Channels | 30.24 to 40 um | 30.24 to 30.86 um, measured on the final layouts | runs O and S, `tests/flat/layout.sh` |
 | Partition utilization | 52% at the floorplan | 51.62% at the floorplan; 60.86% on the final layout of run O and 59.99% on run T's (cells over core less SRAMs, fillers out) | runs O and T, `tests/flat/layout.sh` |
-| Scan shift, every chain | passes | partition passes on its final database (252 s, run O; 163 s, run T), top on its final database (427 s, run S) | `tests/scan/run.sh` |
-| No unknown control output after reset | passes | passes on both levels' final databases (partition: runs O and T) | runs O, S and T, `tests/xprop/run.sh` |
+| Scan shift, every chain | passes | partition passes on its final database (185 s, run X), top on its final database (427 s, run S) | `tests/scan/run.sh` |
+| No unknown control output after reset | passes | passes on both levels' final databases (partition: run X) | runs S and X, `tests/xprop/run.sh` |
 | Flat timing, both modes, three corners | slack at least 0 | setup -4.783 ns (core_clk, slow), hold -0.839 ns (core_clk, slow) (open) | runs R and S, `tests/flat/timing.py` |
-| IR drop, DRC, LVS | specification's limits | partition: 0.098% static drop over ideal supplies, 101,563 rule-deck violations, 1,313 shorts (run T); top: 1,438 shorts and 55,740 wire faults at the macros' edges, 798,145 rule-deck violations with the maximal deck not ended for want of memory (open) | runs R and S |
+| IR drop, DRC, LVS | specification's limits | partition: 0.080% static drop over ideal supplies, DRC and LVS clean (run X); top: 1,438 shorts and 55,740 wire faults at the macros' edges, 798,145 rule-deck violations with the maximal deck not ended for want of memory (open) | runs S and X |
 
 ## Status
 
@@ -61,35 +64,31 @@ trunks at the top, the final and GDS stage scripts, and the project's own checks
 reset simulation, flat timing, layout measurement), each seen to fail on a bad input. The RTL is frozen (see below).
 
 Open, each listed in `signoff/pending`:
+- The scan chains were stitched across stripes until run U (a sort order fault in `stitch_chains`), which made every
+  hop run the height of the block and was the cause of both levels' congestion. With the fix the partition routes
+  clean with the route stage's shared settings, antenna and hold repair included (runs/scan_order.rst). Its whole
+  sign-off run (run X) leaves open one hold endpoint 7 ps short at the fast corner, six SRAM outputs over their
+  64 fF limit, 13 clock buffers that the tree builder left at a fanout of 32, and four scan ports stitched after the
+  ports were buffered.
 - The top is far above its planned cell count (67,997 against 30,000 allowed), so the strip is 8.9 x 1.78 mm
-  instead of the plan's 5.7 x 1.14 mm. The partition is within its count (47,216 against 51,000, run T).
-- Neither level routes clean. The partition's detailed route stopped after its first pass and one repair round
-  (314,825 router violations, run T); sign-off reads 101,563 rule-deck violations and 1,313 shorts on it.
-  The top stopped after its first pass with 1,619,408 (run S); its region overflows in a band across its two middle
-  bank rows, which only the spine crosses. Both need less logic or a different arrangement than the plan's
-  (runs/floorplan_for_routing.rst, runs/first_signoff.rst).
-- The incremental global route of the router stalls among congested nets, so the route stage skips hold and antenna
-  repair on the global routes of the partition and every repair at the top: antenna, slew and capacitance misses at
-  both levels follow (runs R and S).
-- Timing: partition setup -3.641 ns and hold -0.179 ns at sign-off (run T); top setup -4.783 ns, hold -0.839 ns and
-  a recovery miss of -1.508 ns on the core reset's distribution stage (run S). Clock skew at the top's ports is
-  0.873 ns against 0.5.
-- The rtl check failed on the partition's routed layout of run O (604 registers), whose synthesis had inferred
-  arrays as memories and renumbered their bits. Synthesis now maps arrays to registers first, and the rtl check
-  passes on the partition routed from that netlist (run T) and on the top placed from it; the top's routed layout
-  (run S) is not yet rebuilt (runs/register_names.rst).
-- The top's whole sign-off run (run S, at `-j 2`, recorded) passes 21 checks and ends SIGNOFF FAIL on levels, since
-  the partition has no passing run, with size, routing, antenna, drc, lvs, slack, clocks and electrical open. Its
-  main rule deck finds 797,629 violations from the unfinished route; the kit's maximal deck, which sign-off runs
-  flat, outgrew the machine's memory (47 GB) in both attempts, so density and that deck's rules were not checked
-  (runs/first_signoff.rst).
-- The top's routed layout (run S) holds run O's partition, synthesized and placed before the changes of run T; the
-  partition's own layout of record is run T's, from the committed flow.
+  instead of the plan's 5.7 x 1.14 mm. The partition is within its count (47,216 against 51,000, run X).
+- The top is not routed on the new partition. With the fixed chains its global route still overflows (127,125 at
+  its route stage's adjustments, run U): about a thousand of its fenced cells are placed over the partitions and
+  legalized into the edge gaps, and the partitions' interface pins crowd the region's edges. Two fixes of the
+  first kind were tried and not kept (run V).
+- The top's last whole sign-off run (run S, at `-j 2`, recorded) is on a layout with the old chains and run O's
+  partition. It passes 21 checks and ends SIGNOFF FAIL on levels, with size, routing, antenna, drc, lvs, slack,
+  clocks and electrical open: setup -4.783 ns, hold -0.839 ns and a recovery miss of -1.508 ns, 797,629 rule-deck
+  violations from the unfinished route. The kit's maximal deck, which sign-off runs flat, outgrew the machine's
+  memory (47 GB) in both attempts, so density and that deck's rules were not checked (runs/first_signoff.rst).
+- Flat timing across the hierarchy and the clock insertion and skew targets are measured on runs R and S only.
+
+Not checked: the kit's density rules, at either level, since the flow adds no metal fill.
 
 ## RTL freeze
 
 The RTL is frozen as of commit 16c345c, the last change to `rtl/`. None of the runs of this pass
-called for an RTL change, since the routing misses lie in the floorplan. A later change to `rtl/` needs a reason from a
+called for an RTL change: the routing misses came from the flow's scan order and the top's floorplan. A later change to `rtl/` needs a reason from a
 report, a review or a failing test, named in its commit.
 
 ## Layout of the repository
