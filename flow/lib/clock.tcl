@@ -33,3 +33,46 @@ proc write_clock_arrivals {file} {
   }
   close $table
 }
+
+# The tree builder leaves some buffers at the top of small gated trees
+# driving 32 sinks, against the fanout limit of 8. Their sinks are split,
+# in order along x, among new buffers of at most that many each.
+proc split_clock_fanout {max_fanout buffer_cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $x $y $iterm]
+    }
+    if {[llength $loads] <= $max_fanout} continue
+    set loads [lsort -integer -index 0 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first $max_fanout} {
+      set group [lrange $loads $first [expr {$first + $max_fanout - 1}]]
+      set buffer [odb::dbInst_create $block $master clkbuf_split_$count]
+      set leaf [odb::dbNet_create $block clknet_split_$count]
+      $leaf setSigType CLOCK
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lassign $load x y iterm
+        $iterm disconnect
+        $iterm connect $leaf
+        incr sum_x $x
+        incr sum_y $y
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $leaf
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      incr count
+    }
+  }
+  return $count
+}

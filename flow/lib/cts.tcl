@@ -28,6 +28,7 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
   -buf_list $cts_buffers -root_buf $cts_root_buffer -repair_clock_nets
+puts "cts: [split_clock_fanout $cts_cluster_size [lindex $cts_buffers 1]] buffers split off over-full clock buffers"
 estimate_parasitics -placement
 if {[llength [info procs balance_trees]]} {
   balance_trees

@@ -49,6 +49,28 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "place: $feedthroughs feedthrough buffers"
 
+# An SRAM output may drive 64 fF, which its long read nets exceeded once
+# extracted (run U). Each output drives one buffer, placed at its pin.
+set sram_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ni $kit_macros} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+    set buffer [odb::dbInst_create [ord::get_db_block] $buffer_master sram_buffer_$sram_buffers]
+    set pin_net [odb::dbNet_create [ord::get_db_block] sram_net_$sram_buffers]
+    $iterm disconnect
+    $iterm connect $pin_net
+    [$buffer findITerm A] connect $pin_net
+    [$buffer findITerm X] connect $net
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr sram_buffers
+  }
+}
+puts "place: $sram_buffers SRAM output buffers"
+
 global_placement -timing_driven -density $placement_density -pad_left 1 -pad_right 1
 
 # chains follow the placement

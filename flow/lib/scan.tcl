@@ -144,9 +144,27 @@ proc stitch_chains {chains stripe_height} {
   }
 }
 
+# Scan ports are stitched after buffer_ports has run, so each gets a buffer
+# of its own here, at its pin.
+proc scan_port_buffer {net port} {
+  set block [ord::get_db_block]
+  set name [string map {[ _ ] {}} [$port getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${name}_buffer]
+  set buffered [odb::dbNet_create $block ${name}_buffered]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  set pins [$port getBPins]
+  if {[llength $pins]} {
+    set box [[lindex $pins 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+  }
+  return $buffered
+}
+
 proc stitch_chain {index flops scan_en} {
   set block [ord::get_db_block]
-  set previous [port_net scan_in\[$index\]]
+  set previous [scan_port_buffer [port_net scan_in\[$index\]] [$block findBTerm scan_in\[$index\]]]
   foreach inst $flops {
     set scd [$inst findITerm SCD]
     set sce [$inst findITerm SCE]
@@ -166,7 +184,7 @@ proc connect_scan_out {index net} {
   set scan_out [[ord::get_db_block] findBTerm scan_out\[$index\]]
   set old [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $net
+  $scan_out connect [scan_port_buffer $net $scan_out]
   if {$old ne "NULL" && [llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]} {
     set tie [[lindex [$old getITerms] 0] getInst]
     odb::dbInst_destroy $tie
