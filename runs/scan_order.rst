@@ -1,4 +1,4 @@
-Scan order and a partition that routes (runs U to X)
+Scan order and a partition that routes (runs U to Y)
 =====================================================
 
 Every run up to T left the partition with a global-route overflow in a band
@@ -181,3 +181,33 @@ overflowed by 127,125 against 251,330 in run P:
 The detailed route was not started on it. The top needs its fenced cells
 kept in the region without losing placement quality, and room at the
 region's edges for the partitions' interface pins, before it is routed.
+
+SRAM outputs, clock fanout and scan ports (run Y)
+-------------------------------------------------
+
+Run X's sign-off left four kinds of miss (``runs/first_signoff.rst``). Run
+Y takes on two of them, from the partition's placement at eight threads:
+
+- each SRAM output drives a ``sg13g2_buf_4`` placed at its pin (192), so
+  that the long read nets hang on the buffer rather than the macro;
+- after the tree builder, the sinks of every clock buffer over the fanout
+  limit are split, in order along x, among new buffers of at most eight
+  (34 of them). On run X's tree database the same split took the worst
+  clock-buffer fanout from 32 to 8 and left setup at +0.031 ns.
+
+The third change, a buffer at each scan port, came after run Y had
+started. It was run through placement and the floorplan check only
+(pass, mean hops 17.2 to 20.1 um). The hold endpoint at the SRAM input is
+not addressed.
+
+=============================================  =================  =================
+Partition                                      run X              run Y
+=============================================  =================  =================
+Placement, pclk setup / hold (ns)              +0.476 / -0.655    +0.313 / -0.645
+Tree stage, pclk setup / hold (ns)             +0.031 / +0.098    +0.094 / +0.097
+Global routes after repair, setup / hold (ns)  -0.338 / +0.048    -0.237 / +0.061
+Detailed router violations, final              0                  0
+Route stage time                               52 min             48 min
+Final stage, pclk setup / hold, slow (ns)      +0.407 / +0.134    +0.379 / +0.110
+=============================================  =================  =================
+
