@@ -282,3 +282,42 @@ reads it 0.532 ns and port skew 0.216 ns. Routing, antennas, both rule
 decks (density not checked), LVS, clocks, crossings, equivalence, rtl,
 gatesim and mutants pass. The scan shift simulation (185 s) and the
 four-state reset simulation (16 s) pass on this database.
+
+Partition on run Y's layout
+---------------------------
+
+``signoff run signoff/usrx_part.toml -j 12 --record`` on run Y's final
+database and GDS (runs/scan_order.rst), configuration of commit 29b6b4c
+with the pending rows of run X, 2,609 s:
+
+.. code-block:: text
+
+   SIGNOFF FAIL usrx_part (not signed off): 26 passed; failed: lvs; open:
+   slack, electrical; not applicable: frozen, rebuilt, levels, faults,
+   record
+
+LVS finds two shorts that the router's own check and both rule decks
+pass; run X's layout had none:
+
+.. code-block:: text
+
+   shorts: 2 shorts: _063309_ [_146935_/Y (1283.52, 1139.67)] with _063311_
+     [_146937_/Y (1203.84, 1147.23)], _063520_ [_147174_/Y (1154.16,
+     1177.47)] with _063617_ [_147275_/Y (1127.04, 1215.27)]
+
+They were not located before this record. Setup passes at every corner in
+both modes (worst +0.211 ns), and no clock buffer is over the fanout
+limit. What stays open besides:
+
+.. code-block:: text
+
+   hold/func/fast_1p32V_m40C: -0.008193 ns, u_dec.u_syn.in_data[39] to
+     u_dec.u_cwbuf_hi.u_sram/A_DIN[7]; 1 of 22366 endpoints miss
+   capacitance/func/slow_1p08V_125C: 2 pins over; worst
+     u_dec.u_cwbuf_lo.u_sram/B_DOUT[6] 70.02 fF (at most 64)
+   port_buffers: 3 ports meet logic with no buffer or pad between:
+     scan_out[0], scan_out[1], scan_out[2]
+
+The two SRAM outputs still over their limit each drive one buffer, which
+placement may move away from the pin. Run Y predates the scan port
+buffers. Power is 43.0 mW and static drop 0.075%.

@@ -61,6 +61,11 @@ X    2026-12-25  dfc0b2a              cts        +0.031    0         +0.098     
 X    2026-12-25  dfc0b2a              grt        -0.616    -197.0    -0.022     0         \-         \-
 X    2026-12-25  dfc0b2a              final      +0.407    0         +0.134     \-        0          \-
 X    2026-12-25  dfc0b2a              sign-off   +0.272    0         -0.007     \-        0          \-
+Y    2026-12-25  29b6b4c - scan bufs  place      +0.313    0         -0.645     \-        \-         1.119
+Y    2026-12-25  29b6b4c - scan bufs  cts        +0.094    0         +0.097     \-        \-         \-
+Y    2026-12-25  29b6b4c - scan bufs  grt        -0.568    -90.9     +0.009     0         \-         \-
+Y    2026-12-25  29b6b4c - scan bufs  final      +0.379    0         +0.110     \-        0          \-
+Y    2026-12-25  29b6b4c              sign-off   +0.211    0         -0.008     \-        0          \-
 ===  ==========  ===================  =========  ========  ========  =========  ========  =========  ==========
 
 Run R is sign-off's own judgement of run O's layout: setup and TNS at the
@@ -76,6 +81,8 @@ setup passes) and the rule decks find nothing. The V rows are the top placed on
 run U's partition views with two fixes for its fenced cells, neither kept.
 Run X is the partition with buffered feedthroughs and the faster hold cell,
 from its floorplan; its sign-off row is the first with every setup check met.
+Run Y adds SRAM output buffers and split clock buffers; its sign-off found two
+LVS shorts.
 
 From run M on, the cts rows have propagated clocks with the slow and fast
 corners loaded, after setup and hold repair, and the grt rows are global

@@ -14,7 +14,8 @@ The picture is the top after placement in run P, its own cells fenced into the t
 
 The design is **not signed off**. The partition routes clean and its whole sign-off run ends SIGNOFF OPEN (run X: 27
 checks pass; one hold endpoint 7 ps short, SRAM output load, 13 over-full clock buffers and four unbuffered scan
-ports open). The top's last whole run ends SIGNOFF FAIL (run S), and the top is not yet routed on the new partition.
+ports open). The run after it (run Y, SRAM output buffers and split clock buffers) ends SIGNOFF FAIL on two LVS shorts
+not yet located. The top's last whole run ends SIGNOFF FAIL (run S), and the top is not yet routed on the new partition.
 See "Status" below and `signoff/pending`.
 
 ## Targets and results
@@ -70,6 +71,10 @@ Open, each listed in `signoff/pending`:
   sign-off run (run X) leaves open one hold endpoint 7 ps short at the fast corner, six SRAM outputs over their
   64 fF limit, 13 clock buffers that the tree builder left at a fanout of 32, and four scan ports stitched after the
   ports were buffered.
+- Run Y, the partition with a buffer at each SRAM output and the tree builder's over-full clock buffers split, clears
+  the fanout misses and four of the six SRAM loads (two left at 70.0 and 67.8 fF), but its sign-off finds two shorts
+  between nets that the router's check and both rule decks pass (runs/first_signoff.rst). The scan port buffers of
+  the same commit were run through placement only.
 - The top is far above its planned cell count (67,997 against 30,000 allowed), so the strip is 8.9 x 1.78 mm
   instead of the plan's 5.7 x 1.14 mm. The partition is within its count (47,216 against 51,000, run X).
 - The top is not routed on the new partition. With the fixed chains its global route still overflows (127,125 at
