@@ -66,6 +66,13 @@ Y    2026-12-25  29b6b4c - scan bufs  cts        +0.094    0         +0.097     
 Y    2026-12-25  29b6b4c - scan bufs  grt        -0.568    -90.9     +0.009     0         \-         \-
 Y    2026-12-25  29b6b4c - scan bufs  final      +0.379    0         +0.110     \-        0          \-
 Y    2026-12-25  29b6b4c              sign-off   +0.211    0         -0.008     \-        0          \-
+Z1   2026-12-25  29b6b4c + edits      top place  +0.601    0         -0.688     129,251   \-         1.467
+Z2   2026-12-25  29b6b4c + edits      top place  +0.550    0         -0.679     15,046    \-         1.467
+Z    2026-12-25  29b6b4c + edits      place      +0.313    0         -0.645     \-        \-         1.119
+Z    2026-12-25  29b6b4c + edits      cts        +0.094    0         +0.099     \-        \-         \-
+Z    2026-12-25  29b6b4c + edits      grt        -0.257    -35.1     +0.075     0         \-         \-
+Z    2026-12-25  29b6b4c + edits      final      +0.421    0         +0.108     \-        0          \-
+Z    2026-12-25  29b6b4c + edits      top place  +0.556    0         -0.686     14,335    \-         1.467
 ===  ==========  ===================  =========  ========  ========  =========  ========  =========  ==========
 
 Run R is sign-off's own judgement of run O's layout: setup and TNS at the

@@ -46,7 +46,9 @@ write_clock_arrivals $out/cts_arrivals.txt
 
 # setup, then hold at the fast corner
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+with_sram_hold_margin {
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+}
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 global_connect

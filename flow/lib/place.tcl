@@ -7,6 +7,12 @@ source $::env(FLOW_DIR)/lib/checks.tcl
 set out $::env(BLOCK_DIR)
 
 read_db $out/pdn.odb
+
+# level's own steps around global placement, such as a region for the
+# top's cells
+if {[file exists $::env(FLOW_DIR)/$block/place.tcl]} {
+  source $::env(FLOW_DIR)/$block/place.tcl
+}
 source $platform/setRC.tcl
 read_constraints_strictly
 set_dont_use $dont_use_cells
@@ -71,7 +77,30 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "place: $sram_buffers SRAM output buffers"
 
+if {[llength [info procs before_global_placement]]} {
+  before_global_placement
+}
 global_placement -timing_driven -density $placement_density -pad_left 1 -pad_right 1
+if {[llength [info procs after_global_placement]]} {
+  after_global_placement
+}
+
+# Global placement moves the SRAM buffers like any cell, and two SRAM
+# outputs still drove 70.0 and 67.8 fF once extracted (run Y). They go back
+# to their pins here and stay there once legal.
+proc return_sram_buffers {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sram_buffer_* [$inst getName]]} continue
+    set pin [[[$inst findITerm A] getNet] getITerms]
+    foreach iterm $pin {
+      if {[$iterm getInst] ne $inst} {
+        lassign [$iterm getAvgXY] found x y
+        $inst setLocation $x $y
+      }
+    }
+  }
+}
+return_sram_buffers
 
 # chains follow the placement
 stitch_chains $scan_chains $scan_stripe_height
@@ -99,6 +128,11 @@ if {[llength $chained]} {
 # legal rows
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match sram_buffer_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 global_connect
 
 # placed timing

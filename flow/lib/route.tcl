@@ -12,6 +12,7 @@ read_constraints_strictly
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set_placement_padding -global -left 1 -right 1
+space_cuts_for_extraction
 
 # level's own preparation, such as antenna cells at a block's pins
 if {[file exists $::env(FLOW_DIR)/$block/route.tcl]} {
@@ -48,7 +49,9 @@ if {$repair_global_routes} {
   repair_design -cap_margin 30
   repair_timing -setup -setup_margin $route_setup_margin
   if {$repair_hold_on_global_routes} {
-    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+    with_sram_hold_margin {
+      repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+    }
   }
   detailed_placement -max_displacement $max_displacement
   check_placement -verbose

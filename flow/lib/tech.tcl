@@ -62,3 +62,21 @@ proc make_block_tracks {} {
   make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
   make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 }
+
+# The kit's layout-extraction input rules close every gap of 0.22 um or
+# less between cuts of one via layer, so that a via array reads as one
+# contact. Two cuts of different nets at the deck's minimum spacing of
+# 0.22 um then read as one node, a short that no rule deck reports (run Y:
+# two pairs of Via1 cuts, each 0.22 um apart). The router keeps cuts of
+# Via1 to Via4 at least 0.23 um apart.
+proc space_cuts_for_extraction {} {
+  foreach name {Via1 Via2 Via3 Via4} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    foreach rule [$layer getV54SpacingRules] {
+      if {[$rule getSpacing] == 220} {
+        $rule setSpacing 230
+      }
+    }
+    $layer setSpacing 230
+  }
+}

@@ -90,3 +90,30 @@ proc report_tree_figures {file} {
   }
   sta::redirect_file_end
 }
+
+# Hold repair at SRAM inputs with more margin than elsewhere. The repair
+# sessions estimate wires, and an SRAM's hold time at the fast corner is a
+# third of a nanosecond: with the flow's margin of 0.1 ns, one SRAM data
+# input still missed hold by 8 ps once extracted (run Y, A_DIN[7] of
+# u_dec.u_cwbuf_hi). For the repairs in body alone, each SRAM clock pin gets
+# the constraints' hold uncertainty plus sram_extra_hold_margin; the
+# constraints' own value is restored after.
+proc with_sram_hold_margin {body} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::kit_macros} continue
+    foreach iterm [$inst getITerms] {
+      if {[string match *_CLK [[$iterm getMTerm] getName]]} {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  if {[llength $pins]} {
+    set_clock_uncertainty -hold [expr {$::sdc_hold_uncertainty + $::sram_extra_hold_margin}] $pins
+  }
+  puts "hold: [llength $pins] SRAM clock pins with $::sram_extra_hold_margin ns more hold margin"
+  uplevel 1 $body
+  if {[llength $pins]} {
+    unset_clock_uncertainty -hold $pins
+  }
+}

@@ -45,6 +45,10 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_16
 # 0.05 ns left 56 inputs 22 ps short of hold at sign-off's fast corner
 set hold_margin 0.1
+# the constraints' hold uncertainty, and more margin at SRAM inputs
+# (with_sram_hold_margin)
+set sdc_hold_uncertainty 0.05
+set sram_extra_hold_margin 0.15
 
 # routing
 set min_routing_layer Metal2

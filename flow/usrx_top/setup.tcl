@@ -36,6 +36,10 @@ set cts_buffer_distance 200
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_16
 set hold_margin 0.05
+# the constraints' hold uncertainty, and more margin at SRAM inputs
+# (with_sram_hold_margin)
+set sdc_hold_uncertainty 0.05
+set sram_extra_hold_margin 0.15
 # clock trunks in the edge gap, and delay cells for balancing them
 set trunk_buffer sg13g2_buf_16
 set trunk_step 600.0
