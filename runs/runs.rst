@@ -72,6 +72,7 @@ Z    2026-12-25  29b6b4c + edits      place      +0.313    0         -0.645     
 Z    2026-12-25  29b6b4c + edits      cts        +0.094    0         +0.099     \-        \-         \-
 Z    2026-12-25  29b6b4c + edits      grt        -0.257    -35.1     +0.075     0         \-         \-
 Z    2026-12-25  29b6b4c + edits      final      +0.421    0         +0.108     \-        0          \-
+Z    2026-12-25  7fc00ad              sign-off   +0.350    0         -0.003     \-        0          \-
 Z    2026-12-25  29b6b4c + edits      top place  +0.556    0         -0.686     14,335    \-         1.467
 ===  ==========  ===================  =========  ========  ========  =========  ========  =========  ==========
 
@@ -127,6 +128,10 @@ Records
 - ``scan_order.rst``: runs U and V, scan chains stitched stripe by stripe,
   the partition routed clean with the route stage's shared settings, and
   two attempts to keep the top's fenced cells in their region.
+- ``run_z.rst``: runs Z1, Z2 and Z, the cause of run Y's LVS shorts (Via1
+  cuts at the deck's minimum spacing, merged by the extractor's input
+  rules), SRAM output buffers and hold margin, run Z's sign-off, and the
+  top's cells kept in their region at global placement.
 
 Own checks seen to fail
 -----------------------
@@ -146,5 +151,8 @@ Own checks seen to fail
   parasitics with one net in twenty removed, with ideal clocks, on a
   malformed result line and on hold misses, and ``tests/flat/layout.sh`` on
   two overlapping partitions and on a 29.90 um channel of an earlier top.
+- ``tests/layout/cut_spacing.py`` failed on run Y's GDS (five router Via1
+  cut pairs under 0.23 um) and on a missing file, and passed on run Z's
+  (``run_z.rst``).
 - ``make model`` expects the two Murphi variants without their fixes to fail,
   and stops if either passes.

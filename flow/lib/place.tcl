@@ -72,6 +72,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     lassign [$iterm getAvgXY] found x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    # Setup repair took some of these buffers out again, and two outputs
+    # drove 72.4 and 65.8 fF once extracted (run Z), so repair leaves them.
+    $buffer setDoNotTouch 1
     incr sram_buffers
   }
 }
