@@ -25,7 +25,7 @@ TOP_SRAM_LIB := $(SRAM_KIT)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.
 export FLOW_HOME PDK_ROOT FLOW_DIR THREADS PART_DIR PART_VIEWS TOP_DIR
 
 .PHONY: FORCE part-synth part-floorplan part-pdn part-place part-views part-congestion \
-  part-picture part-final-picture top-final-picture part-cts part-route part-final top-cts top-route top-final top-synth signoff handoff part-final-views top-floorplan top-pdn top-place top-congestion top-picture ci-place check-floorplan
+  part-picture part-final-picture top-final-picture part-cts part-route part-eco part-final top-cts top-route top-eco top-final top-synth signoff handoff part-final-views top-floorplan top-pdn top-place top-congestion top-picture ci-place check-floorplan
 FORCE:
 
 # synthesis; a stage reruns when the digest of its inputs changes
@@ -62,6 +62,7 @@ PDN_LIB := strip.tcl tech.tcl
 PLACE_LIB := strip.tcl tech.tcl scan.tcl timing.tcl checks.tcl
 CTS_LIB := strip.tcl tech.tcl timing.tcl checks.tcl clock.tcl
 ROUTE_LIB := strip.tcl tech.tcl timing.tcl checks.tcl
+ECO_LIB := strip.tcl tech.tcl timing.tcl checks.tcl extract.tcl
 FINAL_LIB := strip.tcl tech.tcl timing.tcl checks.tcl clock.tcl
 # hold is repaired at the fast corner while setup keeps the slow one
 REPAIR_CORNERS := slow fast
@@ -82,13 +83,15 @@ $(eval $(call openroad_stage,usrx_part,pdn,$(PART_DIR)/floorplan.odb,$(PDN_LIB))
 $(eval $(call openroad_stage,usrx_part,place,$(PART_DIR)/pdn.odb,$(PLACE_LIB)))
 $(eval $(call openroad_stage,usrx_part,cts,$(PART_DIR)/place.odb,$(CTS_LIB),$(REPAIR_CORNERS)))
 $(eval $(call openroad_stage,usrx_part,route,$(PART_DIR)/cts.odb,$(ROUTE_LIB),$(REPAIR_CORNERS)))
-$(eval $(call openroad_stage,usrx_part,final,$(PART_DIR)/route.odb,$(FINAL_LIB)))
+$(eval $(call openroad_stage,usrx_part,eco,$(PART_DIR)/route.odb,$(ECO_LIB),$(REPAIR_CORNERS)))
+$(eval $(call openroad_stage,usrx_part,final,$(PART_DIR)/eco.odb,$(FINAL_LIB)))
 $(eval $(call openroad_stage,usrx_top,floorplan,$(TOP_DIR)/synth.v $(PART_VIEW_FILES) $(PART_OUTLINE),$(FLOORPLAN_LIB)))
 $(eval $(call openroad_stage,usrx_top,pdn,$(TOP_DIR)/floorplan.odb,$(PDN_LIB)))
 $(eval $(call openroad_stage,usrx_top,place,$(TOP_DIR)/pdn.odb,$(PLACE_LIB)))
 $(eval $(call openroad_stage,usrx_top,cts,$(TOP_DIR)/place.odb,$(CTS_LIB),$(REPAIR_CORNERS)))
 $(eval $(call openroad_stage,usrx_top,route,$(TOP_DIR)/cts.odb,$(ROUTE_LIB),$(REPAIR_CORNERS)))
-$(eval $(call openroad_stage,usrx_top,final,$(TOP_DIR)/route.odb,$(FINAL_LIB)))
+$(eval $(call openroad_stage,usrx_top,eco,$(TOP_DIR)/route.odb,$(ECO_LIB),$(REPAIR_CORNERS)))
+$(eval $(call openroad_stage,usrx_top,final,$(TOP_DIR)/eco.odb,$(FINAL_LIB)))
 
 # GDS of each level, the cells' and macros' layouts merged in
 PART_LEFS := $(SRAM_KIT)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
@@ -155,9 +158,11 @@ part-views: $(PART_VIEWS)/usrx_part.lef
 part-final-views: $(PART_FINAL_VIEWS)/usrx_part.lef
 part-cts: $(PART_DIR)/cts.odb
 part-route: $(PART_DIR)/route.odb
+part-eco: $(PART_DIR)/eco.odb
 part-final: $(PART_DIR)/final.gds
 top-cts: $(TOP_DIR)/cts.odb
 top-route: $(TOP_DIR)/route.odb
+top-eco: $(TOP_DIR)/eco.odb
 top-final: $(TOP_DIR)/final.gds
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/floorplan.odb

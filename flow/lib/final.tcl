@@ -7,7 +7,7 @@ source $::env(FLOW_DIR)/lib/checks.tcl
 source $::env(FLOW_DIR)/lib/clock.tcl
 set out $::env(BLOCK_DIR)
 
-read_db $out/route.odb
+read_db $out/eco.odb
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_constraints_strictly

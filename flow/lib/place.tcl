@@ -73,8 +73,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     # Setup repair took some of these buffers out again, and two outputs
-    # drove 72.4 and 65.8 fF once extracted (run Z), so repair leaves them.
-    $buffer setDoNotTouch 1
+    # drove 72.4 and 65.8 fF once extracted (run Z), so repair leaves the
+    # pin's net alone, and the buffer too once placed (return_sram_buffers).
+    $pin_net setDoNotTouch 1
     incr sram_buffers
   }
 }
@@ -92,15 +93,20 @@ if {[llength [info procs after_global_placement]]} {
 # outputs still drove 70.0 and 67.8 fF once extracted (run Y). They go back
 # to their pins here and stay there once legal.
 proc return_sram_buffers {} {
+  # global_connect passes over dont_touch cells, so the buffers' supply
+  # pins are joined first.
+  global_connect
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match sram_buffer_* [$inst getName]]} continue
-    set pin [[[$inst findITerm A] getNet] getITerms]
-    foreach iterm $pin {
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
       if {[$iterm getInst] ne $inst} {
         lassign [$iterm getAvgXY] found x y
         $inst setLocation $x $y
       }
     }
+    # Timing-driven global placement stopped on a dont_touch buffer
+    # (RSZ-3006), so the buffer is made so only here.
+    $inst setDoNotTouch 1
   }
 }
 return_sram_buffers

@@ -49,6 +49,9 @@ set hold_margin 0.1
 # (with_sram_hold_margin)
 set sdc_hold_uncertainty 0.05
 set sram_extra_hold_margin 0.15
+# hold repaired again on the routed wires' extraction (flow/lib/eco.tcl)
+set eco_hold 1
+set eco_hold_margin 0.05
 
 # routing
 set min_routing_layer Metal2

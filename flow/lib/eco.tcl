@@ -1,0 +1,121 @@
+# ECO stage: hold at the fast corner on the routed level's own extraction
+#
+# The route stage repairs hold on global-route estimates. On run Z's routed
+# partition sign-off still found one scan input 3 ps short at the fast
+# corner, where the route stage had seen more than its 0.1 ns margin; the
+# same path read 0.00 ns here on the extracted wires (runs/run_z.rst). This
+# stage extracts the routed database, repairs hold against that extraction
+# with both corners loaded, legalizes only the new and resized cells,
+# reroutes only their nets, and writes eco.odb for the final stage. A level
+# whose setup.tcl sets eco_hold to 0 passes its routed database through.
+source $::env(FLOW_DIR)/$::env(BLOCK)/setup.tcl
+source $::env(FLOW_DIR)/lib/tech.tcl
+source $::env(FLOW_DIR)/lib/timing.tcl
+source $::env(FLOW_DIR)/lib/checks.tcl
+set out $::env(BLOCK_DIR)
+
+read_db $out/route.odb
+if {![info exists eco_hold] || !$eco_hold} {
+  puts "eco: none for $block"
+  write_db $out/eco.odb
+  return
+}
+
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_constraints_strictly
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_placement_padding -global -left 1 -right 1
+space_cuts_for_extraction
+set block_db [ord::get_db_block]
+if {![info exists droute_iterations]} {
+  set droute_iterations 24
+}
+
+# the routed wires, extracted once in a session of their own; the kit has
+# one rule set, which serves both corners
+exec env EXTRACT_DB=$out/route.odb EXTRACT_SPEF=$out/eco_routed.spef CORNERS=slow \
+  openroad -no_init -exit -log $out/eco_extract.log $::env(FLOW_DIR)/lib/extract.tcl \
+  >@ stdout 2>@ stderr
+foreach corner $corners {
+  read_spef -corner $corner $out/eco_routed.spef
+}
+report_clock_slack $out/eco_slack_before.txt
+
+# cells as routed
+set masters [dict create]
+foreach inst [$block_db getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# The tree's nets carry the tree builder's non-default rule. Read back from
+# the routed database, the detailed router held their pins to its spacing
+# against the cells' own supply shapes and found 3,987 Metal1 faults on
+# run Z's unchanged partition, which its rounds could not clear; with the
+# rule taken off, none. The wires keep their routed spacing.
+foreach net [$block_db getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
+remove_fillers
+global_route -start_incremental
+with_sram_hold_margin {
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
+
+# new and resized cells, and the nets on their pins
+set changed {}
+foreach inst [$block_db getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+puts "eco: [llength $changed] new or resized cells"
+
+# Only those cells move: the rest are locked while the legalizer runs.
+set locked {}
+foreach inst [$block_db getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement $max_displacement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set rerouted 0
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+}
+puts "eco: $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+set violations [check_antennas -report_file $out/eco_antenna.rpt]
+if {$violations} {
+  remove_fillers
+  repair_antennas -iterations 5 -ratio_margin 20
+  filler_placement $fill_cells
+  detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+}
+global_connect
+
+write_db $out/eco.odb
