@@ -219,6 +219,7 @@ signoff: part-final part-final-views top-final handoff
 	signoff run signoff/usrx_top.toml -j $(TOP_SIGNOFF_JOBS) --record || status=1; \
 	tests/flat/timing.py $(SIGNOFF_OUT)/usrx_top $(SIGNOFF_OUT)/usrx_part || status=1; \
 	tests/flat/layout.sh $(TOP_DIR)/final.odb $(PART_DIR)/final.odb || status=1; \
+	$(PYTHON_EXE) tests/layout/cut_spacing.py $(PART_DIR)/final.gds $(TOP_DIR)/final.gds || status=1; \
 	tests/scan/run.sh usrx_part $(PART_DIR)/final.odb || status=1; \
 	tests/scan/run.sh usrx_top $(TOP_DIR)/final.odb $(PART_DIR)/final.odb || status=1; \
 	tests/xprop/run.sh usrx_part $(PART_DIR)/final.odb || status=1; \

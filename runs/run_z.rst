@@ -117,3 +117,87 @@ run Z2 lies over partitions 0 and 1 on about 80 nets that reach the west
 edge ports (register port, test and scan), whose buffers sit in the north
 and south edge gaps and at the region's west edge, and whose routes then
 cross a partition where its abstract leaves no capacity.
+
+The top on run Z's views, through the tree and into routing
+-----------------------------------------------------------
+
+Tree stage (six threads), slow corner with propagated clocks, after
+repair:
+
+.. code-block:: text
+
+   clock          wns_ns     tns_ns  failing    hold_ns
+   core_clk        0.621      0.000        0      0.047
+   pclk0          -2.982   -176.748      114      0.118
+   pclk3          -3.993   -173.080      116      0.056
+   rx_clk3        -2.461     -2.461        1      0.180
+
+Hold repair inserted 11,643 buffers. The cause is the clock arrangement
+rather than the logic: ``build/usrx_top/cts_tree.txt`` gives core_clk a
+latency of 5.03 to 7.21 ns (2.18 ns of skew) at the top's registers and
+banks, while pclk0 reaches its partition's pin at 1.56 ns. Each path from a
+top register into a partition (for example ``u_grant.up_time[3]`` to
+``u_part0/up_time[3]``) therefore launches some 4.5 ns after the
+partition's capture edge, and hold repair fills it with delay cells
+(sixteen ``dlygate4sd1`` in series on that path) until setup fails by
+3 ns. The top's tree script does not yet balance the stop gates' pclk
+against the top's own core_clk latency; that, not a setting, is the next
+work on the top's clocks.
+
+The route stage's own global route, at its hook's adjustments
+(0.2/0.15/0/0.05, Metal4 at 0.42 um), overflowed by 35,703 (run U:
+127,125):
+
+.. code-block:: text
+
+   Metal2         1059635        449344           42.41%             1 /  8 / 13238
+   Metal3         1319531        758645           57.49%            11 /  2 / 15215
+   Metal4         1567232        162846           10.39%             1 / 10 / 4822
+   Metal5         1520409        385357           25.35%             7 /  1 / 2428
+   Total          5466807       1756192           32.12%            20 / 21 / 35703
+
+With repair on the global routes and antenna repair enabled, the stage
+stopped in antenna repair after 924 and then 384 violations, when its
+legalizer could not place 11 cells (hold buffers and a port buffer) in
+the crowded edge gaps::
+
+   [INFO DPL-0034] Detailed placement failed on the following 11 instances:
+   [ERROR DPL-0036] Detailed placement failed.
+
+The top's route hook now routes on the tree stage's repairs again, with no
+antenna repair beyond the diodes at the partitions' edges, and stops the
+detailed router after three rounds.
+
+Run Z2, partition: SIGNOFF PASS
+-------------------------------
+
+Run Z's flow with the SRAM output buffers ``dont_touch`` (their pin nets
+from creation, the buffers once globally placed, after their supply pins
+are joined, since ``global_connect`` passes over ``dont_touch`` cells) and
+the ECO stage between route and final (``flow/lib/eco.tcl``). The first
+attempt also held the buffers FIRM, which broke the tree stage's padding
+check where they abut (DPL-0011, DPL-0033); that was taken out.
+
+==============================  ==================  ==================
+Partition, pclk setup / hold    run Z               run Z2
+==============================  ==================  ==================
+Placement                       +0.313 / -0.645 ns  +0.450 / -0.634 ns
+Tree stage                      +0.094 / +0.099 ns  +0.376 / +0.099 ns
+Global routes after repair      -0.257 / +0.075 ns  +0.045 / +0.075 ns
+Routed, extracted, fast hold    0.000 ns            +0.004 ns (before the ECO)
+ECO stage                       \-                  26 cells, router to no violation
+Final stage, slow corner        +0.421 / +0.108 ns  +0.429 / +0.206 ns
+==============================  ==================  ==================
+
+``signoff run signoff/usrx_part.toml -j 8 --record`` on run Z2's layout
+(recorded, about 35 minutes beside the top's detailed route)::
+
+   figures: ... cell_area_um2=1.3536e+06 wire_length_um=4.1154e+06 power_mw=43.283 period_ns=8.695
+            setup_slack_ns=0.33411 hold_slack_ns=0.029853
+   SIGNOFF PASS usrx_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup +0.334 ns (slow), +0.745 (typical), +0.930 (fast); hold +0.181,
++0.096 and +0.030 ns; rule decks 0 violations; static drop 0.081%
+(0.976 mV); power 43.28 mW. ``tests/layout/cut_spacing.py`` passes on its
+GDS, and the project's scan shift (128 s, every chain) and four-state reset
+simulation (19 s) pass on its final database.

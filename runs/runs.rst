@@ -74,6 +74,13 @@ Z    2026-12-25  29b6b4c + edits      grt        -0.257    -35.1     +0.075     
 Z    2026-12-25  29b6b4c + edits      final      +0.421    0         +0.108     \-        0          \-
 Z    2026-12-25  7fc00ad              sign-off   +0.350    0         -0.003     \-        0          \-
 Z    2026-12-25  29b6b4c + edits      top place  +0.556    0         -0.686     14,335    \-         1.467
+Z    2026-12-25  7fc00ad + edits      top cts    +0.621    0         +0.047     \-        \-         \-
+Z    2026-12-25  7fc00ad + edits      top grt    \-        \-        \-         35,703    \-         \-
+Z2   2026-12-25  a8cb9bc + edits      place      +0.450    0         -0.634     \-        \-         1.119
+Z2   2026-12-25  a8cb9bc + edits      cts        +0.376    0         +0.099     \-        \-         \-
+Z2   2026-12-25  a8cb9bc + edits      grt        +0.045    0         +0.075     0         \-         \-
+Z2   2026-12-25  a8cb9bc + edits      final      +0.429    0         +0.206     \-        0          \-
+Z2   2026-12-25  a8cb9bc + edits      sign-off   +0.334    0         +0.030     \-        0          \-
 ===  ==========  ===================  =========  ========  ========  =========  ========  =========  ==========
 
 Run R is sign-off's own judgement of run O's layout: setup and TNS at the
@@ -130,8 +137,10 @@ Records
   two attempts to keep the top's fenced cells in their region.
 - ``run_z.rst``: runs Z1, Z2 and Z, the cause of run Y's LVS shorts (Via1
   cuts at the deck's minimum spacing, merged by the extractor's input
-  rules), SRAM output buffers and hold margin, run Z's sign-off, and the
-  top's cells kept in their region at global placement.
+  rules), SRAM output buffers and hold margin, run Z's sign-off, the
+  top's cells kept in their region at global placement, the top's clock
+  imbalance and route stage, and run Z2, the partition's first SIGNOFF
+  PASS with the ECO stage.
 
 Own checks seen to fail
 -----------------------

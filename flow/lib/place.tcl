@@ -91,7 +91,8 @@ if {[llength [info procs after_global_placement]]} {
 
 # Global placement moves the SRAM buffers like any cell, and two SRAM
 # outputs still drove 70.0 and 67.8 fF once extracted (run Y). They go back
-# to their pins here and stay there once legal.
+# to their pins here, and repair leaves them there. (Held FIRM, they broke
+# the later stages' padding check where they abut.)
 proc return_sram_buffers {} {
   # global_connect passes over dont_touch cells, so the buffers' supply
   # pins are joined first.
@@ -137,11 +138,6 @@ if {[llength $chained]} {
 # legal rows
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match sram_buffer_* [$inst getName]]} {
-    $inst setPlacementStatus FIRM
-  }
-}
 global_connect
 
 # placed timing

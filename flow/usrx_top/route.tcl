@@ -76,16 +76,14 @@ odb::dbTrackGrid_destroy [$block findTrackGrid $metal4]
 make_tracks Metal4 -x_offset 0.21 -x_pitch 0.42 -y_offset 0.21 -y_pitch 0.42
 set layer_adjustments {Metal2 0.2 Metal3 0.15 Metal4 0.0 Metal5 0.05}
 
-# With that overflow, an incremental global route after repair and each
-# further detailed route would not end in a working day. The top is routed
-# on the tree stage's repairs, the detailed router stops after its first
-# pass and one repair round (iterations 0 and 1), and what remains stands
-# in the reports.
+# The top routes on the tree stage's repairs. With repair on the global
+# routes, antenna repair then stopped the stage: its legalizer could not
+# place 11 cells, hold buffers and a port buffer in the crowded edge gaps,
+# within its reach (DPL-0036, run Z). The top relies on the diodes above at
+# the partitions' edges, and the detailed router stops after three rounds:
+# the nets that still cross a partition, where the abstract leaves no
+# capacity, are not cleared by more rounds.
 set repair_global_routes 0
-set droute_iterations 1
+set droute_iterations 3
 set antenna_rounds 0
-
-# Antenna repair reroutes each net it changes incrementally, and among these
-# congested nets that had not ended after 25 minutes. The top relies on the
-# diodes above at the partitions' edges.
 set repair_antennas_first 0

@@ -9,14 +9,13 @@ streamer, grant distribution, the register port and clock and reset control.
 
 ![The strip after placement: four partitions on the row, the top region between them with its eight banks around the spine](runs/usrx_top_place.png)
 
-The picture is the top after placement in run P, its own cells fenced into the top region, drawn by
-`make top-picture` (flow/lib/picture.tcl).
+The picture is the top after placement in run Z, its own cells kept inside the top region for global placement, drawn
+by `make top-picture` (flow/lib/picture.tcl).
 
-The design is **not signed off**. The partition routes clean and its whole sign-off run ends SIGNOFF OPEN (run X: 27
-checks pass; one hold endpoint 7 ps short, SRAM output load, 13 over-full clock buffers and four unbuffered scan
-ports open). The run after it (run Y, SRAM output buffers and split clock buffers) ends SIGNOFF FAIL on two LVS shorts
-not yet located. The top's last whole run ends SIGNOFF FAIL (run S), and the top is not yet routed on the new partition.
-See "Status" below and `signoff/pending`.
+The design is **not signed off** as a whole. The partition is: its whole sign-off run on run Z2's layout ends
+SIGNOFF PASS (29 checks; runs/run_z.rst). The top is placed with its cells inside its region, but its clock tree is
+not balanced to the partitions and it does not route clean; its last whole sign-off run is run S's, on an older
+partition. See "Status" below and `signoff/pending`.
 
 ## Targets and results
 
@@ -32,29 +31,29 @@ global-route parasitics.
 | Coverage, lines / branches | 90% / 90% | partition 98.4% / 97.3%; top 98.4% / 97.0% | `signoff run --only coverage`, commit 1e8d2af |
 | Partition cells | 34,000 planned x 1.5 | 47,216 logic cells, buffers and ties aside (met) | sign-off, run X |
 | Top cells | 20,000 planned x 1.5 | 67,997, buffers and ties aside (missed) | sign-off, run S |
-| Partition setup, pclk (8.695 ns) | slack at least 0 | +0.031 ns after the tree; -0.338 ns on the global routes after their repair | run X |
-| Partition hold | slack at least 0 | +0.098 ns after the tree (both corners loaded) | run X |
-| Top setup, core_clk (8.695 ns) | slack at least 0 | +0.283 ns after the tree; -1.745 ns on the global routes, unrepaired (open) | run P |
-| Top setup, pclk0-3 | slack at least 0 | -2.57 to -4.11 ns after the tree's hold repair (open) | run P |
+| Partition setup, pclk (8.695 ns) | slack at least 0 | +0.376 ns after the tree; +0.045 ns on the global routes after their repair (met) | run Z2 |
+| Partition hold | slack at least 0 | +0.099 ns after the tree (both corners loaded); +0.05 ns at the fast corner after the ECO stage, on the flow's extraction (met) | run Z2 |
+| Top setup, core_clk (8.695 ns) | slack at least 0 | +0.621 ns after the tree; -1.523 ns on the global routes, unrepaired (open) | run Z |
+| Top setup, pclk0-3 | slack at least 0 | -2.04 to -3.99 ns after the tree's hold repair, about 115 endpoints each: core_clk reaches the top's registers at 5.0 to 7.2 ns and pclk the partitions' pins at 1.56 ns (open) | run Z |
 | Partition global-route overflow | none | 0 (met) | runs U and X |
-| Partition detailed route | no violation | 0 after eight iterations, route stage 52 min at 8 threads (met) | run X |
-| Partition setup / hold, extracted, slow corner | slack at least 0 | +0.407 ns / +0.134 ns (met) | run X, final stage |
-| Partition setup / hold, sign-off, all corners | slack at least 0 | setup +0.272 ns (slow, met); hold -0.007 ns at one endpoint, an SRAM input at the fast corner (open) | sign-off, run X |
-| Partition slew / capacitance / fanout | Liberty limits | slew met; 6 SRAM outputs up to 91.8 fF against 64; 13 clock buffers at a fanout of 32 against 8 (open) | sign-off, run X |
-| Partition DRC / LVS | clean | clean, both rule decks (density not checked) and LVS (met) | sign-off, run X |
-| Partition power / static drop | | 43.4 mW; 0.080% over ideal supplies at its TopMetal1 pins | sign-off, run X |
-| Partition antennas | none | none (met) | sign-off, run X |
-| Top global-route overflow | none | 251,330, in a band across the middle bank rows (open) | run P |
+| Partition detailed route | no violation | 0, route stage about 45 min at 8 threads, ECO stage 0 (met) | run Z2 |
+| Partition setup / hold, extracted, slow corner | slack at least 0 | +0.429 ns / +0.206 ns (met) | run Z2, final stage |
+| Partition setup / hold, sign-off, all corners | slack at least 0 | setup +0.334 ns (slow), hold +0.030 ns (fast) (met) | sign-off, run Z2 |
+| Partition slew / capacitance / fanout | Liberty limits | met (SRAM outputs each drive a dont_touch buffer at the pin) | sign-off, run Z2 |
+| Partition DRC / LVS | clean | clean, both rule decks (density not checked) and LVS, with Via1 to Via4 cuts held 0.23 um apart (met) | sign-off, run Z2 |
+| Partition power / static drop | | 43.28 mW; 0.081% over ideal supplies at its TopMetal1 pins | sign-off, run Z2 |
+| Partition antennas | none | none (met) | sign-off, run Z2 |
+| Top global-route overflow | none | 14,335 at placement (0.65/0.5/0.15); 35,703 at the route stage, at its own adjustments (open) | run Z |
 | Top detailed route | no violation | 1,619,408 after the first pass, the only one (open) | run S |
 | Top setup / hold, sign-off, all corners | slack at least 0 | setup -4.783 ns (7,967 endpoints, slow); hold -0.839 ns (320 endpoints, slow), -0.661 ns (1,016, fast); recovery -1.508 ns (open) | sign-off, run S (whole run, `-j 2`) |
 | core_clk and pclk insertion / skew | 5.1 ns / 0.8 ns across the hierarchy | 6.12 to 8.48 ns / 2.36 ns flat, slow corner (open); rx_clk 1.76 to 4.89 ns / 0.825 ns against 4.6 / 0.6 (open) | runs R and S, `tests/flat/timing.py` |
 | Strip outline | 5:1 | 8,866.08 x 1,772.82 um (5.0011:1) from the floorplan stage, partitions 1,467.36 x 1,712.34 um (8,883.84 x 1,776.60 um in run O) | runs T, U and X, `build/usrx_part/outline.rpt` |
 | Channels | 30.24 to 40 um | 30.24 to 30.86 um, measured on the final layouts | runs O and S, `tests/flat/layout.sh` |
 | Partition utilization | 52% at the floorplan | 51.45% over the rows at the floorplan (runs U and X); 60.86% on the final layout of run O and 59.99% on run T's (cells over core less SRAMs, fillers out) | runs O, T and X, `tests/flat/layout.sh` |
-| Scan shift, every chain | passes | partition passes on its final database (185 s, run X), top on its final database (427 s, run S) | `tests/scan/run.sh` |
-| No unknown control output after reset | passes | passes on both levels' final databases (partition: run X) | runs S and X, `tests/xprop/run.sh` |
+| Scan shift, every chain | passes | partition passes on its final database (128 s, run Z2), top on its final database (427 s, run S) | `tests/scan/run.sh` |
+| No unknown control output after reset | passes | passes on both levels' final databases (partition: run Z2) | runs S and Z2, `tests/xprop/run.sh` |
 | Flat timing, both modes, three corners | slack at least 0 | setup -4.783 ns (core_clk, slow), hold -0.839 ns (core_clk, slow) (open) | runs R and S, `tests/flat/timing.py` |
-| IR drop, DRC, LVS | specification's limits | partition: 0.080% static drop over ideal supplies, DRC and LVS clean (run X); top: 1,438 shorts and 55,740 wire faults at the macros' edges, 798,145 rule-deck violations with the maximal deck not ended for want of memory (open) | runs S and X |
+| IR drop, DRC, LVS | specification's limits | partition: 0.081% static drop over ideal supplies, DRC and LVS clean (run Z2); top: 1,438 shorts and 55,740 wire faults at the macros' edges, 798,145 rule-deck violations with the maximal deck not ended for want of memory (open) | runs S and Z2 |
 
 ## Status
 
@@ -65,27 +64,25 @@ trunks at the top, the final and GDS stage scripts, and the project's own checks
 reset simulation, flat timing, layout measurement), each seen to fail on a bad input. The RTL is frozen (see below).
 
 Open, each listed in `signoff/pending`:
-- The scan chains were stitched across stripes until run U (a sort order fault in `stitch_chains`), which made every
-  hop run the height of the block and was the cause of both levels' congestion. With the fix the partition routes
-  clean with the route stage's shared settings, antenna and hold repair included (runs/scan_order.rst). Its whole
-  sign-off run (run X) leaves open one hold endpoint 7 ps short at the fast corner, six SRAM outputs over their
-  64 fF limit, 13 clock buffers that the tree builder left at a fanout of 32, and four scan ports stitched after the
-  ports were buffered.
-- Run Y, the partition with a buffer at each SRAM output and the tree builder's over-full clock buffers split, clears
-  the fanout misses and four of the six SRAM loads (two left at 70.0 and 67.8 fF), but its sign-off finds two shorts
-  between nets that the router's check and both rule decks pass (runs/first_signoff.rst). The scan port buffers of
-  the same commit were run through placement only.
+- The partition is signed off on run Z2's layout (SIGNOFF PASS, 29 checks; runs/run_z.rst). The way there: the scan
+  chains had been stitched across stripes until run U (runs/scan_order.rst); run Y's two LVS shorts were Via1 cuts of
+  different nets at the deck's minimum spacing, which the kit's extraction input rules merge, so the route stage keeps
+  cuts 0.23 um apart; the SRAM outputs each drive a dont_touch buffer at the pin; and an ECO stage repairs hold once
+  more on the routed wires' own extraction.
 - The top is far above its planned cell count (67,997 against 30,000 allowed), so the strip is 8.9 x 1.78 mm
-  instead of the plan's 5.7 x 1.14 mm. The partition is within its count (47,216 against 51,000, run X).
-- The top is not routed on the new partition. With the fixed chains its global route still overflows (127,125 at
-  its route stage's adjustments, run U): about a thousand of its fenced cells are placed over the partitions and
-  legalized into the edge gaps, and the partitions' interface pins crowd the region's edges. Two fixes of the
-  first kind were tried and not kept (run V).
-- The top's last whole sign-off run (run S, at `-j 2`, recorded) is on a layout with the old chains and run O's
-  partition. It passes 21 checks and ends SIGNOFF FAIL on levels, with size, routing, antenna, drc, lvs, slack,
-  clocks and electrical open: setup -4.783 ns, hold -0.839 ns and a recovery miss of -1.508 ns, 797,629 rule-deck
-  violations from the unfinished route. The kit's maximal deck, which sign-off runs flat, outgrew the machine's
-  memory (47 GB) in both attempts, so density and that deck's rules were not checked (runs/first_signoff.rst).
+  instead of the plan's 5.7 x 1.14 mm. The partition is within its count.
+- The top's clock tree is not balanced to the partitions: core_clk reaches the top's registers at 5.0 to 7.2 ns and
+  each pclk the partition's pin at 1.56 ns (run Z), so every path into a partition launches about 4.5 ns after its
+  capture edge; hold repair then inserts 11,643 delay cells and the pclk paths miss setup by 2 to 4 ns.
+- The top does not route clean. Its cells are now placed inside the top region (the core is narrowed to the region
+  for global placement, with port buffers and the partitions' tie cells held at their pins), which took the placed
+  overflow from 75,810 to 14,335; what remains is mostly on the nets to the west-edge ports, whose routes cross a
+  partition where its abstract leaves no capacity. The route stage's own global route overflows by 35,703, and
+  antenna repair on it could not legalize its cells in the crowded edge gaps (run Z).
+- The top's last whole sign-off run (run S, at `-j 2`, 4 h 28 min, recorded) is on a layout with the old chains and
+  run O's partition: SIGNOFF FAIL, 21 checks passing (runs/first_signoff.rst). The kit's maximal deck, which sign-off
+  runs flat, outgrew the machine's memory (47 GB) in both attempts, so density and that deck's rules were not
+  checked at the top.
 - Flat timing across the hierarchy and the clock insertion and skew targets are measured on runs R and S only.
 
 Not checked: the kit's density rules, at either level, since the flow adds no metal fill.
@@ -103,7 +100,7 @@ report, a review or a failing test, named in its commit.
 | `rtl/` | SystemVerilog: `common/` (package, wrappers of SRAMs, clock gates and synchronizers), `part/` (partition), `top/` |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | Python reference model and the case generator (`python3 -m model.gen_cases`) |
-| `tests/` | generated cases (`tests/cases/`), unit benches (`tests/unit/`), the scan shift, four-state reset and flat timing checks (`tests/scan/`, `tests/xprop/`, `tests/flat/`), the CI script (`tests/ci.sh`) |
+| `tests/` | generated cases (`tests/cases/`), unit benches (`tests/unit/`), the scan shift, four-state reset and flat timing checks (`tests/scan/`, `tests/xprop/`, `tests/flat/`), the via cut spacing check (`tests/layout/`), the CI script (`tests/ci.sh`) |
 | `murphi/` | Murphi models of the reassembly protocol and the parser's context swap (`make model`) |
 | `flow/` | synthesis and place-and-route scripts per stage and block, constraints by mode (`flow/sdc/`) |
 | `signoff/` | sign-off configurations; the `*.limits.toml` files are the specification's locked limits |
@@ -122,13 +119,14 @@ Verilog, KLayout, Rumur (`make model` only), Python 3, the IHP SG13G2 kit in `$P
 | Command | What it does |
 |---|---|
 | `tests/ci.sh` | the CI checks (called by `.ci/run`): model self-tests, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the partition through placement with its floorplan check, `signoff run --early` on both levels |
-| `make signoff` | both levels from synthesis to GDS, `signoff run --record` on each, then flat timing, the layout measurement, the scan shift and the four-state reset simulations on the final layouts |
+| `make signoff` | both levels from synthesis to GDS, `signoff run --record` on each, then flat timing, the layout measurement, the via cut spacing, the scan shift and the four-state reset simulations on the final layouts |
 | `make handoff` | gathers GDS, LEF, Liberty per corner, netlist, parasitics and constraints of both levels in `build/handoff/` |
-| `make part-cts`, `part-route`, `part-final`, `top-cts`, `top-route`, `top-final` | each level through the clock tree, routing, or to its database and GDS |
+| `make part-cts`, `part-route`, `part-eco`, `part-final`, `top-cts`, `top-route`, `top-eco`, `top-final` | each level through the clock tree, routing, the ECO stage (hold on the routed wires' extraction; the top passes its database through), or to its database and GDS |
 | `make part-final-views` | the routed partition's abstract and Liberty views, one session a corner, for the top's sign-off and the hand-off |
 | `make part-picture`, `top-picture`, `part-final-picture`, `top-final-picture` | layout pictures of each level, placed or routed |
 | `tests/scan/run.sh LEVEL ODB`, `tests/xprop/run.sh LEVEL ODB` | scan shift and four-state reset simulations of a level's database |
 | `tests/flat/timing.py TOP PART`, `tests/flat/layout.sh TOP_ODB PART_ODB` | flat timing from sign-off's outputs of both levels, and the layout measurement |
+| `tests/layout/cut_spacing.py GDS...` | router via cuts closer than the route stage's 0.23 um (the kit's extraction merges cuts at 0.22 um) |
 | `make ci-place` | the partition through global placement, and the floorplan check |
 | `make part-place`, `make top-place` | each level through placement |
 | `make model` | the Murphi models (outside CI) |
