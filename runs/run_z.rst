@@ -201,3 +201,43 @@ Setup +0.334 ns (slow), +0.745 (typical), +0.930 (fast); hold +0.181,
 (0.976 mV); power 43.28 mW. ``tests/layout/cut_spacing.py`` passes on its
 GDS, and the project's scan shift (128 s, every chain) and four-state reset
 simulation (19 s) pass on its final database.
+
+Run Z's top routed with those settings (six threads; global route, fill
+and three router rounds after the first, about 1 h 35 min). The router's
+count fell in every round, from 261,081 after the first to 154,624,
+154,427 and 81,816 after the fourth (run P's top: 1,611,915 after its one
+pass)::
+
+   [INFO DRT-0199]   Number of violations = 81816.
+   Viol/Layer      Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+   Cut Spacing          0     97      0     81      0    150      0
+   Metal Spacing     6985      0   4582      0   4424      0    483
+   Short            19825    443  24035    231  15474    155   4848
+
+The database went on to the final stage and the GDS (below); no sign-off
+run was made on it in this pass, since the top's whole run took 4 h 28 min
+on run S's layout.
+
+Run Z's top, final stage and GDS
+--------------------------------
+
+The ECO stage passes the top's routed database through. The final stage
+extracted it and streamed its GDS with run Z2's partition merged in (the
+picture is ``runs/usrx_top_final.png``; the lines across the two western
+partitions are the west-edge port nets). Slow corner on the extraction,
+with the router's shorts still in the wires:
+
+.. code-block:: text
+
+   clock          wns_ns     tns_ns  failing    hold_ns
+   core_clk       -2.056    -26.948       35     -0.141
+   pclk0          -1.537    -37.451       50     -0.428
+   pclk3          -1.282    -10.295       27      1.630
+   rx_clk1         2.858      0.000        0     -0.746
+
+``tests/layout/cut_spacing.py`` fails on the top's GDS, as the router's
+own count foretold: no Via1 pair, but 25 Via2, 15 Via3 and 5 Via4 pairs
+under 0.23 um, among the cut-spacing faults that the fourth round left.
+
+The project's scan shift (264 s, every chain) and four-state reset
+simulation (64 s) pass on the top's final database with run Z2's partition.

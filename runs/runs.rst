@@ -76,6 +76,8 @@ Z    2026-12-25  7fc00ad              sign-off   +0.350    0         -0.003     
 Z    2026-12-25  29b6b4c + edits      top place  +0.556    0         -0.686     14,335    \-         1.467
 Z    2026-12-25  7fc00ad + edits      top cts    +0.621    0         +0.047     \-        \-         \-
 Z    2026-12-25  7fc00ad + edits      top grt    \-        \-        \-         35,703    \-         \-
+Z    2026-12-25  1e1f01d              top route  \-        \-        \-         35,703    81,816     \-
+Z    2026-12-25  1e1f01d              top final  -2.056    -26.9     -0.141     \-        81,816     \-
 Z2   2026-12-25  a8cb9bc + edits      place      +0.450    0         -0.634     \-        \-         1.119
 Z2   2026-12-25  a8cb9bc + edits      cts        +0.376    0         +0.099     \-        \-         \-
 Z2   2026-12-25  a8cb9bc + edits      grt        +0.045    0         +0.075     0         \-         \-
@@ -139,8 +141,8 @@ Records
   cuts at the deck's minimum spacing, merged by the extractor's input
   rules), SRAM output buffers and hold margin, run Z's sign-off, the
   top's cells kept in their region at global placement, the top's clock
-  imbalance and route stage, and run Z2, the partition's first SIGNOFF
-  PASS with the ECO stage.
+  imbalance, route stage, detailed route and GDS, and run Z2, the
+  partition's first SIGNOFF PASS with the ECO stage.
 
 Own checks seen to fail
 -----------------------
@@ -161,7 +163,8 @@ Own checks seen to fail
   malformed result line and on hold misses, and ``tests/flat/layout.sh`` on
   two overlapping partitions and on a 29.90 um channel of an earlier top.
 - ``tests/layout/cut_spacing.py`` failed on run Y's GDS (five router Via1
-  cut pairs under 0.23 um) and on a missing file, and passed on run Z's
-  (``run_z.rst``).
+  cut pairs under 0.23 um), on a missing file and on run Z's top (45
+  pairs left by its unfinished route), and passed on runs Z and Z2's
+  partitions (``run_z.rst``).
 - ``make model`` expects the two Murphi variants without their fixes to fail,
   and stops if either passes.

@@ -18,7 +18,7 @@ read_db $out/route.odb
 if {![info exists eco_hold] || !$eco_hold} {
   puts "eco: none for $block"
   write_db $out/eco.odb
-  return
+  exit
 }
 
 source $platform/setRC.tcl

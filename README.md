@@ -44,14 +44,14 @@ global-route parasitics.
 | Partition power / static drop | | 43.28 mW; 0.081% over ideal supplies at its TopMetal1 pins | sign-off, run Z2 |
 | Partition antennas | none | none (met) | sign-off, run Z2 |
 | Top global-route overflow | none | 14,335 at placement (0.65/0.5/0.15); 35,703 at the route stage, at its own adjustments (open) | run Z |
-| Top detailed route | no violation | 261,081 after the router's first round and 154,624 after its second, on the top with its cells inside its region (open) | run Z |
+| Top detailed route | no violation | 81,816 after the router's fourth and last round (261,081 after its first), on the top with its cells inside its region (open) | run Z |
 | Top setup / hold, sign-off, all corners | slack at least 0 | setup -4.783 ns (7,967 endpoints, slow); hold -0.839 ns (320 endpoints, slow), -0.661 ns (1,016, fast); recovery -1.508 ns (open) | sign-off, run S (whole run, `-j 2`) |
 | core_clk and pclk insertion / skew | 5.1 ns / 0.8 ns across the hierarchy | 6.12 to 8.48 ns / 2.36 ns flat, slow corner (open); rx_clk 1.76 to 4.89 ns / 0.825 ns against 4.6 / 0.6 (open) | runs R and S, `tests/flat/timing.py` |
 | Strip outline | 5:1 | 8,866.08 x 1,772.82 um (5.0011:1) from the floorplan stage, partitions 1,467.36 x 1,712.34 um (8,883.84 x 1,776.60 um in run O) | runs T, U and X, `build/usrx_part/outline.rpt` |
 | Channels | 30.24 to 40 um | 30.24 to 30.86 um, measured on the final layouts | runs O and S, `tests/flat/layout.sh` |
 | Partition utilization | 52% at the floorplan | 51.45% over the rows at the floorplan (runs U and X); 60.86% on the final layout of run O and 59.99% on run T's (cells over core less SRAMs, fillers out) | runs O, T and X, `tests/flat/layout.sh` |
-| Scan shift, every chain | passes | partition passes on its final database (128 s, run Z2), top on its final database (427 s, run S) | `tests/scan/run.sh` |
-| No unknown control output after reset | passes | passes on both levels' final databases (partition: run Z2) | runs S and Z2, `tests/xprop/run.sh` |
+| Scan shift, every chain | passes | partition passes on its final database (128 s, run Z2), top on its final database with run Z2's partition (264 s, run Z) | `tests/scan/run.sh` |
+| No unknown control output after reset | passes | passes on both levels' final databases (partition: run Z2; top: run Z) | runs Z and Z2, `tests/xprop/run.sh` |
 | Flat timing, both modes, three corners | slack at least 0 | setup -4.783 ns (core_clk, slow), hold -0.839 ns (core_clk, slow) (open) | runs R and S, `tests/flat/timing.py` |
 | IR drop, DRC, LVS | specification's limits | partition: 0.081% static drop over ideal supplies, DRC and LVS clean (run Z2); top: 1,438 shorts and 55,740 wire faults at the macros' edges, 798,145 rule-deck violations with the maximal deck not ended for want of memory (open) | runs S and Z2 |
 
@@ -78,7 +78,9 @@ Open, each listed in `signoff/pending`:
   for global placement, with port buffers and the partitions' tie cells held at their pins), which took the placed
   overflow from 75,810 to 14,335; what remains is mostly on the nets to the west-edge ports, whose routes cross a
   partition where its abstract leaves no capacity. The route stage's own global route overflows by 35,703, and
-  antenna repair on it could not legalize its cells in the crowded edge gaps (run Z).
+  antenna repair on it could not legalize its cells in the crowded edge gaps. Routed on the tree stage's repairs,
+  its detailed router left 81,816 violations after four rounds, and its GDS (run Z2's partition merged in) holds 45
+  via cut pairs under 0.23 um (run Z).
 - The top's last whole sign-off run (run S, at `-j 2`, 4 h 28 min, recorded) is on a layout with the old chains and
   run O's partition: SIGNOFF FAIL, 21 checks passing (runs/first_signoff.rst). The kit's maximal deck, which sign-off
   runs flat, outgrew the machine's memory (47 GB) in both attempts, so density and that deck's rules were not
