@@ -166,7 +166,7 @@ the crowded edge gaps::
 
 The top's route hook now routes on the tree stage's repairs again, with no
 antenna repair beyond the diodes at the partitions' edges, and stops the
-detailed router after three rounds.
+detailed router after its fourth round (iterations 0 to 3).
 
 Run Z2, partition: SIGNOFF PASS
 -------------------------------

@@ -80,9 +80,9 @@ set layer_adjustments {Metal2 0.2 Metal3 0.15 Metal4 0.0 Metal5 0.05}
 # routes, antenna repair then stopped the stage: its legalizer could not
 # place 11 cells, hold buffers and a port buffer in the crowded edge gaps,
 # within its reach (DPL-0036, run Z). The top relies on the diodes above at
-# the partitions' edges, and the detailed router stops after three rounds:
-# the nets that still cross a partition, where the abstract leaves no
-# capacity, are not cleared by more rounds.
+# the partitions' edges, and the detailed router stops after its fourth
+# round (iterations 0 to 3), since the nets that still cross a partition,
+# where the abstract leaves no capacity, cannot be routed clean there.
 set repair_global_routes 0
 set droute_iterations 3
 set antenna_rounds 0
