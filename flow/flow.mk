@@ -50,7 +50,8 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.digest
 define openroad_stage
 $(BUILD)/$(1)/$(2).digest: $(3) FORCE
 	@STAGE_SETTINGS="$(or $(5),slow)" $$(DIGEST) $$@ $(3) $$(FLOW_DIR)/lib/$(2).tcl \
-	  $$(addprefix $$(FLOW_DIR)/lib/,$(4)) $$(wildcard $$(FLOW_DIR)/$(1)/setup.tcl $$(FLOW_DIR)/$(1)/$(2).tcl) \
+	  $$(addprefix $$(FLOW_DIR)/lib/,$(4)) \
+	  $$(wildcard $$(FLOW_DIR)/$(1)/setup.tcl $$(FLOW_DIR)/$(1)/$(2).tcl $$(FLOW_DIR)/$(1)/channels.tcl) \
 	  $$(FLOW_DIR)/sdc/$(1).sdc
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).digest

@@ -7,7 +7,10 @@ proc clock_arrivals {clock} {
   set total 0.0
   set least ""
   set greatest ""
+  set partitions [lmap {name views} $::block_macros {set name}]
   foreach pin [all_registers -clock $clock -clock_pins] {
+    # a partition's clock pin is no register of this level's tree
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $partitions} continue
     set arrival [get_property $pin arrival_max_rise]
     incr count
     set total [expr {$total + $arrival}]

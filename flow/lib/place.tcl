@@ -115,6 +115,12 @@ return_sram_buffers
 # chains follow the placement
 stitch_chains $scan_chains $scan_stripe_height
 
+# level's own steps ahead of repair, such as the top's repeaters round the
+# partitions
+if {[llength [info procs before_repair]]} {
+  before_repair
+}
+
 # slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

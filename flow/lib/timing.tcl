@@ -4,6 +4,9 @@
 # carry no condition on SCE, so shift paths get hold repair with scan_en low.
 proc read_constraints {} {
   set ::SIGNOFF_MODE func
+  # A level's constraints may time a generated clock otherwise when a
+  # session holds several corners (see the top's).
+  set ::flow_several_corners [expr {[llength $::corners] > 1}]
   read_sdc $::env(FLOW_DIR)/sdc/$::block.sdc
 }
 

@@ -28,16 +28,28 @@ foreach pair {0 1 2 3} {
 
 # Each partition clock is core_clk behind its stop gate, so it is generated
 # on the gate's output and stays synchronous to core_clk.
-foreach pair {0 1 2 3} {
-  create_generated_clock -name pclk$pair -source [get_ports core_clk] -divide_by 1 \
-    [get_pins u_clkrst.u_gate$pair.u_cell/GCLK]
+# OpenSTA gives a generated clock one source latency for all the corners of
+# a session: with the slow and fast corners loaded together, setup into
+# u_part0 was timed against the fast corner's pclk0 latency (1.71 ns) and
+# hold against the slow one's (4.02 ns), on run Z's tree. Sign-off loads one
+# corner at a time and is not affected. The flow's sessions with several
+# corners (the tree, route and ECO stages) set ::flow_several_corners, and
+# there each partition clock is core_clk itself through its stop gate: the
+# same edges (divide by 1), the same network, and no clock of its own.
+set pclk_as_core_clk [expr {[info exists ::flow_several_corners] && $::flow_several_corners}]
+if {!$pclk_as_core_clk} {
+  foreach pair {0 1 2 3} {
+    create_generated_clock -name pclk$pair -source [get_ports core_clk] -divide_by 1 \
+      [get_pins u_clkrst.u_gate$pair.u_cell/GCLK]
+  }
 }
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
 # margins: 3% of each period, rounded up to the picosecond
-foreach {clocks period} [list {core_clk pclk*} $core_period rx_clk* $rx_period reg_clk $reg_period] {
+set core_clocks [expr {$pclk_as_core_clk ? "core_clk" : "core_clk pclk*"}]
+foreach {clocks period} [list $core_clocks $core_period rx_clk* $rx_period reg_clk $reg_period] {
   set_clock_uncertainty -setup [expr {0.001 * ceil(30.0 * $period)}] [get_clocks $clocks]
 }
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -101,7 +113,14 @@ set_output_delay {*}$reg_outside -min 0.0 $cpu_out
 # period; in functional operation they keep 95% of the cycle.
 set scan_share [expr {$mode eq "shift" ? 0.5 : 0.05}]
 foreach pair {0 1 2 3} {
-  set pclk_outside [at_mean_arrival pclk$pair]
+  if {!$pclk_as_core_clk} {
+    set pclk_outside [at_mean_arrival pclk$pair]
+  } elseif {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    # as the generated clock's own budget: from its arrival at the pin
+    set pclk_outside [list -clock core_clk -reference_pin [get_pins u_part$pair/pclk]]
+  } else {
+    set pclk_outside [list -clock core_clk]
+  }
   set rx_outside [at_mean_arrival rx_clk$pair]
   for {set chain 0} {$chain < 4} {incr chain} {
     set bit [expr {4 * $pair + $chain}]

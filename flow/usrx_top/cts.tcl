@@ -301,6 +301,8 @@ proc balance_trees {} {
     estimate_parasitics -placement
   }
 
+  delay_serdes_inputs
+
   # the trunks stay where they are through later repairs
   foreach inst [$block getInsts] {
     if {[regexp {^(rx_trunk|core_clk_trunk|reg_clk_trunk|stop_trunk|stop_branch|stop_delay|clock_delay)} \
@@ -308,4 +310,49 @@ proc balance_trees {} {
       $inst setPlacementStatus FIRM
     }
   }
+}
+
+# SerDes inputs count from rx_clk's edge at its west pin, and each rx_clk
+# reaches its partition's registers 2 to 4 ns later, so every SerDes input
+# misses hold by up to 2.7 ns at the fast corner (run AB). Hold repair,
+# which may use only the fastest delay cell, put about 2,500 of them in the
+# south edge gap, whose routes then overflowed over the partitions' south
+# edges. Ahead of that repair, each input gets a chain of the slowest delay
+# cell at its partition pin for all but hold_keep_ns of its miss; repair
+# does the rest. Setup on these inputs has about 11 ns to spare.
+set serdes_delay_cell sg13g2_dlygate4sd3_1
+# the cell's delay at the fast corner, light load, rounded up
+set serdes_delay_ns 0.3
+set hold_keep_ns 0.2
+
+proc delay_serdes_inputs {} {
+  set block [ord::get_db_block]
+  set added 0
+  set pins 0
+  foreach part [$block getInsts] {
+    if {![[$part getMaster] isBlock] || ![string match u_part* [$part getName]]} continue
+    foreach iterm [$part getITerms] {
+      if {![string match serdes_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+      set slack [get_property [get_pins [$part getName]/[[$iterm getMTerm] getName]] slack_min]
+      set count [expr {int(floor((-$slack - $::hold_keep_ns) / $::serdes_delay_ns))}]
+      if {$count <= 0} continue
+      lassign [pin_center $iterm] x y
+      set net [$iterm getNet]
+      for {set stage 0} {$stage < $count} {incr stage} {
+        set cell [place_buffer serdes_delay_${added} $::serdes_delay_cell $x [expr {$y - $::row_height}] PLACED]
+        [$cell findITerm A] connect $net
+        set net [clock_net serdes_delay_net_${added}]
+        $net setSigType SIGNAL
+        [$cell findITerm X] connect $net
+        incr added
+      }
+      $iterm disconnect
+      $iterm connect $net
+      incr pins
+    }
+  }
+  puts "hold: $added delay cells ahead of $pins SerDes inputs"
+  global_connect
+  detailed_placement -max_displacement $::max_displacement
+  estimate_parasitics -placement
 }

@@ -9,6 +9,8 @@
 # that every other cell is placed inside it; the core is restored before
 # legalization.
 
+source $::env(FLOW_DIR)/usrx_top/channels.tcl
+
 proc port_buffers {} {
   set found {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -95,4 +97,18 @@ proc after_global_placement {} {
     }
   }
   puts "place: $outside movable cells outside the top region after global placement"
+
+  # The channel blockages kept the placer out of the channels before the
+  # core was narrowed; now they only pushed the tie cells of the partitions'
+  # unused pins out to the edge gaps, up to 850 um from their pins, and
+  # their nets up the channels (run Z: 199 such nets in each inner channel).
+  # They go before legalization, so that ties and repeaters stand at their
+  # pins.
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+proc before_repair {} {
+  insert_channel_repeaters channel_place
 }

@@ -15,6 +15,11 @@ foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 
+# Nets that the tree stage's repairs made between zones get repeaters round
+# the partitions too (flow/usrx_top/channels.tcl).
+source $::env(FLOW_DIR)/usrx_top/channels.tcl
+insert_channel_repeaters channel_route
+
 proc add_diode {net x y name} {
   set inst [odb::dbInst_create [ord::get_db_block] $::diode_master $name]
   [$inst findITerm A] connect $net
@@ -55,17 +60,6 @@ foreach net [$block getNets] {
   }
 }
 
-# With the slow and fast corners loaded together, a generated clock can
-# carry the slow corner's latency into the fast one, so hold repair may fix
-# misses that no single corner has. After the tree stage's repairs, setup on
-# pclk0 to pclk3 was -1.6 to -3.3 ns with about a hundred failing endpoints
-# each, where three each failed before them. Here hold repair may not take
-# setup slack.
-rename ::repair_timing ::repair_timing_both_ways
-proc ::repair_timing {args} {
-  ::repair_timing_both_ways {*}[lsearch -all -inline -not -exact $args -allow_setup_violations]
-}
-
 # routing capacity
 # Global routing of the top region asked for 1.6 times the vertical tracks
 # that cross its middle bank rows, where only the spine is free. Metal4
@@ -80,10 +74,10 @@ set layer_adjustments {Metal2 0.2 Metal3 0.15 Metal4 0.0 Metal5 0.05}
 # routes, antenna repair then stopped the stage: its legalizer could not
 # place 11 cells, hold buffers and a port buffer in the crowded edge gaps,
 # within its reach (DPL-0036, run Z). The top relies on the diodes above at
-# the partitions' edges, and the detailed router stops after its fourth
-# round (iterations 0 to 3), since the nets that still cross a partition,
-# where the abstract leaves no capacity, cannot be routed clean there.
+# the partitions' edges. In run Z the detailed router was stopped after its
+# fourth round (iterations 0 to 3), with 665 nets across the partitions;
+# with the nets led round them, it runs to its sixteenth.
 set repair_global_routes 0
-set droute_iterations 3
+set droute_iterations 15
 set antenna_rounds 0
 set repair_antennas_first 0
