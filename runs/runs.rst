@@ -83,6 +83,15 @@ Z2   2026-12-25  a8cb9bc + edits      cts        +0.376    0         +0.099     
 Z2   2026-12-25  a8cb9bc + edits      grt        +0.045    0         +0.075     0         \-         \-
 Z2   2026-12-25  a8cb9bc + edits      final      +0.429    0         +0.206     \-        0          \-
 Z2   2026-12-25  a8cb9bc + edits      sign-off   +0.334    0         +0.030     \-        0          \-
+AB   2026-12-25  50296a8 + edits      top place  +0.576    0         -0.693     \-        \-         1.467
+AB   2026-12-25  50296a8 + edits      top cts    -3.238    -13.9     +0.049     \-        \-         \-
+AB   2026-12-25  50296a8 + edits      top grt    \-        \-        \-         21,206    \-         \-
+AC   2026-12-25  b7aeccf              top place  +0.576    0         -0.693     \-        \-         1.467
+AC   2026-12-25  b7aeccf              top cts    -2.964    -12.9     +0.049     \-        \-         \-
+AC   2026-12-25  b7aeccf              top grt    -1.744    -186.4    -0.635     551       \-         \-
+AC   2026-12-26  b7aeccf + edits      top grt    -0.691    -1.5      -0.238     551       \-         \-
+AC   2026-12-26  b7aeccf + edits      top route  \-        \-        \-         551       321        \-
+AC   2026-12-26  b7aeccf + edits      top final  -0.762    -12.5     -0.511     \-        321        \-
 ===  ==========  ===================  =========  ========  ========  =========  ========  =========  ==========
 
 Run R is sign-off's own judgement of run O's layout: setup and TNS at the
@@ -99,7 +108,11 @@ run U's partition views with two fixes for its fenced cells, neither kept.
 Run X is the partition with buffered feedthroughs and the faster hold cell,
 from its floorplan; its sign-off row is the first with every setup check met.
 Run Y adds SRAM output buffers and split clock buffers; its sign-off found two
-LVS shorts.
+LVS shorts. In runs AB and AC the top's tree-stage and route-stage sessions
+time the partition clocks as core_clk (``runs/run_ac.rst``), so their cts
+and grt rows name core_clk, which then carries the paths into and out of
+the partitions. Run AC's first grt row is before repair on the global
+routes, its second after it.
 
 From run M on, the cts rows have propagated clocks with the slow and fast
 corners loaded, after setup and hold repair, and the grt rows are global
@@ -137,6 +150,10 @@ Records
 - ``scan_order.rst``: runs U and V, scan chains stitched stripe by stripe,
   the partition routed clean with the route stage's shared settings, and
   two attempts to keep the top's fenced cells in their region.
+- ``run_ac.rst``: runs AB and AC, the partition clocks' latency in
+  two-corner sessions, repeaters that lead the top's nets round the
+  partitions, slow delay cells on the SerDes inputs, and the top's route to
+  321 router violations.
 - ``run_z.rst``: runs Z1, Z2 and Z, the cause of run Y's LVS shorts (Via1
   cuts at the deck's minimum spacing, merged by the extractor's input
   rules), SRAM output buffers and hold margin, run Z's sign-off, the

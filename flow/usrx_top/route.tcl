@@ -70,14 +70,18 @@ odb::dbTrackGrid_destroy [$block findTrackGrid $metal4]
 make_tracks Metal4 -x_offset 0.21 -x_pitch 0.42 -y_offset 0.21 -y_pitch 0.42
 set layer_adjustments {Metal2 0.2 Metal3 0.15 Metal4 0.0 Metal5 0.05}
 
-# The top routes on the tree stage's repairs. With repair on the global
-# routes, antenna repair then stopped the stage: its legalizer could not
-# place 11 cells, hold buffers and a port buffer in the crowded edge gaps,
-# within its reach (DPL-0036, run Z). The top relies on the diodes above at
-# the partitions' edges. In run Z the detailed router was stopped after its
-# fourth round (iterations 0 to 3), with 665 nets across the partitions;
-# with the nets led round them, it runs to its sixteenth.
-set repair_global_routes 0
+# Run Z stopped in antenna repair when its legalizer could not place 11
+# cells, hold buffers and a port buffer, in the then crowded edge gaps
+# (DPL-0036). The top relies on the diodes above at the partitions' edges
+# and runs no antenna repair. Repair on the global routes is back: without
+# it, run AC's global routes read core_clk setup at -1.744 ns with 586
+# failing endpoints, on nets that the tree stage had timed with 0.6 ns to
+# spare and that the global router led round the banks (a nor2_2 driving
+# 0.378 pF at a slew of 2.45 ns). In run Z the detailed router was stopped
+# after its fourth round (iterations 0 to 3), with 665 nets across the
+# partitions; with the nets led round them (run AC: global overflow 551),
+# it runs to its sixteenth.
+set repair_global_routes 1
 set droute_iterations 15
 set antenna_rounds 0
 set repair_antennas_first 0

@@ -13,9 +13,9 @@ The picture is the top after placement in run Z, its own cells kept inside the t
 by `make top-picture` (flow/lib/picture.tcl).
 
 The design is **not signed off** as a whole. The partition is: its whole sign-off run on run Z2's layout ends
-SIGNOFF PASS (29 checks; runs/run_z.rst). The top is placed with its cells inside its region, but its clock tree is
-not balanced to the partitions and it does not route clean; its last whole sign-off run is run S's, on an older
-partition. See "Status" below and `signoff/pending`.
+SIGNOFF PASS (29 checks; runs/run_z.rst). The top routes to 321 router violations (run AC, runs/run_ac.rst,
+picture runs/usrx_top_final.png), but its own tree's skew leaves setup and hold misses and it has had no whole
+sign-off run on the new partition; its last whole run is run S's. See "Status" below and `signoff/pending`.
 
 ## Targets and results
 
@@ -33,8 +33,9 @@ global-route parasitics.
 | Top cells | 20,000 planned x 1.5 | 67,997, buffers and ties aside (missed) | sign-off, run S |
 | Partition setup, pclk (8.695 ns) | slack at least 0 | +0.376 ns after the tree; +0.045 ns on the global routes after their repair (met) | run Z2 |
 | Partition hold | slack at least 0 | +0.099 ns after the tree (both corners loaded); +0.05 ns at the fast corner after the ECO stage, on the flow's extraction (met) | run Z2 |
-| Top setup, core_clk (8.695 ns) | slack at least 0 | +0.621 ns after the tree; -1.523 ns on the global routes, unrepaired (open) | run Z |
-| Top setup, pclk0-3 | slack at least 0 | -2.04 to -3.99 ns after the tree's hold repair, about 115 endpoints each: core_clk reaches the top's registers at 5.0 to 7.2 ns and pclk the partitions' pins at 1.56 ns (open) | run Z |
+| Top setup, core_clk (8.695 ns) | slack at least 0 | -2.964 ns after the tree (10 endpoints, functional-mode scan_out from the partitions, whose clocks these sessions time as core_clk); -0.691 ns on the global routes after their repair (3 endpoints); -0.762 ns extracted, final stage (72 endpoints, the top's own tree skew) (open) | run AC |
+| Top setup, pclk0-3, final stage | slack at least 0 | pclk0 -0.357 ns, pclk3 -0.442 ns (one scan_out each), pclk1 and pclk2 met (open) | run AC |
+| Top hold, final stage, slow corner | slack at least 0 | -0.511 ns (core_clk) (open); 4,395 hold cells and 1,007 SerDes delay cells from the tree stage | run AC |
 | Partition global-route overflow | none | 0 (met) | runs U and X |
 | Partition detailed route | no violation | 0, route stage about 45 min at 8 threads, ECO stage 0 (met) | run Z2 |
 | Partition setup / hold, extracted, slow corner | slack at least 0 | +0.429 ns / +0.206 ns (met) | run Z2, final stage |
@@ -43,8 +44,8 @@ global-route parasitics.
 | Partition DRC / LVS | clean | clean, both rule decks (density not checked) and LVS, with Via1 to Via4 cuts held 0.23 um apart (met) | sign-off, run Z2 |
 | Partition power / static drop | | 43.28 mW; 0.081% over ideal supplies at its TopMetal1 pins | sign-off, run Z2 |
 | Partition antennas | none | none (met) | sign-off, run Z2 |
-| Top global-route overflow | none | 14,335 at placement (0.65/0.5/0.15); 35,703 at the route stage, at its own adjustments (open) | run Z |
-| Top detailed route | no violation | 81,816 after the router's fourth and last round (261,081 after its first), on the top with its cells inside its region (open) | run Z |
+| Top global-route overflow | none | 551 at the route stage, at its own adjustments (35,703 in run Z), in the south gap under u_part3's SerDes inputs (open) | run AC |
+| Top detailed route | no violation | 321 after the router's sixteenth round (164,907 after its first; run Z: 81,816 after its fourth), in the channel between u_part0 and u_part1 and the south gap under u_part3 (open) | run AC |
 | Top setup / hold, sign-off, all corners | slack at least 0 | setup -4.783 ns (7,967 endpoints, slow); hold -0.839 ns (320 endpoints, slow), -0.661 ns (1,016, fast); recovery -1.508 ns (open) | sign-off, run S (whole run, `-j 2`) |
 | core_clk and pclk insertion / skew | 5.1 ns / 0.8 ns across the hierarchy | 6.12 to 8.48 ns / 2.36 ns flat, slow corner (open); rx_clk 1.76 to 4.89 ns / 0.825 ns against 4.6 / 0.6 (open) | runs R and S, `tests/flat/timing.py` |
 | Strip outline | 5:1 | 8,866.08 x 1,772.82 um (5.0011:1) from the floorplan stage, partitions 1,467.36 x 1,712.34 um (8,883.84 x 1,776.60 um in run O) | runs T, U and X, `build/usrx_part/outline.rpt` |
@@ -71,16 +72,19 @@ Open, each listed in `signoff/pending`:
   more on the routed wires' own extraction.
 - The top is far above its planned cell count (67,997 against 30,000 allowed), so the strip is 8.9 x 1.78 mm
   instead of the plan's 5.7 x 1.14 mm. The partition is within its count.
-- The top's clock tree is not balanced to the partitions: core_clk reaches the top's registers at 5.0 to 7.2 ns and
-  each pclk the partition's pin at 1.56 ns (run Z), so every path into a partition launches about 4.5 ns after its
-  capture edge; hold repair then inserts 11,643 delay cells and the pclk paths miss setup by 2 to 4 ns.
-- The top does not route clean. Its cells are now placed inside the top region (the core is narrowed to the region
-  for global placement, with port buffers and the partitions' tie cells held at their pins), which took the placed
-  overflow from 75,810 to 14,335; what remains is mostly on the nets to the west-edge ports, whose routes cross a
-  partition where its abstract leaves no capacity. The route stage's own global route overflows by 35,703, and
-  antenna repair on it could not legalize its cells in the crowded edge gaps. Routed on the tree stage's repairs,
-  its detailed router left 81,816 violations after four rounds, and its GDS (run Z2's partition merged in) holds 45
-  via cut pairs under 0.23 um (run Z).
+- The top's tree is balanced to the partitions (means 6.35 and 6.36 ns after the tree, run AC), once the flow's
+  two-corner sessions time the partition clocks right: with the slow and fast corners loaded together, OpenSTA gave
+  each generated pclk the fast corner's latency for setup and the slow one's for hold, which had made run Z's pclk
+  setup misses and most of its 11,643 hold cells (runs/run_ac.rst). Within the top's own tree the registers behind
+  its 225 inferred clock gates arrive up to 1.25 ns after the ungated ones (run AB), and on the extraction the tree
+  reaches the top's registers at 5.86 to 7.97 ns; the final stage's worst core_clk path launches at 7.40 ns and
+  captures at 5.51 ns. core_clk's insertion (about 6.4 ns) is above the 5.1 ns target.
+- The top does not yet route clean. Nets whose pins lie on both sides of a partition now get repeaters along an
+  edge gap (the abstract leaves no capacity over a partition), which took the route stage's global overflow from
+  35,703 to 551, and the detailed router to 321 violations after sixteen rounds, in the channel between u_part0 and
+  u_part1 and in the south gap under u_part3's SerDes inputs (run AC). Its GDS holds one via cut pair under
+  0.23 um, the router's one cut-spacing fault. The final stage finds 601 nets over the antenna ratio, with no
+  antenna repair at the top.
 - The top's last whole sign-off run (run S, at `-j 2`, 4 h 28 min, recorded) is on a layout with the old chains and
   run O's partition: SIGNOFF FAIL, 21 checks passing (runs/first_signoff.rst). The kit's maximal deck, which sign-off
   runs flat, outgrew the machine's memory (47 GB) in both attempts, so density and that deck's rules were not
