@@ -192,3 +192,64 @@ functional-mode ``scan_out`` paths. The final stage's antenna check finds
 ``tests/layout/cut_spacing.py`` fails on the top's GDS with one Via3 pair
 at (1511.275, 1549.705), the router's one remaining cut-spacing fault
 (run Z: 45 pairs); Via1, Via2 and Via4 hold none.
+
+The project's scan shift (255 s, every chain) and four-state reset
+simulation (70 s) pass on the top's final database with run Z2's
+partition.
+
+Sign-off of run AC's layout, rule decks left out
+------------------------------------------------
+
+A whole run of the top took 4 h 28 min on run S's layout, most of it in
+the rule decks, whose maximal deck outgrew the machine's memory. Run AC's
+layout was judged by every check but those and the function checks
+(``bench``, ``coverage`` and ``mutants`` pass in CI on commit b7aeccf),
+in two ``--only`` runs of their own folders, not recorded::
+
+   signoff run signoff/usrx_top.toml -j 10 --only lock,size,structure,crossings,placement,macros,grid,
+       routing,antenna,power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,levels
+   signoff run signoff/usrx_top.toml -j 4 --only lvs,equiv
+
+.. code-block:: text
+
+   PASS  lock, placement, structure, crossings, grid, macros, parasitics, corners,
+         power, ir, constrained, exceptions, sdc, equiv
+   OPEN  size         67406 cells (at most 30000), buffers and ties aside
+   OPEN  antenna      601 nets break an antenna rule (ratio 256.40 on Metal3, at most 200)
+   OPEN  electrical   slow corner: 116 pins over slew (worst 4.078 ns at _262726_/GATE),
+                      57 over capacitance (worst 871.7 fF at u_grant.fwd_data[31]$_DFF_PN0_/Q)
+   OPEN  slack        setup -1.6241 ns (slow, rst_n to partition_diode_2875/A; 758 of 30137
+                      endpoints), hold -0.59398 / -0.36149 / -0.24449 ns (slow / typical /
+                      fast), recovery -0.74288 ns (rst_n to u_clkrst.u_rst_core.dist_stage)
+   OPEN  clocks       core_clk port skew 0.60496 ns (93 of 753 port registers), clock slew
+                      732.16 ps at 109 of 14018 pins (typical)
+   OPEN  routing      4 of 14 items passed; 159 shorts, one Via3 cut-spacing pair
+   OPEN  lvs          10 of 11 items passed; 15 shorts, at the router's remaining faults
+   FAIL  levels       nothing fails under the pending row usrx_top:levels: remove the row
+
+   figures: cell_area_um2=1.8934e+06 wire_length_um=1.0514e+07 power_mw=237.01
+            setup_slack_ns=-1.6241 hold_slack_ns=-0.59398
+
+The levels check now passes on its own: the partition inside is run Z2's,
+signed off at its level, so the pending row that stood for it is removed.
+Static drop 0.115% on VDD and 0.097% on VSS over ideal supplies at the
+TopMetal1 pins (limit 1.5%). The functional-mode ``scan_out`` paths that
+the flow's final stage read at -0.36 and -0.44 ns meet in sign-off
+(+0.26 ns on ``scan_out[2]``). The setup misses are the reset pins'
+bounded paths (8.695 ns, ``-ignore_clock_latency``) from the west edge to
+the far partitions' reset pins and their diodes, and core_clk paths within
+the top's own tree; the worst hold path runs from ``in_buf_mask[17]`` to
+``u_bbuf.u_msgq2.head_mask[1]``. Run S's whole run had setup -4.783 ns at 7,967
+endpoints, 1,438 LVS shorts and 7,407 pins over the slew limit.
+
+Open after this pass
+--------------------
+
+- The top's own tree: the registers behind its inferred clock gates arrive
+  late against the ungated ones and the SRAMs, which makes its setup and
+  hold misses; core_clk's insertion (6.4 ns) is above the 5.1 ns target.
+- The reset pins' paths across the strip need repeaters or a later bound.
+- The router's 321 faults in the channel between ``u_part0`` and
+  ``u_part1`` and in the south gap under ``u_part3``; antenna repair at the
+  top; the route stage's repair leaves 116 slew and 57 capacitance misses.
+- A whole sign-off run of the top on this layout, with the rule decks.

@@ -92,6 +92,7 @@ AC   2026-12-25  b7aeccf              top grt    -1.744    -186.4    -0.635     
 AC   2026-12-26  b7aeccf + edits      top grt    -0.691    -1.5      -0.238     551       \-         \-
 AC   2026-12-26  b7aeccf + edits      top route  \-        \-        \-         551       321        \-
 AC   2026-12-26  b7aeccf + edits      top final  -0.762    -12.5     -0.511     \-        321        \-
+AC   2026-12-26  01cad3a              sign-off   -1.624    -221.5    -0.594     \-        \-         \-
 ===  ==========  ===================  =========  ========  ========  =========  ========  =========  ==========
 
 Run R is sign-off's own judgement of run O's layout: setup and TNS at the
@@ -112,7 +113,8 @@ LVS shorts. In runs AB and AC the top's tree-stage and route-stage sessions
 time the partition clocks as core_clk (``runs/run_ac.rst``), so their cts
 and grt rows name core_clk, which then carries the paths into and out of
 the partitions. Run AC's first grt row is before repair on the global
-routes, its second after it.
+routes, its second after it; its sign-off row is an ``--only`` run without
+the rule decks, whose setup TNS is sign-off's sum over the failing endpoints.
 
 From run M on, the cts rows have propagated clocks with the slow and fast
 corners loaded, after setup and hold repair, and the grt rows are global

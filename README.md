@@ -46,15 +46,15 @@ global-route parasitics.
 | Partition antennas | none | none (met) | sign-off, run Z2 |
 | Top global-route overflow | none | 551 at the route stage, at its own adjustments (35,703 in run Z), in the south gap under u_part3's SerDes inputs (open) | run AC |
 | Top detailed route | no violation | 321 after the router's sixteenth round (164,907 after its first; run Z: 81,816 after its fourth), in the channel between u_part0 and u_part1 and the south gap under u_part3 (open) | run AC |
-| Top setup / hold, sign-off, all corners | slack at least 0 | setup -4.783 ns (7,967 endpoints, slow); hold -0.839 ns (320 endpoints, slow), -0.661 ns (1,016, fast); recovery -1.508 ns (open) | sign-off, run S (whole run, `-j 2`) |
+| Top setup / hold, sign-off, all corners | slack at least 0 | setup -1.624 ns (758 endpoints, slow: the reset pins' bounded paths across the strip and core_clk paths within the top's tree); hold -0.594 ns (slow), -0.244 ns (fast, 107 endpoints); recovery -0.743 ns (open) | sign-off `--only` run on run AC's layout (no rule decks); run S's whole run: setup -4.783 ns |
 | core_clk and pclk insertion / skew | 5.1 ns / 0.8 ns across the hierarchy | 6.12 to 8.48 ns / 2.36 ns flat, slow corner (open); rx_clk 1.76 to 4.89 ns / 0.825 ns against 4.6 / 0.6 (open) | runs R and S, `tests/flat/timing.py` |
 | Strip outline | 5:1 | 8,866.08 x 1,772.82 um (5.0011:1) from the floorplan stage, partitions 1,467.36 x 1,712.34 um (8,883.84 x 1,776.60 um in run O) | runs T, U and X, `build/usrx_part/outline.rpt` |
 | Channels | 30.24 to 40 um | 30.24 to 30.86 um, measured on the final layouts | runs O and S, `tests/flat/layout.sh` |
 | Partition utilization | 52% at the floorplan | 51.45% over the rows at the floorplan (runs U and X); 60.86% on the final layout of run O and 59.99% on run T's (cells over core less SRAMs, fillers out) | runs O, T and X, `tests/flat/layout.sh` |
-| Scan shift, every chain | passes | partition passes on its final database (128 s, run Z2), top on its final database with run Z2's partition (264 s, run Z) | `tests/scan/run.sh` |
-| No unknown control output after reset | passes | passes on both levels' final databases (partition: run Z2; top: run Z) | runs Z and Z2, `tests/xprop/run.sh` |
+| Scan shift, every chain | passes | partition passes on its final database (128 s, run Z2), top on its final database with run Z2's partition (255 s, run AC) | `tests/scan/run.sh` |
+| No unknown control output after reset | passes | passes on both levels' final databases (partition: run Z2; top: run AC, 70 s) | runs AC and Z2, `tests/xprop/run.sh` |
 | Flat timing, both modes, three corners | slack at least 0 | setup -4.783 ns (core_clk, slow), hold -0.839 ns (core_clk, slow) (open) | runs R and S, `tests/flat/timing.py` |
-| IR drop, DRC, LVS | specification's limits | partition: 0.081% static drop over ideal supplies, DRC and LVS clean (run Z2); top: 1,438 shorts and 55,740 wire faults at the macros' edges, 798,145 rule-deck violations with the maximal deck not ended for want of memory (open) | runs S and Z2 |
+| IR drop, DRC, LVS | specification's limits | partition: 0.081% static drop over ideal supplies, DRC and LVS clean (run Z2); top: 0.115% static drop over ideal supplies and 15 LVS shorts at the router's remaining faults (run AC, `--only` run); the top's rule decks not run on run AC (run S: 798,145 violations, maximal deck not ended for want of memory) (open) | runs AC, S and Z2 |
 
 ## Status
 
@@ -85,6 +85,10 @@ Open, each listed in `signoff/pending`:
   u_part1 and in the south gap under u_part3's SerDes inputs (run AC). Its GDS holds one via cut pair under
   0.23 um, the router's one cut-spacing fault. The final stage finds 601 nets over the antenna ratio, with no
   antenna repair at the top.
+- Run AC's layout had a sign-off run of every check but the rule decks and the function checks (`--only`, not
+  recorded; runs/run_ac.rst): 13 pass with equiv and lvs's own run, and size, routing, antenna, slack (setup -1.624 ns
+  on the reset pins' paths and the top's own tree, hold -0.594 ns), clocks, electrical and lvs (15 shorts at the
+  router's faults) stay open; levels now passes. The rule decks were not run on it.
 - The top's last whole sign-off run (run S, at `-j 2`, 4 h 28 min, recorded) is on a layout with the old chains and
   run O's partition: SIGNOFF FAIL, 21 checks passing (runs/first_signoff.rst). The kit's maximal deck, which sign-off
   runs flat, outgrew the machine's memory (47 GB) in both attempts, so density and that deck's rules were not
