@@ -253,3 +253,10 @@ Open after this pass
   ``u_part1`` and in the south gap under ``u_part3``; antenna repair at the
   top; the route stage's repair leaves 116 slew and 57 capacitance misses.
 - A whole sign-off run of the top on this layout, with the rule decks.
+- Hold on the top's routed extraction: a trial of the ECO stage on run AC's
+  routed top (a scratch copy of ``flow/lib/eco.tcl`` with ``eco_hold`` set
+  and antenna repair left out) read hold -0.511 ns at 746 endpoints with
+  both corners loaded, repaired them (3 delay cells, 806 cells new or
+  resized) and then stopped at its legality check (DPL-0011, padding on 57
+  cells): the ECO stage pads cells by one site, where the top's stages pad
+  none. The top's ECO stage still passes its database through.
