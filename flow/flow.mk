@@ -52,6 +52,7 @@ $(BUILD)/$(1)/$(2).digest: $(3) FORCE
 	@STAGE_SETTINGS="$(or $(5),slow)" $$(DIGEST) $$@ $(3) $$(FLOW_DIR)/lib/$(2).tcl \
 	  $$(addprefix $$(FLOW_DIR)/lib/,$(4)) \
 	  $$(wildcard $$(FLOW_DIR)/$(1)/setup.tcl $$(FLOW_DIR)/$(1)/$(2).tcl $$(FLOW_DIR)/$(1)/channels.tcl) \
+	  $$(if $$(filter route,$(2)),$$(wildcard $$(FLOW_DIR)/$(1)/cts.tcl)) \
 	  $$(FLOW_DIR)/sdc/$(1).sdc
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).digest
@@ -62,7 +63,7 @@ FLOORPLAN_LIB := strip.tcl tech.tcl pins.tcl scan.tcl timing.tcl netlist.tcl
 PDN_LIB := strip.tcl tech.tcl
 PLACE_LIB := strip.tcl tech.tcl scan.tcl timing.tcl checks.tcl
 CTS_LIB := strip.tcl tech.tcl timing.tcl checks.tcl clock.tcl
-ROUTE_LIB := strip.tcl tech.tcl timing.tcl checks.tcl
+ROUTE_LIB := strip.tcl tech.tcl timing.tcl checks.tcl clock.tcl
 ECO_LIB := strip.tcl tech.tcl timing.tcl checks.tcl extract.tcl
 FINAL_LIB := strip.tcl tech.tcl timing.tcl checks.tcl clock.tcl
 # hold is repaired at the fast corner while setup keeps the slow one

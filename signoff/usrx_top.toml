@@ -3,6 +3,12 @@ include = "signoff/usrx_top.limits.toml"
 design = "designs/usrx_top.json"
 patience = 4
 
+# The kit's extra rules are left out at the top, as at a release over
+# 10,000 cells: run flat over the whole strip they outgrew the machine's
+# 47 GB (run S's layout); the main rules run in tiles.
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/usrx_top/synth.v"
 odb = "build/usrx_top/final.odb"

@@ -26,12 +26,19 @@ set ::clock_tree_built 1
 read_constraints_strictly
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-set_placement_padding -global -left 1 -right 1
+# A level whose rows were legalized without padding (the top) sets
+# eco_padding to 0; with the default site each side, the legalizer inside
+# hold repair moves every cell that stands closer and the padding check
+# fails on the cells that the ECO locks.
+foreach {name value} {eco_padding 1 eco_droute_iterations 24 eco_antennas 1} {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
+set_placement_padding -global -left $eco_padding -right $eco_padding
 space_cuts_for_extraction
 set block_db [ord::get_db_block]
-if {![info exists droute_iterations]} {
-  set droute_iterations 24
-}
+set droute_iterations $eco_droute_iterations
 
 # the routed wires, extracted once in a session of their own; the kit has
 # one rule set, which serves both corners
@@ -110,7 +117,7 @@ global_connect
 
 detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
 set violations [check_antennas -report_file $out/eco_antenna.rpt]
-if {$violations} {
+if {$violations && $eco_antennas} {
   remove_fillers
   repair_antennas -iterations 5 -ratio_margin 20
   filler_placement $fill_cells

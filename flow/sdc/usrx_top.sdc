@@ -143,9 +143,13 @@ foreach {bit outside period} [list 16 $core_outside $core_period 17 $core_outsid
 # resets
 # The reset pins assert asynchronously and reach only synchronizers, here
 # and in the partitions. Each gets a reference clock, and the bound below
-# replaces the clock's requirement on every path from it.
-set_input_delay {*}$core_outside 0.0 [get_ports {rst_n rx_rst_n*}]
-set_input_delay {*}$reg_outside 0.0 [get_ports reg_rst_n]
+# replaces the clock's requirement on every path from it. The reference is
+# the clock alone, without the tree's mean arrival: a -reference_pin start
+# counts the tree's latency (6.7 ns on run AC) into the path, which
+# -ignore_clock_latency then leaves in, and the bound would hold the pins'
+# 3.6 ns of wire to under 2 ns.
+set_input_delay -clock core_clk 0.0 [get_ports {rst_n rx_rst_n*}]
+set_input_delay -clock reg_clk 0.0 [get_ports reg_rst_n]
 if {$mode eq "func"} {
   set resets [get_ports {rst_n reg_rst_n rx_rst_n*}]
   set_max_delay 8.695 -ignore_clock_latency -from $resets

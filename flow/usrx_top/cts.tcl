@@ -81,6 +81,28 @@ proc prepare_trees {} {
     }
   }
 
+  # The inferred clock gates get a tree of their own, fed beside the last
+  # stage of the core_clk trunk. On the trunk's end with the free
+  # registers, each gate reached its pin as late as they did, and its own
+  # tree (0.5 to 1.4 ns) then came on top (run AC). Each gate's tree is
+  # levelled with the free registers after the trees are built
+  # (level_gated_trees).
+  set last [$block findInst core_clk_trunk_[expr {$::trunk_stages(core_clk) - 1}]]
+  lassign [pin_center [$last findITerm A]] last_x last_y
+  set gate_root [place_buffer gate_root $::trunk_buffer $last_x $last_y PLACED]
+  [$gate_root findITerm A] connect [[$last findITerm A] getNet]
+  set gate_net [clock_net gate_root_net]
+  [$gate_root findITerm X] connect $gate_net
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match u_clkrst.u_gate* [$inst getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $gate_net
+    incr gates
+  }
+  puts "clock: $gates clock gates on a tree of their own"
+
   # stop gates: a trunk along the gap, a branch up each channel
   set port_net [[$block findBTerm core_clk] getNet]
   lassign [port_center core_clk] pin_x pin_y
@@ -109,6 +131,21 @@ proc prepare_trees {} {
     set points [list $lane_x $row_y $lane_x [expr {$gate_y - 2 * $::row_height}] $gate_x $gate_y]
     $clock_pin connect [lindex [build_trunk stop_branch$index $tap_net $points] 0]
   }
+
+  # The stop gate's own cell drove each partition's pclk pin at 162 ps of
+  # slew at the typical corner, against the 150 ps limit (run AC). A buffer
+  # at the pin drives it instead.
+  foreach index {0 1 2 3} {
+    set pin [[$block findInst u_part$index] findITerm pclk]
+    set net [$pin getNet]
+    lassign [pin_center $pin] x y
+    set buffer [place_buffer stop_out$index $::stop_out_buffer $x $y PLACED]
+    $pin disconnect
+    [$buffer findITerm A] connect $net
+    set pin_net [clock_net pclk_pin$index]
+    [$buffer findITerm X] connect $pin_net
+    $pin connect $pin_net
+  }
   detailed_placement -max_displacement $::max_displacement
 
   # The builder balanced every sink of core_clk, the stop gates at the end
@@ -119,6 +156,7 @@ proc prepare_trees {} {
   foreach clock {core_clk reg_clk} {
     lappend ::tree_nets [[[$block findInst ${clock}_trunk_[expr {$::trunk_stages($clock) - 1}]] findITerm X] getNet]
   }
+  lappend ::tree_nets $gate_net
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match u_clkrst.u_gate* [$inst getName]]} continue
     lappend ::tree_nets [[$inst findITerm GCLK] getNet]
@@ -241,31 +279,124 @@ proc balance_trees {} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 
-  # partition's mean pclk insertion from its clock tree stage
+  # tree buffers beside their far sinks, before the trees are levelled
+  split_far_sinks
+  detailed_placement -max_displacement $::max_displacement
+  estimate_parasitics -placement
+
+  # gated trees level with the free registers, measured again once
+  level_gated_trees gate_delay0
+  level_gated_trees gate_delay1
+
+  set partition_insertion [partition_insertion]
+  detailed_placement -max_displacement $::max_displacement
+  estimate_parasitics -placement
+  level_stop_gates stop_delay
+  balance_top clock_delay $partition_insertion 3
+
+  delay_serdes_inputs
+
+  # the trunks stay where they are through later repairs
+  fix_clock_cells
+}
+
+# The tree builder left some buffers of the gated trees up to 1.2 mm from
+# sinks of a group spread over the region, and those sinks read up to
+# 0.7 ns of clock slew at the typical corner (run AC). The sinks of a tree
+# buffer that lie more than clock_max_wire_length from it go to a new
+# buffer of the same cell at their centre, fed from the same net; a buffer
+# whose sinks all lie so far moves to their centre instead. The levels of
+# the tree stay as they were. (The resizer's repair_clock_nets buffered
+# the trunks too, which put the far partition's pin 4.8 ns after the near
+# one's, and it can't be held off a net.)
+proc split_far_sinks {} {
+  set block [ord::get_db_block]
+  set limit [dbu $::clock_max_wire_length]
+  set added 0
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    lassign [$output getAvgXY] found driver_x driver_y
+    set near {}
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
+        lappend far [list $iterm $x $y]
+      } else {
+        lappend near $iterm
+      }
+    }
+    if {![llength $far]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach sink $far {
+      incr sum_x [lindex $sink 1]
+      incr sum_y [lindex $sink 2]
+    }
+    set x [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]]
+    set y [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]
+    if {![llength $near]} {
+      $inst setLocation [dbu $x] [dbu $y]
+      incr moved
+      continue
+    }
+    set buffer [place_buffer [$inst getName]_far [[$inst getMaster] getName] $x $y PLACED]
+    [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+    set far_net [clock_net [$net getName]_far]
+    [$buffer findITerm X] connect $far_net
+    foreach sink $far {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    incr added
+  }
+  puts "clock: $added tree buffers added and $moved moved beside sinks over $::clock_max_wire_length um away"
+}
+
+# partition's mean pclk insertion from its clock tree stage
+proc partition_insertion {} {
   set file [open $::env(PART_DIR)/cts_arrivals.txt]
-  set partition_insertion ""
+  set insertion ""
   foreach line [split [read $file] \n] {
     if {[lindex $line 0] eq "pclk"} {
-      set partition_insertion [lindex $line 3]
+      set insertion [lindex $line 3]
     }
   }
   close $file
-  if {$partition_insertion eq ""} {
+  if {$insertion eq ""} {
     error "clock: no pclk insertion in the partition's arrivals"
   }
+  return $insertion
+}
 
-  # gates level with the latest
-  detailed_placement -max_displacement $::max_displacement
-  estimate_parasitics -placement
+# Parasitics after each change: from placement in the tree stage, from the
+# global routes when the route stage levels the trees again.
+set ::clock_estimate placement
+proc estimate_clock_parasitics {} {
+  estimate_parasitics -$::clock_estimate
+}
+
+# The stop gates' partition pins level with the latest. The chain stands at
+# the branch's first buffer, so that the trunk's own buffer still drives the
+# branch's first 600 um up the channel; a chain in the gap left that wire to
+# a sg13g2_buf_2, 0.4 ns slower routed than estimated (run AC, stop_delay1).
+proc level_stop_gates {name} {
+  set block [ord::get_db_block]
   set latest 0.0
   foreach index {0 1 2 3} {
-    set latest [expr {max($latest, [arrival u_clkrst.u_gate$index.u_cell/CLK])}]
+    set latest [expr {max($latest, [arrival u_part$index/pclk])}]
   }
   foreach index {0 1 2 3} {
-    set early [expr {$latest - [arrival u_clkrst.u_gate$index.u_cell/CLK]}]
+    set early [expr {$latest - [arrival u_part$index/pclk]}]
     set count [expr {int(round($early / $::delay_buffer_step))}]
-    puts [format "clock: stop gate %d at %.3f ns, %.3f ns before the latest, %d delay buffers" $index \
-      [arrival u_clkrst.u_gate$index.u_cell/CLK] $early $count]
+    puts [format "clock: %s: pclk pin %d at %.3f ns, %.3f ns before the latest, %d delay buffers" $name $index \
+      [arrival u_part$index/pclk] $early $count]
     if {!$count} continue
     set branch_root [$block findInst stop_branch${index}_0]
     if {$branch_root eq "NULL"} {
@@ -273,16 +404,20 @@ proc balance_trees {} {
     } else {
       set input [$branch_root findITerm A]
     }
-    set x [lindex [pin_center $input] 0]
-    insert_delay [$input getNet] [list $input] $count stop_delay$index [expr {$x - 40.0}] $::stop_row_y
+    lassign [pin_center $input] x y
+    insert_delay [$input getNet] [list $input] $count $name$index $x $y
   }
   detailed_placement -max_displacement $::max_displacement
-  estimate_parasitics -placement
+  estimate_clock_parasitics
+}
 
-  # top's tree against the partitions', measured again after each round
+# The top's tree against the partitions', measured again after each round:
+# whichever arrives first is delayed at its root.
+proc balance_top {name partition_insertion rounds} {
+  set block [ord::get_db_block]
   set core_entry [[$block findInst core_clk_trunk_0] findITerm A]
   set stop_entry [[$block findInst stop_trunk_0] findITerm A]
-  for {set round 0} {$round < 3} {incr round} {
+  for {set round 0} {$round < $rounds} {incr round} {
     lassign [clock_arrivals core_clk] count least top_mean greatest
     set total 0.0
     foreach index {0 1 2 3} {
@@ -290,26 +425,126 @@ proc balance_trees {} {
     }
     set partition_mean [expr {$total / 4 + $partition_insertion}]
     set difference [expr {$partition_mean - $top_mean}]
-    puts [format "clock: round %d top mean %.3f ns, partition mean %.3f ns, difference %+.3f ns" \
-      $round $top_mean $partition_mean $difference]
+    puts [format "clock: %s: round %d top mean %.3f ns, partition mean %.3f ns, difference %+.3f ns" \
+      $name $round $top_mean $partition_mean $difference]
     set count [expr {int(round(abs($difference) / $::delay_buffer_step))}]
     if {!$count} break
     set entry [expr {$difference > 0 ? $core_entry : $stop_entry}]
     lassign [pin_center $entry] x y
-    insert_delay [$entry getNet] [list $entry] $count clock_delay$round [expr {$x + 20.0}] $y
+    insert_delay [$entry getNet] [list $entry] $count $name$round [expr {$x + 20.0}] $y
     detailed_placement -max_displacement $::max_displacement
-    estimate_parasitics -placement
+    estimate_clock_parasitics
   }
+}
 
-  delay_serdes_inputs
-
-  # the trunks stay where they are through later repairs
-  foreach inst [$block getInsts] {
-    if {[regexp {^(rx_trunk|core_clk_trunk|reg_clk_trunk|stop_trunk|stop_branch|stop_delay|clock_delay)} \
+# Clock cells that later repairs and legalization leave where they stand
+proc fix_clock_cells {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(grt_)?(rx_trunk|core_clk_trunk|reg_clk_trunk|stop_trunk|stop_branch|stop_delay|clock_delay|gate_root|gate_delay|stop_out)} \
         [$inst getName]]} {
       $inst setPlacementStatus FIRM
     }
   }
+}
+
+# The route stage measures the trees again on the global routes, before
+# its repairs, and tops up each chain by the same steps: gated trees, stop
+# gates, then the top against the partitions.
+proc relevel_on_global_routes {} {
+  set ::clock_estimate global_routing
+  set stages 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^core_clk_trunk_(\d+)$} [$inst getName] -> stage]} {
+      set stages [expr {max($stages, $stage + 1)}]
+    }
+  }
+  set ::trunk_stages(core_clk) $stages
+  level_gated_trees grt_gate_delay
+  level_stop_gates grt_stop_delay
+  balance_top grt_clock_delay [partition_insertion] 1
+  fix_clock_cells
+  set ::clock_estimate placement
+}
+
+# Register and macro clock pins below a clock net, through the tree's
+# buffers; a clock gate's pin counts as a sink.
+proc tree_sinks {net} {
+  set buffers [concat $::cts_buffers $::cts_root_buffer $::trunk_buffer $::delay_buffer]
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach current $nets {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] in $buffers} {
+          set output [[$inst findITerm X] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+          continue
+        }
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    set nets $next
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [arrival $pin]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Each inferred clock gate's registers and the free registers (with the
+# banks) are brought to the latest of their mean arrivals by delay buffers
+# ahead of the gate's clock pin and ahead of the free tree's trunk stage.
+# Delay buffers are added only, so a second call tops up what the first
+# left short.
+proc level_gated_trees {name} {
+  set block [ord::get_db_block]
+  set last [$block findInst core_clk_trunk_[expr {$::trunk_stages(core_clk) - 1}]]
+  set free [mean_arrival [tree_sinks [[$last findITerm X] getNet]]]
+  set latest $free
+  set earliest $free
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match u_clkrst.u_gate* [$inst getName]]} continue
+    set sinks [tree_sinks [[$inst findITerm GCLK] getNet]]
+    if {![llength $sinks]} continue
+    set mean [mean_arrival $sinks]
+    lappend groups $inst $mean
+    set latest [expr {max($latest, $mean)}]
+    set earliest [expr {min($earliest, $mean)}]
+  }
+  set added 0
+  set index 0
+  foreach {inst mean} $groups {
+    set count [expr {int(round(($latest - $mean) / $::delay_buffer_step))}]
+    if {$count > 0} {
+      set input [$inst findITerm CLK]
+      lassign [pin_center $input] x y
+      insert_delay [$input getNet] [list $input] $count ${name}_$index $x $y
+      incr added $count
+    }
+    incr index
+  }
+  set count [expr {int(round(($latest - $free) / $::delay_buffer_step))}]
+  if {$count > 0} {
+    set input [$last findITerm A]
+    lassign [pin_center $input] x y
+    insert_delay [$input getNet] [list $input] $count ${name}_free $x $y
+    incr added $count
+  }
+  puts [format "clock: %s: free registers at %.3f ns, %d gated groups from %.3f to %.3f ns, %d delay buffers" \
+    $name $free [expr {[llength $groups] / 2}] $earliest $latest $added]
+  detailed_placement -max_displacement $::max_displacement
+  estimate_clock_parasitics
 }
 
 # SerDes inputs count from rx_clk's edge at its west pin, and each rx_clk

@@ -5,6 +5,39 @@
 # global routing.
 set block [ord::get_db_block]
 set_placement_padding -global -left 0 -right 0
+
+# The clock tree stage levelled the top's trees on estimates from the
+# placement; on run AC's extraction the stop gates' pins then lay 0.6 ns
+# apart and the gated registers up to 1.5 ns behind the free ones. The
+# trees are levelled again on the global routes, with the tree stage's own
+# procedures (flow/usrx_top/cts.tcl).
+source $::env(FLOW_DIR)/lib/clock.tcl
+source $::env(FLOW_DIR)/usrx_top/cts.tcl
+# The chains that level the gated trees stand at their gates and carry a
+# few microns of wire each; as clock nets they would go up to Metal4 and
+# Metal5 at both ends, thousands of via stacks among the gates. They are
+# routed as signals.
+proc route_gate_chains_as_signals {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[regexp {^(grt_)?gate_delay} [$net getName]]} {
+      $net setSigType SIGNAL
+      incr count
+    }
+  }
+  puts "clock: $count gate delay chain nets routed as signals"
+}
+route_gate_chains_as_signals
+
+# The repairs need global routes that match the placement: without them
+# repair_design stopped with EST-0104 (inconsistent parasitics state).
+proc after_global_route {} {
+  relevel_on_global_routes
+  route_gate_chains_as_signals
+  global_route -congestion_iterations 10 -allow_congestion \
+    -congestion_report_file $::out/route_congestion_relevel.rpt
+  estimate_parasitics -global_routing
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-$max_routing_layer
 set_wire_rc -clock -layer Metal4
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -27,12 +60,42 @@ proc add_diode {net x y name} {
   $inst setPlacementStatus PLACED
 }
 
+# A net whose pins lie within diode_min_hpwl of each other needs no diode:
+# the smallest gate area in the library is 0.0975 um2, and a Metal2 wire
+# 0.2 um wide and twice 40 um long gives a ratio of 164 against the limit
+# of 200. Such nets are the SerDes inputs at the partitions' south edges
+# and the feedthroughs across the channels (1,707 of 2,971 diodes in run
+# AC), where the diodes crowded the channel between u_part0 and u_part1
+# and the router left 219 of its 321 faults (run AC).
+set diode_min_hpwl 40.0
+proc net_hpwl {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  return [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
 set diodes 0
+set short_nets 0
 foreach part [$block getInsts] {
   if {![[$part getMaster] isBlock] || ![string match u_part* [$part getName]]} continue
   foreach iterm [$part getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[net_hpwl $net] < $diode_min_hpwl} {
+      incr short_nets
+      continue
+    }
     if {[$iterm isInputSignal]} {
       set box [$iterm getBBox]
       add_diode $net [$box xMin] [$box yMin] partition_diode_$diodes
@@ -48,7 +111,7 @@ foreach part [$block getInsts] {
     }
   }
 }
-puts "antenna: $diodes diodes at the partitions' edges"
+puts "antenna: $diodes diodes at the partitions' edges, none on $short_nets pins of nets under $diode_min_hpwl um"
 detailed_placement -max_displacement $max_displacement
 global_connect
 

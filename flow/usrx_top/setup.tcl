@@ -45,6 +45,10 @@ set trunk_buffer sg13g2_buf_16
 set trunk_step 600.0
 set delay_buffer sg13g2_buf_2
 set delay_buffer_step 0.1
+# buffer between each stop gate and its partition's pclk pin
+set stop_out_buffer sg13g2_buf_8
+# longest clock wire that the tree stage leaves unbuffered, um
+set clock_max_wire_length 300
 
 # routing
 set min_routing_layer Metal2
@@ -52,3 +56,12 @@ set max_routing_layer Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route_setup_margin 0.2
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO stage: hold on the routed top's own extraction. The top's rows carry
+# no padding (see the clock and route stages), and its router needs fewer
+# rounds than the default once the channels are clear.
+set eco_hold 1
+set eco_hold_margin 0.05
+set eco_padding 0
+set eco_droute_iterations 15
+set eco_antennas 1
