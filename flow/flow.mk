@@ -52,7 +52,6 @@ $(BUILD)/$(1)/$(2).digest: $(3) FORCE
 	@STAGE_SETTINGS="$(or $(5),slow)" $$(DIGEST) $$@ $(3) $$(FLOW_DIR)/lib/$(2).tcl \
 	  $$(addprefix $$(FLOW_DIR)/lib/,$(4)) \
 	  $$(wildcard $$(FLOW_DIR)/$(1)/setup.tcl $$(FLOW_DIR)/$(1)/$(2).tcl $$(FLOW_DIR)/$(1)/channels.tcl) \
-	  $$(if $$(filter route,$(2)),$$(wildcard $$(FLOW_DIR)/$(1)/cts.tcl)) \
 	  $$(FLOW_DIR)/sdc/$(1).sdc
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).digest
@@ -63,7 +62,7 @@ FLOORPLAN_LIB := strip.tcl tech.tcl pins.tcl scan.tcl timing.tcl netlist.tcl
 PDN_LIB := strip.tcl tech.tcl
 PLACE_LIB := strip.tcl tech.tcl scan.tcl timing.tcl checks.tcl
 CTS_LIB := strip.tcl tech.tcl timing.tcl checks.tcl clock.tcl
-ROUTE_LIB := strip.tcl tech.tcl timing.tcl checks.tcl clock.tcl
+ROUTE_LIB := strip.tcl tech.tcl timing.tcl checks.tcl
 ECO_LIB := strip.tcl tech.tcl timing.tcl checks.tcl extract.tcl
 FINAL_LIB := strip.tcl tech.tcl timing.tcl checks.tcl clock.tcl
 # hold is repaired at the fast corner while setup keeps the slow one
@@ -211,10 +210,11 @@ handoff: $(TOP_DIR)/final.gds $(TOP_VIEWS)/usrx_top.lef
 # final layouts. Every step runs, and the target fails if any failed.
 SIGNOFF_OUT := $(BUILD)/signoff
 # At -j 14 the top's rule decks and router check ran a 47 GB machine out of
-# memory (run S). At -j 2 the whole run ended, but the kit's maximal deck,
-# run flat, was stopped by the kernel at 30 GB beside sign-off's own 15 GB
-# and another 5 GB session (run S): give the top's run the machine alone.
-TOP_SIGNOFF_JOBS ?= 2
+# memory (run S), and at -j 2 the kit's extra rules, run flat, outgrew it
+# (30 GB beside sign-off's own 15 GB). The top's configuration now leaves
+# the extra rules out, as at a release; its main deck ran in tiles at -j 4
+# beside two routing sessions (run AC's layout).
+TOP_SIGNOFF_JOBS ?= 6
 signoff: part-final part-final-views top-final handoff
 	status=0; \
 	signoff run signoff/usrx_part.toml -j $(THREADS) --record || status=1; \

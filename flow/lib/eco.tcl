@@ -30,7 +30,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 # eco_padding to 0; with the default site each side, the legalizer inside
 # hold repair moves every cell that stands closer and the padding check
 # fails on the cells that the ECO locks.
-foreach {name value} {eco_padding 1 eco_droute_iterations 24 eco_antennas 1} {
+foreach {name value} {eco_padding 1 eco_droute_iterations 24 eco_antennas 1 eco_design 0 eco_setup 0} {
   if {![info exists $name]} {
     set $name $value
   }
@@ -69,6 +69,14 @@ foreach net [$block_db getNets] {
 
 remove_fillers
 global_route -start_incremental
+# A level may repair slew and capacitance (eco_design) and setup
+# (eco_setup) on the extraction too, ahead of hold.
+if {$eco_design} {
+  repair_design
+}
+if {$eco_setup} {
+  repair_timing -setup -setup_margin 0.0
+}
 with_sram_hold_margin {
   repair_timing -hold -hold_margin $eco_hold_margin
 }

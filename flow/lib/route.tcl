@@ -44,11 +44,6 @@ report_clock_slack $out/grt_slack_unrepaired.txt
 
 # repair on global routes
 if {$repair_global_routes} {
-  # A level's own step on the global routes, ahead of the repairs and the
-  # second global route (the top levels its clock trees again here).
-  if {[llength [info procs after_global_route]]} {
-    after_global_route
-  }
   # Extraction read up to 24% more load on SRAM outputs than the global
   # routes had shown (run U).
   repair_design -cap_margin 30

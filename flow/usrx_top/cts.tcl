@@ -375,12 +375,6 @@ proc partition_insertion {} {
   return $insertion
 }
 
-# Parasitics after each change: from placement in the tree stage, from the
-# global routes when the route stage levels the trees again.
-set ::clock_estimate placement
-proc estimate_clock_parasitics {} {
-  estimate_parasitics -$::clock_estimate
-}
 
 # The stop gates' partition pins level with the latest. The chain stands at
 # the branch's first buffer, so that the trunk's own buffer still drives the
@@ -408,7 +402,7 @@ proc level_stop_gates {name} {
     insert_delay [$input getNet] [list $input] $count $name$index $x $y
   }
   detailed_placement -max_displacement $::max_displacement
-  estimate_clock_parasitics
+  estimate_parasitics -placement
 }
 
 # The top's tree against the partitions', measured again after each round:
@@ -433,37 +427,18 @@ proc balance_top {name partition_insertion rounds} {
     lassign [pin_center $entry] x y
     insert_delay [$entry getNet] [list $entry] $count $name$round [expr {$x + 20.0}] $y
     detailed_placement -max_displacement $::max_displacement
-    estimate_clock_parasitics
+    estimate_parasitics -placement
   }
 }
 
 # Clock cells that later repairs and legalization leave where they stand
 proc fix_clock_cells {} {
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^(grt_)?(rx_trunk|core_clk_trunk|reg_clk_trunk|stop_trunk|stop_branch|stop_delay|clock_delay|gate_root|gate_delay|stop_out)} \
+    if {[regexp {^(rx_trunk|core_clk_trunk|reg_clk_trunk|stop_trunk|stop_branch|stop_delay|clock_delay|gate_root|gate_delay|stop_out)} \
         [$inst getName]]} {
       $inst setPlacementStatus FIRM
     }
   }
-}
-
-# The route stage measures the trees again on the global routes, before
-# its repairs, and tops up each chain by the same steps: gated trees, stop
-# gates, then the top against the partitions.
-proc relevel_on_global_routes {} {
-  set ::clock_estimate global_routing
-  set stages 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^core_clk_trunk_(\d+)$} [$inst getName] -> stage]} {
-      set stages [expr {max($stages, $stage + 1)}]
-    }
-  }
-  set ::trunk_stages(core_clk) $stages
-  level_gated_trees grt_gate_delay
-  level_stop_gates grt_stop_delay
-  balance_top grt_clock_delay [partition_insertion] 1
-  fix_clock_cells
-  set ::clock_estimate placement
 }
 
 # Register and macro clock pins below a clock net, through the tree's
@@ -544,7 +519,7 @@ proc level_gated_trees {name} {
   puts [format "clock: %s: free registers at %.3f ns, %d gated groups from %.3f to %.3f ns, %d delay buffers" \
     $name $free [expr {[llength $groups] / 2}] $earliest $latest $added]
   detailed_placement -max_displacement $::max_displacement
-  estimate_clock_parasitics
+  estimate_parasitics -placement
 }
 
 # SerDes inputs count from rx_clk's edge at its west pin, and each rx_clk

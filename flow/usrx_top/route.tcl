@@ -6,13 +6,6 @@
 set block [ord::get_db_block]
 set_placement_padding -global -left 0 -right 0
 
-# The clock tree stage levelled the top's trees on estimates from the
-# placement; on run AC's extraction the stop gates' pins then lay 0.6 ns
-# apart and the gated registers up to 1.5 ns behind the free ones. The
-# trees are levelled again on the global routes, with the tree stage's own
-# procedures (flow/usrx_top/cts.tcl).
-source $::env(FLOW_DIR)/lib/clock.tcl
-source $::env(FLOW_DIR)/usrx_top/cts.tcl
 # The chains that level the gated trees stand at their gates and carry a
 # few microns of wire each; as clock nets they would go up to Metal4 and
 # Metal5 at both ends, thousands of via stacks among the gates. They are
@@ -20,7 +13,7 @@ source $::env(FLOW_DIR)/usrx_top/cts.tcl
 proc route_gate_chains_as_signals {} {
   set count 0
   foreach net [[ord::get_db_block] getNets] {
-    if {[regexp {^(grt_)?gate_delay} [$net getName]]} {
+    if {[regexp {^gate_delay} [$net getName]]} {
       $net setSigType SIGNAL
       incr count
     }
@@ -28,19 +21,6 @@ proc route_gate_chains_as_signals {} {
   puts "clock: $count gate delay chain nets routed as signals"
 }
 route_gate_chains_as_signals
-
-# The repairs need global routes that match the placement: without them
-# repair_design stopped with EST-0104 (inconsistent parasitics state).
-proc after_global_route {} {
-  relevel_on_global_routes
-  route_gate_chains_as_signals
-  global_route -congestion_iterations 10 -allow_congestion \
-    -congestion_report_file $::out/route_congestion_relevel.rpt
-  estimate_parasitics -global_routing
-}
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-$max_routing_layer
-set_wire_rc -clock -layer Metal4
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 
 # The channel blockages only steer the placer, and the diodes at the
 # partitions' pins must sit in the channels.

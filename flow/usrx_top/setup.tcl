@@ -58,10 +58,16 @@ set route_setup_margin 0.2
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO stage: hold on the routed top's own extraction. The top's rows carry
-# no padding (see the clock and route stages), and its router needs fewer
-# rounds than the default once the channels are clear.
+# no padding (see the clock and route stages). Antenna repair stays off: on
+# a trial from run AC's routed top it placed 1,456 diodes on 603 nets, and
+# the router then began again from 5,513 violations, which costs about as
+# long as the stage's first route; the top's antennas are an open item.
 set eco_hold 1
 set eco_hold_margin 0.05
 set eco_padding 0
-set eco_droute_iterations 15
-set eco_antennas 1
+set eco_droute_iterations 10
+set eco_antennas 0
+# Run AC's routed top read 116 slew and 57 capacitance misses and setup
+# misses at 72 endpoints on its extraction, which no later stage repaired.
+set eco_design 1
+set eco_setup 1
