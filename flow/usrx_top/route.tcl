@@ -5,6 +5,9 @@
 # global routing.
 set block [ord::get_db_block]
 set_placement_padding -global -left 0 -right 0
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-$max_routing_layer
+set_wire_rc -clock -layer Metal4
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 
 # The chains that level the gated trees stand at their gates and carry a
 # few microns of wire each; as clock nets they would go up to Metal4 and
