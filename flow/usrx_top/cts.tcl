@@ -93,15 +93,21 @@ proc prepare_trees {} {
   [$gate_root findITerm A] connect [[$last findITerm A] getNet]
   set gate_net [clock_net gate_root_net]
   [$gate_root findITerm X] connect $gate_net
-  set gates 0
+  # Only the gates on the core_clk trunk's end move: the register port's
+  # gates stay on reg_clk. (Run AD moved every gate, so 77 of reg_clk's
+  # registers ran on core_clk, which the scan shift simulation found as a
+  # chain with two clocks.)
+  set trunk_end [[$last findITerm X] getNet]
+  set ::core_gates {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match u_clkrst.u_gate* [$inst getName]]} continue
     set clock_pin [$inst findITerm CLK]
+    if {[$clock_pin getNet] ne $trunk_end} continue
     $clock_pin disconnect
     $clock_pin connect $gate_net
-    incr gates
+    lappend ::core_gates [$inst getName]
   }
-  puts "clock: $gates clock gates on a tree of their own"
+  puts "clock: [llength $::core_gates] core_clk clock gates on a tree of their own"
 
   # stop gates: a trunk along the gap, a branch up each channel
   set port_net [[$block findBTerm core_clk] getNet]
@@ -489,7 +495,11 @@ proc level_gated_trees {name} {
   set earliest $free
   set groups {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match u_clkrst.u_gate* [$inst getName]]} continue
+    # core_clk's gates and the clones that the tree builder made of them
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set gate_name [$inst getName]
+    regexp {^clone_\d+_(.+)$} $gate_name -> gate_name
+    if {$gate_name ni $::core_gates} continue
     set sinks [tree_sinks [[$inst findITerm GCLK] getNet]]
     if {![llength $sinks]} continue
     set mean [mean_arrival $sinks]
