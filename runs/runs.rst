@@ -93,6 +93,12 @@ AC   2026-12-26  b7aeccf + edits      top grt    -0.691    -1.5      -0.238     
 AC   2026-12-26  b7aeccf + edits      top route  \-        \-        \-         551       321        \-
 AC   2026-12-26  b7aeccf + edits      top final  -0.762    -12.5     -0.511     \-        321        \-
 AC   2026-12-26  01cad3a              sign-off   -1.624    -221.5    -0.594     \-        \-         \-
+AD   2026-12-26  0252e91              top place  +0.576    0         -0.693     \-        \-         1.467
+AD   2026-12-26  0252e91              top cts    -3.033    -13.2     +0.041     \-        \-         \-
+AD   2026-12-26  3854296              top grt    -1.073    -2.1      -0.069     483       \-         \-
+AD   2026-12-26  3854296              top route  \-        \-        \-         483       41         \-
+AD   2026-12-26  3854296              top final  -0.201    -3.4      -0.065     \-        17         \-
+AD   2026-12-26  3854296              sign-off   -6.538    -536.1    -0.209     \-        \-         \-
 ===  ==========  ===================  =========  ========  ========  =========  ========  =========  ==========
 
 Run R is sign-off's own judgement of run O's layout: setup and TNS at the
@@ -187,3 +193,9 @@ Own checks seen to fail
   partitions (``run_z.rst``).
 - ``make model`` expects the two Murphi variants without their fixes to fail,
   and stops if either passes.
+
+Run AD is the top with its own tree levelled, the reset bound counted from
+the port and the ECO stage repairing on the extraction (runs/run_ad.rst).
+Its tree stage put the register port's two clock gates on core_clk, so its
+layout is wrong in function; its sign-off row is the whole run on that
+layout, whose worst setup is on those paths.

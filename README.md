@@ -13,9 +13,12 @@ The picture is the top after placement in run Z, its own cells kept inside the t
 by `make top-picture` (flow/lib/picture.tcl).
 
 The design is **not signed off** as a whole. The partition is: its whole sign-off run on run Z2's layout ends
-SIGNOFF PASS (29 checks; runs/run_z.rst). The top routes to 321 router violations (run AC, runs/run_ac.rst,
-picture runs/usrx_top_final.png), but its own tree's skew leaves setup and hold misses and it has had no whole
-sign-off run on the new partition; its last whole run is run S's. See "Status" below and `signoff/pending`.
+SIGNOFF PASS (29 checks; runs/run_z.rst), and it rebuilds bit for bit from a clean checkout (`make part-final`,
+same final DEF and netlist). The top's last run (run AD, runs/run_ad.rst, picture runs/usrx_top_final.png) routes
+to 17 router violations after its ECO stage, with core_clk setup at -0.201 ns and hold at -0.065 ns on the flow's
+extraction, but its tree stage had put the register port's two clock gates on core_clk, so its layout is wrong in
+function (the scan shift simulation finds it); the tree stage is fixed and the top must run again from its tree.
+See "Status" below and `signoff/pending`.
 
 ## Targets and results
 
@@ -33,9 +36,9 @@ global-route parasitics.
 | Top cells | 20,000 planned x 1.5 | 67,997, buffers and ties aside (missed) | sign-off, run S |
 | Partition setup, pclk (8.695 ns) | slack at least 0 | +0.376 ns after the tree; +0.045 ns on the global routes after their repair (met) | run Z2 |
 | Partition hold | slack at least 0 | +0.099 ns after the tree (both corners loaded); +0.05 ns at the fast corner after the ECO stage, on the flow's extraction (met) | run Z2 |
-| Top setup, core_clk (8.695 ns) | slack at least 0 | -2.964 ns after the tree (10 endpoints, functional-mode scan_out from the partitions, whose clocks these sessions time as core_clk); -0.691 ns on the global routes after their repair (3 endpoints); -0.762 ns extracted, final stage (72 endpoints, the top's own tree skew) (open) | run AC |
-| Top setup, pclk0-3, final stage | slack at least 0 | pclk0 -0.357 ns, pclk3 -0.442 ns (one scan_out each), pclk1 and pclk2 met (open) | run AC |
-| Top hold, final stage, slow corner | slack at least 0 | -0.511 ns (core_clk) (open); 4,395 hold cells and 1,007 SerDes delay cells from the tree stage | run AC |
+| Top setup, core_clk (8.695 ns) | slack at least 0 | -3.033 ns after the tree (10 endpoints, functional-mode scan_out from the partitions, whose clocks these sessions time as core_clk); -1.073 ns on the global routes after their repair (3 endpoints, scan_out only); -0.201 ns extracted, final stage (43 endpoints, gated registers of five late groups) (open) | run AD (layout wrong in function, see above) |
+| Top setup, pclk0-3, final stage | slack at least 0 | pclk0 -0.635 ns, pclk3 -0.615 ns (one functional-mode scan_out each), pclk1 and pclk2 met (open) | run AD |
+| Top hold, final stage, slow corner | slack at least 0 | -0.065 ns (open; run AC -0.511 ns); 4,018 hold cells from the tree stage, 2,527 from the ECO stage, 1,007 SerDes delay cells | run AD |
 | Partition global-route overflow | none | 0 (met) | runs U and X |
 | Partition detailed route | no violation | 0, route stage about 45 min at 8 threads, ECO stage 0 (met) | run Z2 |
 | Partition setup / hold, extracted, slow corner | slack at least 0 | +0.429 ns / +0.206 ns (met) | run Z2, final stage |
@@ -44,17 +47,17 @@ global-route parasitics.
 | Partition DRC / LVS | clean | clean, both rule decks (density not checked) and LVS, with Via1 to Via4 cuts held 0.23 um apart (met) | sign-off, run Z2 |
 | Partition power / static drop | | 43.28 mW; 0.081% over ideal supplies at its TopMetal1 pins | sign-off, run Z2 |
 | Partition antennas | none | none (met) | sign-off, run Z2 |
-| Top global-route overflow | none | 551 at the route stage, at its own adjustments (35,703 in run Z), in the south gap under u_part3's SerDes inputs (open) | run AC |
-| Top detailed route | no violation | 321 after the router's sixteenth round (164,907 after its first; run Z: 81,816 after its fourth), in the channel between u_part0 and u_part1 and the south gap under u_part3 (open) | run AC |
-| Top setup / hold, sign-off, all corners | slack at least 0 | setup -1.624 ns (758 endpoints, slow: the reset pins' bounded paths across the strip and core_clk paths within the top's tree); hold -0.594 ns (slow), -0.244 ns (fast, 107 endpoints); recovery -0.743 ns (open) | sign-off `--only` run on run AC's layout (no rule decks); run S's whole run: setup -4.783 ns |
+| Top global-route overflow | none | 483 at the route stage, at its own adjustments (551 in run AC, 35,703 in run Z), all in the south gap under u_part2's and u_part3's SerDes inputs (open) | run AD |
+| Top detailed route | no violation | 41 after the router's sixteenth round (167,139 after its first; run AC: 321), 17 after the ECO stage's ten, all in the south gap under u_part3's SerDes delay chains (open) | run AD |
+| Top setup / hold, sign-off, all corners | slack at least 0 | run AD's whole run: setup -6.538 ns (slow) and output setup -4.711 ns on the register port's paths, which run AD's tree stage put on core_clk; hold -0.209 ns (slow, 55 endpoints), -0.127 ns (fast, 46 endpoints) (open); run AC's `--only` run: setup -1.624 ns on the reset pins' paths, since fixed in the constraints | sign-off, run AD (whole) and run AC (`--only`) |
 | core_clk and pclk insertion / skew | 5.1 ns / 0.8 ns across the hierarchy | 6.12 to 8.48 ns / 2.36 ns flat, slow corner (open); rx_clk 1.76 to 4.89 ns / 0.825 ns against 4.6 / 0.6 (open) | runs R and S, `tests/flat/timing.py` |
 | Strip outline | 5:1 | 8,866.08 x 1,772.82 um (5.0011:1) from the floorplan stage, partitions 1,467.36 x 1,712.34 um (8,883.84 x 1,776.60 um in run O) | runs T, U and X, `build/usrx_part/outline.rpt` |
 | Channels | 30.24 to 40 um | 30.24 to 30.86 um, measured on the final layouts | runs O and S, `tests/flat/layout.sh` |
 | Partition utilization | 52% at the floorplan | 51.45% over the rows at the floorplan (runs U and X); 60.86% on the final layout of run O and 59.99% on run T's (cells over core less SRAMs, fillers out) | runs O, T and X, `tests/flat/layout.sh` |
-| Scan shift, every chain | passes | partition passes on its final database (128 s, run Z2), top on its final database with run Z2's partition (255 s, run AC) | `tests/scan/run.sh` |
-| No unknown control output after reset | passes | passes on both levels' final databases (partition: run Z2; top: run AC, 70 s) | runs AC and Z2, `tests/xprop/run.sh` |
+| Scan shift, every chain | passes | partition passes on its final database (128 s, run Z2); top passed on run AC's and **fails** on run AD's: chain 19 has two clock roots, the register port's gates having been put on core_clk (open) | `tests/scan/run.sh` |
+| No unknown control output after reset | passes | passes on both levels' final databases (partition: run Z2; top: run AD, 79 s) | runs AD and Z2, `tests/xprop/run.sh` |
 | Flat timing, both modes, three corners | slack at least 0 | setup -4.783 ns (core_clk, slow), hold -0.839 ns (core_clk, slow) (open) | runs R and S, `tests/flat/timing.py` |
-| IR drop, DRC, LVS | specification's limits | partition: 0.081% static drop over ideal supplies, DRC and LVS clean (run Z2); top: 0.115% static drop over ideal supplies and 15 LVS shorts at the router's remaining faults (run AC, `--only` run); the top's rule decks not run on run AC (run S: 798,145 violations, maximal deck not ended for want of memory) (open) | runs AC, S and Z2 |
+| IR drop, DRC, LVS | specification's limits | partition: 0.081% static drop over ideal supplies, DRC and LVS clean (run Z2); top: ir passes, 9 LVS shorts at the router's remaining faults (run AD, whole run); the top's main rule deck found 62 markers on run AC's GDS, all at that run's router faults (open) | runs AC, AD and Z2 |
 
 ## Status
 
@@ -72,30 +75,34 @@ Open, each listed in `signoff/pending`:
   more on the routed wires' own extraction.
 - The top is far above its planned cell count (67,997 against 30,000 allowed), so the strip is 8.9 x 1.78 mm
   instead of the plan's 5.7 x 1.14 mm. The partition is within its count.
-- The top's tree is balanced to the partitions (means 6.35 and 6.36 ns after the tree, run AC), once the flow's
-  two-corner sessions time the partition clocks right: with the slow and fast corners loaded together, OpenSTA gave
-  each generated pclk the fast corner's latency for setup and the slow one's for hold, which had made run Z's pclk
-  setup misses and most of its 11,643 hold cells (runs/run_ac.rst). Within the top's own tree the registers behind
-  its 225 inferred clock gates arrive up to 1.25 ns after the ungated ones (run AB), and on the extraction the tree
-  reaches the top's registers at 5.86 to 7.97 ns; the final stage's worst core_clk path launches at 7.40 ns and
-  captures at 5.51 ns. core_clk's insertion (about 6.4 ns) is above the 5.1 ns target.
-- The top does not yet route clean. Nets whose pins lie on both sides of a partition now get repeaters along an
-  edge gap (the abstract leaves no capacity over a partition), which took the route stage's global overflow from
-  35,703 to 551, and the detailed router to 321 violations after sixteen rounds, in the channel between u_part0 and
-  u_part1 and in the south gap under u_part3's SerDes inputs (run AC). Its GDS holds one via cut pair under
-  0.23 um, the router's one cut-spacing fault. The final stage finds 601 nets over the antenna ratio, with no
-  antenna repair at the top.
-- Run AC's layout had a sign-off run of every check but the rule decks and the function checks (`--only`, not
-  recorded; runs/run_ac.rst): 13 pass with equiv and lvs's own run, and size, routing, antenna, slack (setup -1.624 ns
-  on the reset pins' paths and the top's own tree, hold -0.594 ns), clocks, electrical and lvs (15 shorts at the
-  router's faults) stay open; levels now passes. The rule decks were not run on it.
-- The top's last whole sign-off run (run S, at `-j 2`, 4 h 28 min, recorded) is on a layout with the old chains and
-  run O's partition: SIGNOFF FAIL, 21 checks passing (runs/first_signoff.rst). The kit's maximal deck, which sign-off
-  runs flat, outgrew the machine's memory (47 GB) in both attempts, so density and that deck's rules were not
-  checked at the top.
+- The top's own tree (run AD, runs/run_ad.rst): the inferred clock gates now have a tree of their own, and every
+  gate's registers and the free registers are levelled by delay chains to the latest group; tree buffers far from
+  their sinks get a sibling at them, and each stop gate drives its partition's pclk pin through a buffer. On the
+  extraction, about 13,400 of the top's 13,900 core_clk registers reach their pins within 5.75 to 6.25 ns (run AC: gated
+  registers up to 8.0 ns), five gates' groups stay up to 1.3 ns late, and the banks run 1.5 ns early. The levelling
+  is done on estimates from the placement; a second levelling on the global routes stopped the route stage with
+  EST-0104 (inconsistent parasitics state) and was taken out. Run AD's tree stage also moved the register port's two
+  gates to core_clk, so 77 reg_clk registers ran on core_clk in its layout; the scan shift simulation found it, the
+  tree stage is fixed (223 of 225 gates move), and the top has not yet run again.
+- The reset pins' bound now counts from the port: with a `-reference_pin` start the bound had the tree's 6.7 ns in
+  it (run AC's sign-off: setup -1.624 ns on those paths).
+- The top does not yet route clean. Diodes at the partitions' edges now stand only on nets over 40 um, which cleared
+  the channel between u_part0 and u_part1; the router leaves 41 violations after the route stage and 17 after the ECO
+  stage, all in the south gap under u_part3's SerDes delay chains (1,007 delay cells hold the SerDes inputs, which
+  count from rx_clk's west pin while rx_clk reaches the partitions 2 to 4 ns later). The final stage finds 602 nets
+  over the antenna ratio, with no antenna repair at the top: in the ECO stage it set the router back to thousands of
+  violations on a trial.
+- The top's ECO stage now repairs slew, capacitance, setup and hold on the routed top's own extraction (run AD: 2,527
+  hold buffers; hold from -0.735 to -0.065 ns at the final stage).
+- The top's sign-off leaves out the kit's extra rules (see "Not checked"); its main deck ran on run AC's GDS in
+  18 minutes and found 62 markers, all at that run's router faults.
+- The top's last whole sign-off run that reached its end is run S's (runs/first_signoff.rst); run AD's layout had a
+  whole run too (runs/run_ad.rst), on a layout that is wrong in function as above.
 - Flat timing across the hierarchy and the clock insertion and skew targets are measured on runs R and S only.
 
-Not checked: the kit's density rules, at either level, since the flow adds no metal fill.
+Not checked: the kit's density rules, at either level, since the flow adds no metal fill; and at the top the kit's
+extra rules, which its sign-off configuration leaves out (`decks.extra_rules = false`, as sign-off does at a release
+over 10,000 cells), since run flat over the strip they outgrew the machine's 47 GB in both attempts (run S).
 
 ## RTL freeze
 
@@ -131,7 +138,7 @@ Verilog, KLayout, Rumur (`make model` only), Python 3, the IHP SG13G2 kit in `$P
 | `tests/ci.sh` | the CI checks (called by `.ci/run`): model self-tests, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the partition through placement with its floorplan check, `signoff run --early` on both levels |
 | `make signoff` | both levels from synthesis to GDS, `signoff run --record` on each, then flat timing, the layout measurement, the via cut spacing, the scan shift and the four-state reset simulations on the final layouts |
 | `make handoff` | gathers GDS, LEF, Liberty per corner, netlist, parasitics and constraints of both levels in `build/handoff/` |
-| `make part-cts`, `part-route`, `part-eco`, `part-final`, `top-cts`, `top-route`, `top-eco`, `top-final` | each level through the clock tree, routing, the ECO stage (hold on the routed wires' extraction; the top passes its database through), or to its database and GDS |
+| `make part-cts`, `part-route`, `part-eco`, `part-final`, `top-cts`, `top-route`, `top-eco`, `top-final` | each level through the clock tree, routing, the ECO stage (hold on the routed wires' extraction; at the top also slew, capacitance and setup, without antenna repair), or to its database and GDS |
 | `make part-final-views` | the routed partition's abstract and Liberty views, one session a corner, for the top's sign-off and the hand-off |
 | `make part-picture`, `top-picture`, `part-final-picture`, `top-final-picture` | layout pictures of each level, placed or routed |
 | `tests/scan/run.sh LEVEL ODB`, `tests/xprop/run.sh LEVEL ODB` | scan shift and four-state reset simulations of a level's database |
