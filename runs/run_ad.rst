@@ -210,8 +210,8 @@ Sign-off of run AD's layout
 
 ``signoff run signoff/usrx_top.toml --record -j 14`` on run AD's final
 database and GDS (the whole run, the kit's extra rules left out by the
-configuration), from 07:59. Three checks catch the register port's gates
-on core_clk:
+configuration), from 07:59 to 08:26. Three checks catch the register
+port's gates on core_clk:
 
 - crossings: 83 reg_clk to core_clk crossings with no entry
   (``cpu_wdata[9]`` to ``u_regs.held_wdata[9]`` and the rest);
@@ -219,12 +219,14 @@ on core_clk:
   synthesised netlist and from the RTL (``u_regs.cpu_rdata`` and the
   rest).
 
-The other checks, as far as the run had come when this record was
-written (run AC's ``--only`` figures in brackets):
+The run ended after 26 minutes with SIGNOFF FAIL (recorded in
+``runs/signoff.csv``): 19 checks pass, crossings, equiv and rtl fail for
+the fault, and eight stay open. Run AC's ``--only`` figures in brackets:
 
 - pass: lock, design, placement, grid, structure, bench, coverage,
   parasitics, corners, gatesim, macros, exceptions, constrained, sdc,
-  power, ir, mutants;
+  power (250.07 mW; 237.01), ir (0.109% static drop over ideal supplies;
+  0.115%), mutants, levels, goals;
 - size: 67,406 cells against 30,000 (unchanged);
 - antenna: 602 nets (601), worst ratio 729.8 on Metal3;
 - electrical: at the slow corner 43 pins over the slew limit (116) and
@@ -242,7 +244,13 @@ written (run AC's ``--only`` figures in brackets):
 - routing: 17 router faults, 12 of them shorts, all at x = 7,900 to
   8,000 um in the south gap;
 - lvs: 9 shorts (15), all at those router faults, between SerDes delay
-  chains' nets.
+  chains' nets;
+- drc: the kit's main deck finds 3 markers (M2.b 2, M4.b 1), at those
+  router faults (run AC's GDS: 62); the extra rules left out, density not
+  checked.
+
+Shift-mode output setup reads -14.398 ns on ``scan_out[19]``, the
+reg_clk chain, whose registers the fault put on core_clk.
 
 The partition from a clean checkout
 -----------------------------------

@@ -57,7 +57,7 @@ global-route parasitics.
 | Scan shift, every chain | passes | partition passes on its final database (128 s, run Z2); top passed on run AC's and **fails** on run AD's: chain 19 has two clock roots, the register port's gates having been put on core_clk (open) | `tests/scan/run.sh` |
 | No unknown control output after reset | passes | passes on both levels' final databases (partition: run Z2; top: run AD, 79 s) | runs AD and Z2, `tests/xprop/run.sh` |
 | Flat timing, both modes, three corners | slack at least 0 | setup -4.783 ns (core_clk, slow), hold -0.839 ns (core_clk, slow) (open) | runs R and S, `tests/flat/timing.py` |
-| IR drop, DRC, LVS | specification's limits | partition: 0.081% static drop over ideal supplies, DRC and LVS clean (run Z2); top: ir passes, 9 LVS shorts at the router's remaining faults (run AD, whole run); the top's main rule deck found 62 markers on run AC's GDS, all at that run's router faults (open) | runs AC, AD and Z2 |
+| IR drop, DRC, LVS | specification's limits | partition: 0.081% static drop over ideal supplies, DRC and LVS clean (run Z2); top: ir passes (0.109% static drop), 9 LVS shorts and 3 main-deck DRC markers, all at the router's remaining faults (run AD, whole run; run AC's GDS: 62 markers) (open) | runs AC, AD and Z2 |
 
 ## Status
 
@@ -94,10 +94,11 @@ Open, each listed in `signoff/pending`:
   violations on a trial.
 - The top's ECO stage now repairs slew, capacitance, setup and hold on the routed top's own extraction (run AD: 2,527
   hold buffers; hold from -0.735 to -0.065 ns at the final stage).
-- The top's sign-off leaves out the kit's extra rules (see "Not checked"); its main deck ran on run AC's GDS in
-  18 minutes and found 62 markers, all at that run's router faults.
-- The top's last whole sign-off run that reached its end is run S's (runs/first_signoff.rst); run AD's layout had a
-  whole run too (runs/run_ad.rst), on a layout that is wrong in function as above.
+- The top's sign-off leaves out the kit's extra rules (see "Not checked"); its main deck, run in tiles, finds 3
+  markers on run AD's GDS and 62 on run AC's, all at the router's faults.
+- The top's last whole sign-off run is on run AD's layout (26 minutes at `-j 14`, recorded): SIGNOFF FAIL, 19 checks
+  pass, crossings, equiv and rtl fail for the register port's gates on core_clk, and size, routing, antenna, drc,
+  lvs, slack, clocks and electrical stay open (runs/run_ad.rst).
 - Flat timing across the hierarchy and the clock insertion and skew targets are measured on runs R and S only.
 
 Not checked: the kit's density rules, at either level, since the flow adds no metal fill; and at the top the kit's
