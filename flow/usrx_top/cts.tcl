@@ -308,13 +308,19 @@ proc balance_trees {} {
 
 # The tree builder left some buffers of the gated trees up to 1.2 mm from
 # sinks of a group spread over the region, and those sinks read up to
-# 0.7 ns of clock slew at the typical corner (run AC). The sinks of a tree
-# buffer that lie more than clock_max_wire_length from it go to a new
-# buffer of the same cell at their centre, fed from the same net; a buffer
-# whose sinks all lie so far moves to their centre instead. The levels of
-# the tree stay as they were. (The resizer's repair_clock_nets buffered
-# the trunks too, which put the far partition's pin 4.8 ns after the near
-# one's, and it can't be held off a net.)
+# 0.7 ns of clock slew at the typical corner (run AC). The leaf sinks
+# (registers, banks and clock gates) of a tree buffer that lie more than
+# clock_max_wire_length from it are grouped, each group within that length
+# of its first sink, and each group goes to a new buffer of the same cell at
+# its centre, fed from the same net; a buffer with no near sinks takes the
+# first group itself. The levels of the tree stay as they were. Run AD moved
+# a buffer whose sinks all lay far to their centre as one group, which left
+# the four banks of each column on one buffer over 1.4 mm. Buffer inputs
+# are never split off: a trial that split them too carried the long wires up
+# to the clock gates' own outputs and put one gated group 3.9 ns behind the
+# free registers. (The resizer's repair_clock_nets buffered the trunks too,
+# which put the far partition's pin 4.8 ns after the near one's, and it
+# can't be held off a net.)
 proc split_far_sinks {} {
   set block [ord::get_db_block]
   set limit [dbu $::clock_max_wire_length]
@@ -323,44 +329,69 @@ proc split_far_sinks {} {
   foreach inst [$block getInsts] {
     if {![string match clkbuf* [$inst getName]]} continue
     set output [$inst findITerm X]
+    if {$output eq "NULL"} continue
     set net [$output getNet]
     if {$net eq "NULL"} continue
     lassign [$output getAvgXY] found driver_x driver_y
-    set near {}
-    set far {}
+    set near 0
+    set groups {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       lassign [$iterm getAvgXY] found x y
-      if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
-        lappend far [list $iterm $x $y]
-      } else {
-        lappend near $iterm
+      # a tree buffer's input stays where it is, so that the long wires
+      # climb one level only, to nets whose loads are buffer inputs
+      if {[string match clkbuf* [[$iterm getInst] getName]] ||
+          abs($x - $driver_x) + abs($y - $driver_y) <= $limit} {
+        incr near
+        continue
+      }
+      set joined 0
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $groups $index 0] seed seed_x seed_y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $limit} {
+          lset groups $index end+1 [list $iterm $x $y]
+          set joined 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend groups [list [list $iterm $x $y]]
       }
     }
-    if {![llength $far]} continue
-    set sum_x 0
-    set sum_y 0
-    foreach sink $far {
-      incr sum_x [lindex $sink 1]
-      incr sum_y [lindex $sink 2]
+    set index 0
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        incr sum_x [lindex $sink 1]
+        incr sum_y [lindex $sink 2]
+      }
+      set x [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]]
+      set y [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]
+      if {!$near && $index == 0} {
+        # the buffer itself takes the first group, whose sinks stay on it
+        $inst setLocation [dbu $x] [dbu $y]
+        incr moved
+        incr index
+        continue
+      }
+      # a name not yet taken
+      set suffix _far$index
+      while {[$block findInst [$inst getName]$suffix] ne "NULL"} {
+        append suffix _
+      }
+      set buffer [place_buffer [$inst getName]$suffix [[$inst getMaster] getName] $x $y PLACED]
+      [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+      set far_net [clock_net [$net getName]$suffix]
+      [$buffer findITerm X] connect $far_net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $far_net
+      }
+      incr added
+      incr index
     }
-    set x [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]]
-    set y [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]
-    if {![llength $near]} {
-      $inst setLocation [dbu $x] [dbu $y]
-      incr moved
-      continue
-    }
-    set buffer [place_buffer [$inst getName]_far [[$inst getMaster] getName] $x $y PLACED]
-    [$buffer findITerm A] connect [[$inst findITerm A] getNet]
-    set far_net [clock_net [$net getName]_far]
-    [$buffer findITerm X] connect $far_net
-    foreach sink $far {
-      set iterm [lindex $sink 0]
-      $iterm disconnect
-      $iterm connect $far_net
-    }
-    incr added
   }
   puts "clock: $added tree buffers added and $moved moved beside sinks over $::clock_max_wire_length um away"
 }
