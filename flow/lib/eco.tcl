@@ -46,7 +46,7 @@ exec env EXTRACT_DB=$out/route.odb EXTRACT_SPEF=$out/eco_routed.spef CORNERS=slo
   openroad -no_init -exit -log $out/eco_extract.log $::env(FLOW_DIR)/lib/extract.tcl \
   >@ stdout 2>@ stderr
 foreach corner $corners {
-  read_spef -corner $corner $out/eco_routed.spef
+  read_corner_spef $corner $out/eco_routed.spef
 }
 report_clock_slack $out/eco_slack_before.txt
 

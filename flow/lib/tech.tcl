@@ -45,6 +45,44 @@ foreach corner $corners {
   }
 }
 
+# Each corner's extraction. The flow extracts the nominal wires once. A
+# level that sets extraction_cap_scale (corner to factor) reads them at
+# each named corner with the capacitance unit scaled: sign-off's slow and
+# fast corners scale the extraction's capacitance so (its SPEF headers read
+# *C_UNIT 1.12 PF and 0.88 PF), and the top's final stage of run AE read
+# setup at -0.041 ns on the nominal wires where sign-off read -0.508 ns.
+proc read_corner_spef {corner spef} {
+  set corner_flag [expr {[llength $::corners] > 1 ? [list -corner $corner] : {}}]
+  if {![info exists ::extraction_cap_scale] || ![dict exists $::extraction_cap_scale $corner]} {
+    read_spef {*}$corner_flag $spef
+    return
+  }
+  set scale [dict get $::extraction_cap_scale $corner]
+  set scaled [file rootname $spef]_$corner.spef
+  set source [open $spef]
+  set target [open $scaled w]
+  set units 0
+  set number 0
+  while {[gets $source line] >= 0} {
+    if {$number < 40 && [string match {\*C_UNIT *} $line]} {
+      if {$line ne "*C_UNIT 1 PF"} {
+        error "extraction: $spef: unexpected capacitance unit '$line'"
+      }
+      set line "*C_UNIT $scale PF"
+      incr units
+    }
+    puts $target $line
+    incr number
+  }
+  close $source
+  close $target
+  if {$units != 1} {
+    error "extraction: $spef: $units capacitance unit lines in its header, not one"
+  }
+  puts "extraction: $corner corner reads $spef with the capacitance unit at $scale pF"
+  read_spef {*}$corner_flag $scaled
+}
+
 # cells that repair never adds: clock gates, the bus holder, the
 # platform's barred flip-flop and the two slower delay cells
 # Hold repair takes the slowest delay cell it may. Its 1.6 ns on a

@@ -67,6 +67,12 @@ set eco_hold_margin 0.05
 set eco_padding 0
 set eco_droute_iterations 10
 set eco_antennas 0
+# The ECO and final stages read the extraction as sign-off's corners do:
+# wire capacitance 1.12 times nominal at the slow corner and 0.88 at the
+# fast one (see read_corner_spef in the flow's kit views). Run AE's final
+# stage read setup on the nominal wires and met it but for one endpoint;
+# sign-off found 365 endpoints short by up to 0.508 ns.
+set extraction_cap_scale {slow 1.12 fast 0.88}
 # Run AC's routed top read 116 slew and 57 capacitance misses and setup
 # misses at 72 endpoints on its extraction, which no later stage repaired.
 set eco_design 1
