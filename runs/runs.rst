@@ -99,6 +99,13 @@ AD   2026-12-26  3854296              top grt    -1.073    -2.1      -0.069     
 AD   2026-12-26  3854296              top route  \-        \-        \-         483       41         \-
 AD   2026-12-26  3854296              top final  -0.201    -3.4      -0.065     \-        17         \-
 AD   2026-12-26  3854296              sign-off   -6.538    -536.1    -0.209     \-        \-         \-
+AE   2026-12-26  8afebd5              top cts    -2.962    -12.8     +0.043     \-        \-         \-
+AE   2026-12-26  8afebd5              top grt    -0.869    -1.9      +0.021     480       \-         \-
+AE   2026-12-26  8afebd5              top route  \-        \-        \-         480       36         \-
+AE1  2026-12-26  8afebd5              top final  -0.041    -0.0      +0.069     \-        10         \-
+AE1  2026-12-26  8afebd5              sign-off   -0.508    -65.3     -0.234     \-        \-         \-
+AE2  2026-12-26  690a5bb              top final  -0.088    -0.2      +0.042     \-        4          \-
+AE2  2026-12-26  690a5bb              sign-off   -0.119    -0.4      -0.165     \-        \-         \-
 ===  ==========  ===================  =========  ========  ========  =========  ========  =========  ==========
 
 Run R is sign-off's own judgement of run O's layout: setup and TNS at the
@@ -199,3 +206,10 @@ the port and the ECO stage repairing on the extraction (runs/run_ad.rst).
 Its tree stage put the register port's two clock gates on core_clk, so its
 layout is wrong in function; its sign-off row is the whole run on that
 layout, whose worst setup is on those paths.
+
+Run AE is the top again from run AD's placement, with the register port's
+gates left on reg_clk and the tree's far sinks split by groups
+(runs/run_ae.rst). AE1 and AE2 share everything up to the routed database;
+AE2's ECO and final stages read the extraction at sign-off's corner
+capacitance (1.12 pF at the slow corner), so its final row is at that
+capacitance and AE1's at 1 pF. Both sign-off rows are whole runs.

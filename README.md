@@ -14,11 +14,10 @@ by `make top-picture` (flow/lib/picture.tcl).
 
 The design is **not signed off** as a whole. The partition is: its whole sign-off run on run Z2's layout ends
 SIGNOFF PASS (29 checks; runs/run_z.rst), and it rebuilds bit for bit from a clean checkout (`make part-final`,
-same final DEF and netlist). The top's last run (run AD, runs/run_ad.rst, picture runs/usrx_top_final.png) routes
-to 17 router violations after its ECO stage, with core_clk setup at -0.201 ns and hold at -0.065 ns on the flow's
-extraction, but its tree stage had put the register port's two clock gates on core_clk, so its layout is wrong in
-function (the scan shift simulation finds it); the tree stage is fixed and the top must run again from its tree.
-See "Status" below and `signoff/pending`.
+same final DEF and netlist). The top's last run (run AE2, runs/run_ae.rst, picture runs/usrx_top_final.png) routes
+to 4 router shorts after its ECO stage, all in the south edge gap under u_part3's SerDes delay chains; its final
+stage reads core_clk setup at -0.088 ns and hold at +0.042 ns on its extraction at sign-off's slow-corner
+capacitance, and its whole sign-off run ends SIGNOFF OPEN: 24 checks pass, and size, routing, antenna, lvs, slack and electrical stay open. See "Status" below and `signoff/pending`.
 
 ## Targets and results
 
@@ -36,9 +35,9 @@ global-route parasitics.
 | Top cells | 20,000 planned x 1.5 | 67,997, buffers and ties aside (missed) | sign-off, run S |
 | Partition setup, pclk (8.695 ns) | slack at least 0 | +0.376 ns after the tree; +0.045 ns on the global routes after their repair (met) | run Z2 |
 | Partition hold | slack at least 0 | +0.099 ns after the tree (both corners loaded); +0.05 ns at the fast corner after the ECO stage, on the flow's extraction (met) | run Z2 |
-| Top setup, core_clk (8.695 ns) | slack at least 0 | -3.033 ns after the tree (10 endpoints, functional-mode scan_out from the partitions, whose clocks these sessions time as core_clk); -1.073 ns on the global routes after their repair (3 endpoints, scan_out only); -0.201 ns extracted, final stage (43 endpoints, gated registers of five late groups) (open) | run AD (layout wrong in function, see above) |
-| Top setup, pclk0-3, final stage | slack at least 0 | pclk0 -0.635 ns, pclk3 -0.615 ns (one functional-mode scan_out each), pclk1 and pclk2 met (open) | run AD |
-| Top hold, final stage, slow corner | slack at least 0 | -0.065 ns (open; run AC -0.511 ns); 4,018 hold cells from the tree stage, 2,527 from the ECO stage, 1,007 SerDes delay cells | run AD |
+| Top setup, core_clk (8.695 ns) | slack at least 0 | -2.962 ns after the tree (10 endpoints, functional-mode scan_out from the partitions, whose clocks these sessions time as core_clk); -0.869 ns on the global routes after their repair (3 endpoints, scan_out only); -0.088 ns extracted at the final stage, at sign-off's slow-corner capacitance (5 endpoints, from the reset sequencer's state) (open) | run AE2 |
+| Top setup, pclk0-3, final stage | slack at least 0 | pclk0 -0.603 ns, pclk3 -0.729 ns (functional-mode scan_out), pclk1 and pclk2 met (open) | run AE2 |
+| Top hold, final stage, slow corner | slack at least 0 | +0.042 ns on the flow's views of the partitions (met; sign-off reads -0.165 ns, see below); 2,019 hold cells from the tree stage, 613 from the ECO stage, 1,007 SerDes delay cells | run AE2 |
 | Partition global-route overflow | none | 0 (met) | runs U and X |
 | Partition detailed route | no violation | 0, route stage about 45 min at 8 threads, ECO stage 0 (met) | run Z2 |
 | Partition setup / hold, extracted, slow corner | slack at least 0 | +0.429 ns / +0.206 ns (met) | run Z2, final stage |
@@ -47,17 +46,18 @@ global-route parasitics.
 | Partition DRC / LVS | clean | clean, both rule decks (density not checked) and LVS, with Via1 to Via4 cuts held 0.23 um apart (met) | sign-off, run Z2 |
 | Partition power / static drop | | 43.28 mW; 0.081% over ideal supplies at its TopMetal1 pins | sign-off, run Z2 |
 | Partition antennas | none | none (met) | sign-off, run Z2 |
-| Top global-route overflow | none | 483 at the route stage, at its own adjustments (551 in run AC, 35,703 in run Z), all in the south gap under u_part2's and u_part3's SerDes inputs (open) | run AD |
-| Top detailed route | no violation | 41 after the router's sixteenth round (167,139 after its first; run AC: 321), 17 after the ECO stage's ten, all in the south gap under u_part3's SerDes delay chains (open) | run AD |
-| Top setup / hold, sign-off, all corners | slack at least 0 | run AD's whole run: setup -6.538 ns (slow) and output setup -4.711 ns on the register port's paths, which run AD's tree stage put on core_clk; hold -0.209 ns (slow, 55 endpoints), -0.127 ns (fast, 46 endpoints) (open); run AC's `--only` run: setup -1.624 ns on the reset pins' paths, since fixed in the constraints | sign-off, run AD (whole) and run AC (`--only`) |
+| Top global-route overflow | none | 480 at the route stage, at its own adjustments (483 in run AD, 35,703 in run Z), all in the south gap under u_part2's and u_part3's SerDes inputs (open) | run AE |
+| Top detailed route | no violation | 36 after the router's sixteenth round (164,930 after its first; run AD: 41), 4 shorts after the ECO stage's ten, all in the south gap under u_part3's SerDes delay chains (open) | run AE2 |
+| Top setup / hold, sign-off, all corners | slack at least 0 | run AE2's whole run: setup -0.088 ns (slow, 5 endpoints) and output setup -0.119 ns (scan_out[14]); hold -0.165 ns (slow, 30 endpoints), -0.090 ns (fast, 32 endpoints), all from a partition's output to the top's first register (open); run AE1, whose ECO stage read the extraction at 1 pF: setup -0.508 ns over 365 endpoints | sign-off, runs AE2 and AE1 (whole) |
+| Top clocks, sign-off | specification's skew and slew bars | clock skew 0.961 ns, port skew 0.348 ns, clock slew 76.6 ps at worst (met; run AD: 415.7 ps at 8 pins) | sign-off, run AE2 (whole) |
 | core_clk and pclk insertion / skew | 5.1 ns / 0.8 ns across the hierarchy | 6.12 to 8.48 ns / 2.36 ns flat, slow corner (open); rx_clk 1.76 to 4.89 ns / 0.825 ns against 4.6 / 0.6 (open) | runs R and S, `tests/flat/timing.py` |
 | Strip outline | 5:1 | 8,866.08 x 1,772.82 um (5.0011:1) from the floorplan stage, partitions 1,467.36 x 1,712.34 um (8,883.84 x 1,776.60 um in run O) | runs T, U and X, `build/usrx_part/outline.rpt` |
 | Channels | 30.24 to 40 um | 30.24 to 30.86 um, measured on the final layouts | runs O and S, `tests/flat/layout.sh` |
 | Partition utilization | 52% at the floorplan | 51.45% over the rows at the floorplan (runs U and X); 60.86% on the final layout of run O and 59.99% on run T's (cells over core less SRAMs, fillers out) | runs O, T and X, `tests/flat/layout.sh` |
-| Scan shift, every chain | passes | partition passes on its final database (128 s, run Z2); top passed on run AC's and **fails** on run AD's: chain 19 has two clock roots, the register port's gates having been put on core_clk (open) | `tests/scan/run.sh` |
-| No unknown control output after reset | passes | passes on both levels' final databases (partition: run Z2; top: run AD, 79 s) | runs AD and Z2, `tests/xprop/run.sh` |
+| Scan shift, every chain | passes | partition passes on its final database (128 s, run Z2); top passes on run AE1's (401 s; chain 19 of 89 reg_clk registers) and AE2's (458 s) | `tests/scan/run.sh` |
+| No unknown control output after reset | passes | passes on both levels' final databases (partition: run Z2; top: runs AE1, 88 s, and AE2, 93 s) | runs AE and Z2, `tests/xprop/run.sh` |
 | Flat timing, both modes, three corners | slack at least 0 | setup -4.783 ns (core_clk, slow), hold -0.839 ns (core_clk, slow) (open) | runs R and S, `tests/flat/timing.py` |
-| IR drop, DRC, LVS | specification's limits | partition: 0.081% static drop over ideal supplies, DRC and LVS clean (run Z2); top: ir passes (0.109% static drop), 9 LVS shorts and 3 main-deck DRC markers, all at the router's remaining faults (run AD, whole run; run AC's GDS: 62 markers) (open) | runs AC, AD and Z2 |
+| IR drop, DRC, LVS | specification's limits | partition: 0.081% static drop over ideal supplies, DRC and LVS clean (run Z2); top: ir passes (0.087% static drop), the main deck passes (no marker), 4 LVS shorts, all at the router's remaining faults (open) | runs AE2 (whole run) and Z2 |
 
 ## Status
 
@@ -75,30 +75,31 @@ Open, each listed in `signoff/pending`:
   more on the routed wires' own extraction.
 - The top is far above its planned cell count (67,997 against 30,000 allowed), so the strip is 8.9 x 1.78 mm
   instead of the plan's 5.7 x 1.14 mm. The partition is within its count.
-- The top's own tree (run AD, runs/run_ad.rst): the inferred clock gates now have a tree of their own, and every
-  gate's registers and the free registers are levelled by delay chains to the latest group; tree buffers far from
-  their sinks get a sibling at them, and each stop gate drives its partition's pclk pin through a buffer. On the
-  extraction, about 13,400 of the top's 13,900 core_clk registers reach their pins within 5.75 to 6.25 ns (run AC: gated
-  registers up to 8.0 ns), five gates' groups stay up to 1.3 ns late, and the banks run 1.5 ns early. The levelling
-  is done on estimates from the placement; a second levelling on the global routes stopped the route stage with
-  EST-0104 (inconsistent parasitics state) and was taken out. Run AD's tree stage also moved the register port's two
-  gates to core_clk, so 77 reg_clk registers ran on core_clk in its layout; the scan shift simulation found it, the
-  tree stage is fixed (223 of 225 gates move), and the top has not yet run again.
-- The reset pins' bound now counts from the port: with a `-reference_pin` start the bound had the tree's 6.7 ns in
-  it (run AC's sign-off: setup -1.624 ns on those paths).
-- The top does not yet route clean. Diodes at the partitions' edges now stand only on nets over 40 um, which cleared
-  the channel between u_part0 and u_part1; the router leaves 41 violations after the route stage and 17 after the ECO
-  stage, all in the south gap under u_part3's SerDes delay chains (1,007 delay cells hold the SerDes inputs, which
-  count from rx_clk's west pin while rx_clk reaches the partitions 2 to 4 ns later). The final stage finds 602 nets
-  over the antenna ratio, with no antenna repair at the top: in the ECO stage it set the router back to thousands of
-  violations on a trial.
-- The top's ECO stage now repairs slew, capacitance, setup and hold on the routed top's own extraction (run AD: 2,527
-  hold buffers; hold from -0.735 to -0.065 ns at the final stage).
-- The top's sign-off leaves out the kit's extra rules (see "Not checked"); its main deck, run in tiles, finds 3
-  markers on run AD's GDS and 62 on run AC's, all at the router's faults.
-- The top's last whole sign-off run is on run AD's layout (26 minutes at `-j 14`, recorded): SIGNOFF FAIL, 19 checks
-  pass, crossings, equiv and rtl fail for the register port's gates on core_clk, and size, routing, antenna, drc,
-  lvs, slack, clocks and electrical stay open (runs/run_ad.rst).
+- The top's own tree (runs AD and AE, runs/run_ad.rst and runs/run_ae.rst): core_clk's inferred clock gates have a
+  tree of their own, and every gate's registers and the free registers are levelled by delay chains to the latest
+  group; the register port's two gates stay on reg_clk (run AD had moved them, and the scan shift simulation found
+  it). Far leaf sinks of a tree buffer are grouped within 300 um, each group on a buffer of its own, so each bank now
+  has its own buffer at its pin; each stop gate drives its partition's pclk pin through a buffer. On run AE's
+  extraction about 13,440 of the top's 13,930 core_clk registers reach their pins within 5.75 to 6.25 ns, every gate's
+  group has its mean at 5.87 to 6.54 ns, and the banks run about 1 ns early. Sign-off's clocks check passes (clock
+  skew 0.961 ns, port skew 0.348 ns, clock slew 76.6 ps). The levelling is done on estimates from the placement.
+- The reset pins' bound counts from the port: with a `-reference_pin` start the bound had the tree's 6.7 ns in it
+  (run AC's sign-off: setup -1.624 ns on those paths).
+- The top does not yet route clean. Diodes at the partitions' edges stand only on nets over 40 um; the router leaves
+  36 violations after the route stage and 4 shorts after the ECO stage, all in the south gap under u_part3's SerDes
+  delay chains (1,007 delay cells hold the SerDes inputs, which count from rx_clk's west pin while rx_clk reaches the
+  partitions 2 to 4 ns later). 614 nets are over the antenna ratio, with no antenna repair at the top: in the ECO stage
+  it set the router back to thousands of violations on a trial.
+- The top's ECO stage repairs slew, capacitance, setup and hold on the routed top's own extraction, which the ECO and
+  final stages now read at sign-off's corner capacitance (1.12 pF at the slow corner, 0.88 pF at the fast one): at
+  1 pF, run AE1's final stage met setup but for one endpoint where sign-off found 365 short by up to 0.508 ns. The
+  top's stages still time the partitions on the views written from the partition's tree stage; sign-off, on the final
+  layout's views, finds hold short by up to 0.165 ns on 30 partition outputs where the flow reads +0.042 ns.
+- The top's sign-off leaves out the kit's extra rules (see "Not checked"); its main deck, run in tiles, finds no
+  marker on run AE2's GDS (run AD: 3, run AC: 62).
+- The top's last whole sign-off run is on run AE2's layout (38 minutes at `-j 8`, recorded): SIGNOFF OPEN, 24 checks
+  pass, and size, routing (4 shorts), antenna (614 nets), lvs (4 shorts), slack and electrical stay open
+  (runs/run_ae.rst).
 - Flat timing across the hierarchy and the clock insertion and skew targets are measured on runs R and S only.
 
 Not checked: the kit's density rules, at either level, since the flow adds no metal fill; and at the top the kit's
