@@ -237,6 +237,30 @@ On AE2's final database and GDS: scan shift passes (458 s, the same
 chains), the four-state reset simulation passes (93 s), and no router cut
 pair is under 0.23 um on Via1 to Via4.
 
+Flat timing across the hierarchy (``tests/flat/timing.py`` on sign-off's
+outputs of AE2 and of the partition's run Z2, six sessions of 303 to
+353 s, every loaded driver annotated): FLAT TIMING FAIL.
+
+==========================  ==========================  =====================
+Flat, slow corner           run AE2                     runs R and S
+==========================  ==========================  =====================
+core_clk setup              -0.088 ns (5)               -4.783 ns
+rx_clk3 setup               -0.846 ns (21)              met
+core_clk hold               -0.103 ns (9); fast -0.104  -0.839 ns
+                            ns (45)
+pclk0 to pclk3              met                         -2.26 to -3.157 ns
+core_clk and pclk           5.10 to 6.69 ns, skew       6.12 to 8.48 ns, skew
+insertion                   1.589 ns (5.1 / 0.8)        2.36 ns
+rx_clk insertion            1.43 to 4.18 ns, skew       1.76 to 4.89 ns, skew
+                            0.498 ns (4.6 / 0.6)        0.825 ns
+==========================  ==========================  =====================
+
+The skew's two ends are a partition's earliest register
+(``u_part0/u_dec.u_kes.syndrome[124]``, 5.10 ns) and the top's bank port
+registers (``u_bbuf.g_bank[3].u_port.rd_data[63]``, 6.69 ns); at the
+fast corner the skew is 0.788 ns (met). The rx_clk3 misses are seen only
+flat; the script does not write their paths, and they are not yet read.
+
 Open
 ----
 
@@ -246,4 +270,9 @@ Open
   region.
 - Antenna repair at the top, and the kit's density rules (no metal fill).
 - Slew and capacitance at a few dozen pins at the slow corner.
-- The banks' clock pins about 1 ns before the registers'.
+- The banks' clock pins about 1 ns before the registers', and the flat
+  core_clk and pclk skew (1.589 ns at the slow corner against 0.8).
+- The top's stages time the partitions on views from the partition's tree
+  stage, so sign-off's hold misses on partition outputs (-0.165 ns) are
+  not seen by the ECO stage; it should read the final views.
+- rx_clk3's flat setup misses (-0.846 ns, 21 endpoints).

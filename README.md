@@ -50,13 +50,13 @@ global-route parasitics.
 | Top detailed route | no violation | 36 after the router's sixteenth round (164,930 after its first; run AD: 41), 4 shorts after the ECO stage's ten, all in the south gap under u_part3's SerDes delay chains (open) | run AE2 |
 | Top setup / hold, sign-off, all corners | slack at least 0 | run AE2's whole run: setup -0.088 ns (slow, 5 endpoints) and output setup -0.119 ns (scan_out[14]); hold -0.165 ns (slow, 30 endpoints), -0.090 ns (fast, 32 endpoints), all from a partition's output to the top's first register (open); run AE1, whose ECO stage read the extraction at 1 pF: setup -0.508 ns over 365 endpoints | sign-off, runs AE2 and AE1 (whole) |
 | Top clocks, sign-off | specification's skew and slew bars | clock skew 0.961 ns, port skew 0.348 ns, clock slew 76.6 ps at worst (met; run AD: 415.7 ps at 8 pins) | sign-off, run AE2 (whole) |
-| core_clk and pclk insertion / skew | 5.1 ns / 0.8 ns across the hierarchy | 6.12 to 8.48 ns / 2.36 ns flat, slow corner (open); rx_clk 1.76 to 4.89 ns / 0.825 ns against 4.6 / 0.6 (open) | runs R and S, `tests/flat/timing.py` |
+| core_clk and pclk insertion / skew | 5.1 ns / 0.8 ns across the hierarchy | 5.10 to 6.69 ns / 1.589 ns flat, slow corner (1.086 ns typical, 0.788 ns fast) (open; runs R and S: 6.12 to 8.48 ns / 2.36 ns); rx_clk 1.43 to 4.18 ns / 0.498 ns against 4.6 / 0.6 (met at every corner) | runs AE2 and Z2, `tests/flat/timing.py` |
 | Strip outline | 5:1 | 8,866.08 x 1,772.82 um (5.0011:1) from the floorplan stage, partitions 1,467.36 x 1,712.34 um (8,883.84 x 1,776.60 um in run O) | runs T, U and X, `build/usrx_part/outline.rpt` |
 | Channels | 30.24 to 40 um | 30.24 to 30.86 um, measured on the final layouts | runs O and S, `tests/flat/layout.sh` |
 | Partition utilization | 52% at the floorplan | 51.45% over the rows at the floorplan (runs U and X); 60.86% on the final layout of run O and 59.99% on run T's (cells over core less SRAMs, fillers out) | runs O, T and X, `tests/flat/layout.sh` |
 | Scan shift, every chain | passes | partition passes on its final database (128 s, run Z2); top passes on run AE1's (401 s; chain 19 of 89 reg_clk registers) and AE2's (458 s) | `tests/scan/run.sh` |
 | No unknown control output after reset | passes | passes on both levels' final databases (partition: run Z2; top: runs AE1, 88 s, and AE2, 93 s) | runs AE and Z2, `tests/xprop/run.sh` |
-| Flat timing, both modes, three corners | slack at least 0 | setup -4.783 ns (core_clk, slow), hold -0.839 ns (core_clk, slow) (open) | runs R and S, `tests/flat/timing.py` |
+| Flat timing, both modes, three corners | slack at least 0 | setup -0.088 ns (core_clk, slow) and -0.846 ns (rx_clk3, slow, 21 endpoints, seen flat only); hold -0.103 ns (core_clk, slow), -0.104 ns (fast, 45 endpoints) (open; runs R and S: setup -4.783 ns) | runs AE2 and Z2, `tests/flat/timing.py` |
 | IR drop, DRC, LVS | specification's limits | partition: 0.081% static drop over ideal supplies, DRC and LVS clean (run Z2); top: ir passes (0.087% static drop), the main deck passes (no marker), 4 LVS shorts, all at the router's remaining faults (open) | runs AE2 (whole run) and Z2 |
 
 ## Status
@@ -100,7 +100,10 @@ Open, each listed in `signoff/pending`:
 - The top's last whole sign-off run is on run AE2's layout (38 minutes at `-j 8`, recorded): SIGNOFF OPEN, 24 checks
   pass, and size, routing (4 shorts), antenna (614 nets), lvs (4 shorts), slack and electrical stay open
   (runs/run_ae.rst).
-- Flat timing across the hierarchy and the clock insertion and skew targets are measured on runs R and S only.
+- Flat timing across the hierarchy (run AE2 with the partition's run Z2): core_clk and pclk reach their registers at
+  5.10 to 6.69 ns with 1.589 ns of skew at the slow corner against 5.1 and 0.8 ns, the top's bank port registers
+  latest; rx_clk meets its targets. Flat setup misses at 26 endpoints (rx_clk3's 21, at -0.846 ns, are seen only
+  flat and not yet read) and hold at 9 to 45.
 
 Not checked: the kit's density rules, at either level, since the flow adds no metal fill; and at the top the kit's
 extra rules, which its sign-off configuration leaves out (`decks.extra_rules = false`, as sign-off does at a release
