@@ -261,6 +261,27 @@ registers (``u_bbuf.g_bank[3].u_port.rd_data[63]``, 6.69 ns); at the
 fast corner the skew is 0.788 ns (met). The rx_clk3 misses are seen only
 flat; the script does not write their paths, and they are not yet read.
 
+The top from a clean checkout
+-----------------------------
+
+``make signoff THREADS=6 TOP_SIGNOFF_JOBS=6`` ran from 09:41 in the clone
+whose empty build folder had rebuilt the partition (``runs/run_ad.rst``),
+updated to commit 8afebd5, at the same time as run AE: the partition's
+stages and the top's synthesis were found up to date by their digests,
+and the top ran from its floorplan (09:43) through placement, tree
+(09:52), route (12:40; 24 router faults after sixteen rounds), ECO (13:27,
+13 left; at 1 pF, as in AE1) and GDS (13:30). At six threads its
+placement and tree differ from run AE's (82 tree buffers added by the
+split against 83). The partition's whole sign-off run there ends SIGNOFF
+PASS (28 checks; the lock compares nothing outside this machine's project
+folder). In the top's whole run, the gate-level simulation of the final
+netlist fails 12 of its 24 items, every test from seed 3, at 6 ns:
+the syndrome unit's assertion that a port's result is drained before its
+next codeword ends fires in ``u_part2``. Run AE1's and AE2's whole runs
+pass all 24 on the same partition netlist. The cause is not yet read. The
+top's sign-off run, flat timing and the scan and reset simulations of
+that checkout were still running when this record was written.
+
 Open
 ----
 
@@ -276,3 +297,5 @@ Open
   stage, so sign-off's hold misses on partition outputs (-0.165 ns) are
   not seen by the ECO stage; it should read the final views.
 - rx_clk3's flat setup misses (-0.846 ns, 21 endpoints).
+- The gate-level simulation's failure on seed 3 of the top built from a
+  clean checkout at six threads.
