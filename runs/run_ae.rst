@@ -1,5 +1,5 @@
 The top's tree split by groups, and its ECO at sign-off's corner capacitance (run AE)
-==================================================================================
+=====================================================================================
 
 Run AD's layout was wrong in function: its tree stage had put the register
 port's two clock gates on core_clk (``runs/run_ad.rst``). This pass runs
@@ -150,7 +150,7 @@ endpoints, ``u_part2/buf_data[55]`` to ``in_buf_data[183]``), -0.110 ns
 (typical), -0.072 ns (fast, 25 endpoints).
 
 The ECO stage at sign-off's corner capacitance (AE2)
----------------------------------------------------
+----------------------------------------------------
 
 The ECO and final stages now read their extraction with the capacitance
 unit at 1.12 pF at the slow corner and 0.88 pF at the fast one, for a
