@@ -273,9 +273,9 @@ and the top ran from its floorplan (09:43) through placement, tree
 13 left; at 1 pF, as in AE1) and GDS (13:30). At six threads its
 placement and tree differ from run AE's (82 tree buffers added by the
 split against 83). The partition's whole sign-off run there ends SIGNOFF
-PASS (28 checks; the lock compares nothing outside this machine's project
+PASS (28 checks; its lock check reads not applicable in that clone's
 folder). In the top's whole run, the gate-level simulation of the final
-netlist fails 12 of its 24 items, every test from seed 3, at 6 ns:
+netlist fails 12 of its 24 items, every test from seed 3, at simulation time 6000:
 the syndrome unit's assertion that a port's result is drained before its
 next codeword ends fires in ``u_part2``. Run AE1's and AE2's whole runs
 pass all 24 on the same partition netlist. The cause is not yet read. The

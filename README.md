@@ -99,7 +99,7 @@ Open, each listed in `signoff/pending`:
   marker on run AE2's GDS (run AD: 3, run AC: 62).
 - `make signoff` from a clean checkout (commit 8afebd5, six threads) rebuilt the top from its floorplan to GDS; the
   partition's sign-off there ends SIGNOFF PASS, and the top's gate-level simulation fails on seed 3 (a syndrome
-  assertion in u_part2 at 6 ns), which runs AE1 and AE2 pass; its cause is not yet read (runs/run_ae.rst).
+  assertion in u_part2 at simulation time 6000), which runs AE1 and AE2 pass; its cause is not yet read (runs/run_ae.rst).
 - The top's last whole sign-off run is on run AE2's layout (38 minutes at `-j 8`, recorded): SIGNOFF OPEN, 24 checks
   pass, and size, routing (4 shorts), antenna (614 nets), lvs (4 shorts), slack and electrical stay open
   (runs/run_ae.rst).
