@@ -278,9 +278,14 @@ folder). In the top's whole run, the gate-level simulation of the final
 netlist fails 12 of its 24 items, every test from seed 3, at simulation time 6000:
 the syndrome unit's assertion that a port's result is drained before its
 next codeword ends fires in ``u_part2``. Run AE1's and AE2's whole runs
-pass all 24 on the same partition netlist. The cause is not yet read. The
-top's sign-off run, flat timing and the scan and reset simulations of
-that checkout were still running when this record was written.
+pass all 24 on the same partition netlist. The cause is not yet read. That
+whole run (at ``-j 6``, 46 minutes) ends SIGNOFF FAIL with 17 checks
+passing: gatesim fails as above, and equiv, rtl, crossings and clocks
+only on that commit's pending rows, which had nothing left to cover;
+open: size, routing, antenna, drc (2 markers, M2.b and M3.b, in the south
+gap), lvs, slack (setup -0.663 ns over 392 endpoints, from its ECO at
+1 pF) and electrical. Its flat timing and scan and reset simulations were
+still running when this record was written.
 
 Open
 ----
