@@ -46,7 +46,7 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.digest
 	  yosys -q -l $(TOP_DIR)/synth.log -c $(FLOW_DIR)/lib/synth.tcl
 
 # OpenROAD stages: block, stage, inputs, shared scripts that the stage
-# sources, corners (slow unless named)
+# sources, corners (slow unless named), settings in the stage's environment
 define openroad_stage
 $(BUILD)/$(1)/$(2).digest: $(3) FORCE
 	@STAGE_SETTINGS="$(or $(5),slow)" $$(DIGEST) $$@ $(3) $$(FLOW_DIR)/lib/$(2).tcl \
@@ -55,7 +55,7 @@ $(BUILD)/$(1)/$(2).digest: $(3) FORCE
 	  $$(FLOW_DIR)/sdc/$(1).sdc
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).digest
-	BLOCK=$(1) BLOCK_DIR=$(BUILD)/$(1) CORNERS="$(or $(5),slow)" \
+	BLOCK=$(1) BLOCK_DIR=$(BUILD)/$(1) CORNERS="$(or $(5),slow)" $(6) \
 	  openroad -no_init -exit -log $(BUILD)/$(1)/$(2).log $$(FLOW_DIR)/lib/$(2).tcl
 endef
 FLOORPLAN_LIB := strip.tcl tech.tcl pins.tcl scan.tcl timing.tcl netlist.tcl
@@ -78,6 +78,9 @@ $(TOP_CELLS): $(TOP_DIR)/synth.v $(addprefix $(FLOW_DIR)/lib/,cell_area.tcl netl
 PART_OUTLINE := $(PART_DIR)/outline.tcl
 $(PART_OUTLINE): $(PART_DIR)/floorplan.odb ;
 
+PART_FINAL_VIEWS := $(PART_DIR)/final_views
+PART_FINAL_VIEW_FILES := $(PART_FINAL_VIEWS)/usrx_part.lef \
+  $(foreach corner,slow typ fast,$(PART_FINAL_VIEWS)/usrx_part_$(corner).lib)
 PART_VIEW_FILES := $(PART_VIEWS)/usrx_part.lef $(foreach corner,slow typ fast,$(PART_VIEWS)/usrx_part_$(corner).lib)
 $(eval $(call openroad_stage,usrx_part,floorplan,$(PART_DIR)/synth.v $(TOP_CELLS),$(FLOORPLAN_LIB)))
 $(eval $(call openroad_stage,usrx_part,pdn,$(PART_DIR)/floorplan.odb,$(PDN_LIB)))
@@ -89,10 +92,18 @@ $(eval $(call openroad_stage,usrx_part,final,$(PART_DIR)/eco.odb,$(FINAL_LIB)))
 $(eval $(call openroad_stage,usrx_top,floorplan,$(TOP_DIR)/synth.v $(PART_VIEW_FILES) $(PART_OUTLINE),$(FLOORPLAN_LIB)))
 $(eval $(call openroad_stage,usrx_top,pdn,$(TOP_DIR)/floorplan.odb,$(PDN_LIB)))
 $(eval $(call openroad_stage,usrx_top,place,$(TOP_DIR)/pdn.odb,$(PLACE_LIB)))
-$(eval $(call openroad_stage,usrx_top,cts,$(TOP_DIR)/place.odb,$(CTS_LIB),$(REPAIR_CORNERS)))
-$(eval $(call openroad_stage,usrx_top,route,$(TOP_DIR)/cts.odb,$(ROUTE_LIB),$(REPAIR_CORNERS)))
-$(eval $(call openroad_stage,usrx_top,eco,$(TOP_DIR)/route.odb,$(ECO_LIB),$(REPAIR_CORNERS)))
-$(eval $(call openroad_stage,usrx_top,final,$(TOP_DIR)/eco.odb,$(FINAL_LIB)))
+# From the tree stage on, the top times the partitions on the views of the
+# routed partition and balances its tree against the routed partition's
+# insertion. Views from the partition's tree stage gave a clock-to-output
+# 0.25 ns later at the fast corner than the routed partition's, and hid
+# hold misses on partition outputs that sign-off found (run AE2).
+TOP_LATE_INPUTS := $(PART_FINAL_VIEW_FILES) $(PART_DIR)/final_arrivals.txt
+TOP_LATE_SETTINGS := PART_VIEWS=$(PART_FINAL_VIEWS) PART_ARRIVALS=$(PART_DIR)/final_arrivals.txt
+$(eval $(call openroad_stage,usrx_top,cts,$(TOP_DIR)/place.odb $(TOP_LATE_INPUTS),$(CTS_LIB),$(REPAIR_CORNERS),$(TOP_LATE_SETTINGS)))
+$(eval $(call openroad_stage,usrx_top,route,$(TOP_DIR)/cts.odb $(TOP_LATE_INPUTS),$(ROUTE_LIB),$(REPAIR_CORNERS),$(TOP_LATE_SETTINGS)))
+$(eval $(call openroad_stage,usrx_top,eco,$(TOP_DIR)/route.odb $(TOP_LATE_INPUTS),$(ECO_LIB),$(REPAIR_CORNERS),$(TOP_LATE_SETTINGS)))
+$(eval $(call openroad_stage,usrx_top,final,$(TOP_DIR)/eco.odb $(TOP_LATE_INPUTS),$(FINAL_LIB),,$(TOP_LATE_SETTINGS)))
+$(PART_DIR)/final_arrivals.txt: $(PART_DIR)/final.odb ;
 
 # GDS of each level, the cells' and macros' layouts merged in
 PART_LEFS := $(SRAM_KIT)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
@@ -117,13 +128,14 @@ $(PART_VIEWS)/usrx_part.lef: $(PART_VIEWS)/views.digest
 
 $(PART_VIEWS)/usrx_part_%.lib: $(PART_VIEWS)/usrx_part.lef ;
 
-# views of the routed partition on its extracted parasitics, for sign-off
-# of the top and for the hand-off
-PART_FINAL_VIEWS := $(PART_DIR)/final_views
-PART_FINAL_VIEW_FILES := $(PART_FINAL_VIEWS)/usrx_part.lef \
-  $(foreach corner,slow typ fast,$(PART_FINAL_VIEWS)/usrx_part_$(corner).lib)
-$(PART_FINAL_VIEWS)/usrx_part.lef: $(PART_DIR)/final.odb $(addprefix $(FLOW_DIR)/lib/,abstract.tcl strip.tcl tech.tcl timing.tcl)
-	mkdir -p $(PART_FINAL_VIEWS)
+# views of the routed partition on its extracted parasitics, for the top's
+# stages from its tree on, its sign-off and the hand-off
+$(PART_FINAL_VIEWS)/views.digest: $(PART_DIR)/final.odb FORCE
+	@STAGE_SETTINGS="final" $(DIGEST) $@ $(PART_DIR)/final.odb $(PART_DIR)/final.spef \
+	  $(addprefix $(FLOW_DIR)/lib/,abstract.tcl strip.tcl tech.tcl timing.tcl) \
+	  $(FLOW_DIR)/usrx_part/setup.tcl $(FLOW_DIR)/sdc/usrx_part.sdc
+
+$(PART_FINAL_VIEWS)/usrx_part.lef: $(PART_FINAL_VIEWS)/views.digest
 	for corner in slow typ fast; do \
 	  BLOCK=usrx_part BLOCK_DIR=$(PART_DIR) CORNERS=$$corner VIEW_SOURCE=final \
 	    openroad -no_init -exit -log $(PART_FINAL_VIEWS)/$$corner.log $(FLOW_DIR)/lib/abstract.tcl || exit 1; \
@@ -190,7 +202,7 @@ HANDOFF := $(BUILD)/handoff
 $(TOP_VIEWS)/usrx_top.lef: $(TOP_DIR)/final.odb $(PART_FINAL_VIEW_FILES) $(FLOW_DIR)/lib/abstract.tcl
 	mkdir -p $(TOP_VIEWS)
 	for corner in slow typ fast; do \
-	  BLOCK=usrx_top BLOCK_DIR=$(TOP_DIR) CORNERS=$$corner VIEW_SOURCE=final \
+	  BLOCK=usrx_top BLOCK_DIR=$(TOP_DIR) CORNERS=$$corner VIEW_SOURCE=final PART_VIEWS=$(PART_FINAL_VIEWS) \
 	    openroad -no_init -exit -log $(TOP_VIEWS)/$$corner.log $(FLOW_DIR)/lib/abstract.tcl || exit 1; \
 	done
 

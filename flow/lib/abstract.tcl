@@ -10,8 +10,12 @@ set corner $::env(CORNERS)
 # placed while the partition is routed: pins and obstructions are the same
 # after routing, and the Liberty model carries the trees' latency. Sign-off
 # reads the views of the routed partition on its extracted parasitics
-# (VIEW_SOURCE=final, into final_views). The kit has one extraction rule
-# set, so the one extraction serves every corner.
+# (VIEW_SOURCE=final, into final_views), and so do the top's stages from
+# its tree on. The kit has one extraction rule set, so the one extraction
+# serves every corner, read as sign-off reads its own: wire capacitance
+# 1.12 times nominal at the slow corner and 0.88 at the fast one, unless
+# the level's settings name their own scale (read_corner_spef in the
+# flow's kit views).
 set source cts
 if {[info exists ::env(VIEW_SOURCE)] && $::env(VIEW_SOURCE) ne ""} {
   set source $::env(VIEW_SOURCE)
@@ -27,7 +31,10 @@ set ::timing_model_view 1
 set ::clock_tree_built 1
 read_constraints
 if {$source eq "final"} {
-  read_spef $out/final.spef
+  if {![info exists extraction_cap_scale]} {
+    set extraction_cap_scale {slow 1.12 fast 0.88}
+  }
+  read_corner_spef $corner $out/final.spef
 } else {
   estimate_parasitics -placement
 }

@@ -396,9 +396,11 @@ proc split_far_sinks {} {
   puts "clock: $added tree buffers added and $moved moved beside sinks over $::clock_max_wire_length um away"
 }
 
-# partition's mean pclk insertion from its clock tree stage
+# partition's mean pclk insertion from the routed partition's final stage
+# (PART_ARRIVALS). Run AE balanced against the tree stage's 2.206 ns; the
+# routed partition's pclk reaches its registers at 1.981 ns on the mean.
 proc partition_insertion {} {
-  set file [open $::env(PART_DIR)/cts_arrivals.txt]
+  set file [open $::env(PART_ARRIVALS)]
   set insertion ""
   foreach line [split [read $file] \n] {
     if {[lindex $line 0] eq "pclk"} {
@@ -569,28 +571,84 @@ proc level_gated_trees {name} {
 # which may use only the fastest delay cell, put about 2,500 of them in the
 # south edge gap, whose routes then overflowed over the partitions' south
 # edges. Ahead of that repair, each input gets a chain of the slowest delay
-# cell at its partition pin for all but hold_keep_ns of its miss; repair
-# does the rest. Setup on these inputs has about 11 ns to spare.
+# cell ahead of its partition pin for all but hold_keep_ns of its miss;
+# repair does the rest. Setup on these inputs has about 11 ns to spare.
 set serdes_delay_cell sg13g2_dlygate4sd3_1
 # the cell's delay at the fast corner, light load, rounded up
 set serdes_delay_ns 0.3
 set hold_keep_ns 0.2
 
+# Run AE stacked each chain at its pin: the 33 pins of a lane lie within
+# 70 um, so u_part3's lane 6 put 297 cells there, and the global router's
+# overflow and the detailed router's last shorts lay in that heap. Each
+# partition's chains are now laid out side by side in the gap under it, in
+# the order of their pins: a chain's cells fill the gap's rows one column
+# after another in a block of their own, and the blocks
+# are spread to serdes_gap_fill of the gap's row length about the pins'
+# centre, within the partition's width. The wires from the port to a chain
+# and back to the pin are then what runs along the gap.
+set serdes_gap_fill 0.55
+
 proc delay_serdes_inputs {} {
   set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::serdes_delay_cell]
+  set cell_width [expr {[ord::dbu_to_microns [$master getWidth]] + $::site_width}]
   set added 0
   set pins 0
   foreach part [$block getInsts] {
     if {![[$part getMaster] isBlock] || ![string match u_part* [$part getName]]} continue
+    set box [$part getBBox]
+    set part_x0 [ord::dbu_to_microns [$box xMin]]
+    set part_x1 [ord::dbu_to_microns [$box xMax]]
+    set part_y0 [ord::dbu_to_microns [$box yMin]]
+    # the gap's rows under the partition
+    set rows {}
+    foreach row [$block getRows] {
+      set row_y [ord::dbu_to_microns [lindex [$row getOrigin] 1]]
+      if {$row_y + $::row_height <= $part_y0 + 1e-3} {
+        lappend rows $row_y
+      }
+    }
+    set rows [lsort -real -unique $rows]
+    if {![llength $rows]} {
+      error "hold: no rows in the gap under [$part getName]"
+    }
+    set chains {}
     foreach iterm [$part getITerms] {
       if {![string match serdes_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
       set slack [get_property [get_pins [$part getName]/[[$iterm getMTerm] getName]] slack_min]
       set count [expr {int(floor((-$slack - $::hold_keep_ns) / $::serdes_delay_ns))}]
       if {$count <= 0} continue
       lassign [pin_center $iterm] x y
+      lappend chains [list $x $count $iterm]
+    }
+    if {![llength $chains]} continue
+    set chains [lsort -real -index 0 $chains]
+    # each chain's block width, and the span of all blocks at the fill
+    set total 0.0
+    set centre 0.0
+    foreach chain $chains {
+      lassign $chain x count
+      set columns [expr {int(ceil(double($count) / [llength $rows]))}]
+      set total [expr {$total + $columns * $cell_width}]
+      set centre [expr {$centre + $x}]
+    }
+    set centre [expr {$centre / [llength $chains]}]
+    set span [expr {$total / $::serdes_gap_fill}]
+    set pitch [expr {$span / $total}]
+    set start [expr {$centre - $span / 2}]
+    set start [expr {max($start, $part_x0 + 10.0)}]
+    set start [expr {min($start, $part_x1 - 10.0 - $span)}]
+    set start [expr {max($start, $part_x0)}]
+    set block_x $start
+    foreach chain $chains {
+      lassign $chain x count iterm
       set net [$iterm getNet]
       for {set stage 0} {$stage < $count} {incr stage} {
-        set cell [place_buffer serdes_delay_${added} $::serdes_delay_cell $x [expr {$y - $::row_height}] PLACED]
+        set row [lindex $rows [expr {$stage % [llength $rows]}]]
+        set column [expr {$stage / [llength $rows]}]
+        set cell [place_buffer serdes_delay_${added} $::serdes_delay_cell \
+          [expr {$block_x + $column * $cell_width}] [expr {$row + 0.5 * $::row_height}] PLACED]
         [$cell findITerm A] connect $net
         set net [clock_net serdes_delay_net_${added}]
         $net setSigType SIGNAL
@@ -600,7 +658,11 @@ proc delay_serdes_inputs {} {
       $iterm disconnect
       $iterm connect $net
       incr pins
+      set columns [expr {int(ceil(double($count) / [llength $rows]))}]
+      set block_x [expr {$block_x + $columns * $cell_width * $pitch}]
     }
+    puts [format "hold: %s: %d chains over %.1f to %.1f um in %d gap rows" [$part getName] \
+      [llength $chains] $start $block_x [llength $rows]]
   }
   puts "hold: $added delay cells ahead of $pins SerDes inputs"
   global_connect

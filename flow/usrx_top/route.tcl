@@ -118,8 +118,7 @@ set layer_adjustments {Metal2 0.2 Metal3 0.15 Metal4 0.0 Metal5 0.05}
 
 # Run Z stopped in antenna repair when its legalizer could not place 11
 # cells, hold buffers and a port buffer, in the then crowded edge gaps
-# (DPL-0036). The top relies on the diodes above at the partitions' edges
-# and runs no antenna repair. Repair on the global routes is back: without
+# (DPL-0036); the top then ran no antenna repair. Repair on the global routes is back: without
 # it, run AC's global routes read core_clk setup at -1.744 ns with 586
 # failing endpoints, on nets that the tree stage had timed with 0.6 ns to
 # spare and that the global router led round the banks (a nor2_2 driving
@@ -127,7 +126,13 @@ set layer_adjustments {Metal2 0.2 Metal3 0.15 Metal4 0.0 Metal5 0.05}
 # after its fourth round (iterations 0 to 3), with 665 nets across the
 # partitions; with the nets led round them (run AC: global overflow 551),
 # it runs to its sixteenth.
+# Antenna repair runs on the global routes ahead of the one detailed route:
+# run AE2's top left 614 nets over the ratio with diodes only at the
+# partitions' edges, and a repair after detailed routing put the router
+# back to thousands of violations (runs/run_ad.rst). The edge gaps that
+# stopped run Z's legalizer now hold the SerDes chains spread out along
+# them (flow/usrx_top/cts.tcl).
 set repair_global_routes 1
 set droute_iterations 15
 set antenna_rounds 0
-set repair_antennas_first 0
+set repair_antennas_first 1
