@@ -861,19 +861,24 @@ module usrx_tb;
       fail("cpu_ack while reg_rst_n is asserted");
 
   // start-up
-  // Every reset falls once before the clocks start, so that the asynchronous
+  // Every reset falls twice before the clocks start, so that the asynchronous
   // clears act on the random start state of a gate simulation ahead of the
   // first edge. A reset that is low from time 0 has no edge and clears nothing.
+  // A partition's reset is rst_n combined with its soft reset from a top
+  // register, and one that starts at 1 holds that reset low from time 0. The
+  // first fall clears the register, the second reaches the partition.
   task automatic power_up();
     logic [31:0] data;
-    rst_n = 1'b1;
-    reg_rst_n = 1'b1;
-    rx_rst_n = 4'hF;
-    #1.0;
-    rst_n = 1'b0;
-    reg_rst_n = 1'b0;
-    rx_rst_n = 4'b0;
-    #1.0;
+    repeat (2) begin
+      rst_n = 1'b1;
+      reg_rst_n = 1'b1;
+      rx_rst_n = 4'hF;
+      #1.0;
+      rst_n = 1'b0;
+      reg_rst_n = 1'b0;
+      rx_rst_n = 4'b0;
+      #1.0;
+    end
     clocks_on = 1'b1;
     #(RST_REG_NS + 20.0);
     rx_rst_n = 4'hF;
