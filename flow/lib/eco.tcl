@@ -71,8 +71,16 @@ remove_fillers
 global_route -start_incremental
 # A level may repair slew and capacitance (eco_design) and setup
 # (eco_setup) on the extraction too, ahead of hold.
+# The nets that these repairs make have no extraction and read as bare pins
+# (EST-0027), so a new buffer looks strong enough at any size. Run AE2's
+# ECO put sg13g2_buf_1 on two grant and register nets to the partitions,
+# which sign-off then read at 459 fF against the cell's 300 fF. A level may
+# bar such cells for this stage (eco_dont_use).
+if {[info exists eco_dont_use]} {
+  set_dont_use $eco_dont_use
+}
 if {$eco_design} {
-  repair_design
+  repair_design -slew_margin 10 -cap_margin 10
 }
 if {$eco_setup} {
   repair_timing -setup -setup_margin 0.0

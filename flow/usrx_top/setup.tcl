@@ -77,3 +77,4 @@ set extraction_cap_scale {slow 1.12 fast 0.88}
 # misses at 72 endpoints on its extraction, which no later stage repaired.
 set eco_design 1
 set eco_setup 1
+set eco_dont_use {sg13g2_buf_1}
