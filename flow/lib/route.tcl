@@ -23,7 +23,7 @@ if {[file exists $::env(FLOW_DIR)/$block/route.tcl]} {
 # not clear stands in the report. A level's hook may set fewer rounds, fewer
 # antenna rounds, or no repair on the global routes.
 foreach {name value} {droute_iterations 24 antenna_rounds 2 repair_global_routes 1
-    repair_hold_on_global_routes 1 repair_antennas_first 1} {
+    repair_hold_on_global_routes 1 repair_antennas_first 1 antenna_congestion {}} {
   if {![info exists $name]} {
     set $name $value
   }
@@ -65,7 +65,7 @@ if {$repair_global_routes} {
 
 # antennas, then fill cells ahead of detailed routing
 if {$repair_antennas_first} {
-  repair_antennas -iterations 5 -ratio_margin 20
+  repair_antennas -iterations 5 -ratio_margin 20 {*}$antenna_congestion
 }
 filler_placement $fill_cells
 check_placement -verbose

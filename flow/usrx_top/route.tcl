@@ -136,3 +136,6 @@ set repair_global_routes 1
 set droute_iterations 15
 set antenna_rounds 0
 set repair_antennas_first 1
+# The incremental route after the diodes stopped on the global routes'
+# overflow (GRT-0232), which the route stage leaves to the detailed router.
+set antenna_congestion -allow_congestion
