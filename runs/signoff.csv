@@ -8,7 +8,7 @@ usrx_part,exceptions,13
 usrx_part,hold_slack_ns,0.029853
 usrx_part,max_delays_ns,8.695
 usrx_part,period_ns,8.695
-usrx_part,power_mw,43.2832
+usrx_part,power_mw,43.2822
 usrx_part,setup_slack_ns,0.334111
 usrx_part,synth_cells,98321
 usrx_part,timed_endpoints,49327
