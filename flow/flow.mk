@@ -102,7 +102,19 @@ TOP_LATE_SETTINGS := PART_VIEWS=$(PART_FINAL_VIEWS) PART_ARRIVALS=$(PART_DIR)/fi
 $(eval $(call openroad_stage,usrx_top,cts,$(TOP_DIR)/place.odb $(TOP_LATE_INPUTS),$(CTS_LIB),$(REPAIR_CORNERS),$(TOP_LATE_SETTINGS)))
 $(eval $(call openroad_stage,usrx_top,route,$(TOP_DIR)/cts.odb $(TOP_LATE_INPUTS),$(ROUTE_LIB),$(REPAIR_CORNERS),$(TOP_LATE_SETTINGS)))
 $(eval $(call openroad_stage,usrx_top,eco,$(TOP_DIR)/route.odb $(TOP_LATE_INPUTS),$(ECO_LIB),$(REPAIR_CORNERS),$(TOP_LATE_SETTINGS)))
-$(eval $(call openroad_stage,usrx_top,final,$(TOP_DIR)/eco.odb $(TOP_LATE_INPUTS),$(FINAL_LIB),,$(TOP_LATE_SETTINGS)))
+# A second ECO round on the first round's routed top: the first round's
+# own detailed route moved hold and setup by up to 0.25 ns, and sign-off
+# of run AE3 found one hold and seven setup endpoints short.
+$(TOP_DIR)/eco2.digest: $(TOP_DIR)/eco.odb $(TOP_LATE_INPUTS) FORCE
+	@STAGE_SETTINGS="slow fast eco2" $(DIGEST) $@ $(TOP_DIR)/eco.odb $(TOP_LATE_INPUTS) $(FLOW_DIR)/lib/eco.tcl \
+	  $(addprefix $(FLOW_DIR)/lib/,$(ECO_LIB)) $(FLOW_DIR)/usrx_top/setup.tcl $(FLOW_DIR)/usrx_top/channels.tcl \
+	  $(FLOW_DIR)/sdc/usrx_top.sdc
+
+$(TOP_DIR)/eco2.odb: $(TOP_DIR)/eco2.digest
+	BLOCK=usrx_top BLOCK_DIR=$(TOP_DIR) CORNERS="$(REPAIR_CORNERS)" $(TOP_LATE_SETTINGS) ECO_SOURCE=eco ECO_TARGET=eco2 \
+	  openroad -no_init -exit -log $(TOP_DIR)/eco2.log $(FLOW_DIR)/lib/eco.tcl
+
+$(eval $(call openroad_stage,usrx_top,final,$(TOP_DIR)/eco2.odb $(TOP_LATE_INPUTS),$(FINAL_LIB),,$(TOP_LATE_SETTINGS) FINAL_SOURCE=eco2))
 $(PART_DIR)/final_arrivals.txt: $(PART_DIR)/final.odb ;
 
 # GDS of each level, the cells' and macros' layouts merged in
@@ -175,7 +187,7 @@ part-eco: $(PART_DIR)/eco.odb
 part-final: $(PART_DIR)/final.gds
 top-cts: $(TOP_DIR)/cts.odb
 top-route: $(TOP_DIR)/route.odb
-top-eco: $(TOP_DIR)/eco.odb
+top-eco: $(TOP_DIR)/eco2.odb
 top-final: $(TOP_DIR)/final.gds
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/floorplan.odb

@@ -14,10 +14,18 @@ source $::env(FLOW_DIR)/lib/timing.tcl
 source $::env(FLOW_DIR)/lib/checks.tcl
 set out $::env(BLOCK_DIR)
 
-read_db $out/route.odb
+# A second round (ECO_SOURCE=eco, ECO_TARGET=eco2) starts from the first
+# round's routed database.
+set source route
+set target eco
+if {[info exists ::env(ECO_SOURCE)]} {
+  set source $::env(ECO_SOURCE)
+  set target $::env(ECO_TARGET)
+}
+read_db $out/$source.odb
 if {![info exists eco_hold] || !$eco_hold} {
   puts "eco: none for $block"
-  write_db $out/eco.odb
+  write_db $out/$target.odb
   exit
 }
 
@@ -30,7 +38,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 # eco_padding to 0; with the default site each side, the legalizer inside
 # hold repair moves every cell that stands closer and the padding check
 # fails on the cells that the ECO locks.
-foreach {name value} {eco_padding 1 eco_droute_iterations 24 eco_antennas 1 eco_design 0 eco_setup 0} {
+foreach {name value} {eco_padding 1 eco_droute_iterations 24 eco_antennas 1 eco_design 0 eco_setup 0
+    eco_setup_margin 0.0} {
   if {![info exists $name]} {
     set $name $value
   }
@@ -42,13 +51,13 @@ set droute_iterations $eco_droute_iterations
 
 # the routed wires, extracted once in a session of their own; the kit has
 # one rule set, which serves both corners
-exec env EXTRACT_DB=$out/route.odb EXTRACT_SPEF=$out/eco_routed.spef CORNERS=slow \
-  openroad -no_init -exit -log $out/eco_extract.log $::env(FLOW_DIR)/lib/extract.tcl \
+exec env EXTRACT_DB=$out/$source.odb EXTRACT_SPEF=$out/${target}_routed.spef CORNERS=slow \
+  openroad -no_init -exit -log $out/${target}_extract.log $::env(FLOW_DIR)/lib/extract.tcl \
   >@ stdout 2>@ stderr
 foreach corner $corners {
-  read_corner_spef $corner $out/eco_routed.spef
+  read_corner_spef $corner $out/${target}_routed.spef
 }
-report_clock_slack $out/eco_slack_before.txt
+report_clock_slack $out/${target}_slack_before.txt
 
 # cells as routed
 set masters [dict create]
@@ -83,7 +92,7 @@ if {$eco_design} {
   repair_design -slew_margin 10 -cap_margin 10
 }
 if {$eco_setup} {
-  repair_timing -setup -setup_margin 0.0
+  repair_timing -setup -setup_margin $eco_setup_margin
 }
 with_sram_hold_margin {
   repair_timing -hold -hold_margin $eco_hold_margin
@@ -126,19 +135,19 @@ foreach inst $changed {
   }
 }
 puts "eco: $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $out/${target}_congestion.rpt
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
-detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
-set violations [check_antennas -report_file $out/eco_antenna.rpt]
+detailed_route -output_drc $out/${target}_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+set violations [check_antennas -report_file $out/${target}_antenna.rpt]
 if {$violations && $eco_antennas} {
   remove_fillers
   repair_antennas -iterations 5 -ratio_margin 20
   filler_placement $fill_cells
-  detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+  detailed_route -output_drc $out/${target}_drc.rpt -droute_end_iter $droute_iterations -verbose 1
 }
 global_connect
 
-write_db $out/eco.odb
+write_db $out/$target.odb

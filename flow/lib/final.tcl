@@ -7,7 +7,12 @@ source $::env(FLOW_DIR)/lib/checks.tcl
 source $::env(FLOW_DIR)/lib/clock.tcl
 set out $::env(BLOCK_DIR)
 
-read_db $out/eco.odb
+# the top reads its second ECO round's database (FINAL_SOURCE)
+set source eco
+if {[info exists ::env(FINAL_SOURCE)]} {
+  set source $::env(FINAL_SOURCE)
+}
+read_db $out/$source.odb
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_constraints_strictly

@@ -110,11 +110,10 @@ set_output_delay {*}$reg_outside -min 0.0 $cpu_out
 # scan chains: per partition three on pclk and one on rx_clk, then three on
 # core_clk and one on reg_clk for the top's own registers
 # The tester drives and samples the chains only in shift, at half the
-# period. In functional operation the scan pins are asynchronous (the
-# specification's pin table) and keep the whole cycle; a 5% budget there
-# left the 7.4 mm from u_part3's last chain register to scan_out[14]
-# 0.095 ns short on run AE3's ECO.
-set scan_share [expr {$mode eq "shift" ? 0.5 : 0.0}]
+# period; in functional operation they keep 95% of the cycle. Sign-off's
+# port budget check wants at least 0.4 ns outside in every mode, and
+# failed a functional budget of 0 (run AE3).
+set scan_share [expr {$mode eq "shift" ? 0.5 : 0.05}]
 foreach pair {0 1 2 3} {
   if {!$pclk_as_core_clk} {
     set pclk_outside [at_mean_arrival pclk$pair]

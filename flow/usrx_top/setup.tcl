@@ -77,4 +77,6 @@ set extraction_cap_scale {slow 1.12 fast 0.88}
 # misses at 72 endpoints on its extraction, which no later stage repaired.
 set eco_design 1
 set eco_setup 1
+# Setup read 0.1 ns worse after the ECO's own detailed route (run AE3).
+set eco_setup_margin 0.1
 set eco_dont_use {sg13g2_buf_1}
