@@ -106,6 +106,10 @@ AE1  2026-12-26  8afebd5              top final  -0.041    -0.0      +0.069     
 AE1  2026-12-26  8afebd5              sign-off   -0.508    -65.3     -0.234     \-        \-         \-
 AE2  2026-12-26  690a5bb              top final  -0.088    -0.2      +0.042     \-        4          \-
 AE2  2026-12-26  690a5bb              sign-off   -0.119    -0.4      -0.165     \-        \-         \-
+AE3  2026-12-26  a444ef6              top final  -0.088    -0.3      -0.101     \-        10         \-
+AE3  2026-12-26  a444ef6              sign-off   -0.088    -0.3      -0.194     \-        \-         \-
+AE4  2026-12-26  dd0ca8e              top final  -0.242    -0.4      +0.053     \-        1          \-
+AE4  2026-12-26  dd0ca8e              sign-off   -0.242    -0.4      +0.050     \-        \-         \-
 ===  ==========  ===================  =========  ========  ========  =========  ========  =========  ==========
 
 Run R is sign-off's own judgement of run O's layout: setup and TNS at the
@@ -213,3 +217,9 @@ gates left on reg_clk and the tree's far sinks split by groups
 AE2's ECO and final stages read the extraction at sign-off's corner
 capacitance (1.12 pF at the slow corner), so its final row is at that
 capacitance and AE1's at 1 pF. Both sign-off rows are whole runs.
+
+Runs AE3 and AE4 keep run AE's routed database (runs/run_af.rst). AE3's ECO
+stage times the partitions on the routed partition's views; AE4 adds a
+second ECO round. AE3's setup figures exclude its functional scan outputs,
+which it timed at a budget of 0; AE4's include them at 5%. Both sign-off
+rows are whole runs.
