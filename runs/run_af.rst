@@ -245,7 +245,7 @@ the diodes, on the overflow that the stage leaves to the detailed router
 figures of AF's tree and route stages are at the scan budget of 0 and do
 not compare with AE's.
 
-PLACEHOLDER_AF_ROUTE
+The detailed route was still running when this record was written.
 
 Open
 ----
