@@ -110,10 +110,11 @@ fails at present is marked "covered, failing", and a cover marked
        region at 40% of its own cell area and a 1,302 um spine, global
        routing still overflowed by 251,330, in a band across the two middle
        bank rows, where the spine would need to be about 1.6 times as wide.
-       On the strip as it now stands (run AE, ``runs/run_ae.rst``) the
-       route stage's global routing overflows by 480 (run AD: 483), none of
-       it in the spine or the bank rows: all in the south edge gap under
-       the SerDes inputs of ``u_part2`` and ``u_part3``
+       On the strip as it now stands (run AF, ``runs/run_af.rst``) the
+       route stage's global routing overflows by 57 (run AE: 480, all in
+       the south edge gap under the SerDes inputs), none of it in the spine
+       or the bank rows: vertical, on Metal4 and Metal5, in a few columns
+       near the top region's east edge
    * - 10
      - The top's storage came to about 3,900 flip-flops, 1.65 times its
        area estimate, and the bank's 6.4 to 6.7 ns clock to output leaves

@@ -245,13 +245,93 @@ the diodes, on the overflow that the stage leaves to the detailed router
 figures of AF's tree and route stages are at the scan budget of 0 and do
 not compare with AE's.
 
-The detailed route was still running when this record was written.
+The route stage took 2 h 38 min (its detailed route 2 h 17 min, beside
+AE3's and AE4's stages and sign-off runs). Its detailed router left 48
+violations after sixteen rounds (run AE: 36): 39 Metal2 spacing and 9
+shorts, none in the south gap, at x = 5,018 to 5,049 um and 3,836 um in
+the top region, most on single nets. Both ECO rounds then routed clean.
+
+==================================  ===============  ===============
+ECO rounds                          first            second
+==================================  ===============  ===============
+setup / hold before                 -0.668 ns (352)  -0.331 ns (31)
+                                    / -0.120 ns      / -0.232 ns
+slew / capacitance pins             34 / 54          6 / 28
+setup after repair                  -0.193 ns (3,    -0.152 ns (3,
+                                    scan_out[12])    scan_out[12])
+hold buffers                        530              37
+nets routed again                   777              58
+router faults left                  0                0
+antenna (flow's check)              373 nets         373 nets
+==================================  ===============  ===============
+
+The final stage reads core_clk setup at -0.046 ns (one endpoint,
+``u_bbuf.u_msgq2.head_page[0]`` to the page manager), the functional-mode
+``scan_out`` outputs at -0.242 ns (pclk0) and -0.296 ns (pclk3), and hold
+at +0.100 ns. The flow's antenna check counts 373 nets (AE4: 620): the
+repair met the rule on the global routes, and the detailed routes differ
+from them.
+
+Sign-off of AF
+--------------
+
+``signoff run signoff/usrx_top.toml -j 12 --record`` on AF's final
+database and GDS, from 20:44 to 21:08, with the pending rows of routing
+and lvs taken out beforehand, since the router had left no fault
+(recorded):
+
+::
+
+   PASS  routing      6 of 6 items passed, 776 s
+   PASS  lvs          11 of 11 items passed, 1340 s
+   PASS  drc          3 of 3 items passed, 1417 s
+   SIGNOFF OPEN usrx_top (not signed off): 26 passed; open: size, antenna, slack, electrical
+
+==========================  =====================  =====================
+Sign-off, top               run AE4                run AF
+==========================  =====================  =====================
+checks passing              24                     26
+routing / lvs               1 short / 1 short      clean / clean
+antenna                     620 nets               373 nets
+setup, slow corner          -0.104 ns (1)          -0.046 ns (1)
+output setup (scan_out)     -0.242 ns (2)          -0.296 ns (3)
+hold, every corner          met (+0.050 ns)        met (+0.050 ns)
+slew pins, slow / typical   17 / 0                 26 / 3
+capacitance pins, slow /    10 / 2                 14 / 4
+typical
+core_clk port skew, slow    0.173 ns               0.148 ns
+clock slew                  76.6 ps                80.3 ps
+power                       241.18 mW              241 mW
+static drop                 0.087%                 0.083%
+==========================  =====================  =====================
+
+- slack: setup misses at one endpoint (``u_bbuf.u_msgq2.head_page[0]``
+  to ``u_bbuf.u_pages1.chain_head[10][1]``), and the functional-mode
+  ``scan_out`` outputs of ``u_part3`` and ``u_part0`` at the 5% budget;
+  hold meets at every corner in both modes.
+- antenna: 373 nets, the worst the net into ``scan_out_7_buffer`` at a
+  ratio of 492.93 on Metal3.
+- electrical: 26 slew pins at the slow corner (worst 3.356 ns at
+  ``_262714_/SCE``, a clock gate's scan enable, as in AE4) and 3 at the
+  typical corner (``u_clkrst.u_gate2.u_cell/SCE`` at 2.598 ns, beside a
+  partition diode); 14 and 4 capacitance pins; the tree buffer at a
+  fanout of 9.
+- pass: lock, design, placement, grid, bench, structure, crossings, equiv,
+  coverage, macros, parasitics, corners, gatesim (24 of 24), routing,
+  clocks, exceptions, constrained, rtl, power, sdc, ir, mutants, lvs, drc
+  (the kit's main deck, density not checked), levels, goals.
+
+On AF's final database and GDS the project's checks pass: scan shift
+(304 s, every chain, chain 19 with its 89 reg_clk registers), the
+four-state reset simulation (71 s) and the via cut spacing.
+
+Flat timing of AF was running when this record was written.
 
 Open
 ----
 
-- The router's last short and the antennas of run AE's layout (run AF's
-  route stage is meant to remove both).
+- Antennas: 373 nets on run AF's layout, where the repair on the global
+  routes had met the rule.
 - Setup after an ECO round: its changed nets carry no extraction while it
   repairs, and their wires then cost up to 0.2 ns.
 - The functional-mode ``scan_out`` paths from ``u_part3`` (7.4 mm to the

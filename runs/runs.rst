@@ -110,6 +110,10 @@ AE3  2026-12-26  a444ef6              top final  -0.088    -0.3      -0.101     
 AE3  2026-12-26  a444ef6              sign-off   -0.088    -0.3      -0.194     \-        \-         \-
 AE4  2026-12-26  dd0ca8e              top final  -0.242    -0.4      +0.053     \-        1          \-
 AE4  2026-12-26  dd0ca8e              sign-off   -0.242    -0.4      +0.050     \-        \-         \-
+AF   2026-12-26  3c2d0da              top grt    +0.274    0         +0.012     57        \-         \-
+AF   2026-12-26  3c2d0da              top route  \-        \-        \-         57        48         \-
+AF   2026-12-26  dd0ca8e              top final  -0.296    -0.7      +0.100     \-        0          \-
+AF   2026-12-26  dd0ca8e              sign-off   -0.296    -0.7      +0.050     \-        0          \-
 ===  ==========  ===================  =========  ========  ========  =========  ========  =========  ==========
 
 Run R is sign-off's own judgement of run O's layout: setup and TNS at the
@@ -223,3 +227,7 @@ stage times the partitions on the routed partition's views; AE4 adds a
 second ECO round. AE3's setup figures exclude its functional scan outputs,
 which it timed at a budget of 0; AE4's include them at 5%. Both sign-off
 rows are whole runs.
+Run AF is the top again from run AD's placement with the SerDes chains
+laid out along the gap, antenna repair on the global routes and two ECO
+rounds; its tree and route rows are at a functional scan budget of 0, its
+final and sign-off rows at 5%. Its sign-off row is a whole run.

@@ -14,10 +14,10 @@ by `make top-picture` (flow/lib/picture.tcl).
 
 The design is **not signed off** as a whole. The partition is: its whole sign-off run on run Z2's layout ends
 SIGNOFF PASS (29 checks; runs/run_z.rst), and it rebuilds bit for bit from a clean checkout (`make part-final`,
-same final DEF and netlist). The top's last run (run AE4, runs/run_af.rst, picture runs/usrx_top_final.png) routes
-to one router short after its second ECO round, in the south edge gap under u_part3's SerDes delay chains; its
-whole sign-off run ends SIGNOFF OPEN: 24 checks pass, hold meets at every corner, and size, routing, antenna, lvs,
-slack (setup -0.104 ns at one endpoint, -0.242 ns at two functional-mode scan outputs) and electrical stay open.
+same final DEF and netlist). The top's last run (run AF, runs/run_af.rst, picture runs/usrx_top_final.png) routes
+clean after its two ECO rounds; its whole sign-off run ends SIGNOFF OPEN: 26 checks pass (routing, LVS and DRC among
+them), hold meets at every corner, and size, antenna (373 nets), slack (setup -0.046 ns at one endpoint, -0.296 ns
+at three functional-mode scan outputs) and electrical stay open.
 See "Status" below and `signoff/pending`.
 
 ## Targets and results
@@ -36,9 +36,9 @@ global-route parasitics.
 | Top cells | 20,000 planned x 1.5 | 67,997, buffers and ties aside (missed) | sign-off, run S |
 | Partition setup, pclk (8.695 ns) | slack at least 0 | +0.376 ns after the tree; +0.045 ns on the global routes after their repair (met) | run Z2 |
 | Partition hold | slack at least 0 | +0.099 ns after the tree (both corners loaded); +0.05 ns at the fast corner after the ECO stage, on the flow's extraction (met) | run Z2 |
-| Top setup, core_clk (8.695 ns) | slack at least 0 | -2.962 ns after the tree (10 endpoints, functional-mode scan_out from the partitions, whose clocks these sessions time as core_clk); -0.869 ns on the global routes after their repair (3 endpoints, scan_out only); -0.104 ns extracted at the final stage after the second ECO round, at sign-off's slow-corner capacitance (1 endpoint, from the reset sequencer's state) (open) | runs AE and AE4 |
-| Top setup, pclk0-3, final stage | slack at least 0 | pclk0 -0.047 ns, pclk3 -0.242 ns (functional-mode scan_out), pclk1 and pclk2 met (open) | run AE4 |
-| Top hold, final stage, slow corner | slack at least 0 | +0.053 ns on the routed partition's views (met); 2,019 hold cells from the tree stage, 763 and 51 from the two ECO rounds, 1,007 SerDes delay cells | run AE4 |
+| Top setup, core_clk (8.695 ns) | slack at least 0 | -2.962 ns after the tree (10 endpoints, functional-mode scan_out from the partitions, whose clocks these sessions time as core_clk); -0.869 ns on the global routes after their repair (3 endpoints, scan_out only); -0.046 ns extracted at the final stage after the second ECO round, at sign-off's slow-corner capacitance (1 endpoint, from a message queue to the page manager) (open) | runs AE and AF |
+| Top setup, pclk0-3, final stage | slack at least 0 | pclk0 -0.242 ns, pclk3 -0.296 ns (functional-mode scan_out), pclk1 and pclk2 met (open) | run AF |
+| Top hold, final stage, slow corner | slack at least 0 | +0.100 ns on the routed partition's views (met); 2,061 hold cells from the tree stage, 717 from the route stage, 530 and 37 from the two ECO rounds, 963 SerDes delay cells | run AF |
 | Partition global-route overflow | none | 0 (met) | runs U and X |
 | Partition detailed route | no violation | 0, route stage about 45 min at 8 threads, ECO stage 0 (met) | run Z2 |
 | Partition setup / hold, extracted, slow corner | slack at least 0 | +0.429 ns / +0.206 ns (met) | run Z2, final stage |
@@ -47,18 +47,18 @@ global-route parasitics.
 | Partition DRC / LVS | clean | clean, both rule decks (density not checked) and LVS, with Via1 to Via4 cuts held 0.23 um apart (met) | sign-off, run Z2 |
 | Partition power / static drop | | 43.28 mW; 0.081% over ideal supplies at its TopMetal1 pins | sign-off, run Z2 |
 | Partition antennas | none | none (met) | sign-off, run Z2 |
-| Top global-route overflow | none | 480 at the route stage, at its own adjustments (483 in run AD, 35,703 in run Z), all in the south gap under u_part2's and u_part3's SerDes inputs (open) | run AE |
-| Top detailed route | no violation | 36 after the router's sixteenth round (164,930 after its first; run AD: 41), 10 shorts after the first ECO round and 1 after the second, in the south gap under u_part3's SerDes delay chains (open) | runs AE, AE3 and AE4 |
-| Top setup / hold, sign-off, all corners | slack at least 0 | run AE4's whole run: setup -0.104 ns (slow, 1 endpoint) and output setup -0.242 ns (functional-mode scan_out[14]); hold met at every corner (+0.050 ns) (open); run AE2, whose stages timed the partitions on their tree stage's views: hold -0.165 ns at 30 partition outputs | sign-off, runs AE4 and AE2 (whole) |
-| Top clocks, sign-off | specification's skew and slew bars | port skew 0.173 ns (core_clk) and 0.348 ns (reg_clk), clock slew 76.6 ps at worst (met; run AD: 415.7 ps at 8 pins) | sign-off, run AE4 (whole) |
+| Top global-route overflow | none | 57 at the route stage, vertical on Metal4 and Metal5 near the top region's east edge, none in the south gap (run AE: 480, all in the south gap under u_part2's and u_part3's SerDes inputs; run Z: 35,703) (open) | run AF |
+| Top detailed route | no violation | 48 after the router's sixteenth round (run AE: 36), none after the two ECO rounds (met; run AE4: 1 short) | run AF |
+| Top setup / hold, sign-off, all corners | slack at least 0 | run AF's whole run: setup -0.046 ns (slow, 1 endpoint) and output setup -0.296 ns (functional-mode scan_out); hold met at every corner (+0.050 ns) (open); run AE2, whose stages timed the partitions on their tree stage's views: hold -0.165 ns at 30 partition outputs | sign-off, runs AF and AE2 (whole) |
+| Top clocks, sign-off | specification's skew and slew bars | port skew 0.148 ns (core_clk) and 0.344 ns (reg_clk), clock slew 80.3 ps at worst (met; run AD: 415.7 ps at 8 pins) | sign-off, run AF (whole) |
 | core_clk and pclk insertion / skew | 5.1 ns / 0.8 ns across the hierarchy | 5.10 to 6.68 ns / 1.582 ns flat, slow corner (1.095 ns typical, 0.799 ns fast) (open; runs R and S: 6.12 to 8.48 ns / 2.36 ns); rx_clk 1.44 to 4.18 ns / 0.498 ns against 4.6 / 0.6 (met at every corner) | runs AE4 and Z2, `tests/flat/timing.py` |
 | Strip outline | 5:1 | 8,866.08 x 1,772.82 um (5.0011:1) from the floorplan stage, partitions 1,467.36 x 1,712.34 um (8,883.84 x 1,776.60 um in run O) | runs T, U and X, `build/usrx_part/outline.rpt` |
 | Channels | 30.24 to 40 um | 30.24 to 30.86 um, measured on the final layouts | runs O and S, `tests/flat/layout.sh` |
 | Partition utilization | 52% at the floorplan | 51.45% over the rows at the floorplan (runs U and X); 60.86% on the final layout of run O and 59.99% on run T's (cells over core less SRAMs, fillers out) | runs O, T and X, `tests/flat/layout.sh` |
-| Scan shift, every chain | passes | partition passes on its final database (128 s, run Z2); top passes on run AE1's (401 s; chain 19 of 89 reg_clk registers), AE2's (458 s) and AE4's (353 s) | `tests/scan/run.sh` |
-| No unknown control output after reset | passes | passes on both levels' final databases (partition: run Z2; top: runs AE1, 88 s, AE2, 93 s, and AE4, 74 s) | runs AE, AE4 and Z2, `tests/xprop/run.sh` |
+| Scan shift, every chain | passes | partition passes on its final database (128 s, run Z2); top passes on run AE1's (401 s; chain 19 of 89 reg_clk registers), AE2's (458 s), AE4's (353 s) and AF's (304 s) | `tests/scan/run.sh` |
+| No unknown control output after reset | passes | passes on both levels' final databases (partition: run Z2; top: runs AE1, 88 s, AE2, 93 s, AE4, 74 s, and AF, 71 s) | runs AE, AE4, AF and Z2, `tests/xprop/run.sh` |
 | Flat timing, both modes, three corners | slack at least 0 | setup -0.104 ns (core_clk, slow, 1 endpoint) and -0.845 ns (rx_clk3, slow, 21 endpoints, seen flat only); hold -0.027 ns (core_clk, fast, 1 endpoint) (open; run AE2: hold -0.104 ns at 45; runs R and S: setup -4.783 ns) | runs AE4 and Z2, `tests/flat/timing.py` |
-| IR drop, DRC, LVS | specification's limits | partition: 0.081% static drop over ideal supplies, DRC and LVS clean (run Z2); top: ir passes (0.087% static drop), the main deck passes (no marker), 1 LVS short, at the router's remaining fault (open) | runs AE4 (whole run) and Z2 |
+| IR drop, DRC, LVS | specification's limits | partition: 0.081% static drop over ideal supplies, DRC and LVS clean (run Z2); top: ir passes (0.083% static drop), the main deck passes (no marker), LVS clean (met) | runs AF (whole run) and Z2 |
 
 ## Status
 
@@ -86,13 +86,11 @@ Open, each listed in `signoff/pending`:
   skew 0.961 ns, port skew 0.348 ns, clock slew 76.6 ps). The levelling is done on estimates from the placement.
 - The reset pins' bound counts from the port: with a `-reference_pin` start the bound had the tree's 6.7 ns in it
   (run AC's sign-off: setup -1.624 ns on those paths).
-- The top does not yet route clean. Diodes at the partitions' edges stand only on nets over 40 um; on run AE's
-  routed database the router leaves 36 violations after the route stage and one short after the second ECO round
-  (run AE4), in the south gap under u_part3's SerDes delay chains (1,007 delay cells hold the SerDes inputs, which
-  count from rx_clk's west pin while rx_clk reaches the partitions 2 to 4 ns later, and run AE stacked each lane's
-  chains within 70 um). 620 nets are over the antenna ratio, since run AE's route stage ran no antenna repair. The
-  flow now lays each partition's chains out along the gap in the order of their pins and repairs antennas on the
-  global routes ahead of the one detailed route (run AF, runs/run_af.rst).
+- The top routes clean (run AF): each partition's SerDes delay chains are laid out along the south gap in the order
+  of their pins (963 delay cells hold the SerDes inputs, which count from rx_clk's west pin while rx_clk reaches the
+  partitions 2 to 4 ns later; run AE stacked each lane's chains within 70 um, and its last router shorts lay there),
+  and antennas are repaired on the global routes ahead of the one detailed route. 373 nets are still over the
+  antenna ratio after detailed routing, where the repair had met the rule on the global routes.
 - The top's ECO stage repairs slew, capacitance, setup and hold on the routed top's own extraction, which the ECO and
   final stages read at sign-off's corner capacitance (1.12 pF at the slow corner, 0.88 pF at the fast one): at
   1 pF, run AE1's final stage met setup but for one endpoint where sign-off found 365 short by up to 0.508 ns. From
@@ -102,16 +100,16 @@ Open, each listed in `signoff/pending`:
   round changes carry no extraction while it repairs, so setup can still move by 0.2 ns after its route (run AE4:
   one endpoint at -0.104 ns).
 - The top's sign-off leaves out the kit's extra rules (see "Not checked"); its main deck, run in tiles, finds no
-  marker on run AE4's GDS (run AE2: none, run AD: 3, run AC: 62).
+  marker on run AF's GDS (runs AE4 and AE2: none, run AD: 3, run AC: 62).
 - `make signoff` from a clean checkout (commit 8afebd5, six threads) rebuilt the top from its floorplan to GDS; the
   partition's sign-off there ends SIGNOFF PASS, and the top's gate-level simulation failed every seed-3 test at the
   first clock edge. A partition's reset combines rst_n with a soft reset from a top register, which a random start
   state can set, so rst_n's one fall before the clocks start gave the partition's synchronizer no edge. The bench
   now lets every reset fall twice before the clocks start; sign-off's gatesim then passes 24 of 24 on that netlist,
   and the partition's whole sign-off run with the new bench ends SIGNOFF PASS again (runs/run_af.rst).
-- The top's last whole sign-off run is on run AE4's layout (42 minutes at `-j 6`, recorded): SIGNOFF OPEN, 24 checks
-  pass, and size, routing (1 short), antenna (620 nets), lvs (1 short), slack (setup only) and electrical (17 slew and
-  10 capacitance pins at the slow corner, one tree buffer at a fanout of 9) stay open (runs/run_af.rst).
+- The top's last whole sign-off run is on run AF's layout (24 minutes at `-j 12`, recorded): SIGNOFF OPEN, 26 checks
+  pass, and size, antenna (373 nets), slack (setup only) and electrical (26 slew and 14 capacitance pins at the slow
+  corner, one tree buffer at a fanout of 9) stay open (runs/run_af.rst).
 - Flat timing across the hierarchy (run AE4 with the partition's run Z2): core_clk and pclk reach their registers at
   5.10 to 6.68 ns with 1.582 ns of skew at the slow corner against 5.1 and 0.8 ns, the top's registers latest;
   rx_clk meets its targets. Flat setup misses at 22 endpoints (rx_clk3's 21, at -0.845 ns, are seen only flat and
