@@ -325,7 +325,32 @@ On AF's final database and GDS the project's checks pass: scan shift
 (304 s, every chain, chain 19 with its 89 reg_clk registers), the
 four-state reset simulation (71 s) and the via cut spacing.
 
-Flat timing of AF was running when this record was written.
+Flat timing across the hierarchy (``tests/flat/timing.py`` on sign-off's
+outputs of AF and of the partition's run Z2, 13 minutes, every loaded
+driver annotated): FLAT TIMING FAIL, on setup at one endpoint and on the
+core_clk and pclk skew.
+
+==========================  ==========================  ==========================
+Flat                        run AE4                     run AF
+==========================  ==========================  ==========================
+core_clk setup, slow        -0.104 ns (1)               -0.046 ns (1)
+rx_clk3 setup, slow         -0.845 ns (21)              +0.526 ns (met)
+hold, every corner          -0.027 ns (fast, 1)         met (+0.050 ns, fast)
+core_clk and pclk,          5.10 to 6.68 ns, skew       5.08 to 6.44 ns, skew
+slow corner                 1.582 ns (1.095 typical,    1.365 ns (0.969 typical,
+                            0.799 fast)                 0.723 fast)
+top's / partitions' means   6.01 / 5.40 to 5.67 ns      5.73 / 5.38 to 5.76 ns
+rx_clk                      1.44 to 4.18 ns, skew       1.44 to 4.03 ns, skew
+                            0.498 ns (met)              0.498 ns (met)
+==========================  ==========================  ==========================
+
+Balanced against the routed partition's insertion, the top's mean now
+lies within the partitions' means; the skew that is left is the spread
+of the top's own registers (5.49 to 6.44 ns, 0.95 ns) and of each
+partition's (0.60 ns), whose ends do not line up. The rx_clk3 misses that
+AE2 and AE4 showed flat are gone. AF's SerDes chains, sized on the
+routed partition's views, hold 963 delay cells against run AE's 1,007,
+which is the likely cause; the paths were not read.
 
 Open
 ----
@@ -338,5 +363,6 @@ Open
   west edge), short by up to 0.242 ns at the 5% budget.
 - Slew at a clock gate's scan enable and a few capacitance pins at the
   slow corner, and the tree buffer at a fanout of 9.
-- The flat core_clk and pclk skew, and rx_clk3's flat setup misses.
+- The flat core_clk and pclk skew (1.365 ns at the slow corner against
+  0.8): the top's own registers spread over 0.95 ns.
 - The top's cell count (67,406 against 30,000).

@@ -51,13 +51,13 @@ global-route parasitics.
 | Top detailed route | no violation | 48 after the router's sixteenth round (run AE: 36), none after the two ECO rounds (met; run AE4: 1 short) | run AF |
 | Top setup / hold, sign-off, all corners | slack at least 0 | run AF's whole run: setup -0.046 ns (slow, 1 endpoint) and output setup -0.296 ns (functional-mode scan_out); hold met at every corner (+0.050 ns) (open); run AE2, whose stages timed the partitions on their tree stage's views: hold -0.165 ns at 30 partition outputs | sign-off, runs AF and AE2 (whole) |
 | Top clocks, sign-off | specification's skew and slew bars | port skew 0.148 ns (core_clk) and 0.344 ns (reg_clk), clock slew 80.3 ps at worst (met; run AD: 415.7 ps at 8 pins) | sign-off, run AF (whole) |
-| core_clk and pclk insertion / skew | 5.1 ns / 0.8 ns across the hierarchy | 5.10 to 6.68 ns / 1.582 ns flat, slow corner (1.095 ns typical, 0.799 ns fast) (open; runs R and S: 6.12 to 8.48 ns / 2.36 ns); rx_clk 1.44 to 4.18 ns / 0.498 ns against 4.6 / 0.6 (met at every corner) | runs AE4 and Z2, `tests/flat/timing.py` |
+| core_clk and pclk insertion / skew | 5.1 ns / 0.8 ns across the hierarchy | 5.08 to 6.44 ns / 1.365 ns flat, slow corner (0.969 ns typical, 0.723 ns fast) (open; run AE4: 1.582 ns; runs R and S: 2.36 ns); rx_clk 1.44 to 4.03 ns / 0.498 ns against 4.6 / 0.6 (met at every corner) | runs AF and Z2, `tests/flat/timing.py` |
 | Strip outline | 5:1 | 8,866.08 x 1,772.82 um (5.0011:1) from the floorplan stage, partitions 1,467.36 x 1,712.34 um (8,883.84 x 1,776.60 um in run O) | runs T, U and X, `build/usrx_part/outline.rpt` |
 | Channels | 30.24 to 40 um | 30.24 to 30.86 um, measured on the final layouts | runs O and S, `tests/flat/layout.sh` |
 | Partition utilization | 52% at the floorplan | 51.45% over the rows at the floorplan (runs U and X); 60.86% on the final layout of run O and 59.99% on run T's (cells over core less SRAMs, fillers out) | runs O, T and X, `tests/flat/layout.sh` |
 | Scan shift, every chain | passes | partition passes on its final database (128 s, run Z2); top passes on run AE1's (401 s; chain 19 of 89 reg_clk registers), AE2's (458 s), AE4's (353 s) and AF's (304 s) | `tests/scan/run.sh` |
 | No unknown control output after reset | passes | passes on both levels' final databases (partition: run Z2; top: runs AE1, 88 s, AE2, 93 s, AE4, 74 s, and AF, 71 s) | runs AE, AE4, AF and Z2, `tests/xprop/run.sh` |
-| Flat timing, both modes, three corners | slack at least 0 | setup -0.104 ns (core_clk, slow, 1 endpoint) and -0.845 ns (rx_clk3, slow, 21 endpoints, seen flat only); hold -0.027 ns (core_clk, fast, 1 endpoint) (open; run AE2: hold -0.104 ns at 45; runs R and S: setup -4.783 ns) | runs AE4 and Z2, `tests/flat/timing.py` |
+| Flat timing, both modes, three corners | slack at least 0 | setup -0.046 ns (core_clk, slow, 1 endpoint); rx_clk3 +0.526 ns (run AE4: -0.845 ns at 21); hold met at every corner (open; runs R and S: setup -4.783 ns) | runs AF and Z2, `tests/flat/timing.py` |
 | IR drop, DRC, LVS | specification's limits | partition: 0.081% static drop over ideal supplies, DRC and LVS clean (run Z2); top: ir passes (0.083% static drop), the main deck passes (no marker), LVS clean (met) | runs AF (whole run) and Z2 |
 
 ## Status
@@ -110,10 +110,10 @@ Open, each listed in `signoff/pending`:
 - The top's last whole sign-off run is on run AF's layout (24 minutes at `-j 12`, recorded): SIGNOFF OPEN, 26 checks
   pass, and size, antenna (373 nets), slack (setup only) and electrical (26 slew and 14 capacitance pins at the slow
   corner, one tree buffer at a fanout of 9) stay open (runs/run_af.rst).
-- Flat timing across the hierarchy (run AE4 with the partition's run Z2): core_clk and pclk reach their registers at
-  5.10 to 6.68 ns with 1.582 ns of skew at the slow corner against 5.1 and 0.8 ns, the top's registers latest;
-  rx_clk meets its targets. Flat setup misses at 22 endpoints (rx_clk3's 21, at -0.845 ns, are seen only flat and
-  not yet read) and hold at one, at the fast corner (-0.027 ns).
+- Flat timing across the hierarchy (run AF with the partition's run Z2): core_clk and pclk reach their registers at
+  5.08 to 6.44 ns with 1.365 ns of skew at the slow corner against 5.1 and 0.8 ns (0.723 ns at the fast corner); the
+  top's own registers spread over 0.95 ns. rx_clk meets its targets. Flat setup misses at one endpoint (-0.046 ns);
+  hold meets at every corner.
 
 Not checked: the kit's density rules, at either level, since the flow adds no metal fill; and at the top the kit's
 extra rules, which its sign-off configuration leaves out (`decks.extra_rules = false`, as sign-off does at a release
