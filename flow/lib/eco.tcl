@@ -59,10 +59,10 @@ foreach corner $corners {
 }
 report_clock_slack $out/${target}_slack_before.txt
 
-# cells as routed
+# cells as routed: master and place
 set masters [dict create]
 foreach inst [$block_db getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
 # The tree's nets carry the tree builder's non-default rule. Read back from
@@ -73,6 +73,20 @@ foreach inst [$block_db getInsts] {
 foreach net [$block_db getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
+  }
+}
+
+# A round may edit the routed level first (ECO_EDITS, a level's script);
+# the cells that it adds or moves count as changed below, and repairs
+# leave them as the edits made them. The edits come ahead of the
+# incremental global route: removing buffers inside it stopped the router
+# on GRT-0703, a pin without a routed segment. Their nets are marked for
+# the router once it has begun (see below).
+set eco_new_cells {}
+if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
+  source $::env(ECO_EDITS)
+  if {[llength $eco_new_cells] > 0} {
+    set_dont_touch [lmap inst $eco_new_cells {get_cells [$inst getName]}]
   }
 }
 
@@ -97,12 +111,16 @@ if {$eco_setup} {
 with_sram_hold_margin {
   repair_timing -hold -hold_margin $eco_hold_margin
 }
+if {[llength $eco_new_cells] > 0} {
+  unset_dont_touch [lmap inst $eco_new_cells {get_cells [$inst getName]}]
+}
 
 # new and resized cells, and the nets on their pins
 set changed {}
 foreach inst [$block_db getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $masters $name]
+      || [dict get $masters $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
     lappend changed $inst
   }
 }
@@ -119,6 +137,14 @@ foreach inst [$block_db getInsts] {
 detailed_placement -max_displacement $max_displacement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+# Each changed cell moves one site and back, so that the incremental global
+# route takes up its nets, made before it began or not.
+set site_step [[[lindex [$block_db getRows] 0] getSite] getWidth]
+foreach inst $changed {
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + $site_step}] $y
+  $inst setLocation $x $y
 }
 check_placement -verbose
 
@@ -141,12 +167,29 @@ check_placement -verbose
 global_connect
 
 detailed_route -output_drc $out/${target}_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+# Antenna repair on the detailed routes, in up to eco_antennas rounds (a
+# round may set ECO_ANTENNAS); each round's diodes cost another detailed
+# route. The database before the first round is kept beside the target.
+if {[info exists ::env(ECO_ANTENNAS)]} {
+  set eco_antennas $::env(ECO_ANTENNAS)
+}
 set violations [check_antennas -report_file $out/${target}_antenna.rpt]
+puts "eco: $violations antenna violations after the detailed route"
 if {$violations && $eco_antennas} {
+  global_connect
+  write_db $out/${target}_unrepaired.odb
+}
+for {set round 1} {$violations && $round <= $eco_antennas} {incr round} {
   remove_fillers
   repair_antennas -iterations 5 -ratio_margin 20
   filler_placement $fill_cells
   detailed_route -output_drc $out/${target}_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+  set before $violations
+  set violations [check_antennas -report_file $out/${target}_antenna.rpt]
+  puts "eco: antenna round $round: $before violations before, $violations after"
+  if {$violations >= $before} {
+    break
+  }
 }
 global_connect
 

@@ -7,7 +7,7 @@ source $::env(FLOW_DIR)/lib/checks.tcl
 source $::env(FLOW_DIR)/lib/clock.tcl
 set out $::env(BLOCK_DIR)
 
-# the top reads its second ECO round's database (FINAL_SOURCE)
+# the top reads its last ECO round's database (FINAL_SOURCE)
 set source eco
 if {[info exists ::env(FINAL_SOURCE)]} {
   set source $::env(FINAL_SOURCE)
