@@ -121,14 +121,26 @@ $(TOP_DIR)/eco2.odb: $(TOP_DIR)/eco2.digest
 $(TOP_DIR)/eco3.digest: $(TOP_DIR)/eco2.odb $(TOP_LATE_INPUTS) FORCE
 	@STAGE_SETTINGS="slow fast eco3 antennas 3" $(DIGEST) $@ $(TOP_DIR)/eco2.odb $(TOP_LATE_INPUTS) $(FLOW_DIR)/lib/eco.tcl \
 	  $(addprefix $(FLOW_DIR)/lib/,$(ECO_LIB)) $(FLOW_DIR)/usrx_top/setup.tcl $(FLOW_DIR)/usrx_top/channels.tcl \
-	  $(FLOW_DIR)/usrx_top/eco_edits.tcl $(FLOW_DIR)/sdc/usrx_top.sdc
+	  $(FLOW_DIR)/usrx_top/eco_edits.tcl $(FLOW_DIR)/usrx_top/eco_procs.tcl $(FLOW_DIR)/sdc/usrx_top.sdc
 
 $(TOP_DIR)/eco3.odb: $(TOP_DIR)/eco3.digest
 	BLOCK=usrx_top BLOCK_DIR=$(TOP_DIR) CORNERS="$(REPAIR_CORNERS)" $(TOP_LATE_SETTINGS) ECO_SOURCE=eco2 ECO_TARGET=eco3 \
 	  ECO_EDITS=$(FLOW_DIR)/usrx_top/eco_edits.tcl ECO_ANTENNAS=3 \
 	  openroad -no_init -exit -log $(TOP_DIR)/eco3.log $(FLOW_DIR)/lib/eco.tcl
 
-$(eval $(call openroad_stage,usrx_top,final,$(TOP_DIR)/eco3.odb $(TOP_LATE_INPUTS),$(FINAL_LIB),,$(TOP_LATE_SETTINGS) FINAL_SOURCE=eco3))
+# A fourth round mends the slow stages that the third round's antenna
+# reroutes left on failing setup paths (flow/usrx_top/eco_slow_stages.tcl).
+$(TOP_DIR)/eco4.digest: $(TOP_DIR)/eco3.odb $(TOP_LATE_INPUTS) FORCE
+	@STAGE_SETTINGS="slow fast eco4 antennas 3" $(DIGEST) $@ $(TOP_DIR)/eco3.odb $(TOP_LATE_INPUTS) $(FLOW_DIR)/lib/eco.tcl \
+	  $(addprefix $(FLOW_DIR)/lib/,$(ECO_LIB)) $(FLOW_DIR)/usrx_top/setup.tcl $(FLOW_DIR)/usrx_top/channels.tcl \
+	  $(FLOW_DIR)/usrx_top/eco_slow_stages.tcl $(FLOW_DIR)/usrx_top/eco_procs.tcl $(FLOW_DIR)/sdc/usrx_top.sdc
+
+$(TOP_DIR)/eco4.odb: $(TOP_DIR)/eco4.digest
+	BLOCK=usrx_top BLOCK_DIR=$(TOP_DIR) CORNERS="$(REPAIR_CORNERS)" $(TOP_LATE_SETTINGS) ECO_SOURCE=eco3 ECO_TARGET=eco4 \
+	  ECO_EDITS=$(FLOW_DIR)/usrx_top/eco_slow_stages.tcl ECO_ANTENNAS=3 \
+	  openroad -no_init -exit -log $(TOP_DIR)/eco4.log $(FLOW_DIR)/lib/eco.tcl
+
+$(eval $(call openroad_stage,usrx_top,final,$(TOP_DIR)/eco4.odb $(TOP_LATE_INPUTS),$(FINAL_LIB),,$(TOP_LATE_SETTINGS) FINAL_SOURCE=eco4))
 $(PART_DIR)/final_arrivals.txt: $(PART_DIR)/final.odb ;
 
 # GDS of each level, the cells' and macros' layouts merged in
@@ -201,7 +213,7 @@ part-eco: $(PART_DIR)/eco.odb
 part-final: $(PART_DIR)/final.gds
 top-cts: $(TOP_DIR)/cts.odb
 top-route: $(TOP_DIR)/route.odb
-top-eco: $(TOP_DIR)/eco3.odb
+top-eco: $(TOP_DIR)/eco4.odb
 top-final: $(TOP_DIR)/final.gds
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/floorplan.odb
