@@ -39,10 +39,14 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 # hold repair moves every cell that stands closer and the padding check
 # fails on the cells that the ECO locks.
 foreach {name value} {eco_padding 1 eco_droute_iterations 24 eco_antennas 1 eco_design 0 eco_setup 0
-    eco_setup_margin 0.0} {
+    eco_setup_margin 0.0 eco_hold_repair 1} {
   if {![info exists $name]} {
     set $name $value
   }
+}
+# a round's own settings (ECO_SETTINGS, names and values) over the level's
+foreach {name value} [expr {[info exists ::env(ECO_SETTINGS)] ? $::env(ECO_SETTINGS) : {}}] {
+  set $name $value
 }
 set_placement_padding -global -left $eco_padding -right $eco_padding
 space_cuts_for_extraction
@@ -92,6 +96,40 @@ if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
 
 remove_fillers
 global_route -start_incremental
+# The incremental route leaves out a net that has neither wire nor guide
+# when it begins: run AG's third round made 25 such nets in its edits, and
+# the detailed router left them open (sign-off's routing and lvs found
+# them). Each such net is made again inside the incremental route, which
+# then routes it.
+proc eco_bare_nets {block} {
+  set bare {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend bare $net
+    }
+  }
+  return $bare
+}
+set remade 0
+foreach net [eco_bare_nets $block_db] {
+  set name [$net getName]
+  set type [$net getSigType]
+  set iterms [$net getITerms]
+  set bterms [$net getBTerms]
+  foreach term [concat $iterms $bterms] {
+    $term disconnect
+  }
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create $block_db $name]
+  $net setSigType $type
+  foreach term [concat $iterms $bterms] {
+    $term connect $net
+  }
+  incr remade
+}
+puts "eco: $remade nets without wires made again for the router"
 # A level may repair slew and capacitance (eco_design) and setup
 # (eco_setup) on the extraction too, ahead of hold.
 # The nets that these repairs make have no extraction and read as bare pins
@@ -108,8 +146,10 @@ if {$eco_design} {
 if {$eco_setup} {
   repair_timing -setup -setup_margin $eco_setup_margin
 }
-with_sram_hold_margin {
-  repair_timing -hold -hold_margin $eco_hold_margin
+if {$eco_hold_repair} {
+  with_sram_hold_margin {
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
 }
 if {[llength $eco_new_cells] > 0} {
   unset_dont_touch [lmap inst $eco_new_cells {get_cells [$inst getName]}]
@@ -192,5 +232,9 @@ for {set round 1} {$violations && $round <= $eco_antennas} {incr round} {
   }
 }
 global_connect
+set bare [llength [eco_bare_nets $block_db]]
+if {$bare} {
+  error "eco: $bare nets are left without wires"
+}
 
 write_db $out/$target.odb
