@@ -152,7 +152,20 @@ $(TOP_DIR)/eco5.odb: $(TOP_DIR)/eco5.digest
 	  ECO_SETTINGS="eco_design 0 eco_setup 0 eco_hold_repair 0" ECO_ANTENNAS=3 \
 	  openroad -no_init -exit -log $(TOP_DIR)/eco5.log $(FLOW_DIR)/lib/eco.tcl
 
-$(eval $(call openroad_stage,usrx_top,final,$(TOP_DIR)/eco5.odb $(TOP_LATE_INPUTS),$(FINAL_LIB),,$(TOP_LATE_SETTINGS) FINAL_SOURCE=eco5))
+# A sixth round mends the slew and antenna pins left on the fifth round's
+# newly routed nets (flow/usrx_top/eco_limits.tcl); it repairs no timing.
+$(TOP_DIR)/eco6.digest: $(TOP_DIR)/eco5.odb $(TOP_LATE_INPUTS) FORCE
+	@STAGE_SETTINGS="slow fast eco6 antennas 3 design 0 setup 0 hold 0" $(DIGEST) $@ $(TOP_DIR)/eco5.odb $(TOP_LATE_INPUTS) \
+	  $(FLOW_DIR)/lib/eco.tcl $(addprefix $(FLOW_DIR)/lib/,$(ECO_LIB)) $(FLOW_DIR)/usrx_top/setup.tcl \
+	  $(FLOW_DIR)/usrx_top/channels.tcl $(FLOW_DIR)/usrx_top/eco_limits.tcl $(FLOW_DIR)/usrx_top/eco_procs.tcl \
+	  $(FLOW_DIR)/sdc/usrx_top.sdc
+
+$(TOP_DIR)/eco6.odb: $(TOP_DIR)/eco6.digest
+	BLOCK=usrx_top BLOCK_DIR=$(TOP_DIR) CORNERS="$(REPAIR_CORNERS)" $(TOP_LATE_SETTINGS) ECO_SOURCE=eco5 ECO_TARGET=eco6 \
+	  ECO_EDITS=$(FLOW_DIR)/usrx_top/eco_limits.tcl ECO_SETTINGS="eco_design 0 eco_setup 0 eco_hold_repair 0" ECO_ANTENNAS=3 \
+	  openroad -no_init -exit -log $(TOP_DIR)/eco6.log $(FLOW_DIR)/lib/eco.tcl
+
+$(eval $(call openroad_stage,usrx_top,final,$(TOP_DIR)/eco6.odb $(TOP_LATE_INPUTS),$(FINAL_LIB),,$(TOP_LATE_SETTINGS) FINAL_SOURCE=eco6))
 $(PART_DIR)/final_arrivals.txt: $(PART_DIR)/final.odb ;
 
 # GDS of each level, the cells' and macros' layouts merged in
@@ -225,7 +238,7 @@ part-eco: $(PART_DIR)/eco.odb
 part-final: $(PART_DIR)/final.gds
 top-cts: $(TOP_DIR)/cts.odb
 top-route: $(TOP_DIR)/route.odb
-top-eco: $(TOP_DIR)/eco5.odb
+top-eco: $(TOP_DIR)/eco6.odb
 top-final: $(TOP_DIR)/final.gds
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/floorplan.odb
