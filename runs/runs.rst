@@ -114,6 +114,13 @@ AF   2026-12-26  3c2d0da              top grt    +0.274    0         +0.012     
 AF   2026-12-26  3c2d0da              top route  \-        \-        \-         57        48         \-
 AF   2026-12-26  dd0ca8e              top final  -0.296    -0.7      +0.100     \-        0          \-
 AF   2026-12-26  dd0ca8e              sign-off   -0.296    -0.7      +0.050     \-        0          \-
+AG   2026-12-26  31c9981              top final  -0.338    -6.5      +0.120     \-        0          \-
+AG   2026-12-26  6033dae              top final  +0.073    0         +0.120     \-        0          \-
+AG   2026-12-27  6033dae              sign-off   +0.073    0         +0.049     \-        \-         \-
+AG   2026-12-27  16015aa              top final  +0.073    0         +0.120     \-        0          \-
+AG   2026-12-27  16015aa              sign-off   +0.073    0         +0.050     \-        0          \-
+AG   2026-12-27  27da746              top final  +0.073    0         +0.120     \-        0          \-
+AG   2026-12-27  27da746              sign-off   +0.073    0         +0.048     \-        0          \-
 ===  ==========  ===================  =========  ========  ========  =========  ========  =========  ==========
 
 Run R is sign-off's own judgement of run O's layout: setup and TNS at the
@@ -231,3 +238,13 @@ Run AF is the top again from run AD's placement with the SerDes chains
 laid out along the gap, antenna repair on the global routes and two ECO
 rounds; its tree and route rows are at a functional scan budget of 0, its
 final and sign-off rows at 5%. Its sign-off row is a whole run.
+Run AG adds ECO rounds to run AF's routed database (runs/run_ag.rst): the
+third round's edits (partition scan outputs along the edge gaps, the
+test controls' nets repaired, limits mended) and antenna repair on the
+detailed routes; the fourth mends the setup stages that the antenna
+reroutes slowed; the fifth routes 25 nets that the third round's edits
+had left without wires. A sixth mends the slew and antenna pins left
+on those nets. Its rows are the final stage after the third to sixth
+rounds, and whole sign-off runs after the fourth, fifth and sixth; the
+first of those found the 25 nets open, so its timing does not hold for
+them.

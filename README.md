@@ -14,10 +14,9 @@ by `make top-picture` (flow/lib/picture.tcl).
 
 The design is **not signed off** as a whole. The partition is: its whole sign-off run on run Z2's layout ends
 SIGNOFF PASS (29 checks; runs/run_z.rst), and it rebuilds bit for bit from a clean checkout (`make part-final`,
-same final DEF and netlist). The top's last run (run AF, runs/run_af.rst, picture runs/usrx_top_final.png) routes
-clean after its two ECO rounds; its whole sign-off run ends SIGNOFF OPEN: 26 checks pass (routing, LVS and DRC among
-them), hold meets at every corner, and size, antenna (373 nets), slack (setup -0.046 ns at one endpoint, -0.296 ns
-at three functional-mode scan outputs) and electrical stay open.
+same final DEF and netlist). The top's last run (run AG, runs/run_ag.rst, picture runs/usrx_top_final.png) adds four
+ECO rounds to run AF's routed database (runs/run_af.rst); its whole sign-off run ends SIGNOFF OPEN with 29 checks passing, setup, hold, antennas,
+electrical limits, routing, LVS and DRC among them, and only size open (67,406 cells against 30,000).
 See "Status" below and `signoff/pending`.
 
 ## Targets and results
@@ -36,9 +35,9 @@ global-route parasitics.
 | Top cells | 20,000 planned x 1.5 | 67,997, buffers and ties aside (missed) | sign-off, run S |
 | Partition setup, pclk (8.695 ns) | slack at least 0 | +0.376 ns after the tree; +0.045 ns on the global routes after their repair (met) | run Z2 |
 | Partition hold | slack at least 0 | +0.099 ns after the tree (both corners loaded); +0.05 ns at the fast corner after the ECO stage, on the flow's extraction (met) | run Z2 |
-| Top setup, core_clk (8.695 ns) | slack at least 0 | -2.962 ns after the tree (10 endpoints, functional-mode scan_out from the partitions, whose clocks these sessions time as core_clk); -0.869 ns on the global routes after their repair (3 endpoints, scan_out only); -0.046 ns extracted at the final stage after the second ECO round, at sign-off's slow-corner capacitance (1 endpoint, from a message queue to the page manager) (open) | runs AE and AF |
-| Top setup, pclk0-3, final stage | slack at least 0 | pclk0 -0.242 ns, pclk3 -0.296 ns (functional-mode scan_out), pclk1 and pclk2 met (open) | run AF |
-| Top hold, final stage, slow corner | slack at least 0 | +0.100 ns on the routed partition's views (met); 2,061 hold cells from the tree stage, 717 from the route stage, 530 and 37 from the two ECO rounds, 963 SerDes delay cells | run AF |
+| Top setup, core_clk (8.695 ns) | slack at least 0 | -2.962 ns after the tree (10 endpoints, functional-mode scan_out from the partitions, whose clocks these sessions time as core_clk); -0.869 ns on the global routes after their repair (3 endpoints, scan_out only); -0.046 ns extracted at the final stage after the second ECO round (run AF, 1 endpoint); +0.073 ns after run AG's fourth to sixth rounds, at sign-off's slow-corner capacitance (met) | runs AE, AF and AG |
+| Top setup, pclk0-3, final stage | slack at least 0 | functional-mode scan_out laid along the edge gaps: pclk0 +2.837 ns, pclk1 +2.121, pclk2 +0.953, pclk3 +0.625 ns (met; run AF, through the top region's centre: pclk0 -0.242 ns, pclk3 -0.296 ns) | run AG |
+| Top hold, final stage, slow corner | slack at least 0 | +0.120 ns on the routed partition's views (met); 2,061 hold cells from the tree stage, 717 from the route stage, 530, 37, 5 and 31 from the first four ECO rounds, 963 SerDes delay cells | runs AF and AG |
 | Partition global-route overflow | none | 0 (met) | runs U and X |
 | Partition detailed route | no violation | 0, route stage about 45 min at 8 threads, ECO stage 0 (met) | run Z2 |
 | Partition setup / hold, extracted, slow corner | slack at least 0 | +0.429 ns / +0.206 ns (met) | run Z2, final stage |
@@ -48,17 +47,19 @@ global-route parasitics.
 | Partition power / static drop | | 43.28 mW; 0.081% over ideal supplies at its TopMetal1 pins | sign-off, run Z2 |
 | Partition antennas | none | none (met) | sign-off, run Z2 |
 | Top global-route overflow | none | 57 at the route stage, vertical on Metal4 and Metal5 near the top region's east edge, none in the south gap (run AE: 480, all in the south gap under u_part2's and u_part3's SerDes inputs; run Z: 35,703) (open) | run AF |
-| Top detailed route | no violation | 48 after the router's sixteenth round (run AE: 36), none after the two ECO rounds (met; run AE4: 1 short) | run AF |
-| Top setup / hold, sign-off, all corners | slack at least 0 | run AF's whole run: setup -0.046 ns (slow, 1 endpoint) and output setup -0.296 ns (functional-mode scan_out); hold met at every corner (+0.050 ns) (open); run AE2, whose stages timed the partitions on their tree stage's views: hold -0.165 ns at 30 partition outputs | sign-off, runs AF and AE2 (whole) |
-| Top clocks, sign-off | specification's skew and slew bars | port skew 0.148 ns (core_clk) and 0.344 ns (reg_clk), clock slew 80.3 ps at worst (met; run AD: 415.7 ps at 8 pins) | sign-off, run AF (whole) |
-| core_clk and pclk insertion / skew | 5.1 ns / 0.8 ns across the hierarchy | 5.08 to 6.44 ns / 1.365 ns flat, slow corner (0.969 ns typical, 0.723 ns fast) (open; run AE4: 1.582 ns; runs R and S: 2.36 ns); rx_clk 1.44 to 4.03 ns / 0.498 ns against 4.6 / 0.6 (met at every corner) | runs AF and Z2, `tests/flat/timing.py` |
+| Top detailed route | no violation | 48 after the router's sixteenth round (run AE: 36), none after each of the six ECO rounds (met; run AE4: 1 short) | runs AF and AG |
+| Top antennas | none | none on sign-off's check (met; run AF: 373 nets after the route stage's repair on the global routes); three rounds of repair on the detailed routes in the third ECO round (952 diodes), one more net in each of the fifth and sixth | sign-off, run AG (whole) |
+| Top slew / capacitance / fanout | Liberty and SDC limits | met at every corner in both modes (run AF: 26 slew and 14 capacitance pins at the slow corner, one tree buffer at a fanout of 9) | sign-off, run AG (whole) |
+| Top setup / hold, sign-off, all corners | slack at least 0 | run AG's whole run: setup +0.073 ns (slow), hold +0.048 ns (fast), both modes (met); run AF: setup -0.046 ns at 1 endpoint and -0.296 ns at functional-mode scan outputs; run AE2, whose stages timed the partitions on their tree stage's views: hold -0.165 ns at 30 partition outputs | sign-off, runs AG, AF and AE2 (whole) |
+| Top clocks, sign-off | specification's skew and slew bars | port skew 0.149 ns (core_clk) and 0.342 ns (reg_clk), clock slew 76.8 ps at worst (met; run AD: 415.7 ps at 8 pins) | sign-off, run AG (whole) |
+| core_clk and pclk insertion / skew | 5.1 ns / 0.8 ns across the hierarchy | 5.08 to 6.38 ns / 1.302 ns flat, slow corner (0.928 ns typical, 0.695 ns fast) (open; run AF: 1.365 ns; runs R and S: 2.36 ns); rx_clk 1.44 to 3.99 ns / 0.498 ns against 4.6 / 0.6 (met at every corner) | runs AG and Z2, `tests/flat/timing.py` |
 | Strip outline | 5:1 | 8,866.08 x 1,772.82 um (5.0011:1) from the floorplan stage, partitions 1,467.36 x 1,712.34 um (8,883.84 x 1,776.60 um in run O) | runs T, U and X, `build/usrx_part/outline.rpt` |
 | Channels | 30.24 to 40 um | 30.24 to 30.86 um, measured on the final layouts | runs O and S, `tests/flat/layout.sh` |
 | Partition utilization | 52% at the floorplan | 51.45% over the rows at the floorplan (runs U and X); 60.86% on the final layout of run O and 59.99% on run T's (cells over core less SRAMs, fillers out) | runs O, T and X, `tests/flat/layout.sh` |
-| Scan shift, every chain | passes | partition passes on its final database (128 s, run Z2); top passes on run AE1's (401 s; chain 19 of 89 reg_clk registers), AE2's (458 s), AE4's (353 s) and AF's (304 s) | `tests/scan/run.sh` |
-| No unknown control output after reset | passes | passes on both levels' final databases (partition: run Z2; top: runs AE1, 88 s, AE2, 93 s, AE4, 74 s, and AF, 71 s) | runs AE, AE4, AF and Z2, `tests/xprop/run.sh` |
-| Flat timing, both modes, three corners | slack at least 0 | setup -0.046 ns (core_clk, slow, 1 endpoint); rx_clk3 +0.526 ns (run AE4: -0.845 ns at 21); hold met at every corner (open; runs R and S: setup -4.783 ns) | runs AF and Z2, `tests/flat/timing.py` |
-| IR drop, DRC, LVS | specification's limits | partition: 0.081% static drop over ideal supplies, DRC and LVS clean (run Z2); top: ir passes (0.083% static drop), the main deck passes (no marker), LVS clean (met) | runs AF (whole run) and Z2 |
+| Scan shift, every chain | passes | partition passes on its final database (128 s, run Z2); top passes on run AE1's (401 s; chain 19 of 89 reg_clk registers), AE2's (458 s), AE4's (353 s), AF's (304 s) and AG's (345 s) | `tests/scan/run.sh` |
+| No unknown control output after reset | passes | passes on both levels' final databases (partition: run Z2; top: runs AE1, 88 s, AE2, 93 s, AE4, 74 s, AF, 71 s, and AG, 86 s) | runs AE, AE4, AF, AG and Z2, `tests/xprop/run.sh` |
+| Flat timing, both modes, three corners | slack at least 0 | setup +0.073 ns (core_clk, slow), hold +0.048 ns (fast) (met; run AF: setup -0.046 ns at 1 endpoint; runs R and S: -4.783 ns) | runs AG and Z2, `tests/flat/timing.py` |
+| IR drop, DRC, LVS | specification's limits | partition: 0.081% static drop over ideal supplies, DRC and LVS clean (run Z2); top: ir passes (0.080% static drop), the main deck passes (no marker), LVS clean (met) | runs AG (whole run) and Z2 |
 
 ## Status
 
@@ -89,8 +90,19 @@ Open, each listed in `signoff/pending`:
 - The top routes clean (run AF): each partition's SerDes delay chains are laid out along the south gap in the order
   of their pins (963 delay cells hold the SerDes inputs, which count from rx_clk's west pin while rx_clk reaches the
   partitions 2 to 4 ns later; run AE stacked each lane's chains within 70 um, and its last router shorts lay there),
-  and antennas are repaired on the global routes ahead of the one detailed route. 373 nets are still over the
-  antenna ratio after detailed routing, where the repair had met the rule on the global routes.
+  and antennas are repaired on the global routes ahead of the one detailed route. Run AF still had 373 nets over the
+  antenna ratio after detailed routing; run AG's ECO rounds repair them on the detailed routes (three rounds, 952
+  diodes, in its third ECO round), and sign-off finds none.
+- Run AG (runs/run_ag.rst) adds four ECO rounds to run AF's routed top. The third lays the partitions' pclk scan
+  outputs from each partition's pin up its channel, along the north gap and down the west gap to the port's buffer
+  (placement had put those buffers in the top region's centre, so each chain went there and back), runs
+  repair_design with scan_en and test_mode free (the repair skips nets under a constant, which sign-off still
+  judges), mends the slew and capacitance pins left on the extraction, splits the one tree buffer over the fanout
+  limit, and repairs antennas on the detailed routes. The fourth mends two slow stages that the antenna reroutes
+  had left on 70 failing setup paths, and runs no repair_design, which counts antenna diodes as fanout loads. The
+  fifth routes 25 nets that the third round's edits had left without wires (the incremental global route leaves out
+  a net that has neither wire nor guide when it begins; the ECO stage now makes such nets again inside it and fails
+  if any is left), and the sixth mends the slew and antenna pins that those newly routed nets brought.
 - The top's ECO stage repairs slew, capacitance, setup and hold on the routed top's own extraction, which the ECO and
   final stages read at sign-off's corner capacitance (1.12 pF at the slow corner, 0.88 pF at the fast one): at
   1 pF, run AE1's final stage met setup but for one endpoint where sign-off found 365 short by up to 0.508 ns. From
@@ -100,20 +112,19 @@ Open, each listed in `signoff/pending`:
   round changes carry no extraction while it repairs, so setup can still move by 0.2 ns after its route (run AE4:
   one endpoint at -0.104 ns).
 - The top's sign-off leaves out the kit's extra rules (see "Not checked"); its main deck, run in tiles, finds no
-  marker on run AF's GDS (runs AE4 and AE2: none, run AD: 3, run AC: 62).
+  marker on run AG's GDS (runs AF, AE4 and AE2: none, run AD: 3, run AC: 62).
 - `make signoff` from a clean checkout (commit 8afebd5, six threads) rebuilt the top from its floorplan to GDS; the
   partition's sign-off there ends SIGNOFF PASS, and the top's gate-level simulation failed every seed-3 test at the
   first clock edge. A partition's reset combines rst_n with a soft reset from a top register, which a random start
   state can set, so rst_n's one fall before the clocks start gave the partition's synchronizer no edge. The bench
   now lets every reset fall twice before the clocks start; sign-off's gatesim then passes 24 of 24 on that netlist,
   and the partition's whole sign-off run with the new bench ends SIGNOFF PASS again (runs/run_af.rst).
-- The top's last whole sign-off run is on run AF's layout (24 minutes at `-j 12`, recorded): SIGNOFF OPEN, 26 checks
-  pass, and size, antenna (373 nets), slack (setup only) and electrical (26 slew and 14 capacitance pins at the slow
-  corner, one tree buffer at a fanout of 9) stay open (runs/run_af.rst).
-- Flat timing across the hierarchy (run AF with the partition's run Z2): core_clk and pclk reach their registers at
-  5.08 to 6.44 ns with 1.365 ns of skew at the slow corner against 5.1 and 0.8 ns (0.723 ns at the fast corner); the
-  top's own registers spread over 0.95 ns. rx_clk meets its targets. Flat setup misses at one endpoint (-0.046 ns);
-  hold meets at every corner.
+- The top's last whole sign-off run is on run AG's layout (29 minutes at `-j 13`, recorded): SIGNOFF OPEN, 29 checks
+  pass, and only size stays open (runs/run_ag.rst).
+- Flat timing across the hierarchy (run AG with the partition's run Z2): setup and hold meet at every corner in both
+  modes; core_clk and pclk reach their registers at 5.08 to 6.38 ns with 1.302 ns of skew at the slow corner against
+  5.1 and 0.8 ns (0.928 ns typical, 0.695 ns at the fast corner); the top's own registers spread over 0.95 ns. rx_clk
+  meets its targets.
 
 Not checked: the kit's density rules, at either level, since the flow adds no metal fill; and at the top the kit's
 extra rules, which its sign-off configuration leaves out (`decks.extra_rules = false`, as sign-off does at a release
