@@ -128,7 +128,10 @@ Open, each listed in `signoff/pending`:
 
 Not checked: the kit's density rules, at either level, since the flow adds no metal fill; and at the top the kit's
 extra rules, which its sign-off configuration leaves out (`decks.extra_rules = false`, as sign-off does at a release
-over 10,000 cells), since run flat over the strip they outgrew the machine's 47 GB in both attempts (run S).
+over 10,000 cells), since run flat over the strip they outgrew the machine's 47 GB in both attempts (run S). Sign-off's
+antenna check does not check the partitions' inputs at the top, whose abstract gives no gate area (its own note); the
+top puts an antenna diode beside each partition input and beside each gate that a partition drives, and no stricter
+antenna deck has been run on the top's GDS.
 
 ## RTL freeze
 
