@@ -102,68 +102,40 @@ TOP_LATE_SETTINGS := PART_VIEWS=$(PART_FINAL_VIEWS) PART_ARRIVALS=$(PART_DIR)/fi
 $(eval $(call openroad_stage,usrx_top,cts,$(TOP_DIR)/place.odb $(TOP_LATE_INPUTS),$(CTS_LIB),$(REPAIR_CORNERS),$(TOP_LATE_SETTINGS)))
 $(eval $(call openroad_stage,usrx_top,route,$(TOP_DIR)/cts.odb $(TOP_LATE_INPUTS),$(ROUTE_LIB),$(REPAIR_CORNERS),$(TOP_LATE_SETTINGS)))
 $(eval $(call openroad_stage,usrx_top,eco,$(TOP_DIR)/route.odb $(TOP_LATE_INPUTS),$(ECO_LIB),$(REPAIR_CORNERS),$(TOP_LATE_SETTINGS)))
-# A second ECO round on the first round's routed top: the first round's
-# own detailed route moved hold and setup by up to 0.25 ns, and sign-off
-# of run AE3 found one hold and seven setup endpoints short.
-$(TOP_DIR)/eco2.digest: $(TOP_DIR)/eco.odb $(TOP_LATE_INPUTS) FORCE
-	@STAGE_SETTINGS="slow fast eco2" $(DIGEST) $@ $(TOP_DIR)/eco.odb $(TOP_LATE_INPUTS) $(FLOW_DIR)/lib/eco.tcl \
-	  $(addprefix $(FLOW_DIR)/lib/,$(ECO_LIB)) $(FLOW_DIR)/usrx_top/setup.tcl $(FLOW_DIR)/usrx_top/channels.tcl \
-	  $(FLOW_DIR)/sdc/usrx_top.sdc
+# Later ECO rounds on the top, each on the routed database of the round
+# before: eco_round target, source, the round's edits in flow/usrx_top
+# (none if empty), its ECO_SETTINGS, its rounds of antenna repair on the
+# detailed routes (the level's setting if empty).
+define eco_round
+$(TOP_DIR)/$(1).digest: $(TOP_DIR)/$(2).odb $(TOP_LATE_INPUTS) FORCE
+	@STAGE_SETTINGS="slow fast $(1) edits $(3) settings $(4) antennas $(5)" $$(DIGEST) $$@ $(TOP_DIR)/$(2).odb \
+	  $(TOP_LATE_INPUTS) $$(FLOW_DIR)/lib/eco.tcl $$(addprefix $$(FLOW_DIR)/lib/,$(ECO_LIB)) \
+	  $$(FLOW_DIR)/usrx_top/setup.tcl $$(FLOW_DIR)/usrx_top/channels.tcl \
+	  $(if $(3),$$(FLOW_DIR)/usrx_top/$(3) $$(FLOW_DIR)/usrx_top/eco_procs.tcl) $$(FLOW_DIR)/sdc/usrx_top.sdc
 
-$(TOP_DIR)/eco2.odb: $(TOP_DIR)/eco2.digest
-	BLOCK=usrx_top BLOCK_DIR=$(TOP_DIR) CORNERS="$(REPAIR_CORNERS)" $(TOP_LATE_SETTINGS) ECO_SOURCE=eco ECO_TARGET=eco2 \
-	  openroad -no_init -exit -log $(TOP_DIR)/eco2.log $(FLOW_DIR)/lib/eco.tcl
-
-# A third round with the top's own edits (flow/usrx_top/eco_edits.tcl: the
-# partitions' scan outputs laid along the edge gaps, the test controls'
-# nets repaired, the limits mended on the extraction) and antenna repair
-# on the detailed routes, up to three rounds.
-$(TOP_DIR)/eco3.digest: $(TOP_DIR)/eco2.odb $(TOP_LATE_INPUTS) FORCE
-	@STAGE_SETTINGS="slow fast eco3 antennas 3" $(DIGEST) $@ $(TOP_DIR)/eco2.odb $(TOP_LATE_INPUTS) $(FLOW_DIR)/lib/eco.tcl \
-	  $(addprefix $(FLOW_DIR)/lib/,$(ECO_LIB)) $(FLOW_DIR)/usrx_top/setup.tcl $(FLOW_DIR)/usrx_top/channels.tcl \
-	  $(FLOW_DIR)/usrx_top/eco_edits.tcl $(FLOW_DIR)/usrx_top/eco_procs.tcl $(FLOW_DIR)/sdc/usrx_top.sdc
-
-$(TOP_DIR)/eco3.odb: $(TOP_DIR)/eco3.digest
-	BLOCK=usrx_top BLOCK_DIR=$(TOP_DIR) CORNERS="$(REPAIR_CORNERS)" $(TOP_LATE_SETTINGS) ECO_SOURCE=eco2 ECO_TARGET=eco3 \
-	  ECO_EDITS=$(FLOW_DIR)/usrx_top/eco_edits.tcl ECO_ANTENNAS=3 \
-	  openroad -no_init -exit -log $(TOP_DIR)/eco3.log $(FLOW_DIR)/lib/eco.tcl
-
-# A fourth round mends the slow stages that the third round's antenna
-# reroutes left on failing setup paths (flow/usrx_top/eco_slow_stages.tcl).
-$(TOP_DIR)/eco4.digest: $(TOP_DIR)/eco3.odb $(TOP_LATE_INPUTS) FORCE
-	@STAGE_SETTINGS="slow fast eco4 antennas 3" $(DIGEST) $@ $(TOP_DIR)/eco3.odb $(TOP_LATE_INPUTS) $(FLOW_DIR)/lib/eco.tcl \
-	  $(addprefix $(FLOW_DIR)/lib/,$(ECO_LIB)) $(FLOW_DIR)/usrx_top/setup.tcl $(FLOW_DIR)/usrx_top/channels.tcl \
-	  $(FLOW_DIR)/usrx_top/eco_slow_stages.tcl $(FLOW_DIR)/usrx_top/eco_procs.tcl $(FLOW_DIR)/sdc/usrx_top.sdc
-
-$(TOP_DIR)/eco4.odb: $(TOP_DIR)/eco4.digest
-	BLOCK=usrx_top BLOCK_DIR=$(TOP_DIR) CORNERS="$(REPAIR_CORNERS)" $(TOP_LATE_SETTINGS) ECO_SOURCE=eco3 ECO_TARGET=eco4 \
-	  ECO_EDITS=$(FLOW_DIR)/usrx_top/eco_slow_stages.tcl ECO_ANTENNAS=3 \
-	  openroad -no_init -exit -log $(TOP_DIR)/eco4.log $(FLOW_DIR)/lib/eco.tcl
-
-# A fifth round routes what the earlier rounds' edits left without wires
-# and repairs antennas again; it repairs no timing and no limit.
-$(TOP_DIR)/eco5.digest: $(TOP_DIR)/eco4.odb $(TOP_LATE_INPUTS) FORCE
-	@STAGE_SETTINGS="slow fast eco5 antennas 3 design 0 setup 0 hold 0" $(DIGEST) $@ $(TOP_DIR)/eco4.odb $(TOP_LATE_INPUTS) \
-	  $(FLOW_DIR)/lib/eco.tcl $(addprefix $(FLOW_DIR)/lib/,$(ECO_LIB)) $(FLOW_DIR)/usrx_top/setup.tcl \
-	  $(FLOW_DIR)/usrx_top/channels.tcl $(FLOW_DIR)/sdc/usrx_top.sdc
-
-$(TOP_DIR)/eco5.odb: $(TOP_DIR)/eco5.digest
-	BLOCK=usrx_top BLOCK_DIR=$(TOP_DIR) CORNERS="$(REPAIR_CORNERS)" $(TOP_LATE_SETTINGS) ECO_SOURCE=eco4 ECO_TARGET=eco5 \
-	  ECO_SETTINGS="eco_design 0 eco_setup 0 eco_hold_repair 0" ECO_ANTENNAS=3 \
-	  openroad -no_init -exit -log $(TOP_DIR)/eco5.log $(FLOW_DIR)/lib/eco.tcl
-
-# A sixth round mends the slew and antenna pins left on the fifth round's
-# newly routed nets (flow/usrx_top/eco_limits.tcl); it repairs no timing.
-$(TOP_DIR)/eco6.digest: $(TOP_DIR)/eco5.odb $(TOP_LATE_INPUTS) FORCE
-	@STAGE_SETTINGS="slow fast eco6 antennas 3 design 0 setup 0 hold 0" $(DIGEST) $@ $(TOP_DIR)/eco5.odb $(TOP_LATE_INPUTS) \
-	  $(FLOW_DIR)/lib/eco.tcl $(addprefix $(FLOW_DIR)/lib/,$(ECO_LIB)) $(FLOW_DIR)/usrx_top/setup.tcl \
-	  $(FLOW_DIR)/usrx_top/channels.tcl $(FLOW_DIR)/usrx_top/eco_limits.tcl $(FLOW_DIR)/usrx_top/eco_procs.tcl \
-	  $(FLOW_DIR)/sdc/usrx_top.sdc
-
-$(TOP_DIR)/eco6.odb: $(TOP_DIR)/eco6.digest
-	BLOCK=usrx_top BLOCK_DIR=$(TOP_DIR) CORNERS="$(REPAIR_CORNERS)" $(TOP_LATE_SETTINGS) ECO_SOURCE=eco5 ECO_TARGET=eco6 \
-	  ECO_EDITS=$(FLOW_DIR)/usrx_top/eco_limits.tcl ECO_SETTINGS="eco_design 0 eco_setup 0 eco_hold_repair 0" ECO_ANTENNAS=3 \
-	  openroad -no_init -exit -log $(TOP_DIR)/eco6.log $(FLOW_DIR)/lib/eco.tcl
+$(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).digest
+	BLOCK=usrx_top BLOCK_DIR=$(TOP_DIR) CORNERS="$(REPAIR_CORNERS)" $(TOP_LATE_SETTINGS) ECO_SOURCE=$(2) ECO_TARGET=$(1) \
+	  $(if $(3),ECO_EDITS=$$(FLOW_DIR)/usrx_top/$(3)) $(if $(4),ECO_SETTINGS="$(4)") $(if $(5),ECO_ANTENNAS=$(5)) \
+	  openroad -no_init -exit -log $(TOP_DIR)/$(1).log $$(FLOW_DIR)/lib/eco.tcl
+endef
+ECO_NO_REPAIRS := eco_design 0 eco_setup 0 eco_hold_repair 0
+# Round 2: the first round's own detailed route moved hold and setup by up
+# to 0.25 ns, and sign-off of run AE3 found one hold and seven setup
+# endpoints short.
+$(eval $(call eco_round,eco2,eco,,,))
+# Round 3: the top's own edits (eco_edits.tcl: the partitions' scan
+# outputs laid along the edge gaps, the test controls' nets repaired, the
+# limits mended on the extraction) and up to three rounds of antenna repair.
+$(eval $(call eco_round,eco3,eco2,eco_edits.tcl,,3))
+# Round 4: the slow stages that round 3's antenna reroutes left on failing
+# setup paths (eco_slow_stages.tcl).
+$(eval $(call eco_round,eco4,eco3,eco_slow_stages.tcl,,3))
+# Round 5: routes what the earlier rounds' edits left without wires and
+# repairs antennas again; no timing or limit repair.
+$(eval $(call eco_round,eco5,eco4,,$(ECO_NO_REPAIRS),3))
+# Round 6: the slew and antenna pins left on round 5's newly routed nets
+# (eco_limits.tcl); no timing repair.
+$(eval $(call eco_round,eco6,eco5,eco_limits.tcl,$(ECO_NO_REPAIRS),3))
 
 $(eval $(call openroad_stage,usrx_top,final,$(TOP_DIR)/eco6.odb $(TOP_LATE_INPUTS),$(FINAL_LIB),,$(TOP_LATE_SETTINGS) FINAL_SOURCE=eco6))
 $(PART_DIR)/final_arrivals.txt: $(PART_DIR)/final.odb ;

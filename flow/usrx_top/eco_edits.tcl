@@ -29,10 +29,6 @@
 set eco_scan_buffer sg13g2_buf_16
 set eco_scan_step 600.0
 set eco_split_buffer_suffix _split
-set eco_fix_buffer sg13g2_buf_8
-# a buffer over a limit becomes the next of these
-set eco_upsize {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_8
-  sg13g2_buf_8 sg13g2_buf_16}
 
 source $::env(FLOW_DIR)/usrx_top/eco_procs.tcl
 

@@ -11,10 +11,6 @@
 # and gives each buffer whose input breaks an antenna rule on the routed
 # wires the next size up, whose larger gate lowers the ratio.
 
-set eco_fix_buffer sg13g2_buf_8
-# a buffer over a bound becomes the next of these
-set eco_upsize {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_8
-  sg13g2_buf_8 sg13g2_buf_16}
 
 source $::env(FLOW_DIR)/usrx_top/eco_procs.tcl
 

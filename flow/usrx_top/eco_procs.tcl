@@ -6,6 +6,11 @@
 
 set eco_block [ord::get_db_block]
 set eco_new_cells {}
+# the buffer put beside a driver over a limit, and the size that a buffer
+# over a bound becomes
+set eco_fix_buffer sg13g2_buf_8
+set eco_upsize {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_8
+  sg13g2_buf_8 sg13g2_buf_16}
 
 proc eco_um {dbu} {
   return [expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}]

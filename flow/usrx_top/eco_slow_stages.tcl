@@ -23,10 +23,6 @@
 set eco_slow_slew 0.8
 set eco_slow_load 0.08
 set eco_slow_buffer sg13g2_buf_8
-set eco_fix_buffer sg13g2_buf_8
-# a buffer over a bound becomes the next of these
-set eco_upsize {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_8
-  sg13g2_buf_8 sg13g2_buf_16}
 
 source $::env(FLOW_DIR)/usrx_top/eco_procs.tcl
 
