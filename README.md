@@ -13,8 +13,8 @@ The picture is the top after placement in run Z, its own cells kept inside the t
 by `make top-picture` (flow/lib/picture.tcl).
 
 The design is **not signed off** as a whole. The partition is: its whole sign-off run on run Z2's layout ends
-SIGNOFF PASS (29 checks; runs/run_z.rst), and it rebuilds bit for bit from a clean checkout (`make part-final`,
-same final DEF and netlist). The top's last run (run AG, runs/run_ag.rst, picture runs/usrx_top_final.png) adds four
+SIGNOFF PASS (29 checks; runs/run_z.rst), and it rebuilt bit for bit from a clean checkout (`make part-final`,
+same final DEF and netlist) before run AG's changes to the ECO stage, which no clean checkout has run yet. The top's last run (run AG, runs/run_ag.rst, picture runs/usrx_top_final.png) adds four
 ECO rounds to run AF's routed database (runs/run_af.rst); its whole sign-off run ends SIGNOFF OPEN with 29 checks passing, setup, hold, antennas,
 electrical limits, routing, LVS and DRC among them, and only size open (67,406 cells against 30,000).
 See "Status" below and `signoff/pending`.
