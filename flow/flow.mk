@@ -254,23 +254,67 @@ handoff: $(TOP_DIR)/final.gds $(TOP_VIEWS)/usrx_top.lef
 	cp $(PART_FINAL_VIEW_FILES) $(HANDOFF)/
 
 # Sign-off of both levels, recorded, then the project's own checks on the
-# final layouts. Every step runs, and the target fails if any failed.
+# final layouts. Each check is a target of its own that leaves its exit
+# status in $(CHECKS), so that under make -j the partition's checks run
+# beside the top's stages; signoff fails if any check failed or left no
+# status.
 SIGNOFF_OUT := $(BUILD)/signoff
+CHECKS := $(BUILD)/checks
+SIGNOFF_CHECKS := part-signoff top-signoff flat-timing flat-layout cut-spacing \
+  part-scan top-scan part-xprop top-xprop
+.PHONY: $(addprefix check-,$(SIGNOFF_CHECKS))
 # At -j 14 the top's rule decks and router check ran a 47 GB machine out of
 # memory (run S), and at -j 2 the kit's extra rules, run flat, outgrew it
 # (30 GB beside sign-off's own 15 GB). The top's configuration now leaves
 # the extra rules out, as at a release; its main deck ran in tiles at -j 4
 # beside two routing sessions (run AC's layout).
 TOP_SIGNOFF_JOBS ?= 6
-signoff: part-final part-final-views top-final handoff
-	status=0; \
-	signoff run signoff/usrx_part.toml -j $(THREADS) --record || status=1; \
-	signoff run signoff/usrx_top.toml -j $(TOP_SIGNOFF_JOBS) --record || status=1; \
-	tests/flat/timing.py $(SIGNOFF_OUT)/usrx_top $(SIGNOFF_OUT)/usrx_part || status=1; \
-	tests/flat/layout.sh $(TOP_DIR)/final.odb $(PART_DIR)/final.odb || status=1; \
-	$(PYTHON_EXE) tests/layout/cut_spacing.py $(PART_DIR)/final.gds $(TOP_DIR)/final.gds || status=1; \
-	tests/scan/run.sh usrx_part $(PART_DIR)/final.odb || status=1; \
-	tests/scan/run.sh usrx_top $(TOP_DIR)/final.odb $(PART_DIR)/final.odb || status=1; \
-	tests/xprop/run.sh usrx_part $(PART_DIR)/final.odb || status=1; \
-	tests/xprop/run.sh usrx_top $(TOP_DIR)/final.odb $(PART_DIR)/final.odb || status=1; \
+PART_SIGNOFF_JOBS ?= 6
+PART_DONE := part-final part-final-views
+TOP_DONE := $(PART_DONE) top-final
+
+signoff: $(addprefix check-,$(SIGNOFF_CHECKS)) handoff
+	@status=0; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  rc=$$(cat $(CHECKS)/$$check 2>/dev/null || echo "no status"); \
+	  echo "$$check: $$rc"; \
+	  [ "$$rc" = 0 ] || status=1; \
+	done; \
 	exit $$status
+
+# both runs write runs/signoff.csv, so the top's waits for the partition's
+check-part-signoff: $(PART_DONE)
+	@mkdir -p $(CHECKS); rm -f $(CHECKS)/part-signoff
+	signoff run signoff/usrx_part.toml -j $(PART_SIGNOFF_JOBS) --record; echo $$? > $(CHECKS)/part-signoff
+
+check-top-signoff: $(TOP_DONE) | check-part-signoff
+	@mkdir -p $(CHECKS); rm -f $(CHECKS)/top-signoff
+	signoff run signoff/usrx_top.toml -j $(TOP_SIGNOFF_JOBS) --record; echo $$? > $(CHECKS)/top-signoff
+
+check-flat-timing: check-part-signoff check-top-signoff
+	@mkdir -p $(CHECKS); rm -f $(CHECKS)/flat-timing
+	tests/flat/timing.py $(SIGNOFF_OUT)/usrx_top $(SIGNOFF_OUT)/usrx_part; echo $$? > $(CHECKS)/flat-timing
+
+check-flat-layout: $(TOP_DONE)
+	@mkdir -p $(CHECKS); rm -f $(CHECKS)/flat-layout
+	tests/flat/layout.sh $(TOP_DIR)/final.odb $(PART_DIR)/final.odb; echo $$? > $(CHECKS)/flat-layout
+
+check-cut-spacing: $(TOP_DONE)
+	@mkdir -p $(CHECKS); rm -f $(CHECKS)/cut-spacing
+	$(PYTHON_EXE) tests/layout/cut_spacing.py $(PART_DIR)/final.gds $(TOP_DIR)/final.gds; echo $$? > $(CHECKS)/cut-spacing
+
+check-part-scan: $(PART_DONE)
+	@mkdir -p $(CHECKS); rm -f $(CHECKS)/part-scan
+	tests/scan/run.sh usrx_part $(PART_DIR)/final.odb; echo $$? > $(CHECKS)/part-scan
+
+check-top-scan: $(TOP_DONE)
+	@mkdir -p $(CHECKS); rm -f $(CHECKS)/top-scan
+	tests/scan/run.sh usrx_top $(TOP_DIR)/final.odb $(PART_DIR)/final.odb; echo $$? > $(CHECKS)/top-scan
+
+check-part-xprop: $(PART_DONE)
+	@mkdir -p $(CHECKS); rm -f $(CHECKS)/part-xprop
+	tests/xprop/run.sh usrx_part $(PART_DIR)/final.odb; echo $$? > $(CHECKS)/part-xprop
+
+check-top-xprop: $(TOP_DONE)
+	@mkdir -p $(CHECKS); rm -f $(CHECKS)/top-xprop
+	tests/xprop/run.sh usrx_top $(TOP_DIR)/final.odb $(PART_DIR)/final.odb; echo $$? > $(CHECKS)/top-xprop
