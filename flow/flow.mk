@@ -261,7 +261,7 @@ handoff: $(TOP_DIR)/final.gds $(TOP_VIEWS)/usrx_top.lef
 SIGNOFF_OUT := $(BUILD)/signoff
 CHECKS := $(BUILD)/checks
 SIGNOFF_CHECKS := part-signoff top-signoff flat-timing flat-layout cut-spacing \
-  part-scan top-scan part-xprop top-xprop
+  antenna-strict part-scan top-scan part-xprop top-xprop
 .PHONY: $(addprefix check-,$(SIGNOFF_CHECKS))
 # At -j 14 the top's rule decks and router check ran a 47 GB machine out of
 # memory (run S), and at -j 2 the kit's extra rules, run flat, outgrew it
@@ -302,6 +302,14 @@ check-flat-layout: $(TOP_DONE)
 check-cut-spacing: $(TOP_DONE)
 	@mkdir -p $(CHECKS); rm -f $(CHECKS)/cut-spacing
 	$(PYTHON_EXE) tests/layout/cut_spacing.py $(PART_DIR)/final.gds $(TOP_DIR)/final.gds; echo $$? > $(CHECKS)/cut-spacing
+
+# the strict antenna reading runs on its small cases first, then on the
+# top's GDS with the partitions' layouts in it
+check-antenna-strict: $(TOP_DONE)
+	@mkdir -p $(CHECKS); rm -f $(CHECKS)/antenna-strict
+	tests/layout/antenna_selftest.sh $(BUILD)/antenna_strict/cases && \
+	  tests/layout/antenna_strict.sh $(TOP_DIR)/final.gds usrx_top $(BUILD)/antenna_strict/usrx_top; \
+	  echo $$? > $(CHECKS)/antenna-strict
 
 check-part-scan: $(PART_DONE)
 	@mkdir -p $(CHECKS); rm -f $(CHECKS)/part-scan
