@@ -136,9 +136,10 @@ $(eval $(call eco_round,eco5,eco4,,$(ECO_NO_REPAIRS),3))
 # Round 6: the slew and antenna pins left on round 5's newly routed nets
 # (eco_limits.tcl); no timing repair.
 $(eval $(call eco_round,eco6,eco5,eco_limits.tcl,$(ECO_NO_REPAIRS),3))
-# Round 7: a diode beside every partition input that another partition
-# drives across a channel (eco_diodes.tcl); no timing or limit repair.
-$(eval $(call eco_round,eco7,eco6,eco_diodes.tcl,$(ECO_NO_REPAIRS),3))
+# Round 7: a buffer or a diode beside every partition input that another
+# partition drives across a channel (eco_channel_nets.tcl); no timing or
+# limit repair.
+$(eval $(call eco_round,eco7,eco6,eco_channel_nets.tcl,$(ECO_NO_REPAIRS),3))
 
 $(eval $(call openroad_stage,usrx_top,final,$(TOP_DIR)/eco7.odb $(TOP_LATE_INPUTS),$(FINAL_LIB),,$(TOP_LATE_SETTINGS) FINAL_SOURCE=eco7))
 $(PART_DIR)/final_arrivals.txt: $(PART_DIR)/final.odb ;

@@ -118,6 +118,15 @@ foreach net [eco_bare_nets $block_db] {
   set type [$net getSigType]
   set iterms [$net getITerms]
   set bterms [$net getBTerms]
+  # an edit's own cells are dont_touch, which bars reconnecting them
+  set touched {}
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend touched $inst
+    }
+  }
   foreach term [concat $iterms $bterms] {
     $term disconnect
   }
@@ -126,6 +135,9 @@ foreach net [eco_bare_nets $block_db] {
   $net setSigType $type
   foreach term [concat $iterms $bterms] {
     $term connect $net
+  }
+  foreach inst $touched {
+    $inst setDoNotTouch 1
   }
   incr remade
 }
