@@ -98,7 +98,7 @@ def run_session(mode, corner, top, part, ideal, out):
 
 def parse(results, log, code):
     """The session's figures, and what made them unusable."""
-    figures = {"slack": [], "sinks": [], "unannotated": [], "odd_pins": [], "stages": {}}
+    figures = {"slack": [], "sinks": [], "unannotated": [], "odd_pins": [], "stages": {}, "limits": []}
     problems = []
     if code != 0:
         errors = [line for line in log.read_text(errors="replace").splitlines() if line.startswith("Error")]
@@ -130,6 +130,8 @@ def parse(results, log, code):
                 clock, level, kind, count = words[1], words[2], words[3], int(words[4])
                 least, mean, most = (float(word) for word in words[5:8])
                 figures["sinks"].append((clock, level, kind, count, least, mean, most, words[8], words[9]))
+            elif key == "limit":
+                figures["limits"].append((words[1], int(words[2]), float(words[3]), words[4]))
             elif key == "clock_pin_clocks":
                 figures["odd_pins"].append(" ".join(words[1:]))
             elif key == "end":
@@ -188,6 +190,7 @@ def main():
 
     misses = []
     slack_rows = []
+    limit_rows = []
     clock_rows = []
     listed_rows = []
     times = []
@@ -218,6 +221,13 @@ def main():
             if failing:
                 misses.append(f"{where}: {check} {group} WNS {wns:.3f} ns, TNS {tns:.3f} ns, {failing} endpoints")
 
+        if sorted(kind for kind, *_ in figures["limits"]) != ["capacitance", "slew"]:
+            problems.append(f"{where}: no slew and capacitance figures")
+        for kind, count, worst, pin in figures["limits"]:
+            limit_rows.append((mode, corner, kind, str(count), f"{worst:.3f}", pin, "ok" if count == 0 else "FAIL"))
+            if count:
+                misses.append(f"{where}: {count} pins over their {kind} limit, worst {pin} ({worst:.3f})")
+
         # core_clk and every pclk as one tree across the hierarchy, then each rx_clk
         groups = [("core_clk+pclk", CORE_CLOCKS, "register", CORE_INSERTION, CORE_SKEW)]
         groups += [(f"rx_clk{pair}", [f"rx_clk{pair}"], "register", RX_INSERTION, RX_SKEW) for pair in range(4)]
@@ -242,6 +252,7 @@ def main():
 
     report(args.out, lines + ["session times: " + ", ".join(times)], problems + misses,
            [("mode", "corner", "check", "path group", "WNS ns", "TNS ns", "failing", "verdict")] + slack_rows,
+           [("mode", "corner", "limit", "pins over", "worst slack", "worst pin", "verdict")] + limit_rows,
            [("mode", "corner", "clocks", "sinks", "count", "min ns", "mean ns", "max ns", "skew ns",
              "limits ns", "verdict")] + clock_rows,
            [("mode", "corner", "clock", "level", "sinks", "count", "min ns", "mean ns", "max ns", "spread ns")]

@@ -153,6 +153,44 @@ foreach group [sta::path_group_names] {
 
 stage slack
 
+# Slew and capacitance limits, flat. Each level's sign-off sees a
+# partition's pin with the driver that the level's constraints assume,
+# while here the partition on the other side drives it.
+with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators -digits 4}
+set kind ""
+set flagged 0
+set found [dict create slew {} capacitance {}]
+foreach line [split $text \n] {
+  if {[regexp {^max slew} $line]} {
+    set kind slew
+  } elseif {[regexp {^max capacitance} $line]} {
+    set kind capacitance
+  } elseif {[string match *VIOLATED* $line]} {
+    incr flagged
+    if {$kind eq "" || ![regexp {^(\S+)\s+\S+\s+\S+\s+(-[0-9.]+) \(VIOLATED\)$} $line -> pin slack]} {
+      error "limit report not understood: $line"
+    }
+    set pins [dict get $found $kind]
+    if {![dict exists $pins $pin] || $slack < [dict get $pins $pin]} {
+      dict set pins $pin $slack
+    }
+    dict set found $kind $pins
+  }
+}
+foreach kind {slew capacitance} {
+  set pins [dict get $found $kind]
+  set worst_pin -
+  set worst 0.0
+  dict for {pin slack} $pins {
+    if {$slack < $worst} {
+      set worst $slack
+      set worst_pin $pin
+    }
+  }
+  result limit $kind [dict size $pins] [format "%.4f" $worst] $worst_pin
+}
+stage limits
+
 # Clock arrival at every register and SRAM clock pin, from the clock's own
 # paths alone. A register behind a clock gate also sees the enable's data
 # arrival, and an ideal clock keeps the delays it does not use, so neither
