@@ -71,8 +71,11 @@ foreach input [eco_channel_inputs] {
   if {$slew > $eco_channel_slew} {
     set master [[ord::get_db] findMaster $eco_fix_buffer]
     lassign [eco_channel_point $input [eco_um [$master getWidth]]] x y
+    # Buffers and nets take names of their own: insert_buffer numbers both
+    # from one counter, and a net named as a cell clashes in the netlist
+    # (sign-off then read 50 of round 7's new nets without parasitics).
     insert_buffer -net [$net getName] -buffer_cell $eco_fix_buffer -location [list $x $y] \
-      -buffer_name eco_channel -net_name eco_channel
+      -buffer_name eco_channel_buffer -net_name eco_channel_net
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         lappend eco_new_cells [$iterm getInst]

@@ -249,7 +249,7 @@ proc eco_fix_limits {} {
     }
     set before [llength [$eco_block getInsts]]
     insert_buffer -net [$net getName] -buffer_cell $eco_fix_buffer -location $location \
-      -buffer_name eco_limit -net_name eco_limit
+      -buffer_name eco_limit_buffer -net_name eco_limit_net
     if {[llength [$eco_block getInsts]] != $before + 1} {
       error "eco: no buffer inserted after $name"
     }

@@ -76,7 +76,7 @@ proc eco_mend_slow_stage {name} {
   }
   insert_buffer -net [$net getName] -buffer_cell $eco_slow_buffer \
     -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
-    -buffer_name eco_slow -net_name eco_slow
+    -buffer_name eco_slow_buffer -net_name eco_slow_net
   # the buffer now drives the net
   foreach load [$net getITerms] {
     if {[$load isOutputSignal]} {
