@@ -121,6 +121,10 @@ AG   2026-12-27  16015aa              top final  +0.073    0         +0.120     
 AG   2026-12-27  16015aa              sign-off   +0.073    0         +0.050     \-        0          \-
 AG   2026-12-27  27da746              top final  +0.073    0         +0.120     \-        0          \-
 AG   2026-12-27  27da746              sign-off   +0.073    0         +0.048     \-        0          \-
+AH   2026-12-27  a574494              top final  +0.073    0         +0.120     \-        0          \-
+AH   2026-12-27  a574494              sign-off   +0.073    0         +0.048     \-        0          \-
+AH   2026-12-27  23a6897              top final  +0.073    0         +0.120     \-        0          \-
+AH   2026-12-27  23a6897              sign-off   +0.073    0         +0.048     \-        0          \-
 ===  ==========  ===================  =========  ========  ========  =========  ========  =========  ==========
 
 Run R is sign-off's own judgement of run O's layout: setup and TNS at the
@@ -248,3 +252,9 @@ on those nets. Its rows are the final stage after the third to sixth
 rounds, and whole sign-off runs after the fourth, fifth and sixth; the
 first of those found the 25 nets open, so its timing does not hold for
 them.
+Run AH adds a seventh ECO round to run AG's sixth (runs/run_ah.rst): its
+first version (commit a574494) put a diode beside every partition input
+that another partition drives across a channel, and its sign-off failed
+on the slew at 16 of them; the second (commit 23a6897) buffers the 86 of
+those inputs over 1.0 ns of slew and puts a diode beside the other 504.
+Both sign-off rows are whole runs.

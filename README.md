@@ -13,10 +13,13 @@ The picture is the top after placement in run Z, its own cells kept inside the t
 by `make top-picture` (flow/lib/picture.tcl).
 
 The design is **not signed off** as a whole. The partition is: its whole sign-off run on run Z2's layout ends
-SIGNOFF PASS (29 checks; runs/run_z.rst), and it rebuilt bit for bit from a clean checkout (`make part-final`,
-same final DEF and netlist) before run AG's changes to the ECO stage, which no clean checkout has run yet. The top's last run (run AG, runs/run_ag.rst, picture runs/usrx_top_final.png) adds four
-ECO rounds to run AF's routed database (runs/run_af.rst); its whole sign-off run ends SIGNOFF OPEN with 29 checks passing, setup, hold, antennas,
-electrical limits, routing, LVS and DRC among them, and only size open (67,406 cells against 30,000).
+SIGNOFF PASS (29 checks; runs/run_z.rst), and `make -j2 signoff` from a clean checkout rebuilt it byte for byte
+(same databases, final DEF and netlist; run AH). The top's last run (run AH, runs/run_ah.rst) adds a seventh ECO
+round to run AG's routed top (runs/run_ag.rst, picture runs/usrx_top_final.png): a buffer or an antenna diode
+beside each partition input that the neighbouring partition drives across a channel. Its whole sign-off run ends
+SIGNOFF OPEN with 29 checks passing, setup, hold, antennas, electrical limits, routing, LVS and DRC among them, and
+only size open (67,406 cells against 30,000). The clean checkout's top had reached its route stage when run AH
+was recorded; its ECO rounds and sign-off have not run yet.
 See "Status" below and `signoff/pending`.
 
 ## Targets and results
@@ -48,17 +51,19 @@ global-route parasitics.
 | Partition antennas | none | none (met) | sign-off, run Z2 |
 | Top global-route overflow | none | 57 at the route stage, vertical on Metal4 and Metal5 near the top region's east edge, none in the south gap (run AE: 480, all in the south gap under u_part2's and u_part3's SerDes inputs; run Z: 35,703) (open) | run AF |
 | Top detailed route | no violation | 48 after the router's sixteenth round (run AE: 36), none after each of the six ECO rounds (met; run AE4: 1 short) | runs AF and AG |
-| Top antennas | none | none on sign-off's check (met; run AF: 373 nets after the route stage's repair on the global routes); three rounds of repair on the detailed routes in the third ECO round (952 diodes), one more net in each of the fifth and sixth | sign-off, run AG (whole) |
-| Top slew / capacitance / fanout | Liberty and SDC limits | met at every corner in both modes (run AF: 26 slew and 14 capacitance pins at the slow corner, one tree buffer at a fanout of 9) | sign-off, run AG (whole) |
+| Top antennas | none | none on sign-off's check (met; run AF: 373 nets after the route stage's repair on the global routes); three rounds of repair on the detailed routes in the third ECO round (952 diodes), one more net in each of the fifth and sixth | sign-off, runs AG and AH (whole) |
+| Top antennas, strict reading of the GDS | no gate over 220 (sign-off's notes on closing; the kit's limit is 200) | none over 220, six gates at 200.1 to 202.8 (two cells in the partition, one in the top region) (met; run AG: 20 gates over 220, up to 276.3, at ten partition inputs driven across a channel) | run AH (round 7's second layout), `tests/layout/antenna_strict.sh` |
+| Top slew / capacitance / fanout | Liberty and SDC limits | met at every corner in both modes (round 7 with diodes only: 16 diode pins at up to 3.122 ns against 2.507; run AF: 26 slew and 14 capacitance pins at the slow corner, one tree buffer at a fanout of 9) | sign-off, runs AG and AH (whole) |
 | Top setup / hold, sign-off, all corners | slack at least 0 | run AG's whole run: setup +0.073 ns (slow), hold +0.048 ns (fast), both modes (met); run AF: setup -0.046 ns at 1 endpoint and -0.296 ns at functional-mode scan outputs; run AE2, whose stages timed the partitions on their tree stage's views: hold -0.165 ns at 30 partition outputs | sign-off, runs AG, AF and AE2 (whole) |
 | Top clocks, sign-off | specification's skew and slew bars | port skew 0.149 ns (core_clk) and 0.342 ns (reg_clk), clock slew 76.8 ps at worst (met; run AD: 415.7 ps at 8 pins) | sign-off, run AG (whole) |
-| core_clk and pclk insertion / skew | 5.1 ns / 0.8 ns across the hierarchy | 5.08 to 6.38 ns / 1.302 ns flat, slow corner (0.928 ns typical, 0.695 ns fast) (open; run AF: 1.365 ns; runs R and S: 2.36 ns); rx_clk 1.44 to 3.99 ns / 0.498 ns against 4.6 / 0.6 (met at every corner) | runs AG and Z2, `tests/flat/timing.py` |
+| core_clk and pclk insertion / skew | 5.1 ns / 0.8 ns across the hierarchy | 5.08 to 6.38 ns / 1.302 ns flat, slow corner (0.928 ns typical, 0.694 ns fast) (open; run AF: 1.365 ns; runs R and S: 2.36 ns); rx_clk 1.44 to 3.99 ns / 0.498 ns against 4.6 / 0.6 (met at every corner) | runs AH and Z2, `tests/flat/timing.py` |
 | Strip outline | 5:1 | 8,866.08 x 1,772.82 um (5.0011:1) from the floorplan stage, partitions 1,467.36 x 1,712.34 um (8,883.84 x 1,776.60 um in run O) | runs T, U and X, `build/usrx_part/outline.rpt` |
 | Channels | 30.24 to 40 um | 30.24 to 30.86 um, measured on the final layouts | runs O and S, `tests/flat/layout.sh` |
 | Partition utilization | 52% at the floorplan | 51.45% over the rows at the floorplan (runs U and X); 60.86% on the final layout of run O and 59.99% on run T's (cells over core less SRAMs, fillers out) | runs O, T and X, `tests/flat/layout.sh` |
 | Scan shift, every chain | passes | partition passes on its final database (128 s, run Z2); top passes on run AE1's (401 s; chain 19 of 89 reg_clk registers), AE2's (458 s), AE4's (353 s), AF's (304 s) and AG's (345 s) | `tests/scan/run.sh` |
 | No unknown control output after reset | passes | passes on both levels' final databases (partition: run Z2; top: runs AE1, 88 s, AE2, 93 s, AE4, 74 s, AF, 71 s, and AG, 86 s) | runs AE, AE4, AF, AG and Z2, `tests/xprop/run.sh` |
-| Flat timing, both modes, three corners | slack at least 0 | setup +0.073 ns (core_clk, slow), hold +0.048 ns (fast) (met; run AF: setup -0.046 ns at 1 endpoint; runs R and S: -4.783 ns) | runs AG and Z2, `tests/flat/timing.py` |
+| Flat timing, both modes, three corners | slack at least 0 | setup +0.073 ns (core_clk, slow), hold +0.048 ns (fast) (met; run AF: setup -0.046 ns at 1 endpoint; runs R and S: -4.783 ns) | runs AH and Z2, `tests/flat/timing.py` |
+| Flat slew and capacitance, both modes, three corners | Liberty and SDC limits | no pin over (met; round 7's first layout, a diode on every channel input: 72 slew and 68 capacitance pins at the slow corner, worst -0.764 ns at `u_part1/feedthrough_buffer_218/A`) | run AH and Z2, `tests/flat/timing.py` |
 | IR drop, DRC, LVS | specification's limits | partition: 0.081% static drop over ideal supplies, DRC and LVS clean (run Z2); top: ir passes (0.080% static drop), the main deck passes (no marker), LVS clean (met) | runs AG (whole run) and Z2 |
 
 ## Status
@@ -119,19 +124,29 @@ Open, each listed in `signoff/pending`:
   state can set, so rst_n's one fall before the clocks start gave the partition's synchronizer no edge. The bench
   now lets every reset fall twice before the clocks start; sign-off's gatesim then passes 24 of 24 on that netlist,
   and the partition's whole sign-off run with the new bench ends SIGNOFF PASS again (runs/run_af.rst).
-- The top's last whole sign-off run is on run AG's layout (29 minutes at `-j 13`, recorded): SIGNOFF OPEN, 29 checks
-  pass, and only size stays open (runs/run_ag.rst).
-- Flat timing across the hierarchy (run AG with the partition's run Z2): setup and hold meet at every corner in both
-  modes; core_clk and pclk reach their registers at 5.08 to 6.38 ns with 1.302 ns of skew at the slow corner against
-  5.1 and 0.8 ns (0.928 ns typical, 0.695 ns at the fast corner); the top's own registers spread over 0.95 ns. rx_clk
-  meets its targets.
+- Run AH (runs/run_ah.rst) read the partitions' channel nets flat. The strict antenna reading found 20 gates over
+  220 on run AG's GDS, at ten partition inputs that the neighbouring partition drives straight across a channel, where
+  the route stage puts no diode on a net under 40 um and the partitions' own wires count too. Flat timing, which now
+  reads slew and capacitance limits, found the receiving partitions' inputs loading the sending partitions' port
+  buffers (`sg13g2_buf_1`, sized for 0.010 pF) with up to 0.43 pF of their own wire: 72 slew and 68 capacitance pins
+  over their limits at the slow corner, hidden from each level's sign-off by the driver and load that its own
+  constraints assume. A seventh ECO round puts an `sg13g2_buf_8` beside each of the 86 such inputs whose slew exceeds
+  1.0 ns on the extraction and a diode beside the other 504.
+- The top's last whole sign-off run is on run AH's layout (at `-j 6`, recorded): SIGNOFF OPEN, 29 checks pass, and
+  only size stays open. The run before it, on round 7's first version with a diode on every channel input, ended
+  FAIL on 16 slew pins at those diodes.
+- `make -j2 signoff THREADS=8` from a fresh clone with an empty build folder (run AH) rebuilt the partition byte for
+  byte as run Z2 and had reached the top's route stage when run AH was recorded.
+- Flat timing across the hierarchy (run AH with the partition's run Z2): setup and hold meet at every corner in both
+  modes and no pin is over its slew or capacitance limit; core_clk and pclk reach their registers at 5.08 to 6.38 ns
+  with 1.302 ns of skew at the slow corner against 5.1 and 0.8 ns (0.928 ns typical, 0.694 ns at the fast corner);
+  the top's own registers spread over 0.95 ns. rx_clk meets its targets.
 
 Not checked: the kit's density rules, at either level, since the flow adds no metal fill; and at the top the kit's
 extra rules, which its sign-off configuration leaves out (`decks.extra_rules = false`, as sign-off does at a release
 over 10,000 cells), since run flat over the strip they outgrew the machine's 47 GB in both attempts (run S). Sign-off's
 antenna check does not check the partitions' inputs at the top, whose abstract gives no gate area (its own note); the
-top puts an antenna diode beside each partition input and beside each gate that a partition drives, and no stricter
-antenna deck has been run on the top's GDS.
+strict antenna reading (`tests/layout/antenna_strict.sh`, part of `make signoff`) reads them on the top's GDS.
 
 ## RTL freeze
 
@@ -165,7 +180,7 @@ Verilog, KLayout, Rumur (`make model` only), Python 3, the IHP SG13G2 kit in `$P
 | Command | What it does |
 |---|---|
 | `tests/ci.sh` | the CI checks (called by `.ci/run`): model self-tests, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the partition through placement with its floorplan check, `signoff run --early` on both levels |
-| `make -j2 signoff THREADS=8` | both levels from synthesis to GDS, `signoff run --record` on each, then flat timing, the layout measurement, the via cut spacing, the scan shift and the four-state reset simulations on the final layouts; each check leaves its exit status in `build/checks/`, the target fails if any check failed, and under `-j2` the partition's checks run beside the top's stages |
+| `make -j2 signoff THREADS=8` | both levels from synthesis to GDS, `signoff run --record` on each, then flat timing, the layout measurement, the via cut spacing, the strict antenna reading, the scan shift and the four-state reset simulations on the final layouts; each check leaves its exit status in `build/checks/`, the target fails if any check failed, and under `-j2` the partition's checks run beside the top's stages |
 | `make handoff` | gathers GDS, LEF, Liberty per corner, netlist, parasitics and constraints of both levels in `build/handoff/` |
 | `make part-cts`, `part-route`, `part-eco`, `part-final`, `top-cts`, `top-route`, `top-eco`, `top-final` | each level through the clock tree, routing, the ECO stage (hold on the routed wires' extraction; at the top also slew, capacitance and setup, without antenna repair), or to its database and GDS |
 | `make part-final-views` | the routed partition's abstract and Liberty views, one session a corner, for the top's sign-off and the hand-off |
@@ -173,6 +188,7 @@ Verilog, KLayout, Rumur (`make model` only), Python 3, the IHP SG13G2 kit in `$P
 | `tests/scan/run.sh LEVEL ODB`, `tests/xprop/run.sh LEVEL ODB` | scan shift and four-state reset simulations of a level's database |
 | `tests/flat/timing.py TOP PART`, `tests/flat/layout.sh TOP_ODB PART_ODB` | flat timing from sign-off's outputs of both levels, and the layout measurement |
 | `tests/layout/cut_spacing.py GDS...` | router via cuts closer than the route stage's 0.23 um (the kit's extraction merges cuts at 0.22 um) |
+| `tests/layout/antenna_strict.sh GDS TOPCELL OUTDIR`, `tests/layout/antenna_selftest.sh OUTDIR` | the strict antenna reading of a layout (the kit's deck, with diffusion counted only through the layers made so far; fails on a ratio over 220), and its self-test on five small layouts |
 | `make ci-place` | the partition through global placement, and the floorplan check |
 | `make part-place`, `make top-place` | each level through placement |
 | `make model` | the Murphi models (outside CI) |
