@@ -31,6 +31,7 @@ GDS                             gates over 200     gates over 220     worst
 partition, run Z2               4                  0                  202.8
 top, run AG                     50                 20                 276.3
 top, round 7 with diodes only   6                  0                  202.8
+top, round 7 final              6                  0                  202.8
 ==============================  =================  =================  ==========
 
 The partition's four gates are two cells: an input of the SRAM
@@ -139,9 +140,10 @@ slow corner, 0.928 ns typical and 0.694 ns fast. The scan shift
 simulation (392 s, every chain), the four-state reset simulation (87 s)
 and the via cut spacing pass on the final database and GDS.
 
-The strict antenna figure above is from round 7's second layout, whose
-cells and wires differ from the final one only where the ECO stage routed
-the renamed nets again.
+The strict antenna reading of the final GDS (66 minutes) finds no gate
+over 220 and the same six gates at 200.1 to 202.8 as on round 7's diode-only
+and second layouts: the partition's two cells and the one gate in the top
+region.
 
 Not run or open
 ---------------
