@@ -105,13 +105,15 @@ $(eval $(call openroad_stage,usrx_top,eco,$(TOP_DIR)/route.odb $(TOP_LATE_INPUTS
 # Later ECO rounds on the top, each on the routed database of the round
 # before: eco_round target, source, the round's edits in flow/usrx_top
 # (none if empty), its ECO_SETTINGS, its rounds of antenna repair on the
-# detailed routes (the level's setting if empty).
+# detailed routes (the level's setting if empty), and further scripts in
+# flow/usrx_top that its edits read.
 define eco_round
 $(TOP_DIR)/$(1).digest: $(TOP_DIR)/$(2).odb $(TOP_LATE_INPUTS) FORCE
 	@STAGE_SETTINGS="slow fast $(1) edits $(3) settings $(4) antennas $(5)" $$(DIGEST) $$@ $(TOP_DIR)/$(2).odb \
 	  $(TOP_LATE_INPUTS) $$(FLOW_DIR)/lib/eco.tcl $$(addprefix $$(FLOW_DIR)/lib/,$(ECO_LIB)) \
 	  $$(FLOW_DIR)/usrx_top/setup.tcl $$(FLOW_DIR)/usrx_top/channels.tcl \
-	  $(if $(3),$$(FLOW_DIR)/usrx_top/$(3) $$(FLOW_DIR)/usrx_top/eco_procs.tcl) $$(FLOW_DIR)/sdc/usrx_top.sdc
+	  $(if $(3),$$(FLOW_DIR)/usrx_top/$(3) $$(FLOW_DIR)/usrx_top/eco_procs.tcl) $$(FLOW_DIR)/sdc/usrx_top.sdc \
+	  $(addprefix $$(FLOW_DIR)/usrx_top/,$(6))
 
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).digest
 	BLOCK=usrx_top BLOCK_DIR=$(TOP_DIR) CORNERS="$(REPAIR_CORNERS)" $(TOP_LATE_SETTINGS) ECO_SOURCE=$(2) ECO_TARGET=$(1) \
@@ -140,8 +142,30 @@ $(eval $(call eco_round,eco6,eco5,eco_limits.tcl,$(ECO_NO_REPAIRS),3))
 # partition drives across a channel (eco_channel_nets.tcl); no timing or
 # limit repair.
 $(eval $(call eco_round,eco7,eco6,eco_channel_nets.tcl,$(ECO_NO_REPAIRS),3))
+# Round 8: the clock trunks' delay chains out, and every second trunk
+# buffer of the stop gates' and core_clk's trunks (eco_clock_trunks.tcl);
+# no timing or limit repair.
+$(eval $(call eco_round,eco8,eco7,eco_clock_trunks.tcl,$(ECO_NO_REPAIRS),3,eco_clock_procs.tcl))
+# Round 9: a buffer at the foot of each stop gate's branch
+# (eco_clock_branches.tcl); no timing or limit repair.
+$(eval $(call eco_round,eco9,eco8,eco_clock_branches.tcl,$(ECO_NO_REPAIRS),3,eco_clock_procs.tcl))
+# Round 10: the top's clock groups and the partitions levelled on round 9's
+# extraction (eco_clock_levels.tcl); no timing or limit repair.
+$(eval $(call eco_round,eco10,eco9,eco_clock_levels.tcl,$(ECO_NO_REPAIRS),3,eco_clock_procs.tcl))
+# Round 11: hold, setup and limits repaired on round 10's extraction, since
+# the levelled trees move every group of registers against the others. A
+# trial of the clock rounds repaired setup with the level's 0.1 ns margin
+# and its final stage read -0.057 ns at 6 endpoints after the round's own
+# detailed route, so this round keeps 0.25 ns.
+$(eval $(call eco_round,eco11,eco10,,eco_setup_margin 0.25,3))
+# Round 12: round 11's detailed route left core_clk setup at -0.040 ns at
+# two endpoints on the final stage's extraction, behind an sg13g2_nand4_1
+# that drove 0.064 pF at 1.17 ns of slew; round 4's edits
+# (eco_slow_stages.tcl) mend such stages on the failing paths, here with
+# lower bounds. No timing or limit repair.
+$(eval $(call eco_round,eco12,eco11,eco_slow_stages.tcl,$(ECO_NO_REPAIRS) eco_slow_slew 0.6 eco_slow_load 0.04,3))
 
-$(eval $(call openroad_stage,usrx_top,final,$(TOP_DIR)/eco7.odb $(TOP_LATE_INPUTS),$(FINAL_LIB),,$(TOP_LATE_SETTINGS) FINAL_SOURCE=eco7))
+$(eval $(call openroad_stage,usrx_top,final,$(TOP_DIR)/eco12.odb $(TOP_LATE_INPUTS),$(FINAL_LIB),,$(TOP_LATE_SETTINGS) FINAL_SOURCE=eco12))
 $(PART_DIR)/final_arrivals.txt: $(PART_DIR)/final.odb ;
 
 # GDS of each level, the cells' and macros' layouts merged in
@@ -214,7 +238,7 @@ part-eco: $(PART_DIR)/eco.odb
 part-final: $(PART_DIR)/final.gds
 top-cts: $(TOP_DIR)/cts.odb
 top-route: $(TOP_DIR)/route.odb
-top-eco: $(TOP_DIR)/eco7.odb
+top-eco: $(TOP_DIR)/eco12.odb
 top-final: $(TOP_DIR)/final.gds
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/floorplan.odb

@@ -1,4 +1,5 @@
-# Edits of the top's fourth ECO round (eco4), sourced by the ECO stage on
+# Edits of the top's fourth ECO round (eco4), and of its twelfth (eco12) with
+# lower bounds, sourced by the ECO stage on
 # the routed and extracted top ahead of its repairs.
 #
 # The third round's antenna repair rerouted nets around its diodes, and the
@@ -20,9 +21,12 @@
 # between their drivers and the diodes. Sign-off counts no diode
 # towards fanout.
 
-set eco_slow_slew 0.8
-set eco_slow_load 0.08
-set eco_slow_buffer sg13g2_buf_8
+# A later round may set its own bounds (ECO_SETTINGS).
+foreach {name value} {eco_slow_slew 0.8 eco_slow_load 0.08 eco_slow_buffer sg13g2_buf_8} {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
 
 source $::env(FLOW_DIR)/usrx_top/eco_procs.tcl
 
