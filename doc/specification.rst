@@ -916,6 +916,17 @@ partition the tree builder works alone, with clusters of eight sinks and a
 buffer every 200 um, and the first buffers of each clock are moved beside
 the clock pin, because at the top a stop gate drives ``pclk``.
 
+Those levels rest on estimates from the placement. On the routed top, ECO
+rounds 8 to 12 set them again on the routed wires' own extraction
+(runs/run_ai.rst): the delay chains at the trunks' entries and on the stop
+gates' branches go, the trunks keep a buffer every 1,200 um, each branch
+that leaves a trunk before its end gets a buffer at its foot, and every
+group of registers (the free registers of the top's tree, each inferred
+clock gate's, and each partition's, which lie 1.57 to 2.17 ns beyond its
+``pclk`` pin in flat timing) is moved by delay buffers until the middles of
+the groups' ranges of arrival meet. A repair round and a round for the
+slow stages that its route leaves on failing setup paths follow.
+
 ================  ==========  =====================================
 Clock             Insertion   Skew
 ================  ==========  =====================================

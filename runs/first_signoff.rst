@@ -176,8 +176,9 @@ and the partitions.
 
 .. image:: usrx_top_final.png
 
-The top's final layout of run S with its wires (``make
-top-final-picture``); each partition is drawn as its abstract, which blocks
+The top's final layout with its wires (``make top-final-picture``); the
+picture is drawn again for each later run and now shows run AI's layout
+(runs/run_ai.rst). Each partition is drawn as its abstract, which blocks
 Metal1 to Metal5 over its whole outline.
 
 Flat timing (runs R and S)

@@ -168,7 +168,8 @@ Final stage and GDS
 
 The ECO stage passes the top's routed database through. The final stage
 extracted it and streamed its GDS with run Z2's partition merged in
-(``runs/usrx_top_final.png``). Slow corner on the extraction, with the
+(drawn then as ``runs/usrx_top_final.png``, since drawn again for later
+runs). Slow corner on the extraction, with the
 router's 321 faults still in the wires:
 
 .. code-block:: text

@@ -223,7 +223,8 @@ Run Z's top, final stage and GDS
 
 The ECO stage passes the top's routed database through. The final stage
 extracted it and streamed its GDS with run Z2's partition merged in (the
-picture is ``runs/usrx_top_final.png``; the lines across the two western
+picture was drawn then as ``runs/usrx_top_final.png``, since drawn again
+for later runs; the lines across the two western
 partitions are the west-edge port nets). Slow corner on the extraction,
 with the router's shorts still in the wires:
 

@@ -125,6 +125,8 @@ AH   2026-12-27  a574494              top final  +0.073    0         +0.120     
 AH   2026-12-27  a574494              sign-off   +0.073    0         +0.048     \-        0          \-
 AH   2026-12-27  23a6897              top final  +0.073    0         +0.120     \-        0          \-
 AH   2026-12-27  23a6897              sign-off   +0.073    0         +0.048     \-        0          \-
+AI   2026-12-27  220cc96              top final  +0.123    0         +0.067     \-        0          \-
+AI   2026-12-27  220cc96              sign-off   +0.123    0         +0.043     \-        0          \-
 ===  ==========  ===================  =========  ========  ========  =========  ========  =========  ==========
 
 Run R is sign-off's own judgement of run O's layout: setup and TNS at the
@@ -258,3 +260,11 @@ that another partition drives across a channel, and its sign-off failed
 on the slew at 16 of them; the second (commit 23a6897) buffers the 86 of
 those inputs over 1.0 ns of slew and puts a diode beside the other 504.
 Both sign-off rows are whole runs.
+
+Run AI adds five ECO rounds to run AH's seventh (runs/run_ai.rst): the
+clock trunks rebuilt, each stop gate's branch buffered at its foot, the
+top's clock groups and the partitions levelled on the routed wires'
+own extraction, a repair round, and a round that mends two slow stages
+on the setup paths that the repair round's route left failing. Its final
+row has propagated clocks on the final stage's extraction; its sign-off
+row is a whole run.

@@ -14,16 +14,16 @@ usrx_part,synth_cells,98321
 usrx_part,timed_endpoints,49327
 usrx_part,wire_length_um,4.11545e+06
 usrx_top,bench_codeword_cycles,42
-usrx_top,cell_area_um2,1.88564e+06
+usrx_top,cell_area_um2,1.89319e+06
 usrx_top,core_area_um2,1.5634e+07
 usrx_top,die_area_um2,1.5718e+07
 usrx_top,excepted_endpoints,742
 usrx_top,exceptions,15
-usrx_top,hold_slack_ns,0.048063
+usrx_top,hold_slack_ns,0.042525
 usrx_top,max_delays_ns,8.695
 usrx_top,period_ns,8.695
-usrx_top,power_mw,241.133
-usrx_top,setup_slack_ns,0.07264
+usrx_top,power_mw,241.709
+usrx_top,setup_slack_ns,0.122736
 usrx_top,synth_cells,146119
 usrx_top,timed_endpoints,62621
-usrx_top,wire_length_um,1.03496e+07
+usrx_top,wire_length_um,1.0376e+07

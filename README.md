@@ -14,12 +14,13 @@ by `make top-picture` (flow/lib/picture.tcl).
 
 The design is **not signed off** as a whole. The partition is: its whole sign-off run on run Z2's layout ends
 SIGNOFF PASS (29 checks; runs/run_z.rst), and `make -j2 signoff` from a clean checkout rebuilt it byte for byte
-(same databases, final DEF and netlist; run AH). The top's last run (run AH, runs/run_ah.rst) adds a seventh ECO
-round to run AG's routed top (runs/run_ag.rst, picture runs/usrx_top_final.png): a buffer or an antenna diode
-beside each partition input that the neighbouring partition drives across a channel. Its whole sign-off run ends
-SIGNOFF OPEN with 29 checks passing, setup, hold, antennas, electrical limits, routing, LVS and DRC among them, and
-only size open (67,406 cells against 30,000). The clean checkout's top had reached its route stage when run AH
-was recorded; its ECO rounds and sign-off have not run yet.
+(same databases, final DEF and netlist) and its sign-off there ended SIGNOFF PASS again (runs AH and AI). The top's
+last run (run AI, runs/run_ai.rst, picture runs/usrx_top_final.png) adds five ECO rounds to run AH's routed top that
+rebuild the clock trunks and level the clock trees on the routed wires' own extraction; flat timing across the
+hierarchy now meets every target, core_clk and pclk at 4.29 to 5.00 ns with 0.707 ns of skew at the slow corner
+against 5.1 and 0.8. Its whole sign-off run ends SIGNOFF OPEN with 29 checks passing, setup, hold, antennas,
+electrical limits, routing, LVS and DRC among them, and only size open (67,406 cells against 30,000). The
+clean checkout's top stopped in its third ECO round, where OpenROAD's hold repair ended on an error (RSZ-3009).
 See "Status" below and `signoff/pending`.
 
 ## Targets and results
@@ -38,9 +39,9 @@ global-route parasitics.
 | Top cells | 20,000 planned x 1.5 | 67,997, buffers and ties aside (missed) | sign-off, run S |
 | Partition setup, pclk (8.695 ns) | slack at least 0 | +0.376 ns after the tree; +0.045 ns on the global routes after their repair (met) | run Z2 |
 | Partition hold | slack at least 0 | +0.099 ns after the tree (both corners loaded); +0.05 ns at the fast corner after the ECO stage, on the flow's extraction (met) | run Z2 |
-| Top setup, core_clk (8.695 ns) | slack at least 0 | -2.962 ns after the tree (10 endpoints, functional-mode scan_out from the partitions, whose clocks these sessions time as core_clk); -0.869 ns on the global routes after their repair (3 endpoints, scan_out only); -0.046 ns extracted at the final stage after the second ECO round (run AF, 1 endpoint); +0.073 ns after run AG's fourth to sixth rounds, at sign-off's slow-corner capacitance (met) | runs AE, AF and AG |
+| Top setup, core_clk (8.695 ns) | slack at least 0 | -2.962 ns after the tree (10 endpoints, functional-mode scan_out from the partitions, whose clocks these sessions time as core_clk); -0.869 ns on the global routes after their repair (3 endpoints, scan_out only); -0.046 ns extracted at the final stage after the second ECO round (run AF, 1 endpoint); +0.073 ns after run AG's fourth to sixth rounds, at sign-off's slow-corner capacitance; +0.123 ns after run AI's clock rounds (its repair round's route left -0.040 ns at 2 endpoints, which its twelfth round mends) (met) | runs AE, AF, AG and AI |
 | Top setup, pclk0-3, final stage | slack at least 0 | functional-mode scan_out laid along the edge gaps: pclk0 +2.837 ns, pclk1 +2.121, pclk2 +0.953, pclk3 +0.625 ns (met; run AF, through the top region's centre: pclk0 -0.242 ns, pclk3 -0.296 ns) | run AG |
-| Top hold, final stage, slow corner | slack at least 0 | +0.120 ns on the routed partition's views (met); 2,061 hold cells from the tree stage, 717 from the route stage, 530, 37, 5 and 31 from the first four ECO rounds, 963 SerDes delay cells | runs AF and AG |
+| Top hold, final stage, slow corner | slack at least 0 | +0.067 ns on the routed partition's views (met; run AG: +0.120 ns); 2,061 hold cells from the tree stage, 717 from the route stage, 530, 37, 5 and 31 from the first four ECO rounds, 319 from the eleventh, 963 SerDes delay cells | runs AF, AG and AI |
 | Partition global-route overflow | none | 0 (met) | runs U and X |
 | Partition detailed route | no violation | 0, route stage about 45 min at 8 threads, ECO stage 0 (met) | run Z2 |
 | Partition setup / hold, extracted, slow corner | slack at least 0 | +0.429 ns / +0.206 ns (met) | run Z2, final stage |
@@ -50,21 +51,21 @@ global-route parasitics.
 | Partition power / static drop | | 43.28 mW; 0.081% over ideal supplies at its TopMetal1 pins | sign-off, run Z2 |
 | Partition antennas | none | none (met) | sign-off, run Z2 |
 | Top global-route overflow | none | 57 at the route stage, vertical on Metal4 and Metal5 near the top region's east edge, none in the south gap (run AE: 480, all in the south gap under u_part2's and u_part3's SerDes inputs; run Z: 35,703) (open) | run AF |
-| Top detailed route | no violation | 48 after the router's sixteenth round (run AE: 36), none after each of the six ECO rounds (met; run AE4: 1 short) | runs AF and AG |
-| Top antennas | none | none on sign-off's check (met; run AF: 373 nets after the route stage's repair on the global routes); three rounds of repair on the detailed routes in the third ECO round (952 diodes), one more net in each of the fifth and sixth | sign-off, runs AG and AH (whole) |
+| Top detailed route | no violation | 48 after the router's sixteenth round (run AE: 36), none after each of the twelve ECO rounds (met; run AE4: 1 short) | runs AF, AG and AI |
+| Top antennas | none | none on sign-off's check (met; run AF: 373 nets after the route stage's repair on the global routes); three rounds of repair on the detailed routes in the third ECO round (952 diodes), one more net in each of the fifth and sixth | sign-off, runs AG, AH and AI (whole) |
 | Top antennas, strict reading of the GDS | no gate over 220 (sign-off's notes on closing; the kit's limit is 200) | none over 220, six gates at 200.1 to 202.8 (two cells in the partition, one in the top region) (met; run AG: 20 gates over 220, up to 276.3, at ten partition inputs driven across a channel) | run AH, `tests/layout/antenna_strict.sh` |
-| Top slew / capacitance / fanout | Liberty and SDC limits | met at every corner in both modes (round 7 with diodes only: 16 diode pins at up to 3.122 ns against 2.507; run AF: 26 slew and 14 capacitance pins at the slow corner, one tree buffer at a fanout of 9) | sign-off, runs AG and AH (whole) |
-| Top setup / hold, sign-off, all corners | slack at least 0 | run AG's whole run: setup +0.073 ns (slow), hold +0.048 ns (fast), both modes (met); run AF: setup -0.046 ns at 1 endpoint and -0.296 ns at functional-mode scan outputs; run AE2, whose stages timed the partitions on their tree stage's views: hold -0.165 ns at 30 partition outputs | sign-off, runs AG, AF and AE2 (whole) |
-| Top clocks, sign-off | specification's skew and slew bars | port skew 0.149 ns (core_clk) and 0.342 ns (reg_clk), clock slew 76.8 ps at worst (met; run AD: 415.7 ps at 8 pins) | sign-off, run AG (whole) |
-| core_clk and pclk insertion / skew | 5.1 ns / 0.8 ns across the hierarchy | 5.08 to 6.38 ns / 1.302 ns flat, slow corner (0.928 ns typical, 0.694 ns fast) (open; run AF: 1.365 ns; runs R and S: 2.36 ns); rx_clk 1.44 to 3.99 ns / 0.498 ns against 4.6 / 0.6 (met at every corner) | runs AH and Z2, `tests/flat/timing.py` |
+| Top slew / capacitance / fanout | Liberty and SDC limits | met at every corner in both modes (round 7 with diodes only: 16 diode pins at up to 3.122 ns against 2.507; run AF: 26 slew and 14 capacitance pins at the slow corner, one tree buffer at a fanout of 9) | sign-off, runs AG, AH and AI (whole) |
+| Top setup / hold, sign-off, all corners | slack at least 0 | run AI's whole run: setup +0.123 ns (slow), hold +0.043 ns (fast), both modes (met; run AG's: +0.073 ns, +0.048 ns); run AF: setup -0.046 ns at 1 endpoint and -0.296 ns at functional-mode scan outputs; run AE2, whose stages timed the partitions on their tree stage's views: hold -0.165 ns at 30 partition outputs | sign-off, runs AI, AG, AF and AE2 (whole) |
+| Top clocks, sign-off | specification's skew and slew bars | clock skew 0.625 ns, port skew 0.342 ns (reg_clk), clock slew 75.8 ps at worst (met; run AD: 415.7 ps at 8 pins) | sign-off, run AI (whole) |
+| core_clk and pclk insertion / skew | 5.1 ns / 0.8 ns across the hierarchy | 4.29 to 5.00 ns / 0.707 ns flat, slow corner (0.514 ns typical, 0.426 ns fast) (met; run AH: 5.08 to 6.38 ns / 1.302 ns; runs R and S: 2.36 ns skew); rx_clk 1.33 to 3.93 ns / 0.498 ns against 4.6 / 0.6 (met at every corner) | runs AI and Z2, `tests/flat/timing.py` |
 | Strip outline | 5:1 | 8,866.08 x 1,772.82 um (5.0011:1) from the floorplan stage, partitions 1,467.36 x 1,712.34 um (8,883.84 x 1,776.60 um in run O) | runs T, U and X, `build/usrx_part/outline.rpt` |
 | Channels | 30.24 to 40 um | 30.24 to 30.86 um, measured on the final layouts | runs O and S, `tests/flat/layout.sh` |
 | Partition utilization | 52% at the floorplan | 51.45% over the rows at the floorplan (runs U and X); 60.86% on the final layout of run O and 59.99% on run T's (cells over core less SRAMs, fillers out) | runs O, T and X, `tests/flat/layout.sh` |
-| Scan shift, every chain | passes | partition passes on its final database (128 s, run Z2); top passes on run AE1's (401 s; chain 19 of 89 reg_clk registers), AE2's (458 s), AE4's (353 s), AF's (304 s) and AG's (345 s) | `tests/scan/run.sh` |
-| No unknown control output after reset | passes | passes on both levels' final databases (partition: run Z2; top: runs AE1, 88 s, AE2, 93 s, AE4, 74 s, AF, 71 s, and AG, 86 s) | runs AE, AE4, AF, AG and Z2, `tests/xprop/run.sh` |
-| Flat timing, both modes, three corners | slack at least 0 | setup +0.073 ns (core_clk, slow), hold +0.048 ns (fast) (met; run AF: setup -0.046 ns at 1 endpoint; runs R and S: -4.783 ns) | runs AH and Z2, `tests/flat/timing.py` |
-| Flat slew and capacitance, both modes, three corners | Liberty and SDC limits | no pin over (met; round 7's first layout, a diode on every channel input: 72 slew and 68 capacitance pins at the slow corner, worst -0.764 ns at `u_part1/feedthrough_buffer_218/A`) | run AH and Z2, `tests/flat/timing.py` |
-| IR drop, DRC, LVS | specification's limits | partition: 0.081% static drop over ideal supplies, DRC and LVS clean (run Z2); top: ir passes (0.080% static drop), the main deck passes (no marker), LVS clean (met) | runs AG (whole run) and Z2 |
+| Scan shift, every chain | passes | partition passes on its final database (128 s, run Z2); top passes on run AE1's (401 s; chain 19 of 89 reg_clk registers), AE2's (458 s), AE4's (353 s), AF's (304 s), AG's (345 s), AH's (392 s) and AI's (329 s) | `tests/scan/run.sh` |
+| No unknown control output after reset | passes | passes on both levels' final databases (partition: run Z2; top: runs AE1, 88 s, AE2, 93 s, AE4, 74 s, AF, 71 s, AG, 86 s, AH, 87 s, and AI, 91 s) | runs AE, AE4, AF, AG, AH, AI and Z2, `tests/xprop/run.sh` |
+| Flat timing, both modes, three corners | slack at least 0 | setup +0.123 ns (core_clk, slow), hold +0.043 ns (fast) (met; run AH: +0.073 ns, +0.048 ns; run AF: setup -0.046 ns at 1 endpoint; runs R and S: -4.783 ns) | runs AI and Z2, `tests/flat/timing.py` |
+| Flat slew and capacitance, both modes, three corners | Liberty and SDC limits | no pin over (met; round 7's first layout, a diode on every channel input: 72 slew and 68 capacitance pins at the slow corner, worst -0.764 ns at `u_part1/feedthrough_buffer_218/A`) | runs AI, AH and Z2, `tests/flat/timing.py` |
+| IR drop, DRC, LVS | specification's limits | partition: 0.081% static drop over ideal supplies, DRC and LVS clean (run Z2); top: ir passes (0.095% static drop; run AG: 0.080%), the main deck passes (no marker), LVS clean (met) | runs AI (whole run) and Z2 |
 
 ## Status
 
@@ -89,7 +90,8 @@ Open, each listed in `signoff/pending`:
   has its own buffer at its pin; each stop gate drives its partition's pclk pin through a buffer. On run AE's
   extraction about 13,440 of the top's 13,930 core_clk registers reach their pins within 5.75 to 6.25 ns, every gate's
   group has its mean at 5.87 to 6.54 ns, and the banks run about 1 ns early. Sign-off's clocks check passes (clock
-  skew 0.961 ns, port skew 0.348 ns, clock slew 76.6 ps). The levelling is done on estimates from the placement.
+  skew 0.961 ns, port skew 0.348 ns, clock slew 76.6 ps). The tree stage levels on estimates from the placement;
+  since run AI, ECO rounds 8 to 12 level the trees again on the routed wires (see below).
 - The reset pins' bound counts from the port: with a `-reference_pin` start the bound had the tree's 6.7 ns in it
   (run AC's sign-off: setup -1.624 ns on those paths).
 - The top routes clean (run AF): each partition's SerDes delay chains are laid out along the south gap in the order
@@ -132,15 +134,26 @@ Open, each listed in `signoff/pending`:
   over their limits at the slow corner, hidden from each level's sign-off by the driver and load that its own
   constraints assume. A seventh ECO round puts an `sg13g2_buf_8` beside each of the 86 such inputs whose slew exceeds
   1.0 ns on the extraction and a diode beside the other 504.
-- The top's last whole sign-off run is on run AH's layout (at `-j 6`, recorded): SIGNOFF OPEN, 29 checks pass, and
-  only size stays open. The run before it, on round 7's first version with a diode on every channel input, ended
-  FAIL on 16 slew pins at those diodes.
-- `make -j2 signoff THREADS=8` from a fresh clone with an empty build folder (run AH) rebuilt the partition byte for
-  byte as run Z2 and had reached the top's route stage when run AH was recorded.
-- Flat timing across the hierarchy (run AH with the partition's run Z2): setup and hold meet at every corner in both
-  modes and no pin is over its slew or capacitance limit; core_clk and pclk reach their registers at 5.08 to 6.38 ns
-  with 1.302 ns of skew at the slow corner against 5.1 and 0.8 ns (0.928 ns typical, 0.694 ns at the fast corner);
-  the top's own registers spread over 0.95 ns. rx_clk meets its targets.
+- Run AI (runs/run_ai.rst) levels the top's clock trees on the routed wires. On run AH's extraction the trunks'
+  600 um stages spent most of their time in the buffers themselves, the tree stage's delay chains (61 buffers,
+  2.1 ns on one branch) had been set on placement estimates that the routed trunk missed by 0.8 ns, and a few
+  clock-gate groups lay 0.4 ns behind the rest. Five ECO rounds take the chains and every second trunk buffer out,
+  give each stop gate's branch a buffer at its foot, move every group of registers (the free registers, each clock
+  gate's, each partition) by delay buffers until the middles of their ranges meet on the round's own extraction,
+  repair hold, setup and limits, and mend the two slow stages that the repair round's route left on failing setup
+  paths.
+- The top's last whole sign-off run is on run AI's layout (at `-j 6`, recorded): SIGNOFF OPEN, 29 checks pass, and
+  only size stays open.
+- `make -j2 signoff THREADS=8` from a fresh clone with an empty build folder (commit d90b533, runs AH and AI) rebuilt
+  the partition byte for byte as run Z2, and its sign-off there ends SIGNOFF PASS (the lock was not compared, since
+  the clone does not sit beside the locked limits). The top's floorplan, placement, tree, route and first two ECO
+  rounds ran; the third stopped in OpenROAD's hold repair (RSZ-3009: insert_buffer failed on the driver
+  `u_bbuf.u_msgq3.head_data[8]$_DFF_P_/Q` with no loads given). Its placement differs from run AF's, on which the
+  main build's rounds ran, and the cause is not found yet.
+- Flat timing across the hierarchy (run AI with the partition's run Z2) passes: setup and hold meet at every corner
+  in both modes (core_clk setup +0.123 ns at the slow corner, hold +0.043 ns at the fast one), no pin is over its
+  slew or capacitance limit, core_clk and pclk reach their registers at 4.29 to 5.00 ns with 0.707 ns of skew at
+  the slow corner (run AH: 5.08 to 6.38 ns, 1.302 ns), and rx_clk meets its targets.
 
 Not checked: the kit's density rules, at either level, since the flow adds no metal fill; and at the top the kit's
 extra rules, which its sign-off configuration leaves out (`decks.extra_rules = false`, as sign-off does at a release
