@@ -190,8 +190,11 @@ four-state reset simulation (91 s), the via cut spacing and the layout
 measurement pass on the final database and GDS.
 
 The strict antenna reading of the final GDS
-(``tests/layout/antenna_strict.sh``) was still running when this record
-was written.
+(``tests/layout/antenna_strict.sh``, 56 minutes) finds no gate over 220
+and the same six gates at 200.1 to 202.8 as on run AH's: the partition's
+two cells and the one gate in the top region::
+
+  0 gates over 220, 6 at or under it
 
 Not run or open
 ---------------

@@ -53,7 +53,7 @@ global-route parasitics.
 | Top global-route overflow | none | 57 at the route stage, vertical on Metal4 and Metal5 near the top region's east edge, none in the south gap (run AE: 480, all in the south gap under u_part2's and u_part3's SerDes inputs; run Z: 35,703) (open) | run AF |
 | Top detailed route | no violation | 48 after the router's sixteenth round (run AE: 36), none after each of the twelve ECO rounds (met; run AE4: 1 short) | runs AF, AG and AI |
 | Top antennas | none | none on sign-off's check (met; run AF: 373 nets after the route stage's repair on the global routes); three rounds of repair on the detailed routes in the third ECO round (952 diodes), one more net in each of the fifth and sixth | sign-off, runs AG, AH and AI (whole) |
-| Top antennas, strict reading of the GDS | no gate over 220 (sign-off's notes on closing; the kit's limit is 200) | none over 220, six gates at 200.1 to 202.8 (two cells in the partition, one in the top region) (met; run AG: 20 gates over 220, up to 276.3, at ten partition inputs driven across a channel) | run AH, `tests/layout/antenna_strict.sh` |
+| Top antennas, strict reading of the GDS | no gate over 220 (sign-off's notes on closing; the kit's limit is 200) | none over 220, six gates at 200.1 to 202.8 (two cells in the partition, one in the top region) (met; run AG: 20 gates over 220, up to 276.3, at ten partition inputs driven across a channel) | runs AH and AI, `tests/layout/antenna_strict.sh` |
 | Top slew / capacitance / fanout | Liberty and SDC limits | met at every corner in both modes (round 7 with diodes only: 16 diode pins at up to 3.122 ns against 2.507; run AF: 26 slew and 14 capacitance pins at the slow corner, one tree buffer at a fanout of 9) | sign-off, runs AG, AH and AI (whole) |
 | Top setup / hold, sign-off, all corners | slack at least 0 | run AI's whole run: setup +0.123 ns (slow), hold +0.043 ns (fast), both modes (met; run AG's: +0.073 ns, +0.048 ns); run AF: setup -0.046 ns at 1 endpoint and -0.296 ns at functional-mode scan outputs; run AE2, whose stages timed the partitions on their tree stage's views: hold -0.165 ns at 30 partition outputs | sign-off, runs AI, AG, AF and AE2 (whole) |
 | Top clocks, sign-off | specification's skew and slew bars | clock skew 0.625 ns, port skew 0.342 ns (reg_clk), clock slew 75.8 ps at worst (met; run AD: 415.7 ps at 8 pins) | sign-off, run AI (whole) |
