@@ -124,7 +124,7 @@ hold buffers in the first); the third stopped in OpenROAD's hold repair::
   [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
   [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'u_bbuf.u_msgq3.head_data\[8\]$_DFF_P_/Q'.
 
-The repair had found hold at -0.253 ns (fast corner) on the scan input
+The repair had found hold at -0.253 ns on the scan input
 ``u_bbuf.u_msgq2.head_data[1]$_DFF_P_/SCD``. In the clone's second round
 database the driver's net (``u_bbuf.ctl_data[89]``) has two loads, that
 scan input and an ``sg13g2_inv_1``, neither dont_touch; the third round's
