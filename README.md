@@ -136,7 +136,7 @@ Open, each listed in `signoff/pending`:
   1.0 ns on the extraction and a diode beside the other 504.
 - Run AI (runs/run_ai.rst) levels the top's clock trees on the routed wires. On run AH's extraction the trunks'
   600 um stages spent most of their time in the buffers themselves, the tree stage's delay chains (61 buffers,
-  2.1 ns on one branch) had been set on placement estimates that the routed trunk missed by 0.8 ns, and a few
+  2.1 ns on one branch) had been set on placement estimates that the routed trunk missed by about 0.8 ns, and a few
   clock-gate groups lay 0.4 ns behind the rest. Five ECO rounds take the chains and every second trunk buffer out,
   give each stop gate's branch a buffer at its foot, move every group of registers (the free registers, each clock
   gate's, each partition) by delay buffers until the middles of their ranges meet on the round's own extraction,
