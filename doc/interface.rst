@@ -254,9 +254,10 @@ Pairing
 
 Each grant has a window of ``PAIR_WINDOW`` = 256 cycles that starts at its
 time G = {F, T}. The scheduler stamps a burst with upstream time S in the
-cycle its first word leaves the receive FIFO, which lags the delimiter at
-the pins by the front end and the FIFO crossing (about 15 cycles). When a
-burst starts, the scheduler compares S with the head of the port's grant
+cycle its first word leaves the receive FIFO. That cycle is 12 or 13
+core_clk cycles, by the delimiter's bit offset and the clock phase, after
+the ``rx_clk`` edge after which the SerDes word that holds the delimiter's
+first bit is presented. When a burst starts, the scheduler compares S with the head of the port's grant
 queue:
 
 - If d(G, S) < 256, the burst is paired with the grant (``BURST_PAIRED``).
@@ -322,8 +323,11 @@ way. A burst that ends before N x 31 words, that a new burst start cuts
 short, or that has no word for ``BURST_IDLE_TIMEOUT`` pclk cycles after its
 last word left the FIFO, is completed with zero words to the end of its
 current codeword and counted as ``BURST_TRUNCATED``. No further codeword of
-it is started. A burst that ends exactly at a codeword boundary is complete
-up to that codeword, and the codeword's data is marked as the burst's end.
+it is started. A codeword padded with zeros, here or at an ``rx_rst_n``, is
+decoded and counted like any other (``CW_DECODED``, and ``CW_CORRECTED``,
+``CW_UNCORRECTABLE`` and ``SYMBOLS_CORRECTED`` by its result). A burst that
+ends exactly at a codeword boundary is complete up to that codeword, and the
+codeword's data is marked as the burst's end.
 
 Scrambler
 ---------
@@ -395,13 +399,16 @@ XGEM frames
 
 An XGEM header is 8 bytes: PLI[13:0], KeyIndex[1:0], Port-ID[15:0],
 Options[17:0], LF and HEC[12:0]. The payload of PLI bytes follows, padded
-with zeros to a multiple of 4 bytes. A header with Port-ID 16'hFFFF is idle,
-and it is skipped together with its PLI bytes (``IDLE_XGEM``). A header with
-PLI = 0 is skipped as well, and counted only if its Port-ID is 16'hFFFF. A
-gap of fewer than 8 bytes before the trailer is padding.
+with zeros to a multiple of 4 bytes. KeyIndex is not interpreted. A header
+with Port-ID 16'hFFFF is idle, and it is skipped together with its PLI bytes
+(``IDLE_XGEM``). An idle frame whose PLI runs into the trailer is skipped up
+to it, and the trailer is still checked. A header with PLI = 0 is skipped as
+well, and counted only if its Port-ID is 16'hFFFF. A gap of fewer than 8
+bytes before the trailer is padding.
 
 An XGEM HEC failure ends parsing of the allocation (``XGEM_HEC_ERR``). The
-frame in progress, if any, is aborted, and the trailer is still checked.
+frame in progress, if any, is aborted, held fragments stay held, and the
+trailer is still checked.
 
 HEC and CRC-8
 -------------
@@ -471,8 +478,9 @@ received for it, in microsecond ticks. The entry is aborted between
 ``REASM_TIMEOUT`` and ``REASM_TIMEOUT`` + 1 us after that fragment.
 
 When an SDU is lost while fragments are still to come (a fifth concurrent
-fragment, oversize, no page, message overflow, a bad or cut codeword, with
-LF = 0), the parser remembers its Port-ID, one per port, and drops its later
+fragment, oversize, no page, message overflow, a bad or cut codeword, or an
+end of its burst, a new burst or the trailer before its payload is
+complete, with LF = 0), the parser remembers its Port-ID, one per port, and drops its later
 fragments up to and including the one with LF = 1 without counting them. A
 held fragment aborted for a bad codeword is remembered the same way. The
 next such loss replaces the remembered Port-ID, and an rx reset clears it.
@@ -531,7 +539,7 @@ The register port is a four-phase handshake on reg_clk.
 4. The block lowers ``cpu_ack``.
 
 ``cpu_ack`` rises within 64 reg_clk cycles of ``cpu_req``, a restart of a
-stopped pclk included.
+stopped pclk included. ``cpu_req`` is low while ``reg_rst_n`` is low.
 
 Address map
 -----------
@@ -659,7 +667,9 @@ A partition's registers are reset by ``rst_n`` and by its soft reset.
      - RW
      - 64
      - [15:0] pclk cycles without a word before an open burst is
-       closed as truncated
+       closed as truncated. At 7 or more a burst arriving at line rate is
+       never closed early. Smaller values can close bursts early, and at 0
+       an open burst is closed in any cycle with no word waiting
    * - 0x03
      - STATUS
      - RO
@@ -740,8 +750,11 @@ A counter that adds a count (``SYMBOLS_CORRECTED``) adds it in one step.
      - an SDU is closed for streaming
    * - 16
      - FRAMES_ABORTED
-     - an SDU or held fragment is aborted for a bad codeword, an XGEM HEC
-       error or an rx reset
+     - an SDU or held fragment is aborted for a byte from an uncorrectable
+       or truncated codeword, an XGEM HEC error, the burst ending or a new
+       burst starting before the payload is complete, a payload that runs
+       into the trailer, a held fragment whose codeword is bad, or an rx
+       reset
    * - 17
      - FRAMES_OVERSIZE
      - an SDU grows past 2,000 bytes, and is aborted
@@ -769,8 +782,10 @@ A counter that adds a count (``SYMBOLS_CORRECTED``) adds it in one step.
        aborted
 
 The receive FIFOs do not fill at line rate. ``FIFO_OVERFLOW`` counts bursts
-that come with no grant while pclk is stopped. Such a burst waits in the
-FIFO over the stop and is dropped as ungranted after the restart.
+that come with no grant while pclk is stopped, each once. Only the first
+such burst of a stop waits in the FIFO over the stop, and it is dropped as
+ungranted after the restart (``BURST_NO_GRANT``). The later ones are lost
+whole.
 
 
 Resets
@@ -929,8 +944,11 @@ The top stops pclk i only through a handshake on ``stop_req`` and
    idle. Idle means no grant queued, no open burst, empty FIFOs, an empty
    decoder, no open frame, no held fragment, an empty message queue, full
    spare pools with no page request in flight, and no message or register
-   access in its interface registers. ``stop_ack`` is high exactly while
-   ``stop_req`` is high and the partition is idle.
+   access in its interface registers. ``stop_ack`` is ``stop_req`` and idle
+   seen through the partition's input and output registers (Partition
+   interface). It rises two pclk cycles after ``stop_req`` rises at the
+   pins, only while the partition is idle, and falls two cycles after
+   ``stop_req`` falls.
 3. The top closes the gate in the cycle after it sees ``stop_ack`` high, if
    ``stop_req`` is still high and it holds nothing for the partition. The
    clock stops low.
@@ -1038,6 +1056,11 @@ Where requests meet
      - independent, since held entries are per port
    * - a continuation arriving as its held fragment times out
      - free. The bench's cases avoid it
+   * - a first fragment arriving as a held entry of its port times out
+     - free. The fragment is held, or dropped as a fifth
+   * - ``rx_rst_n`` and a held fragment's time-out in one cycle
+     - the fragment is aborted once and counted once, as ``FRAG_TIMEOUT``
+       or ``FRAMES_ABORTED`` (free), and its pages are returned once
 
 
 Partition interface

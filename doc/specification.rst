@@ -657,7 +657,8 @@ enable), the reset synchronizers are bypassed after their last stage, and
 the soft and cross-domain resets are held off. A scan
 chain stays within one asynchronous domain, crosses between core_clk and a
 pclk only through a lockup latch, and does not end on the first stage of a
-synchronizer.
+synchronizer. The lockup latch (``usrx_lockup``) is transparent while its
+clock is low.
 
 
 Floorplan
