@@ -158,13 +158,43 @@ if {$eco_design} {
 if {$eco_setup} {
   repair_timing -setup -setup_margin $eco_setup_margin
 }
-if {$eco_hold_repair} {
-  with_sram_hold_margin {
-    repair_timing -hold -hold_margin $eco_hold_margin
-  }
-}
+# The edits' cells are free again for hold repair, which only adds delay
+# ahead of loads. OpenROAD's hold repair drops dont_touch loads from the
+# buffer that it places and stops with RSZ-3009 when none is left. A clean
+# checkout's third round stopped so at the output of a flop
+# (u_bbuf.u_msgq3.head_data[8]) whose net the round's limit edits can give
+# a buffer of their own, which was then its only load.
 if {[llength $eco_new_cells] > 0} {
   unset_dont_touch [lmap inst $eco_new_cells {get_cells [$inst getName]}]
+}
+# Should the repair still stop on RSZ-3009, the driver's net is set
+# dont_touch and the repair runs again, at most four times. The nets so
+# skipped are listed, and their hold is left to the final stage's and
+# sign-off's reports.
+proc eco_repair_hold {margin} {
+  set skipped {}
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    if {![catch {repair_timing -hold -hold_margin $margin} message]} {
+      break
+    }
+    if {$attempt == 5 || ![regexp {RSZ-3009.*drvr_pin '?([^' ]+)'?} $message -> pin]} {
+      error $message
+    }
+    regsub {\.$} $pin {} pin
+    set net [get_nets -of_objects [get_pins $pin]]
+    set_dont_touch $net
+    lappend skipped $net
+    puts "eco: hold repair stopped on RSZ-3009 at $pin; its net [get_full_name $net] is skipped"
+  }
+  foreach net $skipped {
+    unset_dont_touch $net
+  }
+  puts "eco: [llength $skipped] nets skipped by hold repair"
+}
+if {$eco_hold_repair} {
+  with_sram_hold_margin {
+    eco_repair_hold $eco_hold_margin
+  }
 }
 
 # new and resized cells, and the nets on their pins
