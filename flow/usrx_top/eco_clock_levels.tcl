@@ -14,8 +14,10 @@
 #
 # This round measures every group of registers on its own extraction at
 # the slow corner: the free registers of the top's tree, the registers of
-# each core_clk clock gate, and each partition, whose registers lie
-# eco_part_offsets beyond its pclk pin. Each group is then moved, by delay
+# each core_clk clock gate, each partition, whose registers lie
+# eco_part_offsets beyond its pclk pin, and each bank's clock pin, since
+# the insertion and skew targets hold for every sink of core_clk and the
+# tree stage leaves the banks about 1 ns early. Each group is then moved, by delay
 # buffers taken out of or put into the chain ahead of its gate, its tree or
 # its stop gate's branch, so that the middle of its range of arrivals
 # comes to one time: with every group's own spread at 0.6 ns or less, all
@@ -30,11 +32,26 @@
 source $::env(FLOW_DIR)/usrx_top/eco_procs.tcl
 source $::env(FLOW_DIR)/usrx_top/eco_clock_procs.tcl
 
-# The partition's registers, nominal ns after its pclk pin: flat timing of
-# run AH at the slow corner (the partition of run Z2, pins driven by the
-# stop gates' sg13g2_buf_8) read 1.57 to 2.17 ns. The partition's own
-# run reads 1.66 to 2.28 ns from a port with the constraints' driving cell.
-set eco_part_offsets {1.57 2.17}
+# The partition's registers, nominal ns after its pclk pin, from the routed
+# partition's own arrivals (PART_ARRIVALS), which count from a port with
+# the constraints' driving cell. Driven by the stop gates' sg13g2_buf_8,
+# they come eco_part_port_share earlier: flat timing of run AH at the slow
+# corner read 1.57 to 2.17 ns where the partition's own run read 1.66 to
+# 2.28 ns.
+set eco_part_port_share 0.1
+set arrivals [open $::env(PART_ARRIVALS)]
+set eco_part_offsets {}
+foreach line [split [read $arrivals] \n] {
+  if {[lindex $line 0] eq "pclk"} {
+    set eco_part_offsets [list [expr {[lindex $line 2] - $eco_part_port_share}] \
+      [expr {[lindex $line 4] - $eco_part_port_share}]]
+  }
+}
+close $arrivals
+if {[llength $eco_part_offsets] != 2} {
+  error "eco: no pclk arrivals in $::env(PART_ARRIVALS)"
+}
+puts [format "eco: partition registers taken at %.3f to %.3f ns beyond the pin" {*}$eco_part_offsets]
 set eco_late_derate 1.05
 set eco_level_report $out/${target}_clock_levels.txt
 
@@ -171,6 +188,16 @@ foreach index {0 1 2 3} {
   lappend groups [list u_part$index partition [$branch findITerm A] [eco_chain_ahead [$branch findITerm A]] \
     [list [expr {$pin + $part_low}] [expr {$pin + $part_high}]] 0]
 }
+set banks 0
+foreach inst [$eco_block getInsts] {
+  if {[[$inst getMaster] getName] ni $kit_macros} continue
+  set value [eco_nominal "[$inst getName]/A_CLK"]
+  lappend groups [list [$inst getName] bank [$inst findITerm A_CLK] {} [list $value $value] 1]
+  incr banks
+}
+if {$banks != 8} {
+  error "eco: $banks banks found, 8 expected"
+}
 
 # one delay buffer's nominal delay, measured on the chains that stand
 set steps {}
@@ -262,7 +289,7 @@ foreach group $groups {
   }
   incr index
 }
-puts $report [format "registers before: %.3f to %.3f ns, spread %.3f; after, as predicted: %.3f to %.3f ns, spread %.3f" \
+puts $report [format "sinks before: %.3f to %.3f ns, spread %.3f; after, as predicted: %.3f to %.3f ns, spread %.3f" \
   $before_low $before_high [expr {$before_high - $before_low}] $after_low $after_high [expr {$after_high - $after_low}]]
 puts $report "delay buffers: $removed taken out, $added put in"
 close $report
