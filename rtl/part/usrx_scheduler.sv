@@ -437,17 +437,24 @@ module usrx_scheduler
   end
 
   // events and idle
+  logic idle_state;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ev_port0 <= '0;
       ev_port1 <= '0;
-      sched_idle <= 1'b0;
+      idle_state <= 1'b0;
     end else begin
       ev_port0 <= events[0];
       ev_port1 <= events[1];
-      sched_idle <= (fifo_valid == '0) && (pend_valid == '0) && (queue_count[0] == '0) && (queue_count[1] == '0)
-                    && (g_port[0].state == BURST_IDLE) && (g_port[1].state == BURST_IDLE) && !sd_valid && !bi_valid;
+      idle_state <= (fifo_valid == '0) && (pend_valid == '0) && (queue_count[0] == '0) && (queue_count[1] == '0)
+                    && (g_port[0].state == BURST_IDLE) && (g_port[1].state == BURST_IDLE) && !sd_valid && !bi_valid
+                    && !gq_valid;
     end
   end
+
+  // The registered flag lags by a cycle, so a word that has just reached a FIFO head is added directly. A grant
+  // in the input register is covered by the interface in its own cycle and by the flag in the next.
+  assign sched_idle = idle_state && (fifo_valid == '0);
 
 endmodule
