@@ -170,15 +170,19 @@ module usrx_scheduler
     logic in_window;
     logic early;
     logic stale;
+    logic [14:0] stamp;
+    logic [14:0] time_ref;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         head_linear <= '0;
         distance <= '0;
         head_age <= '0;
+        stamp <= '0;
       end else begin
         head_linear <= head[p].frame_bit ? ({1'b0, head[p].start} + 15'(FRAME_CYCLES)) : {1'b0, head[p].start};
-        distance <= {1'b0, now_linear} - {1'b0, head_linear};
+        distance <= {1'b0, time_ref} - {1'b0, head_linear};
+        stamp <= time_ref;
         if (pop || rx_down || (push && queue_count[p] == '0)) begin
           head_age <= '0;
         end else if (head_age != 2'd2) begin
@@ -256,6 +260,10 @@ module usrx_scheduler
     assign fill = fifo_valid[p] && (!pend_valid[p] || consume) && !rx_down;
     assign fifo_pop[p] = fill;
     assign pop = !rx_down && (pair_now[p] || stale);
+
+    // A burst start can wait a few cycles for its turn or for the next head grant. Time is held at its stamp
+    // meanwhile, so that the pairing and the stale drop both judge the grant at the stamp.
+    assign time_ref = (pend_burst_start && !no_grant) ? stamp : now_linear;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
