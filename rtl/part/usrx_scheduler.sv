@@ -2,7 +2,8 @@
 // A burst is stamped when its first word reaches the head of its port's receive FIFO and is paired with the
 // head grant if it falls in that grant's time window. A paired burst delivers exactly its granted number of
 // codewords of 31 words, the two ports alternating word by word. A burst that ends early, or stays silent for
-// BURST_IDLE_TIMEOUT cycles, is completed with zero words to the end of its codeword and marked truncated.
+// BURST_IDLE_TIMEOUT cycles, is completed with zero words to the end of its codeword and marked truncated. One
+// that ends on a codeword boundary keeps that codeword whole and only marks it as its end.
 module usrx_scheduler
   import usrx_pkg::*;
 (
@@ -235,7 +236,7 @@ module usrx_scheduler
           if (pend_data_word && !(boundary_wait && !fifo_valid[p] && !timeout)) begin
             want[p] = 1'b1;
             out_end[p] = word_end || (cw_index[p] == cw_final);
-            out_trunc[p] = word_end && !kept_end;
+            out_trunc[p] = word_end && !kept_end && (word_index[p] != 5'd30);
           end
         end
         BURST_PAD: begin
@@ -372,7 +373,7 @@ module usrx_scheduler
       events[p][EV_BURST_NO_GRANT] = no_grant;
       events[p][EV_GRANT_STALE] = stale && !rx_down;
       events[p][EV_GRANT_OVERFLOW] = overflow;
-      events[p][EV_BURST_TRUNCATED] = (emit[p] && state == BURST_OPEN && out_trunc[p]) || (cut && !rx_down && word_index[p] != '0);
+      events[p][EV_BURST_TRUNCATED] = (emit[p] && state == BURST_OPEN && word_end && !kept_end) || (cut && !rx_down && word_index[p] != '0);
     end
 
   end
