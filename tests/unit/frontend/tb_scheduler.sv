@@ -141,7 +141,8 @@ module tb_scheduler;
     end
   endtask
 
-  // Expected stream of one burst: kept words, zero padding to the codeword end when cut.
+  // Expected stream of one burst: kept words, zero padding to the codeword end when cut. A burst cut on a
+  // codeword boundary keeps its last codeword whole, marked as the end but not as truncated.
   task automatic check_burst(input int port, input int ncw, input int words_in, input bit expect_cut,
                              input string what);
     int kept;
@@ -172,7 +173,7 @@ module tb_scheduler;
       if (word.cw_first !== (i % 31 == 0) || word.cw_last !== (i % 31 == 30) || word.burst_first !== (i < 31)) begin
         fail($sformatf("%s: word %0d codeword tags", what, i));
       end
-      if (word.cw_last && (word.burst_last !== final_cw || word.trunc !== (cut && final_cw))) begin
+      if (word.cw_last && (word.burst_last !== final_cw || word.trunc !== (cut && final_cw && words_in % 31 != 0))) begin
         fail($sformatf("%s: word %0d burst_last %b trunc %b", what, i, word.burst_last, word.trunc));
       end
       if (i >= words_in && !(word.trunc && word.burst_last)) begin
