@@ -2,7 +2,8 @@
 // A burst is stamped when its first word reaches the head of its port's receive FIFO and is paired with the
 // head grant if it falls in that grant's time window. A paired burst delivers exactly its granted number of
 // codewords of 31 words, the two ports alternating word by word. A burst that ends early, or stays silent for
-// BURST_IDLE_TIMEOUT cycles, is completed with zero words to the end of its codeword and marked truncated.
+// BURST_IDLE_TIMEOUT cycles, is completed with zero words to the end of its codeword and marked truncated. One
+// that ends on a codeword boundary keeps that codeword whole and only marks it as its end.
 module usrx_scheduler
   import usrx_pkg::*;
 (
@@ -170,15 +171,19 @@ module usrx_scheduler
     logic in_window;
     logic early;
     logic stale;
+    logic [14:0] stamp;
+    logic [14:0] time_ref;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         head_linear <= '0;
         distance <= '0;
         head_age <= '0;
+        stamp <= '0;
       end else begin
         head_linear <= head[p].frame_bit ? ({1'b0, head[p].start} + 15'(FRAME_CYCLES)) : {1'b0, head[p].start};
-        distance <= {1'b0, now_linear} - {1'b0, head_linear};
+        distance <= {1'b0, time_ref} - {1'b0, head_linear};
+        stamp <= time_ref;
         if (pop || rx_down || (push && queue_count[p] == '0)) begin
           head_age <= '0;
         end else if (head_age != 2'd2) begin
@@ -231,7 +236,7 @@ module usrx_scheduler
           if (pend_data_word && !(boundary_wait && !fifo_valid[p] && !timeout)) begin
             want[p] = 1'b1;
             out_end[p] = word_end || (cw_index[p] == cw_final);
-            out_trunc[p] = word_end && !kept_end;
+            out_trunc[p] = word_end && !kept_end && (word_index[p] != 5'd30);
           end
         end
         BURST_PAD: begin
@@ -256,6 +261,10 @@ module usrx_scheduler
     assign fill = fifo_valid[p] && (!pend_valid[p] || consume) && !rx_down;
     assign fifo_pop[p] = fill;
     assign pop = !rx_down && (pair_now[p] || stale);
+
+    // A burst start can wait a few cycles for its turn or for the next head grant. Time is held at its stamp
+    // meanwhile, so that the pairing and the stale drop both judge the grant at the stamp.
+    assign time_ref = (pend_burst_start && !no_grant) ? stamp : now_linear;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -364,7 +373,7 @@ module usrx_scheduler
       events[p][EV_BURST_NO_GRANT] = no_grant;
       events[p][EV_GRANT_STALE] = stale && !rx_down;
       events[p][EV_GRANT_OVERFLOW] = overflow;
-      events[p][EV_BURST_TRUNCATED] = (emit[p] && state == BURST_OPEN && out_trunc[p]) || (cut && !rx_down && word_index[p] != '0);
+      events[p][EV_BURST_TRUNCATED] = (emit[p] && state == BURST_OPEN && word_end && !kept_end) || (cut && !rx_down && word_index[p] != '0);
     end
 
   end
@@ -437,17 +446,24 @@ module usrx_scheduler
   end
 
   // events and idle
+  logic idle_state;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ev_port0 <= '0;
       ev_port1 <= '0;
-      sched_idle <= 1'b0;
+      idle_state <= 1'b0;
     end else begin
       ev_port0 <= events[0];
       ev_port1 <= events[1];
-      sched_idle <= (fifo_valid == '0) && (pend_valid == '0) && (queue_count[0] == '0) && (queue_count[1] == '0)
-                    && (g_port[0].state == BURST_IDLE) && (g_port[1].state == BURST_IDLE) && !sd_valid && !bi_valid;
+      idle_state <= (fifo_valid == '0) && (pend_valid == '0) && (queue_count[0] == '0) && (queue_count[1] == '0)
+                    && (g_port[0].state == BURST_IDLE) && (g_port[1].state == BURST_IDLE) && !sd_valid && !bi_valid
+                    && !gq_valid;
     end
   end
+
+  // The registered flag lags by a cycle, so a word that has just reached a FIFO head is added directly. A grant
+  // in the input register is covered by the interface in its own cycle and by the flag in the next.
+  assign sched_idle = idle_state && (fifo_valid == '0);
 
 endmodule
