@@ -1,4 +1,4 @@
-// Receive FIFO from rx_clk to pclk, 8 words of {first, last, data}.
+// Receive FIFO from rx_clk to pclk, 16 words of {first, last, data}.
 // Gray pointers cross through two-flop synchronizers plus one more register, so that the peer-down clear,
 // which crosses in two flops, always arrives no later than a pointer jump caused by the peer's reset.
 // Each side clears its pointer to zero while the peer is down and, when its own reset ends, adopts the
@@ -19,30 +19,37 @@ module usrx_rx_fifo (
   output logic rd_overflow
 );
 
-  logic [65:0] storage [8];
-  logic [3:0] wr_ptr;
-  logic [3:0] wr_gray;
-  logic [3:0] rd_ptr;
-  logic [3:0] rd_gray;
+  // Depth: a port pops nothing for up to 35 pclk cycles while the scheduler pads a cut codeword (30 zero
+  // words, the crossing and the pairing), and a burst 4 words behind the cut writes a word every 25.7 ns
+  // from 77 ns on, so about 11 words wait. If the other port pads at the same time the two alternate and
+  // about 21 wait, which 16 words do not cover.
+  localparam int ADDR_BITS = 4;
+  localparam int DEPTH = 1 << ADDR_BITS;
 
-  function automatic logic [3:0] to_gray(input logic [3:0] value);
+  logic [65:0] storage [DEPTH];
+  logic [ADDR_BITS:0] wr_ptr;
+  logic [ADDR_BITS:0] wr_gray;
+  logic [ADDR_BITS:0] rd_ptr;
+  logic [ADDR_BITS:0] rd_gray;
+
+  function automatic logic [ADDR_BITS:0] to_gray(input logic [ADDR_BITS:0] value);
     return value ^ (value >> 1);
   endfunction
 
-  function automatic logic [3:0] from_gray(input logic [3:0] value);
-    logic [3:0] result;
-    result[3] = value[3];
-    for (int i = 2; i >= 0; i--) begin
+  function automatic logic [ADDR_BITS:0] from_gray(input logic [ADDR_BITS:0] value);
+    logic [ADDR_BITS:0] result;
+    result[ADDR_BITS] = value[ADDR_BITS];
+    for (int i = ADDR_BITS - 1; i >= 0; i--) begin
       result[i] = result[i+1] ^ value[i];
     end
     return result;
   endfunction
 
   // write side: read pointer view
-  logic [3:0] rd_gray_sync;
-  logic [3:0] rd_gray_seen;
+  logic [ADDR_BITS:0] rd_gray_sync;
+  logic [ADDR_BITS:0] rd_gray_seen;
 
-  usrx_sync2 #(.WIDTH(4)) u_sync_rd_gray (
+  usrx_sync2 #(.WIDTH(ADDR_BITS + 1)) u_sync_rd_gray (
     .clk(wr_clk),
     .rst_n(wr_rst_n),
     .d(rd_gray),
@@ -66,7 +73,7 @@ module usrx_rx_fifo (
   logic wr_accept;
 
   assign wr_ready = (wr_start == 2'd3);
-  assign full = (wr_gray == {~rd_gray_seen[3:2], rd_gray_seen[1:0]});
+  assign full = (wr_gray == {~rd_gray_seen[ADDR_BITS:ADDR_BITS-1], rd_gray_seen[ADDR_BITS-2:0]});
   assign wr_accept = wr_valid && wr_ready && !wr_clear && !full && !(dropping && !wr_data[65]);
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
@@ -88,8 +95,8 @@ module usrx_rx_fifo (
       dropping <= 1'b1;
     end else if (wr_valid) begin
       if (wr_accept) begin
-        wr_ptr <= wr_ptr + 4'd1;
-        wr_gray <= to_gray(wr_ptr + 4'd1);
+        wr_ptr <= wr_ptr + 1'b1;
+        wr_gray <= to_gray(wr_ptr + 1'b1);
         dropping <= 1'b0;
       end else if (full && !dropping) begin
         dropping <= 1'b1;
@@ -100,15 +107,15 @@ module usrx_rx_fifo (
 
   always_ff @(posedge wr_clk) begin
     if (wr_accept) begin
-      storage[wr_ptr[2:0]] <= wr_data;
+      storage[wr_ptr[ADDR_BITS-1:0]] <= wr_data;
     end
   end
 
   // read side: write pointer view
-  logic [3:0] wr_gray_sync;
-  logic [3:0] wr_gray_seen;
+  logic [ADDR_BITS:0] wr_gray_sync;
+  logic [ADDR_BITS:0] wr_gray_seen;
 
-  usrx_sync2 #(.WIDTH(4)) u_sync_wr_gray (
+  usrx_sync2 #(.WIDTH(ADDR_BITS + 1)) u_sync_wr_gray (
     .clk(rd_clk),
     .rst_n(rd_rst_n),
     .d(wr_gray),
@@ -129,7 +136,7 @@ module usrx_rx_fifo (
 
   assign rd_ready = (rd_start == 2'd3);
   assign rd_valid = rd_ready && !rd_clear && (rd_gray != wr_gray_seen);
-  assign rd_data = storage[rd_ptr[2:0]];
+  assign rd_data = storage[rd_ptr[ADDR_BITS-1:0]];
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
@@ -146,8 +153,8 @@ module usrx_rx_fifo (
       rd_ptr <= '0;
       rd_gray <= '0;
     end else if (rd_pop && rd_valid) begin
-      rd_ptr <= rd_ptr + 4'd1;
-      rd_gray <= to_gray(rd_ptr + 4'd1);
+      rd_ptr <= rd_ptr + 1'b1;
+      rd_gray <= to_gray(rd_ptr + 1'b1);
     end
   end
 
