@@ -138,7 +138,7 @@ module tb_fifo;
     rd_half = 17.1;
     pop_percent = 100;
     for (int i = 0; i < 5; i++) begin
-      send_burst(40);
+      send_burst(80);
     end
     repeat (200) @(negedge wr_clk);
     if (overflows != 5) begin
