@@ -2,12 +2,13 @@
 // Every cycle we compare the delimiter against all 32 bit offsets of the window formed by the last two SerDes
 // words. The first match fixes the offset for the burst, and from then on the same 32-bit slice of each window
 // is the next data word. Pairs of data words leave as one 64-bit word, tagged first after the delimiter and
-// last in the cycle the strobe falls, with the bits after the strobe replaced by zeros.
+// last in the cycle the strobe falls (the bits after the strobe zeroed), and a clear drops the whole pipeline.
 module usrx_frontend
   import usrx_pkg::*;
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic clear,
   input  logic [31:0] serdes_word,
   input  logic serdes_strobe,
   output logic fe_valid,
@@ -30,9 +31,9 @@ module usrx_frontend
       prev_strobe <= 1'b0;
     end else begin
       in_word <= serdes_word;
-      in_strobe <= serdes_strobe;
+      in_strobe <= serdes_strobe && !clear;
       prev_word <= in_word;
-      prev_strobe <= in_strobe;
+      prev_strobe <= in_strobe && !clear;
     end
   end
 
@@ -58,9 +59,9 @@ module usrx_frontend
       window_reg <= '0;
       window_strobe <= 1'b0;
     end else begin
-      match_reg <= match;
+      match_reg <= clear ? '0 : match;
       window_reg <= window;
-      window_strobe <= in_strobe;
+      window_strobe <= in_strobe && !clear;
     end
   end
 
@@ -84,6 +85,9 @@ module usrx_frontend
     if (!rst_n) begin
       locked <= 1'b0;
       offset_reg <= '0;
+      word_zero <= 1'b0;
+    end else if (clear) begin
+      locked <= 1'b0;
       word_zero <= 1'b0;
     end else if (!locked) begin
       locked <= |match_reg;
@@ -114,7 +118,7 @@ module usrx_frontend
       aligned_first <= 1'b0;
       aligned_last <= 1'b0;
     end else begin
-      aligned_valid <= locked;
+      aligned_valid <= locked && !clear;
       aligned_data <= window_strobe ? slice : (slice & tail_mask);
       aligned_first <= word_zero;
       aligned_last <= !window_strobe;
@@ -137,7 +141,9 @@ module usrx_frontend
       fe_last <= 1'b0;
     end else begin
       fe_valid <= 1'b0;
-      if (aligned_valid) begin
+      if (clear) begin
+        half_full <= 1'b0;
+      end else if (aligned_valid) begin
         if (half_full) begin
           half_full <= 1'b0;
           fe_valid <= 1'b1;

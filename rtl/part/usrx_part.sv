@@ -175,6 +175,7 @@ module usrx_part #(
   usrx_frontend u_fe0 (
     .clk(rx_clk),
     .rst_n(rx_clk_rst_n),
+    .clear(core_down),
     .serdes_word(serdes_word_0),
     .serdes_strobe(serdes_strobe_0),
     .fe_valid(fe0_valid),
@@ -186,6 +187,7 @@ module usrx_part #(
   usrx_frontend u_fe1 (
     .clk(rx_clk),
     .rst_n(rx_clk_rst_n),
+    .clear(core_down),
     .serdes_word(serdes_word_1),
     .serdes_strobe(serdes_strobe_1),
     .fe_valid(fe1_valid),
