@@ -36,9 +36,9 @@ reason = "the partition's writable registers are at most 16 bits wide, and a reg
 # resets (specification, Clocks and resets)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo0.wr_gray", "u_fifo0.rd_gray", "u_fifo0.wr_ptr[4]", "u_fifo0.rd_ptr[4]", "u_fifo0.overflow_toggle",
-  "u_fifo1.wr_gray", "u_fifo1.rd_gray", "u_fifo1.wr_ptr[4]", "u_fifo1.rd_ptr[4]", "u_fifo1.overflow_toggle"]
-reason = "the receive FIFOs' Gray pointers and overflow toggles cross through usrx_sync2; synthesis merges each pointer's top bit with its Gray code's, so wr_ptr[4] and rd_ptr[4] stand for wr_gray[4] and rd_gray[4]"
+from = ["u_fifo0.wr_gray", "u_fifo0.rd_gray", "u_fifo0.wr_ptr[4]", "u_fifo0.rd_ptr[4]", "u_fifo0.overflow_gray",
+  "u_fifo1.wr_gray", "u_fifo1.rd_gray", "u_fifo1.wr_ptr[4]", "u_fifo1.rd_ptr[4]", "u_fifo1.overflow_gray"]
+reason = "the receive FIFOs' Gray pointers and Gray counts of lost bursts cross through usrx_sync2; synthesis merges each pointer's top bit with its Gray code's, so wr_ptr[4] and rd_ptr[4] stand for wr_gray[4] and rd_gray[4]"
 
 [[crossing]]
 scheme = "qualified"
@@ -58,6 +58,13 @@ from = ["rx_rst_n"]
 to = ["u_rst_rx.dist_stage", "u_rst_rx.sync_stage1", "u_rst_rx.sync_stage2"]
 modes = ["func"]
 reason = "rx_clk reset: rx_rst_n asserts at once and is released through usrx_rst_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_count.dist_stage", "u_rst_count.sync_stage1", "u_rst_count.sync_stage2"]
+modes = ["func"]
+reason = "the FIFOs' counts of lost bursts on rx_clk: rst_n asserts at once and is released through usrx_rst_sync"
 
 [[crossing]]
 scheme = "reset"

@@ -115,6 +115,7 @@ module usrx_part #(
   logic core_reset_n;
   logic pclk_rst_n;
   logic rx_clk_rst_n;
+  logic count_rst_n;
 
   assign core_reset_n = rst_n && !(soft_rst && !test_mode);
 
@@ -130,6 +131,14 @@ module usrx_part #(
     .rst_n_in(rx_rst_n),
     .test_mode(test_mode),
     .rst_n_out(rx_clk_rst_n)
+  );
+
+  // rst_n on rx_clk, for the FIFOs' counts of lost bursts alone
+  usrx_rst_sync u_rst_count (
+    .clk(rx_clk),
+    .rst_n_in(rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(count_rst_n)
   );
 
   // cross-domain clears, held off in test mode
@@ -209,6 +218,7 @@ module usrx_part #(
     .wr_clear(core_down),
     .wr_valid(fe0_valid),
     .wr_data({fe0_first, fe0_last, fe0_data}),
+    .count_rst_n(count_rst_n),
     .rd_clk(pclk),
     .rd_rst_n(pclk_rst_n),
     .rd_clear(rx_down),
@@ -224,6 +234,7 @@ module usrx_part #(
     .wr_clear(core_down),
     .wr_valid(fe1_valid),
     .wr_data({fe1_first, fe1_last, fe1_data}),
+    .count_rst_n(count_rst_n),
     .rd_clk(pclk),
     .rd_rst_n(pclk_rst_n),
     .rd_clear(rx_down),

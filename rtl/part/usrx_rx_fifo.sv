@@ -3,12 +3,15 @@
 // which crosses in two flops, always arrives no later than a pointer jump caused by the peer's reset.
 // Each side clears its pointer to zero while the peer is down and, when its own reset ends, adopts the
 // peer's pointer, so the two agree even if one clock was stopped through the other side's reset.
+// Lost bursts are counted on the write side and the count crosses in Gray code, so that every burst lost
+// while pclk is stopped is counted once after the restart.
 module usrx_rx_fifo (
   input  logic wr_clk,
   input  logic wr_rst_n,
   input  logic wr_clear,
   input  logic wr_valid,
   input  logic [65:0] wr_data,
+  input  logic count_rst_n,
 
   input  logic rd_clk,
   input  logic rd_rst_n,
@@ -69,12 +72,13 @@ module usrx_rx_fifo (
   logic wr_ready;
   logic full;
   logic dropping;
-  logic overflow_toggle;
   logic wr_accept;
+  logic overflow_event;
 
   assign wr_ready = (wr_start == 2'd3);
   assign full = (wr_gray == {~rd_gray_seen[ADDR_BITS:ADDR_BITS-1], rd_gray_seen[ADDR_BITS-2:0]});
   assign wr_accept = wr_valid && wr_ready && !wr_clear && !full && !(dropping && !wr_data[65]);
+  assign overflow_event = wr_valid && wr_ready && !wr_clear && full && (wr_data[65] || !dropping);
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
@@ -82,7 +86,6 @@ module usrx_rx_fifo (
       wr_ptr <= '0;
       wr_gray <= '0;
       dropping <= 1'b1;
-      overflow_toggle <= 1'b0;
     end else if (!wr_ready) begin
       wr_start <= wr_start + 2'd1;
       if (wr_start == 2'd2) begin
@@ -98,9 +101,8 @@ module usrx_rx_fifo (
         wr_ptr <= wr_ptr + 1'b1;
         wr_gray <= to_gray(wr_ptr + 1'b1);
         dropping <= 1'b0;
-      end else if (full && !dropping) begin
+      end else if (full) begin
         dropping <= 1'b1;
-        overflow_toggle <= !overflow_toggle;
       end
     end
   end
@@ -158,24 +160,56 @@ module usrx_rx_fifo (
     end
   end
 
-  // overflow event
-  logic overflow_sync;
-  logic overflow_seen;
+  // lost bursts, write side
+  // The count is as wide as the FIFO_OVERFLOW counter, so the counter stays exact however long pclk is
+  // stopped. Only rst_n clears it, because an rx reset must not lose what a stopped pclk has not taken.
+  localparam int COUNT_BITS = 16;
 
-  usrx_sync2 u_sync_overflow (
+  function automatic logic [COUNT_BITS-1:0] gray_next(input logic [COUNT_BITS-1:0] value);
+    logic [COUNT_BITS-1:0] binary;
+    binary[COUNT_BITS-1] = value[COUNT_BITS-1];
+    for (int i = COUNT_BITS - 2; i >= 0; i--) begin
+      binary[i] = binary[i+1] ^ value[i];
+    end
+    binary = binary + 1'b1;
+    return binary ^ (binary >> 1);
+  endfunction
+
+  logic [COUNT_BITS-1:0] overflow_gray;
+
+  always_ff @(posedge wr_clk or negedge count_rst_n) begin
+    if (!count_rst_n) begin
+      overflow_gray <= '0;
+    end else if (overflow_event) begin
+      overflow_gray <= gray_next(overflow_gray);
+    end
+  end
+
+  // lost bursts, read side
+  // A read side leaving reset adopts the count, so neither side's reset is counted.
+  logic [COUNT_BITS-1:0] overflow_sync;
+  logic [COUNT_BITS-1:0] overflow_taken;
+
+  usrx_sync2 #(.WIDTH(COUNT_BITS)) u_sync_overflow (
     .clk(rd_clk),
     .rst_n(rd_rst_n),
-    .d(overflow_toggle),
+    .d(overflow_gray),
     .q(overflow_sync)
   );
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
-      overflow_seen <= 1'b0;
+      overflow_taken <= '0;
       rd_overflow <= 1'b0;
+    end else if (!rd_ready) begin
+      if (rd_start == 2'd2) begin
+        overflow_taken <= overflow_sync;
+      end
     end else begin
-      overflow_seen <= overflow_sync;
-      rd_overflow <= rd_ready && (overflow_sync != overflow_seen);
+      rd_overflow <= (overflow_sync != overflow_taken);
+      if (overflow_sync != overflow_taken) begin
+        overflow_taken <= gray_next(overflow_taken);
+      end
     end
   end
 
