@@ -28,6 +28,9 @@ module tb_fifo;
 
   usrx_rst_sync u_rst_wr (.clk(wr_clk), .rst_n_in(wr_rst_raw_n), .test_mode(1'b0), .rst_n_out(wr_rst_n));
   usrx_rst_sync u_rst_rd (.clk(rd_clk), .rst_n_in(rd_rst_raw_n), .test_mode(1'b0), .rst_n_out(rd_rst_n));
+  logic count_rst_raw_n = 1'b0;
+  logic count_rst_n;
+  usrx_rst_sync u_rst_count (.clk(wr_clk), .rst_n_in(count_rst_raw_n), .test_mode(1'b0), .rst_n_out(count_rst_n));
   usrx_sync2 #(.RESET_VALUE(1'b1)) u_sync_rd_down (.clk(rd_clk), .rst_n(rd_rst_n), .d(wr_rst_raw_n), .q(wr_alive));
   usrx_sync2 #(.RESET_VALUE(1'b1)) u_sync_wr_down (.clk(wr_clk), .rst_n(wr_rst_n), .d(rd_rst_raw_n), .q(rd_alive));
 
@@ -48,6 +51,7 @@ module tb_fifo;
     .wr_clear(wr_clear),
     .wr_valid(wr_valid),
     .wr_data(wr_data),
+    .count_rst_n(count_rst_n),
     .rd_clk(rd_clk),
     .rd_rst_n(rd_rst_n),
     .rd_clear(rd_clear),
@@ -124,6 +128,7 @@ module tb_fifo;
     repeat (4) @(negedge wr_clk);
     wr_rst_raw_n = 1'b1;
     rd_rst_raw_n = 1'b1;
+    count_rst_raw_n = 1'b1;
     repeat (10) @(negedge wr_clk);
 
     // fast reader, some pop gaps: nothing lost
