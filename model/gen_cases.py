@@ -4,7 +4,7 @@ import os
 import random
 import sys
 
-from model import line, receiver, rs, scrambler, xgtc
+from model import gf256, line, receiver, rs, scrambler, xgtc
 from model.receiver import CORE_PS, NOMINAL_RX_PS, Burst, Grant, PortModel, UpstreamTime, mark_word
 
 COMMAND = "python3 -m model.gen_cases"
@@ -211,6 +211,10 @@ class Case:
             errors = {index: self.random.randrange(1, 9) for index in range(codewords)
                       if self.random.random() < self.error_rate}
         for index, count in (errors or {}).items():
+            if isinstance(count, dict):
+                for position, value in count.items():
+                    coded[index * rs.N + position] ^= value
+                continue
             positions = count if isinstance(count, list) else self.random.sample(range(rs.N), count)
             for position in positions:
                 coded[index * rs.N + position] ^= self.random.randrange(1, 256)
@@ -831,6 +835,76 @@ def frame_mark():
     return case, models
 
 
+def counter_address(port, name):
+    return ((1 + port // 2) << 12) | (0x20 + 0x20 * (port % 2) + receiver.EVENT_INDEX[name])
+
+
+def quiet_errors(generator, positions, count=12):
+    """Byte errors that leave a codeword uncorrectable with a locator of degree 8 or less and no root
+    at any of its positions, so the decoder changes none of its bytes."""
+    while True:
+        pattern = {position: generator.randrange(1, 256) for position in generator.sample(positions, count)}
+        word = bytearray(rs.N)
+        for position, value in pattern.items():
+            word[position] = value
+        locator, length = rs.berlekamp_massey(rs.syndromes(word))
+        degree = max(index for index, coefficient in enumerate(locator) if coefficient)
+        if length > rs.T or degree != length:
+            continue
+        if not any(gf256.poly_eval(locator, gf256.alpha_power(-position)) == 0 for position in range(rs.N)):
+            return pattern
+
+
+class RunOnFrame(xgtc.XgemFrame):
+    """An XGEM frame whose PLI claims more payload than the burst holds before its trailer."""
+
+    def __init__(self, port_id, payload, claimed):
+        super().__init__(port_id, payload)
+        self.claimed = claimed
+
+    def encode(self):
+        return xgtc.xgem_header(self.claimed, self.key_index, self.port_id, self.options, self.last) + self.payload
+
+
+def page_tail():
+    case = Case("page_tail", 1009)
+    case.mark(20, 0)
+    for port in range(PORTS):
+        case.setup_onus(port, 2)
+    case.start_traffic(20)
+    sdu = case.sdu
+
+    # Each frame ends 1 to 8 bytes into a new page and is aborted, for an uncorrectable codeword 0 or 1
+    # in its payload, or because its payload runs into the trailer 4 bytes into the page.
+    for port in range(PORTS):
+        a, b = case.onus[port]
+        tail = port + 1
+        for pages in range(1, 8):
+            length = 256 * pages + tail
+            codewords = -(-(16 + xgtc.padded(length)) // rs.K)
+            bad = (port + pages) % 2
+            positions = range(16, 228) if bad == 0 else range(0, 32)
+            case.explicit(port, a, codewords, [(a.port_ids[pages % 2], sdu(length), 1)], dbru=False,
+                          errors={bad: quiet_errors(case.random, positions)}, kind=OTHER_ERROR)
+
+        run = 256 * (1 + port % 7) + 4
+        codewords = -(-(16 + run) // rs.K)
+        room = codewords * rs.K - 16 - run
+        if 0 < room < 8:
+            codewords += 1
+            room += rs.K
+        frames = []
+        if room:
+            case.place(frames, xgtc.IDLE_PORT_ID, bytes(room - 8), 1)
+        frames.append(RunOnFrame(a.port_ids[0], sdu(run), run + 100))
+        case.burst(port, a, codewords, frames=frames, dbru=False, ploam=False, kind=OTHER_ERROR)
+        case.regs.append((ALL_CYCLES, 2, counter_address(port, "FRAMES_ABORTED"), 0xFFFFFFFF, 8))
+
+        case.explicit(port, b, 4, [(b.port_ids[0], sdu(257), 1), (b.port_ids[1], sdu(513), 1)])
+    models = case.write()
+    return case, models
+
+
 def stop_restart():
     case = Case("stop_restart", 1006)
     case.error_rate = 0.2
@@ -886,7 +960,7 @@ def resets_all():
     return case, models
 
 
-CASES = [workload, saturate, errors, fragments, frame_mark, stop_restart, resets, resets_all]
+CASES = [workload, saturate, errors, fragments, frame_mark, stop_restart, resets, resets_all, page_tail]
 
 
 def main(names):

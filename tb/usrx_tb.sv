@@ -1815,6 +1815,48 @@ module usrx_tb;
     finish_run();
   end
 
+  // counter names by index
+  localparam int EVENT_COUNT = 25;
+  string event_name [EVENT_COUNT] = '{
+    "BURST_PAIRED", "BURST_NO_GRANT", "GRANT_STALE", "GRANT_OVERFLOW", "BURST_TRUNCATED", "CW_DECODED",
+    "CW_CORRECTED", "CW_UNCORRECTABLE", "SYMBOLS_CORRECTED", "BURST_HEC_ERR", "XGEM_HEC_ERR", "BIP_ERR",
+    "DBRU_OK", "DBRU_CRC_ERR", "DBRU_DROPPED", "FRAMES_CLOSED", "FRAMES_ABORTED", "FRAMES_OVERSIZE",
+    "FRAG_DROPPED", "FRAG_TIMEOUT", "FRAMES_NO_PAGE", "FIFO_OVERFLOW", "IDLE_XGEM", "ONU_MISMATCH",
+    "MSG_OVERFLOW"};
+
+  // final checks of a case, with counters and free pages by name
+  task automatic named_final_registers(string what);
+    for (int index = 1; index <= reg_count; index++) begin
+      logic [127:0] record;
+      logic [15:0] address;
+      logic [31:0] data;
+      int part;
+      int offset;
+      record = reg_mem[index];
+      address = record[79:64];
+      part = int'(address[15:12]) - 1;
+      offset = int'(address[7:0]) - 'h20;
+      if (record[127:96] != 32'hFFFF_FFFF)
+        continue;
+      if (record[95:88] == 8'd2 && part >= 0 && part < 4 && offset >= 0 && offset < 2 * 'h20 &&
+          offset % 'h20 < EVENT_COUNT) begin
+        reg_read(address, data);
+        register_checks++;
+        if ((data & record[63:32]) != record[31:0])
+          fail($sformatf("port %0d %s reads %0d, expected %0d %s", 2 * part + offset / 'h20,
+                         event_name[offset % 'h20], data, record[31:0], what));
+      end else if (record[95:88] == 8'd2 && address == REG_FREE_PAGES) begin
+        reg_read(address, data);
+        register_checks++;
+        if ((data & record[63:32]) != record[31:0])
+          fail($sformatf("FREE_PAGES reads %0d in group 0 and %0d in group 1, expected %0d each %s",
+                         data[6:0], data[22:16], record[6:0], what));
+      end else begin
+        reg_record(index);
+      end
+    end
+  endtask
+
   // run dispatch
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1840,6 +1882,11 @@ module usrx_tb;
     //   22 partition reset while streaming  reset_soft (frame held half streamed)
     //   23 one spare page                   fragments (257 to 520-byte frames back to back)
     case (test_name)
+      "page_tail": begin
+        prepare("page_tail");
+        run_case("page_tail", 8'hFE, 32'h7FFF_FFFF);
+        named_final_registers("after frames aborted in the word that takes their last page");
+      end
       "workload": begin
         prepare("workload");
         frame_ready_percent = 95;
