@@ -905,6 +905,37 @@ def page_tail():
     return case, models
 
 
+def cut_follow():
+    case = Case("cut_follow", 1010)
+    case.mark(20, 0)
+    for port in range(PORTS):
+        case.setup_onus(port, 2)
+    case.start_traffic(20)
+    sdu = case.sdu
+
+    # A 4-codeword burst cut 1 to 12 words into its last codeword, then a 3-codeword burst after the
+    # shortest gap. The lane starts a burst at the first rx_clk edge after its start cycle, so the strobe
+    # is low for 4 words, or 5 in some clock phases. In the last round both ports of a pair start their
+    # cut bursts in the same cycle, so that their padding overlaps.
+    for round in range(3):
+        if round == 2:
+            for pair in range(4):
+                start = max(case.port_time[2 * pair], case.port_time[2 * pair + 1])
+                case.port_time[2 * pair] = case.port_time[2 * pair + 1] = start
+        for port in range(PORTS):
+            a, b = case.onus[port]
+            cut = 1 + (port + 8 * round) % 12
+            first = case.explicit(port, a, 4, [(a.port_ids[0], sdu(300), 1), (a.port_ids[1], sdu(300), 1),
+                                               (a.port_ids[0], sdu(200), 1)],
+                                  offset=0, after_delimiter=3 * 62 + cut, kind=TRUNCATED)
+            case.port_time[port] = first.start_cycle + case.rx_cycles(port, len(first.words) + 4)
+            case.explicit(port, b, 3, [(b.port_ids[0], sdu(200), 1), (b.port_ids[1], sdu(200), 1),
+                                       (b.port_ids[0], sdu(100), 1)])
+            case.port_time[port] += 300
+    models = case.write()
+    return case, models
+
+
 def stop_restart():
     case = Case("stop_restart", 1006)
     case.error_rate = 0.2
@@ -960,7 +991,8 @@ def resets_all():
     return case, models
 
 
-CASES = [workload, saturate, errors, fragments, frame_mark, stop_restart, resets, resets_all, page_tail]
+CASES = [workload, saturate, errors, fragments, frame_mark, stop_restart, resets, resets_all, page_tail,
+         cut_follow]
 
 
 def main(names):

@@ -1857,6 +1857,36 @@ module usrx_tb;
     end
   endtask
 
+  // strobe-low runs of fewer than 8 words between bursts
+  int strobe_low [8] = '{default: 8};
+  int gap_count [8][8];
+
+  initial
+    foreach (gap_count[port, gap])
+      gap_count[port][gap] = 0;
+
+  for (genvar port = 0; port < 8; port++) begin : g_strobe_gap
+    always @(posedge rx_clk[port / 2]) begin
+      if (!serdes_strobe[port]) begin
+        strobe_low[port]++;
+      end else begin
+        if (strobe_low[port] < 8)
+          gap_count[port][strobe_low[port]]++;
+        strobe_low[port] = 0;
+      end
+    end
+  end
+
+  task automatic report_gaps();
+    for (int port = 0; port < 8; port++)
+      for (int gap = 1; gap < 8; gap++)
+        if (gap_count[port][gap] > 0) begin
+          $display("bench: port %0d strobe low for %0d words before %0d bursts", port, gap, gap_count[port][gap]);
+          if (gap < 4)
+            fail($sformatf("port %0d: the bench drove a gap of %0d words between bursts", port, gap));
+        end
+  endtask
+
   // run dispatch
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1886,6 +1916,12 @@ module usrx_tb;
         prepare("page_tail");
         run_case("page_tail", 8'hFE, 32'h7FFF_FFFF);
         named_final_registers("after frames aborted in the word that takes their last page");
+      end
+      "cut_follow": begin
+        prepare("cut_follow");
+        run_case("cut_follow", 8'hFE, 32'h7FFF_FFFF);
+        report_gaps();
+        named_final_registers("after bursts cut in their last codeword, each followed after 4 or 5 words by a burst");
       end
       "workload": begin
         prepare("workload");
