@@ -936,6 +936,31 @@ def cut_follow():
     return case, models
 
 
+def boundary_end():
+    case = Case("boundary_end", 1011)
+    case.mark(20, 0)
+    for port in range(PORTS):
+        case.setup_onus(port, 2)
+    case.start_traffic(20)
+    sdu = case.sdu
+
+    # A burst granted k + 2 codewords ends right after codeword k - 1, word-aligned or within that
+    # codeword's last word. One frame ends in codeword 0, one in codeword k - 1, and one runs past the end.
+    for port in range(PORTS):
+        a, b = case.onus[port]
+        for round in range(2):
+            codewords = 1 + (port + round) % 4
+            padded = (port // 4 + round) % 2 == 1
+            offset = case.random.randrange(1, 32) if padded else 0
+            last = rs.K * codewords - 40
+            items = [(a.port_ids[0], sdu(80), 1), (a.port_ids[1], sdu(last - 104), 1), (a.port_ids[0], sdu(200), 1)]
+            case.explicit(port, a, codewords + 2, items, offset=offset,
+                          after_delimiter=62 * codewords - int(padded), kind=TRUNCATED)
+            case.explicit(port, b, 2, [(xgtc.IDLE_PORT_ID, bytes(80), 1), (b.port_ids[0], sdu(100), 1)])
+    models = case.write()
+    return case, models
+
+
 def stop_restart():
     case = Case("stop_restart", 1006)
     case.error_rate = 0.2
@@ -992,7 +1017,7 @@ def resets_all():
 
 
 CASES = [workload, saturate, errors, fragments, frame_mark, stop_restart, resets, resets_all, page_tail,
-         cut_follow]
+         cut_follow, boundary_end]
 
 
 def main(names):

@@ -197,6 +197,8 @@ class PortModel:
         codewords = grant.codewords
         needed = codewords * rs.N
         truncated = len(received) < needed
+        # A burst that ends exactly at a codeword boundary keeps that codeword whole.
+        cut = truncated and len(received) % rs.N != 0
         if truncated:
             self.count("BURST_TRUNCATED")
             self.uncertain.update(["CW_DECODED", "CW_CORRECTED", "CW_UNCORRECTABLE", "SYMBOLS_CORRECTED",
@@ -222,10 +224,10 @@ class PortModel:
                 self.count("CW_CORRECTED")
                 self.count("SYMBOLS_CORRECTED", result.errors)
             data += result.data
-            bad.append(result.uncorrectable or (truncated and index == started - 1))
+            bad.append(result.uncorrectable or (cut and index == started - 1))
         bad += [True] * (codewords - started)
         data += bytes((codewords - started) * rs.K)
-        parsed = started - 1 if truncated else started
+        parsed = started - 1 if cut else started
         self.parse(burst, bytes(data), bad, grant, parsed, end_cycle)
         self.stream += started * rs.K
 

@@ -1923,6 +1923,11 @@ module usrx_tb;
         report_gaps();
         named_final_registers("after bursts cut in their last codeword, each followed after 4 or 5 words by a burst");
       end
+      "boundary_end": begin
+        prepare("boundary_end");
+        run_case("boundary_end", 8'hFE, 32'h7FFF_FFFF);
+        named_final_registers("after bursts ending exactly at a codeword boundary");
+      end
       "workload": begin
         prepare("workload");
         frame_ready_percent = 95;

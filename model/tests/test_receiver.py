@@ -73,10 +73,20 @@ class ReceiverTest(unittest.TestCase):
 
     def test_parsing_stops_at_a_truncated_codeword(self):
         first, second = self.payload(216), self.payload(100)
-        model = send([xgtc.XgemFrame(0x101, first), xgtc.XgemFrame(0x102, second)], codewords=3, keep=2 * 248)
+        model = send([xgtc.XgemFrame(0x101, first), xgtc.XgemFrame(0x102, second)], codewords=3, keep=2 * 248 - 8)
         self.assertEqual([frame.data for frame in model.frames], [first])
         self.assertEqual(model.counters[EVENT_INDEX["BURST_TRUNCATED"]], 1)
         self.assertEqual(model.counters[EVENT_INDEX["FRAMES_ABORTED"]], 0)
+
+    def test_a_burst_ending_at_a_codeword_boundary_keeps_that_codeword(self):
+        first, second, third = self.payload(216), self.payload(100), self.payload(300)
+        frames = [xgtc.XgemFrame(0x101, first), xgtc.XgemFrame(0x102, second), xgtc.XgemFrame(0x103, third)]
+        for keep in (2 * 248, 2 * 248 - 4):
+            model = send(frames, codewords=3, keep=keep)
+            self.assertEqual([frame.data for frame in model.frames], [first, second])
+            self.assertEqual(model.counters[EVENT_INDEX["BURST_TRUNCATED"]], 1)
+            self.assertEqual(model.counters[EVENT_INDEX["FRAMES_ABORTED"]], 1)
+            self.assertEqual(model.counters[EVENT_INDEX["DBRU_OK"]], 1)
 
     def test_a_truncated_first_codeword_counts_no_report(self):
         model = send([xgtc.XgemFrame(0x101, self.payload(100))], codewords=2, keep=240)
