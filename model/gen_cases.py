@@ -961,6 +961,33 @@ def boundary_end():
     return case, models
 
 
+def split_header():
+    case = Case("split_header", 1012)
+    case.mark(20, 0)
+    for port in range(PORTS):
+        case.setup_onus(port, 2)
+    case.start_traffic(20)
+    sdu = case.sdu
+
+    # Frame A fills the uncorrectable codeword up to frame C's header, which lies in its last 8 bytes, in
+    # its last 4 bytes and the next codeword's first 4, or wholly in the next codeword.
+    variants = [(1, 456), (1, 460), (1, 464), (0, 228)]
+    for port in range(PORTS):
+        a, b = case.onus[port]
+        aborted = 0
+        for index in range(4):
+            bad, header = variants[(port + index) % 4]
+            positions = range(16 if bad == 0 else 0, header - rs.K * bad - 4)
+            items = [(a.port_ids[0], sdu(header - 12), 1), (a.port_ids[1], sdu(100), 1), (a.port_ids[0], sdu(60), 1)]
+            case.explicit(port, a, 3, items, dbru=False, errors={bad: quiet_errors(case.random, positions)},
+                          kind=OTHER_ERROR)
+            aborted += 2 if header < rs.K * (bad + 1) else 1
+        case.regs.append((ALL_CYCLES, 2, counter_address(port, "FRAMES_ABORTED"), 0xFFFFFFFF, aborted))
+        case.explicit(port, b, 2, [(b.port_ids[0], sdu(100), 1)])
+    models = case.write()
+    return case, models
+
+
 def stop_restart():
     case = Case("stop_restart", 1006)
     case.error_rate = 0.2
@@ -1017,7 +1044,7 @@ def resets_all():
 
 
 CASES = [workload, saturate, errors, fragments, frame_mark, stop_restart, resets, resets_all, page_tail,
-         cut_follow, boundary_end]
+         cut_follow, boundary_end, split_header]
 
 
 def main(names):

@@ -1928,6 +1928,11 @@ module usrx_tb;
         run_case("boundary_end", 8'hFE, 32'h7FFF_FFFF);
         named_final_registers("after bursts ending exactly at a codeword boundary");
       end
+      "split_header": begin
+        prepare("split_header");
+        run_case("split_header", 8'hFE, 32'h7FFF_FFFF);
+        named_final_registers("after frames whose header starts in an uncorrectable codeword");
+      end
       "workload": begin
         prepare("workload");
         frame_ready_percent = 95;
