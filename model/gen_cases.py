@@ -988,6 +988,28 @@ def split_header():
     return case, models
 
 
+def hec_trailer():
+    case = Case("hec_trailer", 1013)
+    case.mark(20, 0)
+    for port in range(PORTS):
+        case.setup_onus(port, 2)
+    case.start_traffic(20)
+    sdu = case.sdu
+
+    # The first header, the third, or one in the last codeword fails its HEC, with a good or a wrong BIP
+    for port in range(PORTS):
+        a, b = case.onus[port]
+        for index, broken in enumerate((0, 2, 7)):
+            frames = case.frames_of(xgtc.payload_capacity(4, False, True),
+                                    [(a.port_ids[item % 2], sdu(100), 1) for item in range(8)])
+            frames[broken].corrupt_hec = True
+            case.burst(port, a, 4, frames=frames, ploam=False, dbru=case.random.randrange(1 << 24),
+                       corrupt_bip=(port + index) % 2 == 1, kind=OTHER_ERROR)
+        case.explicit(port, b, 2, [(b.port_ids[0], sdu(100), 1)])
+    models = case.write()
+    return case, models
+
+
 def stop_restart():
     case = Case("stop_restart", 1006)
     case.error_rate = 0.2
@@ -1044,7 +1066,7 @@ def resets_all():
 
 
 CASES = [workload, saturate, errors, fragments, frame_mark, stop_restart, resets, resets_all, page_tail,
-         cut_follow, boundary_end, split_header]
+         cut_follow, boundary_end, split_header, hec_trailer]
 
 
 def main(names):

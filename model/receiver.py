@@ -278,7 +278,6 @@ class PortModel:
                 self.uncertain.update(["XGEM_HEC_ERR", "IDLE_XGEM", "FRAMES_ABORTED"])
             if not fields["hec_ok"]:
                 self.count("XGEM_HEC_ERR")
-                complete = False
                 break
             payload_end = offset + 8 + fields["pli"]
             next_offset = offset + 8 + xgtc.padded(fields["pli"])

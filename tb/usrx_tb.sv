@@ -1933,6 +1933,11 @@ module usrx_tb;
         run_case("split_header", 8'hFE, 32'h7FFF_FFFF);
         named_final_registers("after frames whose header starts in an uncorrectable codeword");
       end
+      "hec_trailer": begin
+        prepare("hec_trailer");
+        run_case("hec_trailer", 8'hFE, 32'h7FFF_FFFF);
+        named_final_registers("after bursts with an XGEM HEC error and a good or wrong BIP");
+      end
       "workload": begin
         prepare("workload");
         frame_ready_percent = 95;

@@ -5,8 +5,9 @@ from model import line, scrambler, xgtc
 from model.receiver import EVENT_INDEX, Burst, Grant, PortModel, UpstreamTime
 
 
-def send(frames, codewords=2, seed=0x123, grant_seed=None, errors=(), dbru=0xABCDEF, keep=None, starved=False):
-    body = xgtc.build_burst(codewords, 5, 0, None, dbru, frames)
+def send(frames, codewords=2, seed=0x123, grant_seed=None, errors=(), dbru=0xABCDEF, keep=None, starved=False,
+         corrupt_bip=False):
+    body = xgtc.build_burst(codewords, 5, 0, None, dbru, frames, corrupt_bip=corrupt_bip)
     state = scrambler.preset(5, 0x401, 600, seed)
     coded = bytearray(scrambler.scramble(xgtc.fec_encode(body), state))
     for position in errors:
@@ -87,6 +88,17 @@ class ReceiverTest(unittest.TestCase):
             self.assertEqual(model.counters[EVENT_INDEX["BURST_TRUNCATED"]], 1)
             self.assertEqual(model.counters[EVENT_INDEX["FRAMES_ABORTED"]], 1)
             self.assertEqual(model.counters[EVENT_INDEX["DBRU_OK"]], 1)
+
+    def test_the_trailer_is_checked_after_an_xgem_hec_error(self):
+        for corrupt_bip in (False, True):
+            frames = [xgtc.XgemFrame(0x101, self.payload(100)),
+                      xgtc.XgemFrame(0x102, self.payload(100), corrupt_hec=True),
+                      xgtc.XgemFrame(0x103, self.payload(100))]
+            model = send(frames, codewords=3, corrupt_bip=corrupt_bip)
+            self.assertEqual(len(model.frames), 1)
+            self.assertEqual(model.counters[EVENT_INDEX["XGEM_HEC_ERR"]], 1)
+            self.assertEqual(model.counters[EVENT_INDEX["BIP_ERR"]], int(corrupt_bip))
+            self.assertNotIn("BIP_ERR", model.uncertain)
 
     def test_a_truncated_first_codeword_counts_no_report(self):
         model = send([xgtc.XgemFrame(0x101, self.payload(100))], codewords=2, keep=240)
