@@ -4,7 +4,7 @@ import os
 import random
 import sys
 
-from model import line, receiver, rs, scrambler, xgtc
+from model import gf256, line, receiver, rs, scrambler, xgtc
 from model.receiver import CORE_PS, NOMINAL_RX_PS, Burst, Grant, PortModel, UpstreamTime, mark_word
 
 COMMAND = "python3 -m model.gen_cases"
@@ -211,6 +211,10 @@ class Case:
             errors = {index: self.random.randrange(1, 9) for index in range(codewords)
                       if self.random.random() < self.error_rate}
         for index, count in (errors or {}).items():
+            if isinstance(count, dict):
+                for position, value in count.items():
+                    coded[index * rs.N + position] ^= value
+                continue
             positions = count if isinstance(count, list) else self.random.sample(range(rs.N), count)
             for position in positions:
                 coded[index * rs.N + position] ^= self.random.randrange(1, 256)
@@ -831,6 +835,181 @@ def frame_mark():
     return case, models
 
 
+def counter_address(port, name):
+    return ((1 + port // 2) << 12) | (0x20 + 0x20 * (port % 2) + receiver.EVENT_INDEX[name])
+
+
+def quiet_errors(generator, positions, count=12):
+    """Byte errors that leave a codeword uncorrectable with a locator of degree 8 or less and no root
+    at any of its positions, so the decoder changes none of its bytes."""
+    while True:
+        pattern = {position: generator.randrange(1, 256) for position in generator.sample(positions, count)}
+        word = bytearray(rs.N)
+        for position, value in pattern.items():
+            word[position] = value
+        locator, length = rs.berlekamp_massey(rs.syndromes(word))
+        degree = max(index for index, coefficient in enumerate(locator) if coefficient)
+        if length > rs.T or degree != length:
+            continue
+        if not any(gf256.poly_eval(locator, gf256.alpha_power(-position)) == 0 for position in range(rs.N)):
+            return pattern
+
+
+class RunOnFrame(xgtc.XgemFrame):
+    """An XGEM frame whose PLI claims more payload than the burst holds before its trailer."""
+
+    def __init__(self, port_id, payload, claimed):
+        super().__init__(port_id, payload)
+        self.claimed = claimed
+
+    def encode(self):
+        return xgtc.xgem_header(self.claimed, self.key_index, self.port_id, self.options, self.last) + self.payload
+
+
+def page_tail():
+    case = Case("page_tail", 1009)
+    case.mark(20, 0)
+    for port in range(PORTS):
+        case.setup_onus(port, 2)
+    case.start_traffic(20)
+    sdu = case.sdu
+
+    # Each frame ends 1 to 8 bytes into a new page and is aborted, for an uncorrectable codeword 0 or 1
+    # in its payload, or because its payload runs into the trailer 4 bytes into the page.
+    for port in range(PORTS):
+        a, b = case.onus[port]
+        tail = port + 1
+        for pages in range(1, 8):
+            length = 256 * pages + tail
+            codewords = -(-(16 + xgtc.padded(length)) // rs.K)
+            bad = (port + pages) % 2
+            positions = range(16, 228) if bad == 0 else range(0, 32)
+            case.explicit(port, a, codewords, [(a.port_ids[pages % 2], sdu(length), 1)], dbru=False,
+                          errors={bad: quiet_errors(case.random, positions)}, kind=OTHER_ERROR)
+
+        run = 256 * (1 + port % 7) + 4
+        codewords = -(-(16 + run) // rs.K)
+        room = codewords * rs.K - 16 - run
+        if 0 < room < 8:
+            codewords += 1
+            room += rs.K
+        frames = []
+        if room:
+            case.place(frames, xgtc.IDLE_PORT_ID, bytes(room - 8), 1)
+        frames.append(RunOnFrame(a.port_ids[0], sdu(run), run + 100))
+        case.burst(port, a, codewords, frames=frames, dbru=False, ploam=False, kind=OTHER_ERROR)
+        case.regs.append((ALL_CYCLES, 2, counter_address(port, "FRAMES_ABORTED"), 0xFFFFFFFF, 8))
+
+        case.explicit(port, b, 4, [(b.port_ids[0], sdu(257), 1), (b.port_ids[1], sdu(513), 1)])
+    models = case.write()
+    return case, models
+
+
+def cut_follow():
+    case = Case("cut_follow", 1010)
+    case.mark(20, 0)
+    for port in range(PORTS):
+        case.setup_onus(port, 2)
+    case.start_traffic(20)
+    sdu = case.sdu
+
+    # A 4-codeword burst cut 1 to 12 words into its last codeword, then a 3-codeword burst after the
+    # shortest gap. The lane starts a burst at the first rx_clk edge after its start cycle, so the strobe
+    # is low for 4 words, or 5 in some clock phases. In the last round both ports of a pair start their
+    # cut bursts in the same cycle, so that their padding overlaps.
+    for round in range(3):
+        if round == 2:
+            for pair in range(4):
+                start = max(case.port_time[2 * pair], case.port_time[2 * pair + 1])
+                case.port_time[2 * pair] = case.port_time[2 * pair + 1] = start
+        for port in range(PORTS):
+            a, b = case.onus[port]
+            cut = 1 + (port + 8 * round) % 12
+            first = case.explicit(port, a, 4, [(a.port_ids[0], sdu(300), 1), (a.port_ids[1], sdu(300), 1),
+                                               (a.port_ids[0], sdu(200), 1)],
+                                  offset=0, after_delimiter=3 * 62 + cut, kind=TRUNCATED)
+            case.port_time[port] = first.start_cycle + case.rx_cycles(port, len(first.words) + 4)
+            case.explicit(port, b, 3, [(b.port_ids[0], sdu(200), 1), (b.port_ids[1], sdu(200), 1),
+                                       (b.port_ids[0], sdu(100), 1)])
+            case.port_time[port] += 300
+    models = case.write()
+    return case, models
+
+
+def boundary_end():
+    case = Case("boundary_end", 1011)
+    case.mark(20, 0)
+    for port in range(PORTS):
+        case.setup_onus(port, 2)
+    case.start_traffic(20)
+    sdu = case.sdu
+
+    # A burst granted k + 2 codewords ends right after codeword k - 1, word-aligned or within that
+    # codeword's last word. One frame ends in codeword 0, one in codeword k - 1, and one runs past the end.
+    for port in range(PORTS):
+        a, b = case.onus[port]
+        for round in range(2):
+            codewords = 1 + (port + round) % 4
+            padded = (port // 4 + round) % 2 == 1
+            offset = case.random.randrange(1, 32) if padded else 0
+            last = rs.K * codewords - 40
+            items = [(a.port_ids[0], sdu(80), 1), (a.port_ids[1], sdu(last - 104), 1), (a.port_ids[0], sdu(200), 1)]
+            case.explicit(port, a, codewords + 2, items, offset=offset,
+                          after_delimiter=62 * codewords - int(padded), kind=TRUNCATED)
+            case.explicit(port, b, 2, [(xgtc.IDLE_PORT_ID, bytes(80), 1), (b.port_ids[0], sdu(100), 1)])
+    models = case.write()
+    return case, models
+
+
+def split_header():
+    case = Case("split_header", 1012)
+    case.mark(20, 0)
+    for port in range(PORTS):
+        case.setup_onus(port, 2)
+    case.start_traffic(20)
+    sdu = case.sdu
+
+    # Frame A fills the uncorrectable codeword up to frame C's header, which lies in its last 8 bytes, in
+    # its last 4 bytes and the next codeword's first 4, or wholly in the next codeword.
+    variants = [(1, 456), (1, 460), (1, 464), (0, 228)]
+    for port in range(PORTS):
+        a, b = case.onus[port]
+        aborted = 0
+        for index in range(4):
+            bad, header = variants[(port + index) % 4]
+            positions = range(16 if bad == 0 else 0, header - rs.K * bad - 4)
+            items = [(a.port_ids[0], sdu(header - 12), 1), (a.port_ids[1], sdu(100), 1), (a.port_ids[0], sdu(60), 1)]
+            case.explicit(port, a, 3, items, dbru=False, errors={bad: quiet_errors(case.random, positions)},
+                          kind=OTHER_ERROR)
+            aborted += 2 if header < rs.K * (bad + 1) else 1
+        case.regs.append((ALL_CYCLES, 2, counter_address(port, "FRAMES_ABORTED"), 0xFFFFFFFF, aborted))
+        case.explicit(port, b, 2, [(b.port_ids[0], sdu(100), 1)])
+    models = case.write()
+    return case, models
+
+
+def hec_trailer():
+    case = Case("hec_trailer", 1013)
+    case.mark(20, 0)
+    for port in range(PORTS):
+        case.setup_onus(port, 2)
+    case.start_traffic(20)
+    sdu = case.sdu
+
+    # The first header, the third, or one in the last codeword fails its HEC, with a good or a wrong BIP
+    for port in range(PORTS):
+        a, b = case.onus[port]
+        for index, broken in enumerate((0, 2, 7)):
+            frames = case.frames_of(xgtc.payload_capacity(4, False, True),
+                                    [(a.port_ids[item % 2], sdu(100), 1) for item in range(8)])
+            frames[broken].corrupt_hec = True
+            case.burst(port, a, 4, frames=frames, ploam=False, dbru=case.random.randrange(1 << 24),
+                       corrupt_bip=(port + index) % 2 == 1, kind=OTHER_ERROR)
+        case.explicit(port, b, 2, [(b.port_ids[0], sdu(100), 1)])
+    models = case.write()
+    return case, models
+
+
 def stop_restart():
     case = Case("stop_restart", 1006)
     case.error_rate = 0.2
@@ -886,7 +1065,8 @@ def resets_all():
     return case, models
 
 
-CASES = [workload, saturate, errors, fragments, frame_mark, stop_restart, resets, resets_all]
+CASES = [workload, saturate, errors, fragments, frame_mark, stop_restart, resets, resets_all, page_tail,
+         cut_follow, boundary_end, split_header, hec_trailer]
 
 
 def main(names):

@@ -1815,6 +1815,78 @@ module usrx_tb;
     finish_run();
   end
 
+  // counter names by index
+  localparam int EVENT_COUNT = 25;
+  string event_name [EVENT_COUNT] = '{
+    "BURST_PAIRED", "BURST_NO_GRANT", "GRANT_STALE", "GRANT_OVERFLOW", "BURST_TRUNCATED", "CW_DECODED",
+    "CW_CORRECTED", "CW_UNCORRECTABLE", "SYMBOLS_CORRECTED", "BURST_HEC_ERR", "XGEM_HEC_ERR", "BIP_ERR",
+    "DBRU_OK", "DBRU_CRC_ERR", "DBRU_DROPPED", "FRAMES_CLOSED", "FRAMES_ABORTED", "FRAMES_OVERSIZE",
+    "FRAG_DROPPED", "FRAG_TIMEOUT", "FRAMES_NO_PAGE", "FIFO_OVERFLOW", "IDLE_XGEM", "ONU_MISMATCH",
+    "MSG_OVERFLOW"};
+
+  // final checks of a case, with counters and free pages by name
+  task automatic named_final_registers(string what);
+    for (int index = 1; index <= reg_count; index++) begin
+      logic [127:0] record;
+      logic [15:0] address;
+      logic [31:0] data;
+      int part;
+      int offset;
+      record = reg_mem[index];
+      address = record[79:64];
+      part = int'(address[15:12]) - 1;
+      offset = int'(address[7:0]) - 'h20;
+      if (record[127:96] != 32'hFFFF_FFFF)
+        continue;
+      if (record[95:88] == 8'd2 && part >= 0 && part < 4 && offset >= 0 && offset < 2 * 'h20 &&
+          offset % 'h20 < EVENT_COUNT) begin
+        reg_read(address, data);
+        register_checks++;
+        if ((data & record[63:32]) != record[31:0])
+          fail($sformatf("port %0d %s reads %0d, expected %0d %s", 2 * part + offset / 'h20,
+                         event_name[offset % 'h20], data, record[31:0], what));
+      end else if (record[95:88] == 8'd2 && address == REG_FREE_PAGES) begin
+        reg_read(address, data);
+        register_checks++;
+        if ((data & record[63:32]) != record[31:0])
+          fail($sformatf("FREE_PAGES reads %0d in group 0 and %0d in group 1, expected %0d each %s",
+                         data[6:0], data[22:16], record[6:0], what));
+      end else begin
+        reg_record(index);
+      end
+    end
+  endtask
+
+  // strobe-low runs of fewer than 8 words between bursts
+  int strobe_low [8] = '{default: 8};
+  int gap_count [8][8];
+
+  initial
+    foreach (gap_count[port, gap])
+      gap_count[port][gap] = 0;
+
+  for (genvar port = 0; port < 8; port++) begin : g_strobe_gap
+    always @(posedge rx_clk[port / 2]) begin
+      if (!serdes_strobe[port]) begin
+        strobe_low[port]++;
+      end else begin
+        if (strobe_low[port] < 8)
+          gap_count[port][strobe_low[port]]++;
+        strobe_low[port] = 0;
+      end
+    end
+  end
+
+  task automatic report_gaps();
+    for (int port = 0; port < 8; port++)
+      for (int gap = 1; gap < 8; gap++)
+        if (gap_count[port][gap] > 0) begin
+          $display("bench: port %0d strobe low for %0d words before %0d bursts", port, gap, gap_count[port][gap]);
+          if (gap < 4)
+            fail($sformatf("port %0d: the bench drove a gap of %0d words between bursts", port, gap));
+        end
+  endtask
+
   // run dispatch
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1840,6 +1912,32 @@ module usrx_tb;
     //   22 partition reset while streaming  reset_soft (frame held half streamed)
     //   23 one spare page                   fragments (257 to 520-byte frames back to back)
     case (test_name)
+      "page_tail": begin
+        prepare("page_tail");
+        run_case("page_tail", 8'hFE, 32'h7FFF_FFFF);
+        named_final_registers("after frames aborted in the word that takes their last page");
+      end
+      "cut_follow": begin
+        prepare("cut_follow");
+        run_case("cut_follow", 8'hFE, 32'h7FFF_FFFF);
+        report_gaps();
+        named_final_registers("after bursts cut in their last codeword, each followed after 4 or 5 words by a burst");
+      end
+      "boundary_end": begin
+        prepare("boundary_end");
+        run_case("boundary_end", 8'hFE, 32'h7FFF_FFFF);
+        named_final_registers("after bursts ending exactly at a codeword boundary");
+      end
+      "split_header": begin
+        prepare("split_header");
+        run_case("split_header", 8'hFE, 32'h7FFF_FFFF);
+        named_final_registers("after frames whose header starts in an uncorrectable codeword");
+      end
+      "hec_trailer": begin
+        prepare("hec_trailer");
+        run_case("hec_trailer", 8'hFE, 32'h7FFF_FFFF);
+        named_final_registers("after bursts with an XGEM HEC error and a good or wrong BIP");
+      end
       "workload": begin
         prepare("workload");
         frame_ready_percent = 95;
