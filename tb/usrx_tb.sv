@@ -1435,8 +1435,10 @@ module usrx_tb;
 
   // Every burst that comes while its pclk is stopped fills the receive FIFO and counts one
   // FIFO_OVERFLOW, and one BURST_NO_GRANT after the restart. Enough rounds carry the 16-bit counters
-  // past their six low bits.
+  // past their six low bits. A burst of 40 SerDes words makes 20 FIFO words, more than the
+  // receive FIFO's 16.
   localparam int OVERFLOW_ROUNDS = 66;
+  localparam int OVERFLOW_WORDS = 40;
 
   task automatic overflow_sweep();
     logic [31:0] overflow [8];
@@ -1452,7 +1454,7 @@ module usrx_tb;
       reg_write(REG_STOP_ENABLE, 32'h0);
       wait_clocks(4'h0);
       for (int port = 0; port < 8; port++)
-        own_burst(port, 24);
+        own_burst(port, OVERFLOW_WORDS);
       wait_lanes(8'hFF);
       stop_enable = 4'h0;
       reg_write(REG_STOP_ENABLE, 32'h0);
