@@ -886,7 +886,30 @@ def resets_all():
     return case, models
 
 
-CASES = [workload, saturate, errors, fragments, frame_mark, stop_restart, resets, resets_all]
+# Bursts far enough apart that each grant finds its partition stopped once STOP_ENABLE is set. Both ports
+# of a pair burst together in even rounds and 1300 cycles apart in odd ones.
+def stop_grant():
+    case = Case("stop_grant", 1009)
+    case.mark(20, 0)
+    for port in range(PORTS):
+        case.setup_onus(port, 2)
+    first = 20 + LEAD_MAX + 1000
+    for round_index in range(6):
+        base = first + 2600 * round_index
+        for port in range(PORTS):
+            start = base + 40 * (port // 2)
+            if round_index % 2 and port % 2:
+                start += 1300
+            onu = case.onus[port][round_index % 2]
+            items = [(onu.port_ids[0], case.sdu(case.random.randrange(40, 200)), 1)]
+            if round_index % 3 == 2:
+                items.append((onu.port_ids[1], case.sdu(case.random.randrange(40, 200)), 1))
+            case.explicit(port, onu, len(items), items, start=start)
+    models = case.write()
+    return case, models
+
+
+CASES = [workload, saturate, errors, fragments, frame_mark, stop_restart, resets, resets_all, stop_grant]
 
 
 def main(names):

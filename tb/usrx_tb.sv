@@ -1806,6 +1806,60 @@ module usrx_tb;
       final_registers();
   endtask
 
+  // a grant whose time lies lead cycles ahead
+  function automatic logic [63:0] lead_grant(int port, int lead);
+    int elapsed;
+    bit frame_bit;
+    elapsed = cycle - race_mark_cycle + lead;
+    frame_bit = 1'((elapsed / 14375) % 2);
+    return {1'b1, frame_bit, 3'(port), 14'(elapsed % 14375), 14'h0100 + 14'(port), 8'd1, 1'b0,
+            10'(port + 1), 12'h5A5};
+  endfunction
+
+  task automatic send_grant(logic [63:0] grant, output int taken);
+    direct_taken_cycle = -1;
+    direct_queue.push_back(grant);
+    wait (direct_taken_cycle >= 0);
+    taken = direct_taken_cycle;
+  endtask
+
+  // A grant forwarded to a stopped partition restarts it and stays queued until a burst pairs with it or
+  // its window passes, so pclk must keep running and stop_ack stay low until then.
+  localparam int QUEUED_LEAD = 400;
+
+  task automatic queued_grant_stop_check();
+    logic [31:0] stale [8];
+    event_mask = 0;
+    send_mark();
+    for (int port = 0; port < 8; port++)
+      reg_read(counter_address(port, EV_GRANT_STALE), stale[port]);
+    stop_enable = 4'hF;
+    reg_write(REG_STOP_ENABLE, 32'h0);
+
+    for (int port = 0; port < 8; port++) begin
+      int part;
+      int taken;
+      part = port / 2;
+      wait_clocks(4'h0);
+      send_grant(lead_grant(port, QUEUED_LEAD), taken);
+      while (cycle < taken + QUEUED_LEAD + 150) begin
+        logic [31:0] status;
+        reg_read(REG_CLOCK_STATUS, status);
+        if (!status[part] || status[4 + part]) begin
+          fail($sformatf("port %0d grant queued for %0d cycles: CLOCK_STATUS %h shows pclk%0d %s and stop_ack %0d",
+                         port, cycle - taken, status, part, status[part] ? "running" : "stopped", status[4 + part]));
+          break;
+        end
+      end
+      while (cycle < taken + QUEUED_LEAD + 300)
+        @(negedge core_clk);
+      wait_clocks(4'h0);
+      reg_expect(counter_address(port, EV_GRANT_STALE), 32'hFFFF_FFFF, stale[port] + 32'd1);
+    end
+    stop_enable = 4'h0;
+    reg_write(REG_STOP_ENABLE, 32'h0);
+  endtask
+
   // watchdog
   initial begin
     wait (clocks_on);
@@ -1929,6 +1983,14 @@ module usrx_tb;
         frame_ready_percent = 90;
         run_case("frame_mark", 8'hFE, 32'h7FFF_FFFF);
         finish_case();
+      end
+      "stop_grant": begin
+        prepare("stop_grant");
+        stop_enable = 4'hF;
+        reg_write(REG_STOP_ENABLE, 32'h0);
+        run_case("stop_grant", 8'hFE, 32'h7FFF_FFFF);
+        finish_case();
+        queued_grant_stop_check();
       end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
