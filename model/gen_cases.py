@@ -909,7 +909,79 @@ def stop_grant():
     return case, models
 
 
-CASES = [workload, saturate, errors, fragments, frame_mark, stop_restart, resets, resets_all, stop_grant]
+def partition_check(case, cycle, index, mask, value, parts=range(4)):
+    for part in parts:
+        case.regs.append((cycle, 2, ((part + 1) << 12) | index, mask, value))
+
+
+def counter_check(case, cycle, port, name, value):
+    index = 0x20 + 0x20 * (port % 2) + receiver.EVENT_INDEX[name]
+    case.regs.append((cycle, 2, ((port // 2 + 1) << 12) | index, 0xFFFFFFFF, value))
+
+
+def free_pages_check(case, cycle):
+    case.regs.append((cycle, 2, 0x0005, 0x007F007F, 56 | (56 << 16)))
+
+
+# rx_rst_n pulses of 26.1 to 26.6 ns, the parameter of each event giving its length in tenths of a
+# nanosecond. First every port holds one to four fragments when its pair is reset. Then bursts of
+# frames on every pair meet a pulse that moves 9 cycles later from burst to burst.
+SHORT_RX_RESET = [261, 262, 263, 264, 265, 266]
+
+
+def rx_reset_short():
+    case = Case("rx_reset_short", 1010)
+    case.mark(20, 0)
+    for port in range(PORTS):
+        case.setup_onus(port, 1, holds=4)
+    for part in range(4):
+        case.timeouts[part] = 200
+        case.regs.append((0, 1, ((part + 1) << 12) | 0x01, 0xFFFFFFFF, 200))
+    sdu = case.sdu
+
+    held = {}
+    first = 20 + LEAD_MAX + 200
+    for port in range(PORTS):
+        onu = case.onus[port][0]
+        held[port] = 1 + port % 4
+        items = [(0x100 * (port + 1) + 0x80, sdu(100), 1)]
+        items += [(onu.port_ids[index], sdu(case.random.randrange(40, 121)), 0) for index in range(held[port])]
+        case.explicit(port, onu, 3, items, start=first + 30 * port)
+    quiet = max(case.port_time) + 800
+    partition_check(case, quiet, 0x03, 0xC, 0xC)
+    for pair in range(4):
+        case.event(RX_RST, quiet + 200 + 60 * pair, quiet + 200 + 60 * pair, pair, SHORT_RX_RESET[2 * pair % 6])
+    settled = quiet + 700
+    partition_check(case, settled, 0x03, 0xE, 0x0)
+    for port in range(PORTS):
+        counter_check(case, settled, port, "FRAMES_ABORTED", held[port])
+        counter_check(case, settled, port, "FRAG_TIMEOUT", 0)
+    free_pages_check(case, settled)
+
+    # Fragments that a pulse failed to abort would hold their pages through the sweep, so they are timed out.
+    for part in range(4):
+        case.regs.append((settled + 700, 1, ((part + 1) << 12) | 0x01, 0xFFFFFFFF, 1))
+
+    # pulse i falls 60 + 9 i cycles after its burst starts, for i = 4 round + pair
+    sweep = settled + 1500
+    for round_index in range(14):
+        base = sweep + 1500 * round_index
+        for port in range(PORTS):
+            onu = case.onus[port][0]
+            items = [(onu.port_ids[0], sdu(566), 1), (onu.port_ids[1], sdu(case.random.randrange(100, 201)), 1),
+                     (onu.port_ids[2], sdu(case.random.randrange(40, 91)), 1)]
+            case.explicit(port, onu, 4, items, start=base)
+        for pair in range(4):
+            pulse = 4 * round_index + pair
+            case.event(RX_RST, base + 60 + 9 * pulse, base + 60 + 9 * pulse, pair, SHORT_RX_RESET[pulse % 6])
+        partition_check(case, base + 1000, 0x03, 0xE, 0x0)
+        free_pages_check(case, base + 1000)
+    models = case.write()
+    return case, models
+
+
+CASES = [workload, saturate, errors, fragments, frame_mark, stop_restart, resets, resets_all, stop_grant,
+         rx_reset_short]
 
 
 def main(names):

@@ -1860,6 +1860,28 @@ module usrx_tb;
     reg_write(REG_STOP_ENABLE, 32'h0);
   endtask
 
+  // rx_rst_n pulses of the case, each falling 1.5 ns after the falling edge of core_clk in its cycle and
+  // as long as its parameter gives in tenths of a nanosecond
+  task automatic apply_rx_pulses();
+    for (int index = 1; index <= event_count; index++) begin
+      logic [95:0] record;
+      record = event_mem[index];
+      if (record[31:24] == RX_RST) begin
+        wait_case(int'(record[95:64]));
+        fork
+          automatic int pair = int'(record[23:16]);
+          automatic real length = real'(record[15:0]) / 10.0;
+          begin
+            #1.5;
+            rx_rst_n[pair] = 1'b0;
+            #(length);
+            rx_rst_n[pair] = 1'b1;
+          end
+        join_none
+      end
+    end
+  endtask
+
   // watchdog
   initial begin
     wait (clocks_on);
@@ -1991,6 +2013,14 @@ module usrx_tb;
         run_case("stop_grant", 8'hFE, 32'h7FFF_FFFF);
         finish_case();
         queued_grant_stop_check();
+      end
+      "rx_reset_short": begin
+        prepare("rx_reset_short");
+        fork
+          run_case("rx_reset_short", 0, 32'h7FFF_FFFF);
+          apply_rx_pulses();
+        join
+        finish_case();
       end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
