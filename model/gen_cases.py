@@ -980,8 +980,41 @@ def rx_reset_short():
     return case, models
 
 
+# Every round leaves one held fragment on each port, and rx_rst_n of each pair falls at a cycle that moves
+# one cycle later from pair to pair and round to round. The rounds are a whole number of microseconds apart,
+# so that the time-out falls at the same cycle of each round, and the 120 reset cycles span more than the
+# microsecond within which it falls.
+TIMEOUT_ROUND = 11 * receiver.CYCLES_PER_US
+TIMEOUT_ROUNDS = 30
+TIMEOUT_FIRST_RESET = 400
+
+
+def rx_reset_timeout():
+    case = Case("rx_reset_timeout", 1011)
+    case.mark(20, 0)
+    for port in range(PORTS):
+        case.setup_onus(port, 1, holds=8)
+    for part in range(4):
+        case.timeouts[part] = 2
+        case.regs.append((0, 1, ((part + 1) << 12) | 0x01, 0xFFFFFFFF, 2))
+    first = TIMEOUT_ROUND
+    for round_index in range(TIMEOUT_ROUNDS):
+        base = first + TIMEOUT_ROUND * round_index
+        for port in range(PORTS):
+            onu = case.onus[port][0]
+            fragment = case.sdu(case.random.randrange(60, 181))
+            case.explicit(port, onu, 1, [(onu.port_ids[round_index % 8], fragment, 0)], start=base, offset=0)
+        for pair in range(4):
+            delay = TIMEOUT_FIRST_RESET + 4 * round_index + pair
+            length = 400 + 100 * ((round_index + pair) % 7)
+            case.event(RX_RST, base + delay, base + delay, pair, length)
+        free_pages_check(case, base + TIMEOUT_ROUND - 80)
+    models = case.write()
+    return case, models
+
+
 CASES = [workload, saturate, errors, fragments, frame_mark, stop_restart, resets, resets_all, stop_grant,
-         rx_reset_short]
+         rx_reset_short, rx_reset_timeout]
 
 
 def main(names):

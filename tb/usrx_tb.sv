@@ -39,7 +39,7 @@ module usrx_tb;
   localparam int GRANT_MAX = 8192;
   localparam int REPORT_MAX = 4096;
   localparam int REG_MAX = 1024;
-  localparam int EVENT_MAX = 64;
+  localparam int EVENT_MAX = 256;
 
   // event kinds
   localparam int RX_STOP = 1;
@@ -1882,6 +1882,24 @@ module usrx_tb;
     end
   endtask
 
+  // Each held fragment ends exactly once, by its time-out or by the pair's reset.
+  localparam int EV_FRAG_TIMEOUT = 19;
+
+  task automatic fragment_end_check();
+    for (int port = 0; port < 8; port++) begin
+      logic [31:0] timed_out;
+      logic [31:0] aborted;
+      int bursts;
+      bursts = int'(line_mem[port * LINE_MAX]);
+      reg_read(counter_address(port, EV_FRAG_TIMEOUT), timed_out);
+      reg_read(counter_address(port, EV_FRAMES_ABORTED), aborted);
+      register_checks++;
+      if (int'(timed_out) + int'(aborted) != bursts)
+        fail($sformatf("port %0d: %0d fragments held, FRAG_TIMEOUT %0d and FRAMES_ABORTED %0d", port, bursts,
+                       timed_out, aborted));
+    end
+  endtask
+
   // watchdog
   initial begin
     wait (clocks_on);
@@ -2021,6 +2039,16 @@ module usrx_tb;
           apply_rx_pulses();
         join
         finish_case();
+      end
+      "rx_reset_timeout": begin
+        watchdog_ns += 200000.0;
+        prepare("rx_reset_timeout");
+        fork
+          run_case("rx_reset_timeout", 0, 32'h7FFF_FFFF);
+          apply_rx_pulses();
+        join
+        finish_case();
+        fragment_end_check();
       end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
