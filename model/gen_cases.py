@@ -1013,8 +1013,67 @@ def rx_reset_timeout():
     return case, models
 
 
+# One-codeword bursts that carry only an idle XGEM frame, scrambled for grant A of their port. Grant B
+# follows 256 cycles after A, so that every stamp lies in exactly one of the two windows. A's time moves one
+# cycle earlier from step to step, across the end of its window, and each step is sent twice, the second
+# time with both grants 256 cycles later. Exactly one of the two bursts of a step pairs with its grant A and
+# counts IDLE_XGEM, whatever the stamp latency. The bench runs every rx_clk at twice the core period, so
+# that a burst keeps its clock phase from round to round.
+WINDOW_ROUND = 720
+WINDOW_STEPS = 16
+WINDOW_LAUNCH = 420
+WINDOW_OFFSETS = [[0, 5, 9, 14, 18, 23, 27, 31], [3, 7, 12, 16, 20, 25, 29, 1]]
+
+
+class WindowCase(Case):
+    # Pairing at the window's edge rests on the stamp latency, which the model only estimates.
+    def counter_models(self, end_cycle):
+        return [None] * PORTS
+
+
+def pair_window():
+    case = WindowCase("pair_window", 1012, rx_ps=2 * CORE_PS)
+    mark = 20
+    case.mark(mark, 0)
+    for port in range(PORTS):
+        case.setup_onus(port, 1)
+    round_index = 0
+    for offsets in WINDOW_OFFSETS:
+        for step in range(WINDOW_STEPS):
+            for late in (0, receiver.PAIR_WINDOW):
+                base = 600 + WINDOW_ROUND * round_index
+                round_index += 1
+                start = base + WINDOW_LAUNCH
+                for port in range(PORTS):
+                    onu = case.onus[port][0]
+                    times = []
+                    for later in (0, receiver.PAIR_WINDOW):
+                        linear = (base - mark + 192 - step + late + later) % (2 * receiver.FRAME_CYCLES)
+                        times.append((linear // receiver.FRAME_CYCLES, linear % receiver.FRAME_CYCLES))
+                    grants = [Grant(base, port, bit, time, onu.alloc_id + index, 1, False, onu.onu_id, onu.seed)
+                              for index, (bit, time) in enumerate(times)]
+                    body = xgtc.build_burst(1, onu.onu_id, case.random.randrange(256), None, None, [])
+                    coded = scrambler.scramble(xgtc.fec_encode(body),
+                                               scrambler.preset(onu.onu_id, onu.alloc_id, times[0][1], onu.seed))
+                    words = line.encode(coded, offsets[port], 2)
+                    record = Burst(port, case.next_burst, start, words, NORMAL, 1)
+                    case.next_burst += 1
+                    record.grant = grants[0]
+                    record.end = start + case.rx_cycles(port, len(words) + 1)
+                    case.bursts[port].append(record)
+                    for grant in grants:
+                        grant.delimiter = start
+                        case.grants.append((grant.cycle, grant.word(), grant))
+            for port in range(PORTS):
+                counter_check(case, base + 690, port, "IDLE_XGEM", 1)
+                index = 0x20 + 0x20 * (port % 2) + receiver.EVENT_INDEX["IDLE_XGEM"]
+                case.regs.append((base + 690, 1, ((port // 2 + 1) << 12) | index, 0xFFFFFFFF, 0))
+    models = case.write()
+    return case, models
+
+
 CASES = [workload, saturate, errors, fragments, frame_mark, stop_restart, resets, resets_all, stop_grant,
-         rx_reset_short, rx_reset_timeout]
+         rx_reset_short, rx_reset_timeout, pair_window]
 
 
 def main(names):

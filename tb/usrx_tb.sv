@@ -1900,6 +1900,21 @@ module usrx_tb;
     end
   endtask
 
+  // Every rx_clk at exactly twice the core period as the simulator rounds it, so that each burst of a case
+  // whose start cycles share their parity meets the same clock phase.
+  task automatic lock_rx_phase();
+    realtime first;
+    real period;
+    @(posedge core_clk);
+    first = $realtime;
+    repeat (100)
+      @(posedge core_clk);
+    period = real'($rtoi(($realtime - first) * 10.0 + 0.5)) / 1000.0;
+    for (int pair = 0; pair < 4; pair++)
+      rx_period[pair] = 2.0 * period;
+    wait_core(4);
+  endtask
+
   // watchdog
   initial begin
     wait (clocks_on);
@@ -2049,6 +2064,13 @@ module usrx_tb;
         join
         finish_case();
         fragment_end_check();
+      end
+      "pair_window_edge": begin
+        watchdog_ns += 200000.0;
+        prepare("pair_window");
+        lock_rx_phase();
+        run_case("pair_window", 0, 32'h7FFF_FFFF);
+        finish_case();
       end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
