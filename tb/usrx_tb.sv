@@ -1915,6 +1915,79 @@ module usrx_tb;
     wait_core(4);
   endtask
 
+  // A burst of random words at the start of the port's line memory, with the delimiter at a bit offset.
+  // It is driven from the next falling edge of rx_clk.
+  task automatic plain_burst(int port, int offset, int data_words);
+    bit stream [$];
+    int address;
+    int words;
+    for (int index = 0; index < 64 + offset; index++)
+      stream.push_back(index % 2 == 0);
+    for (int index = 31; index >= 0; index--)
+      stream.push_back(DELIMITER[index]);
+    repeat (32 * data_words)
+      stream.push_back(1'($urandom));
+    while (stream.size() % 32 != 0)
+      stream.push_back(stream.size() % 2 == 0);
+    repeat (64)
+      stream.push_back(stream.size() % 2 == 0);
+
+    words = stream.size() / 32;
+    address = port * LINE_MAX + 1;
+    line_mem[address] = 32'd0;
+    line_mem[address + 1] = 32'(words);
+    line_mem[address + 2] = 32'(data_words / 62) << 16;
+    for (int word = 0; word < words; word++)
+      for (int index = 0; index < 32; index++)
+        line_mem[address + 3 + word][31 - index] = stream[32 * word + index];
+    lane_remain[port] = 0;
+    lane_next[port] = address;
+    lane_left[port] = 1;
+    lane_now[port] = 1'b1;
+  endtask
+
+  // An ungranted burst whose delimiter reaches the pins 0 to 3 rx_clk cycles before rst_n falls, the rest
+  // of the burst following the reset. After rst_n every counter of the pair and of the top reads 0.
+  localparam int TOP_COUNTERS [7] = '{'h06, 'h08, 'h09, 'h0A, 'h0B, 'h0C, 'h0D};
+
+  task automatic reset_burst_start_run();
+    for (int trial = 0; trial < 16; trial++) begin
+      int port;
+      int pair;
+      int delay;
+      real length;
+      port = (trial + 3 * (trial / 8)) % 8;
+      pair = port / 2;
+      delay = trial % 4;
+      length = (trial / 4) % 2 ? 60.0 : RST_CORE_NS;
+      plain_burst(port, 0, 124);
+      wait (lane_remain[port] > 0 && lane_word[port] == lane_first[port] + 3);
+      @(posedge rx_clk[pair]);
+      repeat (delay)
+        @(posedge rx_clk[pair]);
+      #1.0;
+      rst_fall_time = $realtime;
+      rst_n = 1'b0;
+      drop_open_frames();
+      #(length);
+      rst_n = 1'b1;
+      wait_lanes(8'(1 << port));
+      wait_core(60);
+
+      for (int side = 0; side < 2; side++)
+        for (int index = 0; index < 25; index++) begin
+          logic [31:0] count;
+          reg_read(counter_address(2 * pair + side, index), count);
+          register_checks++;
+          if (count != 0)
+            fail($sformatf("port %0d counter %0d reads %0d after rst_n of %0.1f ns fell %0d rx_clk cycles after the delimiter of a burst on port %0d",
+                           2 * pair + side, index, count, length, delay, port));
+        end
+      foreach (TOP_COUNTERS[index])
+        reg_expect(16'(TOP_COUNTERS[index]), 32'hFFFF_FFFF, 32'h0);
+    end
+  endtask
+
   // watchdog
   initial begin
     wait (clocks_on);
@@ -2071,6 +2144,10 @@ module usrx_tb;
         lock_rx_phase();
         run_case("pair_window", 0, 32'h7FFF_FFFF);
         finish_case();
+      end
+      "reset_burst_start": begin
+        power_up();
+        reset_burst_start_run();
       end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
