@@ -1988,6 +1988,57 @@ module usrx_tb;
     end
   endtask
 
+  // FIFO_OVERFLOW counts each ungranted burst that meets a stopped pclk, and an rx reset changes no counter.
+  // Partition p takes p + 1 bursts on local port 0 in one stop, 900 cycles apart. Each pair is then reset
+  // with its clocks running, and at last with pclk stopped after a burst on local port 1.
+  task automatic overflow_count_run();
+    logic [31:0] overflow [8];
+
+    stop_enable = 4'hF;
+    reg_write(REG_STOP_ENABLE, 32'h0);
+    wait_clocks(4'h0);
+    for (int round = 0; round < 4; round++) begin
+      int start;
+      start = cycle;
+      for (int part = round; part < 4; part++)
+        plain_burst(2 * part, 0, 124);
+      while (cycle < start + 900)
+        @(negedge core_clk);
+    end
+    stop_enable = 4'h0;
+    reg_write(REG_STOP_ENABLE, 32'h0);
+    wait_clocks(4'hF);
+    wait_core(100);
+    for (int port = 0; port < 8; port++) begin
+      overflow[port] = port % 2 ? 32'h0 : 32'(port / 2 + 1);
+      reg_expect(counter_address(port, EV_FIFO_OVERFLOW), 32'hFFFF_FFFF, overflow[port]);
+    end
+
+    for (int pair = 0; pair < 4; pair++) begin
+      pulse_rst_rx(pair);
+      wait_core(60);
+      for (int side = 0; side < 2; side++)
+        reg_expect(counter_address(2 * pair + side, EV_FIFO_OVERFLOW), 32'hFFFF_FFFF, overflow[2 * pair + side]);
+    end
+
+    stop_enable = 4'hF;
+    reg_write(REG_STOP_ENABLE, 32'h0);
+    wait_clocks(4'h0);
+    for (int part = 0; part < 4; part++)
+      plain_burst(2 * part + 1, 0, 124);
+    wait_lanes(8'hAA);
+    wait_core(100);
+    for (int pair = 0; pair < 4; pair++)
+      pulse_rst_rx(pair);
+    wait_core(60);
+    stop_enable = 4'h0;
+    reg_write(REG_STOP_ENABLE, 32'h0);
+    wait_clocks(4'hF);
+    wait_core(100);
+    for (int port = 0; port < 8; port++)
+      reg_expect(counter_address(port, EV_FIFO_OVERFLOW), 32'hFFFF_FFFF, overflow[port] + 32'(port % 2));
+  endtask
+
   // watchdog
   initial begin
     wait (clocks_on);
@@ -2148,6 +2199,10 @@ module usrx_tb;
       "reset_burst_start": begin
         power_up();
         reset_burst_start_run();
+      end
+      "overflow_count": begin
+        power_up();
+        overflow_count_run();
       end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
