@@ -1065,8 +1065,195 @@ def resets_all():
     return case, models
 
 
+# Bursts far enough apart that each grant finds its partition stopped once STOP_ENABLE is set. Both ports
+# of a pair burst together in even rounds and 1300 cycles apart in odd ones.
+def stop_grant():
+    case = Case("stop_grant", 1009)
+    case.mark(20, 0)
+    for port in range(PORTS):
+        case.setup_onus(port, 2)
+    first = 20 + LEAD_MAX + 1000
+    for round_index in range(6):
+        base = first + 2600 * round_index
+        for port in range(PORTS):
+            start = base + 40 * (port // 2)
+            if round_index % 2 and port % 2:
+                start += 1300
+            onu = case.onus[port][round_index % 2]
+            items = [(onu.port_ids[0], case.sdu(case.random.randrange(40, 200)), 1)]
+            if round_index % 3 == 2:
+                items.append((onu.port_ids[1], case.sdu(case.random.randrange(40, 200)), 1))
+            case.explicit(port, onu, len(items), items, start=start)
+    models = case.write()
+    return case, models
+
+
+def partition_check(case, cycle, index, mask, value, parts=range(4)):
+    for part in parts:
+        case.regs.append((cycle, 2, ((part + 1) << 12) | index, mask, value))
+
+
+def counter_check(case, cycle, port, name, value):
+    index = 0x20 + 0x20 * (port % 2) + receiver.EVENT_INDEX[name]
+    case.regs.append((cycle, 2, ((port // 2 + 1) << 12) | index, 0xFFFFFFFF, value))
+
+
+def free_pages_check(case, cycle):
+    case.regs.append((cycle, 2, 0x0005, 0x007F007F, 56 | (56 << 16)))
+
+
+# rx_rst_n pulses of 26.1 to 26.6 ns, the parameter of each event giving its length in tenths of a
+# nanosecond. First every port holds one to four fragments when its pair is reset. Then bursts of
+# frames on every pair meet a pulse that moves 9 cycles later from burst to burst.
+SHORT_RX_RESET = [261, 262, 263, 264, 265, 266]
+
+
+def rx_reset_short():
+    case = Case("rx_reset_short", 1010)
+    case.mark(20, 0)
+    for port in range(PORTS):
+        case.setup_onus(port, 1, holds=4)
+    for part in range(4):
+        case.timeouts[part] = 200
+        case.regs.append((0, 1, ((part + 1) << 12) | 0x01, 0xFFFFFFFF, 200))
+    sdu = case.sdu
+
+    held = {}
+    first = 20 + LEAD_MAX + 200
+    for port in range(PORTS):
+        onu = case.onus[port][0]
+        held[port] = 1 + port % 4
+        items = [(0x100 * (port + 1) + 0x80, sdu(100), 1)]
+        items += [(onu.port_ids[index], sdu(case.random.randrange(40, 121)), 0) for index in range(held[port])]
+        case.explicit(port, onu, 3, items, start=first + 30 * port)
+    quiet = max(case.port_time) + 800
+    partition_check(case, quiet, 0x03, 0xC, 0xC)
+    for pair in range(4):
+        case.event(RX_RST, quiet + 200 + 60 * pair, quiet + 200 + 60 * pair, pair, SHORT_RX_RESET[2 * pair % 6])
+    settled = quiet + 700
+    partition_check(case, settled, 0x03, 0xE, 0x0)
+    for port in range(PORTS):
+        counter_check(case, settled, port, "FRAMES_ABORTED", held[port])
+        counter_check(case, settled, port, "FRAG_TIMEOUT", 0)
+    free_pages_check(case, settled)
+
+    # Fragments that a pulse failed to abort would hold their pages through the sweep, so they are timed out.
+    for part in range(4):
+        case.regs.append((settled + 700, 1, ((part + 1) << 12) | 0x01, 0xFFFFFFFF, 1))
+
+    # pulse i falls 60 + 9 i cycles after its burst starts, for i = 4 round + pair
+    sweep = settled + 1500
+    for round_index in range(14):
+        base = sweep + 1500 * round_index
+        for port in range(PORTS):
+            onu = case.onus[port][0]
+            items = [(onu.port_ids[0], sdu(566), 1), (onu.port_ids[1], sdu(case.random.randrange(100, 201)), 1),
+                     (onu.port_ids[2], sdu(case.random.randrange(40, 91)), 1)]
+            case.explicit(port, onu, 4, items, start=base)
+        for pair in range(4):
+            pulse = 4 * round_index + pair
+            case.event(RX_RST, base + 60 + 9 * pulse, base + 60 + 9 * pulse, pair, SHORT_RX_RESET[pulse % 6])
+        partition_check(case, base + 1000, 0x03, 0xE, 0x0)
+        free_pages_check(case, base + 1000)
+    models = case.write()
+    return case, models
+
+
+# Every round leaves one held fragment on each port, and rx_rst_n of each pair falls at a cycle that moves
+# one cycle later from pair to pair and round to round. The rounds are a whole number of microseconds apart,
+# so that the time-out falls at the same cycle of each round, and the 120 reset cycles span more than the
+# microsecond within which it falls.
+TIMEOUT_ROUND = 11 * receiver.CYCLES_PER_US
+TIMEOUT_ROUNDS = 30
+TIMEOUT_FIRST_RESET = 400
+
+
+def rx_reset_timeout():
+    case = Case("rx_reset_timeout", 1011)
+    case.mark(20, 0)
+    for port in range(PORTS):
+        case.setup_onus(port, 1, holds=8)
+    for part in range(4):
+        case.timeouts[part] = 2
+        case.regs.append((0, 1, ((part + 1) << 12) | 0x01, 0xFFFFFFFF, 2))
+    first = TIMEOUT_ROUND
+    for round_index in range(TIMEOUT_ROUNDS):
+        base = first + TIMEOUT_ROUND * round_index
+        for port in range(PORTS):
+            onu = case.onus[port][0]
+            fragment = case.sdu(case.random.randrange(60, 181))
+            case.explicit(port, onu, 1, [(onu.port_ids[round_index % 8], fragment, 0)], start=base, offset=0)
+        for pair in range(4):
+            delay = TIMEOUT_FIRST_RESET + 4 * round_index + pair
+            length = 400 + 100 * ((round_index + pair) % 7)
+            case.event(RX_RST, base + delay, base + delay, pair, length)
+        free_pages_check(case, base + TIMEOUT_ROUND - 80)
+    models = case.write()
+    return case, models
+
+
+# One-codeword bursts that carry only an idle XGEM frame, scrambled for grant A of their port. Grant B
+# follows 256 cycles after A, so that every stamp lies in exactly one of the two windows. A's time moves one
+# cycle earlier from step to step, across the end of its window, and each step is sent twice, the second
+# time with both grants 256 cycles later. Exactly one of the two bursts of a step pairs with its grant A and
+# counts IDLE_XGEM, whatever the stamp latency. The bench runs every rx_clk at twice the core period, so
+# that a burst keeps its clock phase from round to round.
+WINDOW_ROUND = 720
+WINDOW_STEPS = 16
+WINDOW_LAUNCH = 420
+WINDOW_OFFSETS = [[0, 5, 9, 14, 18, 23, 27, 31], [3, 7, 12, 16, 20, 25, 29, 1]]
+
+
+class WindowCase(Case):
+    # Pairing at the window's edge rests on the stamp latency, which the model only estimates.
+    def counter_models(self, end_cycle):
+        return [None] * PORTS
+
+
+def pair_window():
+    case = WindowCase("pair_window", 1012, rx_ps=2 * CORE_PS)
+    mark = 20
+    case.mark(mark, 0)
+    for port in range(PORTS):
+        case.setup_onus(port, 1)
+    round_index = 0
+    for offsets in WINDOW_OFFSETS:
+        for step in range(WINDOW_STEPS):
+            for late in (0, receiver.PAIR_WINDOW):
+                base = 600 + WINDOW_ROUND * round_index
+                round_index += 1
+                start = base + WINDOW_LAUNCH
+                for port in range(PORTS):
+                    onu = case.onus[port][0]
+                    times = []
+                    for later in (0, receiver.PAIR_WINDOW):
+                        linear = (base - mark + 192 - step + late + later) % (2 * receiver.FRAME_CYCLES)
+                        times.append((linear // receiver.FRAME_CYCLES, linear % receiver.FRAME_CYCLES))
+                    grants = [Grant(base, port, bit, time, onu.alloc_id + index, 1, False, onu.onu_id, onu.seed)
+                              for index, (bit, time) in enumerate(times)]
+                    body = xgtc.build_burst(1, onu.onu_id, case.random.randrange(256), None, None, [])
+                    coded = scrambler.scramble(xgtc.fec_encode(body),
+                                               scrambler.preset(onu.onu_id, onu.alloc_id, times[0][1], onu.seed))
+                    words = line.encode(coded, offsets[port], 2)
+                    record = Burst(port, case.next_burst, start, words, NORMAL, 1)
+                    case.next_burst += 1
+                    record.grant = grants[0]
+                    record.end = start + case.rx_cycles(port, len(words) + 1)
+                    case.bursts[port].append(record)
+                    for grant in grants:
+                        grant.delimiter = start
+                        case.grants.append((grant.cycle, grant.word(), grant))
+            for port in range(PORTS):
+                counter_check(case, base + 690, port, "IDLE_XGEM", 1)
+                index = 0x20 + 0x20 * (port % 2) + receiver.EVENT_INDEX["IDLE_XGEM"]
+                case.regs.append((base + 690, 1, ((port // 2 + 1) << 12) | index, 0xFFFFFFFF, 0))
+    models = case.write()
+    return case, models
+
+
 CASES = [workload, saturate, errors, fragments, frame_mark, stop_restart, resets, resets_all, page_tail,
-         cut_follow, boundary_end, split_header, hec_trailer]
+         cut_follow, boundary_end, split_header, hec_trailer, stop_grant, rx_reset_short, rx_reset_timeout,
+         pair_window]
 
 
 def main(names):

@@ -39,7 +39,7 @@ module usrx_tb;
   localparam int GRANT_MAX = 8192;
   localparam int REPORT_MAX = 4096;
   localparam int REG_MAX = 1024;
-  localparam int EVENT_MAX = 64;
+  localparam int EVENT_MAX = 256;
 
   // event kinds
   localparam int RX_STOP = 1;
@@ -1808,6 +1808,239 @@ module usrx_tb;
       final_registers();
   endtask
 
+  // a grant whose time lies lead cycles ahead
+  function automatic logic [63:0] lead_grant(int port, int lead);
+    int elapsed;
+    bit frame_bit;
+    elapsed = cycle - race_mark_cycle + lead;
+    frame_bit = 1'((elapsed / 14375) % 2);
+    return {1'b1, frame_bit, 3'(port), 14'(elapsed % 14375), 14'h0100 + 14'(port), 8'd1, 1'b0,
+            10'(port + 1), 12'h5A5};
+  endfunction
+
+  task automatic send_grant(logic [63:0] grant, output int taken);
+    direct_taken_cycle = -1;
+    direct_queue.push_back(grant);
+    wait (direct_taken_cycle >= 0);
+    taken = direct_taken_cycle;
+  endtask
+
+  // A grant forwarded to a stopped partition restarts it and stays queued until a burst pairs with it or
+  // its window passes, so pclk must keep running and stop_ack stay low until then.
+  localparam int QUEUED_LEAD = 400;
+
+  task automatic queued_grant_stop_check();
+    logic [31:0] stale [8];
+    event_mask = 0;
+    send_mark();
+    for (int port = 0; port < 8; port++)
+      reg_read(counter_address(port, EV_GRANT_STALE), stale[port]);
+    stop_enable = 4'hF;
+    reg_write(REG_STOP_ENABLE, 32'h0);
+
+    for (int port = 0; port < 8; port++) begin
+      int part;
+      int taken;
+      part = port / 2;
+      wait_clocks(4'h0);
+      send_grant(lead_grant(port, QUEUED_LEAD), taken);
+      while (cycle < taken + QUEUED_LEAD + 150) begin
+        logic [31:0] status;
+        reg_read(REG_CLOCK_STATUS, status);
+        if (!status[part] || status[4 + part]) begin
+          fail($sformatf("port %0d grant queued for %0d cycles: CLOCK_STATUS %h shows pclk%0d %s and stop_ack %0d",
+                         port, cycle - taken, status, part, status[part] ? "running" : "stopped", status[4 + part]));
+          break;
+        end
+      end
+      while (cycle < taken + QUEUED_LEAD + 300)
+        @(negedge core_clk);
+      wait_clocks(4'h0);
+      reg_expect(counter_address(port, EV_GRANT_STALE), 32'hFFFF_FFFF, stale[port] + 32'd1);
+    end
+    stop_enable = 4'h0;
+    reg_write(REG_STOP_ENABLE, 32'h0);
+  endtask
+
+  // rx_rst_n pulses of the case, each falling 1.5 ns after the falling edge of core_clk in its cycle and
+  // as long as its parameter gives in tenths of a nanosecond
+  task automatic apply_rx_pulses();
+    for (int index = 1; index <= event_count; index++) begin
+      logic [95:0] record;
+      record = event_mem[index];
+      if (record[31:24] == RX_RST) begin
+        wait_case(int'(record[95:64]));
+        fork
+          automatic int pair = int'(record[23:16]);
+          automatic real length = real'(record[15:0]) / 10.0;
+          begin
+            #1.5;
+            rx_rst_n[pair] = 1'b0;
+            #(length);
+            rx_rst_n[pair] = 1'b1;
+          end
+        join_none
+      end
+    end
+  endtask
+
+  // Each held fragment ends exactly once, by its time-out or by the pair's reset.
+  localparam int EV_FRAG_TIMEOUT = 19;
+
+  task automatic fragment_end_check();
+    for (int port = 0; port < 8; port++) begin
+      logic [31:0] timed_out;
+      logic [31:0] aborted;
+      int bursts;
+      bursts = int'(line_mem[port * LINE_MAX]);
+      reg_read(counter_address(port, EV_FRAG_TIMEOUT), timed_out);
+      reg_read(counter_address(port, EV_FRAMES_ABORTED), aborted);
+      register_checks++;
+      if (int'(timed_out) + int'(aborted) != bursts)
+        fail($sformatf("port %0d: %0d fragments held, FRAG_TIMEOUT %0d and FRAMES_ABORTED %0d", port, bursts,
+                       timed_out, aborted));
+    end
+  endtask
+
+  // Every rx_clk at exactly twice the core period as the simulator rounds it, so that each burst of a case
+  // whose start cycles share their parity meets the same clock phase.
+  task automatic lock_rx_phase();
+    realtime first;
+    real period;
+    @(posedge core_clk);
+    first = $realtime;
+    repeat (100)
+      @(posedge core_clk);
+    period = real'($rtoi(($realtime - first) * 10.0 + 0.5)) / 1000.0;
+    for (int pair = 0; pair < 4; pair++)
+      rx_period[pair] = 2.0 * period;
+    wait_core(4);
+  endtask
+
+  // A burst of random words at the start of the port's line memory, with the delimiter at a bit offset.
+  // It is driven from the next falling edge of rx_clk.
+  task automatic plain_burst(int port, int offset, int data_words);
+    bit stream [$];
+    int address;
+    int words;
+    for (int index = 0; index < 64 + offset; index++)
+      stream.push_back(index % 2 == 0);
+    for (int index = 31; index >= 0; index--)
+      stream.push_back(DELIMITER[index]);
+    repeat (32 * data_words)
+      stream.push_back(1'($urandom));
+    while (stream.size() % 32 != 0)
+      stream.push_back(stream.size() % 2 == 0);
+    repeat (64)
+      stream.push_back(stream.size() % 2 == 0);
+
+    words = stream.size() / 32;
+    address = port * LINE_MAX + 1;
+    line_mem[address] = 32'd0;
+    line_mem[address + 1] = 32'(words);
+    line_mem[address + 2] = 32'(data_words / 62) << 16;
+    for (int word = 0; word < words; word++)
+      for (int index = 0; index < 32; index++)
+        line_mem[address + 3 + word][31 - index] = stream[32 * word + index];
+    lane_remain[port] = 0;
+    lane_next[port] = address;
+    lane_left[port] = 1;
+    lane_now[port] = 1'b1;
+  endtask
+
+  // An ungranted burst whose delimiter reaches the pins 0 to 3 rx_clk cycles before rst_n falls, the rest
+  // of the burst following the reset. After rst_n every counter of the pair and of the top reads 0.
+  localparam int TOP_COUNTERS [7] = '{'h06, 'h08, 'h09, 'h0A, 'h0B, 'h0C, 'h0D};
+
+  task automatic reset_burst_start_run();
+    for (int trial = 0; trial < 16; trial++) begin
+      int port;
+      int pair;
+      int delay;
+      real length;
+      port = (trial + 3 * (trial / 8)) % 8;
+      pair = port / 2;
+      delay = trial % 4;
+      length = (trial / 4) % 2 ? 60.0 : RST_CORE_NS;
+      plain_burst(port, 0, 124);
+      wait (lane_remain[port] > 0 && lane_word[port] == lane_first[port] + 3);
+      @(posedge rx_clk[pair]);
+      repeat (delay)
+        @(posedge rx_clk[pair]);
+      #1.0;
+      rst_fall_time = $realtime;
+      rst_n = 1'b0;
+      drop_open_frames();
+      #(length);
+      rst_n = 1'b1;
+      wait_lanes(8'(1 << port));
+      wait_core(60);
+
+      for (int side = 0; side < 2; side++)
+        for (int index = 0; index < 25; index++) begin
+          logic [31:0] count;
+          reg_read(counter_address(2 * pair + side, index), count);
+          register_checks++;
+          if (count != 0)
+            fail($sformatf("port %0d counter %0d reads %0d after rst_n of %0.1f ns fell %0d rx_clk cycles after the delimiter of a burst on port %0d",
+                           2 * pair + side, index, count, length, delay, port));
+        end
+      foreach (TOP_COUNTERS[index])
+        reg_expect(16'(TOP_COUNTERS[index]), 32'hFFFF_FFFF, 32'h0);
+    end
+  endtask
+
+  // FIFO_OVERFLOW counts each ungranted burst that meets a stopped pclk, and an rx reset changes no counter.
+  // Partition p takes p + 1 bursts on local port 0 in one stop, 900 cycles apart. Each pair is then reset
+  // with its clocks running, and at last with pclk stopped after a burst on local port 1.
+  task automatic overflow_count_run();
+    logic [31:0] overflow [8];
+
+    stop_enable = 4'hF;
+    reg_write(REG_STOP_ENABLE, 32'h0);
+    wait_clocks(4'h0);
+    for (int round = 0; round < 4; round++) begin
+      int start;
+      start = cycle;
+      for (int part = round; part < 4; part++)
+        plain_burst(2 * part, 0, 124);
+      while (cycle < start + 900)
+        @(negedge core_clk);
+    end
+    stop_enable = 4'h0;
+    reg_write(REG_STOP_ENABLE, 32'h0);
+    wait_clocks(4'hF);
+    wait_core(100);
+    for (int port = 0; port < 8; port++) begin
+      overflow[port] = port % 2 ? 32'h0 : 32'(port / 2 + 1);
+      reg_expect(counter_address(port, EV_FIFO_OVERFLOW), 32'hFFFF_FFFF, overflow[port]);
+    end
+
+    for (int pair = 0; pair < 4; pair++) begin
+      pulse_rst_rx(pair);
+      wait_core(60);
+      for (int side = 0; side < 2; side++)
+        reg_expect(counter_address(2 * pair + side, EV_FIFO_OVERFLOW), 32'hFFFF_FFFF, overflow[2 * pair + side]);
+    end
+
+    stop_enable = 4'hF;
+    reg_write(REG_STOP_ENABLE, 32'h0);
+    wait_clocks(4'h0);
+    for (int part = 0; part < 4; part++)
+      plain_burst(2 * part + 1, 0, 124);
+    wait_lanes(8'hAA);
+    wait_core(100);
+    for (int pair = 0; pair < 4; pair++)
+      pulse_rst_rx(pair);
+    wait_core(60);
+    stop_enable = 4'h0;
+    reg_write(REG_STOP_ENABLE, 32'h0);
+    wait_clocks(4'hF);
+    wait_core(100);
+    for (int port = 0; port < 8; port++)
+      reg_expect(counter_address(port, EV_FIFO_OVERFLOW), 32'hFFFF_FFFF, overflow[port] + 32'(port % 2));
+  endtask
+
   // watchdog
   initial begin
     wait (clocks_on);
@@ -2029,6 +2262,47 @@ module usrx_tb;
         frame_ready_percent = 90;
         run_case("frame_mark", 8'hFE, 32'h7FFF_FFFF);
         finish_case();
+      end
+      "stop_grant": begin
+        prepare("stop_grant");
+        stop_enable = 4'hF;
+        reg_write(REG_STOP_ENABLE, 32'h0);
+        run_case("stop_grant", 8'hFE, 32'h7FFF_FFFF);
+        finish_case();
+        queued_grant_stop_check();
+      end
+      "rx_reset_short": begin
+        prepare("rx_reset_short");
+        fork
+          run_case("rx_reset_short", 0, 32'h7FFF_FFFF);
+          apply_rx_pulses();
+        join
+        finish_case();
+      end
+      "rx_reset_timeout": begin
+        watchdog_ns += 200000.0;
+        prepare("rx_reset_timeout");
+        fork
+          run_case("rx_reset_timeout", 0, 32'h7FFF_FFFF);
+          apply_rx_pulses();
+        join
+        finish_case();
+        fragment_end_check();
+      end
+      "pair_window_edge": begin
+        watchdog_ns += 200000.0;
+        prepare("pair_window");
+        lock_rx_phase();
+        run_case("pair_window", 0, 32'h7FFF_FFFF);
+        finish_case();
+      end
+      "reset_burst_start": begin
+        power_up();
+        reset_burst_start_run();
+      end
+      "overflow_count": begin
+        power_up();
+        overflow_count_run();
       end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
