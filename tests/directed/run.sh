@@ -1,7 +1,7 @@
 #!/bin/bash
 # Directed runs of the top bench (tb/usrx_tb.sv) beyond the twelve that the
 # sign-off configuration lists. Builds the bench once with Verilator and runs
-# each named run (default: every line of tests/directed/runs.txt). A run passes
+# each named run (default: every run in tests/directed/runs.txt). A run passes
 # when its last BENCH line is BENCH PASS and no line says BENCH FAIL (Verilator's
 # own report follows); a run that cannot be built, crashes or times out fails.
 #   tests/directed/run.sh [run ...]        (from any folder)
@@ -35,31 +35,51 @@ elif ! verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style
   exit 1
 fi
 
+# runs.txt: a run's name, then "miss" and the reason where the run is a listed miss
+list=tests/directed/runs.txt
 if [ $# -gt 0 ]; then
   runs="$*"
 else
-  runs=$(grep -v '^#' tests/directed/runs.txt | grep -v '^ *$') || { echo "FAIL: no runs listed"; exit 1; }
+  runs=$(grep -v '^#' $list | grep -v '^ *$' | awk '{ print $1 }') || { echo "FAIL: no runs listed"; exit 1; }
 fi
 
 run_one() {
   name=$1
   log="$out/$name.log"
+  rm -f "$out/$name.status"
   if ! timeout 600 "$out/obj/usrx_tb" +test=$name +period_ns=8.695 > "$log" 2>&1; then
-    echo "FAIL $name: the run crashed or timed out (see $log)"
-    return 1
+    echo crash > "$out/$name.status"
+  elif grep -q 'BENCH FAIL' "$log" || [ "$(grep '^BENCH' "$log" | tail -n 1)" != "BENCH PASS" ]; then
+    echo fail > "$out/$name.status"
+  else
+    echo pass > "$out/$name.status"
   fi
-  if grep -q 'BENCH FAIL' "$log" || [ "$(grep '^BENCH' "$log" | tail -n 1)" != "BENCH PASS" ]; then
-    echo "FAIL $name (see $log):"
-    grep 'BENCH FAIL' "$log" | head -n 5
-    return 1
-  fi
-  echo "pass $name"
 }
 export -f run_one
 export out
-printf '%s\n' $runs | xargs -P "$jobs" -I{} bash -c 'run_one {}' > "$out/summary.txt"
-sort -k2 "$out/summary.txt"
-failed=$(grep -c '^FAIL' "$out/summary.txt")
-total=$(printf '%s\n' $runs | wc -l)
-echo "directed runs: $((total - failed)) of $total passed"
+printf '%s\n' $runs | xargs -P "$jobs" -I{} bash -c 'run_one {}'
+
+failed=0
+missed=0
+total=0
+for name in $runs; do
+  total=$((total + 1))
+  status=$(cat "$out/$name.status" 2>/dev/null || echo "no status")
+  miss=$(awk -v name=$name '$1 == name && $2 == "miss" { $1 = ""; $2 = ""; print substr($0, 3) }' $list)
+  if [ "$status" = pass ] && [ -z "$miss" ]; then
+    echo "pass $name"
+  elif [ "$status" = pass ]; then
+    echo "FAIL $name passes but is listed as a miss: take the mark off in $list"
+    failed=$((failed + 1))
+  elif [ -n "$miss" ] && [ "$status" = fail ]; then
+    echo "miss $name (listed: $miss)"
+    grep 'BENCH FAIL' "$out/$name.log" | head -n 3 | sed 's/^/  /'
+    missed=$((missed + 1))
+  else
+    echo "FAIL $name: $status (see $out/$name.log)"
+    grep 'BENCH FAIL' "$out/$name.log" 2>/dev/null | head -n 5 | sed 's/^/  /'
+    failed=$((failed + 1))
+  fi
+done
+echo "directed runs: $((total - failed - missed)) of $total passed, $missed listed misses, $failed failed"
 [ "$failed" -eq 0 ]
