@@ -810,7 +810,8 @@ reset rises (two synchronizer stages and the distribution stage).
        grant distribution, DBRu merge, top registers (SOFT_RESET among
        them) and stop gates, which open. The pclk domains of all
        partitions. Through ``core_down``, the rx_clk sides of all
-       partitions, which drop their open bursts and clear their FIFO sides
+       partitions, which drop their open bursts and clear their FIFO sides.
+       Each receive FIFO's count of lost bursts
      - reg_clk side of the register port
    * - soft reset i
      - The pclk domain of partition i and its registers. Through

@@ -210,7 +210,8 @@ Partition pipeline
        bit offset, aligns, packs 64-bit words with first and last tags
    * - ``usrx_rx_fifo`` (``u_fifo0``, ``u_fifo1``)
      - both
-     - asynchronous FIFO of 8 words of 66 bits, Gray pointers
+     - asynchronous FIFO of 16 words of 66 bits, Gray pointers, a Gray
+       count of lost bursts
    * - ``usrx_scheduler`` (``u_sched``)
      - pclk
      - grant queues, time pairing, descrambling from the grant's preset,
@@ -248,6 +249,15 @@ No backpressure reaches the receive FIFOs, because a PON upstream cannot be
 paused. The decoder and parser keep up with the input by design, and the top
 accepts a partition's buffer messages at one per cycle. A burst that cannot
 be handled is dropped and counted, never stalled.
+
+The scheduler pops nothing from a port while it completes that port's cut
+codeword with up to 30 zero words, and a burst that follows the cut after
+the 4-word gap keeps writing. Each receive FIFO holds 16 words, which covers
+the about 11 words that wait while the pair's other port is silent. When the
+other port streams or pads a cut codeword at the same time, the two ports
+alternate and up to about 21 words wait, so the FIFO overflows and the
+following burst is lost (``FIFO_OVERFLOW``). A 32-word FIFO would cover it,
+and does not fit the partition's cell budget.
 
 The syndrome unit keeps one accumulator set per port and a holding register
 for each port's result, because the four 32-bit writes of a result into the
@@ -633,7 +643,12 @@ would give a mixed word that could fake a burst start. Instead each side
 takes the other side's raw reset input through a two-flop synchronizer
 (``usrx_sync2``) and applies it as a synchronous clear with an abort. The
 inputs are raw, never the other side's combined reset, because two sides
-that each waited for the other would not leave reset.
+that each waited for the other would not leave reset. The one exception is
+each receive FIFO's count of lost bursts on rx_clk, which only ``rst_n``
+clears, through a synchronizer of its own (``u_rst_count``), so that an rx
+reset cannot lose a burst that a stopped pclk has not counted yet. The read
+side adopts the count as it leaves reset, so the clear itself is never
+counted.
 
 ==========================  =====================================  ==========================
 Taken by                    Raw input                              Use
