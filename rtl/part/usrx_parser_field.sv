@@ -168,8 +168,9 @@ module usrx_parser_field
             out.ctx.count = units;
             out.ctx.state = S_XHDR0;
             if (!xgem_hec_ok) begin
+              // The rest of the allocation is skipped like padding, so the BIP still reaches the trailer.
               out.res.ev_xgem_hec = 1'b1;
-              out.ctx.state = S_DROP;
+              out.ctx.state = S_PAD;
             end else if (ctx_in.half[15:0] == 16'hFFFF || pli == 14'd0) begin
               // idle frames, and empty frames, are skipped
               out.res.ev_idle = (ctx_in.half[15:0] == 16'hFFFF);
