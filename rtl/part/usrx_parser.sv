@@ -342,10 +342,12 @@ module usrx_parser
   // A word adds at most three to it and a close one, and above a load of 6 the queue pops every cycle, so
   // writing up to a load of 14 and closing up to 10 never needs more than 16 entries. Closes give way to
   // writes, because a write that finds no room aborts its frame, while a close only waits.
+  // An ended frame also waits while a link is in the aligner's first stage. A frame aborted in the word that
+  // took its new page is resolved at once, and would otherwise return its chain before that page's LINK.
   assign aligner_count = 3'(m_valid[0]) + 3'(m_valid[1]) + 3'(m_valid[2]);
   assign message_load = message_count + 5'(aligner_count) + 5'(a_valid) + 5'(a_link) + 5'(a_flush);
   assign message_room = (message_load <= 5'd14);
-  assign close_pop = close_valid && (message_load <= 5'd10);
+  assign close_pop = close_valid && (message_load <= 5'd10) && !a_link;
   assign push_valid = {close_pop, m_valid};
   assign push_message = {{close_op, close_port, close_page, 5'd0, 8'd0, close_data}, m_message};
 
