@@ -84,9 +84,14 @@ module usrx_parser
   logic in_bi_dbru;
   logic [7:0] in_bi_ncw;
   logic down;
+  logic purge_request;
+  logic draining;
   logic [1:0] drain_count;
   logic purged;
   logic purge;
+  logic ignore;
+
+  assign ignore = rx_down || draining;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -97,10 +102,10 @@ module usrx_parser
       down <= 1'b0;
     end else begin
       down <= rx_down;
-      in_valid <= dw_valid && !rx_down;
-      in_cs_valid <= cs_valid && !rx_down;
-      in_nx_valid <= nx_valid && !rx_down;
-      in_bi_valid <= bi_valid && !rx_down;
+      in_valid <= dw_valid && !ignore;
+      in_cs_valid <= cs_valid && !ignore;
+      in_nx_valid <= nx_valid && !ignore;
+      in_bi_valid <= bi_valid && !ignore;
     end
   end
 
@@ -121,12 +126,26 @@ module usrx_parser
     in_bi_ncw <= bi_ncw;
   end
 
-  // Return everything once the words already inside have drained through the aligner.
+  // Return everything once the words already inside have drained through the aligner. A request holds
+  // until the purge has run, because rx_down can be as short as the synchronizer allows, three cycles
+  // at the minimum rx_rst_n, while the drain takes four. Input stays ignored until then.
+  assign draining = down || purge_request;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      purge_request <= 1'b0;
+    end else if (purge) begin
+      purge_request <= 1'b0;
+    end else if (down && !purged) begin
+      purge_request <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_count <= '0;
       purged <= 1'b0;
-    end else if (!down) begin
+    end else if (!draining) begin
       drain_count <= '0;
       purged <= 1'b0;
     end else if (drain_count != 2'd3) begin
@@ -136,7 +155,7 @@ module usrx_parser
     end
   end
 
-  assign purge = down && (drain_count == 2'd3) && !purged;
+  assign purge = draining && (drain_count == 2'd3) && !purged;
 
   // field stage
   logic f_valid;
@@ -375,7 +394,7 @@ module usrx_parser
     end else begin
       parser_idle <= !in_valid && !in_cs_valid && !in_bi_valid && !f_valid && !f_cs_valid && !field_busy
                   && !frame_busy && !aligner_pending && (message_count == 5'd0) && !pm_valid
-                  && (held_any == 2'b00) && !(down && !purged);
+                  && (held_any == 2'b00) && !(draining && !purged);
       ev_port0 <= frame_events0 | (f_port ? 32'd0 : f_events);
       ev_port1 <= frame_events1 | (f_port ? f_events : 32'd0);
     end
