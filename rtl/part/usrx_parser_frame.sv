@@ -134,6 +134,7 @@ module usrx_parser_frame
   logic [15:0] scan_port_id;
   logic scan_ready;
   logic [1:0] timeout_event;
+  logic return_ready;
 
   // ended-frame queue
   logic push_valid;
@@ -208,7 +209,7 @@ module usrx_parser_frame
     .b_first(purge ? ctx_saved.first : scan_first),
     .b_last(purge ? ctx_saved.last : scan_last),
     .b_force(purge),
-    .b_ready(scan_ready),
+    .b_ready(return_ready),
     .room(close_room),
     .status_valid(f_cs_valid),
     .status_port(f_cs_port),
@@ -223,6 +224,10 @@ module usrx_parser_frame
     .aborted_event(aborted_event),
     .empty(close_empty)
   );
+
+  // The purge takes the close queue's second input for the saved context, so the scanner keeps its entry
+  // for a cycle, and the purge then returns it like every other held fragment.
+  assign scan_ready = return_ready && !purge;
 
   // word step
   logic [5:0] pool_page;
