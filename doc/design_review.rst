@@ -87,7 +87,9 @@ fails at present is marked "covered, failing", and a cover marked
      - Stop request and acknowledge. The partition acknowledges only when
        fully idle, and a grant or register access withdraws the request or
        restarts the clock before it is forwarded.
-     - stop_race and stop_restart
+     - stop_race and stop_restart, and the directed run stop_grant: a grant
+       forwarded just as ``stop_req`` rises, which the first two passed
+       with the stop acknowledged over it
    * - 8
      - ``rx_rst_n`` clears the FIFO's read side while the scheduler pops
        it, giving a mixed word that can fake a burst start.

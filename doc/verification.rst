@@ -192,6 +192,62 @@ are checked as ranges.
 The same runs are simulated on the synthesized and the final netlists of
 both levels by the sign-off command. A run that cannot start fails.
 
+Directed runs
+-------------
+
+Sign-off takes twelve runs of the bench at most, so the runs below stand
+beside them in ``tests/directed/runs.txt``. ``tests/directed/run.sh``
+builds the bench once with Verilator and plays them. Each was seen to fail
+on the RTL before the mend that it covers. A run listed there as a miss is
+reported and does not fail the set, and fails it once it passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Drives and checks
+   * - page_tail
+     - frames aborted in the word that takes their last page (256k + 1 to
+       256k + 8 bytes, and a payload that runs into the trailer); every page
+       comes back (FREE_PAGES 56 in both groups)
+   * - cut_follow
+     - bursts cut 1 to 12 words into their last codeword, each followed by a
+       granted burst after the shortest gap, in the last round on both ports
+       of a pair at once; no FIFO_OVERFLOW, one BURST_TRUNCATED each, every
+       later frame and report. Listed as a miss: with both ports of a pair
+       padding or streaming the 16-word FIFO still overflows (Partition
+       pipeline in the specification)
+   * - boundary_end
+     - bursts that end exactly at a codeword boundary, word-aligned or with
+       the last word padded, k = 1 to 4; the report and the frames in good
+       codewords arrive, the frame running past the end is aborted
+   * - split_header
+     - a frame whose header begins in an uncorrectable codeword and ends in
+       the next is aborted; a header wholly in the good codeword is used
+   * - hec_trailer
+     - an XGEM HEC error early, mid-burst or late, with a good or wrong
+       trailer BIP; BIP_ERR counts every wrong BIP
+   * - stop_grant
+     - grants forwarded to stopped partitions, 400 cycles ahead; pclk runs
+       and stop_ack stays low until the grant goes stale, and every burst
+       granted across stops is delivered
+   * - rx_reset_short
+     - ``rx_rst_n`` pulses of 26.1 to 26.6 ns with held fragments and amid
+       frames; every fragment and frame is aborted and its pages return
+   * - rx_reset_timeout
+     - ``rx_rst_n`` swept across the cycle in which a held fragment times
+       out; its page returns exactly once
+   * - pair_window_edge
+     - bursts stamped at the last cycles of their grant's window, at fixed
+       clock phase and 16 bit offsets; each pairs with its own grant
+   * - reset_burst_start
+     - ``rst_n`` of 38.6 or 60 ns falling 0 to 3 rx_clk cycles after a
+       delimiter; every counter reads 0 afterwards
+   * - overflow_count
+     - 1 to 4 ungranted bursts in one stop count as many FIFO_OVERFLOW; an
+       rx reset neither adds one nor loses one
+
 
 Unit benches
 ============

@@ -1828,6 +1828,7 @@ module usrx_tb;
   // A grant forwarded to a stopped partition restarts it and stays queued until a burst pairs with it or
   // its window passes, so pclk must keep running and stop_ack stay low until then.
   localparam int QUEUED_LEAD = 400;
+  localparam int FORWARD_CYCLES = 20;
 
   task automatic queued_grant_stop_check();
     logic [31:0] stale [8];
@@ -1844,6 +1845,10 @@ module usrx_tb;
       part = port / 2;
       wait_clocks(4'h0);
       send_grant(lead_grant(port, QUEUED_LEAD), taken);
+      // the restart takes up to 16 cycles before the top forwards the grant, and stop_ack may read high
+      // until then
+      while (cycle < taken + FORWARD_CYCLES)
+        @(negedge core_clk);
       while (cycle < taken + QUEUED_LEAD + 150) begin
         logic [31:0] status;
         reg_read(REG_CLOCK_STATUS, status);
