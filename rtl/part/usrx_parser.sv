@@ -168,6 +168,7 @@ module usrx_parser
   logic [15:0] f_hdr_port_id;
   logic f_hdr_lf;
   logic [3:0] f_hdr_hit;
+  logic f_hdr_split;
   logic f_cut;
   logic f_cw_last;
   logic f_trunc;
@@ -218,6 +219,7 @@ module usrx_parser
     .f_hdr_port_id(f_hdr_port_id),
     .f_hdr_lf(f_hdr_lf),
     .f_hdr_hit(f_hdr_hit),
+    .f_hdr_split(f_hdr_split),
     .f_cut(f_cut),
     .f_cw_last(f_cw_last),
     .f_trunc(f_trunc),
@@ -276,6 +278,7 @@ module usrx_parser
     .f_hdr_port_id(f_hdr_port_id),
     .f_hdr_lf(f_hdr_lf),
     .f_hdr_hit(f_hdr_hit),
+    .f_hdr_split(f_hdr_split),
     .f_cut(f_cut),
     .f_cw_last(f_cw_last),
     .f_trunc(f_trunc),

@@ -48,6 +48,7 @@ module usrx_parser_field
   output logic [15:0] f_hdr_port_id,
   output logic f_hdr_lf,
   output logic [3:0] f_hdr_hit,
+  output logic f_hdr_split,
   output logic f_cut,
   output logic f_cw_last,
   output logic f_trunc,
@@ -420,6 +421,7 @@ module usrx_parser_field
     f_hdr_port_id <= lookup_port_id;
     f_hdr_lf <= high_step.res.hdr ? in_data[45] : in_data[13];
     f_hdr_hit <= lookup_hit;
+    f_hdr_split <= (in_index == 5'd28) && (ctx_next.state == S_XHDR1);
     f_cut <= cut_before || high_step.res.cut || low_step.res.cut || cut_after;
     f_cw_last <= (in_index == 5'd28);
     f_trunc <= in_trunc;

@@ -24,6 +24,7 @@ module usrx_parser_frame
   input  logic [15:0] f_hdr_port_id,
   input  logic f_hdr_lf,
   input  logic [3:0] f_hdr_hit,
+  input  logic f_hdr_split,
   input  logic f_cut,
   input  logic f_cw_last,
   input  logic f_trunc,
@@ -101,6 +102,8 @@ module usrx_parser_frame
   frame_t ctx_next;
   logic active_port;
   logic [1:0] trunc_seen;
+  logic [1:0] header_split;
+  logic [1:0] header_bad;
   logic [1:0] report_pending;
   logic [1:0] report_ok;
   logic [1:0] lost_valid;
@@ -307,7 +310,7 @@ module usrx_parser_frame
       if (f_hdr_start) begin
         ctx_next.active = 1'b1;
         ctx_next.discard = 1'b1;
-        ctx_next.poison = 1'b0;
+        ctx_next.poison = header_bad[f_port];
         ctx_next.lf = f_hdr_lf;
         ctx_next.port_id = f_hdr_port_id;
         ctx_next.length = '0;
@@ -450,6 +453,8 @@ module usrx_parser_frame
       ctx_saved <= '0;
       active_port <= 1'b0;
       trunc_seen <= '0;
+      header_split <= '0;
+      header_bad <= '0;
       report_pending <= '0;
       lost_valid <= '0;
       lost_port_id <= '0;
@@ -458,6 +463,8 @@ module usrx_parser_frame
       ctx_active.active <= 1'b0;
       ctx_saved.active <= 1'b0;
       trunc_seen <= '0;
+      header_split <= '0;
+      header_bad <= '0;
       report_pending <= '0;
       lost_valid <= '0;
       last_open_valid <= 1'b0;
@@ -488,6 +495,16 @@ module usrx_parser_frame
       end
       if (f_valid && f_dbru_valid) begin
         report_pending[f_port] <= 1'b1;
+      end
+
+      // A header whose first half ends a codeword opens its frame only in the next one, after the status,
+      // so a bad status is kept for it here.
+      if (f_valid) begin
+        header_split[f_port] <= f_hdr_split;
+        header_bad[f_port] <= 1'b0;
+      end
+      if (f_cs_valid && status_bad && header_split[f_cs_port]) begin
+        header_bad[f_cs_port] <= 1'b1;
       end
 
       last_open_valid <= open_valid;
