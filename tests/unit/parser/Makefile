@@ -15,6 +15,7 @@ run: $(BUILD)/obj/sim
 	done; done; exit $$fail
 
 $(BUILD)/obj/sim: $(RTL) $(BENCH)
+	mkdir -p $(BUILD)
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY \
 	  --top-module usrx_parser_tb -Mdir $(BUILD)/obj -o sim $(RTL) $(BENCH)
 
