@@ -1,7 +1,7 @@
 #!/bin/bash
 # CI checks: model self-tests, sign-off of the sources and bench, the
-# partition through global placement with its floorplan check, and the
-# early constraint checks of both levels.
+# bench's directed runs, the partition through global placement with its
+# floorplan check, and the early constraint checks of both levels.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -43,6 +43,9 @@ signoff run signoff/usrx_top.toml -j $half --only lock,design,bench,mutants,cove
 top_job=$!
 step signoff_part wait $part_job
 step signoff_top wait $top_job
+
+# directed runs of the bench beyond sign-off's twelve, listed misses reported
+step directed env DIRECTED_OUT=build/ci/directed DIRECTED_JOBS=$threads tests/directed/run.sh
 
 # the partition through global placement, and its floorplan and scan targets
 step place_part make ci-place THREADS=$threads
