@@ -17,12 +17,14 @@ MODES = ["func", "shift"]
 CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 SESSION_TIMEOUT = 3600
 
-# insertion and skew limits in ns, from the clock tree targets
+# insertion and skew limits in ns, from the clock tree targets; they bind
+# every sink of the clocks, SRAM clock pins as well as registers
 CORE_CLOCKS = ["core_clk", "pclk0", "pclk1", "pclk2", "pclk3"]
 CORE_INSERTION = 5.1
 CORE_SKEW = 0.8
 RX_INSERTION = 4.6
 RX_SKEW = 0.6
+SINK_KINDS = {"register": "registers", "sram": "SRAM pins"}
 
 # Drivers left without parasitics that still drive a pin. A few can be
 # tie-offs that extraction skips; more means a SPEF that does not fit.
@@ -110,6 +112,8 @@ def parse(results, log, code):
     if not lines or lines[-1] != "end":
         problems.append(f"results end early, see {log}")
     for line in lines:
+        if line.startswith("#"):
+            continue
         words = line.split()
         key = words[0] if words else ""
         try:
@@ -143,9 +147,9 @@ def parse(results, log, code):
     return figures, problems
 
 
-def combine(sinks, clocks, kind):
-    """Count, least, mean and most latency over the clocks' sinks of one kind, and the extreme pins."""
-    rows = [row for row in sinks if row[0] in clocks and row[2] == kind]
+def combine(sinks, clocks, kinds):
+    """Count, least, mean and most latency over the clocks' sinks of the given kinds, and the extreme pins."""
+    rows = [row for row in sinks if row[0] in clocks and row[2] in kinds]
     if not rows:
         return None
     count = sum(row[3] for row in rows)
@@ -157,11 +161,16 @@ def combine(sinks, clocks, kind):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("top", type=Path, help="the top's sign-off folder (layout/final.v, parasitics/CORNER.spef)")
-    parser.add_argument("part", type=Path, help="the partition's sign-off folder")
-    parser.add_argument("--out", type=Path, default=ROOT / "build" / "flat", help="folder for summary.txt and sessions/")
+    parser.add_argument("top", type=Path, nargs="?",
+                        help="the top's sign-off folder (layout/final.v, parasitics/CORNER.spef)")
+    parser.add_argument("part", type=Path, nargs="?", help="the partition's sign-off folder")
+    parser.add_argument("--out", type=Path,
+                        help="folder for summary.txt and sessions/ (build/flat, or build/flat_saved with --sessions)")
     parser.add_argument("--no-spef", action="store_true",
                         help="development only: zero wire load and ideal clocks")
+    parser.add_argument("--sessions", type=Path,
+                        help="judge again the results that earlier sessions left in this folder (MODE_CORNER.txt), "
+                        "without running sta")
     parser.add_argument("--modes", default=",".join(MODES))
     parser.add_argument("--corners", default=",".join(CORNERS))
     args = parser.parse_args()
@@ -171,22 +180,31 @@ def main():
     problems = []
     if not set(modes) <= set(MODES) or not set(corners) <= set(CORNERS):
         parser.error(f"modes are {MODES} and corners {list(CORNERS)}")
-    top = netlist_and_spefs(args.top, corners, not args.no_spef, problems, args.out / "spef" / "top")
-    part = netlist_and_spefs(args.part, corners, not args.no_spef, problems, args.out / "spef" / "part")
+    if args.sessions is None and args.part is None:
+        parser.error("give the top's and the partition's sign-off folders, or --sessions")
+    out = args.out or ROOT / "build" / ("flat_saved" if args.sessions else "flat")
     lines = []
     if args.no_spef:
         lines.append("DEVELOPMENT RUN: no SPEF (zero wire load) and ideal clocks; these are not sign-off figures")
-    lines += [f"top {top[0]}", f"partition {part[0]}"]
-    if problems:
-        report(args.out, lines, problems, [])
-        return 1
 
-    (args.out / "sessions").mkdir(parents=True, exist_ok=True)
-    # two sessions at a time, one thread each
-    with ThreadPoolExecutor(max_workers=2) as pool:
-        jobs = [pool.submit(run_session, mode, corner, top, part, args.no_spef, args.out)
-                for mode in modes for corner in corners]
-        sessions = [job.result() for job in jobs]
+    if args.sessions:
+        lines.append(f"saved sessions {args.sessions}")
+        sessions = [(mode, corner, 0, 0.0, args.sessions / f"{mode}_{corner}.txt",
+                     args.sessions / f"{mode}_{corner}.log") for mode in modes for corner in corners]
+    else:
+        top = netlist_and_spefs(args.top, corners, not args.no_spef, problems, out / "spef" / "top")
+        part = netlist_and_spefs(args.part, corners, not args.no_spef, problems, out / "spef" / "part")
+        lines += [f"top {top[0]}", f"partition {part[0]}"]
+        if problems:
+            report(out, lines, problems, [])
+            return 1
+
+        (out / "sessions").mkdir(parents=True, exist_ok=True)
+        # two sessions at a time, one thread each
+        with ThreadPoolExecutor(max_workers=2) as pool:
+            jobs = [pool.submit(run_session, mode, corner, top, part, args.no_spef, out)
+                    for mode in modes for corner in corners]
+            sessions = [job.result() for job in jobs]
 
     misses = []
     slack_rows = []
@@ -228,29 +246,37 @@ def main():
             if count:
                 misses.append(f"{where}: {count} pins over their {kind} limit, worst {pin} ({worst:.3f})")
 
-        # core_clk and every pclk as one tree across the hierarchy, then each rx_clk
-        groups = [("core_clk+pclk", CORE_CLOCKS, "register", CORE_INSERTION, CORE_SKEW)]
-        groups += [(f"rx_clk{pair}", [f"rx_clk{pair}"], "register", RX_INSERTION, RX_SKEW) for pair in range(4)]
-        for name, clocks, kind, insertion_limit, skew_limit in groups:
-            combined = combine(figures["sinks"], clocks, kind)
-            if combined is None:
+        # core_clk and every pclk as one tree across the hierarchy, then each
+        # rx_clk. Where a group has SRAM clock pins, each kind of sink gets a
+        # row of its own; the verdict is on all of them together.
+        groups = [("core_clk+pclk", CORE_CLOCKS, CORE_INSERTION, CORE_SKEW)]
+        groups += [(f"rx_clk{pair}", [f"rx_clk{pair}"], RX_INSERTION, RX_SKEW) for pair in range(4)]
+        for name, clocks, insertion_limit, skew_limit in groups:
+            if combine(figures["sinks"], clocks, ["register"]) is None:
                 problems.append(f"{where}: no register clocked by {name}")
                 continue
-            count, least, mean, most, least_pin, most_pin = combined
+            kinds = {kind: combine(figures["sinks"], clocks, [kind]) for kind in SINK_KINDS}
+            if all(kinds.values()):
+                for kind, (count, least, mean, most, _, _) in kinds.items():
+                    clock_rows.append((mode, corner, name, SINK_KINDS[kind], str(count), f"{least:.3f}",
+                                       f"{mean:.3f}", f"{most:.3f}", f"{most - least:.3f}", "", ""))
+            count, least, mean, most, least_pin, most_pin = combine(figures["sinks"], clocks, list(SINK_KINDS))
             skew = most - least
             verdict = "ok" if most <= insertion_limit and skew <= skew_limit else "FAIL"
-            clock_rows.append((mode, corner, name, "registers", str(count), f"{least:.3f}", f"{mean:.3f}",
+            clock_rows.append((mode, corner, name, "all sinks", str(count), f"{least:.3f}", f"{mean:.3f}",
                                f"{most:.3f}", f"{skew:.3f}", f"{insertion_limit}/{skew_limit}", verdict))
             if most > insertion_limit:
                 misses.append(f"{where}: {name} insertion {most:.3f} ns over {insertion_limit} ns at {most_pin}")
             if skew > skew_limit:
                 misses.append(f"{where}: {name} skew {skew:.3f} ns over {skew_limit} ns ({least_pin} to {most_pin})")
-        # each clock by level, and the SRAM clock pins, for the reader
+        # each clock by level and kind of sink, for the reader
         for clock, level, kind, count, least, mean, most, least_pin, most_pin in sorted(figures["sinks"]):
             listed_rows.append((mode, corner, clock, level, kind + "s", str(count), f"{least:.3f}",
                                 f"{mean:.3f}", f"{most:.3f}", f"{most - least:.3f}"))
 
-    report(args.out, lines + ["session times: " + ", ".join(times)], problems + misses,
+    if not args.sessions:
+        lines.append("session times: " + ", ".join(times))
+    report(out, lines, problems + misses,
            [("mode", "corner", "check", "path group", "WNS ns", "TNS ns", "failing", "verdict")] + slack_rows,
            [("mode", "corner", "limit", "pins over", "worst slack", "worst pin", "verdict")] + limit_rows,
            [("mode", "corner", "clocks", "sinks", "count", "min ns", "mean ns", "max ns", "skew ns",

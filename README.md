@@ -16,9 +16,10 @@ The design is **not signed off** as a whole. The partition is: its whole sign-of
 SIGNOFF PASS (29 checks; runs/run_z.rst), and `make -j2 signoff` from a clean checkout rebuilt it byte for byte
 (same databases, final DEF and netlist) and its sign-off there ended SIGNOFF PASS again (runs AH and AI). The top's
 last run (run AI, runs/run_ai.rst, picture runs/usrx_top_final.png) adds five ECO rounds to run AH's routed top that
-rebuild the clock trunks and level the clock trees on the routed wires' own extraction; flat timing across the
-hierarchy now meets every target, core_clk and pclk at 4.29 to 5.00 ns with 0.707 ns of skew at the slow corner
-against 5.1 and 0.8. Its whole sign-off run ends SIGNOFF OPEN with 29 checks passing, setup, hold, antennas,
+rebuild the clock trunks and level the clock trees on the routed wires' own extraction. Flat timing across the
+hierarchy puts core_clk and pclk at 4.29 to 5.00 ns at the registers at the slow corner, but the top's eight banks
+take the clock at 3.39 to 3.51 ns, so these clocks' sinks span 1.612 ns against 0.8 (open). The top's whole sign-off
+run ends SIGNOFF OPEN with 29 checks passing, setup, hold, antennas,
 electrical limits, routing, LVS and DRC among them, and only size open (67,406 cells against 30,000). The
 clean checkout's top stopped in its third ECO round, where OpenROAD's hold repair ended on an error (RSZ-3009).
 See "Status" below and `signoff/pending`.
@@ -57,7 +58,7 @@ global-route parasitics.
 | Top slew / capacitance / fanout | Liberty and SDC limits | met at every corner in both modes (round 7 with diodes only: 16 diode pins at up to 3.122 ns against 2.507; run AF: 26 slew and 14 capacitance pins at the slow corner, one tree buffer at a fanout of 9) | sign-off, runs AG, AH and AI (whole) |
 | Top setup / hold, sign-off, all corners | slack at least 0 | run AI's whole run: setup +0.123 ns (slow), hold +0.043 ns (fast), both modes (met; run AG's: +0.073 ns, +0.048 ns); run AF: setup -0.046 ns at 1 endpoint and -0.296 ns at functional-mode scan outputs; run AE2, whose stages timed the partitions on their tree stage's views: hold -0.165 ns at 30 partition outputs | sign-off, runs AI, AG, AF and AE2 (whole) |
 | Top clocks, sign-off | specification's skew and slew bars | clock skew 0.625 ns, port skew 0.342 ns (reg_clk), clock slew 75.8 ps at worst (met; run AD: 415.7 ps at 8 pins) | sign-off, run AI (whole) |
-| core_clk and pclk insertion / skew | 5.1 ns / 0.8 ns across the hierarchy | 4.29 to 5.00 ns / 0.707 ns flat, slow corner (0.514 ns typical, 0.426 ns fast) (met; run AH: 5.08 to 6.38 ns / 1.302 ns; runs R and S: 2.36 ns skew); rx_clk 1.33 to 3.93 ns / 0.498 ns against 4.6 / 0.6 (met at every corner) | runs AI and Z2, `tests/flat/timing.py` |
+| core_clk and pclk insertion / skew, every sink | 5.1 ns / 0.8 ns across the hierarchy | registers 4.29 to 5.00 ns (0.707 ns), the top's bank clock pins 3.386 to 3.509 ns, so 1.612 ns over all sinks, flat, slow corner (missed; the registers alone: 0.514 ns typical, 0.426 ns fast; run AH: registers 5.08 to 6.38 ns; runs R and S: 2.36 ns); rx_clk 1.33 to 3.93 ns / 0.498 ns against 4.6 / 0.6 (met at every corner) | runs AI and Z2, `tests/flat/timing.py` |
 | Strip outline | 5:1 | 8,866.08 x 1,772.82 um (5.0011:1) from the floorplan stage, partitions 1,467.36 x 1,712.34 um (8,883.84 x 1,776.60 um in run O) | runs T, U and X, `build/usrx_part/outline.rpt` |
 | Channels | 30.24 to 40 um | 30.24 to 30.86 um, measured on the final layouts | runs O and S, `tests/flat/layout.sh` |
 | Partition utilization | 52% at the floorplan | 51.45% over the rows at the floorplan (runs U and X); 60.86% on the final layout of run O and 59.99% on run T's (cells over core less SRAMs, fillers out) | runs O, T and X, `tests/flat/layout.sh` |
@@ -150,10 +151,14 @@ Open, each listed in `signoff/pending`:
   rounds ran; the third stopped in OpenROAD's hold repair (RSZ-3009: insert_buffer failed on the driver
   `u_bbuf.u_msgq3.head_data[8]$_DFF_P_/Q` with no loads given). Its placement differs from run AF's, on which the
   main build's rounds ran, and the cause is not found yet.
-- Flat timing across the hierarchy (run AI with the partition's run Z2) passes: setup and hold meet at every corner
-  in both modes (core_clk setup +0.123 ns at the slow corner, hold +0.043 ns at the fast one), no pin is over its
-  slew or capacitance limit, core_clk and pclk reach their registers at 4.29 to 5.00 ns with 0.707 ns of skew at
-  the slow corner (run AH: 5.08 to 6.38 ns, 1.302 ns), and rx_clk meets its targets.
+- Flat timing across the hierarchy (run AI with the partition's run Z2): setup and hold meet at every corner in
+  both modes (core_clk setup +0.123 ns at the slow corner, hold +0.043 ns at the fast one), no pin is over its slew
+  or capacitance limit, core_clk and pclk reach their registers at 4.29 to 5.00 ns with 0.707 ns of skew at the
+  slow corner (run AH: 5.08 to 6.38 ns, 1.302 ns), and rx_clk meets its targets. The insertion and skew targets
+  cover every sink of a clock, and the check now holds SRAM clock pins to them as well as registers. The top's
+  banks take core_clk at 3.386 to 3.509 ns on run AI's layout, so core_clk and pclk span 1.612 ns at the slow
+  corner and the check fails there. Run AI's run of the check listed those pins without judging them, and the
+  check has not been run again on that layout.
 
 Not checked: the kit's density rules, at either level, since the flow adds no metal fill; and at the top the kit's
 extra rules, which its sign-off configuration leaves out (`decks.extra_rules = false`, as sign-off does at a release
@@ -199,7 +204,7 @@ Verilog, KLayout, Rumur (`make model` only), Python 3, the IHP SG13G2 kit in `$P
 | `make part-final-views` | the routed partition's abstract and Liberty views, one session a corner, for the top's sign-off and the hand-off |
 | `make part-picture`, `top-picture`, `part-final-picture`, `top-final-picture` | layout pictures of each level, placed or routed |
 | `tests/scan/run.sh LEVEL ODB`, `tests/xprop/run.sh LEVEL ODB` | scan shift and four-state reset simulations of a level's database |
-| `tests/flat/timing.py TOP PART`, `tests/flat/layout.sh TOP_ODB PART_ODB` | flat timing from sign-off's outputs of both levels, and the layout measurement |
+| `tests/flat/timing.py TOP PART`, `tests/flat/layout.sh TOP_ODB PART_ODB` | flat timing from sign-off's outputs of both levels, and the layout measurement; `tests/flat/timing.py --sessions DIR` judges saved session results again, such as the cases in `tests/cases/flat_timing/` (`banks_early` must fail, `banks_level` pass, both with `--modes func --corners slow`) |
 | `tests/layout/cut_spacing.py GDS...` | router via cuts closer than the route stage's 0.23 um (the kit's extraction merges cuts at 0.22 um) |
 | `tests/layout/antenna_strict.sh GDS TOPCELL OUTDIR`, `tests/layout/antenna_selftest.sh OUTDIR` | the strict antenna reading of a layout (the kit's deck, with diffusion counted only through the layers made so far; fails on a ratio over 220), and its self-test on five small layouts |
 | `make ci-place` | the partition through global placement, and the floorplan check |
