@@ -55,27 +55,56 @@ The partition's pins are placed as follows, drawn with the outer edge west.
 Views
 =====
 
-Both levels are delivered with the views below. The partition's views are
-needed only to rebuild the top.
+Both levels are delivered with the views below, which ``make handoff``
+gathers in ``build/handoff`` with a readme that lists them. The partition's
+views are needed only to rebuild the top or to time both levels flat.
 
-===============  ============================================================
-View             Content
-===============  ============================================================
-GDS              layout of each level, the partition included in the top's
-LEF              abstract of each level with pins, obstructions and supply
-                 straps
-Liberty          timing abstract of each level at the slow and fast corners
-netlist          Verilog of each level after the ECOs
-SPEF             parasitics of each level at each corner
-SDC              constraints of each level in modes ``func`` and ``shift``
-pin order        north and south pin order of the strip, below
-===============  ============================================================
+=================  ============================================================
+View               Content
+=================  ============================================================
+GDS                layout of each level, the partition included in the top's
+LEF                abstract of each level with pins, obstructions and supply
+                   straps
+Liberty            timing abstract of each level at the slow, typical and
+                   fast corners
+netlist            Verilog of each level after the ECOs
+SPEF               parasitics of each level at each corner
+SDC                constraints of each level in modes ``func`` and ``shift``,
+                   one file for each corner
+flat exceptions    the bounds that a flat run of both netlists adds to the
+                   top's constraints, one file for each mode
+pin order          north and south pin order of the strip, below
+=================  ============================================================
 
 Each Liberty view is written from the ``func`` constraints without input
 drivers, in a session with one corner loaded, because the timing model would
 otherwise count the clock port's driver into each arc. The top's own
 timing uses the partition's Liberty as given, so it leaves out paths inside
 the partitions, and the flat timing is checked separately by our own script.
+
+The kit's extraction rules are nominal only, so each level is extracted once,
+with each via layer at the resistance of the technology LEF, as sign-off
+extracts it. The slow SPEF reads that extraction's capacitance at 1.12 times
+and the fast one at 0.88 times, through the capacitance unit in the header,
+and the typical SPEF is the extraction itself. Resistance is not scaled.
+
+Our constraints count each port budget from the clock's mean arrival at the
+level's registers, which sign-off's Tcl helper finds on the layout. The
+delivered SDC files hold that arrival as a number, written from a session on
+the final layout with one corner loaded. The arrival differs by corner (about
+4.6 ns at the slow corner and 2.1 ns at the fast one for core_clk), so each
+file must be read with the Liberty and SPEF of its own corner and with clocks
+propagated. On the partition's tree-stage database, with placement estimates,
+such files gave the same slack at every port as our constraints, to 0.1 ps,
+at the slow and fast corners in both modes.
+
+For a flat run, both netlists are read and ``usrx_top`` is linked, the top's
+SPEF is read first and then the partition's at each of ``u_part0`` to
+``u_part3``, and the top's SDC of the mode and corner is followed by the flat
+exceptions of the mode. These bound the receive FIFO crossings between
+rx_clk and pclk, which the top cannot see through the partition's timing
+model, and the soft reset through each partition's pin. Our flat timing
+script reads the same file.
 
 
 Clocks and resets

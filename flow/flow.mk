@@ -258,10 +258,15 @@ check-floorplan: $(PART_DIR)/place.odb
 	BLOCK=usrx_part BLOCK_DIR=$(PART_DIR) CORNERS=slow \
 	  openroad -no_init -exit -log $(PART_DIR)/check_floorplan.log $(FLOW_DIR)/check_floorplan.tcl
 
-# views of the top for chip integration: GDS, abstract, timing models per
-# corner, netlist, parasitics and constraints
+# views of both levels for chip integration, in $(HANDOFF) with a readme
+# that lists them: GDS, abstracts, timing models and parasitics per corner,
+# netlists, and constraints per mode and corner
 TOP_VIEWS := $(TOP_DIR)/final_views
 HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_LEVELS := usrx_top usrx_part
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
 $(TOP_VIEWS)/usrx_top.lef: $(TOP_DIR)/final.odb $(PART_FINAL_VIEW_FILES) $(FLOW_DIR)/lib/abstract.tcl
 	mkdir -p $(TOP_VIEWS)
 	for corner in slow typ fast; do \
@@ -269,17 +274,58 @@ $(TOP_VIEWS)/usrx_top.lef: $(TOP_DIR)/final.odb $(PART_FINAL_VIEW_FILES) $(FLOW_
 	    openroad -no_init -exit -log $(TOP_VIEWS)/$$corner.log $(FLOW_DIR)/lib/abstract.tcl || exit 1; \
 	done
 
-handoff: $(TOP_DIR)/final.gds $(TOP_VIEWS)/usrx_top.lef
+# each level's final layout extracted as sign-off extracts it, then read
+# at each corner as sign-off reads it
+$(HANDOFF_WORK)/%.spef: $(BUILD)/%/final.odb $(FLOW_DIR)/lib/handoff_extract.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	BLOCK_DIR=$(BUILD)/$* HANDOFF_NOMINAL=$@ \
+	  openroad -no_init -exit -log $(HANDOFF_WORK)/$*_extract.log $(FLOW_DIR)/lib/handoff_extract.tcl
+
+.SECONDARY: $(addprefix $(HANDOFF_WORK)/,$(addsuffix .spef,$(HANDOFF_LEVELS)))
+
+define handoff_spef
+$(HANDOFF)/%_$(1).spef: $(HANDOFF_WORK)/%.spef $(FLOW_DIR)/lib/corner_spef.py
+	@mkdir -p $(HANDOFF)
+	python3 $(FLOW_DIR)/lib/corner_spef.py $$< $(1) $$@
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef,$(corner))))
+
+# each level's constraints in a mode at a corner, read on the final layout
+# with that corner's parasitics: level, mode, corner, further inputs
+define handoff_sdc
+$(HANDOFF)/$(1)_$(2)_$(3).sdc: $(BUILD)/$(1)/final.odb $(HANDOFF)/$(1)_$(3).spef $(FLOW_DIR)/sdc/$(1).sdc \
+  $(FLOW_DIR)/lib/handoff_sdc.tcl $(FLOW_DIR)/lib/tech.tcl $(FLOW_DIR)/$(1)/setup.tcl $(4)
+	@mkdir -p $(HANDOFF_WORK)
+	BLOCK=$(1) BLOCK_DIR=$(BUILD)/$(1) CORNERS=$(3) PART_VIEWS=$(PART_FINAL_VIEWS) HANDOFF_MODE=$(2) \
+	  HANDOFF_SPEF=$(HANDOFF)/$(1)_$(3).spef HANDOFF_SDC=$$@ HANDOFF_WORK=$(HANDOFF_WORK) \
+	  openroad -no_init -exit -log $(HANDOFF_WORK)/$(1)_$(2)_$(3).log $(FLOW_DIR)/lib/handoff_sdc.tcl
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc,usrx_part,$(mode),$(corner),))\
+  $(eval $(call handoff_sdc,usrx_top,$(mode),$(corner),$(PART_FINAL_VIEW_FILES)))))
+
+# the exceptions that a flat run of both netlists adds to the top's constraints
+$(HANDOFF)/usrx_flat_%.sdc: $(FLOW_DIR)/sdc/usrx_flat_%.sdc
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(level).gds $(level).v $(level).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib $(level)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(mode)_$(corner).sdc))) \
+  $(foreach mode,$(HANDOFF_MODES),usrx_flat_$(mode).sdc)
+HANDOFF_BUILT := $(filter %.spef %.sdc,$(addprefix $(HANDOFF)/,$(HANDOFF_FILES)))
+
+handoff: $(TOP_DIR)/final.gds $(TOP_VIEWS)/usrx_top.lef $(HANDOFF_BUILT) $(FLOW_DIR)/handoff.txt
 	mkdir -p $(HANDOFF)
 	cp $(TOP_DIR)/final.gds $(HANDOFF)/usrx_top.gds
 	cp $(TOP_DIR)/final.v $(HANDOFF)/usrx_top.v
-	cp $(TOP_DIR)/final.spef $(HANDOFF)/usrx_top_slow.spef
 	cp $(TOP_VIEWS)/usrx_top.lef $(TOP_VIEWS)/usrx_top_*.lib $(HANDOFF)/
-	cp $(FLOW_DIR)/sdc/usrx_top.sdc $(HANDOFF)/
 	cp $(PART_DIR)/final.gds $(HANDOFF)/usrx_part.gds
 	cp $(PART_DIR)/final.v $(HANDOFF)/usrx_part.v
-	cp $(PART_DIR)/final.spef $(HANDOFF)/usrx_part_slow.spef
 	cp $(PART_FINAL_VIEW_FILES) $(HANDOFF)/
+	cp $(FLOW_DIR)/handoff.txt $(HANDOFF)/README.txt
+	cd $(HANDOFF) && printf '\nFiles and their SHA-256 sums\n\n' >> README.txt && \
+	  sha256sum $(HANDOFF_FILES) >> README.txt
 
 # Sign-off of both levels, recorded, then the project's own checks on the
 # final layouts. Each check is a target of its own that leaves its exit

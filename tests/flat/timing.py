@@ -12,6 +12,7 @@ from pathlib import Path
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parent.parent
 SDC = ROOT / "flow" / "sdc" / "usrx_top.sdc"
+EXCEPTIONS = str(ROOT / "flow" / "sdc" / "usrx_flat_{mode}.sdc")
 
 MODES = ["func", "shift"]
 CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
@@ -83,6 +84,7 @@ def run_session(mode, corner, top, part, ideal, out):
     env = dict(os.environ)
     env.update({
         "FLAT_MODE": mode, "FLAT_CORNER": corner, "FLAT_RESULTS": str(results), "FLAT_SDC": str(SDC),
+        "FLAT_EXCEPTIONS": str(EXCEPTIONS.format(mode=mode)),
         "FLAT_TOP_NETLIST": str(top[0]), "FLAT_PART_NETLIST": str(part[0]),
         "FLAT_TOP_SPEF": str(top[1].get(corner, "")), "FLAT_PART_SPEF": str(part[1].get(corner, "")),
         "FLAT_IDEAL": "1" if ideal else "0",
@@ -192,6 +194,8 @@ def main():
         sessions = [(mode, corner, 0, 0.0, args.sessions / f"{mode}_{corner}.txt",
                      args.sessions / f"{mode}_{corner}.log") for mode in modes for corner in corners]
     else:
+        problems += [f"missing {EXCEPTIONS.format(mode=mode)}" for mode in modes
+                     if not Path(EXCEPTIONS.format(mode=mode)).is_file()]
         top = netlist_and_spefs(args.top, corners, not args.no_spef, problems, out / "spef" / "top")
         part = netlist_and_spefs(args.part, corners, not args.no_spef, problems, out / "spef" / "part")
         lines += [f"top {top[0]}", f"partition {part[0]}"]

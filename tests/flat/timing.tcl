@@ -71,22 +71,9 @@ sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
-# The top's SDC sees each partition through its timing model, which hides
-# the receive FIFO crossings, and its soft reset bound ends on the
-# partition's pin, which is no endpoint flat. Both get the partition's own
-# bounds here, rx_clk against pclk in every mode and soft_rst in func.
-foreach pair {0 1 2 3} {
-  set rx [get_clocks rx_clk$pair]
-  set pclk [get_clocks pclk$pair]
-  set_max_delay 8.695 -ignore_clock_latency -from $rx -to $pclk
-  set_false_path -hold -from $rx -to $pclk
-  set_max_delay 8.695 -ignore_clock_latency -from $pclk -to $rx
-  set_false_path -hold -from $pclk -to $rx
-  if {$mode eq "func"} {
-    set_max_delay 8.695 -ignore_clock_latency -through [get_pins u_part$pair/soft_rst]
-    set_false_path -hold -through [get_pins u_part$pair/soft_rst]
-  }
-}
+# The exceptions that flat timing needs beyond the top's constraints (the
+# receive FIFO crossings and the soft reset bounds), as in the hand-off
+read_sdc $::env(FLAT_EXCEPTIONS)
 
 stage loaded
 

@@ -199,7 +199,7 @@ Verilog, KLayout, Rumur (`make model` only), Python 3, the IHP SG13G2 kit in `$P
 |---|---|
 | `tests/ci.sh` | the CI checks (called by `.ci/run`): model self-tests, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the partition through placement with its floorplan check, `signoff run --early` on both levels |
 | `make -j2 signoff THREADS=8` | both levels from synthesis to GDS, `signoff run --record` on each, then flat timing, the layout measurement, the via cut spacing, the strict antenna reading, the scan shift and the four-state reset simulations on the final layouts; each check leaves its exit status in `build/checks/`, the target fails if any check failed, and under `-j2` the partition's checks run beside the top's stages |
-| `make handoff` | gathers GDS, LEF, Liberty per corner, netlist, parasitics and constraints of both levels in `build/handoff/` |
+| `make handoff` | the views of both levels in `build/handoff/`, listed in its README.txt: GDS, LEF, netlists, and for each corner Liberty, SPEF (extracted as sign-off extracts, capacitance at 1.12, 1 and 0.88 times) and SDC per mode with the port delays as numbers, and the flat exceptions per mode (doc/integration.rst, Views) |
 | `make part-cts`, `part-route`, `part-eco`, `part-final`, `top-cts`, `top-route`, `top-eco`, `top-final` | each level through the clock tree, routing, the ECO stage (hold on the routed wires' extraction; at the top also slew, capacitance and setup, without antenna repair), or to its database and GDS |
 | `make part-final-views` | the routed partition's abstract and Liberty views, one session a corner, for the top's sign-off and the hand-off |
 | `make part-picture`, `top-picture`, `part-final-picture`, `top-final-picture` | layout pictures of each level, placed or routed |
