@@ -12,7 +12,15 @@ streamer, grant distribution, the register port and clock and reset control.
 The picture is the top after placement in run Z, its own cells kept inside the top region for global placement, drawn
 by `make top-picture` (flow/lib/picture.tcl).
 
-The design is **not signed off** as a whole. The partition is: its whole sign-off run on run Z2's layout ends
+The design is **not signed off** as a whole, and its layouts hold the RTL as it was before the partition's mends
+below. Simulation at the ports found eleven partition defects (a stop acknowledged over a just-queued grant, pages
+lost to an ABORT ahead of its LINK, `rx_rst_n` at its minimum length half done, the receive FIFO overflowing behind
+a cut codeword, and seven more; doc/verification.rst, Directed runs). Each is mended in the RTL at commit 1421ce9
+and has a directed run of the bench that failed before the mend and passes after it, except that the 16-word
+receive FIFO still overflows when both ports of a pair pad at once or one streams (run cut_follow, a listed miss).
+Run AJ, the new run of both levels on that RTL from an empty build folder, had not reached the top's ECO rounds when
+this was written, so every layout figure below is of runs AI and Z2, on the RTL before the mends. On that RTL the
+partition was signed off: its whole sign-off run on run Z2's layout ends
 SIGNOFF PASS (29 checks; runs/run_z.rst), and `make -j2 signoff` from a clean checkout rebuilt it byte for byte
 (same databases, final DEF and netlist) and its sign-off there ended SIGNOFF PASS again (runs AH and AI). The top's
 last run (run AI, runs/run_ai.rst, picture runs/usrx_top_final.png) adds five ECO rounds to run AH's routed top that
@@ -33,10 +41,11 @@ global-route parasitics.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Decode throughput, input saturated | at most 42 cycles a codeword | 42.00 (CHIEN_WIDTH 6) | bench `saturation`, commit f1df752 |
-| Bench | every run passes | 12 of 12 at both levels | `signoff run --only bench,mutants`, commit 1e8d2af; sign-off, run X |
-| Mutants caught (all / control) | 26 of 30, 14 of 20 | partition 28/30, 20/20; top 28/30, 19/20 | same runs |
-| Coverage, lines / branches | 90% / 90% | partition 98.4% / 97.3%; top 98.4% / 97.0% | `signoff run --only coverage`, commit 1e8d2af |
-| Partition cells | 34,000 planned x 1.5 | 47,216 logic cells, buffers and ties aside (met) | sign-off, run X |
+| Bench | every run passes | 12 of 12 at both levels | `signoff run --only bench,mutants`, commit 1421ce9 |
+| Directed runs | every run passes | 22 of 23 (the twelve sign-off runs and ten directed runs); cut_follow fails, a listed miss | `tests/directed/run.sh`, commit 1421ce9 |
+| Mutants caught (all / control) | 26 of 30, 14 of 20 | partition 26/30, 20/20 (met; commit 1e8d2af: 28/30, 20/20); top 28/30, 19/20 at commit 1e8d2af | `signoff run --only bench,mutants`, commits 1421ce9 and 1e8d2af |
+| Coverage, lines / branches | 90% / 90% | partition 98.4% / 97.2%; top 98.4% / 97.0% at commit 1e8d2af | `signoff run --only coverage`, commits 1421ce9 and 1e8d2af |
+| Partition cells | 34,000 planned x 1.5 | 50,745 logic cells, buffers and ties aside (met; run X, before the mends: 47,216) | `signoff run --only size` on the synthesized netlist, commit 1421ce9 |
 | Top cells | 20,000 planned x 1.5 | 67,997, buffers and ties aside (missed) | sign-off, run S |
 | Partition setup, pclk (8.695 ns) | slack at least 0 | +0.376 ns after the tree; +0.045 ns on the global routes after their repair (met) | run Z2 |
 | Partition hold | slack at least 0 | +0.099 ns after the tree (both corners loaded); +0.05 ns at the fast corner after the ECO stage, on the flow's extraction (met) | run Z2 |
@@ -74,7 +83,8 @@ Done: the specification and interface (`doc/`), the Murphi models, the reference
 of both levels at CHIEN_WIDTH 6, the testbench with twelve runs (all passing, mutant and coverage bars met at both
 levels), the constraints by mode, the flow from synthesis through detailed routing at both levels with our own clock
 trunks at the top, the final and GDS stage scripts, and the project's own checks (scan shift simulation, four-state
-reset simulation, flat timing, layout measurement), each seen to fail on a bad input. The RTL is frozen (see below).
+reset simulation, flat timing, layout measurement), each seen to fail on a bad input. The partition's RTL changed
+for the eleven defects above (see "RTL freeze").
 
 Open, each listed in `signoff/pending`:
 - The partition is signed off on run Z2's layout (SIGNOFF PASS, 29 checks; runs/run_z.rst). The way there: the scan
@@ -168,9 +178,11 @@ strict antenna reading (`tests/layout/antenna_strict.sh`, part of `make signoff`
 
 ## RTL freeze
 
-The RTL is frozen as of commit 16c345c, the last change to `rtl/`. None of the runs of this pass
-called for an RTL change: the routing misses came from the flow's scan order and the top's floorplan. A later change to `rtl/` needs a reason from a
-report, a review or a failing test, named in its commit.
+The RTL is frozen as of commit 1421ce9. Until then it had been frozen at commit 16c345c, and the partition's files
+changed only to mend the eleven defects that the directed runs show, one commit each (the scheduler, the receive
+FIFO and front ends, and the parser). The receive FIFO grew from 8 to 16 words, which leaves the partition 255
+cells under its ceiling, so a FIFO of 32 words, which would cover both ports of a pair padding at once, does not
+fit. A later change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Layout of the repository
 
@@ -179,7 +191,7 @@ report, a review or a failing test, named in its commit.
 | `rtl/` | SystemVerilog: `common/` (package, wrappers of SRAMs, clock gates and synchronizers), `part/` (partition), `top/` |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | Python reference model and the case generator (`python3 -m model.gen_cases`) |
-| `tests/` | generated cases (`tests/cases/`), unit benches (`tests/unit/`), the scan shift, four-state reset and flat timing checks (`tests/scan/`, `tests/xprop/`, `tests/flat/`), the via cut spacing check (`tests/layout/`), the CI script (`tests/ci.sh`) |
+| `tests/` | generated cases (`tests/cases/`), the bench's directed runs (`tests/directed/`), unit benches (`tests/unit/`), the scan shift, four-state reset and flat timing checks (`tests/scan/`, `tests/xprop/`, `tests/flat/`), the via cut spacing check (`tests/layout/`), the CI script (`tests/ci.sh`) |
 | `murphi/` | Murphi models of the reassembly protocol and the parser's context swap (`make model`) |
 | `flow/` | synthesis and place-and-route scripts per stage and block, constraints by mode (`flow/sdc/`) |
 | `signoff/` | sign-off configurations; the `*.limits.toml` files are the specification's locked limits |
@@ -197,12 +209,13 @@ Verilog, KLayout, Rumur (`make model` only), Python 3, the IHP SG13G2 kit in `$P
 
 | Command | What it does |
 |---|---|
-| `tests/ci.sh` | the CI checks (called by `.ci/run`): model self-tests, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the partition through placement with its floorplan check, `signoff run --early` on both levels |
+| `tests/ci.sh` | the CI checks (called by `.ci/run`): model self-tests, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the directed runs, the partition through placement with its floorplan check, `signoff run --early` on both levels |
 | `make -j2 signoff THREADS=8` | both levels from synthesis to GDS, `signoff run --record` on each, then flat timing, the layout measurement, the via cut spacing, the strict antenna reading, the scan shift and the four-state reset simulations on the final layouts; each check leaves its exit status in `build/checks/`, the target fails if any check failed, and under `-j2` the partition's checks run beside the top's stages |
 | `make handoff` | the views of both levels in `build/handoff/`, listed in its README.txt: GDS, LEF, netlists, and for each corner Liberty, SPEF (extracted as sign-off extracts, capacitance at 1.12, 1 and 0.88 times) and SDC per mode with the port delays as numbers, and the flat exceptions per mode (doc/integration.rst, Views) |
 | `make part-cts`, `part-route`, `part-eco`, `part-final`, `top-cts`, `top-route`, `top-eco`, `top-final` | each level through the clock tree, routing, the ECO stage (hold on the routed wires' extraction; at the top also slew, capacitance and setup, without antenna repair), or to its database and GDS |
 | `make part-final-views` | the routed partition's abstract and Liberty views, one session a corner, for the top's sign-off and the hand-off |
 | `make part-picture`, `top-picture`, `part-final-picture`, `top-final-picture` | layout pictures of each level, placed or routed |
+| `tests/directed/run.sh [RUN...]` | the bench's runs beyond sign-off's twelve (`tests/directed/runs.txt`, where a listed miss carries its reason), or the runs named; fails on a failed run and on a listed miss that passes |
 | `tests/scan/run.sh LEVEL ODB`, `tests/xprop/run.sh LEVEL ODB` | scan shift and four-state reset simulations of a level's database |
 | `tests/flat/timing.py TOP PART`, `tests/flat/layout.sh TOP_ODB PART_ODB` | flat timing from sign-off's outputs of both levels, and the layout measurement; `tests/flat/timing.py --sessions DIR` judges saved session results again, such as the cases in `tests/cases/flat_timing/` (`banks_early` must fail, `banks_level` pass, both with `--modes func --corners slow`) |
 | `tests/layout/cut_spacing.py GDS...` | router via cuts closer than the route stage's 0.23 um (the kit's extraction merges cuts at 0.22 um) |
