@@ -82,11 +82,13 @@ otherwise count the clock port's driver into each arc. The top's own
 timing uses the partition's Liberty as given, so it leaves out paths inside
 the partitions, and the flat timing is checked separately by our own script.
 
-The kit's extraction rules are nominal only, so each level is extracted once,
-with each via layer at the resistance of the technology LEF, as sign-off
-extracts it. The slow SPEF reads that extraction's capacitance at 1.12 times
-and the fast one at 0.88 times, through the capacitance unit in the header,
-and the typical SPEF is the extraction itself. Resistance is not scaled.
+The kit's extraction rules are nominal only, so the flow extracts each level
+once, in its final stage. The slow SPEF reads that extraction's capacitance at
+1.12 times and the fast one at 0.88 times, through the capacitance unit in the
+header, and the typical SPEF is the extraction itself. Resistance is not
+scaled. Sign-off reads its own extraction in the same way, and on a rebuild of
+the partition (whose final stage read the same slack as run Z2's) its three
+SPEF files equalled the hand-off's byte for byte but for the date line.
 
 Our constraints count each port budget from the clock's mean arrival at the
 level's registers, which sign-off's Tcl helper finds on the layout. The
@@ -94,9 +96,11 @@ delivered SDC files hold that arrival as a number, written from a session on
 the final layout with one corner loaded. The arrival differs by corner (about
 4.6 ns at the slow corner and 2.1 ns at the fast one for core_clk), so each
 file must be read with the Liberty and SPEF of its own corner and with clocks
-propagated. On the partition's tree-stage database, with placement estimates,
-such files gave the same slack at every port as our constraints, to 0.1 ps,
-at the slow and fast corners in both modes.
+propagated. On that rebuilt partition's final layout, with the hand-off's
+SPEF, the partition's six files gave every port the same setup and hold slack
+as our constraints, to 0.1 ps. The top's files have not been written from a
+final layout yet. Its writer was tried on the placed top only, where its
+file for mode ``func`` at the slow corner also gave every port the same slack.
 
 For a flat run, both netlists are read and ``usrx_top`` is linked, the top's
 SPEF is read first and then the partition's at each of ``u_part0`` to

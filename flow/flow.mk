@@ -274,17 +274,12 @@ $(TOP_VIEWS)/usrx_top.lef: $(TOP_DIR)/final.odb $(PART_FINAL_VIEW_FILES) $(FLOW_
 	    openroad -no_init -exit -log $(TOP_VIEWS)/$$corner.log $(FLOW_DIR)/lib/abstract.tcl || exit 1; \
 	done
 
-# each level's final layout extracted as sign-off extracts it, then read
-# at each corner as sign-off reads it
-$(HANDOFF_WORK)/%.spef: $(BUILD)/%/final.odb $(FLOW_DIR)/lib/handoff_extract.tcl
-	@mkdir -p $(HANDOFF_WORK)
-	BLOCK_DIR=$(BUILD)/$* HANDOFF_NOMINAL=$@ \
-	  openroad -no_init -exit -log $(HANDOFF_WORK)/$*_extract.log $(FLOW_DIR)/lib/handoff_extract.tcl
+$(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb ;
+$(PART_DIR)/final.spef: $(PART_DIR)/final.odb ;
 
-.SECONDARY: $(addprefix $(HANDOFF_WORK)/,$(addsuffix .spef,$(HANDOFF_LEVELS)))
-
+# each level's extraction at a corner, as sign-off reads it
 define handoff_spef
-$(HANDOFF)/%_$(1).spef: $(HANDOFF_WORK)/%.spef $(FLOW_DIR)/lib/corner_spef.py
+$(HANDOFF)/%_$(1).spef: $(BUILD)/%/final.spef $(FLOW_DIR)/lib/corner_spef.py
 	@mkdir -p $(HANDOFF)
 	python3 $(FLOW_DIR)/lib/corner_spef.py $$< $(1) $$@
 endef

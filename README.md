@@ -170,6 +170,13 @@ Open, each listed in `signoff/pending`:
   corner and the check fails there. Run AI's run of the check listed those pins without judging them, and the
   check has not been run again on that layout.
 
+The hand-off (`make handoff`) gives each level's SPEF at every corner and a constraints file per mode and corner
+that sources nothing. Its SPEF and SDC rules ran on a rebuild of the partition on the RTL before the mends, whose
+final stage read run Z2's slack (+0.429 ns setup, +0.206 ns hold). There the three SPEF files equalled sign-off's
+own parasitics byte for byte but for the date line, and the six SDC files gave every port the same slack as
+`flow/sdc/usrx_part.sdc` to 0.1 ps. The top's hand-off has not been built on a final layout; its SDC writer ran
+only on a placed top, in func mode at the slow corner.
+
 Not checked: the kit's density rules, at either level, since the flow adds no metal fill; and at the top the kit's
 extra rules, which its sign-off configuration leaves out (`decks.extra_rules = false`, as sign-off does at a release
 over 10,000 cells), since run flat over the strip they outgrew the machine's 47 GB in both attempts (run S). Sign-off's
@@ -211,7 +218,7 @@ Verilog, KLayout, Rumur (`make model` only), Python 3, the IHP SG13G2 kit in `$P
 |---|---|
 | `tests/ci.sh` | the CI checks (called by `.ci/run`): model self-tests, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the directed runs, the partition through placement with its floorplan check, `signoff run --early` on both levels |
 | `make -j2 signoff THREADS=8` | both levels from synthesis to GDS, `signoff run --record` on each, then flat timing, the layout measurement, the via cut spacing, the strict antenna reading, the scan shift and the four-state reset simulations on the final layouts; each check leaves its exit status in `build/checks/`, the target fails if any check failed, and under `-j2` the partition's checks run beside the top's stages |
-| `make handoff` | the views of both levels in `build/handoff/`, listed in its README.txt: GDS, LEF, netlists, and for each corner Liberty, SPEF (extracted as sign-off extracts, capacitance at 1.12, 1 and 0.88 times) and SDC per mode with the port delays as numbers, and the flat exceptions per mode (doc/integration.rst, Views) |
+| `make handoff` | the views of both levels in `build/handoff/`, listed in its README.txt: GDS, LEF, netlists, and for each corner Liberty, SPEF (the final stage's extraction with its capacitance unit at 1.12, 1 and 0.88 pF, as sign-off reads it) and SDC per mode with the port delays as numbers, and the flat exceptions per mode (doc/integration.rst, Views) |
 | `make part-cts`, `part-route`, `part-eco`, `part-final`, `top-cts`, `top-route`, `top-eco`, `top-final` | each level through the clock tree, routing, the ECO stage (hold on the routed wires' extraction; at the top also slew, capacitance and setup, without antenna repair), or to its database and GDS |
 | `make part-final-views` | the routed partition's abstract and Liberty views, one session a corner, for the top's sign-off and the hand-off |
 | `make part-picture`, `top-picture`, `part-final-picture`, `top-final-picture` | layout pictures of each level, placed or routed |
