@@ -43,8 +43,8 @@ global-route parasitics.
 | Decode throughput, input saturated | at most 42 cycles a codeword | 42.00 (CHIEN_WIDTH 6) | bench `saturation`, commit f1df752 |
 | Bench | every run passes | 12 of 12 at both levels | `signoff run --only bench,mutants`, commit 1421ce9 |
 | Directed runs | every run passes | 22 of 23 (the twelve sign-off runs and ten directed runs); cut_follow fails, a listed miss | `tests/directed/run.sh`, commit 1421ce9 |
-| Mutants caught (all / control) | 26 of 30, 14 of 20 | partition 26/30, 20/20 (met; commit 1e8d2af: 28/30, 20/20); top 28/30, 19/20 at commit 1e8d2af | `signoff run --only bench,mutants`, commits 1421ce9 and 1e8d2af |
-| Coverage, lines / branches | 90% / 90% | partition 98.4% / 97.2%; top 98.4% / 97.0% at commit 1e8d2af | `signoff run --only coverage`, commits 1421ce9 and 1e8d2af |
+| Mutants caught (all / control) | 26 of 30, 14 of 20 | partition 26/30, 20/20; top 28/30, 18/20 (met; commit 1e8d2af: 28/30 and 20/20, 28/30 and 19/20) | `signoff run --only bench,mutants`, commits 1421ce9 and 1e8d2af |
+| Coverage, lines / branches | 90% / 90% | partition 98.4% / 97.2%; top 98.4% / 97.0% | `signoff run --only coverage`, commit 1421ce9 |
 | Partition cells | 34,000 planned x 1.5 | 50,745 logic cells, buffers and ties aside (met; run X, before the mends: 47,216) | `signoff run --only size` on the synthesized netlist, commit 1421ce9 |
 | Top cells | 20,000 planned x 1.5 | 67,997, buffers and ties aside (missed) | sign-off, run S |
 | Partition setup, pclk (8.695 ns) | slack at least 0 | +0.376 ns after the tree; +0.045 ns on the global routes after their repair (met) | run Z2 |
