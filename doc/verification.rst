@@ -455,6 +455,22 @@ the unmutated RTL in every run.
        directed runs, with nothing of the port waiting on any of them (no
        unresolved held entry or ended frame, no open frame, no split header
        and no DBRu)
+   * - partition 22 (``u_rst_count`` first stage)
+     - Stays. The first stage of the rx_clk synchronizer that releases each
+       receive FIFO's count of lost bursts keeps its 1 through ``rst_n``, so
+       the count leaves reset one rx_clk cycle early, in the cycle in which
+       the write side's ``core_down`` clear ends. A lost burst is counted
+       in that cycle only if the write side sees its FIFO full, but it has
+       just cleared its pointer, and the read side, which ``rst_n`` resets
+       at once, has shown it pointer 0 since the third rx_clk cycle of the
+       reset (38.6 ns at the least). A pair whose rx_clk stops through
+       ``rst_n`` restarts with ``rx_rst_n`` low (Interface, rx stop and
+       restart), which keeps the write side from taking words until well
+       after the count's release. The early release therefore never meets
+       a lost burst. A temporary monitor saw 132 rx_clk cycles on the
+       twelve runs, and 240 with the directed runs, in which the two
+       releases differ, and no lost burst in any. From reading the RTL, not
+       proved
 
 
 Own scripts
