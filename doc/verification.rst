@@ -455,6 +455,22 @@ the unmutated RTL in every run.
        directed runs, with nothing of the port waiting on any of them (no
        unresolved held entry or ended frame, no open frame, no split header
        and no DBRu)
+   * - partition 15 (``ignore`` of burst information)
+     - Stays. With the mutant the parser also takes the scheduler's burst
+       information while it ignores the pair after an rx reset. The
+       scheduler pairs a burst only while ``rx_down`` is low and hands it
+       over a cycle later, so the only information ignored is that of a
+       burst paired in the cycle before ``rx_down`` rises. The mutant queues
+       it, and the purge three cycles later empties the queue before any
+       word is taken, since words are ignored as well until then. A purge
+       still pending from an earlier rx reset cannot meet such a pairing,
+       because ``rx_down`` lasts at least three pclk cycles (Interface,
+       Minimum lengths) and the scheduler empties its burst start register
+       while it is high. No run reaches that cycle. A scratch sweep that
+       lowered ``rx_rst_n[0]`` 0 to 5 pclk cycles after a burst start
+       reached port 0's FIFO synchronizer reached it once, with passing
+       runs and the same output hash as without the mutant. From reading
+       the RTL, not proved
    * - partition 22 (``u_rst_count`` first stage)
      - Stays. The first stage of the rx_clk synchronizer that releases each
        receive FIFO's count of lost bursts keeps its 1 through ``rst_n``, so
