@@ -471,6 +471,11 @@ the unmutated RTL in every run.
        reached port 0's FIFO synchronizer reached it once, with passing
        runs and the same output hash as without the mutant. From reading
        the RTL, not proved
+   * - partition 18 (``kes_wr_req``)
+     - Stays, with the same number and reasoning as in the earlier draw.
+       The extra writes go to word 13 of the slot stored last, which
+       nothing reads, or to a word of the solver's own store ahead of its
+       real write. The hashes matched in every run
    * - partition 22 (``u_rst_count`` first stage)
      - Stays. The first stage of the rx_clk synchronizer that releases each
        receive FIFO's count of lost bursts keeps its 1 through ``rst_n``, so
