@@ -432,6 +432,67 @@ gate-level check was not run again.
        wait never happens. A temporary monitor on all twelve runs saw
        231,520 iterations and no wait. From reading the RTL, not proved
 
+The later changes to the parser and the receive FIFOs moved part of the
+draw. On the new draw, ``signoff run signoff/usrx_part.toml --only
+mutants`` catches 26 of 30 and 20 of 20 for the partition, and the table
+below gives its four survivors under their numbers in that draw. None of
+them changes an output of the partition within legal input, so no run was
+added for them. Besides the reasoning in each row, we made each one by hand
+in a scratch copy of the RTL and played the twelve runs and the directed
+runs with it. A temporary monitor hashed every output of each partition in
+every pclk cycle, and the hashes of all four partitions matched those of
+the unmutated RTL in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Survivor
+     - Outcome
+   * - partition 3 (``f_trunc``)
+     - Stays, as partition 2 of the earlier draw. A temporary monitor on the
+       twelve runs saw 49 statuses of truncated codewords, and 150 with the
+       directed runs, with nothing of the port waiting on any of them (no
+       unresolved held entry or ended frame, no open frame, no split header
+       and no DBRu)
+   * - partition 15 (``ignore`` of burst information)
+     - Stays. With the mutant the parser also takes the scheduler's burst
+       information while it ignores the pair after an rx reset. The
+       scheduler pairs a burst only while ``rx_down`` is low and hands it
+       over a cycle later, so the only information ignored is that of a
+       burst paired in the cycle before ``rx_down`` rises. The mutant queues
+       it, and the purge three cycles later empties the queue before any
+       word is taken, since words are ignored as well until then. A purge
+       still pending from an earlier rx reset cannot meet such a pairing,
+       because ``rx_down`` lasts at least three pclk cycles (Interface,
+       Minimum lengths) and the scheduler empties its burst start register
+       while it is high. No run reaches that cycle. A scratch sweep that
+       lowered ``rx_rst_n[0]`` 0 to 5 pclk cycles after a burst start
+       reached port 0's FIFO synchronizer reached it once, with passing
+       runs and the same output hash as without the mutant. From reading
+       the RTL, not proved
+   * - partition 18 (``kes_wr_req``)
+     - Stays, with the same number and reasoning as in the earlier draw.
+       The extra writes go to word 13 of the slot stored last, which
+       nothing reads, or to a word of the solver's own store ahead of its
+       real write. The hashes matched in every run
+   * - partition 22 (``u_rst_count`` first stage)
+     - Stays. The first stage of the rx_clk synchronizer that releases each
+       receive FIFO's count of lost bursts keeps its 1 through ``rst_n``, so
+       the count leaves reset one rx_clk cycle early, in the cycle in which
+       the write side's ``core_down`` clear ends. A lost burst is counted
+       in that cycle only if the write side sees its FIFO full, but it has
+       just cleared its pointer, and the read side, which ``rst_n`` resets
+       at once, has shown it pointer 0 since the third rx_clk cycle of the
+       reset (38.6 ns at the least). A pair whose rx_clk stops through
+       ``rst_n`` restarts with ``rx_rst_n`` low (Interface, rx stop and
+       restart), which keeps the write side from taking words until well
+       after the count's release. The early release therefore never meets
+       a lost burst. A temporary monitor saw 132 rx_clk cycles on the
+       twelve runs, and 240 with the directed runs, in which the two
+       releases differ, and no lost burst in any. From reading the RTL, not
+       proved
+
 
 Own scripts
 ===========
