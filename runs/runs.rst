@@ -127,6 +127,12 @@ AH   2026-12-27  23a6897              top final  +0.073    0         +0.120     
 AH   2026-12-27  23a6897              sign-off   +0.073    0         +0.048     \-        0          \-
 AI   2026-12-27  220cc96              top final  +0.123    0         +0.067     \-        0          \-
 AI   2026-12-27  220cc96              sign-off   +0.123    0         +0.043     \-        0          \-
+AJ   2026-12-28  1421ce9              place      +0.370    0         -0.654     \-        \-         \-
+AJ   2026-12-28  1421ce9              top place  +0.584    0         -0.714     \-        \-         \-
+AJ   2026-12-28  1421ce9              cts        +0.080    0         +0.092     \-        \-         \-
+AJ   2026-12-28  1421ce9              grt        -0.118    -1.825    +0.003     0         \-         \-
+AJ   2026-12-28  1421ce9              final      +0.440    0         +0.198     \-        0          \-
+AJ   2026-12-28  1421ce9              top cts    -1.500    -9.234    +0.050     \-        \-         \-
 ===  ==========  ===================  =========  ========  ========  =========  ========  =========  ==========
 
 Run R is sign-off's own judgement of run O's layout: setup and TNS at the
@@ -268,3 +274,8 @@ own extraction, a repair round, and a round that mends two slow stages
 on the setup paths that the repair round's route left failing. Its final
 row has propagated clocks on the final stage's extraction; its sign-off
 row is a whole run.
+
+Run AJ lays out both levels again on the partition's mended RTL (commit
+1421ce9), from an empty build folder (runs/run_aj.rst). Its top cts row,
+like run AE's, has functional-mode scan outputs from the partitions among
+its failing endpoints, which the top's ECO rounds lay out again.

@@ -1,0 +1,99 @@
+Both levels on the mended partition RTL (run AJ)
+================================================
+
+The partition's RTL changed for eleven defects that simulation at the
+ports had found (commits from 95dcfe2 to 2b3dca4, merged at 1421ce9;
+doc/verification.rst lists a directed run for each). The receive FIFO
+grew from 8 to 16 words and gained a Gray count of lost bursts, the
+scheduler, front ends and parser changed in a few places each, and the
+partition's ports did not change. Both levels must therefore be laid out
+again. Run AJ is ``make -j2 signoff THREADS=8`` in the main checkout at
+commit 1421ce9, from an empty build folder, which also makes it the
+clean rebuild that run AI's clone could not finish.
+
+The flow changed with it in three places, ahead of the run:
+
+- The ECO stage frees its edits' cells before hold repair, and steps over
+  OpenROAD's RSZ-3009 by setting the driver's net dont_touch and repairing
+  again (commit f02ac85). A clean checkout's third top round had stopped
+  there (run AI).
+- Round 10 levels each bank's clock pin with the register groups, since
+  the insertion and skew targets cover every sink, and takes the
+  partitions' offsets from the routed partition's own arrivals (commit
+  27be7fb).
+- Flat timing holds SRAM clock pins to the targets (commit 2834b2d).
+
+On a rebuild of the partition on the RTL before the mends (same flow), its
+three SRAMs take pclk at 1.90 to 1.99 ns and its registers at 1.66 to
+2.28 ns, so the partition's own tree needs no change for the SRAM pins.
+
+Cell count
+----------
+
+``signoff run --only size`` on the synthesized partition::
+
+  50745 cells (at most 51000), buffers and ties aside; 34000 planned
+
+Run X, before the mends, had 47,216. The FIFO's growth from 8 to 16
+words is most of the difference. A 32-word FIFO, which both ports of a
+pair padding at once would need (about 21 words wait), would add about
+3,000 more and does not fit.
+
+Partition
+---------
+
+Stage by stage at the slow corner (propagated clocks from the tree on)::
+
+  stage    pclk WNS   failing  hold     note
+  place    +0.370     0        -0.654   ideal clocks
+  cts      +0.080     0        +0.092
+  grt      -0.118     42       +0.003   after repair, global-route parasitics
+  route    0 violations after the router, none after antenna repair
+  eco      +0.440     0        +0.021   32 hold buffers, no net skipped
+  final    +0.440     0        +0.198   own extraction
+
+Run Z2's final stage read +0.429 ns and +0.206 ns. The route stage took
+78 minutes beside another top route and the function checks of both
+levels, on a machine loaded to about 20 threads.
+
+The routed partition's pclk reaches its registers at 1.677 to 2.414 ns
+(mean 1.979 ns), a spread of 0.737 ns where run Z2's was 0.618 ns (1.660
+to 2.278 ns). The latest register is ``u_sched.pend_data[32]``, as in run
+Z2. Since the top's round 10 lines up the middles of the groups, the
+partition's own spread takes most of the 0.8 ns that flat timing allows.
+
+The partition's scan shift simulation (296 s, every chain) and four-state
+reset simulation pass on its final database.
+
+Top
+---
+
+The partition's outline is derived from its synthesized cell area, which
+the mends raised, so the strip grew from run AI's 8,866.08 x 1,772.82 um
+to 9,090.72 x 1,818.18 um (4.9999:1). Each partition is 1,542.24 x
+1,757.70 um (21 TopMetal1 pitches wide instead of 20), and the top region
+between them narrowed from 2,815.20 to 2,740.32 um, still 1.3% over the
+area that the top's cells at 40% density and the banks need. The top's placement read
+core_clk +0.584 ns with ideal clocks. The tree stage levelled the top
+against the routed partition's mean insertion (top mean 5.765 ns,
+partition 5.817 ns), put 1,175 delay cells ahead of 238 SerDes inputs and
+2,077 hold buffers, and read core_clk -1.500 ns at 10 endpoints, the
+worst at ``scan_out[12]`` from ``u_part3`` in functional mode (run AE's
+tree stage: -2.962 ns at 10 such endpoints), which round 3 lays out
+again. The route stage was running when this record was written.
+
+Not run or open
+---------------
+
+- The partition's whole sign-off run (``-j 6``, recorded) was still
+  running when this record was written; the checks that had ended had
+  passed (lock, design, size, structure, placement, antenna, crossings,
+  grid, macros, equiv, lvs, routing).
+- The top's route stage, its twelve ECO rounds, its final stage and
+  sign-off, flat timing, the strict antenna reading and the top's scan and
+  reset simulations had not run. Whether the ECO stage's step over
+  RSZ-3009 is needed, and whether it works, is not known yet.
+- An old-RTL rebuild of both levels with the same flow (a clone at commit
+  27be7fb) was stopped in its top route stage to give this run the
+  machine; its partition gave the SRAM figures above.
+- cut_follow stays a listed miss (the 16-word FIFO).

@@ -18,9 +18,11 @@ lost to an ABORT ahead of its LINK, `rx_rst_n` at its minimum length half done, 
 a cut codeword, and seven more; doc/verification.rst, Directed runs). Each is mended in the RTL at commit 1421ce9
 and has a directed run of the bench that failed before the mend and passes after it, except that the 16-word
 receive FIFO still overflows when both ports of a pair pad at once or one streams (run cut_follow, a listed miss).
-Run AJ, the new run of both levels on that RTL from an empty build folder, had not reached the top's ECO rounds when
-this was written, so every layout figure below is of runs AI and Z2, on the RTL before the mends. On that RTL the
-partition was signed off: its whole sign-off run on run Z2's layout ends
+Run AJ, the new run of both levels on that RTL from an empty build folder (runs/run_aj.rst), has laid out the
+partition (final stage: setup +0.440 ns, hold +0.198 ns at the slow corner; scan shift and four-state reset
+simulations pass) and was routing the top when this was written. Every other layout figure below is of runs AI and
+Z2, on the RTL before the mends. On that RTL the partition was signed off: its whole sign-off run on run Z2's layout
+ends
 SIGNOFF PASS (29 checks; runs/run_z.rst), and `make -j2 signoff` from a clean checkout rebuilt it byte for byte
 (same databases, final DEF and netlist) and its sign-off there ended SIGNOFF PASS again (runs AH and AI). The top's
 last run (run AI, runs/run_ai.rst, picture runs/usrx_top_final.png) adds five ECO rounds to run AH's routed top that
@@ -68,7 +70,7 @@ global-route parasitics.
 | Top setup / hold, sign-off, all corners | slack at least 0 | run AI's whole run: setup +0.123 ns (slow), hold +0.043 ns (fast), both modes (met; run AG's: +0.073 ns, +0.048 ns); run AF: setup -0.046 ns at 1 endpoint and -0.296 ns at functional-mode scan outputs; run AE2, whose stages timed the partitions on their tree stage's views: hold -0.165 ns at 30 partition outputs | sign-off, runs AI, AG, AF and AE2 (whole) |
 | Top clocks, sign-off | specification's skew and slew bars | clock skew 0.625 ns, port skew 0.342 ns (reg_clk), clock slew 75.8 ps at worst (met; run AD: 415.7 ps at 8 pins) | sign-off, run AI (whole) |
 | core_clk and pclk insertion / skew, every sink | 5.1 ns / 0.8 ns across the hierarchy | registers 4.29 to 5.00 ns (0.707 ns), the top's bank clock pins 3.386 to 3.509 ns, so 1.612 ns over all sinks, flat, slow corner (missed; the registers alone: 0.514 ns typical, 0.426 ns fast; run AH: registers 5.08 to 6.38 ns; runs R and S: 2.36 ns); rx_clk 1.33 to 3.93 ns / 0.498 ns against 4.6 / 0.6 (met at every corner) | runs AI and Z2, `tests/flat/timing.py` |
-| Strip outline | 5:1 | 8,866.08 x 1,772.82 um (5.0011:1) from the floorplan stage, partitions 1,467.36 x 1,712.34 um (8,883.84 x 1,776.60 um in run O) | runs T, U and X, `build/usrx_part/outline.rpt` |
+| Strip outline | 5:1 | 9,090.72 x 1,818.18 um (4.9999:1) from the floorplan stage, partitions 1,542.24 x 1,757.70 um, top region 2,740.32 um wide, derived from the mended partition's larger cell area (runs T to AI: 8,866.08 x 1,772.82 um, partitions 1,467.36 x 1,712.34 um; run O: 8,883.84 x 1,776.60 um) | runs AJ, T, U and X, `build/usrx_part/outline.rpt` |
 | Channels | 30.24 to 40 um | 30.24 to 30.86 um, measured on the final layouts | runs O and S, `tests/flat/layout.sh` |
 | Partition utilization | 52% at the floorplan | 51.45% over the rows at the floorplan (runs U and X); 60.86% on the final layout of run O and 59.99% on run T's (cells over core less SRAMs, fillers out) | runs O, T and X, `tests/flat/layout.sh` |
 | Scan shift, every chain | passes | partition passes on its final database (128 s, run Z2); top passes on run AE1's (401 s; chain 19 of 89 reg_clk registers), AE2's (458 s), AE4's (353 s), AF's (304 s), AG's (345 s), AH's (392 s) and AI's (329 s) | `tests/scan/run.sh` |
