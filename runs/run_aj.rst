@@ -62,6 +62,13 @@ to 2.278 ns). The latest register is ``u_sched.pend_data[32]``, as in run
 Z2. Since the top's round 10 lines up the middles of the groups, the
 partition's own spread takes most of the 0.8 ns that flat timing allows.
 
+.. image:: usrx_part_final_aj.png
+
+The routed partition of run AJ, drawn by ``make part-final-picture``
+(flow/lib/picture.tcl): the three SRAMs in the north and south corners,
+the grid's TopMetal1 straps across them, and the SerDes inputs on the
+south edge.
+
 The partition's scan shift simulation (296 s, every chain) and four-state
 reset simulation pass on its final database.
 
