@@ -65,9 +65,8 @@ partition's own spread takes most of the 0.8 ns that flat timing allows.
 .. image:: usrx_part_final_aj.png
 
 The routed partition of run AJ, drawn by ``make part-final-picture``
-(flow/lib/picture.tcl): the three SRAMs in the north and south corners,
-the grid's TopMetal1 straps across them, and the SerDes inputs on the
-south edge.
+(flow/lib/picture.tcl): the three SRAMs along the north and south edges,
+with the densest wiring in the bands beside them.
 
 The partition's scan shift simulation (296 s, every chain) and four-state
 reset simulation pass on its final database.
