@@ -92,9 +92,12 @@ Not run or open
 ---------------
 
 - The partition's whole sign-off run (``-j 6``, recorded) was still
-  running when this record was written; the checks that had ended had
-  passed (lock, design, size, structure, placement, antenna, crossings,
-  grid, macros, equiv, lvs, routing).
+  running after 72 minutes, in the kit's extra DRC rules, when this record
+  was written. Every check that had ended had passed: lock, design, size,
+  structure, placement, antenna, crossings, grid, macros, equiv, lvs,
+  routing, corners, slack (36 of 36 items), power, exceptions,
+  constrained, clocks, sdc, coverage, ir and gatesim (24 of 24). Its
+  verdict, and with it the record in runs/signoff.csv, is not known yet.
 - The top's route stage, its twelve ECO rounds, its final stage and
   sign-off, flat timing, the strict antenna reading and the top's scan and
   reset simulations had not run. Whether the ECO stage's step over
