@@ -95,8 +95,9 @@ Not run or open
   running after 72 minutes, in the kit's extra DRC rules, when this record
   was written. Every check that had ended had passed: lock, design, size,
   structure, placement, antenna, crossings, grid, macros, equiv, lvs,
-  routing, corners, slack (36 of 36 items), power, exceptions,
-  constrained, clocks, sdc, coverage, ir and gatesim (24 of 24). Its
+  routing, bench (16 of 16 items), parasitics, electrical (19 of 19),
+  corners, slack (36 of 36), power, exceptions, constrained, clocks, sdc,
+  coverage, ir and gatesim (24 of 24). Its
   verdict, and with it the record in runs/signoff.csv, is not known yet.
 - The top's route stage, its twelve ECO rounds, its final stage and
   sign-off, flat timing, the strict antenna reading and the top's scan and
