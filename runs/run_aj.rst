@@ -68,6 +68,14 @@ The routed partition of run AJ, drawn by ``make part-final-picture``
 (flow/lib/picture.tcl): the three SRAMs along the north and south edges,
 with the densest wiring in the bands beside them.
 
+The partition's whole sign-off run (``-j 6``, recorded, 81 minutes beside
+the top's tree and route stages) ends SIGNOFF PASS with 29 checks
+passing: setup +0.303 ns at the slow corner, hold +0.049 ns, power
+45.05 mW on the workload run, static drop 0.06%, mutants 26 of 30 and
+20 of 20, port skew 0.193 ns (pclk)::
+
+  SIGNOFF PASS usrx_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
 The partition's scan shift simulation (296 s, every chain) and four-state
 reset simulation pass on its final database.
 
@@ -91,14 +99,6 @@ again. The route stage was running when this record was written.
 Not run or open
 ---------------
 
-- The partition's whole sign-off run (``-j 6``, recorded) was still
-  running after 72 minutes, in the kit's extra DRC rules, when this record
-  was written. Every check that had ended had passed: lock, design, size,
-  structure, placement, antenna, crossings, grid, macros, equiv, lvs,
-  routing, bench (16 of 16 items), parasitics, electrical (19 of 19),
-  corners, slack (36 of 36), power, exceptions, constrained, clocks, sdc,
-  coverage, ir and gatesim (24 of 24). Its
-  verdict, and with it the record in runs/signoff.csv, is not known yet.
 - The top's route stage, its twelve ECO rounds, its final stage and
   sign-off, flat timing, the strict antenna reading and the top's scan and
   reset simulations had not run. Whether the ECO stage's step over
