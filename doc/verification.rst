@@ -493,6 +493,42 @@ the unmutated RTL in every run.
        releases differ, and no lost burst in any. From reading the RTL, not
        proved
 
+The same changes moved the top's draw as well. On the current draw,
+``signoff run signoff/usrx_top.toml -j 3 --only mutants`` catches 28 of 30
+(one set aside by the command) and 18 of 20 (one more proved equivalent)
+for the top, and four mutants survive. None of them changes an output of
+the top within legal input, so no run was added for them. We made each one
+by hand in a scratch copy of the RTL, in its own instance only, and played
+the twelve runs and the eleven directed runs with it. A temporary monitor
+in the bench hashed every output of the top in every core_clk cycle, and
+apart from that the frames and reports of each port and the register
+port's read data. Every hash matched that of the unmutated RTL in every
+run, and every run gave the same verdict as without the mutant (all pass
+but cut_follow, the listed miss).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Survivor
+     - Outcome
+   * - top 110 (``report_value`` write mask)
+     - Stays. With the mutant, a DBRu of port 0 of ``u_part1`` also writes
+       its bit 22 into the report held for port 1. The held report of a
+       port is read only at the status of the codeword in which it was
+       written, and the Chien/Forney unit sends a codeword's status right
+       after its last word, so no word of the other port comes between a
+       port's DBRu and its status. Port 1 therefore never has a report
+       waiting when port 0 writes one, and it writes all 24 bits again
+       before its next report. An rx reset that drops the status also
+       purges the waiting report. The top queues a partition's report only
+       in a cycle in which it is valid, so the bit never reaches
+       ``dbru_report``. A temporary monitor saw 716 DBRu reports taken by
+       the parsers on the twelve runs, and 1,216 with the directed runs
+       (178 and 305 of them in ``u_part1``), and none while the other
+       port of the pair had a report waiting. From reading the RTL, not
+       proved
+
 
 Own scripts
 ===========
