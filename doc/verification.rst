@@ -528,6 +528,16 @@ but cut_follow, the listed miss).
        (178 and 305 of them in ``u_part1``), and none while the other
        port of the pair had a report waiting. From reading the RTL, not
        proved
+   * - top 108 (``syndrome_ready``)
+     - Stays, as top 109 of the earlier draw. The solver's iterations no
+       longer wait for their syndrome word, but the wait never happens,
+       since the solver still has priority on the context memory's read
+       port and its four syndrome words return on consecutive cycles, each
+       ahead of the iteration that first needs it. The solver and the read
+       arbitration are unchanged since that draw. A temporary monitor saw
+       231,520 iterations on the twelve runs, and 260,752 with the directed
+       runs (160,240 and 167,360 in ``u_part0``), and no wait. From
+       reading the RTL, not proved
 
 
 Own scripts
