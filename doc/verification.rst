@@ -538,6 +538,19 @@ but cut_follow, the listed miss).
        231,520 iterations on the twelve runs, and 260,752 with the directed
        runs (160,240 and 167,360 in ``u_part0``), and no wait. From
        reading the RTL, not proved
+   * - top 6 (``between``)
+     - Stays, as top 6 of the earlier draw. The inverted flag toggles in
+       every idle cycle, which moves the context exchange from the first to
+       the second idle cycle after a codeword's last word. The hint, the
+       exchange and the decoder's output order are unchanged since that
+       draw. A temporary monitor saw 5,613 exchanges on the twelve runs,
+       and 7,326 with the directed runs, each followed by at least three
+       idle cycles before the next word (two with the mutant, in
+       ``u_part0``). A hint was pending in a gap inside a codeword only in
+       rx_reset_short, for three cycles in ``u_part2`` while the parser
+       drained after an rx reset. An exchange there is harmless, because
+       the purge that ends the drain sets both contexts idle and clears the
+       hint. From reading the RTL, not proved
 
 
 Own scripts
