@@ -551,6 +551,16 @@ but cut_follow, the listed miss).
        drained after an rx reset. An exchange there is harmless, because
        the purge that ends the drain sets both contexts idle and clears the
        hint. From reading the RTL, not proved
+   * - top 23 (``prefer_second``)
+     - Stays, as top 23 of the earlier draw. With the preference stuck,
+       the first partition of group 1 wins every collision on bank 4. Both
+       writes of a collision address different pages, so only the order
+       and timing of bank writes can change, and the interface
+       specification leaves that order free (Where requests meet). A
+       temporary monitor saw 1,318 cycles with both partitions writing bank
+       4 on the twelve runs, and 1,576 with the directed runs, 11 of them
+       with the side register taken. With the mutant not even the timing of
+       an output changed. From reading the RTL, not proved
 
 
 Own scripts
