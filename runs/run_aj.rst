@@ -94,15 +94,53 @@ partition 5.817 ns), put 1,175 delay cells ahead of 238 SerDes inputs and
 2,077 hold buffers, and read core_clk -1.500 ns at 10 endpoints, the
 worst at ``scan_out[12]`` from ``u_part3`` in functional mode (run AE's
 tree stage: -2.962 ns at 10 such endpoints), which round 3 lays out
-again. The route stage was running when this record was written.
+again.
+
+The route stage ran again from its saved global routes (the stage had been
+stopped in its detailed route). Global routing read no overflow on any
+layer (Metal2 40%, Metal3 53% used) and core_clk at -0.402 ns at three
+endpoints after repair. The detailed router came down from 80,714
+violations after its first pass to 347 after its sixteenth, and stayed
+there. The ECO rounds then ran in 11 to 70 minutes each (round 3, with
+its three antenna rounds, the longest). Slack at the start of each round,
+on the previous round's extraction (slow corner, core_clk)::
+
+  round  setup ns  failing  hold ns   router violations after the round
+  1      -0.997    519      -0.167    224
+  2      -0.157    6        +0.035    224
+  3      -0.141    4        +0.050    719
+  4      -0.047    1        -0.002    334
+  5      +0.047    0        +0.041    167
+  6 - 8  +0.047    0        +0.041    167
+
+No round met RSZ-3009, so the ECO stage's step over it was not needed.
+
+From round 5 on, every one of the 167 router violations lies on two
+signal nets: 156 shorts, 10 spacing and one cut spacing, on Metal4 but
+three, with VDD and VSS straps and the banks' SRAMs. One is
+``u_bbuf.g_bank[4].u_port.wr_data[126]`` near x = 5,712 um, by the top
+region's east edge. The other, ``net51560``, is driven by the placement
+repair buffer ``place51576`` at y = 238 um and loads five
+``sg13g2_a21oi_1`` at y = 1,289 to 1,293 um, so it climbs about
+1,050 um past the banks ``u_bank3`` and ``u_bank5``. The ECO rounds route
+only the nets whose cells they change, so neither net was routed again,
+and each round's router left them as they were. Rounds 9 to 12 and the
+final stage were still running when this record was written; with these
+violations the top's sign-off would fail its routing and DRC checks.
 
 Not run or open
 ---------------
 
-- The top's route stage, its twelve ECO rounds, its final stage and
-  sign-off, flat timing, the strict antenna reading and the top's scan and
-  reset simulations had not run. Whether the ECO stage's step over
-  RSZ-3009 is needed, and whether it works, is not known yet.
+- The top's last ECO rounds, its final stage and sign-off, flat timing,
+  the strict antenna reading, the top's scan and reset simulations and
+  the hand-off had not finished. The step over RSZ-3009 was not needed
+  by rounds 1 to 8, so whether it works is still not known.
+- The two nets with router violations need routing again from their
+  global routes, and ``net51560`` probably a buffer nearer its loads; no
+  round does this yet.
+- The partition's whole sign-off run was repeated on the same layout
+  (commit 1dd62a1, recorded, ``-j 6``): SIGNOFF PASS, 29 checks, with the
+  same figures.
 - An old-RTL rebuild of both levels with the same flow (a clone at commit
   27be7fb) was stopped in its top route stage to give this run the
   machine; its partition gave the SRAM figures above.
