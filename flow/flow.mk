@@ -156,8 +156,10 @@ $(eval $(call eco_round,eco10,eco9,eco_clock_levels.tcl,$(ECO_NO_REPAIRS),3,eco_
 # the levelled trees move every group of registers against the others. A
 # trial of the clock rounds repaired setup with the level's 0.1 ns margin
 # and its final stage read -0.057 ns at 6 endpoints after the round's own
-# detailed route, so this round keeps 0.25 ns.
-$(eval $(call eco_round,eco11,eco10,,eco_setup_margin 0.25,3))
+# detailed route, so this round keeps 0.25 ns. Its edits route again the
+# signal nets of round 10's router violations, with no Metal4 over the
+# banks (eco_router_nets.tcl).
+$(eval $(call eco_round,eco11,eco10,eco_router_nets.tcl,eco_setup_margin 0.25,3))
 # Round 12: round 11's detailed route left core_clk setup at -0.040 ns at
 # two endpoints on the final stage's extraction, behind an sg13g2_nand4_1
 # that drove 0.064 pF at 1.17 ns of slew; round 4's edits
