@@ -124,13 +124,34 @@ repair buffer ``place51576`` at y = 238 um and loads five
 ``sg13g2_a21oi_1`` at y = 1,289 to 1,293 um, so it climbs about
 1,050 um past the banks ``u_bank3`` and ``u_bank5``. The ECO rounds route
 only the nets whose cells they change, so neither net was routed again,
-and each round's router left them as they were. Rounds 9 to 12 and the
-final stage were still running when this record was written; with these
-violations the top's sign-off would fail its routing and DRC checks.
+and each round's router left them as they were. With these violations the
+top's sign-off would fail its routing and DRC checks, so round 11 now
+begins by taking the signal nets of round 10's router report off their
+wires and routing them again with no Metal4 capacity over the banks
+(``flow/usrx_top/eco_router_nets.tcl``, commit 467ea50). Round 10 was
+run again for it, and its router also ended at 334 violations.
+
+Round 10 levelled the groups at a middle of 5.145 ns on its own
+extraction (slow corner, nominal), with 1,197 delay buffers put in and
+one taken out. The clock gate ``_262727_``, whose 89 registers lay at
+5.095 to 5.403 ns with one buffer in its chain, set that time, where
+run AI's level had been 4.612 ns, set by ``u_part3``. Every bank came
+16 buffers later (3.46 to 3.53 ns before), and ``u_part0`` 20::
+
+  sinks before: 2.718 to 5.403 ns, spread 2.684; after, as predicted: 4.779 to 5.535 ns, spread 0.756
+
+The predicted spread is inside the 0.8 ns skew target, but the latest
+sinks come about 0.43 ns after the 5.1 ns insertion target, which flat
+timing would find. Round 11 then changed 8,179 cells (hold, setup and
+limits on that extraction). Rounds 11 and 12 and the final stage were
+running when this record was written.
 
 Not run or open
 ---------------
 
+- The insertion target at the top's latest sinks (about 5.5 ns predicted
+  against 5.1 ns), set by the late clock gate ``_262727_``; no round
+  mends it yet.
 - The top's last ECO rounds, its final stage and sign-off, flat timing,
   the strict antenna reading, the top's scan and reset simulations and
   the hand-off had not finished. The step over RSZ-3009 was not needed
