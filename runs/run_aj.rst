@@ -142,9 +142,13 @@ run AI's level had been 4.612 ns, set by ``u_part3``. Every bank came
 
 The predicted spread is inside the 0.8 ns skew target, but the latest
 sinks come about 0.43 ns after the 5.1 ns insertion target, which flat
-timing would find. Round 11 then changed 8,179 cells (hold, setup and
-limits on that extraction). Rounds 11 and 12 and the final stage were
-running when this record was written.
+timing would find. Round 11 began at core_clk setup -0.776 ns (234 endpoints) and hold
+-1.603 ns on round 10's extraction, and changed 8,179 cells (hold, setup
+and limits). Its edit took the two nets off their wires, and its
+detailed route ended with no violation, the first since the route stage,
+and no antenna violation after two rounds of diodes (109, then 4, then
+0). Round 12 and the final stage were running when this record was
+written.
 
 Not run or open
 ---------------
@@ -156,9 +160,6 @@ Not run or open
   the strict antenna reading, the top's scan and reset simulations and
   the hand-off had not finished. The step over RSZ-3009 was not needed
   by rounds 1 to 8, so whether it works is still not known.
-- The two nets with router violations need routing again from their
-  global routes, and ``net51560`` probably a buffer nearer its loads; no
-  round does this yet.
 - The partition's whole sign-off run was repeated on the same layout
   (commit 1dd62a1, recorded, ``-j 6``): SIGNOFF PASS, 29 checks, with the
   same figures.

@@ -21,7 +21,7 @@ receive FIFO still overflows when both ports of a pair pad at once or one stream
 Run AJ, the new run of both levels on that RTL from an empty build folder (runs/run_aj.rst), has laid out the
 partition (final stage: setup +0.440 ns, hold +0.198 ns at the slow corner; scan shift and four-state reset
 simulations pass) and signed it off again: its whole sign-off run there ends SIGNOFF PASS (29 checks, recorded).
-Its whole sign-off run was repeated on the same layout with the same figures. The top is routed through eight of its twelve ECO rounds, with 167 router violations left on two signal nets that no round routes again. Every other layout figure below is of runs AI and
+Its whole sign-off run was repeated on the same layout with the same figures. The top is routed through eleven of its twelve ECO rounds, the eleventh ending with no router or antenna violation, and is not yet signed off. Every other layout figure below is of runs AI and
 Z2, on the RTL before the mends. On that RTL the partition was signed off: its whole sign-off run on run Z2's layout
 ends
 SIGNOFF PASS (29 checks; runs/run_z.rst), and `make -j2 signoff` from a clean checkout rebuilt it byte for byte
