@@ -1,4 +1,4 @@
-// Receive FIFO from rx_clk to pclk, 16 words of {first, last, data}.
+// Receive FIFO from rx_clk to pclk, 32 words of {first, last, data}.
 // Gray pointers cross through two-flop synchronizers plus one more register, so that the peer-down clear,
 // which crosses in two flops, always arrives no later than a pointer jump caused by the peer's reset.
 // Each side clears its pointer to zero while the peer is down and, when its own reset ends, adopts the
@@ -22,11 +22,11 @@ module usrx_rx_fifo (
   output logic rd_overflow
 );
 
-  // Depth: a port pops nothing for up to 35 pclk cycles while the scheduler pads a cut codeword (30 zero
-  // words, the crossing and the pairing), and a burst 4 words behind the cut writes a word every 25.7 ns
-  // from 77 ns on, so about 11 words wait. If the other port pads at the same time the two alternate and
-  // about 21 wait, which 16 words do not cover.
-  localparam int ADDR_BITS = 4;
+  // Depth: a port pops nothing while the scheduler pads a cut codeword (up to 30 zero words), which with the
+  // other port of the pair padding at the same time takes about 60 pclk cycles, the two alternating, and then
+  // pairs the next burst. A burst 4 words behind the cut writes a word every 25.7 ns, so about 21 words wait
+  // (tests/cases/cut_follow), which 32 words cover.
+  localparam int ADDR_BITS = 5;
   localparam int DEPTH = 1 << ADDR_BITS;
 
   logic [65:0] storage [DEPTH];
