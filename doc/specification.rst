@@ -210,7 +210,7 @@ Partition pipeline
        bit offset, aligns, packs 64-bit words with first and last tags
    * - ``usrx_rx_fifo`` (``u_fifo0``, ``u_fifo1``)
      - both
-     - asynchronous FIFO of 16 words of 66 bits, Gray pointers, a Gray
+     - asynchronous FIFO of 32 words of 66 bits, Gray pointers, a Gray
        count of lost bursts
    * - ``usrx_scheduler`` (``u_sched``)
      - pclk
@@ -252,12 +252,9 @@ be handled is dropped and counted, never stalled.
 
 The scheduler pops nothing from a port while it completes that port's cut
 codeword with up to 30 zero words, and a burst that follows the cut after
-the 4-word gap keeps writing. Each receive FIFO holds 16 words, which covers
-the about 11 words that wait while the pair's other port is silent. When the
-other port streams or pads a cut codeword at the same time, the two ports
-alternate and up to about 21 words wait, so the FIFO overflows and the
-following burst is lost (``FIFO_OVERFLOW``). A 32-word FIFO would cover it,
-and does not fit the partition's cell budget.
+the 4-word gap keeps writing. If the pair's other port pads a cut codeword
+at the same time, the two ports alternate and the padding takes about 60
+cycles, so about 21 words wait. Each receive FIFO therefore holds 32 words.
 
 The syndrome unit keeps one accumulator set per port and a holding register
 for each port's result, because the four 32-bit writes of a result into the
