@@ -215,15 +215,17 @@ $(BUILD)/%/congestion.rpt: $(BUILD)/%/place.odb $(FLOW_DIR)/lib/congestion.tcl
 	sed -n '/Final congestion report/,/Total wirelength/p' $(BUILD)/$*/congestion.log > $@
 
 # layout picture of a placed level, drawn at twice the width and averaged
+# The top is drawn 2,800 pixels wide, since the viewer leaves out cells
+# whose rows are under a pixel high (at 2,400 the 9.48 mm strip lost them).
 $(BUILD)/%/place.png: $(BUILD)/%/place.odb $(FLOW_DIR)/lib/picture.tcl $(FLOW_DIR)/lib/picture.py
-	BLOCK=$* BLOCK_DIR=$(BUILD)/$* CORNERS=slow PICTURE_WIDTH=$(if $(filter usrx_top,$*),2400,1400) \
+	BLOCK=$* BLOCK_DIR=$(BUILD)/$* CORNERS=slow PICTURE_WIDTH=$(if $(filter usrx_top,$*),2800,1400) \
 	  QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD))/xdg \
 	  openroad -no_init -exit -log $(BUILD)/$*/picture.log $(FLOW_DIR)/lib/picture.tcl
 	$(PYTHON_EXE) $(FLOW_DIR)/lib/picture.py $(BUILD)/$*/place_full.png $@ 2
 
 # layout picture of a routed level, with its wires
 $(BUILD)/%/final.png: $(BUILD)/%/final.odb $(FLOW_DIR)/lib/picture.tcl $(FLOW_DIR)/lib/picture.py
-	BLOCK=$* BLOCK_DIR=$(BUILD)/$* CORNERS=slow PICTURE_STAGE=final PICTURE_WIDTH=$(if $(filter usrx_top,$*),2400,1400) \
+	BLOCK=$* BLOCK_DIR=$(BUILD)/$* CORNERS=slow PICTURE_STAGE=final PICTURE_WIDTH=$(if $(filter usrx_top,$*),2800,1400) \
 	  QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD))/xdg \
 	  openroad -no_init -exit -log $(BUILD)/$*/picture_final.log $(FLOW_DIR)/lib/picture.tcl
 	$(PYTHON_EXE) $(FLOW_DIR)/lib/picture.py $(BUILD)/$*/final_full.png $@ 2
