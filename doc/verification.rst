@@ -212,12 +212,15 @@ reported and does not fail the set, and fails it once it passes.
        256k + 8 bytes, and a payload that runs into the trailer); every page
        comes back (FREE_PAGES 56 in both groups)
    * - cut_follow
-     - bursts cut 1 to 12 words into their last codeword, each followed by a
-       granted burst after the shortest gap, in the last round on both ports
-       of a pair at once; no FIFO_OVERFLOW, one BURST_TRUNCATED each, every
-       later frame and report. Listed as a miss: with both ports of a pair
-       padding or streaming the 16-word FIFO still overflows (Partition
-       pipeline in the specification)
+     - bursts cut 1 to 12 SerDes words into their last codeword, each
+       followed by a granted burst after the shortest gap, in the third
+       round on both ports of a pair at once. In two more rounds both ports
+       of every pair cut a 4-codeword burst 1 or 3 words of 64 bits into its
+       last codeword (delimiter word-aligned after 1 or 2 preamble words,
+       the second port's 5 to 12 cycles after the first's) and follow it
+       with a 3-codeword burst, so the two pad together while their
+       following bursts fill the receive FIFOs. No FIFO_OVERFLOW, one
+       BURST_TRUNCATED for each cut burst, every later frame and report
    * - boundary_end
      - bursts that end exactly at a codeword boundary, word-aligned or with
        the last word padded, k = 1 to 4; the report and the frames in good
@@ -247,6 +250,13 @@ reported and does not fail the set, and fails it once it passes.
    * - overflow_count
      - 1 to 4 ungranted bursts in one stop count as many FIFO_OVERFLOW; an
        rx reset neither adds one nor loses one
+
+In cut_follow the following bursts fill their FIFO to at most 19 words as
+the write side counts them (17 words stored), measured with a temporary
+probe on the FIFO pointers. Of the 16 following bursts in the two added
+rounds, 13 start after 4 words of low strobe and 3 after 5, depending on
+the rx_clk phase. With 16-word FIFOs the run fails. The frames of 12 of
+those 16 bursts are lost, and FIFO_OVERFLOW reads 1 to 4 on every port.
 
 
 Unit benches

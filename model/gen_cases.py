@@ -172,12 +172,14 @@ class Case:
     # one burst
     def burst(self, port, onu, codewords, start=None, frames=None, dbru=None, ploam=None, errors=None,
               seed=None, truncate_words=None, grant=True, corrupt_header=False, corrupt_dbru=False,
-              corrupt_bip=False, onu_id=None, kind=NORMAL, fragments=True, offset=None, after_delimiter=None):
+              corrupt_bip=False, onu_id=None, kind=NORMAL, fragments=True, offset=None, after_delimiter=None,
+              preamble=None):
         if start is None:
             start = self.port_time[port]
         start = max(start, self.port_time[port])
         rx_ps = self.rx_ps[port // 2]
-        preamble = self.random.randrange(2, 5)
+        if preamble is None:
+            preamble = self.random.randrange(2, 5)
         if offset is None:
             offset = self.random.randrange(32)
 
@@ -932,6 +934,35 @@ def cut_follow():
             case.explicit(port, b, 3, [(b.port_ids[0], sdu(200), 1), (b.port_ids[1], sdu(200), 1),
                                        (b.port_ids[0], sdu(100), 1)])
             case.port_time[port] += 300
+
+    # Both ports of a pair cut a 4-codeword burst 1 or 3 words of 64 bits into its last codeword, with
+    # the delimiter word-aligned after 1 or 2 preamble words, and each follows it with a 3-codeword burst
+    # after the shortest gap. The second port's delimiter lies 5 to 12 cycles after the first's. The two
+    # then pad at the same time and the following bursts wait longest in the receive FIFOs. The cut is
+    # counted in 64-bit words, after_delimiter in 32-bit SerDes words.
+    for round in range(2):
+        for pair in range(4):
+            lead, other = (2 * pair, 2 * pair + 1) if round == 0 else (2 * pair + 1, 2 * pair)
+            lag = 5 + 2 * pair + round
+            data_words = 3 * 31 + (1 if (pair + round) % 2 == 0 else 3)
+            start = max(case.port_time[lead], case.port_time[other])
+            cut = {}
+            for port, preamble in ((lead, 1 + pair % 2), (other, 1 + (pair // 2 + round) % 2)):
+                if port == other:
+                    start = cut[lead].grant.delimiter + lag - preamble * case.rx_ps[pair] // CORE_PS
+                a = case.onus[port][0]
+                cut[port] = case.explicit(port, a, 4, [(a.port_ids[0], sdu(300), 1), (a.port_ids[1], sdu(300), 1),
+                                                       (a.port_ids[0], sdu(200), 1)],
+                                          start=start, offset=0, preamble=preamble,
+                                          after_delimiter=2 * data_words,
+                                          kind=TRUNCATED)
+            assert cut[other].grant.delimiter - cut[lead].grant.delimiter == lag
+            for port in (lead, other):
+                b = case.onus[port][1]
+                case.port_time[port] = cut[port].start_cycle + case.rx_cycles(port, len(cut[port].words) + 4)
+                case.explicit(port, b, 3, [(b.port_ids[0], sdu(200), 1), (b.port_ids[1], sdu(200), 1),
+                                           (b.port_ids[0], sdu(100), 1)])
+                case.port_time[port] += 300
     models = case.write()
     return case, models
 
