@@ -254,7 +254,8 @@ The scheduler pops nothing from a port while it completes that port's cut
 codeword with up to 30 zero words, and a burst that follows the cut after
 the 4-word gap keeps writing. If the pair's other port pads a cut codeword
 at the same time, the two ports alternate and the padding takes about 60
-cycles, so about 21 words wait. Each receive FIFO therefore holds 32 words.
+cycles, so up to 19 words wait (the write side's count in the directed run
+cut_follow). Each receive FIFO therefore holds 32 words.
 
 The syndrome unit keeps one accumulator set per port and a holding register
 for each port's result, because the four 32-bit writes of a result into the
