@@ -133,6 +133,12 @@ AJ   2026-12-28  1421ce9              cts        +0.080    0         +0.092     
 AJ   2026-12-28  1421ce9              grt        -0.118    -1.825    +0.003     0         \-         \-
 AJ   2026-12-28  1421ce9              final      +0.440    0         +0.198     \-        0          \-
 AJ   2026-12-28  1421ce9              top cts    -1.500    -9.234    +0.050     \-        \-         \-
+AK   2026-12-28  e8225b9              place      +0.211    0         -0.650     \-        \-         1.406
+AK   2026-12-28  e8225b9              top place  +0.577    0         -0.697     \-        \-         1.462
+AK   2026-12-28  e8225b9              cts        +0.447    0         +0.094     \-        \-         \-
+AK   2026-12-28  e8225b9              grt        -0.075    -0.400    +0.085     0         \-         \-
+AK   2026-12-28  e8225b9              final      +0.486    0         +0.175     \-        0          \-
+AK   2026-12-28  e8225b9              top cts    -2.918    -12.933   +0.047     \-        \-         \-
 ===  ==========  ===================  =========  ========  ========  =========  ========  =========  ==========
 
 Run R is sign-off's own judgement of run O's layout: setup and TNS at the
@@ -279,3 +285,7 @@ Run AJ lays out both levels again on the partition's mended RTL (commit
 1421ce9), from an empty build folder (runs/run_aj.rst). Its top cts row,
 like run AE's, has functional-mode scan outputs from the partitions among
 its failing endpoints, which the top's ECO rounds lay out again.
+
+Run AK lays out both levels again with the 32-word receive FIFO (commit
+e8225b9, runs/run_ak.rst). Its top cts row, like run AJ's, is set by
+functional-mode scan outputs from the partitions.

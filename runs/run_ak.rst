@@ -1,0 +1,61 @@
+Both levels with the 32-word receive FIFO (run AK)
+===================================================
+
+With both ports of a pair padding a cut codeword at once, the scheduler
+pops neither port's receive FIFO for about 60 pclk cycles, and the burst
+that follows each cut 4 words later overflowed the 16-word FIFO and was
+lost. The FIFO now holds 32 words (commit e8225b9), and the directed run
+``cut_follow`` has two more rounds with exactly that shape on every pair
+(commit 9c25752): it passes with 32 words and fails with 16 (FIFO_OVERFLOW
+1 to 4 on every port, 149 of 200 frames). Up to 19 words wait, as the
+write side counts them. The partition's ports did not change.
+
+Run AK is ``make part-final part-final-views`` and then ``make top-final``
+at ``THREADS=8`` in the main build folder, over run AJ's databases, so
+every stage whose inputs changed ran again: the partition from synthesis
+on, the top from its floorplan on.
+
+Cell count
+----------
+
+``signoff run --only size`` on the synthesized partition::
+
+  fail cells: 55812 cells (at most 51000), buffers and ties aside; 34000 planned
+
+The 32 words add 5,067 cells to run AJ's 50,745, most of them the 2,112
+storage flip-flops and the wider read multiplexers. The partition misses
+its ceiling by 9.4%, which ``signoff/pending`` lists (``usrx_part:size``).
+
+Partition
+---------
+
+The partition's outline follows its synthesized cell area, so it grew
+from 1,542.24 x 1,757.70 um to 1,659.36 x 1,833.30 um (22 TopMetal1
+pitches wide), and the strip from 9,090.72 x 1,818.18 um to 9,476.64 x
+1,893.78 um (5.0041:1). The starting utilization is 51.97% over the rows.
+
+Stage by stage at the slow corner (propagated clocks from the tree on)::
+
+  stage    pclk WNS   failing  hold     note
+  place    +0.211     0        -0.650   ideal clocks
+  cts      +0.447     0        +0.094
+  grt      -0.075     15       +0.085   after repair, global-route parasitics
+  route    0 violations after the router, none after antenna repair
+  eco      +0.486     0        +0.011   13 hold buffers
+  final    +0.486     0        +0.175   own extraction
+
+Global routing read no overflow (Metal2 73%, Metal3 59%). The route stage
+put in 293 hold buffers and 167 diodes over three antenna rounds, and
+took 77 minutes beside the top's placement. Synthesis to the final stage
+took 1 hour 45 minutes.
+
+The routed partition's pclk reaches its registers at 1.801 to 2.652 ns
+(mean 2.075 ns), a spread of 0.851 ns where run AJ's was 0.737 ns. On its
+own that spread exceeds the 0.8 ns skew target across the hierarchy,
+which flat timing judges. The 136 registers beyond 2.45 ns all lie in
+the scheduler (its grant queues, ``pend_data``, ``sd_data``): the tree
+builder's balancing put five ``sg13g2_buf_16`` delay buffers
+(``delaybuf_100``, ``_23``, ``_24``, ``_22`` and ``_11``) between the
+root and their clock gates, while the earliest registers (the
+Chien/Forney unit's, 1.80 ns) have none. The 3,182 registers below
+``delaybuf_100`` span 1.889 to 2.652 ns. Nothing mends this yet.
