@@ -213,6 +213,98 @@ set steps [lsort -real $steps]
 set step [lindex $steps [expr {[llength $steps] / 2}]]
 puts [format "eco: delay buffer step %.3f ns (median of %d)" $step [llength $steps]]
 
+# Late clock gates
+# A clock gate whose registers come later than its own chain can take back
+# sets the level for every group: in run AJ the registers of _262727_ lay
+# 0.5 ns behind the next gate's, at the end of a 400 um leaf wire, and the
+# level came 0.43 ns past the insertion target. Such a gate's chain, or its
+# clock pin, moves up the gate tree to the input net of the buffer that
+# drives it, one buffer at a time, taking that buffer's delay off its
+# registers. A gate moves up at most eco_lift_levels buffers, never past
+# gate_root's own tree, and only onto a net under the fanout limit. The
+# moves are planned on the extraction first and made afterwards.
+set eco_lift_levels 3
+set eco_lift_fanout 8
+set lift_lines {}
+set lifted [dict create]
+set joints [dict create]
+set added_loads [dict create]
+while {1} {
+  set latest ""
+  set latest_value -1e9
+  foreach group $groups {
+    lassign $group name kind pin chain range
+    set value [expr {([lindex $range 0] + [lindex $range 1]) / 2 - [llength $chain] * $step}]
+    if {$value > $latest_value} {
+      set latest $name
+      set latest_value $value
+    }
+  }
+  set index [lsearch -exact -index 0 $groups $latest]
+  lassign [lindex $groups $index] name kind pin chain range sinks
+  if {$kind ne "top" || $name eq "free"} break
+  if {[dict exists $lifted $name] && [dict get $lifted $name] >= $eco_lift_levels} break
+
+  # the net on which the gate joins the tree now
+  if {[dict exists $joints $name]} {
+    set net [dict get $joints $name]
+  } elseif {[llength $chain]} {
+    set net [[[lindex $chain end] findITerm A] getNet]
+  } else {
+    set net [$pin getNet]
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![eco_is_buffer $driver] || ![string match clkbuf_*gate_root_net [$driver getName]]} break
+  set up [[$driver findITerm A] getNet]
+  set loads 0
+  foreach iterm [$up getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {[dict exists $added_loads [$up getName]]} {
+    incr loads [dict get $added_loads [$up getName]]
+  }
+  if {$loads + 1 > $eco_lift_fanout} break
+  set gain [expr {[eco_nominal [$driver getName]/X] - [eco_nominal [$driver getName]/A]}]
+  if {$gain <= 0} break
+
+  dict set joints $name $up
+  dict incr lifted $name
+  dict incr added_loads [$up getName]
+  lassign $range low high
+  lset groups $index [list $name $kind $pin $chain [list [expr {$low - $gain}] [expr {$high - $gain}]] $sinks]
+  lappend lift_lines [format "lifted %s above %s, %.3f ns earlier" $name [$driver getName] $gain]
+}
+
+# the moves: the pin that joined the old net joins the new one
+dict for {name up} $joints {
+  set index [lsearch -exact -index 0 $groups $name]
+  lassign [lindex $groups $index] name kind pin chain
+  set joint [expr {[llength $chain] ? [[lindex $chain end] findITerm A] : $pin}]
+  set old [$joint getNet]
+  set inst [$joint getInst]
+  set touched [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $joint disconnect
+  $joint connect $up
+  $inst setDoNotTouch $touched
+  foreach net [list $old $up] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+foreach line $lift_lines {
+  puts "eco: $line"
+}
+
 # the earliest middle that every group reaches
 set eco_level_target -1e9
 foreach group $groups {
@@ -292,5 +384,8 @@ foreach group $groups {
 puts $report [format "sinks before: %.3f to %.3f ns, spread %.3f; after, as predicted: %.3f to %.3f ns, spread %.3f" \
   $before_low $before_high [expr {$before_high - $before_low}] $after_low $after_high [expr {$after_high - $after_low}]]
 puts $report "delay buffers: $removed taken out, $added put in"
+foreach line $lift_lines {
+  puts $report $line
+}
 close $report
 puts "eco: clock levels: $removed delay buffers taken out, $added put in (report $eco_level_report)"
