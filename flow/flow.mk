@@ -63,7 +63,7 @@ PDN_LIB := strip.tcl tech.tcl
 PLACE_LIB := strip.tcl tech.tcl scan.tcl timing.tcl checks.tcl
 CTS_LIB := strip.tcl tech.tcl timing.tcl checks.tcl clock.tcl
 ROUTE_LIB := strip.tcl tech.tcl timing.tcl checks.tcl
-ECO_LIB := strip.tcl tech.tcl timing.tcl checks.tcl extract.tcl
+ECO_LIB := strip.tcl tech.tcl timing.tcl checks.tcl extract.tcl eco_clock.tcl
 FINAL_LIB := strip.tcl tech.tcl timing.tcl checks.tcl clock.tcl
 # hold is repaired at the fast corner while setup keeps the slow one
 REPAIR_CORNERS := slow fast
@@ -87,7 +87,7 @@ $(eval $(call openroad_stage,usrx_part,pdn,$(PART_DIR)/floorplan.odb,$(PDN_LIB))
 $(eval $(call openroad_stage,usrx_part,place,$(PART_DIR)/pdn.odb,$(PLACE_LIB)))
 $(eval $(call openroad_stage,usrx_part,cts,$(PART_DIR)/place.odb,$(CTS_LIB),$(REPAIR_CORNERS)))
 $(eval $(call openroad_stage,usrx_part,route,$(PART_DIR)/cts.odb,$(ROUTE_LIB),$(REPAIR_CORNERS)))
-$(eval $(call openroad_stage,usrx_part,eco,$(PART_DIR)/route.odb,$(ECO_LIB),$(REPAIR_CORNERS)))
+$(eval $(call openroad_stage,usrx_part,eco,$(PART_DIR)/route.odb,$(ECO_LIB),$(REPAIR_CORNERS),ECO_EDITS=$(FLOW_DIR)/usrx_part/eco.tcl))
 $(eval $(call openroad_stage,usrx_part,final,$(PART_DIR)/eco.odb,$(FINAL_LIB)))
 $(eval $(call openroad_stage,usrx_top,floorplan,$(TOP_DIR)/synth.v $(PART_VIEW_FILES) $(PART_OUTLINE),$(FLOORPLAN_LIB)))
 $(eval $(call openroad_stage,usrx_top,pdn,$(TOP_DIR)/floorplan.odb,$(PDN_LIB)))
