@@ -41,21 +41,45 @@ Stage by stage at the slow corner (propagated clocks from the tree on)::
   cts      +0.447     0        +0.094
   grt      -0.075     15       +0.085   after repair, global-route parasitics
   route    0 violations after the router, none after antenna repair
-  eco      +0.486     0        +0.011   13 hold buffers
-  final    +0.486     0        +0.175   own extraction
+  eco      +0.486     0        +0.011   at its start, on the route stage's extraction
+  final    +0.487     0        +0.171   own extraction
 
 Global routing read no overflow (Metal2 73%, Metal3 59%). The route stage
 put in 293 hold buffers and 167 diodes over three antenna rounds, and
 took 77 minutes beside the top's placement. Synthesis to the final stage
 took 1 hour 45 minutes.
 
-The routed partition's pclk reaches its registers at 1.801 to 2.652 ns
-(mean 2.075 ns), a spread of 0.851 ns where run AJ's was 0.737 ns. On its
-own that spread exceeds the 0.8 ns skew target across the hierarchy,
-which flat timing judges. The 136 registers beyond 2.45 ns all lie in
-the scheduler (its grant queues, ``pend_data``, ``sd_data``): the tree
-builder's balancing put five ``sg13g2_buf_16`` delay buffers
-(``delaybuf_100``, ``_23``, ``_24``, ``_22`` and ``_11``) between the
-root and their clock gates, while the earliest registers (the
-Chien/Forney unit's, 1.80 ns) have none. The 3,182 registers below
-``delaybuf_100`` span 1.889 to 2.652 ns. Nothing mends this yet.
+Clock spread and the ECO stage
+------------------------------
+
+The first pass of the final stage had pclk at the registers from 1.801 to
+2.652 ns (mean 2.075 ns), a spread of 0.851 ns where run AJ's was
+0.737 ns. On its own that spread exceeds the 0.8 ns skew target across
+the hierarchy, which flat timing judges. The 136 registers beyond 2.45 ns
+all lay in the scheduler (its grant queues, ``pend_data``, ``sd_data``):
+the tree builder's balancing had put ``sg13g2_buf_16`` delay buffers
+(``delaybuf_100``, ``_23``, ``_24``, ``_22`` and ``_11``) between the root
+and their clock gates, while the earliest registers (the Chien/Forney
+unit's, 1.80 ns) had none. A partial sign-off run of that layout also
+found one capacitance pin over its limit at the slow corner::
+
+  fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_dec.cw_rdata[0]$_DFF_P_/Q 306.5 fF (at most 300)
+
+The ECO stage now begins with an edit (``flow/usrx_part/eco.tcl``, commit
+e8e8760) that takes delay buffers out of the latest sink's branch, the
+one nearest the root first, while no sink below a buffer comes earlier
+than the earliest sink, and then runs repair_design and setup repair on
+the extraction before hold repair. On run AK it took out five buffers
+(``delaybuf_23``, ``_24``, ``_11``, ``_69`` and ``_53``) and predicted
+1.801 to 2.294 ns. Repair put 11 buffers on 7 nets over the fanout
+limit, which the buffers' loads had joined, and 124 hold buffers; the
+detailed route ended with no violation after 5 diodes. The final stage
+reads::
+
+  clock      registers    least     mean greatest
+  pclk           9506    1.801    2.048    2.404
+  rx_clk         4876    1.392    1.641    1.751
+
+a pclk spread of 0.603 ns. The moved loads' new wires and the fanout
+buffers account for the 0.11 ns between prediction and result. The top's
+tree stage and everything after it ran again on these views.
