@@ -71,8 +71,9 @@ one nearest the root first, while no sink below a buffer comes earlier
 than the earliest sink, and then runs repair_design and setup repair on
 the extraction before hold repair. On run AK it took out five buffers
 (``delaybuf_23``, ``_24``, ``_11``, ``_69`` and ``_53``) and predicted
-1.801 to 2.294 ns. Repair put 11 buffers on 7 nets over the fanout
-limit, which the buffers' loads had joined, and 124 hold buffers; the
+1.801 to 2.294 ns. Repair put 11 buffers on 7 data nets that it read
+over the fanout limit, ``u_dec.cw_rdata[0]`` among them, and 124 hold
+buffers; the
 detailed route ended with no violation after 5 diodes. The final stage
 reads::
 
@@ -80,6 +81,7 @@ reads::
   pclk           9506    1.801    2.048    2.404
   rx_clk         4876    1.392    1.641    1.751
 
-a pclk spread of 0.603 ns. The moved loads' new wires and the fanout
-buffers account for the 0.11 ns between prediction and result. The top's
+a pclk spread of 0.603 ns. The prediction counts only the buffers'
+own delays, not the longer wires that their loads now hang on, and came
+0.11 ns early at the latest register. The top's
 tree stage and everything after it ran again on these views.
