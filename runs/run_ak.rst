@@ -83,5 +83,11 @@ reads::
 
 a pclk spread of 0.603 ns. The prediction counts only the buffers'
 own delays, not the longer wires that their loads now hang on, and came
-0.11 ns early at the latest register. The top's
+0.11 ns early at the latest register.
+
+.. image:: usrx_part_final_ak.png
+
+The routed partition of run AK, drawn by ``make part-final-picture``
+(flow/lib/picture.tcl): the three SRAMs along the north and south edges,
+with the densest wiring in the bands beside them. The top's
 tree stage and everything after it ran again on these views.
