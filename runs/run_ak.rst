@@ -91,3 +91,25 @@ The routed partition of run AK, drawn by ``make part-final-picture``
 (flow/lib/picture.tcl): the three SRAMs along the north and south edges,
 with the densest wiring in the bands beside them. The top's
 tree stage and everything after it ran again on these views.
+
+Top
+---
+
+The wider partitions give a strip of 9,476.64 x 1,893.78 um with a top
+region 2,657.76 um wide. The top's placement read core_clk +0.577 ns
+with ideal clocks, and one endpoint each of pclk0 (-0.101 ns) and pclk3
+(-0.841 ns), at functional-mode scan outputs. Its tree stage ran twice:
+first on the partition views of the first ECO pass, and again after the
+partition's clock edit. The second levelled the top against the routed
+partition's mean insertion (top registers 4.648 to 6.044 ns, mean
+5.807 ns), put 1,501 delay cells ahead of 264 SerDes inputs and 1,824 hold
+buffers, and read core_clk -2.637 ns at 11 endpoints, led by
+functional-mode ``scan_out`` paths, which round 3 lays out again.
+
+Global routing read core_clk -1.446 ns at 5 endpoints and hold
+-0.110 ns after repair (47 hold buffers), with 672 gcells over capacity
+(Metal3 41, Metal4 368, Metal5 263), nearly all by one track in the north
+gap, where the feedthrough nets between neighbouring partitions
+(``channel_place_net_*``) run; run AJ's global routes had none. Antenna
+repair on the global routes put in 456 diodes (644 violations before,
+none after).
