@@ -1337,8 +1337,9 @@ module usrx_tb;
     return 0;
   endfunction
 
-  // A short burst of the bench's own, with no grant, written behind the case's bursts of the port
-  localparam int OWN_BURST = LINE_MAX - 64;
+  // An ungranted burst of the bench's own, written behind the case's bursts of the port. It takes
+  // data_words + 8 entries, so the last 128 entries hold up to 120 data words.
+  localparam int OWN_BURST = LINE_MAX - 128;
 
   task automatic own_burst(int port, int data_words);
     int address;
@@ -1435,10 +1436,10 @@ module usrx_tb;
 
   // Every burst that comes while its pclk is stopped fills the receive FIFO and counts one
   // FIFO_OVERFLOW, and one BURST_NO_GRANT after the restart. Enough rounds carry the 16-bit counters
-  // past their six low bits. A burst of 40 SerDes words makes 20 FIFO words, more than the
-  // receive FIFO's 16.
+  // past their six low bits. A burst of 88 SerDes words makes 44 FIFO words, 12 more than the
+  // receive FIFO's 32, so it fills the FIFO even with the write side's view of the read pointer lagging.
   localparam int OVERFLOW_ROUNDS = 66;
-  localparam int OVERFLOW_WORDS = 40;
+  localparam int OVERFLOW_WORDS = 88;
 
   task automatic overflow_sweep();
     logic [31:0] overflow [8];
