@@ -113,3 +113,43 @@ gap, where the feedthrough nets between neighbouring partitions
 (``channel_place_net_*``) run; run AJ's global routes had none. Antenna
 repair on the global routes put in 456 diodes (644 violations before,
 none after).
+
+Partition sign-off
+------------------
+
+The first whole sign-off run of the partition (before its ECO edit)
+failed at crossings, since the 32-word FIFO's pointers have six bits and
+the configuration named the merged top bit as ``wr_ptr[4]``; the entry
+now names ``wr_ptr[5]`` (commit 1164ee1), and that check passes alone.
+The run was stopped when the capacitance miss and the clock spread above
+had been found.
+
+The second whole run, on the partition after its ECO edit (``-j 6``),
+passed every layout, timing, electrical, antenna, DRC, LVS, power and IR
+check and left size open, and failed at the bench's run stop_race, and so
+at bench, coverage, mutants and gatesim::
+
+  fail run/test=stop_race: BENCH FAIL 209587.1 ns: register 1035 reads 00000000, expected 00000042 under mask ffffffff
+
+Registers 0x35 and 0x55 are FIFO_OVERFLOW of the two ports. The run's
+last sweep stops pclk 66 times and sends each port one ungranted burst of
+40 SerDes words (20 FIFO words), which filled the 16-word FIFO but not
+the 32-word one. The sweep now sends 88 words (commit 1e4633f), and the
+twelve sign-off runs and eleven directed runs pass in RTL simulation.
+That run's figures were not kept, since the next run empties its folder.
+The third whole run, on the new bench, was running when this record was
+written, beside a run of the top's function checks (bench, mutants and
+coverage) on the same bench. The partition's scan shift simulation
+(392 s, every chain) and four-state reset simulation (16 s) pass on its
+final database.
+
+Not run or open
+---------------
+
+- The partition's third whole sign-off run and the top's function checks
+  had no result yet.
+- The top's detailed route, its twelve ECO rounds (round 10 now with the
+  move of late clock gates, commit a6544f9), final stage, sign-off, flat
+  timing, the strict antenna reading, the top's scan and reset
+  simulations and the hand-off had not run or finished.
+- The partition misses its cell ceiling (55,812 against 51,000).
