@@ -137,19 +137,30 @@ last sweep stops pclk 66 times and sends each port one ungranted burst of
 the 32-word one. The sweep now sends 88 words (commit 1e4633f), and the
 twelve sign-off runs and eleven directed runs pass in RTL simulation.
 That run's figures were not kept, since the next run empties its folder.
-The third whole run, on the new bench, was running when this record was
-written, beside a run of the top's function checks (bench, mutants and
-coverage) on the same bench. The partition's scan shift simulation
+The third whole run, on the new bench (commit ec082cd, ``-j 6``,
+recorded, 61 minutes beside the top's route), ends::
+
+  SIGNOFF OPEN usrx_part (not signed off): 28 passed; open: size; not applicable: frozen, rebuilt, levels, faults, record
+
+with setup +0.380 ns, hold +0.046 ns, clock skew 0.589 ns, port skew
+0.318 ns, clock slew 128.7 ps, 46.49 mW on the workload, static drop
+0.08%, utilisation 66.07%, mutants 26 of 30 and 20 of 20, coverage 98.4%
+of lines and 97.2% of branches. The top's function checks on the same
+bench (``--only lock,design,bench,mutants,coverage``) pass: bench 20 of
+20 items, mutants 28 of 30 and 18 of 20, coverage 98.4% and 97.0%.
+The partition's scan shift simulation
 (392 s, every chain) and four-state reset simulation (16 s) pass on its
 final database.
 
 Not run or open
 ---------------
 
-- The partition's third whole sign-off run and the top's function checks
-  had no result yet.
-- The top's detailed route, its twelve ECO rounds (round 10 now with the
-  move of late clock gates, commit a6544f9), final stage, sign-off, flat
+- The top's route stage ended at 956 router violations after its
+  sixteenth pass. Rounds 1 and 2 ran (setup at their starts -1.185 ns at
+  933 endpoints and -1.248 ns at 8, hold -0.430 and -0.293 ns; 353 and
+  348 router violations after them), and round 3 began at -1.251 ns at 5
+  endpoints. Rounds 3 to 12 (round 10 now with the move of late clock
+  gates, commit a6544f9), the final stage, sign-off, flat
   timing, the strict antenna reading, the top's scan and reset
   simulations and the hand-off had not run or finished.
 - The partition misses its cell ceiling (55,812 against 51,000).

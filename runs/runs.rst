@@ -139,6 +139,11 @@ AK   2026-12-28  e8225b9              cts        +0.447    0         +0.094     
 AK   2026-12-28  e8225b9              grt        -0.075    -0.400    +0.085     0         \-         \-
 AK   2026-12-28  e8225b9              final      +0.486    0         +0.175     \-        0          \-
 AK   2026-12-28  e8225b9              top cts    -2.918    -12.933   +0.047     \-        \-         \-
+AK   2026-12-28  e8e8760              final      +0.487    0         +0.171     \-        0          \-
+AK   2026-12-28  e8e8760              top cts    -2.637    -11.807   +0.048     \-        \-         \-
+AK   2026-12-28  e8e8760              top grt    -1.446    -3.836    -0.110     672       \-         \-
+AK   2026-12-29  e8e8760              top route  \-        \-        \-         672       956        \-
+AK   2026-12-29  ec082cd              sign-off   +0.380    0         +0.046     \-        0          \-
 ===  ==========  ===================  =========  ========  ========  =========  ========  =========  ==========
 
 Run R is sign-off's own judgement of run O's layout: setup and TNS at the

@@ -17,7 +17,7 @@ The design is **not signed off**. The RTL is that of commit 2283beb: the partiti
 that simulation at the ports found (doc/verification.rst, Directed runs) and a receive FIFO of 32 words, so that
 a cut codeword padded on both ports of a pair at once loses no burst. Every directed run passes on it.
 
-Run AK lays out both levels on this RTL (runs/run_ak.rst). Its partition is laid out (final stage: setup +0.487 ns, hold +0.171 ns at the slow corner, pclk at its registers within 0.603 ns). A whole sign-off run of that layout failed only at the bench's run stop_race (bench, coverage, mutants and gatesim) and left size open; every layout, timing and rule check passed. The run's stopped-pclk sweep sent bursts too short to fill the 32-word FIFO and now sends 88-word bursts (commit 1e4633f), and the twelve sign-off runs and eleven directed runs pass in RTL simulation. The partition's whole sign-off run is being repeated on that bench and has no result yet. The top is laid out from its placement through its tree stage and global routes, and its detailed route has not ended, so none of its twelve ECO rounds, its final stage or its sign-off has run on this RTL.
+Run AK lays out both levels on this RTL (runs/run_ak.rst). Its partition is laid out (final stage: setup +0.487 ns, hold +0.171 ns at the slow corner, pclk at its registers within 0.603 ns). Its whole sign-off run (recorded) ends SIGNOFF OPEN with 28 checks passing and only size open: setup +0.380 ns, hold +0.046 ns, 46.49 mW, static drop 0.08%, no DRC or router violation, LVS clean, mutants 26 of 30 and 20 of 20. The bench's stopped-pclk sweep had to be lengthened to fill the 32-word FIFO first (commit 1e4633f). The top is routed (956 router violations left after the route stage's sixteenth pass) and was in the third of its twelve ECO rounds at landing; its final stage and sign-off have not run on this RTL.
 
 Open, each in `signoff/pending`:
 
@@ -49,18 +49,18 @@ before the mends, and stand only where run AK has no figure yet.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Decode throughput, input saturated | at most 42 cycles a codeword | 42.00 cycles (CHIEN_WIDTH 6) in the bench's saturation run, which passes on the current RTL | bench `saturation`, commit 1e4633f |
-| Bench | every run passes | partition 12 of 12; top 12 of 12, in RTL simulation; sign-off's bench and gate-level runs not yet on this bench | `tests/directed/run.sh` with the twelve runs named, commit 1e4633f |
+| Bench | every run passes | 12 of 12 at both levels; gate-level runs pass on the partition's synthesized and final netlists | sign-off: partition run AK (whole), top `--only bench,mutants,coverage`, commit ec082cd |
 | Directed runs | every run passes | 11 of 11 (cut_follow among them) | `tests/directed/run.sh`, commit 9c25752 |
-| Mutants caught (all / control) | 26 of 30, 14 of 20 | partition and top not yet measured on this RTL | not run |
-| Coverage, lines / branches | 90% / 90% | partition and top not yet measured on this RTL | not run |
+| Mutants caught (all / control) | 26 of 30, 14 of 20 | partition 26/30, 20/20; top 28/30, 18/20 (met) | sign-off, as above |
+| Coverage, lines / branches | 90% / 90% | partition 98.4% / 97.2%; top 98.4% / 97.0% (met) | sign-off, as above |
 | Partition cells | 34,000 planned x 1.5 | 55,812, buffers and ties aside (missed) | `signoff run --only size`, commit e8225b9 |
 | Top cells | 20,000 planned x 1.5 | 67,997, buffers and ties aside (missed) | sign-off, run S (the top's RTL has not changed since) |
 | Strip outline | 5:1 | 9,476.64 x 1,893.78 um (5.0041:1), partitions 1,659.36 x 1,833.30 um, top region 2,657.76 um wide | run AK, `build/usrx_part/outline.rpt` |
 | Partition setup / hold, final stage, slow corner | slack at least 0 | +0.487 ns / +0.171 ns on its own extraction (met) | run AK |
 | Partition pclk at its registers | within the 0.8 ns skew of the hierarchy | 1.801 to 2.404 ns, 0.603 ns (met) | run AK, final stage |
-| Partition sign-off, all checks | SIGNOFF PASS | not yet on the current bench; on the layout, every timing, electrical, routing, antenna, DRC, LVS, power and IR check passed in a run that failed at stop_race (figures not kept) | run AK |
+| Partition sign-off, all checks | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, size open: setup +0.380 ns, hold +0.046 ns, clock skew 0.589 ns, port skew 0.318 ns, clock slew 128.7 ps, 46.49 mW, static drop 0.08%, utilisation 66.07%, DRC and LVS clean | sign-off, run AK (whole, recorded) |
 | Partition scan shift / reset simulation | passes | passes (392 s, every chain) / passes (16 s) | run AK, `tests/scan/run.sh`, `tests/xprop/run.sh` |
-| Top, run AK | every stage | placement core_clk +0.577 ns (ideal clocks); tree stage -2.637 ns at 11 endpoints, led by functional-mode scan outputs; global routes -1.446 ns at 5 endpoints, hold -0.110 ns, 672 gcells over by one track in the north gap; detailed route running | run AK |
+| Top, run AK | every stage | placement core_clk +0.577 ns (ideal clocks); tree stage -2.637 ns at 11 endpoints, led by functional-mode scan outputs; global routes -1.446 ns at 5 endpoints, hold -0.110 ns, 672 gcells over by one track in the north gap; 956 router violations after the route stage; at the start of round 3 -1.251 ns at 5 endpoints, hold -0.330 ns; rounds 3 to 12 and the final stage running | run AK |
 | Top sign-off, all checks | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass (setup +0.123 ns, hold +0.043 ns, antennas, electrical limits, routing, LVS and DRC among them), size open | run AI (RTL before the mends), recorded |
 | core_clk and pclk insertion / skew, every sink | 5.1 ns / 0.8 ns across the hierarchy | 3.386 to 4.998 ns, 1.612 ns, flat, slow corner (missed: the top's banks take the clock at 3.39 to 3.51 ns); rx_clk met | run AI (RTL before the mends), `tests/flat/timing.py` |
 | Flat setup / hold, both modes, three corners | slack at least 0 | setup +0.123 ns, hold +0.043 ns, no pin over its slew or capacitance limit (met) | run AI (RTL before the mends), `tests/flat/timing.py` |
