@@ -138,7 +138,7 @@ the 32-word one. The sweep now sends 88 words (commit 1e4633f), and the
 twelve sign-off runs and eleven directed runs pass in RTL simulation.
 That run's figures were not kept, since the next run empties its folder.
 The third whole run, on the new bench (commit ec082cd, ``-j 6``,
-recorded, 61 minutes beside the top's route), ends::
+recorded, 62 minutes beside the top's route and ECO rounds), ends::
 
   SIGNOFF OPEN usrx_part (not signed off): 28 passed; open: size; not applicable: frozen, rebuilt, levels, faults, record
 
