@@ -33,6 +33,39 @@ proc eco_single_load {net} {
   return [lindex $loads 0]
 }
 
+# A buffer that the timing repair put on a net to drive only antenna
+# diodes: the buffer is taken out and its diodes joined to the net, so that
+# the net's loads are the chain's again. Returns the number taken out.
+proc eco_join_diode_branches {net} {
+  set removed 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[eco_is_diode $inst] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set out [eco_output_net $inst]
+    if {[llength [$out getBTerms]] != 0} continue
+    set diodes {}
+    set other 0
+    foreach load [$out getITerms] {
+      if {[$load isOutputSignal]} continue
+      if {[eco_is_diode [$load getInst]]} {
+        lappend diodes $load
+      } else {
+        incr other
+      }
+    }
+    if {$other != 0 || [llength $diodes] == 0} continue
+    foreach load $diodes {
+      $load disconnect
+      $load connect $net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+    incr removed
+  }
+  return $removed
+}
+
 proc eco_output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -77,7 +110,9 @@ proc eco_reroute_scan_out {part chain} {
   set buffers {}
   set diodes {}
   set net [$pin getNet]
+  set joined 0
   while 1 {
+    incr joined [eco_join_diode_branches $net]
     foreach iterm [$net getITerms] {
       if {[eco_is_diode [$iterm getInst]]} {
         lappend diodes [$iterm getInst]
@@ -154,8 +189,8 @@ proc eco_reroute_scan_out {part chain} {
     $diode setLocation {*}$first_location
     $diode setPlacementStatus PLACED
   }
-  puts [format "eco: scan_out\[%d\] %d buffers removed, %d repeaters over %.0f um, %d diodes moved" \
-    $bit [llength $buffers] $count \
+  puts [format "eco: scan_out\[%d\] %d buffers removed, %d diode buffers removed, %d repeaters over %.0f um, %d diodes moved" \
+    $bit [llength $buffers] $joined $count \
     [expr {abs($x_channel - $x_gap) + abs($y_gap - $port_y) + abs($y_gap - $pin_y)}] \
     [llength $diodes]]
 }
