@@ -167,7 +167,16 @@ $(eval $(call eco_round,eco11,eco10,eco_router_nets.tcl,eco_setup_margin 0.25,3)
 # lower bounds. No timing or limit repair.
 $(eval $(call eco_round,eco12,eco11,eco_slow_stages.tcl,$(ECO_NO_REPAIRS) eco_slow_slew 0.6 eco_slow_load 0.04,3))
 
-$(eval $(call openroad_stage,usrx_top,final,$(TOP_DIR)/eco12.odb $(TOP_LATE_INPUTS),$(FINAL_LIB),,$(TOP_LATE_SETTINGS) FINAL_SOURCE=eco12))
+# Round 13: round 10 puts the banks' clock pins below the free registers'
+# delay chain, which it lengthens too, so the banks come about 0.9 ns past
+# the level and their read paths miss setup (run AK: -0.786 ns at
+# u_bbuf.g_bank[3].u_port.rd_data[44] on round 11's wires). The edits take
+# delay buffers out of each bank's own chain until its read paths have
+# 0.15 ns (eco_bank_clocks.tcl); limits, setup and hold are then repaired
+# on the round's extraction with the level's settings, as in round 2.
+$(eval $(call eco_round,eco13,eco12,eco_bank_clocks.tcl,,3,eco_clock_procs.tcl))
+
+$(eval $(call openroad_stage,usrx_top,final,$(TOP_DIR)/eco13.odb $(TOP_LATE_INPUTS),$(FINAL_LIB),,$(TOP_LATE_SETTINGS) FINAL_SOURCE=eco13))
 $(PART_DIR)/final_arrivals.txt: $(PART_DIR)/final.odb ;
 
 # GDS of each level, the cells' and macros' layouts merged in
@@ -242,7 +251,7 @@ part-eco: $(PART_DIR)/eco.odb
 part-final: $(PART_DIR)/final.gds
 top-cts: $(TOP_DIR)/cts.odb
 top-route: $(TOP_DIR)/route.odb
-top-eco: $(TOP_DIR)/eco12.odb
+top-eco: $(TOP_DIR)/eco13.odb
 top-final: $(TOP_DIR)/final.gds
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/floorplan.odb
