@@ -176,7 +176,16 @@ $(eval $(call eco_round,eco12,eco11,eco_slow_stages.tcl,$(ECO_NO_REPAIRS) eco_sl
 # on the round's extraction with the level's settings, as in round 2.
 $(eval $(call eco_round,eco13,eco12,eco_bank_clocks.tcl,,3,eco_clock_procs.tcl))
 
-$(eval $(call openroad_stage,usrx_top,final,$(TOP_DIR)/eco13.odb $(TOP_LATE_INPUTS),$(FINAL_LIB),,$(TOP_LATE_SETTINGS) FINAL_SOURCE=eco13))
+# Round 14: round 13's detailed route left core_clk setup at -0.267 ns at
+# 13 endpoints on the final stage's extraction, behind an sg13g2_nand4_1
+# at 1.34 ns of slew and an sg13g2_buf_1 at 0.74 ns on the streamer's
+# output registers, and pclk3 at -0.046 ns at scan_out[13], which round
+# 13's repair had brought to +0.100 ns before its route. Round 12's edits
+# (eco_slow_stages.tcl) with its bounds, then setup repair with 0.2 ns of
+# margin and hold repair.
+$(eval $(call eco_round,eco14,eco13,eco_slow_stages.tcl,eco_setup_margin 0.2 eco_slow_slew 0.6 eco_slow_load 0.04,3))
+
+$(eval $(call openroad_stage,usrx_top,final,$(TOP_DIR)/eco14.odb $(TOP_LATE_INPUTS),$(FINAL_LIB),,$(TOP_LATE_SETTINGS) FINAL_SOURCE=eco14))
 $(PART_DIR)/final_arrivals.txt: $(PART_DIR)/final.odb ;
 
 # GDS of each level, the cells' and macros' layouts merged in
@@ -251,7 +260,7 @@ part-eco: $(PART_DIR)/eco.odb
 part-final: $(PART_DIR)/final.gds
 top-cts: $(TOP_DIR)/cts.odb
 top-route: $(TOP_DIR)/route.odb
-top-eco: $(TOP_DIR)/eco13.odb
+top-eco: $(TOP_DIR)/eco14.odb
 top-final: $(TOP_DIR)/final.gds
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/floorplan.odb
