@@ -185,7 +185,13 @@ $(eval $(call eco_round,eco13,eco12,eco_bank_clocks.tcl,,3,eco_clock_procs.tcl))
 # margin and hold repair.
 $(eval $(call eco_round,eco14,eco13,eco_slow_stages.tcl,eco_setup_margin 0.2 eco_slow_slew 0.6 eco_slow_load 0.04,3))
 
-$(eval $(call openroad_stage,usrx_top,final,$(TOP_DIR)/eco14.odb $(TOP_LATE_INPUTS),$(FINAL_LIB),,$(TOP_LATE_SETTINGS) FINAL_SOURCE=eco14))
+# Round 15: round 14's final stage read pclk3 at -0.046 ns at scan_out[13]
+# in functional mode, which the rounds, with both corners loaded, read at
+# +0.1 ns; the port's own buffer is taken out (eco_port_buffers.tcl). No
+# timing or limit repair.
+$(eval $(call eco_round,eco15,eco14,eco_port_buffers.tcl,$(ECO_NO_REPAIRS),3))
+
+$(eval $(call openroad_stage,usrx_top,final,$(TOP_DIR)/eco15.odb $(TOP_LATE_INPUTS),$(FINAL_LIB),,$(TOP_LATE_SETTINGS) FINAL_SOURCE=eco15))
 $(PART_DIR)/final_arrivals.txt: $(PART_DIR)/final.odb ;
 
 # GDS of each level, the cells' and macros' layouts merged in
@@ -260,7 +266,7 @@ part-eco: $(PART_DIR)/eco.odb
 part-final: $(PART_DIR)/final.gds
 top-cts: $(TOP_DIR)/cts.odb
 top-route: $(TOP_DIR)/route.odb
-top-eco: $(TOP_DIR)/eco14.odb
+top-eco: $(TOP_DIR)/eco15.odb
 top-final: $(TOP_DIR)/final.gds
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/floorplan.odb
