@@ -114,6 +114,103 @@ gap, where the feedthrough nets between neighbouring partitions
 repair on the global routes put in 456 diodes (644 violations before,
 none after).
 
+The route stage ended at 956 router violations after its sixteenth pass,
+nearly all shorts to the supply on Metal4 of three signal nets that climb
+past the east pair of banks, as on run AJ; the rounds route only the nets
+of the cells that they change, so these stayed until round 11 routed them
+again.
+
+ECO rounds
+----------
+
+Round 3 stopped on its first pass at ``u_part3``'s scan output 1: round
+2's setup repair had put a ``rebuffer`` cell on that net which drove only
+the partition pin's antenna diode, so the net had two loads. The round's
+scan edit now takes such a buffer out and joins its diodes to the chain
+(commit 81f0464); it found one on each of ``u_part3``'s chains 1 and 2.
+Each round's first reading, on the previous round's extraction (setup at
+the slow corner, hold at the fast one), and the router's violations at
+its end::
+
+  round  edits                         core_clk WNS  failing  hold     router violations
+  3      scan outputs, limits          -1.251        5        -0.330   1,372
+  4      slow stages                   -0.007        1        +0.001   686
+  5      routes, antennas              +0.073        0        +0.050   343
+  6      limits                        +0.073        0        +0.050   343
+  7      channel nets                  +0.073        0        +0.050   343
+  8      clock trunks                  +0.073        0        +0.050   343
+  9      stop gate branches            +0.073        0        -0.539   343
+  10     clock levels                  +0.073        0        -0.509   686
+  11     repairs, router nets          -0.871        132      -1.502   0
+  12     slow stages                   -0.786        82       -0.079   0
+  13     bank clocks, repairs          -0.768        81       -0.081   0
+  14     slow stages, repairs          -0.267        13       +0.050   0
+  15     scan_out[13]'s port buffer    +0.099        0        +0.050   0
+
+Rounds 3 to 12 took 4 hours 17 minutes (04:51 to 09:08), at ``THREADS=8``.
+
+Round 10 levelled the groups at a middle of 5.251 ns with 1,436 delay
+buffers put in and 6 taken out, and predicted the sinks at 4.909 to
+5.605 ns (0.696 ns). The level is again set by the clock gate
+``_262727_``, whose registers lay at 5.338 to 5.995 ns with four delay
+buffers ahead of it. The move of late gates up their tree (commit
+a6544f9) made no move: it climbs only from a net whose driver is named
+``clkbuf_*gate_root_net``, and the buffer above ``_262727_``'s chain is
+``clkbuf_4_11_0_gate_root_net_far0``, a buffer that an earlier round
+split off and renamed. That pattern is a defect of the round's script,
+which this run keeps; with the move, the next group would have set the
+level at about 5.01 ns. Either way the latest sinks lie past the 5.1 ns
+insertion target.
+
+Round 11 began at -0.871 ns (132 endpoints) and hold -1.502 ns, changed
+7,382 cells and routed again the four signal nets of round 10's router
+report: its router ended with no violation, the first since the route
+stage, and antenna repair left one violation after three rounds of
+diodes (130, 9, 1). Round 12 read -0.786 ns at 82 endpoints, led by the
+banks' read paths::
+
+  u_bbuf.u_bank3.u_sram/A_CLK  6.208 ns (clock), data 6.769 ns later
+  u_bbuf.g_bank[3].u_port.rd_data[44]/CLK  4.793 ns    slack -0.786
+
+Round 10 gives every bank a chain of 16 or 17 delay buffers from the
+core_clk trunk, counting each bank on its own; but that trunk hangs
+below the free registers' chain, which round 10 lengthened by five
+buffers too, so each bank came about 0.9 ns past its predicted 5.2 to
+5.3 ns (6.13 to 6.55 ns). Round 13 (``eco_bank_clocks.tcl``, commit
+05bb034) takes delay buffers out of each bank's own chain, nearest the
+pin first, until its read paths have 0.15 ns, while the paths into the
+bank keep that margin and the bank stays no earlier than 4.81 ns; it
+then runs the level's limit, setup and hold repairs. On round 12's
+database it took out 21 buffers (bank 3: 8, bank 2: 6, bank 5: 3, banks
+0: 2, 6 and 7: 1) and predicted every bank's read paths at +0.157 ns or
+more. Played on round 11's database beforehand, the same edit left one
+setup endpoint, a bank's write data register (-0.20 ns), and two
+scan-data hold pins (-0.08 and -0.03 ns), for the repairs.
+
+Round 13's repairs brought setup to +0.100 ns on the round's extraction
+(147 hold buffers, 9 limit buffers), and its router ended with no
+violation. Its final stage read::
+
+  core_clk  -0.267 ns at 13 endpoints, hold +0.073 ns
+  pclk3     -0.046 ns at 1 endpoint (scan_out[13], functional mode)
+
+The core_clk paths run from ``u_stream.ring_head[3]`` to the streamer's
+output registers through an ``sg13g2_buf_1`` at 0.74 ns of slew and an
+``sg13g2_nand4_1`` at 1.34 ns, stages that round 12's edits mend.
+Round 14 (commit 1e71fcb) runs those edits with round 12's bounds on
+round 13's database (8 drivers resized, 2 buffers), then setup repair with
+0.2 ns of margin and hold repair; its final stage read core_clk +0.150 ns
+(hold +0.073 ns), and pclk3 still -0.046 ns at ``scan_out[13]``. That
+port's chain leaves ``u_part3`` 4.07 ns after pclk (chain 2 leaves at
+3.50 ns) and runs through round 3's 16 repeaters and the port's own
+``sg13g2_buf_16``. Both rounds' repairs had read it at +0.1 ns: a round
+loads both corners, and with both loaded the generated clocks'
+latencies mix (the flow's sign-off notes say so), where the final stage
+and sign-off read one corner. Round 15 (``eco_port_buffers.tcl``) takes
+that port's own buffer out, so that the chain's last repeater drives the
+port; without the buffer and before routing, the path read +0.16 ns on
+round 14's final extraction.
+
 Partition sign-off
 ------------------
 
@@ -155,12 +252,21 @@ final database.
 Not run or open
 ---------------
 
-- The top's route stage ended at 956 router violations after its
-  sixteenth pass. Rounds 1 and 2 ran (setup at their starts -1.185 ns at
-  933 endpoints and -1.248 ns at 8, hold -0.430 and -0.293 ns; 353 and
-  348 router violations after them), and round 3 began at -1.251 ns at 5
-  endpoints. Rounds 3 to 12 (round 10 now with the move of late clock
-  gates, commit a6544f9), the final stage, sign-off, flat
-  timing, the strict antenna reading, the top's scan and reset
-  simulations and the hand-off had not run or finished.
+- Round 15 and the final stage after it ran first as single commands
+  with the flow's settings in a copy of the build folder (final stage:
+  core_clk +0.150 ns, pclk3 +0.092 ns, hold +0.073 ns, every clock
+  met); the flow's own run of them in the main build folder was running
+  at this record's writing, and the top's whole sign-off run, flat
+  timing and the strict antenna reading on that layout had not run.
+  A whole sign-off run on round 14's layout was stopped once round 15
+  had been made, after its placement, antenna, structure and grid
+  checks had passed; it left no recorded result.
+- The top's scan shift simulation (447 s, every chain), its four-state
+  reset simulation (117 s), the via cut spacing and the layout
+  measurement pass on round 14's final database and GDS; they have not
+  run on round 15's.
+- The round-10 move of late clock gates made no move (above): the late
+  gate ``_262727_`` sets the level, and the top's registers read 5.179
+  to 6.244 ns at the slow corner on the final stage (the banks
+  included), past the 5.1 ns insertion target across the hierarchy.
 - The partition misses its cell ceiling (55,812 against 51,000).

@@ -17,7 +17,7 @@ The design is **not signed off**. The RTL is that of commit 2283beb: the partiti
 that simulation at the ports found (doc/verification.rst, Directed runs) and a receive FIFO of 32 words, so that
 a cut codeword padded on both ports of a pair at once loses no burst. Every directed run passes on it.
 
-Run AK lays out both levels on this RTL (runs/run_ak.rst). Its partition is laid out (final stage: setup +0.487 ns, hold +0.171 ns at the slow corner, pclk at its registers within 0.603 ns). Its whole sign-off run (recorded) ends SIGNOFF OPEN with 28 checks passing and only size open: setup +0.380 ns, hold +0.046 ns, 46.49 mW, static drop 0.08%, no DRC or router violation, LVS clean, mutants 26 of 30 and 20 of 20. The bench's stopped-pclk sweep had to be lengthened to fill the 32-word FIFO first (commit 1e4633f). The top is routed (956 router violations left after the route stage's sixteenth pass) and was in the third of its twelve ECO rounds at landing; its final stage and sign-off have not run on this RTL.
+Run AK lays out both levels on this RTL (runs/run_ak.rst). Its partition is laid out (final stage: setup +0.487 ns, hold +0.171 ns at the slow corner, pclk at its registers within 0.603 ns). Its whole sign-off run (recorded) ends SIGNOFF OPEN with 28 checks passing and only size open: setup +0.380 ns, hold +0.046 ns, 46.49 mW, static drop 0.08%, no DRC or router violation, LVS clean, mutants 26 of 30 and 20 of 20. The bench's stopped-pclk sweep had to be lengthened to fill the 32-word FIFO first (commit 1e4633f). The top is routed and through fifteen ECO rounds; its final stage, in a first run of the last round, reads setup +0.150 ns on core_clk, +0.092 ns on pclk3 and hold +0.073 ns at the slow corner, with no router violation. Its whole sign-off run on this layout has not finished; the top's last whole sign-off run is on run AI's layout (runs/run_ai.rst).
 
 Open, each in `signoff/pending`:
 
@@ -25,13 +25,15 @@ Open, each in `signoff/pending`:
   FIFOs add 5,067 cells to the 50,745 that the partition had with 16 words.
 - The top has about 68,000 cells against 30,000 (20,000 planned x 1.5), so the strip is 9.48 x 1.89 mm instead of
   the plan's 5.7 x 1.14 mm.
-- The top of run AK is not finished: its ECO rounds, final stage, sign-off, flat timing and the checks on its GDS
-  are still to run. The top's last whole sign-off run is on run AI's layout, on the RTL before the mends: SIGNOFF
+- The top of run AK has no whole sign-off run yet; its flat timing and the strict antenna reading of its GDS have
+  not run either. The top's last whole sign-off run is on run AI's layout, on the RTL before the mends: SIGNOFF
   OPEN, 29 checks passing and only size open (runs/run_ai.rst).
 - Flat clock targets (core_clk and pclk at every sink within 5.1 ns of insertion and 0.8 ns of skew). On run AI's
-  layout the sinks spread over 1.612 ns. On run AK the partition's pclk registers spread over 0.603 ns once its ECO
-  stage has taken five delay buffers out of the scheduler's branch (0.851 ns before), and the top's round 10 now moves
-  a clock gate that would set a late level up its tree. Neither is measured flat yet.
+  layout the sinks spread over 1.612 ns. On run AK the top's round 10 levels its register groups and banks at a
+  middle of 5.251 ns, set by the late clock gate `_262727_`, and its final stage reads the top's registers and banks
+  at 5.179 to 6.244 ns: past the insertion target. The round's move of late gates up their tree made no move, since
+  it climbs only from buffers named `clkbuf_*gate_root_net`, and the buffer above that gate had been split and
+  renamed by an earlier round (runs/run_ak.rst).
 
 Not checked: the kit's density rules, at either level, since the flow adds no metal fill; and at the top the kit's
 extra rules, which its sign-off configuration leaves out (`decks.extra_rules = false`, as sign-off does at a release
@@ -60,7 +62,7 @@ before the mends, and stand only where run AK has no figure yet.
 | Partition pclk at its registers | within the 0.8 ns skew of the hierarchy | 1.801 to 2.404 ns, 0.603 ns (met) | run AK, final stage |
 | Partition sign-off, all checks | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, size open: setup +0.380 ns, hold +0.046 ns, clock skew 0.589 ns, port skew 0.318 ns, clock slew 128.7 ps, 46.49 mW, static drop 0.08%, utilisation 66.07%, DRC and LVS clean | sign-off, run AK (whole, recorded) |
 | Partition scan shift / reset simulation | passes | passes (392 s, every chain) / passes (16 s) | run AK, `tests/scan/run.sh`, `tests/xprop/run.sh` |
-| Top, run AK | every stage | placement core_clk +0.577 ns (ideal clocks); tree stage -2.637 ns at 11 endpoints, led by functional-mode scan outputs; global routes -1.446 ns at 5 endpoints, hold -0.110 ns, 672 gcells over by one track in the north gap; 956 router violations after the route stage; at the start of round 3 -1.251 ns at 5 endpoints, hold -0.330 ns; rounds 3 to 12 and the final stage running | run AK |
+| Top, run AK | every stage | placement core_clk +0.577 ns (ideal clocks); tree stage -2.637 ns at 11 endpoints, led by functional-mode scan outputs; global routes -1.446 ns at 5 endpoints, hold -0.110 ns, 672 gcells over by one track in the north gap; 956 router violations after the route stage; round 11 after its repairs -0.786 ns at 82 endpoints (the banks' read paths, whose clock pins round 10 set 0.9 ns late); round 13 takes 21 delay buffers out of the banks' chains, round 14 mends slow stages, round 15 takes scan_out[13]'s port buffer out; final stage setup +0.150 ns (core_clk), +0.092 ns (pclk3), hold +0.073 ns, no router violation | run AK, final stage after round 15 |
 | Top sign-off, all checks | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass (setup +0.123 ns, hold +0.043 ns, antennas, electrical limits, routing, LVS and DRC among them), size open | run AI (RTL before the mends), recorded |
 | core_clk and pclk insertion / skew, every sink | 5.1 ns / 0.8 ns across the hierarchy | 3.386 to 4.998 ns, 1.612 ns, flat, slow corner (missed: the top's banks take the clock at 3.39 to 3.51 ns); rx_clk met | run AI (RTL before the mends), `tests/flat/timing.py` |
 | Flat setup / hold, both modes, three corners | slack at least 0 | setup +0.123 ns, hold +0.043 ns, no pin over its slew or capacitance limit (met) | run AI (RTL before the mends), `tests/flat/timing.py` |
@@ -100,7 +102,7 @@ Verilog, KLayout, Rumur (`make model` only), Python 3, the IHP SG13G2 kit in `$P
 | `tests/ci.sh` | the CI checks (called by `.ci/run`): model self-tests, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the directed runs, the partition through placement with its floorplan check, `signoff run --early` on both levels |
 | `make -j2 signoff THREADS=8` | both levels from synthesis to GDS, `signoff run --record` on each, then flat timing, the layout measurement, the via cut spacing, the strict antenna reading, the scan shift and the four-state reset simulations on the final layouts; each check leaves its exit status in `build/checks/`, the target fails if any check failed, and under `-j2` the partition's checks run beside the top's stages |
 | `make handoff` | the views of both levels in `build/handoff/`, listed in its README.txt: GDS, LEF, netlists, and for each corner Liberty, SPEF (the final stage's extraction with its capacitance unit at 1.12, 1 and 0.88 pF, as sign-off reads it) and SDC per mode with the port delays as numbers, and the flat exceptions per mode (doc/integration.rst, Views) |
-| `make part-cts`, `part-route`, `part-eco`, `part-final`, `top-cts`, `top-route`, `top-eco`, `top-final` | each level through the clock tree, routing, the ECO stage (slew, capacitance, setup and hold on the routed wires' extraction; in the partition first delay buffers out of pclk's latest branch; at the top `top-eco` makes the first of twelve rounds and `top-final` the rest), or to its database and GDS |
+| `make part-cts`, `part-route`, `part-eco`, `part-final`, `top-cts`, `top-route`, `top-eco`, `top-final` | each level through the clock tree, routing, the ECO stage (slew, capacitance, setup and hold on the routed wires' extraction; in the partition first delay buffers out of pclk's latest branch; at the top `top-eco` makes the first of fifteen rounds and `top-final` the rest), or to its database and GDS |
 | `make part-final-views` | the routed partition's abstract and Liberty views, one session a corner, for the top's sign-off and the hand-off |
 | `make part-picture`, `top-picture`, `part-final-picture`, `top-final-picture` | layout pictures of each level, placed or routed |
 | `tests/directed/run.sh [RUN...]` | the bench's runs beyond sign-off's twelve (`tests/directed/runs.txt`, where a listed miss carries its reason), or the runs named; fails on a failed run and on a listed miss that passes |
