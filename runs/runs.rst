@@ -144,6 +144,9 @@ AK   2026-12-28  e8e8760              top cts    -2.637    -11.807   +0.048     
 AK   2026-12-28  e8e8760              top grt    -1.446    -3.836    -0.110     672       \-         \-
 AK   2026-12-29  e8e8760              top route  \-        \-        \-         672       956        \-
 AK   2026-12-29  ec082cd              sign-off   +0.380    0         +0.046     \-        0          \-
+AK   2026-12-29  05bb034              top final  -0.267    -1.093    +0.073     \-        0          \-
+AK   2026-12-29  1e71fcb              top final  +0.150    0         +0.073     \-        0          \-
+AK   2026-12-29  9d1ae20              top final  +0.150    0         +0.073     \-        0          \-
 ===  ==========  ===================  =========  ========  ========  =========  ========  =========  ==========
 
 Run R is sign-off's own judgement of run O's layout: setup and TNS at the
@@ -293,4 +296,6 @@ its failing endpoints, which the top's ECO rounds lay out again.
 
 Run AK lays out both levels again with the 32-word receive FIFO (commit
 e8225b9, runs/run_ak.rst). Its top cts row, like run AJ's, is set by
-functional-mode scan outputs from the partitions.
+functional-mode scan outputs from the partitions. Its three top final rows follow ECO rounds 13, 14 and 15, with
+propagated clocks on the final stage's extraction; the second also had
+pclk3 at -0.046 ns at scan_out[13], which round 15 mends (+0.092 ns).
