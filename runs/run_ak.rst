@@ -211,6 +211,12 @@ that port's own buffer out, so that the chain's last repeater drives the
 port; without the buffer and before routing, the path read +0.16 ns on
 round 14's final extraction.
 
+.. image:: usrx_top_final_ak.png
+
+The routed top of run AK after round 15, drawn by ``make
+top-final-picture`` (flow/lib/picture.tcl): the four partitions, the top
+region with its eight banks, and the feedthrough nets in the north gap.
+
 Partition sign-off
 ------------------
 
@@ -253,14 +259,15 @@ Not run or open
 ---------------
 
 - Round 15 and the final stage after it ran first as single commands
-  with the flow's settings in a copy of the build folder (final stage:
-  core_clk +0.150 ns, pclk3 +0.092 ns, hold +0.073 ns, every clock
-  met); the flow's own run of them in the main build folder was running
-  at this record's writing, and the top's whole sign-off run, flat
-  timing and the strict antenna reading on that layout had not run.
-  A whole sign-off run on round 14's layout was stopped once round 15
-  had been made, after its placement, antenna, structure and grid
-  checks had passed; it left no recorded result.
+  with the flow's settings in a copy of the build folder, then by make
+  in the main build folder, where both databases came out byte for byte
+  the same (final stage: core_clk +0.150 ns, pclk3 +0.092 ns, hold
+  +0.073 ns, every clock met). A whole sign-off run on round 14's layout
+  was stopped once round 15 had been made, after its placement,
+  antenna, structure and grid checks had passed; it left no recorded
+  result. The top's whole sign-off run on round 15's layout, flat
+  timing and the strict antenna reading were running at this record's
+  writing.
 - The top's scan shift simulation (447 s, every chain), its four-state
   reset simulation (117 s), the via cut spacing and the layout
   measurement pass on round 14's final database and GDS; they have not
