@@ -214,8 +214,9 @@ round 14's final extraction.
 .. image:: usrx_top_final_ak.png
 
 The routed top of run AK after round 15, drawn by ``make
-top-final-picture`` (flow/lib/picture.tcl): the four partitions, the top
-region with its eight banks, and the feedthrough nets in the north gap.
+top-final-picture`` (flow/lib/picture.tcl): the four partitions, and
+between them the top region, whose wiring is densest in two horizontal
+bands.
 
 Partition sign-off
 ------------------
