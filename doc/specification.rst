@@ -250,16 +250,22 @@ paused. The decoder and parser keep up with the input by design, and the top
 accepts a partition's buffer messages at one per cycle. A burst that cannot
 be handled is dropped and counted, never stalled.
 
-The scheduler pops nothing from a port while it completes that port's cut
-codeword with up to 30 zero words, and a burst that follows the cut after
-the 4-word gap keeps writing. If the pair's other port pads a cut codeword
-at the same time, the two ports alternate and the padding takes about 60
-cycles, so up to 19 words wait (the write side's count in the directed run
-cut_follow). Each receive FIFO therefore holds 32 words.
+A cut codeword goes to the decoder as its kept words and one zero word
+marked as the codeword's last. The syndrome unit multiplies that codeword's
+syndromes S0 to S15 by alpha to the power 8jm for the m zero words that
+would have followed, and the Chien/Forney unit reads the buffer words past
+the last written one as zero. Completing a cut codeword therefore costs one
+decoder cycle, however far it was cut, and cut bursts that follow one
+another do not hold back their port's FIFO. Words wait in a receive FIFO
+only while the scheduler pairs a burst, while the pair's other port has the
+decoder's input, or while all eight decoder slots are taken. Each receive
+FIFO holds 32 words.
 
 The syndrome unit keeps one accumulator set per port and a holding register
 for each port's result, because the four 32-bit writes of a result into the
-context memory would not finish before the same port's next word. From the
+context memory would not finish before the same port's next word. Short cut
+codewords of one port can end a few cycles apart, so the decoder holds a
+codeword's last word until its port's holding register has drained. From the
 solver on, the units work on whole codewords of one port. The Chien/Forney
 unit holds two coefficient sets, so the next codeword's locator and
 evaluator load while the current search runs. At width 6 this keeps the

@@ -3,7 +3,8 @@
 // while the current codeword is searched, CHIEN_WIDTH byte positions a cycle from byte 0. Error values
 // (evaluator over the odd part of the locator) are formed in three registered steps and packed into
 // 8-byte words, which are XORed onto the codeword words read from the codeword buffer. Data words 0
-// to 28 go out, parity words are dropped, and the status follows the last word.
+// to 28 go out, parity words are dropped, and the status follows the last word. A cut codeword's words
+// past its last written one read as zero.
 module usrx_chien_forney
   import usrx_gf_pkg::*;
   import usrx_pkg::*;
@@ -28,6 +29,7 @@ module usrx_chien_forney
   // next codeword for the buffer reads
   input  logic data_valid,
   input  logic [2:0] data_slot,
+  input  logic [4:0] data_end_word,
   output logic data_take,
 
   // codeword buffer port B
@@ -285,6 +287,8 @@ module usrx_chien_forney
   logic read_active;
   logic [2:0] read_slot;
   logic [4:0] read_word;
+  logic [4:0] read_end_word;
+  logic [2:0] read_keep;
   logic read_issue;
   logic read_stage2;
   logic read_stage3;
@@ -308,13 +312,17 @@ module usrx_chien_forney
       cw_raddr <= '0;
       read_stage2 <= 1'b0;
       read_stage3 <= 1'b0;
+      read_end_word <= '0;
+      read_keep <= '0;
     end else begin
       cw_ren <= read_issue;
+      read_keep <= {read_keep[1:0], read_word <= read_end_word};
       read_stage2 <= cw_ren;
       read_stage3 <= read_stage2;
       if (data_take) begin
         read_active <= 1'b1;
         read_slot <= data_slot;
+        read_end_word <= data_end_word;
         read_word <= '0;
       end else if (read_issue) begin
         cw_raddr <= {read_slot, read_word};
@@ -327,7 +335,7 @@ module usrx_chien_forney
 
   always_ff @(posedge clk) begin
     if (read_stage3)
-      fifo[fifo_write_ptr] <= cw_rdata;
+      fifo[fifo_write_ptr] <= read_keep[2] ? cw_rdata : 64'd0;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -61,13 +61,15 @@ module usrx_rs_decoder #(
   logic read_job_take;
   logic all_free;
   logic syndrome_busy;
+  logic slot_ready;
+  logic end_wait;
 
   usrx_slot_manager u_slots (
     .clk(clk),
     .rst_n(rst_n),
     .alloc_take(alloc_take),
     .alloc_slot(alloc_slot),
-    .alloc_ready(sd_ready),
+    .alloc_ready(slot_ready),
     .push_valid(syndrome_done),
     .push_slot(syndrome_done_slot),
     .kes_valid(kes_job_valid),
@@ -84,6 +86,8 @@ module usrx_rs_decoder #(
     .all_free(all_free)
   );
 
+  assign sd_ready = slot_ready && !end_wait;
+
   // syndromes
   logic cw_wen;
   logic [7:0] cw_waddr;
@@ -92,6 +96,9 @@ module usrx_rs_decoder #(
   logic [7:0] syn_wr_addr;
   logic [31:0] syn_wr_data;
   logic syn_wr_grant;
+  logic end_valid;
+  logic [2:0] end_slot;
+  logic [4:0] end_word;
 
   usrx_syndrome u_syn (
     .clk(clk),
@@ -116,8 +123,20 @@ module usrx_rs_decoder #(
     .ctx_wr_grant(syn_wr_grant),
     .done_valid(syndrome_done),
     .done_slot(syndrome_done_slot),
+    .end_valid(end_valid),
+    .end_slot(end_slot),
+    .end_word(end_word),
+    .end_wait(end_wait),
     .busy(syndrome_busy)
   );
+
+  // last word written of each slot's codeword, past which the buffer holds an older codeword
+  logic [4:0] slot_end_word [8];
+
+  always_ff @(posedge clk) begin
+    if (end_valid)
+      slot_end_word[end_slot] <= end_word;
+  end
 
   // solver
   logic kes_rd_req;
@@ -174,6 +193,7 @@ module usrx_rs_decoder #(
     .rd_data(ctx_rdata),
     .data_valid(read_job_valid),
     .data_slot(read_job_slot),
+    .data_end_word(slot_end_word[read_job_slot]),
     .data_take(read_job_take),
     .cw_ren(cw_ren),
     .cw_raddr(cw_raddr),

@@ -22,10 +22,8 @@ module usrx_rx_fifo (
   output logic rd_overflow
 );
 
-  // Depth: a port pops nothing while the scheduler pads a cut codeword (up to 30 zero words), which with the
-  // other port of the pair padding at the same time takes about 60 pclk cycles, the two alternating, and then
-  // pairs the next burst. A burst 4 words behind the cut writes a word every 25.7 ns, so up to 19 words wait
-  // as the write side counts them (tests/cases/cut_follow), which 32 words cover.
+  // Depth: words wait only while the scheduler pairs a burst, while the other port of the pair has the
+  // decoder's input or while every decoder slot is taken, since a cut codeword is completed in one cycle.
   localparam int ADDR_BITS = 5;
   localparam int DEPTH = 1 << ADDR_BITS;
 

@@ -3,7 +3,8 @@
 // head grant if it falls in that grant's time window. A paired burst delivers exactly its granted number of
 // codewords of 31 words, the two ports alternating word by word. A burst that ends early, or stays silent for
 // BURST_IDLE_TIMEOUT cycles, is completed with zero words to the end of its codeword and marked truncated. One
-// that ends on a codeword boundary keeps that codeword whole and only marks it as its end.
+// that ends on a codeword boundary keeps that codeword whole and only marks it as its end. The padding goes
+// to the decoder as one zero word marked last, which the decoder completes to the whole codeword.
 module usrx_scheduler
   import usrx_pkg::*;
 (
@@ -333,13 +334,9 @@ module usrx_scheduler
           end
           BURST_PAD: begin
             if (emit[p]) begin
-              if (word_index[p] == 5'd30) begin
-                state <= BURST_IDLE;
-                word_index[p] <= '0;
-                cw_index[p] <= cw_index[p] + 8'd1;
-              end else begin
-                word_index[p] <= word_index[p] + 5'd1;
-              end
+              state <= BURST_IDLE;
+              word_index[p] <= '0;
+              cw_index[p] <= cw_index[p] + 8'd1;
             end
           end
           default: begin
@@ -413,7 +410,7 @@ module usrx_scheduler
       sd_port <= pick;
       sd_data <= out_pad[pick] ? 64'd0 : clear_data[pick];
       sd_cw_first <= (word_index[pick] == '0);
-      sd_cw_last <= (word_index[pick] == 5'd30);
+      sd_cw_last <= (word_index[pick] == 5'd30) || out_pad[pick];
       sd_burst_first <= (cw_index[pick] == '0);
       sd_burst_last <= out_end[pick];
       sd_trunc <= out_trunc[pick];

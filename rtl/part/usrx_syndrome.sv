@@ -3,6 +3,8 @@
 // accumulator set, so a port change costs nothing. Every word is also written into the codeword
 // buffer slot of its codeword. On the last word the 16 syndromes move to the port's holding
 // register, which drains them with the codeword tags into the context memory, one word a grant.
+// A cut codeword ends on a single zero word in place of its remaining padding, and we multiply its
+// syndromes by the powers that the missing zero words would have added.
 module usrx_syndrome
   import usrx_gf_pkg::*;
 (
@@ -35,9 +37,13 @@ module usrx_syndrome
   output logic [31:0] ctx_wr_data,
   input  logic ctx_wr_grant,
 
-  // syndromes stored
+  // syndromes stored, and the last word written of each codeword
   output logic done_valid,
   output logic [2:0] done_slot,
+  output logic end_valid,
+  output logic [2:0] end_slot,
+  output logic [4:0] end_word,
+  output logic end_wait,
 
   output logic busy
 );
@@ -60,6 +66,9 @@ module usrx_syndrome
 
   logic [15:0][7:0] accumulator [2];
   logic [15:0][7:0] next_syndrome;
+  logic [15:0][7:0] padded_syndrome;
+  logic in_cut;
+  logic [4:0] in_skip;
 
   logic [HOLD_BITS-1:0] hold [2];
   logic [1:0] hold_valid;
@@ -68,6 +77,9 @@ module usrx_syndrome
   logic drain_port;
 
   // slot and word position
+  // A port's next last word waits until its holding register has drained, since short cut codewords can
+  // end a few cycles apart.
+  assign end_wait = sd_valid && sd_cw_last && hold_valid[sd_port];
   assign accept = sd_valid && sd_ready;
   assign alloc_take = accept && sd_cw_first;
   assign word_slot = sd_cw_first ? alloc_slot : port_slot[sd_port];
@@ -95,6 +107,8 @@ module usrx_syndrome
       in_first <= 1'b0;
       in_last <= 1'b0;
       in_tags <= '0;
+      in_cut <= 1'b0;
+      in_skip <= '0;
       cw_addr <= '0;
     end else begin
       in_valid <= accept;
@@ -103,6 +117,8 @@ module usrx_syndrome
         in_first <= sd_cw_first;
         in_last <= sd_cw_last;
         in_tags <= {sd_port, sd_burst_first, sd_burst_last, sd_trunc};
+        in_cut <= sd_cw_last && word_index != 5'd30;
+        in_skip <= 5'd31 - word_index;
         cw_addr <= {word_slot, word_index};
       end
     end
@@ -132,6 +148,16 @@ module usrx_syndrome
     end
   end
 
+  // cut codeword: 1 to 30 zero words from word in_skip back, one power of two a stage
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      padded_syndrome[j] = accumulator[in_port][j];
+      for (int b = 0; b < 5; b++)
+        if (in_skip[b])
+          padded_syndrome[j] = gf_mul(padded_syndrome[j], gf_alpha(8 * j * (1 << b)));
+    end
+  end
+
   // holding registers, drained S0 first and the tag word last
   assign drain_port = !hold_valid[0];
   assign ctx_wr_req = |hold_valid;
@@ -142,7 +168,7 @@ module usrx_syndrome
     for (int p = 0; p < 2; p++) begin
       if (in_valid && in_last && in_port == 1'(p)) begin
         for (int j = 0; j < 16; j++)
-          hold[p][HOLD_BITS - 1 - 8 * j -: 8] <= next_syndrome[j];
+          hold[p][HOLD_BITS - 1 - 8 * j -: 8] <= in_cut ? padded_syndrome[j] : next_syndrome[j];
         hold[p][31:0] <= {28'd0, in_tags};
       end else if (ctx_wr_grant && drain_port == 1'(p))
         hold[p] <= {hold[p][HOLD_BITS-33:0], 32'd0};
@@ -176,6 +202,10 @@ module usrx_syndrome
       end
     end
   end
+
+  assign end_valid = in_valid && in_last;
+  assign end_slot = cw_addr[7:5];
+  assign end_word = cw_addr[4:0];
 
   assign busy = in_valid || (|port_open) || (|hold_valid) || done_valid;
 
