@@ -207,9 +207,15 @@ module usrx_parser_field
     return out;
   endfunction
 
-  // burst information queues, two entries a port
-  burst_info_t info_queue [2][2];
-  logic [1:0] info_count [2];
+  // burst information queues
+  // A port can have a burst in flight in each of the decoder's eight slots, one paired in the scheduler
+  // besides, and every one of them keeps its entry until its first word arrives here.
+  localparam int INFO_DEPTH = 9;
+
+  burst_info_t info_queue [2][INFO_DEPTH];
+  logic [3:0] info_count [2];
+  logic [3:0] info_read [2];
+  logic [3:0] info_write [2];
   burst_info_t info_head;
   logic info_pop;
 
@@ -259,11 +265,11 @@ module usrx_parser_field
   step_t low_step;
   context_t ctx_next;
 
-  assign info_head = info_queue[in_port][0];
+  assign info_head = info_queue[in_port][info_read[in_port]];
   assign burst_start = in_valid && in_burst_first && (in_index == 5'd0);
   assign burst_end = in_valid && (in_index == 5'd28) && (in_burst_last || in_trunc);
   assign onu_ok = (in_data[63:54] == info_head.onu_id);
-  assign info_pop = burst_start && (info_count[in_port] != 2'd0);
+  assign info_pop = burst_start && (info_count[in_port] != 4'd0);
 
   always_comb begin
     ctx_start = ctx_active;
@@ -271,7 +277,7 @@ module usrx_parser_field
     if (burst_start) begin
       cut_before = (ctx_active.state == S_PAY);
       ctx_start.state = S_IDLE;
-      if (info_count[in_port] != 2'd0) begin
+      if (info_count[in_port] != 4'd0) begin
         ctx_start.state = S_BHDR;
         ctx_start.left = info_head.units;
         ctx_start.bip = '0;
@@ -351,41 +357,49 @@ module usrx_parser_field
 
   // burst information queues
   burst_info_t info_new;
+  logic [1:0] info_push;
+
+  for (genvar p = 0; p < 2; p++) begin : g_push
+    assign info_push[p] = in_bi_valid && in_bi_port == 1'(p) && info_count[p] != 4'(INFO_DEPTH);
+  end
+
   assign info_new = {14'(in_bi_ncw * 6'd58), in_bi_alloc_id, in_bi_onu_id, in_bi_dbru};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      info_count[0] <= '0;
-      info_count[1] <= '0;
+      for (int p = 0; p < 2; p++) begin
+        info_count[p] <= '0;
+        info_read[p] <= '0;
+        info_write[p] <= '0;
+      end
     end else if (purge) begin
-      info_count[0] <= '0;
-      info_count[1] <= '0;
+      for (int p = 0; p < 2; p++) begin
+        info_count[p] <= '0;
+        info_read[p] <= '0;
+        info_write[p] <= '0;
+      end
     end else begin
       for (int p = 0; p < 2; p++) begin
-        if (info_pop && in_port == 1'(p)) begin
-          info_count[p] <= info_count[p] - 2'd1;
-          if (in_bi_valid && in_bi_port == 1'(p)) begin
-            info_count[p] <= info_count[p];
-          end
-        end else if (in_bi_valid && in_bi_port == 1'(p) && info_count[p] != 2'd2) begin
-          info_count[p] <= info_count[p] + 2'd1;
-        end
+        if (info_pop && in_port == 1'(p))
+          info_read[p] <= (info_read[p] == 4'(INFO_DEPTH - 1)) ? 4'd0 : info_read[p] + 4'd1;
+        if (info_push[p])
+          info_write[p] <= (info_write[p] == 4'(INFO_DEPTH - 1)) ? 4'd0 : info_write[p] + 4'd1;
+        info_count[p] <= info_count[p] + 4'(info_push[p]) - 4'(info_pop && in_port == 1'(p));
       end
     end
   end
 
-  // A full queue drops the new entry. The scheduler hands over a burst only a codeword ahead of its data.
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) begin
-      if (info_pop && in_port == 1'(p)) begin
-        info_queue[p][0] <= info_queue[p][1];
-        if (in_bi_valid && in_bi_port == 1'(p)) begin
-          info_queue[p][1'(info_count[p] - 2'd1)] <= info_new;
-        end
-      end else if (in_bi_valid && in_bi_port == 1'(p) && info_count[p] != 2'd2) begin
-        info_queue[p][info_count[p][0]] <= info_new;
-      end
-    end
+    for (int p = 0; p < 2; p++)
+      if (info_push[p])
+        info_queue[p][info_write[p]] <= info_new;
+  end
+
+  // The depth covers every burst that can be in flight, so no entry is ever refused.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++)
+      if (rst_n && !purge && in_bi_valid && in_bi_port == 1'(p))
+        assert (info_push[p]);
   end
 
   // stage register
@@ -434,6 +448,6 @@ module usrx_parser_field
   end
 
   assign busy = (ctx_active.state != S_IDLE) || (ctx_saved.state != S_IDLE)
-             || (info_count[0] != 2'd0) || (info_count[1] != 2'd0) || hint_pending;
+             || (info_count[0] != 4'd0) || (info_count[1] != 4'd0) || hint_pending;
 
 endmodule
