@@ -75,6 +75,8 @@ class Case:
         self.idle_max = 40
         self.max_held = 2
         self.max_first = 768
+        # counters checked although the model marks them uncertain
+        self.exact = set()
 
     # time conversions
     def rx_cycles(self, port, words):
@@ -173,7 +175,7 @@ class Case:
     def burst(self, port, onu, codewords, start=None, frames=None, dbru=None, ploam=None, errors=None,
               seed=None, truncate_words=None, grant=True, corrupt_header=False, corrupt_dbru=False,
               corrupt_bip=False, onu_id=None, kind=NORMAL, fragments=True, offset=None, after_delimiter=None,
-              preamble=None):
+              preamble=None, leads=(LEAD_MIN, LEAD_MAX), late=0):
         if start is None:
             start = self.port_time[port]
         start = max(start, self.port_time[port])
@@ -204,8 +206,10 @@ class Case:
                                 self.random.randrange(256), ploam if ploam is not False else None,
                                 dbru if dbru is not False else None, frames, corrupt_header, corrupt_dbru,
                                 corrupt_bip)
-        mark_cycle, frame_bit = self.frame_of(delimiter)
-        start_time = delimiter - mark_cycle
+        # The grant's time T lies late cycles before the delimiter.
+        granted = delimiter - late
+        mark_cycle, frame_bit = self.frame_of(granted)
+        start_time = granted - mark_cycle
         true_seed = onu.seed
         coded = bytearray(scrambler.scramble(xgtc.fec_encode(body),
                                              scrambler.preset(onu.onu_id, onu.alloc_id, start_time, true_seed)))
@@ -237,8 +241,8 @@ class Case:
 
         record.grant = None
         if grant:
-            lead = self.random.randrange(LEAD_MIN, LEAD_MAX)
-            presented = max(delimiter - lead, self.last_grant[port] + 1)
+            lead = self.random.randrange(*leads)
+            presented = max(granted - lead, self.last_grant[port] + 1)
             assert delimiter - presented >= LEAD_MIN
             self.last_grant[port] = presented
             record.grant = Grant(presented, port, frame_bit, start_time, onu.alloc_id, codewords,
@@ -431,7 +435,7 @@ class Case:
             base = ((1 + port // 2) << 12) | (0x20 + 0x20 * (port % 2))
             for index, name in enumerate(receiver.EVENTS):
                 value = model.counters[index]
-                if name in model.uncertain:
+                if name in model.uncertain and name not in self.exact:
                     if name == "FRAG_DROPPED" and value:
                         checks.append((ALL_CYCLES, 3, base + index, 0xFFFFFFFF, 0))
                     continue
