@@ -221,6 +221,20 @@ reported and does not fail the set, and fails it once it passes.
        with a 3-codeword burst, so the two pad together while their
        following bursts fill the receive FIFOs. No FIFO_OVERFLOW, one
        BURST_TRUNCATED for each cut burst, every later frame and report
+   * - cut_chain
+     - on one port of each pair, the other silent, a 4-codeword burst cut
+       half or one word of 64 bits into its last codeword (delimiter
+       word-aligned after 1 or 2 preamble words), then four or six short
+       bursts and a whole 3-codeword burst, each after the shortest gap.
+       A short burst is granted one codeword and sends one preamble word,
+       the delimiter and one word of 64 bits. Grants come 230 to 300 cycles
+       ahead, delimiters 0 to 32 cycles after their time. No FIFO_OVERFLOW,
+       BURST_TRUNCATED and CW_DECODED as the model counts them, and the
+       whole burst's frames and report
+   * - cut_chain_pair
+     - the cut bursts of cut_follow's last two rounds on both ports of a
+       pair, each port then sending one or two short bursts and a whole
+       3-codeword burst. No FIFO_OVERFLOW, every later frame and report
    * - boundary_end
      - bursts that end exactly at a codeword boundary, word-aligned or with
        the last word padded, k = 1 to 4; the report and the frames in good
@@ -257,6 +271,17 @@ probe on the FIFO pointers. Of the 16 following bursts in the two added
 rounds, 13 start after 4 words of low strobe and 3 after 5, depending on
 the rx_clk phase. With 16-word FIFOs the run fails. The frames of 12 of
 those 16 bursts are lost, and FIFO_OVERFLOW reads 1 to 4 on every port.
+
+cut_chain and cut_chain_pair fail on the present RTL. While the scheduler
+pads a cut codeword it pops nothing from the port, and each short burst
+brings another cut codeword to pad, so the 32-word receive FIFO fills under
+the whole burst that ends the chain. In cut_chain every port reads
+FIFO_OVERFLOW 2, BURST_TRUNCATED 14 and CW_DECODED 22 against 0, 12 and 24,
+and the whole bursts' frames and reports are lost. In cut_chain_pair every
+port reads FIFO_OVERFLOW 4, BURST_TRUNCATED 14 and FRAMES_CLOSED 10 against
+0, 10 and 20. In both
+runs most bursts start after 4 words of low strobe and one to three on each
+port after 5, by the rx_clk phase.
 
 
 Unit benches

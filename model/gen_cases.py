@@ -971,6 +971,120 @@ def cut_follow():
     return case, models
 
 
+# grants 230 to 300 cycles ahead, delimiters 0 to 32 cycles after their time
+CHAIN_LEADS = (230, 301)
+CHAIN_LATE = 33
+
+
+def chain_burst(case, port, onu, codewords, items=None, preamble=1, start=None, **options):
+    start = max(start or 0, case.port_time[port])
+    delimiter = (start * CORE_PS + preamble * case.rx_ps[port // 2]) // CORE_PS
+
+    # Grants of a port must keep the order of their times, so a short burst's time may lie only a few
+    # cycles before its delimiter.
+    late = CHAIN_LATE
+    earlier = [burst for burst in case.bursts[port] if burst.grant is not None]
+    if earlier:
+        late = min(late, delimiter - earlier[-1].granted)
+    late = case.random.randrange(late)
+
+    options.update(leads=CHAIN_LEADS, late=late, preamble=preamble, start=start)
+    if items is None:
+        record = case.burst(port, onu, codewords, frames=[], dbru=False, ploam=False, **options)
+    else:
+        record = case.explicit(port, onu, codewords, items, **options)
+    assert record.grant.delimiter == delimiter
+    record.granted = delimiter - late
+
+    # The lane starts a burst at the first rx_clk edge after its start cycle, so the strobe is low for
+    # 4 words, or 5 in some clock phases.
+    case.port_time[port] = record.start_cycle + case.rx_cycles(port, len(record.words) + 4)
+    return record
+
+
+def short_bursts(case, port, count):
+    onu = case.onus[port][2]
+    for _ in range(count):
+        chain_burst(case, port, onu, 1, offset=0, after_delimiter=2, kind=TRUNCATED)
+
+
+def whole_burst(case, port):
+    b = case.onus[port][1]
+    sdu = case.sdu
+    chain_burst(case, port, b, 3, [(b.port_ids[0], sdu(200), 1), (b.port_ids[1], sdu(200), 1),
+                                   (b.port_ids[0], sdu(100), 1)], preamble=case.random.randrange(2, 5))
+
+
+def cut_burst(case, port, preamble, after_delimiter, start=None):
+    a = case.onus[port][0]
+    sdu = case.sdu
+    return chain_burst(case, port, a, 4, [(a.port_ids[0], sdu(300), 1), (a.port_ids[1], sdu(300), 1),
+                                          (a.port_ids[0], sdu(200), 1)],
+                       start=start, offset=0, preamble=preamble, after_delimiter=after_delimiter, kind=TRUNCATED)
+
+
+def chain_case(name, seed, shorts):
+    case = Case(name, seed)
+    case.exact.add("CW_DECODED")
+    case.mark(20, 0)
+    for port in range(PORTS):
+        case.setup_onus(port, 3)
+    case.start_traffic(20)
+
+    # On one port of each pair, with the other silent: a 4-codeword burst cut half or one word of 64 bits
+    # into its last codeword (delimiter word-aligned after 1 or 2 preamble words), short bursts of one
+    # preamble word, the delimiter and one word of 64 bits, and a whole 3-codeword burst, each after the
+    # shortest gap.
+    for round in range(4):
+        for pair in range(4):
+            port = 2 * pair + round % 2
+            start = max(case.port_time[2 * pair], case.port_time[2 * pair + 1])
+            half = (pair + round // 2) % 2 == 0
+            cut_burst(case, port, 1 + (pair + round) % 2, 2 * 3 * 31 + (1 if half else 2), start)
+            short_bursts(case, port, shorts[round // 2])
+            whole_burst(case, port)
+            case.port_time[2 * pair] = case.port_time[2 * pair + 1] = case.port_time[port] + 600
+    return case
+
+
+def cut_chain():
+    case = chain_case("cut_chain", 1013, (4, 6))
+    models = case.write()
+    return case, models
+
+
+def cut_chain_pair():
+    case = Case("cut_chain_pair", 1015)
+    case.exact.add("CW_DECODED")
+    case.mark(20, 0)
+    for port in range(PORTS):
+        case.setup_onus(port, 3)
+    case.start_traffic(20)
+
+    # Both ports of a pair cut a 4-codeword burst 1 or 3 words of 64 bits into its last codeword, the
+    # second port's delimiter 5 to 12 cycles after the first's, and each follows it with one or two short
+    # bursts and a whole 3-codeword burst after the shortest gap.
+    for round in range(4):
+        for pair in range(4):
+            lead, other = (2 * pair, 2 * pair + 1) if round % 2 == 0 else (2 * pair + 1, 2 * pair)
+            lag = 5 + 2 * pair + round % 2
+            data_words = 3 * 31 + (1 if (pair + round) % 2 == 0 else 3)
+            start = max(case.port_time[lead], case.port_time[other])
+            cut = {}
+            for port, preamble in ((lead, 1 + pair % 2), (other, 1 + (pair // 2 + round) % 2)):
+                if port == other:
+                    start = cut[lead].grant.delimiter + lag - preamble * case.rx_ps[pair] // CORE_PS
+                cut[port] = cut_burst(case, port, preamble, 2 * data_words, start)
+            assert cut[other].grant.delimiter - cut[lead].grant.delimiter == lag
+            for port in (lead, other):
+                short_bursts(case, port, 1 + round // 2)
+                whole_burst(case, port)
+            start = max(case.port_time[lead], case.port_time[other]) + 600
+            case.port_time[lead] = case.port_time[other] = start
+    models = case.write()
+    return case, models
+
+
 def boundary_end():
     case = Case("boundary_end", 1011)
     case.mark(20, 0)
@@ -1288,7 +1402,7 @@ def pair_window():
 
 CASES = [workload, saturate, errors, fragments, frame_mark, stop_restart, resets, resets_all, page_tail,
          cut_follow, boundary_end, split_header, hec_trailer, stop_grant, rx_reset_short, rx_reset_timeout,
-         pair_window]
+         pair_window, cut_chain, cut_chain_pair]
 
 
 def main(names):

@@ -2164,6 +2164,18 @@ module usrx_tb;
         report_gaps();
         named_final_registers("after bursts cut in their last codeword, each followed after 4 or 5 words by a burst");
       end
+      "cut_chain": begin
+        prepare("cut_chain");
+        run_case("cut_chain", 8'hFE, 32'h7FFF_FFFF);
+        report_gaps();
+        named_final_registers("after a cut burst, four or six short bursts and a whole burst on one port of a pair");
+      end
+      "cut_chain_pair": begin
+        prepare("cut_chain_pair");
+        run_case("cut_chain_pair", 8'hFE, 32'h7FFF_FFFF);
+        report_gaps();
+        named_final_registers("after a cut burst, one or two short bursts and a whole burst on both ports of a pair");
+      end
       "boundary_end": begin
         prepare("boundary_end");
         run_case("boundary_end", 8'hFE, 32'h7FFF_FFFF);
