@@ -235,6 +235,11 @@ reported and does not fail the set, and fails it once it passes.
      - the cut bursts of cut_follow's last two rounds on both ports of a
        pair, each port then sending one or two short bursts and a whole
        3-codeword burst. No FIFO_OVERFLOW, every later frame and report
+   * - info_queue
+     - cut_chain with two or three short bursts, so that codewords come
+       about one every 61 to 67 cycles and the whole burst is paired while the
+       short bursts still wait for the parser. Its frames and report
+       arrive, and FRAMES_CLOSED and DBRU_OK count them
    * - boundary_end
      - bursts that end exactly at a codeword boundary, word-aligned or with
        the last word padded, k = 1 to 4; the report and the frames in good
@@ -279,9 +284,15 @@ the whole burst that ends the chain. In cut_chain every port reads
 FIFO_OVERFLOW 2, BURST_TRUNCATED 14 and CW_DECODED 22 against 0, 12 and 24,
 and the whole bursts' frames and reports are lost. In cut_chain_pair every
 port reads FIFO_OVERFLOW 4, BURST_TRUNCATED 14 and FRAMES_CLOSED 10 against
-0, 10 and 20. In both
-runs most bursts start after 4 words of low strobe and one to three on each
-port after 5, by the rx_clk phase.
+0, 10 and 20. In both runs most bursts start after 4 words of low strobe,
+and one to three on each port after 5, by the rx_clk phase.
+
+info_queue also fails on the present RTL, with no FIFO_OVERFLOW. The parser
+keeps two bursts' information per port, and the whole burst is paired while
+both short bursts' information still waits for their data, so its entry is
+dropped and the burst is never parsed. No counter counts it. Every port
+reads FRAMES_CLOSED 4 and DBRU_OK 2 against 10 and 4, and the whole bursts'
+frames and reports never come.
 
 
 Unit benches

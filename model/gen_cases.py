@@ -1053,6 +1053,12 @@ def cut_chain():
     return case, models
 
 
+def info_queue():
+    case = chain_case("info_queue", 1014, (2, 3))
+    models = case.write()
+    return case, models
+
+
 def cut_chain_pair():
     case = Case("cut_chain_pair", 1015)
     case.exact.add("CW_DECODED")
@@ -1402,7 +1408,7 @@ def pair_window():
 
 CASES = [workload, saturate, errors, fragments, frame_mark, stop_restart, resets, resets_all, page_tail,
          cut_follow, boundary_end, split_header, hec_trailer, stop_grant, rx_reset_short, rx_reset_timeout,
-         pair_window, cut_chain, cut_chain_pair]
+         pair_window, cut_chain, cut_chain_pair, info_queue]
 
 
 def main(names):

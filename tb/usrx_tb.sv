@@ -2176,6 +2176,12 @@ module usrx_tb;
         report_gaps();
         named_final_registers("after a cut burst, one or two short bursts and a whole burst on both ports of a pair");
       end
+      "info_queue": begin
+        prepare("info_queue");
+        run_case("info_queue", 8'hFE, 32'h7FFF_FFFF);
+        report_gaps();
+        named_final_registers("after a cut burst, two or three short bursts and a whole burst on one port of a pair");
+      end
       "boundary_end": begin
         prepare("boundary_end");
         run_case("boundary_end", 8'hFE, 32'h7FFF_FFFF);
