@@ -75,6 +75,8 @@ class Case:
         self.idle_max = 40
         self.max_held = 2
         self.max_first = 768
+        # counters checked although the model marks them uncertain
+        self.exact = set()
 
     # time conversions
     def rx_cycles(self, port, words):
@@ -173,7 +175,7 @@ class Case:
     def burst(self, port, onu, codewords, start=None, frames=None, dbru=None, ploam=None, errors=None,
               seed=None, truncate_words=None, grant=True, corrupt_header=False, corrupt_dbru=False,
               corrupt_bip=False, onu_id=None, kind=NORMAL, fragments=True, offset=None, after_delimiter=None,
-              preamble=None):
+              preamble=None, leads=(LEAD_MIN, LEAD_MAX), late=0):
         if start is None:
             start = self.port_time[port]
         start = max(start, self.port_time[port])
@@ -204,8 +206,10 @@ class Case:
                                 self.random.randrange(256), ploam if ploam is not False else None,
                                 dbru if dbru is not False else None, frames, corrupt_header, corrupt_dbru,
                                 corrupt_bip)
-        mark_cycle, frame_bit = self.frame_of(delimiter)
-        start_time = delimiter - mark_cycle
+        # The grant's time T lies late cycles before the delimiter.
+        granted = delimiter - late
+        mark_cycle, frame_bit = self.frame_of(granted)
+        start_time = granted - mark_cycle
         true_seed = onu.seed
         coded = bytearray(scrambler.scramble(xgtc.fec_encode(body),
                                              scrambler.preset(onu.onu_id, onu.alloc_id, start_time, true_seed)))
@@ -237,8 +241,8 @@ class Case:
 
         record.grant = None
         if grant:
-            lead = self.random.randrange(LEAD_MIN, LEAD_MAX)
-            presented = max(delimiter - lead, self.last_grant[port] + 1)
+            lead = self.random.randrange(*leads)
+            presented = max(granted - lead, self.last_grant[port] + 1)
             assert delimiter - presented >= LEAD_MIN
             self.last_grant[port] = presented
             record.grant = Grant(presented, port, frame_bit, start_time, onu.alloc_id, codewords,
@@ -431,7 +435,7 @@ class Case:
             base = ((1 + port // 2) << 12) | (0x20 + 0x20 * (port % 2))
             for index, name in enumerate(receiver.EVENTS):
                 value = model.counters[index]
-                if name in model.uncertain:
+                if name in model.uncertain and name not in self.exact:
                     if name == "FRAG_DROPPED" and value:
                         checks.append((ALL_CYCLES, 3, base + index, 0xFFFFFFFF, 0))
                     continue
@@ -967,6 +971,126 @@ def cut_follow():
     return case, models
 
 
+# grants 230 to 300 cycles ahead, delimiters 0 to 32 cycles after their time
+CHAIN_LEADS = (230, 301)
+CHAIN_LATE = 33
+
+
+def chain_burst(case, port, onu, codewords, items=None, preamble=1, start=None, **options):
+    start = max(start or 0, case.port_time[port])
+    delimiter = (start * CORE_PS + preamble * case.rx_ps[port // 2]) // CORE_PS
+
+    # Grants of a port must keep the order of their times, so a short burst's time may lie only a few
+    # cycles before its delimiter.
+    late = CHAIN_LATE
+    earlier = [burst for burst in case.bursts[port] if burst.grant is not None]
+    if earlier:
+        late = min(late, delimiter - earlier[-1].granted)
+    late = case.random.randrange(late)
+
+    options.update(leads=CHAIN_LEADS, late=late, preamble=preamble, start=start)
+    if items is None:
+        record = case.burst(port, onu, codewords, frames=[], dbru=False, ploam=False, **options)
+    else:
+        record = case.explicit(port, onu, codewords, items, **options)
+    assert record.grant.delimiter == delimiter
+    record.granted = delimiter - late
+
+    # The lane starts a burst at the first rx_clk edge after its start cycle, so the strobe is low for
+    # 4 words, or 5 in some clock phases.
+    case.port_time[port] = record.start_cycle + case.rx_cycles(port, len(record.words) + 4)
+    return record
+
+
+def short_bursts(case, port, count):
+    onu = case.onus[port][2]
+    for _ in range(count):
+        chain_burst(case, port, onu, 1, offset=0, after_delimiter=2, kind=TRUNCATED)
+
+
+def whole_burst(case, port):
+    b = case.onus[port][1]
+    sdu = case.sdu
+    chain_burst(case, port, b, 3, [(b.port_ids[0], sdu(200), 1), (b.port_ids[1], sdu(200), 1),
+                                   (b.port_ids[0], sdu(100), 1)], preamble=case.random.randrange(2, 5))
+
+
+def cut_burst(case, port, preamble, after_delimiter, start=None):
+    a = case.onus[port][0]
+    sdu = case.sdu
+    return chain_burst(case, port, a, 4, [(a.port_ids[0], sdu(300), 1), (a.port_ids[1], sdu(300), 1),
+                                          (a.port_ids[0], sdu(200), 1)],
+                       start=start, offset=0, preamble=preamble, after_delimiter=after_delimiter, kind=TRUNCATED)
+
+
+def chain_case(name, seed, shorts):
+    case = Case(name, seed)
+    case.exact.add("CW_DECODED")
+    case.mark(20, 0)
+    for port in range(PORTS):
+        case.setup_onus(port, 3)
+    case.start_traffic(20)
+
+    # On one port of each pair, with the other silent: a 4-codeword burst cut half or one word of 64 bits
+    # into its last codeword (delimiter word-aligned after 1 or 2 preamble words), short bursts of one
+    # preamble word, the delimiter and one word of 64 bits, and a whole 3-codeword burst, each after the
+    # shortest gap.
+    for round in range(4):
+        for pair in range(4):
+            port = 2 * pair + round % 2
+            start = max(case.port_time[2 * pair], case.port_time[2 * pair + 1])
+            half = (pair + round // 2) % 2 == 0
+            cut_burst(case, port, 1 + (pair + round) % 2, 2 * 3 * 31 + (1 if half else 2), start)
+            short_bursts(case, port, shorts[round // 2])
+            whole_burst(case, port)
+            case.port_time[2 * pair] = case.port_time[2 * pair + 1] = case.port_time[port] + 600
+    return case
+
+
+def cut_chain():
+    case = chain_case("cut_chain", 1013, (4, 6))
+    models = case.write()
+    return case, models
+
+
+def info_queue():
+    case = chain_case("info_queue", 1014, (2, 3))
+    models = case.write()
+    return case, models
+
+
+def cut_chain_pair():
+    case = Case("cut_chain_pair", 1015)
+    case.exact.add("CW_DECODED")
+    case.mark(20, 0)
+    for port in range(PORTS):
+        case.setup_onus(port, 3)
+    case.start_traffic(20)
+
+    # Both ports of a pair cut a 4-codeword burst 1 or 3 words of 64 bits into its last codeword, the
+    # second port's delimiter 5 to 12 cycles after the first's, and each follows it with one or two short
+    # bursts and a whole 3-codeword burst after the shortest gap.
+    for round in range(4):
+        for pair in range(4):
+            lead, other = (2 * pair, 2 * pair + 1) if round % 2 == 0 else (2 * pair + 1, 2 * pair)
+            lag = 5 + 2 * pair + round % 2
+            data_words = 3 * 31 + (1 if (pair + round) % 2 == 0 else 3)
+            start = max(case.port_time[lead], case.port_time[other])
+            cut = {}
+            for port, preamble in ((lead, 1 + pair % 2), (other, 1 + (pair // 2 + round) % 2)):
+                if port == other:
+                    start = cut[lead].grant.delimiter + lag - preamble * case.rx_ps[pair] // CORE_PS
+                cut[port] = cut_burst(case, port, preamble, 2 * data_words, start)
+            assert cut[other].grant.delimiter - cut[lead].grant.delimiter == lag
+            for port in (lead, other):
+                short_bursts(case, port, 1 + round // 2)
+                whole_burst(case, port)
+            start = max(case.port_time[lead], case.port_time[other]) + 600
+            case.port_time[lead] = case.port_time[other] = start
+    models = case.write()
+    return case, models
+
+
 def boundary_end():
     case = Case("boundary_end", 1011)
     case.mark(20, 0)
@@ -1284,7 +1408,7 @@ def pair_window():
 
 CASES = [workload, saturate, errors, fragments, frame_mark, stop_restart, resets, resets_all, page_tail,
          cut_follow, boundary_end, split_header, hec_trailer, stop_grant, rx_reset_short, rx_reset_timeout,
-         pair_window]
+         pair_window, cut_chain, cut_chain_pair, info_queue]
 
 
 def main(names):
