@@ -210,7 +210,7 @@ Partition pipeline
        bit offset, aligns, packs 64-bit words with first and last tags
    * - ``usrx_rx_fifo`` (``u_fifo0``, ``u_fifo1``)
      - both
-     - asynchronous FIFO of 32 words of 66 bits, Gray pointers, a Gray
+     - asynchronous FIFO of 64 words of 66 bits, Gray pointers, a Gray
        count of lost bursts
    * - ``usrx_scheduler`` (``u_sched``)
      - pclk
@@ -253,13 +253,18 @@ be handled is dropped and counted, never stalled.
 A cut codeword goes to the decoder as its kept words and one zero word
 marked as the codeword's last. The syndrome unit multiplies that codeword's
 syndromes S0 to S15 by alpha to the power 8jm for the m zero words that
-would have followed, and the Chien/Forney unit reads the buffer words past
-the last written one as zero. Completing a cut codeword therefore costs one
-decoder cycle, however far it was cut, and cut bursts that follow one
-another do not hold back their port's FIFO. Words wait in a receive FIFO
+would have followed, three binary steps of m on the way into its holding
+register and two in the next cycle, and the Chien/Forney unit reads the
+buffer words past the last written one as zero. Completing a cut codeword
+therefore costs one decoder cycle, however far it was cut, and cut bursts
+that follow one another do not hold back their port's FIFO. Words wait in a receive FIFO
 only while the scheduler pairs a burst, while the pair's other port has the
-decoder's input, or while all eight decoder slots are taken. Each receive
-FIFO holds 32 words.
+decoder's input, or while a codeword's first word waits for one of the eight
+decoder slots. The later words of a codeword never wait for a slot. Cut and
+short bursts on both ports of a pair can bring codewords faster than the
+decoder's 42 cycles a codeword at width 6, so that first words wait for
+slots. In the directed run cut_chain_pair up to 37 words then wait (the
+write side's count), and each receive FIFO therefore holds 64 words.
 
 The syndrome unit keeps one accumulator set per port and a holding register
 for each port's result, because the four 32-bit writes of a result into the

@@ -86,7 +86,8 @@ module usrx_rs_decoder #(
     .all_free(all_free)
   );
 
-  assign sd_ready = slot_ready && !end_wait;
+  // Only a codeword's first word needs a free slot.
+  assign sd_ready = (slot_ready || !sd_cw_first) && !end_wait;
 
   // syndromes
   logic cw_wen;

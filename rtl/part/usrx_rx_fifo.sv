@@ -1,4 +1,4 @@
-// Receive FIFO from rx_clk to pclk, 32 words of {first, last, data}.
+// Receive FIFO from rx_clk to pclk, 64 words of {first, last, data}.
 // Gray pointers cross through two-flop synchronizers plus one more register, so that the peer-down clear,
 // which crosses in two flops, always arrives no later than a pointer jump caused by the peer's reset.
 // Each side clears its pointer to zero while the peer is down and, when its own reset ends, adopts the
@@ -22,9 +22,11 @@ module usrx_rx_fifo (
   output logic rd_overflow
 );
 
-  // Depth: words wait only while the scheduler pairs a burst, while the other port of the pair has the
-  // decoder's input or while every decoder slot is taken, since a cut codeword is completed in one cycle.
-  localparam int ADDR_BITS = 5;
+  // Depth: words wait while the scheduler pairs a burst, while the other port of the pair has the decoder's
+  // input or while a codeword's first word waits for a decoder slot. Cut and short bursts on both ports can
+  // bring codewords faster than the decoder's 42 cycles at width 6, and then up to 37 words wait
+  // (tests/cases/cut_chain_pair), which 32 words did not cover.
+  localparam int ADDR_BITS = 6;
   localparam int DEPTH = 1 << ADDR_BITS;
 
   logic [65:0] storage [DEPTH];

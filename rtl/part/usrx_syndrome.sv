@@ -69,6 +69,11 @@ module usrx_syndrome
   logic [15:0][7:0] padded_syndrome;
   logic in_cut;
   logic [4:0] in_skip;
+  logic in_defer;
+  logic scale_valid;
+  logic scale_port;
+  logic [1:0] scale_skip;
+  logic [15:0][7:0] scaled_syndrome;
 
   logic [HOLD_BITS-1:0] hold [2];
   logic [1:0] hold_valid;
@@ -79,7 +84,7 @@ module usrx_syndrome
   // slot and word position
   // A port's next last word waits until its holding register has drained, since short cut codewords can
   // end a few cycles apart.
-  assign end_wait = sd_valid && sd_cw_last && hold_valid[sd_port];
+  assign end_wait = sd_valid && sd_cw_last && (hold_valid[sd_port] || (scale_valid && scale_port == sd_port));
   assign accept = sd_valid && sd_ready;
   assign alloc_take = accept && sd_cw_first;
   assign word_slot = sd_cw_first ? alloc_slot : port_slot[sd_port];
@@ -148,13 +153,39 @@ module usrx_syndrome
     end
   end
 
-  // cut codeword: 1 to 30 zero words from word in_skip back, one power of two a stage
+  // Cut codeword: 1 to 30 zero words, one power of two a stage. The three low stages act on the way into
+  // the holding register and the two high ones in the next cycle, to keep either path short.
+  assign in_defer = in_cut && (in_skip[4:3] != 2'd0);
+
   always_comb begin
     for (int j = 0; j < 16; j++) begin
       padded_syndrome[j] = accumulator[in_port][j];
-      for (int b = 0; b < 5; b++)
+      for (int b = 0; b < 3; b++)
         if (in_skip[b])
           padded_syndrome[j] = gf_mul(padded_syndrome[j], gf_alpha(8 * j * (1 << b)));
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      scaled_syndrome[j] = hold[scale_port][HOLD_BITS - 1 - 8 * j -: 8];
+      for (int b = 0; b < 2; b++)
+        if (scale_skip[b])
+          scaled_syndrome[j] = gf_mul(scaled_syndrome[j], gf_alpha(8 * j * (8 << b)));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scale_valid <= 1'b0;
+      scale_port <= 1'b0;
+      scale_skip <= '0;
+    end else begin
+      scale_valid <= in_valid && in_last && in_defer;
+      if (in_valid && in_last) begin
+        scale_port <= in_port;
+        scale_skip <= in_skip[4:3];
+      end
     end
   end
 
@@ -170,6 +201,9 @@ module usrx_syndrome
         for (int j = 0; j < 16; j++)
           hold[p][HOLD_BITS - 1 - 8 * j -: 8] <= in_cut ? padded_syndrome[j] : next_syndrome[j];
         hold[p][31:0] <= {28'd0, in_tags};
+      end else if (scale_valid && scale_port == 1'(p)) begin
+        for (int j = 0; j < 16; j++)
+          hold[p][HOLD_BITS - 1 - 8 * j -: 8] <= scaled_syndrome[j];
       end else if (ctx_wr_grant && drain_port == 1'(p))
         hold[p] <= {hold[p][HOLD_BITS-33:0], 32'd0};
     end
@@ -188,9 +222,11 @@ module usrx_syndrome
       done_valid <= 1'b0;
       for (int p = 0; p < 2; p++) begin
         if (in_valid && in_last && in_port == 1'(p)) begin
-          hold_valid[p] <= 1'b1;
+          hold_valid[p] <= !in_defer;
           hold_count[p] <= '0;
           hold_slot[p] <= cw_addr[7:5];
+        end else if (scale_valid && scale_port == 1'(p)) begin
+          hold_valid[p] <= 1'b1;
         end else if (ctx_wr_grant && drain_port == 1'(p)) begin
           hold_count[p] <= hold_count[p] + 3'd1;
           if (hold_count[p] == 3'd4) begin
@@ -207,12 +243,12 @@ module usrx_syndrome
   assign end_slot = cw_addr[7:5];
   assign end_word = cw_addr[4:0];
 
-  assign busy = in_valid || (|port_open) || (|hold_valid) || done_valid;
+  assign busy = in_valid || (|port_open) || (|hold_valid) || scale_valid || done_valid;
 
   // A port's result must be drained before its next codeword ends.
   always_ff @(posedge clk) begin
     if (rst_n && in_valid && in_last) begin
-      assert (!hold_valid[in_port]);
+      assert (!hold_valid[in_port] && !(scale_valid && scale_port == in_port));
     end
   end
 
