@@ -270,29 +270,22 @@ reported and does not fail the set, and fails it once it passes.
      - 1 to 4 ungranted bursts in one stop count as many FIFO_OVERFLOW; an
        rx reset neither adds one nor loses one
 
-In cut_follow the following bursts fill their FIFO to at most 19 words as
-the write side counts them (17 words stored), measured with a temporary
-probe on the FIFO pointers. Of the 16 following bursts in the two added
-rounds, 13 start after 4 words of low strobe and 3 after 5, depending on
-the rx_clk phase. With 16-word FIFOs the run fails. The frames of 12 of
-those 16 bursts are lost, and FIFO_OVERFLOW reads 1 to 4 on every port.
+The receive FIFOs' fill was read with a temporary probe on their pointers
+(the write side's count, not part of the bench) on the RTL of commit
+6aa139a. At most 4 words wait in cut_follow, 5 in cut_chain and 3 in
+info_queue. In cut_chain_pair up to 37 words wait, since both ports of a
+pair then bring codewords faster than the decoder's 42 cycles a codeword
+at width 6, and a codeword's first word waits up to 60 cycles for a
+decoder slot. Most bursts in these runs start after 4 words of low strobe
+and a few after 5, by the rx_clk phase.
 
-cut_chain and cut_chain_pair fail on the present RTL. While the scheduler
-pads a cut codeword it pops nothing from the port, and each short burst
-brings another cut codeword to pad, so the 32-word receive FIFO fills under
-the whole burst that ends the chain. In cut_chain every port reads
-FIFO_OVERFLOW 2, BURST_TRUNCATED 14 and CW_DECODED 22 against 0, 12 and 24,
-and the whole bursts' frames and reports are lost. In cut_chain_pair every
-port reads FIFO_OVERFLOW 4, BURST_TRUNCATED 14 and FRAMES_CLOSED 10 against
-0, 10 and 20. In both runs most bursts start after 4 words of low strobe,
-and one to three on each port after 5, by the rx_clk phase.
-
-info_queue also fails on the present RTL, with no FIFO_OVERFLOW. The parser
-keeps two bursts' information per port, and the whole burst is paired while
-both short bursts' information still waits for their data, so its entry is
-dropped and the burst is never parsed. No counter counts it. Every port
-reads FRAMES_CLOSED 4 and DBRU_OK 2 against 10 and 4, and the whole bursts'
-frames and reports never come.
+cut_chain, cut_chain_pair and info_queue fail on the RTL of commit f80f2b5,
+where the scheduler padded a cut codeword one zero word a cycle and the
+parser kept two bursts' information per port. In cut_chain every port reads
+FIFO_OVERFLOW 2 and in cut_chain_pair 4, and the whole bursts' frames and
+reports are lost. In info_queue no counter counts the lost whole burst, and
+FRAMES_CLOSED reads 4 against 10. With the one-cycle completion but 32-word
+FIFOs, cut_chain_pair still read FIFO_OVERFLOW 2 on every port.
 
 
 Unit benches
