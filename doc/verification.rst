@@ -161,7 +161,9 @@ codeword with the input saturated.
        fragments are held. Then 66 rounds in which every pclk is stopped
        and every port gets an ungranted burst longer than its receive
        FIFO, so FIFO_OVERFLOW and BURST_NO_GRANT of each port must grow by
-       66, past the six low bits
+       66, past the six low bits. The bench sizes these bursts and those of
+       the directed run overflow_count from ``RX_FIFO_WORDS``, which must
+       follow the RTL's FIFO depth
    * - errors
      - errors
      - uncorrectable codewords (one holding a frame end), burst and XGEM HEC
@@ -268,7 +270,8 @@ reported and does not fail the set, and fails it once it passes.
        delimiter; every counter reads 0 afterwards
    * - overflow_count
      - 1 to 4 ungranted bursts in one stop count as many FIFO_OVERFLOW; an
-       rx reset neither adds one nor loses one
+       rx reset neither adds one nor loses one. Each burst is 12 words of
+       64 bits longer than the receive FIFO
 
 In cut_follow the following bursts fill their FIFO to at most 19 words as
 the write side counts them (17 words stored), measured with a temporary

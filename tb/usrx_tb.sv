@@ -33,6 +33,12 @@ module usrx_tb;
   localparam int ACK_LIMIT = 64;
   localparam int GRANT_STALL_LIMIT = 16;
 
+  // receive FIFO
+  // RX_FIFO_WORDS must match the depth of usrx_rx_fifo, because the runs that count FIFO_OVERFLOW size
+  // their bursts from it. OVERFLOW_WORDS SerDes data words make 12 FIFO words more than an empty FIFO holds.
+  localparam int RX_FIFO_WORDS = 64;
+  localparam int OVERFLOW_WORDS = 2 * (RX_FIFO_WORDS + 12);
+
   // case files
   localparam int LINE_MAX = 32768;
   localparam int FRAME_MAX = 8192;
@@ -1338,8 +1344,8 @@ module usrx_tb;
   endfunction
 
   // An ungranted burst of the bench's own, written behind the case's bursts of the port. It takes
-  // data_words + 8 entries, so the last 128 entries hold up to 120 data words.
-  localparam int OWN_BURST = LINE_MAX - 128;
+  // data_words + 8 entries, so the space left holds a burst of OVERFLOW_WORDS.
+  localparam int OWN_BURST = LINE_MAX - OVERFLOW_WORDS - 8;
 
   task automatic own_burst(int port, int data_words);
     int address;
@@ -1434,12 +1440,10 @@ module usrx_tb;
     reg_write(part_address(0, PART_BURST_IDLE_TIMEOUT), 32'd64);
   endtask
 
-  // Every burst that comes while its pclk is stopped fills the receive FIFO and counts one
+  // Every burst that comes while its pclk is stopped overfills the receive FIFO and counts one
   // FIFO_OVERFLOW, and one BURST_NO_GRANT after the restart. Enough rounds carry the 16-bit counters
-  // past their six low bits. A burst of 88 SerDes words makes 44 FIFO words, 12 more than the
-  // receive FIFO's 32, so it fills the FIFO even with the write side's view of the read pointer lagging.
+  // past their six low bits.
   localparam int OVERFLOW_ROUNDS = 66;
-  localparam int OVERFLOW_WORDS = 88;
 
   task automatic overflow_sweep();
     logic [31:0] overflow [8];
@@ -1996,9 +2000,10 @@ module usrx_tb;
     end
   endtask
 
-  // FIFO_OVERFLOW counts each ungranted burst that meets a stopped pclk, and an rx reset changes no counter.
-  // Partition p takes p + 1 bursts on local port 0 in one stop, 900 cycles apart. Each pair is then reset
-  // with its clocks running, and at last with pclk stopped after a burst on local port 1.
+  // FIFO_OVERFLOW counts each ungranted burst that meets a stopped pclk and a full FIFO, and an rx reset
+  // changes no counter. Partition p takes p + 1 bursts on local port 0 in one stop, 900 cycles apart, the
+  // first of which fills the FIFO. Each pair is then reset with its clocks running, and at last with pclk
+  // stopped after a burst on local port 1.
   task automatic overflow_count_run();
     logic [31:0] overflow [8];
 
@@ -2009,7 +2014,7 @@ module usrx_tb;
       int start;
       start = cycle;
       for (int part = round; part < 4; part++)
-        plain_burst(2 * part, 0, 124);
+        plain_burst(2 * part, 0, OVERFLOW_WORDS);
       while (cycle < start + 900)
         @(negedge core_clk);
     end
@@ -2033,7 +2038,7 @@ module usrx_tb;
     reg_write(REG_STOP_ENABLE, 32'h0);
     wait_clocks(4'h0);
     for (int part = 0; part < 4; part++)
-      plain_burst(2 * part + 1, 0, 124);
+      plain_burst(2 * part + 1, 0, OVERFLOW_WORDS);
     wait_lanes(8'hAA);
     wait_core(100);
     for (int pair = 0; pair < 4; pair++)
