@@ -45,6 +45,10 @@ module tb_fifo;
   logic rd_overflow;
   int pop_percent = 100;
 
+  // RX_FIFO_WORDS must match the depth of usrx_rx_fifo.
+  localparam int RX_FIFO_WORDS = 64;
+  localparam int LONG_BURSTS = 5;
+
   usrx_rx_fifo dut (
     .wr_clk(wr_clk),
     .wr_rst_n(wr_rst_n),
@@ -140,14 +144,16 @@ module tb_fifo;
     expect_complete(20, "fast reader");
 
     // slow reader: every long burst overflows once and is cut
+    // The slow reader takes about three words for every four written, so a burst of five FIFO depths
+    // overflows the FIFO even when it starts empty.
     rd_half = 17.1;
     pop_percent = 100;
-    for (int i = 0; i < 5; i++) begin
-      send_burst(80);
+    for (int i = 0; i < LONG_BURSTS; i++) begin
+      send_burst(5 * RX_FIFO_WORDS);
     end
     repeat (200) @(negedge wr_clk);
-    if (overflows != 5) begin
-      $display("slow reader: %0d overflow events, expected 5", overflows);
+    if (overflows != LONG_BURSTS) begin
+      $display("slow reader: %0d overflow events, expected %0d", overflows, LONG_BURSTS);
       errors++;
     end
     rd_half = 4.3475;
