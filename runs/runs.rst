@@ -147,6 +147,13 @@ AK   2026-12-29  ec082cd              sign-off   +0.380    0         +0.046     
 AK   2026-12-29  05bb034              top final  -0.267    -1.093    +0.073     \-        0          \-
 AK   2026-12-29  1e71fcb              top final  +0.150    0         +0.073     \-        0          \-
 AK   2026-12-29  9d1ae20              top final  +0.150    0         +0.073     \-        0          \-
+AL   2026-12-30  ded22c8              place      +0.089    0         -0.624     \-        \-         \-
+AL   2026-12-30  ded22c8              cts        -1.013    -9.278    +0.099     \-        \-         \-
+AL   2026-12-30  6aa139a              place      +0.279    0         -0.633     \-        \-         1.857
+AL   2026-12-30  6aa139a              top place  +0.600    0         -0.680     \-        \-         1.467
+AL   2026-12-30  6aa139a              cts        +0.279    0         +0.096     \-        \-         \-
+AL   2026-12-30  6aa139a              grt        -0.212    -2.924    +0.042     0         \-         \-
+AL   2026-12-30  6aa139a              final      +0.262    0         +0.207     \-        0          \-
 ===  ==========  ===================  =========  ========  ========  =========  ========  =========  ==========
 
 Run R is sign-off's own judgement of run O's layout: setup and TNS at the
@@ -299,3 +306,8 @@ e8225b9, runs/run_ak.rst). Its top cts row, like run AJ's, is set by
 functional-mode scan outputs from the partitions. Its three top final rows follow ECO rounds 13, 14 and 15, with
 propagated clocks on the final stage's extraction; the second also had
 pclk3 at -0.046 ns at scan_out[13], which round 15 mends (+0.092 ns).
+
+Run AL lays out both levels with the one-cycle completion of cut codewords,
+the nine-entry burst information queues and 64-word receive FIFOs
+(runs/run_al.rst). Its first two rows are a first pass on commit ded22c8,
+stopped in its route stage once the scaling path had shown itself.

@@ -13,27 +13,35 @@ The picture is the top of run AK after placement, drawn by `make top-picture` (f
 
 ## Status
 
-The design is **not signed off**. The RTL is that of commit 2283beb: the partition's eleven mends for the defects
-that simulation at the ports found (doc/verification.rst, Directed runs) and a receive FIFO of 32 words, so that
-a cut codeword padded on both ports of a pair at once loses no burst. Every directed run passes on it.
+The design is **not signed off**. The RTL is that of commit 6aa139a. Beyond the partition's earlier mends for the
+defects that simulation at the ports found (doc/verification.rst, Directed runs), it completes a cut codeword in one
+decoder cycle, lets only a codeword's first word wait for a decoder slot, keeps nine bursts' information a port in
+the parser and has receive FIFOs of 64 words, so that no granted burst is lost behind cut and short bursts in a row.
+Every directed run (14 of 14), the bench at both levels and every unit bench pass on it.
 
-Run AK lays out both levels on this RTL (runs/run_ak.rst). Its partition is laid out (final stage: setup +0.487 ns, hold +0.171 ns at the slow corner, pclk at its registers within 0.603 ns). Its whole sign-off run (recorded) ends SIGNOFF OPEN with 28 checks passing and only size open: setup +0.380 ns, hold +0.046 ns, 46.49 mW, static drop 0.08%, no DRC or router violation, LVS clean, mutants 26 of 30 and 20 of 20. The bench's stopped-pclk sweep had to be lengthened to fill the 32-word FIFO first (commit 1e4633f). The top is routed and through fifteen ECO rounds; its final stage, in a first run of the last round, reads setup +0.150 ns on core_clk, +0.092 ns on pclk3 and hold +0.073 ns at the slow corner, with no router violation. Its whole sign-off run on this layout has not finished; the top's last whole sign-off run is on run AI's layout (runs/run_ai.rst).
+Run AL lays out both levels on this RTL (runs/run_al.rst). Its partition is laid out (final stage: setup +0.262 ns, hold +0.207 ns at the slow corner, pclk at its registers within 0.458 ns, no router violation). Its whole sign-off run has not finished.
+
+Run AL's top is placed (core_clk +0.600 ns with ideal clocks) and goes on from its clock tree stage on the routed partition's views. It has no routed layout yet, so none of the top's ECO rounds, its whole sign-off run, flat timing or the hand-off views have run on the current RTL.
+
+The last finished layout of the top is run AK's, made at commit 9d1ae20 on the RTL of commit 2283beb, before the
+mends above (runs/run_ak.rst). Its final stage read setup +0.150 ns on core_clk, +0.092 ns on pclk3 and hold
++0.073 ns at the slow corner. Its whole sign-off run did not finish, and its build is gone. The top's last whole
+sign-off run is on run AI's layout (runs/run_ai.rst), on the RTL before the mends: SIGNOFF OPEN, 29 checks passing
+and only size open. The hand-off views (`make handoff`) have not been built from final layouts of both levels that
+hold the current RTL.
 
 Open, each in `signoff/pending`:
 
-- The partition has 55,812 cells against its ceiling of 51,000 (34,000 planned x 1.5). The two 32-word receive
-  FIFOs add 5,067 cells to the 50,745 that the partition had with 16 words.
-- The top has about 68,000 cells against 30,000 (20,000 planned x 1.5), so the strip is 9.48 x 1.89 mm instead of
-  the plan's 5.7 x 1.14 mm.
-- The top of run AK has no whole sign-off run yet; its flat timing and the strict antenna reading of its GDS have
-  not run either. The top's last whole sign-off run is on run AI's layout, on the RTL before the mends: SIGNOFF
-  OPEN, 29 checks passing and only size open (runs/run_ai.rst).
+- The partition has 71,660 cells against its ceiling of 51,000 (34,000 planned x 1.5), missed by 41%. Run AK's
+  RTL had 55,812. The one-cycle completion and the nine-entry queues brought 61,421, and the 64-word receive FIFOs
+  most of the rest.
+- The top has about 68,000 cells against 30,000 (20,000 planned x 1.5), so the strip of run AL is 10.41 x 2.08 mm
+  instead of the plan's 5.7 x 1.14 mm.
+- Neither level of run AL has the top's routed layout, ECO rounds, whole sign-off, flat timing or strict antenna
+  reading, and no hand-off has been built from it.
 - Flat clock targets (core_clk and pclk at every sink within 5.1 ns of insertion and 0.8 ns of skew). On run AI's
-  layout the sinks spread over 1.612 ns. On run AK the top's round 10 levels its register groups and banks at a
-  middle of 5.251 ns, set by the late clock gate `_262727_`, and its final stage reads the top's registers and banks
-  at 5.179 to 6.244 ns: past the insertion target. The round's move of late gates up their tree made no move, since
-  it climbs only from buffers named `clkbuf_*gate_root_net`, and the buffer above that gate had been split and
-  renamed by an earlier round (runs/run_ak.rst).
+  layout the sinks spread over 1.612 ns. On run AK the top's final stage read its registers and banks at 5.179 to
+  6.244 ns, past the insertion target (runs/run_ak.rst). Run AL has no flat timing yet.
 
 Not checked: the kit's density rules, at either level, since the flow adds no metal fill; and at the top the kit's
 extra rules, which its sign-off configuration leaves out (`decks.extra_rules = false`, as sign-off does at a release
@@ -41,28 +49,32 @@ over 10,000 cells), since run flat over the strip they outgrew the machine's 47 
 does not check the partitions' inputs at the top, whose abstract gives no gate area (its own note). The strict
 antenna reading (`tests/layout/antenna_strict.sh`, part of `make signoff`) reads them on the top's GDS.
 
-Every ECO round of the top is part of the flow (`flow/flow.mk`), so no ECO script is kept outside it.
+The top's ECO rounds 3 to 15 (`flow/usrx_top/eco_*.tcl`) were written for run AK's top and ran on it at commit
+9d1ae20. They stay in the flow (`flow/flow.mk`), and whether run AL's top needs each of them is not known until its
+routed layout reaches them.
 
 ## Targets and results
 
-Each figure names the run that made it (runs/runs.rst). Run AK holds the current RTL. Runs AI and Z2 hold the RTL
-before the mends, and stand only where run AK has no figure yet.
+Each figure names the run that made it (runs/runs.rst). Run AL holds the current RTL. Run AK holds the RTL before the
+mends of cut bursts in a row, and runs AI and Z2 the RTL before the earlier mends; they stand only where run AL has no
+figure yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Decode throughput, input saturated | at most 42 cycles a codeword | 42.00 cycles (CHIEN_WIDTH 6) in the bench's saturation run, which passes on the current RTL | bench `saturation`, commit 1e4633f |
-| Bench | every run passes | 12 of 12 at both levels; gate-level runs pass on the partition's synthesized and final netlists | sign-off: partition run AK (whole), top `--only bench,mutants,coverage`, commit ec082cd |
-| Directed runs | every run passes | 11 of 11 (cut_follow among them) | `tests/directed/run.sh`, commit 9c25752 |
-| Mutants caught (all / control) | 26 of 30, 14 of 20 | partition 26/30, 20/20; top 28/30, 18/20 (met) | sign-off, as above |
-| Coverage, lines / branches | 90% / 90% | partition 98.4% / 97.2%; top 98.4% / 97.0% (met) | sign-off, as above |
-| Partition cells | 34,000 planned x 1.5 | 55,812, buffers and ties aside (missed) | `signoff run --only size`, commit e8225b9 |
+| Decode throughput, input saturated | at most 42 cycles a codeword | 42.00 cycles (CHIEN_WIDTH 6) in the bench's saturation run, which passes on the current RTL | bench `saturation`, commit 21e2d83 |
+| Bench | every run passes | top 20 of 20, partition 16 of 16 | top: sign-off `--only lock,design,bench,mutants,coverage`, commit 21e2d83; partition: sign-off `--only lock,design,bench`, commit 271bdcd |
+| Directed runs | every run passes | 14 of 14 (cut_chain, cut_chain_pair and info_queue among them) | `tests/directed/run.sh`, commit 271bdcd |
+| Mutants caught (all / control) | 26 of 30, 14 of 20 | top 28/30, 19/20 (met); partition 26/30, 20/20 on run AK's RTL | top: sign-off, commit 21e2d83; partition: sign-off, run AK |
+| Coverage, lines / branches | 90% / 90% | top 98.6% / 97.1% (met); partition 98.4% / 97.2% on run AK's RTL | as above |
+| Partition cells | 34,000 planned x 1.5 | 71,660, buffers and ties aside (missed by 41%) | `signoff run --only size`, commit 6aa139a |
 | Top cells | 20,000 planned x 1.5 | 67,997, buffers and ties aside (missed) | sign-off, run S (the top's RTL has not changed since) |
-| Strip outline | 5:1 | 9,476.64 x 1,893.78 um (5.0041:1), partitions 1,659.36 x 1,833.30 um, top region 2,657.76 um wide | run AK, `build/usrx_part/outline.rpt` |
-| Partition setup / hold, final stage, slow corner | slack at least 0 | +0.487 ns / +0.171 ns on its own extraction (met) | run AK |
-| Partition pclk at its registers | within the 0.8 ns skew of the hierarchy | 1.801 to 2.404 ns, 0.603 ns (met) | run AK, final stage |
-| Partition sign-off, all checks | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, size open: setup +0.380 ns, hold +0.046 ns, clock skew 0.589 ns, port skew 0.318 ns, clock slew 128.7 ps, 46.49 mW, static drop 0.08%, utilisation 66.07%, DRC and LVS clean | sign-off, run AK (whole, recorded) |
+| Strip outline | 5:1 | 10,409.76 x 2,082.78 um (4.998:1), partitions 1,954.08 x 2,022.30 um, top region 2,412.00 um wide | run AL, `build/usrx_part/outline.rpt` |
+| Partition setup / hold, final stage, slow corner | slack at least 0 | +0.262 ns / +0.207 ns on its own extraction (met) | run AL |
+| Partition pclk at its registers | within the 0.8 ns skew of the hierarchy | 2.221 to 2.679 ns, 0.458 ns (met) | run AL, final stage |
+| Partition sign-off, all checks | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, size open: setup +0.380 ns, hold +0.046 ns, clock skew 0.589 ns, port skew 0.318 ns, clock slew 128.7 ps, 46.49 mW, static drop 0.08%, utilisation 66.07%, DRC and LVS clean | sign-off, run AK (whole, recorded), RTL before the mends of cut bursts in a row |
 | Partition scan shift / reset simulation | passes | passes (392 s, every chain) / passes (16 s) | run AK, `tests/scan/run.sh`, `tests/xprop/run.sh` |
-| Top, run AK | every stage | placement core_clk +0.577 ns (ideal clocks); tree stage -2.637 ns at 11 endpoints, led by functional-mode scan outputs; global routes -1.446 ns at 5 endpoints, hold -0.110 ns, 672 gcells over by one track in the north gap; 956 router violations after the route stage; round 11 after its repairs -0.786 ns at 82 endpoints (the banks' read paths, whose clock pins round 10 set 0.9 ns late); round 13 takes 21 delay buffers out of the banks' chains, round 14 mends slow stages, round 15 takes scan_out[13]'s port buffer out; final stage setup +0.150 ns (core_clk), +0.092 ns (pclk3), hold +0.073 ns, no router violation | run AK, final stage after round 15 |
+| Top, run AL | every stage | placement core_clk +0.600 ns (ideal clocks), pclk0 -0.562 ns and pclk3 -0.294 ns at one functional-mode scan output each; later stages not yet run | run AL |
+| Top, run AK (RTL before the mends of cut bursts in a row) | every stage | placement core_clk +0.577 ns (ideal clocks); tree stage -2.637 ns at 11 endpoints, led by functional-mode scan outputs; global routes -1.446 ns at 5 endpoints, hold -0.110 ns, 672 gcells over by one track in the north gap; 956 router violations after the route stage; round 11 after its repairs -0.786 ns at 82 endpoints (the banks' read paths, whose clock pins round 10 set 0.9 ns late); round 13 takes 21 delay buffers out of the banks' chains, round 14 mends slow stages, round 15 takes scan_out[13]'s port buffer out; final stage setup +0.150 ns (core_clk), +0.092 ns (pclk3), hold +0.073 ns, no router violation | run AK, final stage after round 15 |
 | Top sign-off, all checks | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass (setup +0.123 ns, hold +0.043 ns, antennas, electrical limits, routing, LVS and DRC among them), size open | run AI (RTL before the mends), recorded |
 | core_clk and pclk insertion / skew, every sink | 5.1 ns / 0.8 ns across the hierarchy | 3.386 to 4.998 ns, 1.612 ns, flat, slow corner (missed: the top's banks take the clock at 3.39 to 3.51 ns); rx_clk met | run AI (RTL before the mends), `tests/flat/timing.py` |
 | Flat setup / hold, both modes, three corners | slack at least 0 | setup +0.123 ns, hold +0.043 ns, no pin over its slew or capacitance limit (met) | run AI (RTL before the mends), `tests/flat/timing.py` |
@@ -71,7 +83,7 @@ before the mends, and stand only where run AK has no figure yet.
 
 ## RTL freeze
 
-The RTL is frozen as of commit 2283beb. A later change to `rtl/` needs a reason from a report, a review or a failing
+The RTL is frozen as of commit 6aa139a. A later change to `rtl/` needs a reason from a report, a review or a failing
 test, named in its commit.
 
 ## Layout of the repository
