@@ -604,6 +604,13 @@ but cut_follow, the listed miss).
        with the side register taken. With the mutant not even the timing of
        an output changed. From reading the RTL, not proved
 
+On commit 21e2d83, after the mends of cut bursts in a row, ``signoff run
+signoff/usrx_top.toml --only mutants`` catches 28 of 30 and 19 of 20 for
+the top. Three mutants survive: 6 (``between``), 23 (``prefer_second``)
+and 109 (``syndrome_ready``), in the same places as top 6, top 23 and top 108
+above. No run was added for them, and their outcomes above were not
+checked again on this draw.
+
 
 Own scripts
 ===========
