@@ -36,9 +36,9 @@ reason = "the partition's writable registers are at most 16 bits wide, and a reg
 # resets (specification, Clocks and resets)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo0.wr_gray", "u_fifo0.rd_gray", "u_fifo0.wr_ptr[5]", "u_fifo0.overflow_gray",
-  "u_fifo1.wr_gray", "u_fifo1.rd_gray", "u_fifo1.wr_ptr[5]", "u_fifo1.overflow_gray"]
-reason = "the receive FIFOs' Gray pointers and Gray counts of lost bursts cross through usrx_sync2; synthesis merges the write pointer's top bit with its Gray code's, so wr_ptr[5] stands for wr_gray[5]"
+from = ["u_fifo0.wr_gray", "u_fifo0.rd_gray", "u_fifo0.wr_ptr[6]", "u_fifo0.overflow_gray",
+  "u_fifo1.wr_gray", "u_fifo1.rd_gray", "u_fifo1.wr_ptr[6]", "u_fifo1.overflow_gray"]
+reason = "the receive FIFOs' Gray pointers and Gray counts of lost bursts cross through usrx_sync2; synthesis merges the write pointer's top bit with its Gray code's, so wr_ptr[6] stands for wr_gray[6]"
 
 [[crossing]]
 scheme = "qualified"
