@@ -88,3 +88,10 @@ Top
 The top's placement reads core_clk +0.600 ns with ideal clocks, and one
 endpoint each of pclk0 (-0.562 ns) and pclk3 (-0.294 ns), at
 functional-mode scan outputs, as on run AK.
+Its tree stage reads core_clk -2.524 ns at 11 endpoints and hold +0.037 ns,
+much as run AK's did before its ECO rounds (-2.637 ns at 11 endpoints).
+
+The partition's scan shift simulation (``tests/scan/run.sh usrx_part
+build/usrx_part/final.odb``) passes on every chain in 1,030 s beside the
+sign-off run and the top's stages, and the four-state reset simulation
+(``tests/xprop/run.sh``) passes in 22 s.
