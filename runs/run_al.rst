@@ -95,3 +95,28 @@ The partition's scan shift simulation (``tests/scan/run.sh usrx_part
 build/usrx_part/final.odb``) passes on every chain in 1,030 s beside the
 sign-off run and the top's stages, and the four-state reset simulation
 (``tests/xprop/run.sh``) passes in 22 s.
+
+Partition sign-off
+------------------
+
+The whole sign-off run (``signoff run signoff/usrx_part.toml -j 8
+--record``) first stopped on crossings: the configuration still named the
+32-word FIFOs' top pointer bit (``wr_ptr[5]``), which synthesis merges with
+its Gray code's. With bit 6 named (commit after 6aa139a) crossings pass.
+The run was started again, and of the checks that had ended when this was
+written every one passes but size (open) and slack::
+
+  fail setup/func/slow_1p08V_125C: -0.12778 ns (at least 0), u_if.u_regs.g_path[1].update_carry$_DFF_P_/Q
+    to u_if.u_regs.g_port[1].g_event[0].g_counter.high_bits[25]$_DFF_PN0_/D; 7 of 38968 endpoints miss,
+    by 0.4507 ns in all
+
+The flow's final stage read the same path at +0.262 ns. Sign-off's data
+arrival is 10.435 ns against the flow's 10.010 ns: 0.05 ns in the launch
+clock and 0.37 ns along the 23 gates of the carry chain, whose wires are
+long. Sign-off scales the extraction's capacitance by 1.12 at the slow
+corner. The top's stages and the partition's views read the extraction so
+(``extraction_cap_scale``), but the partition's ECO and final stages read
+it at nominal capacitance, so the ECO stage's setup repair never saw these
+paths. On run AK the same gap was about 0.1 ns, on other paths. The mend,
+not yet made or run, is to read the partition's extraction with the scale
+in its ECO and final stages and repair setup there.
