@@ -102,7 +102,7 @@ Partition sign-off
 The whole sign-off run (``signoff run signoff/usrx_part.toml -j 8
 --record``) first stopped on crossings: the configuration still named the
 32-word FIFOs' top pointer bit (``wr_ptr[5]``), which synthesis merges with
-its Gray code's. With bit 6 named (commit after 6aa139a) crossings pass.
+its Gray code's. With bit 6 named (commit 5830995) crossings pass.
 The run was started again, and of the checks that had ended when this was
 written every one passes but size (open) and slack::
 
