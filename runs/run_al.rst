@@ -120,3 +120,16 @@ it at nominal capacitance, so the ECO stage's setup repair never saw these
 paths. On run AK the same gap was about 0.1 ns, on other paths. The mend,
 not yet made or run, is to read the partition's extraction with the scale
 in its ECO and final stages and repair setup there.
+
+Two more checks of that run fail. The mutant draw catches 24 of 30 (at
+least 85% asked). Its survivors show where the bench is weak on the new
+logic: a constant bit of the cut-codeword scaling (``padded_syndrome``),
+the wrap of the parser's nine-entry queue (``info_write``), the parser's
+burst information taken while its input is ignored (``in_bi_valid``), the
+parser's truncation flag (``f_trunc``), the context memory's write enable
+and a synchronizer's reset. None has a better test yet. The comparison of
+the final netlist with the RTL (``rtl``) leaves 1 of 458 outputs
+(``reg_ack``) and 10,765 of 19,498 registers unproved, most of them the
+64-word FIFOs' storage (8,448 registers unmatched) and the registers fed
+from it; the cause has not been looked into. The equivalence of the
+synthesized and final netlists (``equiv``) passes.

@@ -19,7 +19,7 @@ decoder cycle, lets only a codeword's first word wait for a decoder slot, keeps 
 the parser and has receive FIFOs of 64 words, so that no granted burst is lost behind cut and short bursts in a row.
 Every directed run (14 of 14), the bench at both levels and every unit bench pass on it.
 
-Run AL lays out both levels on this RTL (runs/run_al.rst). Its partition is laid out (final stage: setup +0.262 ns, hold +0.207 ns at the slow corner, pclk at its registers within 0.458 ns, no router violation). Its whole sign-off run (recorded, `-j 8`) had not finished at this commit; of the checks that had ended, every one passes but size (open) and slack, which fails: setup -0.128 ns at 7 of 38,968 endpoints in func mode at the slow corner, on the event counters' carry paths in `u_if.u_regs`, where the flow's final stage read +0.262 ns. The partition's ECO and final stages read their extraction at nominal capacitance, while sign-off scales it by 1.12 at the slow corner (the top's stages and the partition's views already read it so), so the ECO stage did not see these paths (runs/run_al.rst).
+Run AL lays out both levels on this RTL (runs/run_al.rst). Its partition is laid out (final stage: setup +0.262 ns, hold +0.207 ns at the slow corner, pclk at its registers within 0.458 ns, no router violation). Its whole sign-off run (recorded, `-j 8`) had not finished at this commit; of the checks that had ended, every one passes but size (open) and three that fail: mutants (24 of 30 caught, against 85%), the comparison of the final netlist with the RTL (1 output and 10,765 registers unproved, mostly the 64-word FIFOs' storage) and slack: setup -0.128 ns at 7 of 38,968 endpoints in func mode at the slow corner, on the event counters' carry paths in `u_if.u_regs`, where the flow's final stage read +0.262 ns. The partition's ECO and final stages read their extraction at nominal capacitance, while sign-off scales it by 1.12 at the slow corner (the top's stages and the partition's views already read it so), so the ECO stage did not see these paths (runs/run_al.rst).
 
 Run AL's top is placed (core_clk +0.600 ns with ideal clocks) and goes on from its clock tree stage on the routed partition's views. It has no routed layout yet, so none of the top's ECO rounds, its whole sign-off run, flat timing or the hand-off views have run on the current RTL.
 
@@ -37,6 +37,7 @@ Open, each in `signoff/pending`:
   most of the rest.
 - The top has about 68,000 cells against 30,000 (20,000 planned x 1.5), so the strip of run AL is 10.41 x 2.08 mm
   instead of the plan's 5.7 x 1.14 mm.
+- The partition's mutant survivors on the new logic (the cut-codeword scaling, the wrap of the nine-entry queue and four more) have no better test yet, and the unproved points of the netlist-to-RTL comparison have not been looked into (runs/run_al.rst).
 - The partition of run AL misses setup at sign-off by 0.128 ns at 7 endpoints (above). Its ECO and final stages must read the extraction with sign-off's capacitance scale, and the partition then be repaired, laid out again from its ECO stage and given to the top as new views; none of that has run.
 - Neither level of run AL has the top's routed layout, ECO rounds, whole sign-off, flat timing or strict antenna
   reading, and no hand-off has been built from it.
