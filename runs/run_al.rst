@@ -103,8 +103,8 @@ The whole sign-off run (``signoff run signoff/usrx_part.toml -j 8
 --record``) first stopped on crossings: the configuration still named the
 32-word FIFOs' top pointer bit (``wr_ptr[5]``), which synthesis merges with
 its Gray code's. With bit 6 named (commit 5830995) crossings pass.
-The run was started again, and of the checks that had ended when this was
-written every one passes but size (open) and slack::
+The run was started again and ends SIGNOFF FAIL: 25 checks pass, size is
+open, and slack, mutants and rtl fail. Slack::
 
   fail setup/func/slow_1p08V_125C: -0.12778 ns (at least 0), u_if.u_regs.g_path[1].update_carry$_DFF_P_/Q
     to u_if.u_regs.g_port[1].g_event[0].g_counter.high_bits[25]$_DFF_PN0_/D; 7 of 38968 endpoints miss,

@@ -19,7 +19,7 @@ decoder cycle, lets only a codeword's first word wait for a decoder slot, keeps 
 the parser and has receive FIFOs of 64 words, so that no granted burst is lost behind cut and short bursts in a row.
 Every directed run (14 of 14), the bench at both levels and every unit bench pass on it.
 
-Run AL lays out both levels on this RTL (runs/run_al.rst). Its partition is laid out (final stage: setup +0.262 ns, hold +0.207 ns at the slow corner, pclk at its registers within 0.458 ns, no router violation). Its whole sign-off run (recorded, `-j 8`) had not finished at this commit; of the checks that had ended, every one passes but size (open) and three that fail: mutants (24 of 30 caught, against 85%), the comparison of the final netlist with the RTL (1 output and 10,765 registers unproved, mostly the 64-word FIFOs' storage) and slack: setup -0.128 ns at 7 of 38,968 endpoints in func mode at the slow corner, on the event counters' carry paths in `u_if.u_regs`, where the flow's final stage read +0.262 ns. The partition's ECO and final stages read their extraction at nominal capacitance, while sign-off scales it by 1.12 at the slow corner (the top's stages and the partition's views already read it so), so the ECO stage did not see these paths (runs/run_al.rst).
+Run AL lays out both levels on this RTL (runs/run_al.rst). Its partition is laid out (final stage: setup +0.262 ns, hold +0.207 ns at the slow corner, pclk at its registers within 0.458 ns, no router violation). Its whole sign-off run (recorded, `-j 8`) ends SIGNOFF FAIL with 25 checks passing, size open and three that fail: mutants (24 of 30 caught, against 85%), the comparison of the final netlist with the RTL (1 output and 10,765 registers unproved, mostly the 64-word FIFOs' storage) and slack: setup -0.128 ns at 7 of 38,968 endpoints in func mode at the slow corner, on the event counters' carry paths in `u_if.u_regs`, where the flow's final stage read +0.262 ns. The partition's ECO and final stages read their extraction at nominal capacitance, while sign-off scales it by 1.12 at the slow corner (the top's stages and the partition's views already read it so), so the ECO stage did not see these paths (runs/run_al.rst).
 
 Run AL's top is placed (core_clk +0.600 ns with ideal clocks) and goes on from its clock tree stage on the routed partition's views. It has no routed layout yet, so none of the top's ECO rounds, its whole sign-off run, flat timing or the hand-off views have run on the current RTL.
 
