@@ -49,6 +49,13 @@ foreach {name value} [expr {[info exists ::env(ECO_SETTINGS)] ? $::env(ECO_SETTI
   set $name $value
 }
 set_placement_padding -global -left $eco_padding -right $eco_padding
+# Sign-off scales the extraction's wire capacitance by corner, so repairs
+# here read it the same way unless the level names its own scale. Run AL's
+# partition read +0.262 ns of setup on the nominal wires and sign-off
+# -0.128 ns on the same layout.
+if {![info exists extraction_cap_scale]} {
+  set extraction_cap_scale {slow 1.12 fast 0.88}
+}
 space_cuts_for_extraction
 set block_db [ord::get_db_block]
 set droute_iterations $eco_droute_iterations

@@ -28,6 +28,9 @@ write_verilog -include_pwr_gnd -remove_cells $fill_cells $out/final_pg.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $out/final.spef
+if {![info exists extraction_cap_scale]} {
+  set extraction_cap_scale {slow 1.12 fast 0.88}
+}
 read_corner_spef slow $out/final.spef
 report_clock_slack $out/final_slack.txt
 file delete -force $out/final_paths.txt

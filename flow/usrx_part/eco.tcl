@@ -17,7 +17,7 @@ source $::env(FLOW_DIR)/lib/eco_clock.tcl
 # scheduler's registers up to 0.3 ns earlier.
 set eco_design 1
 set eco_setup 1
-set eco_setup_margin 0.05
+set eco_setup_margin 0.1
 # a buffer that these repairs place sees a bare net, as at the top
 set eco_dont_use {sg13g2_buf_1}
 
