@@ -154,6 +154,8 @@ AL   2026-12-30  6aa139a              top place  +0.600    0         -0.680     
 AL   2026-12-30  6aa139a              cts        +0.279    0         +0.096     \-        \-         \-
 AL   2026-12-30  6aa139a              grt        -0.212    -2.924    +0.042     0         \-         \-
 AL   2026-12-30  6aa139a              final      +0.262    0         +0.207     \-        0          \-
+AM   2026-12-30  415f9e8              eco        -0.135    -0.515    +0.021     \-        \-         \-
+AM   2026-12-30  415f9e8              final      +0.026    0         +0.199     \-        0          \-
 ===  ==========  ===================  =========  ========  ========  =========  ========  =========  ==========
 
 Run R is sign-off's own judgement of run O's layout: setup and TNS at the
@@ -311,3 +313,8 @@ Run AL lays out both levels with the one-cycle completion of cut codewords,
 the nine-entry burst information queues and 64-word receive FIFOs
 (runs/run_al.rst). Its first two rows are a first pass on commit ded22c8,
 stopped in its route stage once the scaling path had shown itself.
+
+Run AM runs run AL's partition again from its routed database, with the
+ECO and final stages reading the extraction at sign-off's capacitance
+scale (runs/run_am.rst). Its eco row is the stage's first reading, before
+repair.
