@@ -176,7 +176,12 @@ codeword with the input saturated.
        frames under a PAGE_QUOTA of 0, so that FRAMES_NO_PAGE counts past 64
        (a port with no quota keeps exactly its two spare pages). Ports 0 and
        1 also get 66 bursts with a wrong ONU-ID and 66 with no grant, and
-       upstream time wraps by itself with no mark
+       upstream time wraps by itself with no mark. Last, every port takes
+       twelve bursts of one all-zero codeword, cut 1 to 28 words of 64 bits
+       in, with 1 to 8 byte errors in the words kept. The zero padding
+       completes each to the zero codeword, so each must count one
+       BURST_TRUNCATED, CW_DECODED and CW_CORRECTED, its errors in
+       SYMBOLS_CORRECTED and no CW_UNCORRECTABLE
    * - fragments
      - fragments
      - five ONUs fragmenting on one port, time-out, oversize, and frames of
@@ -610,6 +615,55 @@ the top. Three mutants survive: 6 (``between``), 23 (``prefer_second``)
 and 109 (``syndrome_ready``), in the same places as top 6, top 23 and top 108
 above. No run was added for them, and their outcomes above were not
 checked again on this draw.
+
+The one-cycle completion of cut codewords (commits a8b3cbb and 6aa139a) and
+the nine-entry burst information queues (commit ded22c8) moved the
+partition's draw once more. The partition's sign-off run recorded by commit
+8b4ad28, on the RTL that the tree still holds, caught 24 of 30 and 20 of 20
+for the partition. Partition 3, 15, 18 and 22 survived under the same
+numbers, and two new mutants survived with them. The errors run then gained
+the cut codewords with byte errors described above. With them, ``signoff run
+signoff/usrx_part.toml -j 3 --only lock,design,bench,mutants,coverage``
+catches 25 of 30 and 20 of 20, still one short of the bar of 26. Its bench
+and coverage checks pass, and its twelve runs take 23.9 s together (12.3 s
+of it saturation). We also played the five survivors on a bench built
+against that command's mutated partition, in the errors run and the fourteen
+directed runs, and every run passed. On the same tree, ``signoff run
+signoff/usrx_top.toml -j 3 --only lock,design,bench,mutants,coverage``
+passes with 28 of 30 (one set aside by the command) and 19 of 20 (one proved
+equivalent) for the top, its survivors being top 6, 23 and 109 as on commit
+21e2d83, and its twelve runs take 23.3 s together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Survivor
+     - Outcome
+   * - partition 2 (``padded_syndrome``)
+     - Caught by errors. The mutant inverts a constant bit inside the
+       multiplier that scales a cut codeword's syndromes when bit 1 of its
+       count of missing words is set, so one syndrome of each such codeword
+       is wrong even when all its bytes are zero. A codeword cut in real
+       traffic is completed with zero parity, so it is uncorrectable with or
+       without the mutant, and no run could tell. The cut all-zero codewords
+       of the errors run decode as correctable, and in the command's run of
+       this mutant port 0's CW_CORRECTED reads 9 instead of 15 and
+       CW_UNCORRECTABLE 12 instead of 6
+   * - partition 28 (``info_write`` wrap)
+     - Stays. The write pointer of a burst information queue starts at 0
+       and wraps from 8 to 0, so it only takes the values 0 to 8. With bit
+       2 stuck at 0 the compare with 8 matches 12 as well, which the pointer
+       never reaches, and still fails for 4 to 7. No output can change. The
+       command did not prove it equivalent. From reading the RTL, not
+       proved
+   * - partition 3 (``f_trunc``)
+     - Stays, as on the earlier draw. Each burst of the new scenario ends
+       in a truncated codeword that decodes as correctable, so its status
+       is bad only through the flag, and the errors run still passes with
+       the mutant, since nothing of the port waits on that status
+   * - partition 15, 18 and 22
+     - Stay, for the reasons given on the earlier draw
 
 
 Own scripts

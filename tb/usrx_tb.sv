@@ -22,6 +22,8 @@ module usrx_tb;
   localparam int EV_GRANT_STALE = 2;
   localparam int EV_BURST_TRUNCATED = 4;
   localparam int EV_CW_DECODED = 5;
+  localparam int EV_CW_CORRECTED = 6;
+  localparam int EV_CW_UNCORRECTABLE = 7;
   localparam int EV_SYMBOLS_CORRECTED = 8;
   localparam int EV_FRAMES_ABORTED = 16;
   localparam int EV_FIFO_OVERFLOW = 21;
@@ -2103,6 +2105,98 @@ module usrx_tb;
     end
   endtask
 
+  // Cut codewords with byte errors. Every port takes bursts of one all-zero codeword, cut 1 to 28 words
+  // of 64 bits in and carrying 1 to 8 byte errors in the words it keeps. The zero padding completes each
+  // one to the zero codeword, so each must be corrected and counted like a whole codeword. The grants
+  // name another ONU, and the parser drops a truncated codeword anyway.
+  localparam int CUT_ROUNDS = 12;
+  localparam int CUT_COUNTERS [5] = '{EV_BURST_TRUNCATED, EV_CW_DECODED, EV_CW_CORRECTED, EV_CW_UNCORRECTABLE,
+                                      EV_SYMBOLS_CORRECTED};
+
+  task automatic cut_error_run();
+    logic [31:0] earlier [8][5];
+    int added [8][5];
+    event_mask = 0;
+    for (int port = 0; port < 8; port++)
+      foreach (CUT_COUNTERS[index]) begin
+        reg_read(counter_address(port, CUT_COUNTERS[index]), earlier[port][index]);
+        added[port][index] = 0;
+      end
+    send_mark();
+
+    for (int round = 0; round < CUT_ROUNDS; round++) begin
+      int due;
+      due = cycle + 150;
+      for (int port = 0; port < 8; port++) begin
+        logic [63:0] grant;
+        logic [57:0] state;
+        logic [7:0] plain [8 * 28];
+        int kept;
+        int count;
+        int address;
+
+        // byte errors at distinct places in the kept words
+        kept = 1 + (7 * round + 3 * port) % 28;
+        count = 1 + (round + port) % 8;
+        foreach (plain[index])
+          plain[index] = 8'h00;
+        for (int error = 0; error < count; error++) begin
+          int place;
+          do
+            place = $urandom_range(8 * kept - 1);
+          while (plain[place] != 8'h00);
+          plain[place] = 8'($urandom_range(255, 1));
+        end
+
+        grant = race_grant(port, 1);
+        state = {grant[21:12], grant[44:31], grant[58:45], 8'h5A, grant[11:0]};
+        address = port * LINE_MAX + OWN_BURST;
+        line_mem[address] = 32'd0;
+        line_mem[address + 1] = 32'(3 + 2 * kept);
+        line_mem[address + 2] = 32'd0;
+        line_mem[address + 3] = 32'hAAAA_AAAA;
+        line_mem[address + 4] = 32'hAAAA_AAAA;
+        line_mem[address + 5] = DELIMITER;
+        for (int word = 0; word < 2 * kept; word++) begin
+          logic [31:0] key;
+          scramble(state, key);
+          line_mem[address + 6 + word] = key ^ {plain[4 * word], plain[4 * word + 1], plain[4 * word + 2],
+                                                plain[4 * word + 3]};
+        end
+        direct_queue.push_back(grant);
+        added[port][0]++;
+        added[port][1]++;
+        added[port][2]++;
+        added[port][4] += count;
+      end
+
+      while (cycle < due + 4)
+        @(negedge core_clk);
+      for (int port = 0; port < 8; port++) begin
+        lane_remain[port] = 0;
+        lane_next[port] = port * LINE_MAX + OWN_BURST;
+        lane_left[port] = 1;
+        lane_now[port] = 1'b1;
+      end
+      wait_lanes(8'hFF);
+    end
+    wait_core(400);
+
+    for (int port = 0; port < 8; port++)
+      foreach (CUT_COUNTERS[index]) begin
+        logic [31:0] expected;
+        logic [31:0] data;
+        expected = earlier[port][index] + 32'(added[port][index]);
+        if (CUT_COUNTERS[index] != EV_CW_DECODED && CUT_COUNTERS[index] != EV_SYMBOLS_CORRECTED)
+          expected = expected & 32'hFFFF;
+        reg_read(counter_address(port, CUT_COUNTERS[index]), data);
+        register_checks++;
+        if (data != expected)
+          fail($sformatf("port %0d %s reads %0d, expected %0d after %0d bursts cut inside a codeword with byte errors",
+                         port, event_name[CUT_COUNTERS[index]], data, expected, CUT_ROUNDS));
+      end
+  endtask
+
   // strobe-low runs of fewer than 8 words between bursts
   int strobe_low [8] = '{default: 8};
   int gap_count [8][8];
@@ -2279,6 +2373,7 @@ module usrx_tb;
         dbru_ready_percent = 50;
         run_case("errors", 8'hFE, 32'h7FFF_FFFF);
         finish_case();
+        cut_error_run();
       end
       "fragments": begin
         prepare("fragments");
