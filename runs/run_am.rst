@@ -43,3 +43,52 @@ five::
 The same setup path reads +0.026 ns in the flow's final stage and at
 sign-off. The setup margin is thin, and a later change of the partition
 should keep more than the ECO's 0.1 ns.
+
+Partition sign-off
+------------------
+
+The whole sign-off run (``signoff run signoff/usrx_part.toml -j 6
+--record``, 93 minutes beside the top's route stage) ends::
+
+  SIGNOFF FAIL usrx_part (not signed off): 26 passed; failed: rtl; open: mutants, size
+
+Slack, clocks, electrical limits, DRC, LVS, antennas, crossings, the
+equivalence of the synthesized and final netlists, gate-level simulation,
+bench and coverage pass. Power reads 52.008 mW. The partition's scan shift
+simulation (``tests/scan/run.sh``) passes on every chain in 1,083 s and
+the four-state reset simulation (``tests/xprop/run.sh``) in 23 s, both on
+this layout.
+
+Mutants catch 25 of 30 (26 needed) and 20 of 20, with the errors run's new
+cut codewords (commit 156d341). The five survivors change no output in any
+reachable state by a reading of the RTL, which is not a proof, and
+``signoff/pending`` lists them (doc/verification.rst, Mutants).
+
+The comparison with the RTL (``rtl``) fails as on run AL, since the
+netlist is the same: the output ``reg_ack`` and 10,765 of 19,498
+registers are unproved. We cut both designs at their flip-flops, paired
+the registers by name (merged registers tied together) and proved single
+next-state functions by SAT, with ``scan_en`` and ``test_mode`` at 0. The
+RTL was read with the check's own read script. ``hold_valid``,
+``hold_count``, ``done_slot``, all 16 bits of ``u_fifo0.overflow_gray``,
+a sample of the FIFO storage and of the syndrome holding registers, and
+``reg_ack`` are equal to the RTL. The scheduler's valid output and the
+FIFO read pointers could not be proved so, because they depend on the
+scheduler's port state machines, which synthesis recodes one-hot
+(``state[0..3]`` in the netlist, ``state[1:0]`` in the RTL). That recoding
+is the likely start of the cascade, but it is not proved, and it does not
+explain why run AK's netlist passed the same check. Keeping the RTL's
+encoding (``fsm_encoding = "none"`` on the state register, or ``-nofsm``
+in synthesis) changes no function but needs a new synthesis and layout of
+the partition, which has not run.
+
+Top
+---
+
+The top runs again from its tree stage on the new partition views
+(``make top-final THREADS=7``). Its tree stage reads core_clk -2.519 ns at
+11 endpoints (functional-mode scan outputs, as on runs AK and AL) and hold
++0.038 ns; global routing reads core_clk -1.544 ns at 16 endpoints and
+hold -0.145 ns. The detailed router had 967 violations left in its later
+iterations when this record was written. No ECO round, final stage or
+sign-off of the top has run on this RTL.
