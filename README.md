@@ -19,9 +19,9 @@ decoder cycle, lets only a codeword's first word wait for a decoder slot, keeps 
 the parser and has receive FIFOs of 64 words, so that no granted burst is lost behind cut and short bursts in a row.
 Every directed run (14 of 14), the bench at both levels and every unit bench pass on it.
 
-Run AL lays out both levels on this RTL (runs/run_al.rst). Its partition is laid out (final stage: setup +0.262 ns, hold +0.207 ns at the slow corner, pclk at its registers within 0.458 ns, no router violation). Its whole sign-off run (recorded, `-j 8`) ends SIGNOFF FAIL with 25 checks passing, size open and three that fail: mutants (24 of 30 caught, against 85%), the comparison of the final netlist with the RTL (1 output and 10,765 registers unproved, mostly the 64-word FIFOs' storage) and slack: setup -0.128 ns at 7 of 38,968 endpoints in func mode at the slow corner, on the event counters' carry paths in `u_if.u_regs`, where the flow's final stage read +0.262 ns. The partition's ECO and final stages read their extraction at nominal capacitance, while sign-off scales it by 1.12 at the slow corner (the top's stages and the partition's views already read it so), so the ECO stage did not see these paths (runs/run_al.rst).
+Run AL laid out both levels on this RTL (runs/run_al.rst), and run AM repeats its partition from the routed database with the ECO and final stages reading the extraction at sign-off's capacitance scale (runs/run_am.rst, commit 415f9e8). Run AM's partition meets timing at sign-off (setup +0.026 ns, hold +0.048 ns). Its whole sign-off run (recorded, `-j 6`) ends SIGNOFF FAIL with 26 checks passing, mutants and size open and one that fails: the comparison of the final netlist with the RTL leaves the output `reg_ack` and 10,765 of 19,498 registers unproved. Single-cycle proofs with the registers paired by name find the reported registers equal to the RTL, and the likely start of the cascade is the one-hot recoding of the scheduler's state machines, which needs a new synthesis to change (runs/run_am.rst).
 
-Run AL's top is placed (core_clk +0.600 ns with ideal clocks) and goes on from its clock tree stage on the routed partition's views. It has no routed layout yet, so none of the top's ECO rounds, its whole sign-off run, flat timing or the hand-off views have run on the current RTL.
+Run AM's top goes on from its clock tree stage on the new partition views. Its detailed route had not finished when the session's runs ended, so none of the top's ECO rounds, its whole sign-off run, flat timing or the hand-off views have run on the current RTL.
 
 The last finished layout of the top is run AK's, made at commit 9d1ae20 on the RTL of commit 2283beb, before the
 mends above (runs/run_ak.rst). Its final stage read setup +0.150 ns on core_clk, +0.092 ns on pclk3 and hold
@@ -37,13 +37,14 @@ Open, each in `signoff/pending`:
   most of the rest.
 - The top has about 68,000 cells against 30,000 (20,000 planned x 1.5), so the strip of run AL is 10.41 x 2.08 mm
   instead of the plan's 5.7 x 1.14 mm.
-- The partition's mutant survivors on the new logic (the cut-codeword scaling, the wrap of the nine-entry queue and four more) have no better test yet, and the unproved points of the netlist-to-RTL comparison have not been looked into (runs/run_al.rst).
-- The partition of run AL misses setup at sign-off by 0.128 ns at 7 endpoints (above). Its ECO and final stages must read the extraction with sign-off's capacitance scale, and the partition then be repaired, laid out again from its ECO stage and given to the top as new views; none of that has run.
-- Neither level of run AL has the top's routed layout, ECO rounds, whole sign-off, flat timing or strict antenna
-  reading, and no hand-off has been built from it.
+- The partition's mutants check catches 25 of 30 against 26. The five survivors change no output in any reachable
+  state by a reading of the RTL, not a proof (doc/verification.rst, Mutants).
+- The partition's comparison of the final netlist with the RTL fails (above).
+- The top of run AM has no finished layout, ECO rounds, whole sign-off, flat timing or strict antenna reading, and no
+  hand-off has been built from final layouts of both levels.
 - Flat clock targets (core_clk and pclk at every sink within 5.1 ns of insertion and 0.8 ns of skew). On run AI's
   layout the sinks spread over 1.612 ns. On run AK the top's final stage read its registers and banks at 5.179 to
-  6.244 ns, past the insertion target (runs/run_ak.rst). Run AL has no flat timing yet.
+  6.244 ns, past the insertion target (runs/run_ak.rst). Runs AL and AM have no flat timing yet.
 
 Not checked: the kit's density rules, at either level, since the flow adds no metal fill; and at the top the kit's
 extra rules, which its sign-off configuration leaves out (`decks.extra_rules = false`, as sign-off does at a release
@@ -52,30 +53,31 @@ does not check the partitions' inputs at the top, whose abstract gives no gate a
 antenna reading (`tests/layout/antenna_strict.sh`, part of `make signoff`) reads them on the top's GDS.
 
 The top's ECO rounds 3 to 15 (`flow/usrx_top/eco_*.tcl`) were written for run AK's top and ran on it at commit
-9d1ae20. They stay in the flow (`flow/flow.mk`), and whether run AL's top needs each of them is not known until its
+9d1ae20. They stay in the flow (`flow/flow.mk`), and whether run AM's top needs each of them is not known until its
 routed layout reaches them.
 
 ## Targets and results
 
-Each figure names the run that made it (runs/runs.rst). Run AL holds the current RTL. Run AK holds the RTL before the
-mends of cut bursts in a row, and runs AI and Z2 the RTL before the earlier mends; they stand only where run AL has no
+Each figure names the run that made it (runs/runs.rst). Runs AL and AM hold the current RTL (run AM: the partition from its ECO stage on). Run AK holds the RTL before the
+mends of cut bursts in a row, and runs AI and Z2 the RTL before the earlier mends; they stand only where runs AL and AM have no
 figure yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Decode throughput, input saturated | at most 42 cycles a codeword | 42.00 cycles (CHIEN_WIDTH 6) in the bench's saturation run, which passes on the current RTL | bench `saturation`, commit 21e2d83 |
-| Bench | every run passes | top 20 of 20, partition 16 of 16 | top: sign-off `--only lock,design,bench,mutants,coverage`, commit 21e2d83; partition: sign-off `--only lock,design,bench`, commit 271bdcd |
+| Bench | every run passes | top 20 of 20, partition 16 of 16 | top: sign-off `--only lock,design,bench,mutants,coverage`, commit 156d341; partition: sign-off, run AM (whole, recorded) |
 | Directed runs | every run passes | 14 of 14 (cut_chain, cut_chain_pair and info_queue among them) | `tests/directed/run.sh`, commit 271bdcd |
-| Mutants caught (all / control) | 26 of 30, 14 of 20 | top 28/30, 19/20 (met); partition 26/30, 20/20 on run AK's RTL | top: sign-off, commit 21e2d83; partition: sign-off, run AK |
-| Coverage, lines / branches | 90% / 90% | top 98.6% / 97.1% (met); partition 98.4% / 97.2% on run AK's RTL | as above |
+| Mutants caught (all / control) | 26 of 30, 14 of 20 | top 28/30, 19/20 (met); partition 25/30 (missed, open), 20/20 | top: sign-off `--only lock,design,bench,mutants,coverage`, commit 156d341; partition: sign-off, run AM (whole, recorded) |
+| Coverage, lines / branches | 90% / 90% | top 98.6% / 97.1% (met); partition 98.6% / 97.4% (met) | top: commit 21e2d83; partition: sign-off, run AM |
 | Partition cells | 34,000 planned x 1.5 | 71,660, buffers and ties aside (missed by 41%) | `signoff run --only size`, commit 6aa139a |
 | Top cells | 20,000 planned x 1.5 | 67,997, buffers and ties aside (missed) | sign-off, run S (the top's RTL has not changed since) |
 | Strip outline | 5:1 | 10,409.76 x 2,082.78 um (4.998:1), partitions 1,954.08 x 2,022.30 um, top region 2,412.00 um wide | run AL, `build/usrx_part/outline.rpt` |
-| Partition setup / hold, final stage, slow corner | slack at least 0 | +0.262 ns / +0.207 ns on its own extraction (met) | run AL |
-| Partition pclk at its registers | within the 0.8 ns skew of the hierarchy | 2.221 to 2.679 ns, 0.458 ns (met) | run AL, final stage |
-| Partition sign-off, all checks | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, size open: setup +0.380 ns, hold +0.046 ns, clock skew 0.589 ns, port skew 0.318 ns, clock slew 128.7 ps, 46.49 mW, static drop 0.08%, utilisation 66.07%, DRC and LVS clean | sign-off, run AK (whole, recorded), RTL before the mends of cut bursts in a row |
-| Partition scan shift / reset simulation | passes | passes (1,030 s beside other runs, every chain) / passes (22 s) | run AL, `tests/scan/run.sh`, `tests/xprop/run.sh` |
+| Partition setup / hold, final stage, slow corner | slack at least 0 | +0.026 ns / +0.199 ns on its own extraction at sign-off's capacitance scale (met) | run AM |
+| Partition pclk at its registers | within the 0.8 ns skew of the hierarchy | 2.050 to 2.749 ns, 0.699 ns (met) | run AM, final stage's tree report |
+| Partition sign-off, all checks | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, rtl fails, mutants and size open; setup +0.026 ns, hold +0.048 ns, clock skew 0.460 ns, port skew 0.146 ns, clock slew 144.8 ps, 52.01 mW, static drop 0.08%, utilisation 65.03%, DRC and LVS clean | sign-off, run AM (whole, recorded) |
+| Partition scan shift / reset simulation | passes | passes (1,083 s beside other runs, every chain) / passes (23 s) | run AM, `tests/scan/run.sh`, `tests/xprop/run.sh` |
 | Top, run AL | every stage | placement core_clk +0.600 ns (ideal clocks), pclk0 -0.562 ns and pclk3 -0.294 ns at one functional-mode scan output each; tree stage core_clk -2.524 ns at 11 endpoints, hold +0.037 ns; later stages not yet run | run AL |
+| Top, run AM | every stage | tree stage core_clk -2.519 ns at 11 endpoints (functional-mode scan outputs), hold +0.038 ns; global routes core_clk -1.544 ns at 16 endpoints, hold -0.145 ns; detailed route not finished, later stages not run | run AM |
 | Top, run AK (RTL before the mends of cut bursts in a row) | every stage | placement core_clk +0.577 ns (ideal clocks); tree stage -2.637 ns at 11 endpoints, led by functional-mode scan outputs; global routes -1.446 ns at 5 endpoints, hold -0.110 ns, 672 gcells over by one track in the north gap; 956 router violations after the route stage; round 11 after its repairs -0.786 ns at 82 endpoints (the banks' read paths, whose clock pins round 10 set 0.9 ns late); round 13 takes 21 delay buffers out of the banks' chains, round 14 mends slow stages, round 15 takes scan_out[13]'s port buffer out; final stage setup +0.150 ns (core_clk), +0.092 ns (pclk3), hold +0.073 ns, no router violation | run AK, final stage after round 15 |
 | Top sign-off, all checks | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass (setup +0.123 ns, hold +0.043 ns, antennas, electrical limits, routing, LVS and DRC among them), size open | run AI (RTL before the mends), recorded |
 | core_clk and pclk insertion / skew, every sink | 5.1 ns / 0.8 ns across the hierarchy | 3.386 to 4.998 ns, 1.612 ns, flat, slow corner (missed: the top's banks take the clock at 3.39 to 3.51 ns); rx_clk met | run AI (RTL before the mends), `tests/flat/timing.py` |
