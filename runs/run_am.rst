@@ -89,6 +89,7 @@ The top runs again from its tree stage on the new partition views
 (``make top-final THREADS=7``). Its tree stage reads core_clk -2.519 ns at
 11 endpoints (functional-mode scan outputs, as on runs AK and AL) and hold
 +0.038 ns; global routing reads core_clk -1.544 ns at 16 endpoints and
-hold -0.145 ns. The detailed router had 967 violations left in its later
-iterations when this record was written. No ECO round, final stage or
-sign-off of the top has run on this RTL.
+hold -0.145 ns. The detailed router ended with 967 violations after 3
+hours 8 minutes (run AK: 956, which its ECO rounds cleared), and the route
+stage went on to its antenna rounds. No ECO round, final stage or sign-off
+of the top has run on this RTL.
