@@ -90,6 +90,13 @@ The top runs again from its tree stage on the new partition views
 11 endpoints (functional-mode scan outputs, as on runs AK and AL) and hold
 +0.038 ns; global routing reads core_clk -1.544 ns at 16 endpoints and
 hold -0.145 ns. The detailed router ended with 967 violations after 3
-hours 8 minutes (run AK: 956, which its ECO rounds cleared), and the route
-stage went on to its antenna rounds. No ECO round, final stage or sign-off
-of the top has run on this RTL.
+hours 8 minutes (run AK: 956, which its ECO rounds cleared). The ECO
+rounds then began. Each round's first reading, on the extraction of the
+database before it, and the router's violations at its end::
+
+  round  core_clk WNS  failing  hold     router violations
+  1      -1.662        761      -0.280   233 (390 antenna nets)
+  2      -1.055        170      -0.023   not finished
+
+Round 2 was running when the session's runs ended. Rounds 3 to 15, the
+final stage and the sign-off of the top have not run on this RTL.

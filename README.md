@@ -21,7 +21,7 @@ Every directed run (14 of 14), the bench at both levels and every unit bench pas
 
 Run AL laid out both levels on this RTL (runs/run_al.rst), and run AM repeats its partition from the routed database with the ECO and final stages reading the extraction at sign-off's capacitance scale (runs/run_am.rst, commit 415f9e8). Run AM's partition meets timing at sign-off (setup +0.026 ns, hold +0.048 ns). Its whole sign-off run (recorded, `-j 6`) ends SIGNOFF FAIL with 26 checks passing, mutants and size open and one that fails: the comparison of the final netlist with the RTL leaves the output `reg_ack` and 10,765 of 19,498 registers unproved. Single-cycle proofs with the registers paired by name find the reported registers equal to the RTL, and the likely start of the cascade is the one-hot recoding of the scheduler's state machines, which needs a new synthesis to change (runs/run_am.rst).
 
-Run AM's top goes on from its clock tree stage on the new partition views. Its detailed route had not finished when the session's runs ended, so none of the top's ECO rounds, its whole sign-off run, flat timing or the hand-off views have run on the current RTL.
+Run AM's top goes on from its clock tree stage on the new partition views. It is routed and was in its second ECO round when the session's runs ended, so the top's later ECO rounds, its final stage, its whole sign-off run, flat timing or the hand-off views have run on the current RTL.
 
 The last finished layout of the top is run AK's, made at commit 9d1ae20 on the RTL of commit 2283beb, before the
 mends above (runs/run_ak.rst). Its final stage read setup +0.150 ns on core_clk, +0.092 ns on pclk3 and hold
@@ -77,7 +77,7 @@ figure yet.
 | Partition sign-off, all checks | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, rtl fails, mutants and size open; setup +0.026 ns, hold +0.048 ns, clock skew 0.460 ns, port skew 0.146 ns, clock slew 144.8 ps, 52.01 mW, static drop 0.08%, utilisation 65.03%, DRC and LVS clean | sign-off, run AM (whole, recorded) |
 | Partition scan shift / reset simulation | passes | passes (1,083 s beside other runs, every chain) / passes (23 s) | run AM, `tests/scan/run.sh`, `tests/xprop/run.sh` |
 | Top, run AL | every stage | placement core_clk +0.600 ns (ideal clocks), pclk0 -0.562 ns and pclk3 -0.294 ns at one functional-mode scan output each; tree stage core_clk -2.524 ns at 11 endpoints, hold +0.037 ns; later stages not yet run | run AL |
-| Top, run AM | every stage | tree stage core_clk -2.519 ns at 11 endpoints (functional-mode scan outputs), hold +0.038 ns; global routes core_clk -1.544 ns at 16 endpoints, hold -0.145 ns; 967 router violations after the detailed route; antenna rounds and later stages not finished | run AM |
+| Top, run AM | every stage | tree stage core_clk -2.519 ns at 11 endpoints (functional-mode scan outputs), hold +0.038 ns; global routes core_clk -1.544 ns at 16 endpoints, hold -0.145 ns; 967 router violations after the detailed route; ECO round 1 starts at -1.662 ns (761 endpoints) and ends with 233 router violations, round 2 starts at -1.055 ns (170 endpoints); rounds 2 to 15 and later stages not finished | run AM |
 | Top, run AK (RTL before the mends of cut bursts in a row) | every stage | placement core_clk +0.577 ns (ideal clocks); tree stage -2.637 ns at 11 endpoints, led by functional-mode scan outputs; global routes -1.446 ns at 5 endpoints, hold -0.110 ns, 672 gcells over by one track in the north gap; 956 router violations after the route stage; round 11 after its repairs -0.786 ns at 82 endpoints (the banks' read paths, whose clock pins round 10 set 0.9 ns late); round 13 takes 21 delay buffers out of the banks' chains, round 14 mends slow stages, round 15 takes scan_out[13]'s port buffer out; final stage setup +0.150 ns (core_clk), +0.092 ns (pclk3), hold +0.073 ns, no router violation | run AK, final stage after round 15 |
 | Top sign-off, all checks | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass (setup +0.123 ns, hold +0.043 ns, antennas, electrical limits, routing, LVS and DRC among them), size open | run AI (RTL before the mends), recorded |
 | core_clk and pclk insertion / skew, every sink | 5.1 ns / 0.8 ns across the hierarchy | 3.386 to 4.998 ns, 1.612 ns, flat, slow corner (missed: the top's banks take the clock at 3.39 to 3.51 ns); rx_clk met | run AI (RTL before the mends), `tests/flat/timing.py` |
