@@ -21,7 +21,7 @@ Every directed run (14 of 14), the bench at both levels and every unit bench pas
 
 Run AL laid out both levels on this RTL (runs/run_al.rst), and run AM repeats its partition from the routed database with the ECO and final stages reading the extraction at sign-off's capacitance scale (runs/run_am.rst, commit 415f9e8). Run AM's partition meets timing at sign-off (setup +0.026 ns, hold +0.048 ns). Its whole sign-off run (recorded, `-j 6`) ends SIGNOFF FAIL with 26 checks passing, mutants and size open and one that fails: the comparison of the final netlist with the RTL leaves the output `reg_ack` and 10,765 of 19,498 registers unproved. Single-cycle proofs with the registers paired by name find the reported registers equal to the RTL, and the likely start of the cascade is the one-hot recoding of the scheduler's state machines, which needs a new synthesis to change (runs/run_am.rst).
 
-Run AM's top goes on from its clock tree stage on the new partition views. It is routed and was in its second ECO round when the session's runs ended, so the top's later ECO rounds, its final stage, its whole sign-off run, flat timing or the hand-off views have run on the current RTL.
+Run AM's top goes on from its clock tree stage on the new partition views. It is routed and was in its second ECO round when the session's runs ended, so none of the top's later ECO rounds, its final stage, its whole sign-off run, flat timing or the hand-off views have run on the current RTL.
 
 The last finished layout of the top is run AK's, made at commit 9d1ae20 on the RTL of commit 2283beb, before the
 mends above (runs/run_ak.rst). Its final stage read setup +0.150 ns on core_clk, +0.092 ns on pclk3 and hold
