@@ -77,10 +77,19 @@ FIFO read pointers could not be proved so, because they depend on the
 scheduler's port state machines, which synthesis recodes one-hot
 (``state[0..3]`` in the netlist, ``state[1:0]`` in the RTL). That recoding
 is the likely start of the cascade, but it is not proved, and it does not
-explain why run AK's netlist passed the same check. Keeping the RTL's
-encoding (``fsm_encoding = "none"`` on the state register, or ``-nofsm``
-in synthesis) changes no function but needs a new synthesis and layout of
-the partition, which has not run.
+explain why run AK's netlist passed the same check. A trial synthesis with ``-nofsm`` on both of
+the script's ``synth`` calls (not committed) keeps ``state[1:0]`` as in
+the RTL, with 620 more cells (148,023 against 147,403) and 4 fewer
+flip-flops. With the same cut, ABC's SAT sweep over every paired register
+proves 17,163 of 19,320 register points and all 46 outputs of the cut
+against 16,615 on the flow's netlist: 548 more, all in the scheduler and
+what it drives (``sd_valid`` and the FIFO read pointers among them), and
+none fewer. Of the rest, the next state of ``reg_ack``'s register cannot
+be proved by name pairing, because synthesis merged the RTL's
+``u_if.u_regs.read_pending`` into ``u_if.reg_in_flight[0]``, and 1,914
+depend on other RTL registers without a partner. Sign-off's own rtl check
+was not run on the trial netlist, so whether it then passes is not known.
+Adopting the change needs a new synthesis and layout of both levels.
 
 Top
 ---
